@@ -1,0 +1,551 @@
+Tabby-PWU specification
+=======================
+
+Tabby-PWU applies short-scan (Parker) redundancy weights and cone-beam cosine
+weights to detector samples, after resampling each output row along a tilted
+filter line. It sits between the detector-correction block to the north and the
+ramp-filter block to the south of a cone-beam CT reconstruction ASIC. It is
+hardened flat as the level ``tabby_pwu`` in IHP SG13G2 and runs from one clock
+``clk`` at 120 MHz (8.333 ns).
+
+The detector has up to 512 columns and 128 rows. Samples enter and leave on
+64-bit AXI4-Stream interfaces, four 16-bit samples a beat. Configuration packets
+travel in-band on the input stream. The ports, the packet format and every
+outcome that you can see at the ports are given in the Tabby-PWU interface
+document. This document gives the function, the arithmetic, the units and
+their pipeline, the floorplan and the clocking.
+
+Normal operation
+----------------
+
+You configure the block with one configuration packet that arms a scan. The
+packet sets the detector size, the view angles, the short-scan range, the
+cosine geometry and the tilt of the filter line, and it loads the geometry
+table. The block then computes the Parker weights of view 0 and raises
+``s_axis_tready``. From then on you send views. A view is ``rows`` detector rows
+of ``groups`` beats each, in row order. Its first beat has ``s_axis_tuser[1]``
+set and the last beat of each row has ``s_axis_tlast`` set.
+
+For each input view the block sends one output view of the same size on the
+output stream. Output row ``i`` is the detector resampled along the filter
+line of row ``i``, weighted per column by the cosine weight of that row and
+column and by the Parker weight of that view and column. The first beat of an
+output view has ``m_axis_tuser[0]`` set and the last beat of each output row
+has ``m_axis_tlast`` set.
+
+Sample ``k`` of a beat is ``tdata[16k+15:16k]`` and belongs to column ``4g+k``
+of group ``g``. A row of ``groups`` beats covers ``columns = 4 * groups``
+columns.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - notes
+   * - sample in and out
+     - unsigned Q4.12, 16 bits
+     -
+   * - cosine, Parker and combined weight
+     - unsigned Q1.15, 16 bits
+     - 1.0 is 0x8000, the largest weight used
+   * - view angle ``beta`` and its step
+     - unsigned Q3.21, 24 bits, radians
+     - wraps modulo 8 rad
+   * - scan end ``scan_end`` (pi plus twice the half fan angle)
+     - unsigned Q3.13, 16 bits, radians
+     -
+   * - Parker reciprocals ``ra``, ``rb``
+     - unsigned Q4.12, 16 bits, 1/rad
+     -
+   * - detector coordinates ``u``, ``v`` and their steps
+     - signed Q2.22, 24 bits, in units of the source distance D
+     - wrap modulo 2^24
+   * - tilt offset and slope
+     - signed Q3.17, 20 bits, rows and rows per group
+     -
+   * - squared coordinate terms ``usq``, ``vsq``
+     - unsigned Q3.16, 19 bits
+     -
+
+Rounding
+~~~~~~~~
+
+Every multiply rounds to nearest with ties up. Written out, a product ``p``
+reduced by ``n`` bits is ``(p + 2^(n-1)) >> n``. No other rounding happens.
+Truncations are named where they occur.
+
+Arithmetic
+----------
+
+The reference model implements exactly the steps below, and
+the RTL is bit-exact against it. In the formulas, ``>>`` on a signed value is
+an arithmetic shift (floor), and ``min`` and ``max`` are on integers.
+
+Cosine weight
+~~~~~~~~~~~~~
+
+The cosine weight of output row ``i`` and column ``c`` approximates
+``1 / sqrt(1 + u^2 + v^2)``, where ``u`` and ``v`` are the detector coordinates
+of the column and of the output row in units of the source distance.
+
+1. ``u = (u0 + c * u_step) mod 2^24`` and ``v = (v0 + i * v_step) mod 2^24``,
+   both read as signed 24-bit values. The row index ``i`` counts from 0 at the
+   first row of each view.
+2. ``u16 = u >> 8`` and ``v16 = v >> 8`` (truncation to signed Q2.14).
+3. ``usq = (u16 * u16 + 2048) >> 12`` and ``vsq = (v16 * v16 + 2048) >> 12``.
+4. ``s = 65536 + usq + vsq`` (unsigned Q3.16, at most 589,824).
+5. If ``s >= 262144`` (s is 4.0 or more), ``c_w = 16384``. Otherwise
+   ``index = (s - 65536) >> 12`` (0 to 47), ``fraction = s mod 4096`` and
+   ``c_w = RSQ_BASE[index] - ((RSQ_DROP[index] * fraction + 2048) >> 12)``.
+
+The reciprocal square root table has 49 entries,
+``RSQ_BASE[j] = floor(32768 / sqrt(1 + j/16) + 0.5)`` for ``j`` from 0 to 48,
+and ``RSQ_DROP[j] = RSQ_BASE[j] - RSQ_BASE[j+1]`` for ``j`` from 0 to 47. The
+largest drop is 978, so it fits in 10 bits. ``RSQ_BASE[0]`` is 32768 and
+``RSQ_BASE[48]`` is 16384.
+
+Parker weight
+~~~~~~~~~~~~~
+
+The Parker weight of view angle ``beta`` and column ``c`` follows the
+short-scan weighting of Parker, with the two ramps written through the
+reciprocals ``ra = 1 / (2 (delta - gamma))`` and ``rb = 1 / (2 (delta + gamma))``
+that the geometry table holds for each column. ``delta`` is the half fan angle
+and ``gamma`` the column's fan angle. The host computes them, so the block
+needs no divider.
+
+1. ``b16 = beta >> 8`` (truncation to unsigned Q3.13).
+2. ``t1 = min(32768, (b16 * ra + 512) >> 10)``.
+3. ``diff = scan_end - b16`` as a signed value. If ``diff <= 0`` then ``t3 = 0``,
+   otherwise ``t3 = min(32768, (diff * rb + 512) >> 10)``.
+4. ``t = min(t1, t3)`` (unsigned Q1.15).
+5. If ``t >= 32768`` then ``w = 32768``. Otherwise ``index = t >> 10`` (0 to 31),
+   ``fraction = t mod 1024`` and
+   ``w = SIN2_BASE[index] + ((SIN2_STEP[index] * fraction + 512) >> 10)``.
+
+The table approximates ``sin^2(pi/2 * t)``. It has 33 entries,
+``SIN2_BASE[j] = floor(32768 * sin^2(pi * j / 64) + 0.5)`` for ``j`` from 0 to 32,
+and ``SIN2_STEP[j] = SIN2_BASE[j+1] - SIN2_BASE[j]`` for ``j`` from 0 to 31. The
+largest step is 1608, so it fits in 11 bits.
+
+At ``t1 >= 1`` and ``t3 >= 1`` the weight is 1.0, which is the flat part of
+the short scan. Below ``beta = 2 (delta - gamma)`` the rising ramp applies and
+above ``beta = pi - 2 gamma`` the falling ramp. Past ``scan_end`` the weight is
+0.
+
+Combined weight and output
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. ``cw = (c_w * w + 16384) >> 15`` (at most 32768).
+2. The interpolated sample is
+   ``x = (r0 * (256 - f) + r1 * f + 128) >> 8``, where ``r0`` and ``r1`` are the
+   samples of the two bracketing rows in the same column and ``f`` is the
+   group's 8-bit fraction (see Resampling).
+3. With the gain bit ``gain`` of the configuration,
+   ``y = (x * cw + (16384 >> gain)) >> (15 - gain)``.
+4. The output sample is ``min(y, 65535)``.
+
+With ``gain`` at 0 the output never exceeds the input, and a weight of exactly
+1.0 passes a sample unchanged. With ``gain`` at 1 every output is doubled,
+which is the normalisation that lets a short scan reuse the full-scan
+back-projection scale. Saturation then applies to every doubled value above
+65535.
+
+Resampling
+~~~~~~~~~~
+
+The filter line of output row ``i`` crosses the detector at row position
+``i + d(g)`` at group ``g``, with ``d(g) = tilt_offset + g * tilt_slope``
+(signed Q3.17). The configuration check keeps ``|d(g)| <= 2.0`` for every
+configured group, so ``d`` fits in 20 bits and never wraps.
+
+1. ``r = i + (d >> 17)`` (floor to a whole row) and ``f = (d >> 9) mod 256``
+   (the top eight fraction bits, truncated).
+2. ``r0 = clamp(r, 0, last)`` and ``r1 = clamp(r + 1, 0, last)``, where
+   ``last`` is the index of the last row received in this view.
+3. All four columns of the group use the same ``r0``, ``r1`` and ``f``.
+
+Near the first and last rows of a view the clamp repeats the edge row, as it
+does for a short view. Rows are never taken from another view.
+
+Configuration
+-------------
+
+Configuration packets are described bit by bit in the interface document. A
+packet holds, in this order, a control beat (arm, table and gain flags,
+``groups`` and ``rows``), the angle beat (``beta0``, ``beta_step``,
+``scan_end``), the ``u`` beat, the ``v`` beat, the tilt beat, and, if the table
+flag is set, one geometry word for each of the ``4 * groups`` columns.
+
+Configuration takes effect between views. The first beat of a packet waits at
+the input until every view in flight has left the output port and the Parker
+unit is idle. The tilt check then runs on the tilt beat, before any table word
+is written. A packet whose filter line lies more than 2.0 rows from its output
+row at group 0 or at the last configured group is rejected. Its remaining beats
+are discarded, the previous configuration and geometry table are kept, and
+``status_error`` is set.
+
+After every accepted packet the Parker unit writes the weights of the next
+view from the new registers and table before any sample beat is accepted. A
+packet with the arm flag restarts the scan at view 0 with ``beta = beta0``. A
+packet without it keeps the angle of the next view, so its ``beta0`` is
+ignored, and its ``beta_step`` applies from the view after. View ``n`` of a
+scan therefore has ``beta_n = beta_(n-1) + beta_step`` modulo 2^24, with the
+``beta_step`` in force when view ``n-1`` was weighted.
+
+Input framing
+-------------
+
+The packet unit reads the input beats with this classification, where
+``C = s_axis_tuser[0]`` and ``F = s_axis_tuser[1]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - C, F
+     - meaning
+   * - 1, 1
+     - first beat of a configuration packet
+   * - 1, 0
+     - later beat of a configuration packet
+   * - 0, 1
+     - first beat of a view (row 0, group 0)
+   * - 0, 0
+     - next sample beat of the current row
+
+After reset, the packet unit discards every beat up to the next one with ``F``
+set. Sample beats are discarded while no scan is armed. After every
+configuration packet, and after the last configured row of a view, sample
+beats are discarded until one with ``F`` set arrives. Beats with ``C`` set and
+``F`` clear that arrive outside a packet are discarded. None of these discards
+sets ``status_error``.
+
+A row ends at its last configured group or at ``s_axis_tlast``, whichever comes
+first. These cases end a row or a view early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``tlast`` before the last configured group
+     - the rest of the row is written as zero samples, the row counts as
+       received, ``status_error`` is set
+   * - last configured group without ``tlast``
+     - the row ends there, ``status_error`` is set, and the following sample
+       beats are discarded up to and including the next ``tlast``
+   * - a beat with ``F`` set before the last configured row has ended
+     - the open row, if any, is completed with zero samples, the view ends
+       with the rows received so far, ``status_error`` is set, and the beat is
+       then taken as the start of a view or of a packet
+
+An output view has exactly as many rows as its input view received, and each
+output row has ``groups`` beats. The resampler clamps to the last row
+received.
+
+Flow control
+------------
+
+``m_axis_tready`` enters only registers at the south port: the output
+register's load enable, the skid entry, and ``ready_q``. The global enable
+``advance`` is ``ready_q``, the downstream ready registered once. When
+``advance`` is low, every pipeline register, clock gate and SRAM enable of the
+block holds at the next edge. This includes the resampler accumulator, the
+lanes, the weight and ring reads, the Parker unit and the packet unit's write
+path. The output register and its skid entry, ``ready_q``, the reset pipeline
+and the input skid entry run on the ungated clock.
+
+A beat that the pipeline delivers while the port does not take the output
+register's beat goes into the output skid entry. Because ``advance`` follows
+``m_axis_tready`` one cycle late, at most one such beat arrives, and the skid
+entry never overflows. ``m_axis_tvalid`` never waits for ``m_axis_tready``.
+
+``s_axis_tready`` is a register. It is low exactly when the input skid entry is
+full or the packet unit is in reset. The input register behind it advances
+only when ``advance`` is high and the write path can take its beat. A sample
+beat's row can be written when the ring holds no row that an output row still
+needs in its slot (see Row ring).
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, with a 4.2 ns input budget. It enters
+a port register at the west edge and reaches every region through
+``pwu_reset_pipe``, two more register stages. Every clock gate opens while its
+region is in reset, so a reset during a stall still clears the gated
+registers.
+
+Hold ``rst_n`` low for at least 4 clock cycles. The reset pipeline takes 3
+cycles to reach every region, the gates open in that cycle, and every
+resettable register is cleared at the next edge. From the third edge after
+``rst_n`` is first sampled low, ``s_axis_tready`` and ``m_axis_tvalid`` are low
+and stay low while the reset lasts. ``s_axis_tready`` rises no earlier than the
+third edge after ``rst_n`` is first sampled high, so no port accepts a transfer
+while the logic behind it is in reset.
+
+A reset clears the configuration (no scan is armed), the views in flight, the
+output register and skid entry, ``status_error`` and ``status_busy``. The
+contents of the three memories are not cleared and are never read before they
+are written again.
+
+Throughput and latency
+----------------------
+
+With ``m_axis_tready`` held high and a beat offered every cycle, one beat
+enters and one beat leaves every cycle once a view is under way. The output of
+row ``i`` starts when input row ``min(i + 3, rows - 1)`` has been written up to
+the same group, so the output trails the input by three rows. A 512 x 128
+view, from its first accepted input beat to its last output beat, takes at most
+16,800 cycles (16,384 input beats, three trailing rows of 128 beats, and the
+pipeline).
+
+The bench reports two figures on the sustained workload: three back-to-back
+512 x 128 views after an arming packet, with ready held high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - definition
+     - target
+   * - ``samples_per_cycle``
+     - output samples of the workload over the cycles from its first accepted
+       sample beat to its last output beat
+     - at least 3.9
+   * - ``view_cycles``
+     - for each view, the cycles from its first accepted input beat to its last
+       output beat; the largest over the views, view 0 included
+     - at most 16,800
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - top
+     - ``tabby_pwu``
+     - wiring only
+   * - packet unit
+     - ``pwu_packet``
+     - classifies beats, parses packets, holds the configuration registers and
+       the tilt check, loads the geometry table, counts columns, rows and views
+       on the input, writes the row ring, and fills early-ended rows with zeros
+   * - Parker unit
+     - ``pwu_parker``
+     - once per view, reads the geometry table column by column and writes the
+       next view's weights into the weight buffer
+   * - row ring
+     - ``pwu_ring``
+     - four two-port 512x32 macros, their output registers, and free-row
+       accounting
+   * - resampler
+     - ``pwu_resampler``
+     - output row and group scheduling, the 20-bit row-position accumulator,
+       bank and slot addresses, the shared fraction, ``u`` per group and ``vsq``
+       per row
+   * - lane (four)
+     - ``pwu_lane``
+     - interpolation, ``usq``, cosine weight by ``pwu_rsqrt``, combined weight,
+       output multiply, rounding and saturation
+   * - output stage
+     - ``pwu_outbuf``
+     - output register, skid entry, ``ready_q`` and ``advance``
+   * - wrappers
+     - ``pwu_sram_2p512x32``, ``pwu_sram_2p256x32``, ``pwu_sram_1p512x64``,
+       ``pwu_clock_gate``, ``pwu_reset_pipe``
+     - kit macros and cells behind stable ports
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - use
+   * - ``u_ring_even_lo``, ``u_ring_even_hi``, ``u_ring_odd_lo``,
+       ``u_ring_odd_hi``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - row ring, port A reads, port B writes
+   * - ``u_weight_lo``, ``u_weight_hi``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - weight buffer, port A reads, port B writes under a bit mask
+   * - ``u_geometry``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - geometry table, one word a column
+
+Row ring
+~~~~~~~~
+
+Rows carry a global row index that counts every row written since reset and
+does not restart at a view. Row ``G`` lies in the even bank if ``G[0]`` is 0
+and in the odd bank otherwise, at address ``{G[2:1], g[6:0]}``. The ``lo``
+macro of a bank holds columns ``4g`` and ``4g+1`` (bits 15:0 and 31:16), and
+the ``hi`` macro columns ``4g+2`` and ``4g+3``. Each bank holds four rows, so
+the ring holds the last eight rows.
+
+An output row ``j`` (global) reads rows from ``j - 2`` to ``j + 3``. Row ``G``
+overwrites row ``G - 8``, which output rows up to ``G - 6`` read. The packet
+unit therefore writes row ``G`` only when output rows up to ``G - 6`` have
+issued their last ring read. An output row ``i`` of a view reads group ``g``
+only when row ``min(i + 3, last)`` of the view has been written up to group
+``g``. These two rules keep a read and a write of one address out of the same
+cycle. The two rows of a group always differ in parity, except where the clamp
+makes ``r0`` equal to ``r1``. Then both come from one bank and the resampler
+reads that bank only.
+
+The ring keeps one last-row flag for each of its eight slots, written when a
+row completes, so that the resampler knows where a view ended.
+
+Weight buffer
+~~~~~~~~~~~~~
+
+Address ``{p, g[6:0]}`` holds the weights of group ``g`` for views of parity
+``p``. The ``lo`` macro holds columns ``4g`` (bits 15:0) and ``4g+1`` (bits
+31:16), the ``hi`` macro columns ``4g+2`` and ``4g+3``. The Parker unit writes
+one column a cycle through port B with a 16-bit mask.
+
+The Parker unit starts view ``v+1`` only when it has finished view ``v`` and the
+resampler has issued the first group of view ``v``, so the half of ``v+1`` has
+no reader left. The resampler issues group ``g`` of view ``v`` only when the
+Parker unit has written every group up to ``g`` of view ``v``. A view shorter
+than one Parker pass (about 520 cycles) is therefore paced by the Parker unit.
+
+Geometry table
+~~~~~~~~~~~~~~
+
+Address ``c`` holds the 64-bit word of column ``c`` exactly as the packet sent
+it. The Parker unit reads ``ra`` (bits 15:0) and ``rb`` (bits 31:16). The packet
+unit writes the table only while the Parker unit is idle, so a read and a write
+never meet.
+
+Pipeline
+--------
+
+The resampler issues one group token a cycle while ``advance`` is high. Cycle
+0 is the cycle in which the token sits in the resampler's output registers and
+the weight buffer read is issued. The weight path starts at once. The ring read
+is issued four cycles later, in cycle 4, from a delayed copy of the token.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge (end of cycle)
+     - weight path
+     - sample path
+   * - 0
+     - weight buffer captures its address; lanes register ``u`` and ``vsq``
+     -
+   * - 1 to 3
+     - weight registered beside the macro, ``u16 * u16`` in two stages, ``s``
+     -
+   * - 4 to 5
+     - reciprocal square root segment product, cosine weight
+     -
+   * - 6 to 8
+     - cosine times Parker weight in two stages, one spare register stage
+     -
+   * - 4
+     -
+     - sample edge 0, ring captures the read address
+   * - 5
+     -
+     - sample edge 1, ``DOUT`` of both banks registered beside the macros
+   * - 6
+     -
+     - sample edge 2, operands registered in the lane after the bank select
+   * - 7 to 8
+     -
+     - sample edges 3 to 4, interpolation in two stages
+   * - 9 to 10
+     -
+     - sample edges 5 to 6, sample times combined weight in two stages
+   * - 11
+     -
+     - sample edge 7, rounding and saturation, output register loaded
+
+The latency from the ring read address to the output port register is 7
+cycles of ``advance``, within the limit of 9. Two edges remain for a wire or
+multiplier stage if placement needs one. Ring ``DOUT`` is registered with no
+logic in between, because the macro's clock-to-output is about 6.6 ns at the
+slow corner and leaves about 0.6 ns.
+
+Floorplan
+---------
+
+The block is a fixed 4:1 east-west strip between the correction block to the
+north and the ramp filter to the south. Utilisation is the standard-cell and
+macro area over the core area, at the start of global placement on the
+scan-replaced netlist. The core is sized for 52% from the first netlist and
+never grows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - west zone
+     - lo stack
+     - centre channel
+     - hi stack
+     - east zone
+   * - north (R0, pins face south)
+     - ``u_weight_lo``
+     - ``u_ring_even_lo``
+     - input pins above
+     - ``u_ring_even_hi``
+     - ``u_weight_hi``
+   * - centre band
+     - packet unit, Parker unit, weight paths of lanes 0 and 1
+     - sample paths of lanes 0 and 1
+     - input and output registers, resampler
+     - sample paths of lanes 2 and 3
+     - weight paths of lanes 2 and 3
+   * - south (MX, pins face north)
+     - ``u_geometry``
+     - ``u_ring_odd_lo``
+     - output pins below
+     - ``u_ring_odd_hi``
+     - logic
+
+Each even ring macro sits exactly above its odd partner, so a lane's two rows
+arrive from the same x range. The macros are flush with the north and south
+core edges. They block Metal1 to Metal4, so signals cross a macro row only in
+the channels. The west edge carries ``clk``, ``rst_n``, scan and status pins.
+
+Signals route on Metal1 to Metal5. The power grid uses Metal1 rails, Metal5
+straps (also across the macros' Metal4 supply pins) and TopMetal1 straps, which
+are the block's supply pins. TopMetal2 stays empty for the top. Static drop is
+at most 3% per rail.
+
+Clocking and test
+-----------------
+
+There is one clock, ``clk``. The clock gates are ``pwu_clock_gate`` around
+``sg13g2_slgcp_1``, one for each pipeline stage group in each region, enabled
+by ``advance`` or by the region's reset, with ``scan_en`` on the test input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - period
+     - ``scan_en``
+   * - ``func``
+     - 8.333 ns
+     - 0 by case analysis
+   * - ``shift``
+     - 40 ns
+     - 1 by case analysis
+
+Scan uses eight chains balanced to within one flip-flop and stitched by
+location after global placement. ``scan_in`` and ``scan_out`` are declared in
+the RTL, with the outputs tied low there.
