@@ -263,13 +263,17 @@ Packet outcomes
    * - tilt beyond 2.0 rows
      - rejected: later beats of the packet discarded, registers and table
        unchanged, ``status_error`` set, no hang
-   * - ``tlast`` or a beat with ``tuser[1]`` or ``tuser[0]`` clear before the
-       tilt beat
+   * - ``tlast`` before the tilt beat, or a beat with ``tuser[1]`` or
+       ``tuser[0]`` clear in place of any beat up to the tilt beat
      - rejected as above; a beat with ``tuser[1]`` or ``tuser[0]`` clear is then
        handled as a new beat
-   * - ``tlast`` during the geometry words
+   * - ``tlast`` on the tilt beat of a packet with the table flag
+     - registers loaded, no word written, ``status_error`` set
+   * - ``tlast``, a beat with ``tuser[1]`` or a beat with ``tuser[0]`` clear
+       during the geometry words
      - registers loaded, the words received written, the rest of the table
-       unchanged, ``status_error`` set
+       unchanged, ``status_error`` set; a beat with ``tuser[1]`` or
+       ``tuser[0]`` clear is then handled as a new beat
    * - no ``tlast`` on the expected last beat
      - packet ends there and is used, ``status_error`` set, following beats
        with ``tuser[0]`` set and ``tuser[1]`` clear discarded
@@ -278,7 +282,9 @@ Packet outcomes
        until the view has left the output
 
 ``status_error`` is sticky. It is cleared by reset and by an arming packet
-whose tilt check passes. An error later in the same packet sets it again.
+whose tilt check passes, which also clears an error that the packet's own
+first beat raised by ending a view early. An error later in the same packet
+sets it again.
 
 Views ending early
 ~~~~~~~~~~~~~~~~~~
@@ -294,8 +300,12 @@ Views ending early
      - row ends there, ``status_error`` set, sample beats discarded up to and
        including the next ``tlast``
    * - beat with ``tuser[1]`` before the last row of a view
-     - the open row is completed with zeros, the view ends with the rows
-       received, ``status_error`` set, and the beat starts a view or a packet
+     - the open row, if any, is completed with zeros, the view ends with the
+       rows received, ``status_error`` set, and the beat starts a view or a
+       packet
+   * - beat with ``tuser[1]`` while sample beats are discarded up to ``tlast``
+     - the discard ends and the beat starts a view or a packet; configuration
+       beats without ``tuser[1]`` are discarded and do not end it
    * - more rows than configured
      - rows after the last configured one are discarded, no error
 

@@ -130,7 +130,7 @@ needs no divider.
 The table approximates ``sin^2(pi/2 * t)``. It has 33 entries,
 ``SIN2_BASE[j] = floor(32768 * sin^2(pi * j / 64) + 0.5)`` for ``j`` from 0 to 32,
 and ``SIN2_STEP[j] = SIN2_BASE[j+1] - SIN2_BASE[j]`` for ``j`` from 0 to 31. The
-largest step is 1608, so it fits in 11 bits.
+largest step is 1606, so it fits in 11 bits.
 
 At ``t1 >= 1`` and ``t3 >= 1`` the weight is 1.0, which is the flat part of
 the short scan. Below ``beta = 2 (delta - gamma)`` the rising ramp applies and
@@ -289,8 +289,10 @@ while the logic behind it is in reset.
 
 A reset clears the configuration (no scan is armed), the views in flight, the
 output register and skid entry, ``status_error`` and ``status_busy``. The
-contents of the three memories are not cleared and are never read before they
-are written again.
+contents of the three memories are not cleared. The ring and the weight buffer
+are never read before they are written again. The geometry table keeps its
+words, so the first packet after a reset must load the table for every
+configured column. A word never loaded since power-up gives undefined weights.
 
 Throughput and latency
 ----------------------
