@@ -256,8 +256,10 @@ register's load enable, the skid entry, and ``ready_q``. The global enable
 ``advance`` is low, every pipeline register, clock gate and SRAM enable of the
 block holds at the next edge. This includes the resampler accumulator, the
 lanes, the weight and ring reads, the Parker unit and the packet unit's write
-path. The output register and its skid entry, ``ready_q``, the reset pipeline
-and the input skid entry run on the ungated clock.
+path. The output register and its skid entry, ``ready_q``, the reset pipeline,
+the input skid entry and the Parker unit's pending-request flag run on the
+ungated clock. The request flag holds a pass request that arrives during a
+stall, so that it is not lost.
 
 A beat that the pipeline delivers while the port does not take the output
 register's beat goes into the output skid entry. Because ``advance`` follows
