@@ -266,8 +266,12 @@ register's beat goes into the output skid entry. Because ``advance`` follows
 ``m_axis_tready`` one cycle late, at most one such beat arrives, and the skid
 entry never overflows. ``m_axis_tvalid`` never waits for ``m_axis_tready``.
 
-``s_axis_tready`` is a register. It is low exactly when the input skid entry is
-full or the packet unit is in reset. The input register behind it advances
+``s_axis_tready`` is a register. It is low when the input skid entry is full,
+while the packet unit is in reset, and from the cycle after the last beat of a
+configuration packet until that packet is processed and the Parker unit has
+written the weights of the next view. Without the last rule, the first beat of
+view 0 would be taken before the weights exist and would wait in the skid
+entry, which is harmless but makes the port look ready when it is not. The input register behind it advances
 only when ``advance`` is high and the write path can take its beat. A sample
 beat's row can be written when the ring holds no row that an output row still
 needs in its slot (see Row ring).
