@@ -270,8 +270,7 @@ entry never overflows. ``m_axis_tvalid`` never waits for ``m_axis_tready``.
 while the packet unit is in reset, and from the cycle after the last beat of a
 configuration packet until that packet is processed and the Parker unit has
 written the weights of the next view. Without the last rule, the first beat of
-view 0 would be taken before the weights exist and would wait in the skid
-entry, which is harmless but makes the port look ready when it is not. The input register behind it advances
+view 0 would be accepted about 530 cycles before the pipeline can use it. The input register behind it advances
 only when ``advance`` is high and the write path can take its beat. A sample
 beat's row can be written when the ring holds no row that an output row still
 needs in its slot (see Row ring).
