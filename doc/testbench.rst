@@ -1,0 +1,240 @@
+Tabby-PWU testbench guide
+=========================
+
+The testbench ``tabby_pwu_tb`` drives ``tabby_pwu`` through its ports and
+checks every output beat against the expected vectors of the reference model.
+It was written from the Tabby-PWU specification and the Tabby-PWU interface
+document, and it does not look inside the design. Each run is chosen by
+plusargs and ends with the line ``BENCH PASS`` or ``BENCH FAIL``. A failing
+run also raises ``$error``.
+
+The bench reads its cases from ``tests/cases`` in the format given in the
+Reference model document, section Vector files. It builds one more view
+itself (see the ``tilt`` run). All paths are relative to the project root, so
+you start every run from there.
+
+Building and running
+--------------------
+
+The bench builds in Verilator together with the RTL, the kit's SRAM models and
+the kit's model of the clock-gate cell. From the project root:
+
+.. code-block:: sh
+
+   SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+   CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+   verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+     -j 4 -DFUNCTIONAL --top-module tabby_pwu_tb -Mdir build/tb/obj -o tabby_pwu_tb \
+     tb/tabby_pwu_tb.sv rtl/*.sv \
+     $SRAM/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+     $SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+     $SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+     $SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+     $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+     $CELLS/sg13g2_stdcell.v $CELLS/sg13g2_udp.v
+   build/tb/obj/tabby_pwu_tb +test=stalls +seed=1 +period_ns=8.333
+
+``-DFUNCTIONAL`` selects the functional body of the SRAM models. The cell model
+of ``sg13g2_slgcp_1`` needs ``sg13g2_udp.v`` for its latch primitive. The build
+takes about 15 seconds, and all runs together take about 2 seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - meaning
+     - default
+   * - ``+test=NAME``
+     - ``workload``, ``tilt``, ``reset``, or case names joined by ``+``
+     - ``workload``
+   * - ``+seed=N``
+     - seed of the random stalls, gaps and reset instants
+     - 1
+   * - ``+period_ns=P``
+     - clock period in ns
+     - 8.333
+   * - ``+cases=DIR``
+     - folder of the vector files
+     - ``tests/cases``
+   * - ``+max_cycles=N``
+     - cycle limit of the run
+     - 2,000,000
+   * - ``+trace``
+     - prints every transfer on both ports
+     - off
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - run
+     - what it does
+     - covers
+   * - ``+test=workload``
+     - Plays the ``small`` case, resets, then the ``workload`` case (an arming
+       packet and three 512 x 128 views) with ``m_axis_tready`` held high and a
+       beat offered every cycle. The earlier 512-column scan leaves distinct
+       weights in both halves of the weight buffer, so a view 0 that reads
+       weights before the Parker unit writes them fails the comparison.
+       Prints the figures below.
+     - R1, throughput and view time
+   * - ``+test=stalls +seed=1``, ``+seed=2``
+     - The ``stalls`` case under random output stalls (random, alternating and
+       long low stretches that fill the output skid entry) and random input
+       gaps.
+     - S1, S3, R7 (function of the stall enable only)
+   * - ``+test=tilt``
+     - The ``tilt`` case under light stalls, a reset, then one 512 x 128 view
+       whose filter line runs from -2.0 rows at group 0 to exactly +2.0 rows at
+       group 127, at full rate. That view has unity weights, so the bench
+       computes its expected output from the interpolation alone, and its
+       view time must be at most 16,800 cycles.
+     - R5, S2
+   * - ``+test=short +seed=1``, ``+seed=2``
+     - The ``short`` case under two different stall patterns, which must give
+       the same output.
+     - R4, S3, S4
+   * - ``+test=small``
+     - The ``small`` case at full rate.
+     - R1 (views shorter than a Parker pass)
+   * - ``+test=unity``
+     - The ``unity`` case under light stalls.
+     - R6
+   * - ``+test=packets +seed=1``
+     - The ``packets`` case under random stalls.
+     - packet outcomes
+   * - ``+test=reset +seed=1``, ``+seed=2``
+     - 52 resets, all but one of the minimum length (see Reset runs).
+     - R2, R3, reset rules
+   * - ``+test=random_1+random_2 +seed=1``
+     - Both random cases under random stalls, with a reset between them.
+     - random scans
+
+R7 is a timing finding. The bench only shows that the block holds every beat
+correctly when ``m_axis_tready`` changes in every cycle. The reach of
+``advance`` is covered by the timing report named in the Tabby-PWU design
+review.
+
+Checks
+------
+
+Every run makes these checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - failure message begins with
+   * - every output beat in order, with ``tdata``, ``m_axis_tuser`` and
+       ``m_axis_tlast``
+     - the case name and ``output beat``
+   * - no output beat after the last expected one, with ``m_axis_tready``
+       held high for 600 cycles (150 in the reset runs)
+     - ``extra output beat``
+   * - ``status_error`` equal to the expected value after each case
+     - ``final status_error``
+   * - ``status_busy`` low after each case, and high in the middle of every
+       output view
+     - ``status_busy``
+   * - a waiting output beat keeps ``m_axis_tvalid`` and its data until it is
+       taken
+     - ``output beat ... changed``
+   * - no output bit and no control output unknown once the first reset has
+       acted
+     - ``unknown``
+   * - some transfer at least every 20,000 cycles while work is left
+     - ``watchdog``
+
+The input driver follows AXI4-Stream and holds each beat until the block takes
+it. All decisions are made at the falling edge of ``clk``. Because
+``s_axis_tready`` and ``m_axis_tvalid`` are registers, the values read there
+are the ones that the next rising edge samples.
+
+Reset runs
+----------
+
+Every reset is held for exactly 4 cycles, the minimum in the Tabby-PWU
+interface document, section Reset, except one reset of 7 cycles. Each run
+makes these trials.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - count
+   * - reset alone, with no traffic
+     - 1
+   * - reset at a random instant of random traffic, with the interrupted
+       stream and the post-reset stream drawn at random
+     - 8, and one of 7 cycles
+   * - ``m_axis_tready`` held low for 20 to 80 cycles with a beat waiting and
+       input still offered, so that the output register and skid entry fill,
+       then the reset with ready still low
+     - 3
+   * - reset ending at each beat of the 37-beat configuration packet of
+       ``reset_pre``, and after its last beat
+     - 38
+
+After each reset the interrupted stream goes on up to its next beat with
+``s_axis_tuser[1]`` set, and then the whole ``reset_post`` case follows. The
+expected output is that of ``reset_post`` alone. The first post-reset beat is
+offered in the first cycle after ``rst_n`` rises.
+
+At every reset the bench checks the rules of the Tabby-PWU specification,
+section Reset:
+
+- ``s_axis_tready``, ``m_axis_tvalid``, ``status_busy`` and ``status_error``
+  are low from the third edge after ``rst_n`` is first sampled low until the
+  end of the reset,
+- ``s_axis_tready`` stays low for the first three edges after ``rst_n`` is
+  sampled high, so no beat is accepted while the logic is in reset,
+- no output beat leaves after the reset has acted until a sample beat of the
+  post-reset stream has been accepted, and every later beat matches
+  ``reset_post``,
+- every reset had ``s_axis_tvalid`` high in its first cycle after the reset.
+
+Output beats taken in the first three edges of a reset are compared with the
+interrupted stream.
+
+Figures
+-------
+
+The ``workload`` run prints these lines, and fails when a target is missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - definition
+     - target
+   * - ``FIGURE samples_per_cycle``
+     - output samples of the three views over the cycles from the first
+       accepted sample beat to the last output beat
+     - at least 3.9
+   * - ``FIGURE view_cycles``
+     - the largest over the views, view 0 included, of the cycles from the
+       view's first accepted input beat to its last output beat
+     - at most 16,800
+   * - ``FIGURE workload_start_ns``, ``FIGURE workload_end_ns``
+     - the window of the workload, for power analysis
+     -
+
+Every run also prints ``FIGURE cycles`` with its total cycle count.
+
+Limits of the bench
+-------------------
+
+- ``status_error`` is compared only after each case, because the vector files
+  hold only its final value. An error that is set and then cleared by an
+  arming packet within a case is not seen.
+- The bench cannot see whether the output skid entry is full. It holds
+  ``m_axis_tready`` low with a beat waiting and input offered, which fills the
+  skid entry whenever the pipeline holds a second beat.
+- Resets at random instants land where the random traffic happens to be.
+  Only the configuration packet positions are covered one by one.
+- The bench compares with the reference model, so a fault that the model
+  shares is not found, except in the tilt-limit view that the bench computes
+  itself.

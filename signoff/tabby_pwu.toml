@@ -1,0 +1,24 @@
+include = "signoff/tabby_pwu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/tabby_pwu.v"
+def = "build/flow/final/tabby_pwu.def"
+gds = "build/flow/final/tabby_pwu.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tabby_pwu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tabby_pwu.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the plain ones and the chains are stitched after global placement"
+
+[power]
+workload = "test=workload"
