@@ -21,7 +21,7 @@ GEOMETRY_LIB = $(call kit_view,RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.l
 FLOW_ENV = FLOW_BUILD=$(BUILD) FLOW_SDC=$(SDC) FLOW_NETLIST=$(NETLIST)
 FLOW_COMMON = flow/load.tcl tools/tools.mk $(SDC)
 
-.PHONY: synth floorplan place early ci-flow equiv check-floorplan image pin-orders clean-flow FORCE
+.PHONY: synth floorplan place early ci-flow equiv check-floorplan image pin-orders clean-flow ci FORCE
 .DELETE_ON_ERROR:
 
 # Content stamps
@@ -146,4 +146,8 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # Targets of other parts of the project
-# sim, model, signoff, ci
+# sim, model, signoff
+
+# Continuous integration, the README's test command
+ci:
+	THREADS=$(THREADS) bash scripts/ci.sh

@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+set -u
+
+threads="${THREADS:-4}"
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+  local name="$1"
+  shift
+  echo "ci: step $name: $*"
+  local started=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "ci: step $name passed in $((SECONDS - started)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: step $name FAILED in $((SECONDS - started)) s"
+  fi
+}
+
+# Check the reference model
+step model python3 model/test_model.py
+
+# Check the locked limits, the design description, the bench, mutants and coverage
+step signoff-function signoff run signoff/tabby_pwu.toml -j "$threads" \
+  --only lock,design,bench,mutants,coverage --out build/signoff_ci
+
+# Run the flow through global placement and prove its netlist equal to the RTL
+step flow make THREADS="$threads" ci-flow
+
+# Hold the placed design to the floorplan and scan targets
+step floorplan make THREADS="$threads" check-floorplan
+
+# Run sign-off's early checks on the placed layout
+step early make THREADS="$threads" early
+
+[ "$failed" -eq 0 ] || echo "ci: failed steps: ${failures[*]}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
