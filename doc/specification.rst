@@ -533,6 +533,42 @@ straps (also across the macros' Metal4 supply pins) and TopMetal1 straps, which
 are the block's supply pins. TopMetal2 stays empty for the top. Static drop is
 at most 3% per rail.
 
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+The core follows from the scan-replaced netlist at the start of global
+placement. Run place_02 counted 563,464 um2 of standard cells and 945,236 um2
+of macros, 1,508,700 um2 in all. At 52% this needs 2,901,000 um2 of core. A
+4:1 die of whole 3.78 um rows gives 225 rows, a core of 3,423.36 x 850.50 um
+(2,911,568 um2, 51.82%) and a die of 3,432.24 x 858.06 um. The two macro rows
+take 219.77 um each, which leaves a centre band of about 411 um for the logic
+and the channels.
+
+The timing budgets follow from the 8.333 ns period at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - derivation
+     - margin
+   * - register to register
+     - 8.333 ns less 0.25 ns setup uncertainty, with 5% late derate on cells
+       and wires
+     - about 7.5 ns of logic and wire
+   * - ring read
+     - the macro's clock-to-output of 6.56 to 6.70 ns, derated to 6.9 ns,
+       plus 0.335 ns setup, straight into the capture register
+     - +0.84 ns at placement
+   * - ``advance``
+     - one cycle from the register at the south port to the farthest SRAM
+       enable (``u_weight_hi``, 1,855 um) and every clock gate enable
+     - +3.0 ns at placement
+   * - input and output ports
+     - 3.3 ns outside (3.75 ns for ``m_axis_tready``, 4.2 ns for ``rst_n``),
+       so every port goes straight to or from a register
+     - about 4 ns inside
+
 Clocking and test
 -----------------
 
