@@ -21,3 +21,12 @@ EQUIV_CMD = eqcheck --config job.yaml
 
 # Simulation of benches and netlists
 SIM_CMD = poppy sim
+
+# Design-for-test simulations (scan-check, xcheck)
+# Netlists run in four states with the kit's cell models and no specify blocks; -DFUNCTIONAL selects the
+# SRAM models' functional body.
+DFT_SIM_NETLIST_CMD = $(SIM_CMD) -nospecify -DFUNCTIONAL --seed 1
+DFT_SIM_RTL_CMD = $(SIM_CMD) -DFUNCTIONAL --seed 1
+SCAN_SIM_CMD = $(DFT_SIM_NETLIST_CMD) --top scan_tb
+XCHECK_RTL_CMD = $(DFT_SIM_RTL_CMD) --top xcheck_tb
+XCHECK_NETLIST_CMD = $(DFT_SIM_NETLIST_CMD) --top xcheck_tb
