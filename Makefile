@@ -148,6 +148,78 @@ clean-flow:
 # Targets of other parts of the project
 # sim, model, signoff
 
+# Design-for-test checks
+# scan-check shifts a pattern through every chain of the newest placed or final database, and
+# xcheck looks for unknown control outputs after reset, on the RTL and on the synthesized netlist.
+# Each has a negative target that runs it on a broken copy in build/dft and passes only if it fails.
+DFT_BUILD = build/dft
+DFT_DATABASES = $(BUILD)/final/tabby_pwu.odb $(BUILD)/8_detail.odb
+DFT_CHAINS = $(BUILD)/7_stitch.chains
+DFT_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+DFT_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+DFT_MODELS = $(DFT_SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(DFT_SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(DFT_SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(DFT_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(DFT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(DFT_CELL_MODELS)/sg13g2_stdcell.v $(DFT_CELL_MODELS)/sg13g2_udp.v
+SCAN_DATABASE ?=
+XCHECK_BAD_RESET ?= status_error
+XCHECK_BAD_FILE ?= pwu_packet.sv
+
+scan_check = SCAN_NETLIST_COMMAND="$(PNR_CMD)" SCAN_SIMULATION_COMMAND="$(SCAN_SIM_CMD)" \
+  python3 scripts/scan_check.py --chains $(DFT_CHAINS) --bench tests/scan/scan_tb.sv \
+  --netlist-script scripts/write_netlist.tcl --models "$(DFT_MODELS)" \
+  $(addprefix --database ,$(or $(SCAN_DATABASE),$(DFT_DATABASES)))
+
+.PHONY: scan-check scan-check-broken xcheck xcheck-rtl xcheck-netlist xcheck-broken
+
+scan-check:
+	@echo "make: scan shift check"
+	$(scan_check) --out $(DFT_BUILD)/scan
+
+# Cut chain 3 in its middle, then move two flops of chain 5 to chain 6; each copy must fail
+scan-check-broken:
+	@echo "make: scan shift check on a netlist with chain 3 cut"
+	! $(scan_check) --out $(DFT_BUILD)/scan_cut --mutate cut --chain 3
+	grep -q 'chain 3 length [0-9]* FAILED' $(DFT_BUILD)/scan_cut/shift.log
+	@echo "make: scan shift check on a netlist with two flops moved from chain 5 to chain 6"
+	! $(scan_check) --out $(DFT_BUILD)/scan_unbalanced --mutate move --chain 5
+	grep -q 'traced chains unbalanced' $(DFT_BUILD)/scan_unbalanced/result.txt
+	grep -q 'chain 5 length [0-9]* FAILED' $(DFT_BUILD)/scan_unbalanced/shift.log
+	@echo "make: both broken netlists failed as they must"
+
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	@echo "make: four-state check of the RTL"
+	@mkdir -p $(DFT_BUILD)/xcheck
+	$(XCHECK_RTL_CMD) tests/xcheck/xcheck_tb.sv $(RTL_FILES) $(DFT_MODELS) > $(DFT_BUILD)/xcheck/rtl.log 2>&1 \
+	  || { tail -15 $(DFT_BUILD)/xcheck/rtl.log; exit 1; }
+	@grep '^xcheck:' $(DFT_BUILD)/xcheck/rtl.log
+	@grep -q 'xcheck: PASS' $(DFT_BUILD)/xcheck/rtl.log
+
+# The netlist is read as it stands; make synth builds it
+xcheck-netlist:
+	@echo "make: four-state check of the synthesized netlist"
+	@test -f $(NETLIST) || { echo "make: no $(NETLIST), run make synth first"; exit 1; }
+	@mkdir -p $(DFT_BUILD)/xcheck
+	$(XCHECK_NETLIST_CMD) tests/xcheck/xcheck_tb.sv $(NETLIST) $(DFT_MODELS) > $(DFT_BUILD)/xcheck/netlist.log 2>&1 \
+	  || { tail -15 $(DFT_BUILD)/xcheck/netlist.log; exit 1; }
+	@grep '^xcheck:' $(DFT_BUILD)/xcheck/netlist.log
+	@grep -q 'xcheck: PASS' $(DFT_BUILD)/xcheck/netlist.log
+
+# Remove the reset of one control register in a copy of the RTL; the check must fail on it
+xcheck-broken:
+	@echo "make: four-state check of an RTL copy where $(XCHECK_BAD_RESET) has no reset"
+	rm -rf $(DFT_BUILD)/xcheck_broken
+	mkdir -p $(DFT_BUILD)/xcheck_broken
+	cp $(RTL_FILES) $(DFT_BUILD)/xcheck_broken/
+	sed -i '/^ *$(XCHECK_BAD_RESET) <= 1.b0;$$/d' $(DFT_BUILD)/xcheck_broken/$(XCHECK_BAD_FILE)
+	! cmp -s rtl/$(XCHECK_BAD_FILE) $(DFT_BUILD)/xcheck_broken/$(XCHECK_BAD_FILE)
+	! $(XCHECK_RTL_CMD) tests/xcheck/xcheck_tb.sv $(addprefix $(DFT_BUILD)/xcheck_broken/,$(notdir $(RTL_FILES))) \
+	  $(DFT_MODELS) > $(DFT_BUILD)/xcheck_broken/run.log 2>&1
+	@grep '^xcheck:\|FAIL' $(DFT_BUILD)/xcheck_broken/run.log
+	@grep -q 'xcheck: FAIL' $(DFT_BUILD)/xcheck_broken/run.log
+	@echo "make: the broken copy failed as it must"
+
 # Continuous integration, the README's test command
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh

@@ -1,0 +1,220 @@
+Tabby-PWU design for test
+=========================
+
+Tabby-PWU has full scan. Every flip-flop of the synthesized netlist is
+replaced by its scan twin of the same drive after synthesis, and the scan
+flip-flops are cut into eight chains by location after global placement. The
+clock gates stay in the netlist, and their test input passes the clock during
+shift. The counts below come from the run of ``make scan-check`` on the
+placed database ``build/flow/8_detail.odb`` that is listed under Results.
+
+Scan architecture
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - function
+   * - ``scan_en``
+     - in
+     - 1
+     - selects the scan input of every scan flip-flop and forces every clock
+       gate open
+   * - ``scan_in``
+     - in
+     - 8
+     - serial input of chain ``i`` on bit ``i``, through one input buffer
+   * - ``scan_out``
+     - out
+     - 8
+     - serial output of chain ``i`` on bit ``i``, through one output buffer
+       placed at the last flip-flop
+
+The RTL declares the scan ports and ties ``scan_out`` low. The layout flow
+then makes the scan netlist in two steps:
+
+1. After the netlist is read in, each flip-flop is rebuilt as its scan twin
+   (``sg13g2_dfrbpq_1`` as ``sg13g2_sdfrbpq_1``, and the same for the other
+   drives). ``SCE`` joins ``scan_en`` at once, so that placement builds the
+   enable's buffer tree. ``SCD`` holds the flip-flop's own output until the
+   chains are stitched.
+2. After global placement, the scan flip-flops are sorted by height and cut
+   into eight stripes, so chain 0 lies furthest south. Each chain runs east
+   along the lower half of its stripe and back west along the upper half, so
+   it starts and ends near its pins on the west edge. The flow writes each
+   chain's length and end flip-flops to ``build/flow/7_stitch.chains``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - count
+   * - scan flip-flops (``sg13g2_sdfrbpq_1`` and ``_2``)
+     - 4,056 (4,041 and 15)
+   * - flip-flops or latches without a scan input
+     - 0
+   * - chains
+     - 8
+   * - length of each chain
+     - 507
+   * - clock gates (``sg13g2_slgcp_1``)
+     - 21
+   * - scan flip-flops clocked through a clock gate
+     - 3,838
+   * - buffers and inverters in the ``scan_en`` tree
+     - 798, at most 16 deep
+
+Every ``SCE`` pin, those of the 4,056 scan flip-flops and those of the 21
+clock gates, is driven from ``scan_en`` through buffers and an even number of
+inverters.
+The clock gate ORs ``SCE`` with its enable ahead of its latch, so with
+``scan_en`` high it passes every clock edge. The asynchronous reset pin
+``RESET_B`` of every scan flip-flop is tied high, since the design's reset
+is synchronous.
+
+Shift runs at 25 MHz (40 ns) in the ``shift`` mode of the constraints, with
+``scan_en`` held high.
+
+Checks
+------
+
+You run three checks of your own besides the sign-off command. Each writes
+its output under ``build/dft``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it runs
+     - passes when
+   * - ``make scan-check``
+     - Writes the netlist of the newest of ``build/flow/final/tabby_pwu.odb``
+       and ``build/flow/8_detail.odb``, traces the chains through it and
+       simulates a shift of every chain at 40 ns with ``scan_en`` high
+       (testbench ``tests/scan/scan_tb.sv``).
+     - every chain is traced from ``scan_in[i]`` to ``scan_out[i]`` without
+       a fork or inversion, its length and end flip-flops equal those of the
+       chains file, the eight lengths differ by one at most, and each chain's
+       pattern leaves ``scan_out[i]`` exactly one chain length after it
+       entered
+   * - ``make xcheck``
+     - Runs ``tests/xcheck/xcheck_tb.sv`` in the simulator in four states, on
+       the RTL and on ``build/flow/synth/tabby_pwu.v``, from an unknown
+       state.
+     - no control output is unknown in any cycle from the end of a
+       minimum-length reset, the whole input case is taken and output beats
+       leave
+   * - ``signoff run signoff/tabby_pwu.toml --only gatesim --out build/signoff_gatesim``
+     - The testbench on the synthesized netlist and on the final layout's
+       netlist, from three random starts and from all ones.
+     - every run passes on both netlists
+
+To check another database, give it as ``make scan-check
+SCAN_DATABASE=FILE``. The chains file stays ``build/flow/7_stitch.chains``.
+
+Each own check has a target that runs it on a broken copy and passes only
+when the check fails there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - broken copy
+   * - ``make scan-check-broken``
+     - The placed netlist with the scan input of the middle flip-flop of
+       chain 3 tied low, then a second copy with two flip-flops of chain 5
+       moved to the head of chain 6 (505 and 509 flip-flops).
+   * - ``make xcheck-broken``
+     - The RTL with the reset of ``status_error`` removed. Set
+       ``XCHECK_BAD_RESET`` and ``XCHECK_BAD_FILE`` to remove another
+       register's reset.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+The netlist runs in four states with the kit's cell and SRAM models and
+without their specify blocks, so every flip-flop starts unknown. The
+testbench shifts 64 bits into every chain at once: a walking 1 at a position
+of the chain's own, 24 alternating bits in the chain's own phase, and a
+24-bit word of the chain's own. Bit ``n`` is driven at the falling edge
+before rising edge ``n + 1`` and must be read at ``scan_out[i]`` at falling
+edge ``n + L`` (``L`` is the chain's length). A chain that is one flip-flop
+shorter or longer, cut, inverted or joined to another chain's port fails.
+
+The simulator was chosen over Verilator because it reads the kit's own cell
+models, the clock gate's latch primitive included, and runs in four states,
+so a flip-flop that the chain doesn't reach stays visibly unknown.
+
+Four-state check
+~~~~~~~~~~~~~~~~
+
+The testbench holds ``rst_n`` low for four cycles, the specification's
+minimum, and checks the control outputs at the falling edge after the fourth
+rising edge and at every falling edge after that. It then plays the ``small``
+case with gaps in the input and ``m_axis_tready`` low in about one cycle in
+eight. The input data is unknown in every gap. The control outputs are
+``s_axis_tready``, ``m_axis_tvalid``, ``status_busy`` and ``status_error``,
+and ``m_axis_tuser`` and ``m_axis_tlast`` while ``m_axis_tvalid`` is high.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - ``make scan-check``
+     - ``build/flow/8_detail.odb``
+     - pass, eight chains of 507 traced and shifted, 64 bits each
+   * - ``make scan-check-broken``, chain 3 cut
+     - mutated copy of the same netlist
+     - fails as required, since chain 3 ends after 253 flip-flops, 254
+       flip-flops are on no chain and 25 of 64 bits at ``scan_out[3]`` are
+       wrong
+   * - ``make scan-check-broken``, chains 5 and 6 unbalanced
+     - mutated copy of the same netlist
+     - fails as required, since the traced lengths are 505 and 509 and 12
+       and 18 of 64 bits are wrong
+   * - ``make xcheck``, RTL
+     - RTL
+     - pass, 1,887 input beats taken, 1,331 output beats, 5,785 cycles checked
+   * - ``make xcheck``, netlist
+     - ``build/flow/synth/tabby_pwu.v``
+     - pass, with the same counts
+   * - ``make xcheck-broken``
+     - RTL copy without the reset of ``status_error``
+     - fails as required, since ``status_error`` is unknown in 22 checked
+       cycles, the first in reset
+   * - gate-level simulation
+     - ``build/flow/synth/tabby_pwu.v``
+     - all 12 runs pass from each of the four starts
+   * - gate-level simulation
+     - final layout
+     - fails, since ``build/flow/final/tabby_pwu.def`` does not exist yet, so
+       the check has no final netlist to simulate
+
+Limits
+------
+
+- The shift simulation has no delays. It proves the chains' order, length,
+  polarity and ports, and that every clock gate passes the clock with
+  ``SCE`` high, but not shift timing. Hold on the shift paths is left to the
+  ``shift`` mode of the timing sign-off.
+- Only shift is simulated. Capture with ``scan_en`` low and any test pattern
+  set are not checked here. The function with ``scan_en`` low is covered by
+  the equivalence check.
+- The check has so far run on the placed database alone. After the clock
+  tree and routing, the chains file must still match the final database,
+  because the check compares the two.
+- The chain trace follows only the kit's buffers, delay cells and inverters.
+  Any other cell on a scan path is reported as a broken chain.
+- The four-state check plays one case with one fixed pattern of gaps and
+  stalls. In RTL an unknown ``if`` condition takes the else branch, as
+  Verilog defines, which can hide an unknown value, so the netlist run is the
+  stronger of the two. The netlist checked is the synthesized one, before
+  scan insertion.
