@@ -36,6 +36,12 @@ step flow make THREADS="$threads" ci-flow
 # Hold the placed design to the floorplan and scan targets
 step floorplan make THREADS="$threads" check-floorplan
 
+# Shift a pattern through every scan chain of the placed layout
+step scan make THREADS="$threads" scan-check
+
+# Look for unknown control outputs after reset, on the RTL and the synthesized netlist
+step xcheck make THREADS="$threads" xcheck
+
 # Run sign-off's early checks on the placed layout
 step early make THREADS="$threads" early
 
