@@ -92,13 +92,20 @@ plus twice the half fan angle.
    * - ``tilt``
      - 36 x 12. The filter line runs from exactly -2.0 rows to exactly
        +2.0 rows for two views. A packet at +3.5 rows with another table and
-       a packet one step past +2.0 rows at the last group are rejected, and
-       three views then use the first table. A last packet at exactly +2.0
-       rows with no slope is followed by one view.
+       a packet one step past +2.0 rows at the last group are rejected. Five
+       arming packets with fewer rows and groups, other gain, geometry, step
+       and table are rejected next: one step past +2.0 rows and one step
+       past -2.0 rows at group 0 with the last group inside, one step past
+       -2.0 rows at the last group, -2.5 rows at group 0, and 128 groups
+       whose end at +7.94 rows would wrap to -1/16 row in 20 bits. Three
+       views then use the first configuration and table. A last packet at
+       exactly +2.0 rows with no slope is followed by one view.
    * - ``short``
      - 64 x 128. A view of 100 rows ended by a packet, a view of 100 rows ended
        by a full view, a row with an early ``tlast``, a row without ``tlast``
-       followed by extra beats, a view cut in row 50 by the next view, an
+       followed by extra beats, a view of 41 rows ended between rows by the
+       next view (its last row is global row 624, in ring slot 0), a view
+       cut in row 50 by the next view, an
        arming packet after row 50 followed by the old view's remaining rows
        and a full view, and a view with one row too many.
    * - ``small``
@@ -118,9 +125,20 @@ plus twice the half fan angle.
    * - ``packets``
      - 32 x 4. Stray beats before the first packet, a view before any arming
        packet, a packet ended by ``tlast`` before its tilt beat, a packet cut
-       by the first beat of a view, configuration beats inside a view, a
-       packet whose geometry words end early, and a packet without ``tlast``
-       followed by stray configuration beats.
+       by the first beat of a view (both cut packets have fewer rows and
+       groups), configuration beats inside a view, geometry words ended by
+       ``tlast``, geometry words cut by the first beat of a view, by the
+       first beat of a packet and by a sample beat (which must not be
+       written as word 12), and a packet without ``tlast`` followed by stray
+       configuration beats.
+   * - ``preload``
+     - 24 x 3. Before any arming packet, a packet with a table, a packet
+       whose geometry words a view cuts after word 6, and a packet without a
+       table, each followed by a view that is discarded. An arming packet
+       without a table then starts three views on the rising ramp of the
+       Parker weight, which use the preloaded words. A packet of one beat
+       with other sizes is rejected and is the only error that the final
+       ``status_error`` shows.
    * - ``random_1``
      - Five random configurations, each with three to five views. Sizes,
        tilt, gain, geometry and the arm and table flags are random.

@@ -45,7 +45,8 @@ takes about 15 seconds, and all runs together take about 2 seconds.
      - meaning
      - default
    * - ``+test=NAME``
-     - ``workload``, ``tilt``, ``reset``, or case names joined by ``+``
+     - ``workload``, ``tilt``, ``reset``, ``packets`` (the ``packets`` and
+       ``preload`` cases), or case names joined by ``+``
      - ``workload``
    * - ``+seed=N``
      - seed of the random stalls, gaps and reset instants
@@ -87,7 +88,9 @@ Runs
        gaps.
      - S1, S3, R7 (function of the stall enable only)
    * - ``+test=tilt``
-     - The ``tilt`` case under light stalls, a reset, then one 512 x 128 view
+     - The ``tilt`` case under light stalls (the tilt check at both ends of
+       the line and on both sides, and rejected packets of other sizes), a
+       reset, then one 512 x 128 view
        whose filter line runs from -2.0 rows at group 0 to exactly +2.0 rows at
        group 127, at full rate. That view has unity weights, so the bench
        computes its expected output from the interpolation alone, and its
@@ -104,7 +107,9 @@ Runs
      - The ``unity`` case under light stalls.
      - R6
    * - ``+test=packets +seed=1``
-     - The ``packets`` case under random stalls.
+     - The ``packets`` case, a reset, then the ``preload`` case, both under
+       random stalls. The two cases are split so that the final
+       ``status_error`` of ``preload`` shows the one error that it raises.
      - packet outcomes
    * - ``+test=reset +seed=1``, ``+seed=2``
      - 52 resets, all but one of the minimum length (see Reset runs).
@@ -112,6 +117,9 @@ Runs
    * - ``+test=random_1+random_2 +seed=1``
      - Both random cases under random stalls, with a reset between them.
      - random scans
+
+Every run that plays cases by name starts with 40 idle cycles after its
+first reset, with ``m_axis_tready`` high and no input beat offered.
 
 R7 is a timing finding. The bench only shows that the block holds every beat
 correctly when ``m_axis_tready`` changes in every cycle. The reach of
@@ -147,6 +155,10 @@ Every run makes these checks.
      - ``unknown``
    * - some transfer at least every 20,000 cycles while work is left
      - ``watchdog``
+   * - in the idle cycles after the first reset of a run that plays cases
+       by name, ``status_busy``, ``status_error`` and ``m_axis_tvalid`` low,
+       and ``s_axis_tready`` high at the end
+     - ``idle after reset``
 
 The input driver follows AXI4-Stream and holds each beat until the block takes
 it. All decisions are made at the falling edge of ``clk``. Because
@@ -238,3 +250,33 @@ Limits of the bench
 - The bench compares with the reference model, so a fault that the model
   shares is not found, except in the tilt-limit view that the bench computes
   itself.
+- A packet outcome whose only effect is ``status_error`` is seen only where
+  it is the sole error of its case. The ``preload`` case holds one such
+  outcome (a packet of one beat). The errors of the other cut packets are
+  hidden by earlier errors of their cases, so the bench checks only their
+  effect on the output.
+
+Known survivors
+---------------
+
+These mutants that the mutant check draws change nothing that you can see at
+the ports, so no test can catch them.
+
+The geometry table with its read enable held high during writes reads the
+written word back on ``A_DOUT``. The Parker unit is the only reader of
+``A_DOUT``, and it captures the data only in the cycle after a read that it
+issued itself. The table is written only while the Parker unit is idle, so
+the word read back is never used.
+
+Bit 19 of a lane's ``vsq + 65536`` stuck at 0 changes no value. ``vsq`` is
+``(v16 * v16 + 2048) >> 12`` with ``|v16|`` at most 32,768, so it is at most
+262,144, and the sum is at most 327,680, below 2^19.
+
+The Parker unit's pending-request flag that never takes a pass request
+changes no output. The packet unit raises a pass request only while the
+Parker unit is idle, and it holds the request until a cycle with
+``advance`` high, in which the pass starts. Without the flag, the Parker
+unit reports busy one cycle later after a stall, and the packet unit still
+ends its wait for the pass in the same cycle. For the same reason, the
+arm bit that the flag keeps is never used. This is a reading of the design,
+not a proof.

@@ -236,6 +236,30 @@ def case_tilt(directory):
     # Rejected at 3.5 rows and one step over 2.0 rows
     beats += packet(other, 1, 1.5, rows_q17(3.5), 0)
     beats += packet(other, 0, 1.5, 1, 1 << 15)
+
+    # Rejected with other sizes, gain, geometry and step
+    # Each line is past 2.0 rows at one end only. The sizes stay below the view's, so that a register
+    # that took a rejected field would cut the next views short. The end of the 128-group line would
+    # wrap to -1/16 row in a 20-bit sum.
+    wide = Geometry(source_distance=90.0, column_pitch=1.0, row_pitch=1.0,
+                    columns=20, rows=7, centre_column=3.0)
+    reject_cases = [
+        (5, 7, 1, wide, (1 << 18) + 1, -(1 << 15)),
+        (9, 5, 1, wide, -1, -(1 << 15)),
+        (5, 3, 0, other, -(1 << 18) - 1, 1 << 16),
+        (128, 11, 1, other, 0, 1 << 13),
+        (4, 2, 1, wide, rows_q17(-2.5), 1 << 15),
+    ]
+    for groups_rejected, rows_rejected, gain, geometry, tilt_offset, tilt_slope in reject_cases:
+        table = None
+        if groups_rejected <= geometry.columns // 4:
+            table = [word ^ 0x0F0F0F0F for word in geometry.table()]
+        beats += config_packet(groups_rejected, rows_rejected, arm=1, gain=gain,
+                               beta0=angle(2.2), beta_step=angle(0.07),
+                               scan_end=geometry.scan_end - 300, u0=geometry.u0,
+                               u_step=geometry.u_step, v0=geometry.v0 ^ 0x5000,
+                               v_step=geometry.v_step * 3, tilt_offset=tilt_offset,
+                               tilt_slope=tilt_slope, table=table)
     for _ in range(3):
         beats += view_beats(random_rows(generator, rows, columns))
 
@@ -275,6 +299,10 @@ def case_short(directory):
             beats += row_beats(extra)
         else:
             beats += row_beats(row, first=(i == 0))
+
+    # View ended between rows 40 and 41 by the next view
+    # Its last row is global row 624, a multiple of eight, so the last-row flag goes to ring slot 0.
+    beats += view_beats(random_rows(generator, 41, columns))
 
     # View cut in row 50 by the next view
     data = random_rows(generator, 51, columns)
@@ -385,12 +413,18 @@ def case_packets(directory):
     beats += view()
 
     # Packet cut by tlast on beat 2
-    cut = geometry_packet(second, arm=1, beta0=2.0, tilt=(-1.0, 1.0))[:3]
+    # The cut packets have fewer groups and rows, so that a register that took their fields would cut
+    # the next view short.
+    cut = config_packet(2, 3, arm=1, gain=1, beta0=angle(2.0), beta_step=angle(0.5),
+                        scan_end=second.scan_end, u0=second.u0, u_step=second.u_step)[:3]
     cut[-1] = cut[-1][:2] + (1,)
     beats += cut + view()
 
     # Packet cut by the first beat of a view
-    beats += geometry_packet(second, arm=1, beta0=2.0)[:4] + view()
+    cut = config_packet(6, 2, arm=1, gain=1, beta0=angle(2.0), beta_step=angle(0.5),
+                        scan_end=second.scan_end - 500, u0=second.u0, u_step=second.u_step,
+                        v0=second.v0, v_step=second.v_step)[:4]
+    beats += cut + view()
 
     # Configuration beats inside a view
     data = view()
@@ -403,12 +437,65 @@ def case_packets(directory):
     packet[-1] = packet[-1][:2] + (1,)
     beats += packet + view()
 
+    # Geometry words cut by the first beat of a view after word 5
+    packet = geometry_packet(first, arm=0, beta0=3.0, beta_step=0.12, tilt=(0.5, -1.0))
+    beats += packet[:5 + 6] + view()
+
+    # Geometry words cut by the first beat of a packet after word 2
+    packet = geometry_packet(second, arm=0, tilt=(-0.5, 1.0))
+    beats += packet[:5 + 3]
+    beats += geometry_packet(first, arm=0, beta_step=0.15, tilt=(1.0, 0.25), table=False)
+    beats += view()
+
+    # Geometry words cut by a sample beat after word 11
+    # The stray beat is discarded, so word 12 keeps its old reciprocals. Written as a word, its zeros
+    # would give column 12 a zero weight.
+    packet = geometry_packet(second, arm=0, tilt=(1.0, -1.0))
+    beats += packet[:5 + 12] + [beat(0, last=1)] + view()
+
     # Packet without tlast, then stray configuration beats
     packet = geometry_packet(first, arm=0, beta0=3.0, beta_step=0.2, table=False)
     packet[-1] = packet[-1][:2] + (0,)
     beats += packet + [beat(0x6666, config=1), beat(0x7777, config=1, last=1)]
     beats += view()
     write_case(directory, "packets", beats, "32 x 4, packets cut short")
+
+
+def case_preload(directory):
+    generator = random.Random(1009)
+    columns, rows = 24, 3
+    geometry = Geometry(source_distance=100.0, column_pitch=1.5, row_pitch=1.5,
+                        columns=columns, rows=rows)
+    other = Geometry(source_distance=70.0, column_pitch=1.5, row_pitch=1.5,
+                     columns=columns, rows=rows, centre_column=4.0)
+
+    def view():
+        return view_beats(random_rows(generator, rows, columns))
+
+    # Table loaded before any scan is armed
+    beats = geometry_packet(geometry, arm=0, beta0=1.0, tilt=(0.5, -0.5))
+    beats += view()
+
+    # Geometry words cut by a view while no scan is armed
+    beats += geometry_packet(other, arm=0, tilt=(-0.5, 0.5))[:5 + 7] + view()
+
+    # Registers without a table, still not armed
+    beats += geometry_packet(other, arm=0, gain=1, tilt=(1.0, 1.0), table=False)
+    beats += view()
+
+    # Arming packet without a table
+    # The views start on the rising ramp, so every column's weight depends on its preloaded word. The
+    # arming packet clears the error of the cut packet.
+    beats += geometry_packet(geometry, arm=1, beta0=0.05, beta_step=0.08, tilt=(-0.25, 0.75),
+                             table=False)
+    for _ in range(3):
+        beats += view()
+
+    # One-beat packet with other sizes, the only error left
+    control = 1 | (1 << 1) | (1 << 8) | (0 << 16)
+    beats += [beat(control, config=1, first=1, last=1)]
+    beats += view()
+    write_case(directory, "preload", beats, "24 x 3, packets before arming, one-beat packet")
 
 
 def random_tilt(generator, groups):
@@ -508,6 +595,7 @@ def main():
     case_unity(directory)
     case_reset(directory)
     case_packets(directory)
+    case_preload(directory)
     case_random_physical(directory, "random_1", 2001, 5, 1400)
     case_random_raw(directory, "random_2", 2002, 5, 1400)
 

@@ -110,6 +110,16 @@ class Arithmetic(unittest.TestCase):
         self.assertFalse(model.tilt_accepted((1 << 18) + 1, 0, 1))
         self.assertTrue(model.tilt_accepted(0, -(1 << 19), 1))
 
+    def test_tilt_check_at_group_zero(self):
+        # Past 2.0 rows at group 0 only, on either side
+        self.assertFalse(model.tilt_accepted((1 << 18) + 1, -(1 << 15), 5))
+        self.assertFalse(model.tilt_accepted(-(1 << 18) - 1, 1 << 16, 5))
+        self.assertTrue(model.tilt_accepted(1 << 18, -(1 << 15), 5))
+
+    def test_tilt_check_without_overflow(self):
+        # 127 * 8192 is 7.94 rows, and -1/16 row once wrapped to 20 bits
+        self.assertFalse(model.tilt_accepted(0, 1 << 13, 128))
+
 
 class Framing(unittest.TestCase):
 
@@ -201,6 +211,31 @@ class Framing(unittest.TestCase):
         beats += small_packet(table=flat_table(8, ra=0))[:3] + constant_view(0x100)
         instance = run_model(beats)
         self.assertEqual(instance.output[0][0], 0x0100010001000100)
+        self.assertEqual(instance.status_error, 1)
+
+    def test_geometry_cut_by_sample_beat(self):
+        beats = small_packet(table=flat_table(8))
+        cut = small_packet(arm=0, table=flat_table(8, ra=0x0800))[:5 + 3]
+        beats += cut + row_beats([0] * 8, tlast=True) + constant_view(0x100)
+        instance = run_model(beats)
+        self.assertEqual(instance.table[:8], flat_table(3, ra=0x0800) + flat_table(5))
+        self.assertEqual(len(instance.output), 6)
+        self.assertEqual(instance.status_error, 1)
+
+    def test_table_loaded_before_arming(self):
+        beats = small_packet(arm=0, table=flat_table(8, ra=0x0800)) + constant_view(3)
+        beats += small_packet(arm=1, beta0=0x20000) + constant_view(0x1000)
+        instance = run_model(beats)
+        self.assertEqual(len(instance.output), 6)
+        self.assertLess(instance.output[0][0] & 0xFFFF, 0x1000)
+        self.assertEqual(instance.status_error, 0)
+
+    def test_one_beat_packet_rejected(self):
+        beats = small_packet(table=flat_table(8)) + constant_view(3)
+        beats += [(0x0000_0103, 3, 1)] + constant_view(3)
+        instance = run_model(beats)
+        self.assertEqual(len(instance.output), 12)
+        self.assertEqual(instance.registers.groups, 2)
         self.assertEqual(instance.status_error, 1)
 
 

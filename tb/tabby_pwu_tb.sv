@@ -752,6 +752,28 @@ module tabby_pwu_tb;
     repeat (3) tick();
   endtask
 
+  // Idle after a reset
+  // No input is offered, so no view, packet or Parker pass is in progress: status_busy, status_error and
+  // m_axis_tvalid stay low, and s_axis_tready must have risen by the end.
+  task automatic idle_after_reset(int cycles);
+    int saved_profile;
+    saved_profile = ready_profile;
+    ready_profile = STEADY;
+    $display("[%0d] idle for %0d cycles after reset %0d", cycle, cycles, reset_count);
+    for (int i = 0; i < cycles; i++) begin
+      tick();
+      if (status_busy !== 1'b0 || status_error !== 1'b0 || m_axis_tvalid !== 1'b0) begin
+        report_error($sformatf("idle after reset %0d: status_busy %b status_error %b m_axis_tvalid %b, not all low",
+                               reset_count, status_busy, status_error, m_axis_tvalid));
+      end
+    end
+    if (s_axis_tready !== 1'b1) begin
+      report_error($sformatf("idle after reset %0d: s_axis_tready %b after %0d cycles", reset_count, s_axis_tready,
+                             cycles));
+    end
+    ready_profile = saved_profile;
+  endtask
+
   // Run: workload
   // Covers R1 (view 0 at full rate after an arming packet, over distinct stale weights that a
   // preceding 512-column scan leaves in both halves of the weight buffer) and the throughput targets.
@@ -856,8 +878,12 @@ module tabby_pwu_tb;
 
         // Play after a reset
         load_case(FIRST, name);
-        if (count == 0) start_run(FIRST);
-        else apply_reset(4, 1'b0, FIRST);
+        if (count == 0) begin
+          start_run(FIRST);
+          idle_after_reset(40);
+        end else begin
+          apply_reset(4, 1'b0, FIRST);
+        end
         play(FIRST);
         count++;
       end
@@ -989,6 +1015,8 @@ module tabby_pwu_tb;
       "tilt": run_tilt();
       // reset: R2, R3, reset rules at the ports
       "reset": run_reset();
+      // packets: packet outcomes, split so that each case's final status_error means something
+      "packets": run_cases("packets+preload");
       // other names: cases from the vector set, joined by '+'
       default: run_cases(test_name);
     endcase
