@@ -5,6 +5,7 @@ BUILD ?= build/flow
 SDC ?= constraints/tabby_pwu.sdc
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 NETLIST = $(BUILD)/synth/tabby_pwu.v
+FINAL = $(BUILD)/final
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -21,7 +22,7 @@ GEOMETRY_LIB = $(call kit_view,RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.l
 FLOW_ENV = FLOW_BUILD=$(BUILD) FLOW_SDC=$(SDC) FLOW_NETLIST=$(NETLIST)
 FLOW_COMMON = flow/load.tcl tools/tools.mk $(SDC)
 
-.PHONY: synth floorplan place early ci-flow equiv check-floorplan image pin-orders clean-flow ci FORCE
+.PHONY: synth floorplan place clock global-route route final gds image-routed signoff signoff-checks early ci-flow equiv check-floorplan image pin-orders clean-flow ci FORCE
 .DELETE_ON_ERROR:
 
 # Content stamps
@@ -65,6 +66,18 @@ $(BUILD)/8_detail.sha: flow/detail_place.tcl $(FLOW_COMMON) $(BUILD)/7_stitch.od
 	$(call stamp)
 $(BUILD)/9_reports.sha: flow/place_reports.tcl $(FLOW_COMMON) $(BUILD)/8_detail.odb FORCE
 	$(call stamp)
+$(BUILD)/10_clock_tree.sha: flow/clock_tree.tcl $(FLOW_COMMON) $(BUILD)/8_detail.odb FORCE
+	$(call stamp)
+$(BUILD)/11_clock_reports.sha: flow/clock_reports.tcl $(FLOW_COMMON) $(BUILD)/10_clock_tree.odb FORCE
+	$(call stamp)
+$(BUILD)/12_global_route.sha: flow/global_route.tcl $(FLOW_COMMON) $(BUILD)/10_clock_tree.odb FORCE
+	$(call stamp)
+$(BUILD)/13_detail_route.sha: flow/detail_route.tcl $(FLOW_COMMON) $(BUILD)/12_global_route.odb FORCE
+	$(call stamp)
+$(BUILD)/14_eco.sha: flow/eco.tcl $(FLOW_COMMON) $(BUILD)/13_detail_route.odb FORCE
+	$(call stamp)
+$(BUILD)/15_final.sha: flow/final.tcl flow/clock_reports.tcl $(FLOW_COMMON) $(BUILD)/14_eco.odb FORCE
+	$(call stamp)
 
 # Run one stage script on its stamp
 define run_stage
@@ -90,11 +103,36 @@ $(BUILD)/8_detail.odb: $(BUILD)/8_detail.sha
 	$(call run_stage,8_detail,detail_place)
 $(BUILD)/reports/place_summary.rpt: $(BUILD)/9_reports.sha
 	$(call run_stage,9_reports,place_reports)
+$(BUILD)/10_clock_tree.odb: $(BUILD)/10_clock_tree.sha
+	$(call run_stage,10_clock_tree,clock_tree)
+$(BUILD)/reports/10_clock_tree_clock.rpt: $(BUILD)/11_clock_reports.sha
+	$(call run_stage,11_clock_reports,clock_reports)
+$(BUILD)/12_global_route.odb: $(BUILD)/12_global_route.sha
+	$(call run_stage,12_global_route,global_route)
+$(BUILD)/13_detail_route.odb: $(BUILD)/13_detail_route.sha
+	$(call run_stage,13_detail_route,detail_route)
+$(BUILD)/14_eco.odb: $(BUILD)/14_eco.sha
+	$(call run_stage,14_eco,eco)
+
+# Final views: DEF, database and netlist for sign-off, and the routed reports
+$(FINAL)/tabby_pwu.def: $(BUILD)/15_final.sha
+	$(call run_stage,15_final,final)
+	$(FLOW_ENV) FLOW_REPORT_STAGE=15_final FLOW_PARASITICS=extracted $(PNR_CMD) flow/clock_reports.tcl > $(BUILD)/15_clock_reports.log 2>&1 || { tail -20 $(BUILD)/15_clock_reports.log; exit 1; }
 
 floorplan: $(BUILD)/5_grid.odb
 
 place: $(BUILD)/reports/place_summary.rpt
 	@cat $<
+
+# Clock tree with its latency, skew and enable reach reports
+clock: $(BUILD)/reports/10_clock_tree_clock.rpt
+	@head -20 $<
+	@tail -1 $(BUILD)/reports/10_clock_tree_advance_reach.rpt
+
+# Routing through the final views
+global-route: $(BUILD)/12_global_route.odb
+route: $(BUILD)/13_detail_route.odb
+final: $(FINAL)/tabby_pwu.def
 
 # Sign-off's early checks on the placed layout
 early: $(BUILD)/8_detail.odb
@@ -130,6 +168,31 @@ equiv: $(BUILD)/6_global.odb
 	cd $$(realpath $(BUILD)/equiv) && $(EQUIV_CMD) > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	@tail -1 $(BUILD)/equiv/run.log | cut -c1-160
 
+# GDS of the routed layout
+# The DEF's cells and macros take their drawings from the platform's cell GDS and the kit's SRAM GDS.
+KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+macro_lef = $(firstword $(wildcard $(PLATFORM)/lef/$(1).lef $(KIT_SRAM)/lef/$(1).lef))
+GDS_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(call macro_lef,$(macro)))
+GDS_CELLS = $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_SRAM)/gds/$(macro).gds)
+
+gds: $(FINAL)/tabby_pwu.gds
+
+$(FINAL)/tabby_pwu.gds: $(FINAL)/tabby_pwu.def scripts/merge_gds.py
+	@echo "make: GDS merge"
+	klayout -zz -r scripts/merge_gds.py -rd def=$(FINAL)/tabby_pwu.def -rd out=$@ -rd top=tabby_pwu \
+	  -rd map=$(PLATFORM)/sg13g2.map -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" > $(BUILD)/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/gds.log; exit 1; }
+	@grep '^merge_gds: wrote' $(BUILD)/gds.log
+
+# Picture of the routed layout
+image-routed: doc/images/tabby_pwu_routed.png
+
+doc/images/tabby_pwu_routed.png: $(FINAL)/tabby_pwu.def scripts/layout_image.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL)/tabby_pwu.def LAYOUT_IMAGE=$(abspath $@) openroad -exit scripts/layout_image.tcl
+
 # Picture of the placed layout
 image: doc/images/tabby_pwu_placed.png
 
@@ -145,8 +208,23 @@ pin-orders: $(BUILD)/4_pins.odb
 clean-flow:
 	rm -rf $(BUILD)
 
+# Sign-off from a clean build
+# Every stage is rebuilt from the RTL to the GDS, then the sign-off command runs every check in both modes
+# at every corner, and then the project's own checks, which run whatever the verdict. The target fails
+# when either fails; the verdict is in build/signoff/tabby_pwu/report.json.
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) gds image-routed clock
+	signoff run signoff/tabby_pwu.toml -j $(THREADS); verdict=$$?; $(MAKE) signoff-checks && exit $$verdict
+
+# Project checks that sign-off does not make
+# The floorplan and scan targets on the placed layout, the shift through every chain of the final and the
+# placed database, and the four-state check of the RTL and the netlist. Further checks join this list.
+SIGNOFF_CHECKS = check-floorplan scan-check xcheck
+signoff-checks: $(SIGNOFF_CHECKS)
+
 # Targets of other parts of the project
-# sim, model, signoff
+# sim, model
 
 # Design-for-test checks
 # scan-check shifts a pattern through every chain of the newest placed or final database, and
@@ -223,3 +301,47 @@ xcheck-broken:
 # Continuous integration, the README's test command
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
+
+# Hand-off views
+# make views writes the views of the final layout that the top and both neighbours read into build/views,
+# then reads every view back. Each timing view and its parasitics come from a session of one corner.
+VIEWS = build/views
+VIEW_CORNERS = slow typ fast
+VIEW_ENV = $(FLOW_ENV) VIEWS_DIR=$(VIEWS)
+VIEW_FILES = $(addprefix $(VIEWS)/,tabby_pwu.gds tabby_pwu.lef tabby_pwu.v tabby_pwu.sdc north.order south.order) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tabby_pwu_$(corner).lib $(VIEWS)/tabby_pwu_$(corner).spef)
+
+.PHONY: views views-check
+
+views: $(VIEW_FILES)
+	$(MAKE) views-check
+
+# Copy the merged GDS
+$(VIEWS)/tabby_pwu.gds: $(FINAL)/tabby_pwu.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# Abstract, netlist, constraints and the views' copy of the constraints without port drivers
+$(VIEWS)/tabby_pwu.lef $(VIEWS)/tabby_pwu.v $(VIEWS)/tabby_pwu.sdc $(VIEWS)/tabby_pwu_views.sdc &: flow/views_abstract.tcl $(SDC) $(FINAL)/tabby_pwu.def
+	@mkdir -p $(VIEWS)
+	@echo "make: abstract, netlist and constraints views"
+	$(VIEW_ENV) $(PNR_CMD) flow/views_abstract.tcl > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+
+# Timing model and parasitics of one corner
+$(VIEWS)/tabby_pwu_%.lib $(VIEWS)/tabby_pwu_%.spef: flow/views_timing.tcl $(VIEWS)/tabby_pwu_views.sdc $(FINAL)/tabby_pwu.def
+	@echo "make: timing views of the $* corner"
+	$(VIEW_ENV) VIEW_CORNER=$* $(PNR_CMD) flow/views_timing.tcl > $(VIEWS)/timing_$*.log 2>&1 || { tail -20 $(VIEWS)/timing_$*.log; exit 1; }
+	@grep '^views_timing: wrote' $(VIEWS)/timing_$*.log
+
+# Copy a pin order file, which must equal the one that pin placement wrote
+$(VIEWS)/%.order: views/%.order $(BUILD)/4_pins.odb
+	@mkdir -p $(VIEWS)
+	@cmp -s $< $(BUILD)/pins/$*.order || { echo "make: $< differs from $(BUILD)/pins/$*.order, run make pin-orders"; exit 1; }
+	cp $< $@
+
+# Read every view back in a fresh session
+views-check:
+	@echo "make: reading back the views"
+	@cmp -s $(VIEWS)/tabby_pwu.gds $(FINAL)/tabby_pwu.gds || { echo "make: $(VIEWS)/tabby_pwu.gds differs from the final GDS"; exit 1; }
+	$(VIEW_ENV) $(PNR_CMD) flow/views_check.tcl > $(VIEWS)/check.log 2>&1 || { grep -h '^views_check:\|ERROR' $(VIEWS)/check.log; exit 1; }
+	@grep '^views_check:' $(VIEWS)/check.log
