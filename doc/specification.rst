@@ -528,7 +528,8 @@ arrive from the same x range. The macros are flush with the north and south
 core edges. They block Metal1 to Metal4, so signals cross a macro row only in
 the channels. The west edge carries ``clk``, ``rst_n``, scan and status pins.
 
-Signals route on Metal1 to Metal5. The power grid uses Metal1 rails, Metal5
+Signals route on Metal1 to Metal5, with Metal1 left to the cell pins and rails, so the
+router lays wires on Metal2 to Metal5. The power grid uses Metal1 rails, Metal5
 straps (also across the macros' Metal4 supply pins) and TopMetal1 straps, which
 are the block's supply pins. TopMetal2 stays empty for the top. Static drop is
 at most 3% per rail.
@@ -592,3 +593,28 @@ by ``advance`` or by the region's reset, with ``scan_en`` on the test input.
 Scan uses eight chains balanced to within one flip-flop and stitched by
 location after global placement. ``scan_in`` and ``scan_out`` are declared in
 the RTL, with the outputs tied low there.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit bf62d56, the last commit that changed ``rtl/``.
+Its outline, sized for 52% starting utilisation (51.82% in run place_02), is
+now fixed in the floorplan script and held by the sign-off configuration's
+goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - size
+     - area
+   * - die
+     - 3,432.24 x 858.06 um
+     - 2,945,076 um2
+   * - core
+     - 3,423.36 x 850.50 um (225 rows of 7,132 sites)
+     - 2,911,568 um2
+
+From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test, and a netlist that no longer fits the outline stops the flow.
+

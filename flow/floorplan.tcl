@@ -55,22 +55,18 @@ set margin_x [expr {9 * $site_width}]
 set margin_y $row_height
 set halo 10.0
 
-# Choose the row count closest to the utilization
-set best {}
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set rows_guess [expr {int(sqrt($core_target / $aspect) / $row_height)}]
-for {set rows [expr {$rows_guess - 10}]} {$rows <= $rows_guess + 10} {incr rows} {
-  set core_height [expr {$rows * $row_height}]
-  set die_height [expr {$core_height + 2 * $margin_y}]
-  set die_width [expr {$aspect * $die_height}]
-  set sites [expr {int(($die_width - 2 * $margin_x) / $site_width)}]
-  set core_width [expr {$sites * $site_width}]
-  set ratio [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-  if {$best eq "" || abs($ratio - $utilization) < abs([lindex $best 0] - $utilization)} {
-    set best [list $ratio $rows $sites $die_width $die_height]
-  }
+# Frozen outline
+# The outline was sized for 52% at RTL freeze and never grows: 225 rows of 7,132 sites, a die of
+# 3,432.24 x 858.06 um. A netlist that no longer fits stops the flow instead of moving the outline.
+set rows 225
+set sites 7132
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set die_width [expr {$aspect * $die_height}]
+set ratio [expr {($cell_area + $macro_area) / ($sites * $site_width * $core_height)}]
+if {$ratio > $utilization + 0.01} {
+  error [format "floorplan: utilization %.2f%% exceeds the frozen outline's 52%% by more than one point" [expr {100 * $ratio}]]
 }
-lassign $best ratio rows sites die_width die_height
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$core_x0 + $sites * $site_width}]

@@ -48,3 +48,12 @@ input_ns = [0.0, 3.3]
 output_ns = [0.0, 3.3]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# Outline frozen at RTL freeze
+[[goal]]
+figure = "die_width_um"
+max = 3432.24
+
+[[goal]]
+figure = "die_height_um"
+max = 858.06

@@ -5,62 +5,82 @@ reconstruction ASIC. It takes detector rows of up to 512 columns from the correc
 resamples each output row along a tilted filter line, weights every sample by its cosine and
 Parker weights, and streams the result to the ramp filter, four 16-bit samples a cycle. It is
 hardened flat as `tabby_pwu` in IHP SG13G2 at 120 MHz, with about 32,000 cells and seven SRAM
-macros in a fixed 4:1 strip.
+macros in a fixed 4:1 strip of 3,432.24 x 858.06 um.
 
-![Placed layout](doc/images/tabby_pwu_placed.png)
+![Routed layout](doc/images/tabby_pwu_routed.png)
 
-The picture is the detailed placement of run place_02 at commit f94c112: the ring macros
-above and below the centre band, the weight buffers at the north-west and north-east corners,
-and the geometry table at the south-west corner.
+The picture is the routed layout of record Sign-off 01 (commit d698bb1): ring macros above and
+below the centre band, the weight buffers at the north-west and north-east corners, the
+geometry table at the south-west corner, the sample input in the north channel and the output
+in the south channel.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the flow through detailed
-placement are complete at full size. The clock tree, routing, GDS and the whole sign-off run
-are the next work, and every open item stands in `signoff/pending`.
+**Signed off.** `make signoff` rebuilt every stage from an empty build folder at commit d698bb1
+and the sign-off command gave SIGNOFF PASS, followed by the project's own floorplan, scan shift
+and four-state checks, all passing. The RTL is frozen at commit bf62d56 (see the specification,
+section RTL freeze). The layout of the freeze commit is byte-identical to the signed-off one.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, sustained workload | at least 3.9 samples a cycle | 3.9677 | bench `test=workload`, 87c8c64 |
-| slowest 512 x 128 view | at most 16,800 cycles | 16,784 | bench `test=workload`, 87c8c64 |
-| ring read address to output register | at most 9 cycles | 7, asserted in every bench run | bench, 87c8c64 |
-| stall rule (registered ready stops every register, gate and SRAM enable) | every cycle | asserted in every bench run, no failure | bench, 87c8c64 |
-| setup at slow with OCV, placed | no negative slack | +0.842 ns (ideal clocks) | place_02, f94c112 |
-| setup and hold after routing, slow and fast | no negative slack | not run yet | |
+| setup at slow, OCV, extracted | no negative slack | +0.771 ns (func), TNS 0 | Sign-off 01, d698bb1 |
+| hold at slow and fast | no negative slack | +0.242 ns slow, +0.086 ns fast | Sign-off 01, d698bb1 |
+| shift mode, 40 ns | no negative slack | setup +18.11 ns, hold +0.086 ns | Sign-off 01, d698bb1 |
 | starting utilization | 52% | 51.82% | place_02, f94c112 |
-| scan chains | eight, balanced | 8 x 507 flip-flops | place_02, f94c112 |
-| static IR drop per rail | at most 3% | not run yet | |
+| outline | never grows | die 3,432.24 x 858.06 um, core 3,423.36 x 850.50 um | Sign-off 01, d698bb1 |
+| stall rule (registered ready stops every register, gate and SRAM enable) | following cycle | asserted in every bench run, no failure | sign-off bench, d698bb1 |
+| ring read address to output register | at most 9 cycles | 7, asserted in every bench run | sign-off bench, d698bb1 |
+| throughput, sustained workload | at least 3.9 samples a cycle | 3.9677 | sign-off bench `test=workload`, d698bb1 |
+| slowest 512 x 128 view | at most 16,800 cycles | 16,784 | sign-off bench `test=workload`, d698bb1 |
+| scan chains | eight, balanced | 8 x 507 flip-flops, each shifted through | scan check, d698bb1 |
+| static IR drop per rail | at most 3% | 0.10% (1.24 mV) | Sign-off 01, d698bb1 |
+| power, sustained workload | none | 72.1 mW | Sign-off 01, d698bb1 |
 | cells | about 31,000 | 32,065 synthesized | place_02, f94c112 |
-| mutants | sign-off bars | passed, 5 survivors listed in the testbench guide | signoff mutants, 87c8c64 |
-| coverage | 90% lines and branches | passed | signoff coverage, 87c8c64 |
+| coverage | 90% lines and branches | 99.76% and 99.76% | sign-off coverage, f2f9b9f |
+| mutants | sign-off bars | 28 of 30 and 20 of 20 caught | sign-off mutants, f2f9b9f |
+
+Open items and notes:
+
+- `signoff/pending` holds one project row: the locked limits plan 62,000 cells, twice the
+  requirements' figure of about 31,000.
+- Two mutants survive that no port can show. The testbench guide gives the reason for each.
+- DRC ran without the density rules, which the configuration does not ask for. The SRAMs are the
+  kit's black boxes in DRC and LVS.
+- The SRAM timing comes from the kit's Liberty views. The bench's figures come from zero-delay
+  SRAM models.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, sign-off's lock, design, bench, mutant and coverage checks, the flow through global placement with its equivalence proof, the floorplan and scan check, and the early sign-off checks |
-| `make place` | synthesis, scan replacement, floorplan, pins, power grid, placement and chain stitching into `build/flow` |
-| `make early` | sign-off's early checks on the placed layout |
+| `make ci` | the test command: model self-test, sign-off's lock, design, bench, mutant and coverage checks, the flow through global placement with its equivalence proof, the floorplan, scan shift and four-state checks, and the early sign-off checks |
+| `make place` | synthesis, scan replacement, floorplan, pins, power grid, placement and chain stitching |
+| `make gds` | clock tree, routing, ECO, final database and the merged GDS |
+| `make signoff` | every stage from a clean build to GDS, then `signoff run signoff/tabby_pwu.toml` and the project's own checks |
+| `make views` | the hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC and pin order files |
 | `python3 model/gen_vectors.py` | regenerates the bench vectors in `tests/cases` |
 
 Every stage writes its database under `build/flow` and reruns only when the content of its
-inputs changes. `build/` may be a link to a cache folder.
+inputs changes. `build/` may be a link to a cache folder. A whole `make signoff` takes about
+35 minutes on 8 threads, most of it in the DRC deck's extra rules.
 
 ## Tools
 
 The project needs the sign-off command `signoff`, which is the project's sign-off. Only its
 verdict SIGNOFF PASS counts as signed off. The flow also needs the IHP SG13G2 kit under
-`PDK_ROOT`, OpenROAD, KLayout, Verilator and Python 3. Synthesis, place and route, simulation
-and equivalence tools are named, with their versions and the step that each runs, in
-`tools/README.rst`.
+`PDK_ROOT`, the OpenROAD flow scripts' IHP platform under `FLOW_HOME`, OpenROAD, KLayout,
+Verilator and Python 3. The synthesis, place and route, simulation and equivalence tools are
+named, with their versions and the step that each runs, in `tools/README.rst`.
 
 ## Documents
 
 | document | contents |
 |---|---|
-| `doc/specification.rst` | function, arithmetic, units, pipeline, floorplan and clocking |
+| `doc/specification.rst` | function, arithmetic, units, pipeline, floorplan, sizes and margins, clocking, RTL freeze |
 | `doc/interface.rst` | ports, packet format, registers and the outcome of every collision |
+| `doc/integration.rst` | the hand-off views, pins, supply, clock and budgets for the top and the neighbours |
 | `doc/design_review.rst` | review findings, their fixes and the runs that cover them |
 | `doc/model.rst` | the reference model and its vectors |
-| `doc/testbench.rst` | the bench runs and what each covers |
-| `runs/` | the run table and a record of each run that decided something |
+| `doc/testbench.rst` | the bench runs, what each covers and the known survivors |
+| `doc/dft.rst` | scan architecture and the scan shift and four-state checks |
+| `runs/` | the run table `runs.csv`, a record of each run that decided something, and the sign-off report excerpt |
