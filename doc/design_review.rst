@@ -1,9 +1,8 @@
 Tabby-PWU design review
 =======================
 
-The plan was reviewed before design work by reviewers who had no part in it
-and who worked concrete cases through it. A second review added cases S1 to
-S4. Each row gives the failing case, its severity, the fix now in the
+The plan was reviewed before design work by working concrete cases through
+it, and a second review of the plan added cases S1 to S4. Each row gives the failing case, its severity, the fix now in the
 specification, and the bench run or layout run that covers it. Bench runs are
 named by their plusargs (see the Tabby-PWU testbench guide).
 
