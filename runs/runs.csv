@@ -7,3 +7,4 @@ clock_03,clock tree (balanced taps and repair),0.360,0.000,0.081,n/a,n/a,584252,
 route_01,routed ECO and final views (flow extraction),0.634,0.000,0.105,0,0,588758,52.69,route_01_first_route.rst
 signoff_01,sign-off (whole run; func worst of corners),0.771,0.000,0.086,0,0,588758,52.69,signoff_01_first_signoff.rst
 signoff_02,sign-off (make signoff from an empty build),0.771,0.000,0.086,0,0,588758,52.69,signoff_01_first_signoff.rst
+signoff_02,sign-off at the frozen outline (whole run),0.771,0.000,0.086,0,0,588758,52.69,signoff_02_freeze.rst

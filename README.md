@@ -9,35 +9,35 @@ macros in a fixed 4:1 strip of 3,432.24 x 858.06 um.
 
 ![Routed layout](doc/images/tabby_pwu_routed.png)
 
-The picture is the routed layout of record Sign-off 01 (commit d698bb1): ring macros above and
+The picture is the routed layout of records Sign-off 01 and 02 (commits d698bb1 and 3ce1595): ring macros above and
 below the centre band, the weight buffers at the north-west and north-east corners, the
 geometry table at the south-west corner, the sample input in the north channel and the output
 in the south channel.
 
 ## Status
 
-**Signed off.** `make signoff` rebuilt every stage from an empty build folder at commit d698bb1
-and the sign-off command gave SIGNOFF PASS, followed by the project's own floorplan, scan shift
-and four-state checks, all passing. The RTL is frozen at commit bf62d56 (see the specification,
-section RTL freeze). The layout of the freeze commit is byte-identical to the signed-off one.
+**Signed off.** `make signoff` rebuilt every stage from an empty build folder at commit 3ce1595
+and the sign-off command gave SIGNOFF PASS (record Sign-off 02), followed by the project's own
+floorplan, scan shift and four-state checks, all passing. The RTL is frozen at commit bf62d56
+(see the specification, section RTL freeze), and the outline is frozen with it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at slow, OCV, extracted | no negative slack | +0.771 ns (func), TNS 0 | Sign-off 01, d698bb1 |
-| hold at slow and fast | no negative slack | +0.242 ns slow, +0.086 ns fast | Sign-off 01, d698bb1 |
-| shift mode, 40 ns | no negative slack | setup +18.11 ns, hold +0.086 ns | Sign-off 01, d698bb1 |
+| setup at slow, OCV, extracted | no negative slack | +0.771 ns (func), TNS 0 | Sign-off 02, 3ce1595 |
+| hold at slow and fast | no negative slack | +0.242 ns slow, +0.086 ns fast | Sign-off 02, 3ce1595 |
+| shift mode, 40 ns | no negative slack | setup +18.11 ns, hold +0.086 ns | Sign-off 02, 3ce1595 |
 | starting utilization | 52% | 51.82% | place_02, f94c112 |
-| outline | never grows | die 3,432.24 x 858.06 um, core 3,423.36 x 850.50 um | Sign-off 01, d698bb1 |
-| stall rule (registered ready stops every register, gate and SRAM enable) | following cycle | asserted in every bench run, no failure | sign-off bench, d698bb1 |
-| ring read address to output register | at most 9 cycles | 7, asserted in every bench run | sign-off bench, d698bb1 |
-| throughput, sustained workload | at least 3.9 samples a cycle | 3.9677 | sign-off bench `test=workload`, d698bb1 |
-| slowest 512 x 128 view | at most 16,800 cycles | 16,784 | sign-off bench `test=workload`, d698bb1 |
-| scan chains | eight, balanced | 8 x 507 flip-flops, each shifted through | scan check, d698bb1 |
-| static IR drop per rail | at most 3% | 0.10% (1.24 mV) | Sign-off 01, d698bb1 |
-| power, sustained workload | none | 72.1 mW | Sign-off 01, d698bb1 |
-| cells | about 31,000 | 32,065 synthesized | place_02, f94c112 |
-| coverage | 90% lines and branches | 99.76% and 99.76% | sign-off coverage, f2f9b9f |
-| mutants | sign-off bars | 28 of 30 and 20 of 20 caught | sign-off mutants, f2f9b9f |
+| outline | never grows | die 3,432.24 x 858.06 um, core 3,423.36 x 850.50 um | Sign-off 02, 3ce1595 |
+| stall rule (registered ready stops every register, gate and SRAM enable) | following cycle | asserted in every bench run, no failure | sign-off bench, 3ce1595 |
+| ring read address to output register | at most 9 cycles | 7, asserted in every bench run | sign-off bench, 3ce1595 |
+| throughput, sustained workload | at least 3.9 samples a cycle | 3.9677 | sign-off bench `test=workload`, 3ce1595 |
+| slowest 512 x 128 view | at most 16,800 cycles | 16,784 | sign-off bench `test=workload`, 3ce1595 |
+| scan chains | eight, balanced | 8 x 507 flip-flops, each shifted through | scan check, 3ce1595 |
+| static IR drop per rail | at most 3% | 0.10% (1.24 mV) | Sign-off 02, 3ce1595 |
+| power, sustained workload | none | 72.1 mW | Sign-off 02, 3ce1595 |
+| cells | about 31,000 | 32,058 synthesized | Sign-off 02, 3ce1595 |
+| coverage | 90% lines and branches | 99.76% and 99.76% | Sign-off 02, 3ce1595 |
+| mutants | sign-off bars | 28 of 30 and 20 of 20 caught | Sign-off 02, 3ce1595 |
 
 Open items and notes:
 
