@@ -26,7 +26,7 @@ proc kit_view {kind name} {
 # Slow corner libraries, macros last
 read_liberty [kit_view lib sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  read_liberty [kit_view lib ${macro}_slow_1p08V_125C.lib]
+  read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 
 # Process wires
