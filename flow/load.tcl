@@ -22,9 +22,13 @@ proc kit_view {kind name} {
 define_corners slow fast
 read_liberty -corner slow [kit_view lib sg13g2_stdcell_slow_1p08V_125C.lib]
 read_liberty -corner fast [kit_view lib sg13g2_stdcell_fast_1p32V_m40C.lib]
+
+# Read the SRAM timing views from the kit
+# The platform's copy of the 512x64 view quotes A_DOUT's max_capacitance as "6.4e-14" where the kit's says
+# 0.064 pF. Read from the copy, that limit buffered every geometry data output, so the kit's views are read.
 foreach master $macro_masters {
-  read_liberty -corner slow [kit_view lib ${master}_slow_1p08V_125C.lib]
-  read_liberty -corner fast [kit_view lib ${master}_fast_1p32V_m55C.lib]
+  read_liberty -corner slow $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
 
 # Load a stage's database with its constraints and wire values
