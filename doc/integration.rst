@@ -118,17 +118,17 @@ Clock
 
 There is one clock, ``clk``, at 8.333 ns (120 MHz) in the functional mode and
 40 ns in the shift mode. The block builds its own tree from the ``clk`` pin to
-4,056 flip-flops, 45 clock gates and the SRAMs' clock pins.
+4,056 flip-flops, 46 clock gates and the SRAMs' clock pins.
 
 .. note::
 
    The latencies in this paragraph are read from the clock tree report of the
    final stage, which ``make final`` writes with extracted parasitics. Read
    them again from that report after every rebuild of the layout.
-   The mean clock arrival at the registers is 2.593 ns after the ``clk`` pin at
-   the slow corner (2.482 to 2.652 ns) and 1.116 ns at the fast corner (1.067
-   to 1.142 ns). The SRAMs are clocked 0.27 to 0.32 ns before that mean at the
-   slow corner.
+   The mean clock arrival at the registers is 2.637 ns after the ``clk`` pin at
+   the slow corner (2.520 to 2.705 ns) and 1.135 ns at the fast corner (1.075
+   to 1.169 ns). The SRAMs are clocked 0.29 to 0.33 ns before that mean at the
+   slow corner. These figures are those of the layout of commit ffc5df7.
 
 Balance your tree so that the ``clk`` pin receives its edge earlier than your
 own registers by the block's mean register latency. The timing models already

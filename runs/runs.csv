@@ -8,3 +8,4 @@ route_01,routed ECO and final views (flow extraction),0.634,0.000,0.105,0,0,5887
 signoff_01,sign-off (whole run; func worst of corners),0.771,0.000,0.086,0,0,588758,52.69,signoff_01_first_signoff.rst
 signoff_02,sign-off (make signoff from an empty build),0.771,0.000,0.086,0,0,588758,52.69,signoff_01_first_signoff.rst
 signoff_02,sign-off at the frozen outline (whole run),0.771,0.000,0.086,0,0,588758,52.69,signoff_02_freeze.rst
+signoff_03,sign-off with the kit's SRAM views (whole run; func worst of corners),0.999,0.000,0.066,0,0,585599,52.58,signoff_03_kit_sram_views.rst

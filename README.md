@@ -9,35 +9,37 @@ macros in a fixed 4:1 strip of 3,432.24 x 858.06 um.
 
 ![Routed layout](doc/images/tabby_pwu_routed.png)
 
-The picture is the routed layout of records Sign-off 01 and 02 (commits d698bb1 and 3ce1595): ring macros above and
+The picture is the routed layout of record Sign-off 03 (commit ffc5df7): ring macros above and
 below the centre band, the weight buffers at the north-west and north-east corners, the
 geometry table at the south-west corner, the sample input in the north channel and the output
 in the south channel.
 
 ## Status
 
-**Signed off.** `make signoff` rebuilt every stage from an empty build folder at commit 3ce1595
-and the sign-off command gave SIGNOFF PASS (record Sign-off 02), followed by the project's own
-floorplan, scan shift and four-state checks, all passing. The RTL is frozen at commit bf62d56
-(see the specification, section RTL freeze), and the outline is frozen with it.
+**Signed off.** `make signoff` rebuilt every stage from an empty build folder at commit ffc5df7,
+and the sign-off command, run on that layout with `--record`, gave SIGNOFF PASS (record
+Sign-off 03). The project's own floorplan, scan shift and four-state checks passed on it. The
+RTL is frozen at commit bf62d56 (see the specification, section RTL freeze), and the outline is
+frozen with it. The whole `make signoff` before the `--record` run failed only the `record`
+check, because the fix of that commit moved setup slack by +0.23 ns past the recorded band.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at slow, OCV, extracted | no negative slack | +0.771 ns (func), TNS 0 | Sign-off 02, 3ce1595 |
-| hold at slow and fast | no negative slack | +0.242 ns slow, +0.086 ns fast | Sign-off 02, 3ce1595 |
-| shift mode, 40 ns | no negative slack | setup +18.11 ns, hold +0.086 ns | Sign-off 02, 3ce1595 |
+| setup at slow, OCV, extracted | no negative slack | +0.999 ns (func), TNS 0 | Sign-off 03, ffc5df7 |
+| hold at slow and fast | no negative slack | +0.154 ns slow, +0.066 ns fast | Sign-off 03, ffc5df7 |
+| shift mode, 40 ns | no negative slack | setup +18.21 ns, hold +0.066 ns | Sign-off 03, ffc5df7 |
 | starting utilization | 52% | 51.82% | place_02, f94c112 |
-| outline | never grows | die 3,432.24 x 858.06 um, core 3,423.36 x 850.50 um | Sign-off 02, 3ce1595 |
-| stall rule (registered ready stops every register, gate and SRAM enable) | following cycle | asserted in every bench run, no failure | sign-off bench, 3ce1595 |
-| ring read address to output register | at most 9 cycles | 7, asserted in every bench run | sign-off bench, 3ce1595 |
-| throughput, sustained workload | at least 3.9 samples a cycle | 3.9677 | sign-off bench `test=workload`, 3ce1595 |
-| slowest 512 x 128 view | at most 16,800 cycles | 16,784 | sign-off bench `test=workload`, 3ce1595 |
-| scan chains | eight, balanced | 8 x 507 flip-flops, each shifted through | scan check, 3ce1595 |
-| static IR drop per rail | at most 3% | 0.10% (1.24 mV) | Sign-off 02, 3ce1595 |
-| power, sustained workload | none | 72.1 mW | Sign-off 02, 3ce1595 |
-| cells | about 31,000 | 32,058 synthesized | Sign-off 02, 3ce1595 |
-| coverage | 90% lines and branches | 99.76% and 99.76% | Sign-off 02, 3ce1595 |
-| mutants | sign-off bars | 28 of 30 and 20 of 20 caught | Sign-off 02, 3ce1595 |
+| outline | never grows | die 3,432.24 x 858.06 um, core 3,423.36 x 850.50 um | Sign-off 03, ffc5df7 |
+| stall rule (registered ready stops every register, gate and SRAM enable) | following cycle | asserted in every bench run, no failure | Sign-off 03, ffc5df7 |
+| ring read address to output register | at most 9 cycles | 7, asserted in every bench run | Sign-off 03, ffc5df7 |
+| throughput, sustained workload | at least 3.9 samples a cycle | 3.9677 | Sign-off 03 bench `test=workload`, ffc5df7 |
+| slowest 512 x 128 view | at most 16,800 cycles | 16,784 | Sign-off 03 bench `test=workload`, ffc5df7 |
+| scan chains | eight, balanced | 8 x 507 flip-flops, each shifted through | scan check, ffc5df7 |
+| static IR drop per rail | at most 3% | 0.10% (1.24 mV) | Sign-off 03, ffc5df7 |
+| power, sustained workload | none | 72.2 mW | Sign-off 03, ffc5df7 |
+| cells | about 31,000 | 32,058 synthesized | Sign-off 03, ffc5df7 |
+| coverage | 90% lines and branches | 99.76% and 99.76% | Sign-off 03, ffc5df7 |
+| mutants | sign-off bars | 28 of 30 and 20 of 20 caught | Sign-off 03, ffc5df7 |
 
 Open items and notes:
 
