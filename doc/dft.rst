@@ -195,8 +195,12 @@ Results
      - all 12 runs pass from each of the four starts
    * - gate-level simulation
      - final layout
-     - fails, since ``build/flow/final/tabby_pwu.def`` does not exist yet, so
-       the check has no final netlist to simulate
+     - all 12 runs pass from each of the four starts (record Sign-off 03)
+   * - ``make scan-check``
+     - ``build/flow/final/tabby_pwu.odb`` (record Sign-off 03)
+     - pass, eight chains of 507 traced and shifted; ``scan_en`` reaches the
+       ``SCE`` pins of 4,056 flip-flops and 46 clock gates (the tree copies the
+       21 gates of the netlist per tap)
 
 Limits
 ------
@@ -208,9 +212,10 @@ Limits
 - Only shift is simulated. Capture with ``scan_en`` low and any test pattern
   set are not checked here. The function with ``scan_en`` low is covered by
   the equivalence check.
-- The check has so far run on the placed database alone. After the clock
-  tree and routing, the chains file must still match the final database,
-  because the check compares the two.
+- On the final database the count of flip-flops clocked through a clock
+  gate reads 0, because the count follows direct connections only and the
+  clock tree puts buffers between the gates and the flip-flops. The shift
+  itself passes through the gates and buffers.
 - The chain trace follows only the kit's buffers, delay cells and inverters.
   Any other cell on a scan path is reported as a broken chain.
 - The four-state check plays one case with one fixed pattern of gaps and
