@@ -7,6 +7,9 @@ and placement parasitics, in the flow's own mode (``scan_en`` free), unless a li
 and skew come from ``flow/clock_reports.tcl`` (``make clock``), which reads the late rising arrival at
 every register clock pin and every SRAM clock pin.
 
+The runs used the placed database of commit f94c112. The clock tree scripts in their final form,
+which built the balanced tree, are those of commit d698bb1; the earlier trials were never committed.
+
 Stock tree
 ----------
 

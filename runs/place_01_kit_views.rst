@@ -5,6 +5,9 @@ This was the first run of the layout flow on the full RTL, through detailed plac
 sign-off's early checks on the placed DEF (``make place``, then ``make early``, in ``build/flow``).
 Synthesis gave 32,221 cells, 4,001 of them registers, against the 31,000 cells of the plan (3.9% over).
 
+The run used the flow scripts as first written, before commit f94c112; that commit holds the fix
+that this record describes, so the run's own scripts were never committed.
+
 What failed
 -----------
 

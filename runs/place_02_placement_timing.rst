@@ -9,6 +9,8 @@ ideal clocks and placement parasitics. No clock tree or route exists yet, so hol
 here. A trial global route of the placed database, outside the flow, had no overflow (12.9% of the
 Metal2 to Metal5 tracks in use, the fullest area at 89%) and read the same setup slack (+0.843 ns).
 
+The run used the flow of commit f94c112 and the RTL that commit bf62d56 holds.
+
 Floorplan
 ---------
 

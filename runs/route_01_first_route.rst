@@ -6,6 +6,8 @@ filling, detailed routing, the routed ECO and the final views, with ``make gds i
 threads. The whole chain from the clock tree to the GDS took about half a minute. Sign-off's own timing
 and layout checks then ran on the final DEF (``--only slack,electrical,clocks`` and ``--only layout``).
 
+The run used the routing scripts of commit d698bb1.
+
 Global route
 ------------
 

@@ -1,11 +1,11 @@
-run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,std_cell_area_um2,utilization_pct,record
-place_01,detailed placement,0.695,0.000,-0.605,n/a,n/a,,52.20,place_01_kit_views.rst
-place_02,detailed placement,0.842,0.000,-0.526,0 (trial global route),n/a,554330,51.82,place_02_placement_timing.rst
-clock_01,clock tree (stock builder trial),0.468,n/a,-0.040,n/a,n/a,n/a,n/a,clock_01_clock_tree.rst
-clock_02,clock tree (own trunk and taps unbalanced),-0.862,-16.039,-0.627,n/a,n/a,n/a,n/a,clock_01_clock_tree.rst
-clock_03,clock tree (balanced taps and repair),0.360,0.000,0.081,n/a,n/a,584252,52.53,clock_01_clock_tree.rst
-route_01,routed ECO and final views (flow extraction),0.634,0.000,0.105,0,0,588758,52.69,route_01_first_route.rst
-signoff_01,sign-off (whole run; func worst of corners),0.771,0.000,0.086,0,0,588758,52.69,signoff_01_first_signoff.rst
-signoff_02,sign-off (make signoff from an empty build),0.771,0.000,0.086,0,0,588758,52.69,signoff_01_first_signoff.rst
-signoff_02,sign-off at the frozen outline (whole run),0.771,0.000,0.086,0,0,588758,52.69,signoff_02_freeze.rst
-signoff_03,sign-off with the kit's SRAM views (whole run; func worst of corners),0.999,0.000,0.066,0,0,585599,52.58,signoff_03_kit_sram_views.rst
+run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,std_cell_area_um2,utilization_pct,record,commit
+place_01,detailed placement,0.695,0.000,-0.605,n/a,n/a,,52.20,place_01_kit_views.rst,before f94c112
+place_02,detailed placement,0.842,0.000,-0.526,0 (trial global route),n/a,554330,51.82,place_02_placement_timing.rst,f94c112
+clock_01,clock tree (stock builder trial),0.468,n/a,-0.040,n/a,n/a,n/a,n/a,clock_01_clock_tree.rst,before d698bb1
+clock_02,clock tree (own trunk and taps unbalanced),-0.862,-16.039,-0.627,n/a,n/a,n/a,n/a,clock_01_clock_tree.rst,before d698bb1
+clock_03,clock tree (balanced taps and repair),0.360,0.000,0.081,n/a,n/a,584252,52.53,clock_01_clock_tree.rst,d698bb1
+route_01,routed ECO and final views (flow extraction),0.634,0.000,0.105,0,0,588758,52.69,route_01_first_route.rst,d698bb1
+signoff_01,sign-off (whole run; func worst of corners),0.771,0.000,0.086,0,0,588758,52.69,signoff_01_first_signoff.rst,d698bb1
+signoff_01b,sign-off with --record on the layout of signoff_01,0.771,0.000,0.086,0,0,588758,52.69,signoff_01_first_signoff.rst,d698bb1
+signoff_02,sign-off at the frozen outline (whole run),0.771,0.000,0.086,0,0,588758,52.69,signoff_02_freeze.rst,3ce1595
+signoff_03,sign-off with the kit's SRAM views (whole run; func worst of corners),0.999,0.000,0.066,0,0,585599,52.58,signoff_03_kit_sram_views.rst,ffc5df7

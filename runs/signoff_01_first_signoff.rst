@@ -5,6 +5,8 @@ Sign-off 01: first whole sign-off run
 one and a half minutes, and ran ``signoff run signoff/tabby_pwu.toml -j 8`` on the result, followed by the
 project's own checks. The sign-off run took about 40 minutes, 29 of them in DRC with the kit's extra rules.
 
+The run used the scripts and RTL of commit d698bb1.
+
 What failed
 -----------
 

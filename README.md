@@ -50,6 +50,9 @@ Open items and notes:
   kit's black boxes in DRC and LVS.
 - The SRAM timing comes from the kit's Liberty views. The bench's figures come from zero-delay
   SRAM models.
+- Not run: density DRC, the sign-off command's `--release` bars, and any check of shift timing
+  beyond sign-off's `shift` mode (the scan shift simulation has no delays).
+- Every run record in `runs/` names its commit, and `runs/runs.csv` lists the commit of each run.
 
 ## Using the repository
 
