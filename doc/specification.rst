@@ -610,7 +610,7 @@ goals.
      - area
    * - die
      - 3,432.24 x 858.06 um
-     - 2,945,076 um2
+     - 2,945,068 um2 (3,432.24 x 858.06 = 2,945,067.85)
    * - core
      - 3,423.36 x 850.50 um (225 rows of 7,132 sites)
      - 2,911,568 um2

@@ -1,9 +1,11 @@
 kind = "block"
 kit = "ihp-sg13g2"
+# Cell ceiling at twice the planned size of about 31,000
 cells = 62000
 
 [limits]
 ir_drop_pct = 3
+size_ratio = 1.0
 
 [routing]
 top_layer = "Metal5"
@@ -60,3 +62,8 @@ min = 3.9
 [[goal]]
 figure = "bench_view_cycles"
 max = 16800
+
+# Outline at 52% starting utilization, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 2945068

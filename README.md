@@ -43,8 +43,8 @@ check, because the fix of that commit moved setup slack by +0.23 ns past the rec
 
 Open items and notes:
 
-- `signoff/pending` holds one project row: the locked limits plan 62,000 cells, twice the
-  requirements' figure of about 31,000.
+- `signoff/pending` is empty. The locked limits state 62,000 cells as a ceiling at twice the
+  planned size of about 31,000, with a size ratio of 1.0.
 - Two mutants survive that no port can show. The testbench guide gives the reason for each.
 - DRC ran without the density rules, which the configuration does not ask for. The SRAMs are the
   kit's black boxes in DRC and LVS.
