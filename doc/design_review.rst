@@ -104,3 +104,31 @@ named by their plusargs (see the Tabby-PWU testbench guide).
      - After reset, after every packet and after the last configured row of
        a view, sample beats are discarded until one with ``tuser[1]``.
      - ``test=short``
+
+Findings in the RTL
+-------------------
+
+Findings in the frozen RTL that cost area or test time but no function are
+listed here. None changes the RTL on its own. Each is removed by the next RTL
+change that has a reason of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 20 30
+
+   * - id
+     - finding
+     - cost
+     - action
+   * - F1
+     - ``vsq_plus_one`` in each lane is 20 bits wide, but it holds
+       ``token_vsq + 65536``, at most 327,680, which is below 2^19. Bit 19 is
+       always 0, and so is bit 19 of its delayed copy ``vsq_plus_one_q``.
+       Synthesis keeps both as flip-flops because it cannot bound the sum.
+       The mutant check shows it as a survivor (see the Tabby-PWU testbench
+       guide, section Known survivors).
+     - 8 scan flip-flops, two in each lane, or 0.2% of the block's 4,056
+       flip-flops
+     - Narrow both registers to 19 bits with the next lane change. The model
+       and the bench need no change, and ``square_sum`` zero-extends the
+       narrower operand.

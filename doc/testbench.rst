@@ -259,24 +259,32 @@ Limits of the bench
 Known survivors
 ---------------
 
-These mutants that the mutant check draws change nothing that you can see at
-the ports, so no test can catch them.
+The mutant check of record Sign-off 04 leaves two of its 30 mutants over all
+modules alive and none of the 20 in control logic. Neither changes anything
+that you can see at the ports, so no test can catch them.
 
-The geometry table with its read enable held high during writes reads the
-written word back on ``A_DOUT``. The Parker unit is the only reader of
-``A_DOUT``, and it captures the data only in the cycle after a read that it
-issued itself. The table is written only while the Parker unit is idle, so
-the word read back is never used.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
 
-Bit 19 of a lane's ``vsq + 65536`` stuck at 0 changes no value. ``vsq`` is
-``(v16 * v16 + 2048) >> 12`` with ``|v16|`` at most 32,768, so it is at most
-262,144, and the sum is at most 327,680, below 2^19.
-
-The Parker unit's pending-request flag that never takes a pass request
-changes no output. The packet unit raises a pass request only while the
-Parker unit is idle, and it holds the request until a cycle with
-``advance`` high, in which the pass starts. Without the flag, the Parker
-unit reports busy one cycle later after a stall, and the packet unit still
-ends its wait for the pass in the same cycle. For the same reason, the
-arm bit that the flag keeps is never used. This is a reading of the design,
-not a proof.
+   * - mutant
+     - change
+     - why no port shows it
+   * - 12
+     - ``A_REN`` of the geometry table macro stuck at 1, so every write also
+       reads the written word back on ``A_DOUT``
+     - The top asserts in every bench run that a table write and a Parker
+       read never share a cycle. The Parker unit registers ``A_DOUT`` on every
+       edge of its gated clock, but its pipeline marks the registered
+       reciprocals valid only in the cycle after its own read
+       (``stage_valid``), and only valid stages write weights. The word read
+       back after a write is therefore never marked valid. The assertion
+       settles the first part. The second part is a reading of the RTL, not a
+       proof.
+   * - 18
+     - bit 19 of ``vsq_plus_one`` in lane 2 stuck at 0
+     - ``token_vsq`` is ``(v16 * v16 + 2048) >> 12`` with ``|v16|`` at most
+       32,768, so it is at most 262,144. The sum with 65,536 is at most
+       327,680, below 2^19, so bit 19 is always 0. This is arithmetic on the
+       operand ranges and holds in every lane. The bit is a redundant
+       register, entered as finding F1 in the Tabby-PWU design review.
