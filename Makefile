@@ -22,7 +22,7 @@ GEOMETRY_LIB = $(call kit_view,RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.l
 FLOW_ENV = FLOW_BUILD=$(BUILD) FLOW_SDC=$(SDC) FLOW_NETLIST=$(NETLIST)
 FLOW_COMMON = flow/load.tcl tools/tools.mk $(SDC)
 
-.PHONY: synth floorplan place clock global-route route final gds image-routed signoff signoff-checks early ci-flow equiv check-floorplan image pin-orders clean-flow ci FORCE
+.PHONY: synth floorplan place clock global-route route final gds image-routed signoff signoff-checks early ci-flow equiv check-floorplan zone-census image pin-orders clean-flow ci FORCE
 .DELETE_ON_ERROR:
 
 # Content stamps
@@ -141,6 +141,12 @@ early: $(BUILD)/8_detail.odb
 # Floorplan and scan targets on the placed layout
 check-floorplan: $(BUILD)/8_detail.odb
 	CHECK_START_DEF=$(BUILD)/5_grid.def CHECK_PLACED_DEF=$(BUILD)/8_detail.def openroad -exit scripts/check_floorplan.tcl
+
+# Cells and fill in the free south-east corner and the centre band, placed and final
+zone-census: $(BUILD)/8_detail.odb $(FINAL)/tabby_pwu.def
+	CENSUS_DEFS="$(BUILD)/8_detail.def $(FINAL)/tabby_pwu.def" openroad -exit scripts/zone_census.tcl > $(BUILD)/zone_census.log 2>&1 \
+	  || { tail -20 $(BUILD)/zone_census.log; exit 1; }
+	@grep '^zone_census:' $(BUILD)/zone_census.log
 
 # Flow through global placement as run in CI
 # It fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an open supply

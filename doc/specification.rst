@@ -521,7 +521,18 @@ never grows.
      - ``u_ring_odd_lo``
      - output pins below
      - ``u_ring_odd_hi``
-     - logic
+     - free
+
+The south-east zone, east of ``u_ring_odd_hi``, holds no macro and no
+blockage. It is left free to the placer, which uses only its west edge. The
+weight paths of lanes 2 and 3 sit in the centre band below ``u_weight_hi``,
+and nothing to the east or south draws logic into the zone, because the east
+edge has no pins. ``make zone-census`` counts the cells on the layout of record
+Sign-off 04. Of the zone's 182,536 um2 (x from 2,633 to 3,428 um, below the
+centre band), the placed layout has 778 cells of 10,872 um2 (6.0%), all west of
+x = 2,843 um, and the 585 um east of them hold no logic. In the final layout
+filler cells cover 94.2% of the zone. The zone is the block's room for a later
+change or for spare cells, and nothing is planned there.
 
 Each even ring macro sits exactly above its odd partner, so a lane's two rows
 arrive from the same x range. The macros are flush with the north and south
