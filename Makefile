@@ -314,24 +314,31 @@ ci:
 VIEWS = build/views
 VIEW_CORNERS = slow typ fast
 VIEW_ENV = $(FLOW_ENV) VIEWS_DIR=$(VIEWS)
-VIEW_FILES = $(addprefix $(VIEWS)/,tabby_pwu.gds tabby_pwu.lef tabby_pwu.v tabby_pwu.sdc north.order south.order) \
+VIEW_MODES = func shift
+VIEW_FILES = $(addprefix $(VIEWS)/,tabby_pwu.gds tabby_pwu.lef tabby_pwu.v north.order south.order) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/tabby_pwu_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tabby_pwu_$(corner).lib $(VIEWS)/tabby_pwu_$(corner).spef)
 
-.PHONY: views views-check
+.PHONY: views views-check views-compare
 
 views: $(VIEW_FILES)
-	$(MAKE) views-check
+	$(MAKE) views-check views-compare
 
 # Copy the merged GDS
 $(VIEWS)/tabby_pwu.gds: $(FINAL)/tabby_pwu.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-# Abstract, netlist, constraints and the views' copy of the constraints without port drivers
-$(VIEWS)/tabby_pwu.lef $(VIEWS)/tabby_pwu.v $(VIEWS)/tabby_pwu.sdc $(VIEWS)/tabby_pwu_views.sdc &: flow/views_abstract.tcl $(SDC) $(FINAL)/tabby_pwu.def
+# Abstract, netlist and the views' copy of the constraints without port drivers
+$(VIEWS)/tabby_pwu.lef $(VIEWS)/tabby_pwu.v $(VIEWS)/tabby_pwu_views.sdc &: flow/views_abstract.tcl $(SDC) $(FINAL)/tabby_pwu.def
 	@mkdir -p $(VIEWS)
 	@echo "make: abstract, netlist and constraints views"
 	$(VIEW_ENV) $(PNR_CMD) flow/views_abstract.tcl > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+
+# Constraints of one mode
+$(VIEW_MODES:%=$(VIEWS)/tabby_pwu_%.sdc): $(VIEWS)/tabby_pwu_%.sdc: flow/views_constraints.tcl $(VIEWS)/tabby_pwu_views.sdc $(FINAL)/tabby_pwu.def
+	@echo "make: constraints view of the $* mode"
+	$(VIEW_ENV) VIEW_MODE=$* $(PNR_CMD) flow/views_constraints.tcl > $(VIEWS)/constraints_$*.log 2>&1 || { tail -20 $(VIEWS)/constraints_$*.log; exit 1; }
 
 # Timing model and parasitics of one corner
 $(VIEWS)/tabby_pwu_%.lib $(VIEWS)/tabby_pwu_%.spef: flow/views_timing.tcl $(VIEWS)/tabby_pwu_views.sdc $(FINAL)/tabby_pwu.def
@@ -345,9 +352,25 @@ $(VIEWS)/%.order: views/%.order $(BUILD)/4_pins.odb
 	@cmp -s $< $(BUILD)/pins/$*.order || { echo "make: $< differs from $(BUILD)/pins/$*.order, run make pin-orders"; exit 1; }
 	cp $< $@
 
+# Compare the slow timing model with flat timing of the netlist at a few ports of each interface
+VIEW_COMPARE = $(VIEWS)/compare
+views-compare:
+	@mkdir -p $(VIEW_COMPARE)
+	@echo "make: slow timing model against flat timing"
+	@for side in flat model; do \
+	  $(VIEW_ENV) COMPARE_SIDE=$$side COMPARE_OUT=$(VIEW_COMPARE)/$$side.tsv $(PNR_CMD) flow/views_compare.tcl \
+	    > $(VIEW_COMPARE)/$$side.log 2>&1 || { grep -h '^views_compare:\|ERROR' $(VIEW_COMPARE)/$$side.log; exit 1; }; \
+	done
+	python3 scripts/views_compare.py $(VIEW_COMPARE)/flat.tsv $(VIEW_COMPARE)/model.tsv $(VIEW_COMPARE)/compare.rst
+
 # Read every view back in a fresh session
 views-check:
 	@echo "make: reading back the views"
 	@cmp -s $(VIEWS)/tabby_pwu.gds $(FINAL)/tabby_pwu.gds || { echo "make: $(VIEWS)/tabby_pwu.gds differs from the final GDS"; exit 1; }
 	$(VIEW_ENV) $(PNR_CMD) flow/views_check.tcl > $(VIEWS)/check.log 2>&1 || { grep -h '^views_check:\|ERROR' $(VIEWS)/check.log; exit 1; }
 	@grep '^views_check:' $(VIEWS)/check.log
+	@for mode in $(VIEW_MODES); do \
+	  $(VIEW_ENV) VIEW_MODE=$$mode $(PNR_CMD) flow/views_check_constraints.tcl > $(VIEWS)/check_$$mode.log 2>&1 \
+	    || { grep -h '^views_check:\|ERROR' $(VIEWS)/check_$$mode.log; exit 1; }; \
+	  grep '^views_check:' $(VIEWS)/check_$$mode.log; \
+	done

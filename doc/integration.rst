@@ -12,7 +12,8 @@ Views
 -----
 
 You receive the views below. Every file is written from the final routed
-layout by ``make views`` into ``build/views``.
+layout by ``make views`` into ``build/views``, and none of them is kept in the
+repository except the pin order files.
 
 .. list-table::
    :header-rows: 1
@@ -41,9 +42,10 @@ layout by ``make views`` into ``build/views``.
      - ``tabby_pwu_slow.spef``, ``tabby_pwu_typ.spef``, ``tabby_pwu_fast.spef``
      - extracted wires of the final layout, flat from ``tabby_pwu``
    * - constraints
-     - ``tabby_pwu.sdc``
-     - the functional mode as the top reads it, with the clock on the ``clk``
-       pin
+     - ``tabby_pwu_func.sdc``, ``tabby_pwu_shift.sdc``
+     - the functional mode (8.333 ns, ``scan_en`` held at 0) and the scan
+       shift mode (40 ns, ``scan_en`` held at 1), each as the top reads it,
+       with the clock on the ``clk`` pin
    * - pin orders
      - ``north.order``, ``south.order``
      - the sample pins of each long edge from west to east with their centres
@@ -52,10 +54,10 @@ Each timing model is written in a session that has only its own corner loaded.
 The models are written from the block's constraints without their
 ``set_driving_cell`` lines, so no driver of the block's choosing is counted in
 their arcs. Your own drivers and loads set the slews. ``scan_en`` is left free,
-so each model holds the functional and the shift arcs. The block's 5% derates
-were in force when the models were written. They show in the models' setup
-checks at the input pins but not in the clock-to-output arcs, which take the
-derates that you set at the top.
+so each model holds the functional and the shift arcs, and you select the mode
+with your own case analysis on ``scan_en``. The models' clock-to-output arcs
+carry no derate, and their setup and hold arcs carry no clock uncertainty, so
+the derates and uncertainty that you set at the top apply once.
 
 The parasitics are extracted with the routing flow's nominal rules. The slow
 file scales every capacitance by 1.12 and the fast file by 0.88 through its
@@ -63,8 +65,382 @@ file scales every capacitance by 1.12 and the fast file by 0.88 through its
 signed off. To time the chip flat, read ``tabby_pwu.v`` with your netlist and
 read each corner's file with ``read_spef -path`` and the block's instance name.
 
-Pins
-----
+Model against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` also times a few ports of each interface twice at the slow
+corner: once flat, on the block's netlist with the slow parasitics, and once
+through the slow model inside a wrapper. Both runs read the same constraints
+with every compared port's delay set to 0 against ``clk``, with the clock
+propagated, 5% derates and the block's uncertainty. For an input, setup is the
+time that the pin needs before the edge at the ``clk`` pin, and hold the time
+that it must stay stable after that edge. For an output, the figures are the
+latest and earliest arrival after the edge at the ``clk`` pin. The flat rows
+below each port show where the figure comes from. A negative setup means that
+the pin may change after the ``clk`` edge, because the block's own clock tree
+delays the capturing register.
+
+The table below is the output of ``make views-compare`` (``build/views/compare/compare.rst``) on the
+layout of record Sign-off 04.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - figure
+     - flat ns
+     - model ns
+     - model - flat ns
+   * - ``s_axis_tvalid``
+     - setup
+     - 0.203
+     - 0.206
+     - +0.003
+   * - ``s_axis_tvalid``
+     - hold
+     - 1.805
+     - 1.805
+     - +0.000
+   * - ``s_axis_tvalid``
+     - input_to_register
+     - 2.064
+     -
+     -
+   * - ``s_axis_tvalid``
+     - capture_clock_latency
+     - 2.449
+     -
+     -
+   * - ``s_axis_tvalid``
+     - register_setup_time
+     - 0.338
+     -
+     -
+   * - ``s_axis_tdata[0]``
+     - setup
+     - -1.134
+     - -1.134
+     - +0.000
+   * - ``s_axis_tdata[0]``
+     - hold
+     - 2.091
+     - 2.091
+     - +0.000
+   * - ``s_axis_tdata[0]``
+     - input_to_register
+     - 0.731
+     -
+     -
+   * - ``s_axis_tdata[0]``
+     - capture_clock_latency
+     - 2.465
+     -
+     -
+   * - ``s_axis_tdata[0]``
+     - register_setup_time
+     - 0.350
+     -
+     -
+   * - ``s_axis_tdata[63]``
+     - setup
+     - -0.968
+     - -0.968
+     - +0.000
+   * - ``s_axis_tdata[63]``
+     - hold
+     - 2.018
+     - 2.018
+     - +0.000
+   * - ``s_axis_tdata[63]``
+     - input_to_register
+     - 0.888
+     -
+     -
+   * - ``s_axis_tdata[63]``
+     - capture_clock_latency
+     - 2.465
+     -
+     -
+   * - ``s_axis_tdata[63]``
+     - register_setup_time
+     - 0.359
+     -
+     -
+   * - ``s_axis_tuser[1]``
+     - setup
+     - -1.006
+     - -1.006
+     - +0.000
+   * - ``s_axis_tuser[1]``
+     - hold
+     - 1.998
+     - 1.998
+     - +0.000
+   * - ``s_axis_tuser[1]``
+     - input_to_register
+     - 0.859
+     -
+     -
+   * - ``s_axis_tuser[1]``
+     - capture_clock_latency
+     - 2.466
+     -
+     -
+   * - ``s_axis_tuser[1]``
+     - register_setup_time
+     - 0.351
+     -
+     -
+   * - ``m_axis_tready``
+     - setup
+     - 0.042
+     - 0.042
+     - +0.000
+   * - ``m_axis_tready``
+     - hold
+     - 2.146
+     - 2.146
+     - +0.000
+   * - ``m_axis_tready``
+     - input_to_register
+     - 1.849
+     -
+     -
+   * - ``m_axis_tready``
+     - capture_clock_latency
+     - 2.412
+     -
+     -
+   * - ``m_axis_tready``
+     - register_setup_time
+     - 0.355
+     -
+     -
+   * - ``rst_n``
+     - setup
+     - -1.315
+     - -1.315
+     - +0.000
+   * - ``rst_n``
+     - hold
+     - 2.061
+     - 2.061
+     - +0.000
+   * - ``rst_n``
+     - input_to_register
+     - 0.552
+     -
+     -
+   * - ``rst_n``
+     - capture_clock_latency
+     - 2.442
+     -
+     -
+   * - ``rst_n``
+     - register_setup_time
+     - 0.325
+     -
+     -
+   * - ``scan_en``
+     - setup
+     - 1.041
+     - 1.041
+     - +0.000
+   * - ``scan_en``
+     - hold
+     - 1.996
+     - 1.996
+     - +0.000
+   * - ``scan_en``
+     - input_to_register
+     - 2.754
+     -
+     -
+   * - ``scan_en``
+     - capture_clock_latency
+     - 2.380
+     -
+     -
+   * - ``scan_en``
+     - register_setup_time
+     - 0.416
+     -
+     -
+   * - ``scan_in[0]``
+     - setup
+     - -1.433
+     - -1.433
+     - +0.000
+   * - ``scan_in[0]``
+     - hold
+     - 2.141
+     - 2.141
+     - +0.000
+   * - ``scan_in[0]``
+     - input_to_register
+     - 0.327
+     -
+     -
+   * - ``scan_in[0]``
+     - capture_clock_latency
+     - 2.359
+     -
+     -
+   * - ``scan_in[0]``
+     - register_setup_time
+     - 0.350
+     -
+     -
+   * - ``s_axis_tready``
+     - clock_to_output
+     - 3.831
+     - 3.831
+     - +0.000
+   * - ``s_axis_tready``
+     - clock_to_output_min
+     - 3.388
+     - 3.388
+     - +0.000
+   * - ``s_axis_tready``
+     - launch_clock_latency
+     - 2.702
+     -
+     -
+   * - ``s_axis_tready``
+     - register_to_output
+     - 1.129
+     -
+     -
+   * - ``m_axis_tvalid``
+     - clock_to_output
+     - 3.651
+     - 3.651
+     - +0.000
+   * - ``m_axis_tvalid``
+     - clock_to_output_min
+     - 3.246
+     - 3.246
+     - +0.000
+   * - ``m_axis_tvalid``
+     - launch_clock_latency
+     - 2.683
+     -
+     -
+   * - ``m_axis_tvalid``
+     - register_to_output
+     - 0.968
+     -
+     -
+   * - ``m_axis_tdata[0]``
+     - clock_to_output
+     - 3.386
+     - 3.388
+     - +0.002
+   * - ``m_axis_tdata[0]``
+     - clock_to_output_min
+     - 3.043
+     - 3.043
+     - +0.000
+   * - ``m_axis_tdata[0]``
+     - launch_clock_latency
+     - 2.704
+     -
+     -
+   * - ``m_axis_tdata[0]``
+     - register_to_output
+     - 0.682
+     -
+     -
+   * - ``m_axis_tdata[63]``
+     - clock_to_output
+     - 3.444
+     - 3.446
+     - +0.002
+   * - ``m_axis_tdata[63]``
+     - clock_to_output_min
+     - 3.095
+     - 3.094
+     - -0.001
+   * - ``m_axis_tdata[63]``
+     - launch_clock_latency
+     - 2.666
+     -
+     -
+   * - ``m_axis_tdata[63]``
+     - register_to_output
+     - 0.778
+     -
+     -
+   * - ``status_busy``
+     - clock_to_output
+     - 4.115
+     - 4.117
+     - +0.002
+   * - ``status_busy``
+     - clock_to_output_min
+     - 3.633
+     - 3.633
+     - +0.000
+   * - ``status_busy``
+     - launch_clock_latency
+     - 2.718
+     -
+     -
+   * - ``status_busy``
+     - register_to_output
+     - 1.396
+     -
+     -
+   * - ``status_error``
+     - clock_to_output
+     - 4.216
+     - 4.219
+     - +0.002
+   * - ``status_error``
+     - clock_to_output_min
+     - 3.715
+     - 3.715
+     - +0.000
+   * - ``status_error``
+     - launch_clock_latency
+     - 2.726
+     -
+     -
+   * - ``status_error``
+     - register_to_output
+     - 1.490
+     -
+     -
+   * - ``scan_out[0]``
+     - clock_to_output
+     - 3.390
+     - 3.392
+     - +0.002
+   * - ``scan_out[0]``
+     - clock_to_output_min
+     - 3.043
+     - 3.042
+     - -0.001
+   * - ``scan_out[0]``
+     - launch_clock_latency
+     - 2.607
+     -
+     -
+   * - ``scan_out[0]``
+     - register_to_output
+     - 0.782
+     -
+     -
+
+The model agrees with flat timing within 3 ps on each of the 30 compared
+figures, so you can time the top with the models and expect the flat result.
+
+Outline, pins and layers
+------------------------
+
+The block's outline is 3,432.24 x 858.06 um (2,945,068 um2). Its rows stop
+4.44 um inside the east and west edges and 3.78 um inside the north and south
+edges. The outline is frozen with the RTL.
 
 The sample streams cross the two long edges in the centre channel between the
 SRAM stacks. Each edge carries its bits in rising order from west to east,
@@ -99,19 +475,76 @@ neighbour can place its own pins opposite them.
 
 The east edge has no pins.
 
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use inside the block
+     - left to the top
+   * - Metal1
+     - cell pins and supply rails
+     - nothing over the block
+   * - Metal2 to Metal5
+     - signal routing, with Metal5 supply straps over the SRAMs
+     - nothing over the block
+   * - TopMetal1
+     - supply straps, which are the supply pins
+     - vias onto the straps only
+   * - TopMetal2
+     - nothing
+     - all of it, including your supply grid over the block
+
+The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole outline, so
+your router reaches the signal pins only from outside the block, and your
+placement must keep out of the outline. Leave a routing channel along the
+north and south edges opposite the sample pins, which span about 272 um of
+each edge at a pitch of 3.84 um.
+
 Supply
 ------
 
 The block's supply pins are its TopMetal1 straps. They run north to south over
 the whole height, 2.2 um wide, with ``VDD`` and ``VSS`` alternating every
-37.8 um (45 ``VDD`` and 46 ``VSS`` straps). Connect them from TopMetal2, which
-the block leaves empty for you, with vias down to TopMetal1. The SRAMs' array
-supply is joined to ``VDD`` inside the block.
+37.8 um (45 ``VDD`` and 46 ``VSS`` straps). Connect them from TopMetal2 with
+vias down to TopMetal1. The SRAMs' array supply is joined to ``VDD`` inside the
+block.
 
-The block holds its own static drop within 3% of the supply on each rail,
-measured from its TopMetal1 pins. This is the block's share of the chip's
-limit. The drop in your grid up to those pins adds to it, so your grid must
-stay within the rest of the limit.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - power on the sustained workload, typical corner
+     - 72.2 mW (60.2 mA at 1.20 V), of which 25.4 mW in the SRAMs and
+       14.6 mW in the clock network
+     - record Sign-off 04
+   * - static drop, ``VDD``
+     - 1.24 mV (0.103% of the supply)
+     - record Sign-off 04
+   * - static drop, ``VSS``
+     - 1.08 mV (0.090%)
+     - record Sign-off 04
+
+The drop is measured from the TopMetal1 pins with every strap fed as an ideal
+source. It uses about 3.4% of the chip's 3% limit (0.103 of 3 points), which
+leaves 2.90% of the supply, or about 34.8 mV, to your grid from the pads to
+the block's pins. The drop in your grid adds to the block's own.
+
+Metal fill and density
+----------------------
+
+The block carries filler cells in every free row site, but no metal fill on
+any layer. The kit's density rules were not run on the block, because they
+are judged on the whole chip. You fill the chip, over the block too, and run
+the kit's density deck on the merged GDS. That covers Activ and GatPoly
+(``AFil.g`` to ``AFil.g3``, ``GFil.g``), Metal1 to Metal5 (``M1.j``, ``M1.k``
+and their equivalents on each layer) and TopMetal1 and TopMetal2 (``TM1.c``,
+``TM1.d``, ``TM2.c``, ``TM2.d``). Inside the block, fill shapes must keep the
+kit's spacing to the block's wires, which the merged GDS shows. The
+south-east corner of the block, east of ``u_ring_odd_hi``, holds few cells
+(see the Tabby-PWU specification, section Floorplan), so expect it to need
+the most fill.
 
 Clock
 -----
@@ -120,26 +553,31 @@ There is one clock, ``clk``, at 8.333 ns (120 MHz) in the functional mode and
 40 ns in the shift mode. The block builds its own tree from the ``clk`` pin to
 4,056 flip-flops, 46 clock gates and the SRAMs' clock pins.
 
-.. note::
+.. list-table::
+   :header-rows: 1
 
-   The latencies in this paragraph are read from the clock tree report of the
-   final stage, which ``make final`` writes with extracted parasitics. Read
-   them again from that report after every rebuild of the layout.
-   The mean clock arrival at the registers is 2.637 ns after the ``clk`` pin at
-   the slow corner (2.520 to 2.705 ns) and 1.135 ns at the fast corner (1.075
-   to 1.169 ns). The SRAMs are clocked 0.29 to 0.33 ns before that mean at the
-   slow corner. These figures are those of the layout of commit ffc5df7.
+   * - corner
+     - mean register arrival after the ``clk`` pin
+     - skew at the 292 port registers
+   * - slow
+     - 2.627 ns
+     - 0.123 ns (earliest ``u_lane0.weight_2[3]`` at 2.504 ns)
+   * - typical
+     - 1.652 ns
+     - 0.097 ns
+   * - fast
+     - 1.104 ns
+     - 0.083 ns
+
+These figures come from record Sign-off 04. Over all registers the skew is
+0.194 ns at the slow corner. The SRAMs are clocked about 0.30 ns before the
+registers' mean.
 
 Balance your tree so that the ``clk`` pin receives its edge earlier than your
-own registers by the block's mean register latency. The timing models already
-contain the block's tree in their arcs.
-
-Reset
------
-
-``rst_n`` is synchronous and active low. Hold it low for at least 4 cycles of
-``clk``. The outcome of a reset at the ports is in the Tabby-PWU interface
-document, section Reset.
+own registers by the block's mean register latency of the corner. The port
+budgets below assume that balance. The timing models already contain the
+block's tree in their arcs, so a top that is timed with the models sees any
+imbalance directly.
 
 Port timing budgets
 -------------------
@@ -155,52 +593,105 @@ register's setup.
 
    * - ports
      - direction
-     - budget outside the block
+     - functional mode
+     - shift mode
    * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``
      - in
+     - 3.3 ns
      - 3.3 ns
    * - ``s_axis_tready``
      - out
      - 3.3 ns
+     - 3.3 ns
    * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tvalid``
      - out
+     - 3.3 ns
      - 3.3 ns
    * - ``m_axis_tready``
      - in
      - 3.75 ns, registered at the port
+     - 3.75 ns
    * - ``rst_n``
      - in
      - 4.2 ns
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - in, out
-     - 40% of the period (3.3 ns functional, 16 ns shift)
+     - 4.2 ns
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 3.33 ns (40% of the period)
+     - 16 ns (40%)
+   * - ``scan_out``
+     - out
+     - 3.33 ns
+     - 16 ns
    * - ``status_busy``, ``status_error``
      - out
-     - half the period (4.17 ns)
+     - 4.17 ns (half the period)
+     - 20 ns
 
-In ``tabby_pwu.sdc`` these budgets refer to the clock at the ``clk`` pin,
-because the top cannot name the block's registers. The minimum delay is 0 ns on
-every port.
+In ``tabby_pwu_func.sdc`` and ``tabby_pwu_shift.sdc`` these budgets refer to
+the clock at the ``clk`` pin, because the top cannot name the block's
+registers. The minimum delay is 0 ns on every port in both modes.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. Hold it low for at least 4 cycles of
+``clk``. From the third edge after ``rst_n`` is first sampled low until the end
+of the reset, ``s_axis_tready``, ``m_axis_tvalid``, ``status_busy`` and
+``status_error`` are low. After ``rst_n`` rises, ``s_axis_tready`` stays low
+for at least 3 cycles. A reset ends any view and packet in flight, no scan is
+armed afterwards and every configuration register is zero, but the contents of
+the SRAMs are not cleared. The full outcome is in the Tabby-PWU interface
+document, section Reset.
 
 Scan
 ----
 
 The block has eight scan chains of 507 flip-flops each. Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``, and both pins of a chain sit next to each
-other on the west edge. ``scan_en`` high selects every chain and opens every
-clock gate. Shift at 25 MHz with ``scan_en`` held high. Hold ``scan_en`` low in
-the functional mode. The chain structure is described in the Tabby-PWU design
-for test document, section Scan architecture.
+other on the west edge, chains 0 to 3 south of ``clk`` and 4 to 7 north of it.
+``scan_en`` high selects every chain and opens every clock gate. Shift at
+25 MHz with ``scan_en`` held high, and hold ``scan_en`` low in the functional
+mode. Each chain input and output passes through one buffer at the pin. The
+chain structure is described in the Tabby-PWU design for test document,
+section Scan architecture.
+
+Status outputs
+--------------
+
+``status_busy`` and ``status_error`` are driven straight from registers. Read
+each with a register of your own. ``status_busy`` is high while a view, a
+packet or a Parker pass is in progress. ``status_error`` is sticky and is
+cleared by reset and by an arming packet whose tilt check passes. Their meaning is in the Tabby-PWU
+interface document.
+
+What rests on estimates
+-----------------------
+
+- The bench's throughput and view-time figures come from simulation with the
+  kit's zero-delay SRAM models.
+- The SRAMs are the kit's black boxes in DRC and LVS. Their pins, spacing and
+  shorts to their metal are checked, their insides are not.
+- The SRAM timing comes from the kit's Liberty views at each corner.
+- The parasitics come from the flow's nominal extraction rules, scaled by 1.12
+  and 0.88 for the slow and fast corners.
+- Power comes from a simulation without cell delays, so glitch power is left
+  out.
+- The block's static drop assumes ideal supplies at its TopMetal1 pins.
 
 Rebuilding the views
 --------------------
 
 Run ``make views`` from the repository's root. It rebuilds the final layout if
-its inputs have changed, writes every view, and then reads each one back in a
-fresh session (``make views-check`` alone repeats that check). The check fails
-if the abstract's pins, a model's pins or the netlist's ports disagree, if a
-port has no timing arc, if a supply pin leaves TopMetal1, if a loaded net has no
-parasitics, or if the fast model's clock-to-output is not clearly below the slow
-one. The pin order files are copied from the repository's ``views`` folder, and
-``make views`` stops if they differ from the ones that pin placement wrote
-(``make pin-orders`` refreshes them).
+its inputs have changed, writes every view, reads each one back in a fresh
+session, and then compares the slow model with flat timing (``make
+views-check`` and ``make views-compare`` alone repeat those steps). The check
+fails if the abstract's pins, a model's pins or the netlist's ports disagree,
+if a port has no timing arc, if a supply pin leaves TopMetal1, if a loaded net
+has no parasitics, if the fast model's clock-to-output is not clearly below
+the slow one, or if a mode's constraints give another period, another
+``scan_en`` value or a port without a budget. The comparison fails if a
+compared port has no path on either side or if the two sides ran under
+different settings. The pin order files are copied from the repository's
+``views`` folder, and ``make views`` stops if they differ from the ones that
+pin placement wrote (``make pin-orders`` refreshes them).

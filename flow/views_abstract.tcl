@@ -69,10 +69,3 @@ puts "views_abstract: wrote $views/tabby_pwu.lef"
 # Write the netlist without fill
 write_verilog -remove_cells {sg13g2_fill_*} $views/tabby_pwu.v
 puts "views_abstract: wrote $views/tabby_pwu.v"
-
-# Write the constraints of the functional mode
-# The tree is not marked as built, so port budgets refer to the clock port and not to a register inside.
-set ::SIGNOFF_MODE func
-read_sdc $variant
-write_sdc -digits 4 $views/tabby_pwu.sdc
-puts "views_abstract: wrote $views/tabby_pwu.sdc"

@@ -177,14 +177,6 @@ foreach corner $corners {
   }
 }
 
-# Read the constraints
-read_sdc $views/tabby_pwu.sdc
-set clocks [all_clocks]
-puts "views_check: constraints give [llength $clocks] clock [get_name $clocks] of [get_property $clocks period] ns"
-if {[llength $clocks] != 1} {
-  fail "constraints give [llength $clocks] clocks"
-}
-
 # Verdict
 if {[llength $failures]} {
   puts "views_check: FAIL, [llength $failures] faults"
