@@ -81,7 +81,7 @@ the pin may change after the ``clk`` edge, because the block's own clock tree
 delays the capturing register.
 
 The table below is the output of ``make views-compare`` (``build/views/compare/compare.rst``) on the
-layout of record Sign-off 04.
+layout of record Sign-off 04, from record views_01.
 
 .. list-table::
    :header-rows: 1
