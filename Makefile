@@ -195,14 +195,14 @@ $(FINAL)/tabby_pwu.gds: $(FINAL)/tabby_pwu.def scripts/merge_gds.py
 # Picture of the routed layout
 image-routed: doc/images/tabby_pwu_routed.png
 
-doc/images/tabby_pwu_routed.png: $(FINAL)/tabby_pwu.def scripts/layout_image.tcl
+doc/images/tabby_pwu_routed.png: $(FINAL)/tabby_pwu.def scripts/layout_image.tcl scripts/layout_views.tcl
 	@mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL)/tabby_pwu.def LAYOUT_IMAGE=$(abspath $@) openroad -exit scripts/layout_image.tcl
 
 # Picture of the placed layout
 image: doc/images/tabby_pwu_placed.png
 
-doc/images/tabby_pwu_placed.png: $(BUILD)/8_detail.odb scripts/layout_image.tcl
+doc/images/tabby_pwu_placed.png: $(BUILD)/8_detail.odb scripts/layout_image.tcl scripts/layout_views.tcl
 	@mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/8_detail.def LAYOUT_IMAGE=$(abspath $@) openroad -exit scripts/layout_image.tcl
 
@@ -341,7 +341,7 @@ $(VIEW_MODES:%=$(VIEWS)/tabby_pwu_%.sdc): $(VIEWS)/tabby_pwu_%.sdc: flow/views_c
 	$(VIEW_ENV) VIEW_MODE=$* $(PNR_CMD) flow/views_constraints.tcl > $(VIEWS)/constraints_$*.log 2>&1 || { tail -20 $(VIEWS)/constraints_$*.log; exit 1; }
 
 # Timing model and parasitics of one corner
-$(VIEWS)/tabby_pwu_%.lib $(VIEWS)/tabby_pwu_%.spef: flow/views_timing.tcl $(VIEWS)/tabby_pwu_views.sdc $(FINAL)/tabby_pwu.def
+$(VIEWS)/tabby_pwu_%.lib $(VIEWS)/tabby_pwu_%.spef: flow/views_timing.tcl flow/views_kit.tcl $(VIEWS)/tabby_pwu_views.sdc $(FINAL)/tabby_pwu.def
 	@echo "make: timing views of the $* corner"
 	$(VIEW_ENV) VIEW_CORNER=$* $(PNR_CMD) flow/views_timing.tcl > $(VIEWS)/timing_$*.log 2>&1 || { tail -20 $(VIEWS)/timing_$*.log; exit 1; }
 	@grep '^views_timing: wrote' $(VIEWS)/timing_$*.log
@@ -359,7 +359,7 @@ views-compare:
 	@echo "make: slow timing model against flat timing"
 	@for side in flat model; do \
 	  $(VIEW_ENV) COMPARE_SIDE=$$side COMPARE_OUT=$(VIEW_COMPARE)/$$side.tsv $(PNR_CMD) flow/views_compare.tcl \
-	    > $(VIEW_COMPARE)/$$side.log 2>&1 || { grep -h '^views_compare:\|ERROR' $(VIEW_COMPARE)/$$side.log; exit 1; }; \
+	    > $(VIEW_COMPARE)/$$side.log 2>&1 || { grep -h '^views_compare:\|ERROR\|Error' $(VIEW_COMPARE)/$$side.log; exit 1; }; \
 	done
 	python3 scripts/views_compare.py $(VIEW_COMPARE)/flat.tsv $(VIEW_COMPARE)/model.tsv $(VIEW_COMPARE)/compare.rst
 
@@ -367,10 +367,10 @@ views-compare:
 views-check:
 	@echo "make: reading back the views"
 	@cmp -s $(VIEWS)/tabby_pwu.gds $(FINAL)/tabby_pwu.gds || { echo "make: $(VIEWS)/tabby_pwu.gds differs from the final GDS"; exit 1; }
-	$(VIEW_ENV) $(PNR_CMD) flow/views_check.tcl > $(VIEWS)/check.log 2>&1 || { grep -h '^views_check:\|ERROR' $(VIEWS)/check.log; exit 1; }
+	$(VIEW_ENV) $(PNR_CMD) flow/views_check.tcl > $(VIEWS)/check.log 2>&1 || { grep -h '^views_check:\|ERROR\|Error' $(VIEWS)/check.log; exit 1; }
 	@grep '^views_check:' $(VIEWS)/check.log
 	@for mode in $(VIEW_MODES); do \
 	  $(VIEW_ENV) VIEW_MODE=$$mode $(PNR_CMD) flow/views_check_constraints.tcl > $(VIEWS)/check_$$mode.log 2>&1 \
-	    || { grep -h '^views_check:\|ERROR' $(VIEWS)/check_$$mode.log; exit 1; }; \
+	    || { grep -h '^views_check:\|ERROR\|Error' $(VIEWS)/check_$$mode.log; exit 1; }; \
 	  grep '^views_check:' $(VIEWS)/check_$$mode.log; \
 	done

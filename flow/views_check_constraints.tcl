@@ -1,9 +1,7 @@
 # Read back the constraints view of one mode
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source flow/views_kit.tcl
 set views $::env(VIEWS_DIR)
 set mode $::env(VIEW_MODE)
-set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 set periods {func 8.333 shift 40.0}
 set scan_enable {func 0 shift 1}
 set failures {}
@@ -14,21 +12,8 @@ proc fail {message} {
   puts "views_check: FAIL $message"
 }
 
-# Find a view of the kit, the platform's copy first
-proc kit_view {kind name} {
-  foreach folder [list $::platform/$kind $::kit/sg13g2_sram/$kind] {
-    if {[file exists $folder/$name]} {
-      return $folder/$name
-    }
-  }
-  error "views_check: no $kind view $name"
-}
-
 # Read the netlist on the slow cells
-read_liberty [kit_view lib sg13g2_stdcell_slow_1p08V_125C.lib]
-foreach master $macro_masters {
-  read_liberty [kit_view lib ${master}_slow_1p08V_125C.lib]
-}
+read_corner_liberty slow_1p08V_125C slow_1p08V_125C
 read_verilog $views/tabby_pwu.v
 link_design tabby_pwu
 

@@ -1,7 +1,5 @@
 # Timing model against flat timing
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+source flow/views_kit.tcl
 
 # Stop at the first fault
 proc fail {message} {
@@ -26,16 +24,6 @@ file mkdir $out_dir
 file delete -force $out
 set_thread_count $::env(THREADS)
 
-# Find a view of the kit, the platform's copy first
-proc kit_view {kind name} {
-  foreach folder [list $::platform/$kind $::kit/sg13g2_sram/$kind] {
-    if {[file exists $folder/$name]} {
-      return $folder/$name
-    }
-  }
-  fail "no $kind view $name"
-}
-
 # Find a view of the block
 proc block_view {name} {
   set path $::views/$name
@@ -47,15 +35,8 @@ proc block_view {name} {
 
 # Read the block flat on the slow cells
 if {$side eq "flat"} {
-  read_lef [kit_view lef sg13g2_tech.lef]
-  read_lef [kit_view lef sg13g2_stdcell.lef]
-  foreach master $macro_masters {
-    read_lef [kit_view lef $master.lef]
-  }
-  read_liberty [kit_view lib sg13g2_stdcell_slow_1p08V_125C.lib]
-  foreach master $macro_masters {
-    read_liberty [kit_view lib ${master}_slow_1p08V_125C.lib]
-  }
+  read_kit_abstracts
+  read_corner_liberty slow_1p08V_125C slow_1p08V_125C
   puts "views_compare: reading [block_view tabby_pwu.v] with [block_view tabby_pwu_slow.spef]"
   read_verilog [block_view tabby_pwu.v]
   link_design tabby_pwu

@@ -1,10 +1,8 @@
 # Timing views of one corner
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source flow/views_kit.tcl
 set final $::env(FLOW_BUILD)/final
 set views $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
-set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 set_thread_count $::env(THREADS)
 
 # Libraries and wire scale of each corner
@@ -31,23 +29,10 @@ switch $corner {
   }
 }
 
-# Find a view of the kit, the platform's copy first
-proc kit_view {kind name} {
-  foreach folder [list $::platform/$kind $::kit/sg13g2_sram/$kind] {
-    if {[file exists $folder/$name]} {
-      return $folder/$name
-    }
-  }
-  error "views_timing: no $kind view $name"
-}
-
 # Read the corner's libraries and the final layout
 # Only this corner is loaded. With several corners in one session every timing model takes the slow
 # corner's clock-to-output, which hides hold misses at the top.
-read_liberty [kit_view lib sg13g2_stdcell_$cell_suffix.lib]
-foreach master $macro_masters {
-  read_liberty [kit_view lib ${master}_$macro_suffix.lib]
-}
+read_corner_liberty $cell_suffix $macro_suffix
 puts "views_timing: reading $final/tabby_pwu.odb at the $corner corner"
 read_db $final/tabby_pwu.odb
 

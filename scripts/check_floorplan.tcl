@@ -15,32 +15,8 @@ proc verdict {ok item text} {
   }
 }
 
-# Read the views and one layout
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
-read_lef $platform/sg13g2_tech.lef
-read_lef $platform/sg13g2_stdcell.lef
-foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  if {[file exists $platform/$master.lef]} {
-    read_lef $platform/$master.lef
-  } else {
-    read_lef $kit/$master.lef
-  }
-}
-proc read_layout {path} {
-  if {![file exists $path]} {
-    error "check_floorplan: no layout $path"
-  }
-  set chip [[ord::get_db] getChip]
-  if {$chip ne "NULL"} {
-    odb::dbChip_destroy $chip
-  }
-  read_def $path
-  return [ord::get_db_block]
-}
-proc microns {value} {
-  expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
-}
+# Read the views
+source scripts/layout_views.tcl
 
 # Utilization at the start of global placement
 # CHECK_START_DEF is the layout that global placement starts from, CHECK_PLACED_DEF the placed one.

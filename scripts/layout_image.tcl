@@ -1,17 +1,8 @@
 # Layout picture
 
-# Views as the layout was made with, the platform's copy first
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
-read_lef $platform/sg13g2_tech.lef
-read_lef $platform/sg13g2_stdcell.lef
-foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  if {[file exists $platform/$master.lef]} {
-    read_lef $platform/$master.lef
-  } else {
-    read_lef $kit/$master.lef
-  }
-}
+# Read the views
+source scripts/layout_views.tcl
+
 # Layout from LAYOUT_DEF, drawn offscreen (QT_QPA_PLATFORM=offscreen)
 read_def $::env(LAYOUT_DEF)
 

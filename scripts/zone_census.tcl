@@ -3,21 +3,7 @@
 set halo 10.0
 
 # Read the views
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
-read_lef $platform/sg13g2_tech.lef
-read_lef $platform/sg13g2_stdcell.lef
-foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  if {[file exists $platform/$master.lef]} {
-    read_lef $platform/$master.lef
-  } else {
-    read_lef $kit/$master.lef
-  }
-}
-
-proc microns {value} {
-  expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
-}
+source scripts/layout_views.tcl
 
 # Find a macro's box in microns
 proc macro_box {block name} {
@@ -31,16 +17,8 @@ proc macro_box {block name} {
 
 # Count the cells whose centre lies in each zone
 foreach path [split $::env(CENSUS_DEFS) " "] {
-  if {![file exists $path]} {
-    error "zone_census: no layout $path"
-  }
-  set chip [[ord::get_db] getChip]
-  if {$chip ne "NULL"} {
-    odb::dbChip_destroy $chip
-  }
   puts "zone_census: reading $path"
-  read_def $path
-  set block [ord::get_db_block]
+  set block [read_layout $path]
   set core [$block getCoreArea]
   set core_x0 [microns [$core xMin]]
   set core_y0 [microns [$core yMin]]
