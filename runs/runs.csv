@@ -10,6 +10,9 @@ signoff_01b,sign-off with --record on the layout of signoff_01,0.771,0.000,0.086
 signoff_02,sign-off at the frozen outline (whole run),0.771,0.000,0.086,0,0,588758,52.69,signoff_02_freeze.rst,3ce1595
 signoff_03,sign-off with the kit's SRAM views (whole run; func worst of corners),0.999,0.000,0.066,0,0,585599,52.58,signoff_03_kit_sram_views.rst,ffc5df7
 signoff_04_trial,sign-off trial from a clean clone outside the project folder (lock not applicable),0.999,0.000,0.066,0,0,585599,52.58,signoff_04_release.rst,e5fdf7f
-signoff_04,sign-off from a clean clone (whole run; func worst of corners),0.999,0.000,0.066,0,0,585599,52.58,signoff_04_release.rst,5d9ec70
-release_1_0,sign-off --release on the layout of signoff_04,0.999,0.000,0.066,0,0,585599,52.58,signoff_04_release.rst,5d9ec70
-views_01,hand-off views of release 1.0 (model within 3 ps of flat timing),n/a,n/a,n/a,n/a,n/a,n/a,n/a,views_01_handoff.rst,5d9ec70
+signoff_04_candidate,sign-off from a clean clone before the shared view code (whole run; func worst of corners),0.999,0.000,0.066,0,0,585599,52.58,signoff_04_release.rst,5d9ec70
+release_candidate,sign-off --release on the layout of signoff_04_candidate,0.999,0.000,0.066,0,0,585599,52.58,signoff_04_release.rst,5d9ec70
+views_candidate,hand-off views of the candidate (equal to views_01),n/a,n/a,n/a,n/a,n/a,n/a,n/a,views_01_handoff.rst,5d9ec70
+signoff_04,sign-off from a clean clone (whole run; func worst of corners),0.999,0.000,0.066,0,0,585599,52.58,signoff_04_release.rst,ebd4472
+release_1_0,sign-off --release on the layout of signoff_04,0.999,0.000,0.066,0,0,585599,52.58,signoff_04_release.rst,ebd4472
+views_01,hand-off views of release 1.0 (model within 3 ps of flat timing),n/a,n/a,n/a,n/a,n/a,n/a,n/a,views_01_handoff.rst,ebd4472

@@ -6,26 +6,27 @@ Changes
 
 The locked limits now hold the frozen die area as a goal (at most 2,945,068 um2) and state the cell count
 of 62,000 as a ceiling with a size ratio of 1.0. The project's own pending row on the cell count no longer
-described a failing item and was removed, so ``signoff/pending`` is empty. No RTL, constraint or layout
-script changed after Sign-off 03. The commits since then add the constraints view of the shift mode, the
-model comparison, the zone census and documents.
+described a failing item and was removed, so ``signoff/pending`` is empty. No RTL, constraint or flow stage
+changed after Sign-off 03. The commits since then add the constraints view of the shift mode, the
+model comparison, the zone census, a shared file of the view-finding code of the hand-off and layout
+scripts, and documents.
 
 Runs
 ----
 
-A clean clone of commit 5d9ec70, with an empty build folder, ran three steps in turn at 8 threads:
+A clean clone of commit ebd4472, with an empty build folder, ran three steps in turn at 8 threads:
 
 - ``make signoff THREADS=8`` rebuilt every stage from synthesis to the GDS in under a minute and ran
   ``signoff run signoff/tabby_pwu.toml``, which gave SIGNOFF PASS (30 passed, the lock among them, and
-  not applicable: frozen, rebuilt, levels, faults). The DRC deck with the extra rules took 26 minutes,
+  not applicable: frozen, rebuilt, levels, faults). The DRC deck with the extra rules took 30 minutes,
   most of the run. The floorplan check, the shift through the eight chains and the four-state check of the RTL
   and the netlist passed after it.
 - ``signoff run signoff/tabby_pwu.toml --release -j 8 --out build/signoff_release`` on that layout gave
-  SIGNOFF PASS with the same 30 checks in 8 minutes. At a release of over 10,000 cells the DRC deck
+  SIGNOFF PASS with the same 30 checks in 9 minutes. At a release of over 10,000 cells the DRC deck
   leaves out the kit's extra rules, which the whole run above had passed. No bar failed, so none is
   listed in ``signoff/pending``. The excerpt of its report is in ``runs/signoff_report.txt``::
 
-      PASS  drc          3 of 3 items passed, 483 s
+      PASS  drc          3 of 3 items passed, 544 s
               note: the kit's extra rules were not run: this is a release of over 10,000 cells
               note: density was not checked
       PASS  goals        5 of 5 items passed, 0 s
@@ -36,11 +37,13 @@ A clean clone of commit 5d9ec70, with an empty build folder, ran three steps in 
 
 The layout equals that of Sign-off 03: every figure of ``runs/signoff.csv`` came out the same, and the
 ``record`` check passed with 19 of 19 items. The record was therefore not renewed. The routed picture
-that the run drew equals the committed one byte for byte. An earlier trial of the same steps on commit
-e5fdf7f, in a clone outside the project's folder, gave the same figures with the lock check not
-applicable, since the clone had no locked files beside it.
+that the run drew equals the committed one byte for byte. The same three steps ran before on commit
+5d9ec70, which differs from ebd4472 only in that each script kept its own copy of the view-finding code.
+They gave the same verdicts, figures, views, census and picture. An earlier trial on commit e5fdf7f, in a
+clone outside the project's folder, gave the same figures with the lock check not applicable, since the
+clone had no locked files beside it.
 
-Release 1.0 is commit 5d9ec70. The later commits change only documents and run records.
+Release 1.0 is commit ebd4472. The later commits change only documents and run records.
 
 ==============================  ================  ================
 Figure                          Sign-off 03       Sign-off 04

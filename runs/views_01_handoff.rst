@@ -4,7 +4,7 @@ Views 01: hand-off views of release 1.0
 Run
 ---
 
-``make views THREADS=8`` ran in the clean clone of commit 5d9ec70 right after the sign-off of record
+``make views THREADS=8`` ran in the clean clone of commit ebd4472 right after the sign-off of record
 Sign-off 04, on that layout. It wrote every view into ``build/views``, each timing view and its
 parasitics in a session that had only its corner loaded, and each mode's constraints in a session of its
 own. It then read every view back in fresh sessions and compared the slow model with flat timing. None of

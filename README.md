@@ -9,14 +9,14 @@ macros in a fixed 4:1 strip of 3,432.24 x 858.06 um.
 
 ![Routed layout](doc/images/tabby_pwu_routed.png)
 
-The picture is the routed layout of release 1.0 (record Sign-off 04, commit 5d9ec70): ring
+The picture is the routed layout of release 1.0 (record Sign-off 04, commit ebd4472): ring
 macros above and below the centre band, the weight buffers at the north-west and north-east
 corners, the geometry table at the south-west corner, the sample input in the north channel
 and the output in the south channel. The south-east corner is free and holds filler cells.
 
 ## Status
 
-**Signed off, release 1.0 at commit 5d9ec70.** A clean clone of that commit ran `make signoff`
+**Signed off, release 1.0 at commit ebd4472.** A clean clone of that commit ran `make signoff`
 from an empty build folder: every stage was rebuilt and `signoff run signoff/tabby_pwu.toml` gave
 SIGNOFF PASS (record Sign-off 04), with `signoff/pending` empty. The project's own floorplan, scan
 shift and four-state checks passed on it. `signoff run signoff/tabby_pwu.toml --release` on the same
@@ -27,27 +27,29 @@ it (see the specification, section RTL freeze).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at slow, OCV, extracted | no negative slack | +0.999 ns (func), TNS 0 | Sign-off 04, 5d9ec70 |
-| hold at slow and fast | no negative slack | +0.154 ns slow, +0.066 ns fast | Sign-off 04, 5d9ec70 |
-| shift mode, 40 ns | no negative slack | setup +18.21 ns, hold +0.066 ns | Sign-off 04, 5d9ec70 |
-| starting utilization | 52% | 51.82% | floorplan check, Sign-off 04, 5d9ec70 |
-| outline | die area at most 2,945,068 um2 | die 3,432.24 x 858.06 um (2,945,068 um2), core 3,423.36 x 850.50 um | Sign-off 04, 5d9ec70 |
-| stall rule (registered ready stops every register, gate and SRAM enable) | following cycle | asserted in every bench run, no failure | Sign-off 04, 5d9ec70 |
-| ring read address to output register | at most 9 cycles | 7, asserted in every bench run | Sign-off 04, 5d9ec70 |
-| throughput, sustained workload | at least 3.9 samples a cycle | 3.9677 | Sign-off 04 bench `test=workload`, 5d9ec70 |
-| slowest 512 x 128 view | at most 16,800 cycles | 16,784 | Sign-off 04 bench `test=workload`, 5d9ec70 |
-| scan chains | eight, balanced | 8 x 507 flip-flops, each shifted through | scan check, Sign-off 04, 5d9ec70 |
-| static IR drop per rail | at most 3% | 0.103% (1.24 mV) | Sign-off 04, 5d9ec70 |
-| power, sustained workload | none | 72.2 mW | Sign-off 04, 5d9ec70 |
-| cells | about 31,000 planned, at most 62,000 | 32,058 synthesized | Sign-off 04, 5d9ec70 |
-| coverage | 90% lines and branches | 99.76% and 99.76% | Sign-off 04, 5d9ec70 |
-| mutants | 85% of 30, 70% of 20 | 28 of 30 and 20 of 20 caught | Sign-off 04, 5d9ec70 |
-| timing model against flat timing, slow | none | within 3 ps on 30 figures | views_01, 5d9ec70 |
+| setup at slow, OCV, extracted | no negative slack | +0.999 ns (func), TNS 0 | Sign-off 04, ebd4472 |
+| hold at slow and fast | no negative slack | +0.154 ns slow, +0.066 ns fast | Sign-off 04, ebd4472 |
+| shift mode, 40 ns | no negative slack | setup +18.21 ns, hold +0.066 ns | Sign-off 04, ebd4472 |
+| starting utilization | 52% | 51.82% | floorplan check, Sign-off 04, ebd4472 |
+| outline | die area at most 2,945,068 um2 | die 3,432.24 x 858.06 um (2,945,068 um2), core 3,423.36 x 850.50 um | Sign-off 04, ebd4472 |
+| stall rule (registered ready stops every register, gate and SRAM enable) | following cycle | asserted in every bench run, no failure | Sign-off 04, ebd4472 |
+| ring read address to output register | at most 9 cycles | 7, asserted in every bench run | Sign-off 04, ebd4472 |
+| throughput, sustained workload | at least 3.9 samples a cycle | 3.9677 | Sign-off 04 bench `test=workload`, ebd4472 |
+| slowest 512 x 128 view | at most 16,800 cycles | 16,784 | Sign-off 04 bench `test=workload`, ebd4472 |
+| scan chains | eight, balanced | 8 x 507 flip-flops, each shifted through | scan check, Sign-off 04, ebd4472 |
+| static IR drop per rail | at most 3% | 0.103% (1.24 mV) | Sign-off 04, ebd4472 |
+| power, sustained workload | none | 72.2 mW | Sign-off 04, ebd4472 |
+| cells | about 31,000 planned, at most 62,000 | 32,058 synthesized | Sign-off 04, ebd4472 |
+| coverage | 90% lines and branches | 99.76% and 99.76% | Sign-off 04, ebd4472 |
+| mutants | 85% of 30, 70% of 20 | 28 of 30 and 20 of 20 caught | Sign-off 04, ebd4472 |
+| timing model against flat timing, slow | none | within 3 ps on 30 figures | views_01, ebd4472 |
 
 Open items and notes:
 
 - `signoff/pending` is empty. The locked limits state 62,000 cells as a ceiling at twice the
-  planned size of about 31,000, with a size ratio of 1.0.
+  planned size of about 31,000, with a size ratio of 1.0. The items below are checks that were
+  not run or reasons that rest partly on reading, not failing checks, so they stand here and in
+  the records rather than as pending rows.
 - Two mutants survive that no port can show. The testbench guide gives the reason for each. One
   of them rests partly on a reading of the RTL, not a proof.
 - Bit 19 of `vsq_plus_one` and its delayed copy is always zero in every lane: eight redundant
@@ -94,8 +96,8 @@ committed. The integration notes describe each view and what the top must do wit
 
 Every stage writes its database under `build/flow` and reruns only when the content of its
 inputs changes. `build/` may be a link to a cache folder. A whole `make signoff` takes about
-27 minutes on 8 threads, most of it in the DRC deck's extra rules (record Sign-off 04). The
-release bars take about 8 minutes more, and `make views` under a minute.
+31 minutes on 8 threads, most of it in the DRC deck's extra rules (record Sign-off 04). The
+release bars take about 9 minutes more, and `make views` under a minute.
 
 ## Tools
 
