@@ -10,6 +10,7 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
+include formal/formal.mk
 
 export THREADS PDK_ROOT FLOW_HOME
 
@@ -22,7 +23,7 @@ GEOMETRY_LIB = $(call kit_view,RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.l
 FLOW_ENV = FLOW_BUILD=$(BUILD) FLOW_SDC=$(SDC) FLOW_NETLIST=$(NETLIST)
 FLOW_COMMON = flow/load.tcl tools/tools.mk $(SDC)
 
-.PHONY: synth floorplan place clock global-route route final gds image-routed signoff signoff-checks early ci-flow equiv check-floorplan zone-census image pin-orders clean-flow ci FORCE
+.PHONY: synth floorplan place clock global-route route final gds image-routed image-eco signoff signoff-checks early ci-flow equiv check-floorplan zone-census image pin-orders clean-flow ci FORCE
 .DELETE_ON_ERROR:
 
 # Content stamps
@@ -174,6 +175,23 @@ equiv: $(BUILD)/6_global.odb
 	cd $$(realpath $(BUILD)/equiv) && $(EQUIV_CMD) > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	@tail -1 $(BUILD)/equiv/run.log | cut -c1-160
 
+# Equivalence of the synthesized netlist with the RTL, scan_en held low
+# Sign-off's equiv check proves the routed netlist equal to this one register by register, so the two proofs
+# together cover the points that sign-off's own comparison with the RTL leaves to random cycles.
+NETLIST_LIBS = $(CELL_LIB) $(RING_LIB) $(WEIGHT_LIB) $(GEOMETRY_LIB)
+netlist_equiv = rm -rf $(1) && mkdir -p $(1)/in && cp $(2) $(1)/in/net.v && \
+  cp $(CELL_LIB) $(1)/in/cells.lib && cp $(RING_LIB) $(1)/in/ring.lib && \
+  cp $(WEIGHT_LIB) $(1)/in/weight.lib && cp $(GEOMETRY_LIB) $(1)/in/geometry.lib && cp $(EQ_JOB) $(1)/job.yaml && \
+  $(EQ_REF_CMD) $(foreach lib,$(NETLIST_LIBS),--lib $(lib)) -o $(1)/in/ref.v \
+    --findings $(1)/in/ref.found $(3) > $(1)/ref.log 2>&1 && \
+  cd $$(realpath $(1)) && $(EQUIV_CMD) > run.log 2>&1
+
+.PHONY: equiv-synth
+equiv-synth: $(NETLIST)
+	@echo "make: equivalence of the synthesized netlist with the RTL"
+	$(call netlist_equiv,$(BUILD)/equiv_synth,$(NETLIST),$(RTL_FILES)) || { tail -5 $(abspath $(BUILD))/equiv_synth/run.log; exit 1; }
+	@tail -1 $(BUILD)/equiv_synth/run.log | cut -c1-160
+
 # GDS of the routed layout
 # The DEF's cells and macros take their drawings from the platform's cell GDS and the kit's SRAM GDS.
 KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -199,6 +217,13 @@ doc/images/tabby_pwu_routed.png: $(FINAL)/tabby_pwu.def scripts/layout_image.tcl
 	@mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL)/tabby_pwu.def LAYOUT_IMAGE=$(abspath $@) openroad -exit scripts/layout_image.tcl
 
+# Picture of the routed layout of release 1.1
+image-eco: doc/images/tabby_pwu_routed_1_1.png
+
+doc/images/tabby_pwu_routed_1_1.png: $(ECO_FINAL)/tabby_pwu.def scripts/layout_image.tcl scripts/layout_views.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_FINAL)/tabby_pwu.def LAYOUT_IMAGE=$(abspath $@) openroad -exit scripts/layout_image.tcl
+
 # Picture of the placed layout
 image: doc/images/tabby_pwu_placed.png
 
@@ -215,18 +240,22 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # Sign-off from a clean build
-# Every stage is rebuilt from the RTL to the GDS, then the sign-off command runs every check in both modes
-# at every corner, and then the project's own checks, which run whatever the verdict. The target fails
-# when either fails; the verdict is in build/signoff/tabby_pwu/report.json.
+# Every stage of release 1.0 and the ECO of release 1.1 are rebuilt from the RTL to the GDS, then the
+# sign-off command runs every check of both configurations in both modes at every corner, and then the
+# project's own checks of both releases, which run whatever the verdicts. The target fails when any fails;
+# the verdicts are in build/signoff/tabby_pwu/report.json and build/signoff/tabby_pwu_eco/report.json.
 signoff:
-	rm -rf $(BUILD)
-	$(MAKE) gds image-routed clock
-	signoff run signoff/tabby_pwu.toml -j $(THREADS); verdict=$$?; $(MAKE) signoff-checks && exit $$verdict
+	rm -rf $(BUILD) $(ECO_BUILD)
+	$(MAKE) gds image-routed clock eco-gds image-eco
+	signoff run signoff/tabby_pwu.toml -j $(THREADS); release=$$?; \
+	signoff run signoff/tabby_pwu_eco.toml -j $(THREADS); eco=$$?; \
+	$(MAKE) signoff-checks eco-checks && exit $$((release | eco))
 
 # Project checks that sign-off does not make
 # The floorplan and scan targets on the placed layout, the shift through every chain of the final and the
-# placed database, and the four-state check of the RTL and the netlist. Further checks join this list.
-SIGNOFF_CHECKS = check-floorplan scan-check xcheck
+# placed database, the four-state check of the RTL and the netlist, and the proof of the synthesized netlist
+# against the RTL.
+SIGNOFF_CHECKS = check-floorplan scan-check xcheck equiv-synth
 signoff-checks: $(SIGNOFF_CHECKS)
 
 # Targets of other parts of the project
@@ -251,7 +280,7 @@ XCHECK_BAD_FILE ?= pwu_packet.sv
 scan_check = SCAN_NETLIST_COMMAND="$(PNR_CMD)" SCAN_SIMULATION_COMMAND="$(SCAN_SIM_CMD)" \
   python3 scripts/scan_check.py --chains $(DFT_CHAINS) --bench tests/scan/scan_tb.sv \
   --netlist-script scripts/write_netlist.tcl --models "$(DFT_MODELS)" \
-  $(addprefix --database ,$(or $(SCAN_DATABASE),$(DFT_DATABASES)))
+  $(addprefix --database ,$(or $(SCAN_DATABASE),$(DFT_DATABASES))) $(if $(SCAN_LENGTH),--length $(SCAN_LENGTH))
 
 .PHONY: scan-check scan-check-broken xcheck xcheck-rtl xcheck-netlist xcheck-broken
 
@@ -308,40 +337,173 @@ xcheck-broken:
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
 
+# Release 1.1
+# A patch in eco/ is applied to a copy of the frozen RTL, which is synthesized again. The ECO stage then edits
+# the routed 1.0 database: it removes the registers that the patched netlist no longer has, with the logic
+# that only served them, bridges and rebalances the scan chains, and routes the changed nets. The 1.0 stages
+# above are not changed by it.
+ECO_BUILD = build/eco
+ECO_PATCH = eco/lane_row_term.patch
+ECO_RTL_FILES = $(addprefix $(ECO_BUILD)/,$(RTL_FILES))
+ECO_NETLIST = $(ECO_BUILD)/synth/tabby_pwu.v
+ECO_FINAL = $(ECO_BUILD)/final
+ECO_ENV = FLOW_BUILD=$(ECO_BUILD) FLOW_SDC=$(SDC) FLOW_NETLIST=$(ECO_NETLIST) \
+  ECO_START=$(FINAL)/tabby_pwu.odb ECO_REMOVED=$(ECO_BUILD)/removed.txt
+
+.PHONY: eco-rtl eco-synth eco eco-final eco-gds
+
+eco-rtl: $(ECO_RTL_FILES)
+eco-synth: $(ECO_NETLIST)
+eco: $(ECO_BUILD)/16_eco.odb
+eco-final: $(ECO_FINAL)/tabby_pwu.def
+eco-gds: $(ECO_FINAL)/tabby_pwu.gds
+
+# Patch a copy of the RTL
+$(ECO_BUILD)/rtl.sha: $(RTL_FILES) $(ECO_PATCH) FORCE
+	$(call stamp)
+
+$(ECO_RTL_FILES) &: $(ECO_BUILD)/rtl.sha
+	rm -rf $(ECO_BUILD)/rtl
+	mkdir -p $(ECO_BUILD)/rtl
+	cp $(RTL_FILES) $(ECO_BUILD)/rtl/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_BUILD) < $(ECO_PATCH)
+
+# Synthesize the patched copy
+$(ECO_BUILD)/synth/tabby_pwu.sha: $(ECO_RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC) FORCE
+	$(call stamp,$(ECO_RTL_FILES))
+
+$(ECO_NETLIST): $(ECO_BUILD)/synth/tabby_pwu.sha
+	@echo "make: synthesis of the patched RTL"
+	$(SYNTH_CMD) $(ECO_NETLIST) $(SDC) $(ECO_RTL_FILES) > $(ECO_BUILD)/synth/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }
+	@grep -h $(SYNTH_SUMMARY) $(ECO_BUILD)/synth/synth.log || true
+	@if grep -E $(SYNTH_SDC_FAILED) $(ECO_BUILD)/synth/synth.log; then echo "make: synthesis could not apply a constraint"; exit 1; fi
+
+# List the registers that the patch removes
+$(ECO_BUILD)/removed.txt: scripts/eco_registers.py $(NETLIST) $(ECO_NETLIST)
+	python3 scripts/eco_registers.py $(NETLIST) $(ECO_NETLIST) > $@
+
+# Edit the routed 1.0 database
+$(ECO_BUILD)/16_eco.sha: flow/eco_release.tcl $(FLOW_COMMON) $(FINAL)/tabby_pwu.def $(ECO_BUILD)/removed.txt FORCE
+	$(call stamp)
+
+$(ECO_BUILD)/16_eco.odb: $(ECO_BUILD)/16_eco.sha
+	@echo "make: stage 16_eco"
+	$(ECO_ENV) $(PNR_CMD) flow/eco_release.tcl > $(ECO_BUILD)/16_eco.log 2>&1 || { tail -20 $(ECO_BUILD)/16_eco.log; exit 1; }
+	@grep '^eco: .*cells removed\|^eco: setup' $(ECO_BUILD)/16_eco.log
+
+# Final views of release 1.1
+$(ECO_BUILD)/17_final.sha: flow/eco_final.tcl flow/clock_reports.tcl $(FLOW_COMMON) $(ECO_BUILD)/16_eco.odb FORCE
+	$(call stamp)
+
+$(ECO_FINAL)/tabby_pwu.def: $(ECO_BUILD)/17_final.sha
+	@echo "make: stage 17_final"
+	$(ECO_ENV) $(PNR_CMD) flow/eco_final.tcl > $(ECO_BUILD)/17_final.log 2>&1 || { tail -20 $(ECO_BUILD)/17_final.log; exit 1; }
+	$(ECO_ENV) FLOW_REPORT_STAGE=17_final FLOW_PARASITICS=extracted $(PNR_CMD) flow/clock_reports.tcl > $(ECO_BUILD)/17_clock_reports.log 2>&1 || { tail -20 $(ECO_BUILD)/17_clock_reports.log; exit 1; }
+
+$(ECO_FINAL)/tabby_pwu.gds: $(ECO_FINAL)/tabby_pwu.def scripts/merge_gds.py
+	@echo "make: GDS merge of release 1.1"
+	klayout -zz -r scripts/merge_gds.py -rd def=$(ECO_FINAL)/tabby_pwu.def -rd out=$@ -rd top=tabby_pwu \
+	  -rd map=$(PLATFORM)/sg13g2.map -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" > $(ECO_BUILD)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
+	@grep '^merge_gds: wrote' $(ECO_BUILD)/gds.log
+
+# Project checks of release 1.1
+# The range proof that the patch rests on, the floorplan check on the final layout, the shift through every
+# chain at 506 flops, the four-state check of the patched RTL and its netlist, and the equivalence of the
+# patched netlist with the patched RTL. The proof runs its own failing cases; each other check has a negative target
+# that must fail on a broken input.
+ECO_DFT_BUILD = build/dft_eco
+ECO_CHECKS = formal-range eco-check-floorplan eco-scan-check eco-xcheck eco-equiv
+ECO_SCAN = DFT_CHAINS=$(ECO_BUILD)/16_eco.chains SCAN_DATABASE=$(ECO_FINAL)/tabby_pwu.odb DFT_BUILD=$(ECO_DFT_BUILD) SCAN_LENGTH=506
+ECO_XCHECK = RTL_FILES="$(ECO_RTL_FILES)" NETLIST=$(ECO_NETLIST) DFT_BUILD=$(ECO_DFT_BUILD)
+
+.PHONY: eco-checks $(ECO_CHECKS) eco-check-floorplan-broken eco-scan-check-broken eco-xcheck-broken eco-equiv-broken
+
+eco-checks: $(ECO_CHECKS)
+
+eco-check-floorplan: $(ECO_FINAL)/tabby_pwu.def
+	CHECK_START_DEF=$(BUILD)/5_grid.def CHECK_PLACED_DEF=$(ECO_FINAL)/tabby_pwu.def CHECK_CHAIN_LENGTH=506 \
+	  openroad -exit scripts/check_floorplan.tcl
+
+# Move the ring's first macro by 10 um in a copy of the final layout; the check must fail on it
+eco-check-floorplan-broken: $(ECO_FINAL)/tabby_pwu.def
+	@mkdir -p $(ECO_DFT_BUILD)/floorplan_broken
+	python3 scripts/move_macro.py $(ECO_FINAL)/tabby_pwu.def u_ring.u_ring_even_lo.u_macro 10 $(ECO_DFT_BUILD)/floorplan_broken/tabby_pwu.def
+	! CHECK_START_DEF=$(BUILD)/5_grid.def CHECK_PLACED_DEF=$(ECO_DFT_BUILD)/floorplan_broken/tabby_pwu.def CHECK_CHAIN_LENGTH=506 \
+	  openroad -exit scripts/check_floorplan.tcl > $(ECO_DFT_BUILD)/floorplan_broken/run.log 2>&1
+	@grep 'check_floorplan: FAIL' $(ECO_DFT_BUILD)/floorplan_broken/run.log
+	@echo "make: the moved macro failed the check as it must"
+
+eco-scan-check: $(ECO_FINAL)/tabby_pwu.def
+	$(MAKE) scan-check $(ECO_SCAN)
+
+eco-scan-check-broken: $(ECO_FINAL)/tabby_pwu.def
+	$(MAKE) scan-check-broken $(ECO_SCAN)
+
+eco-xcheck: $(ECO_NETLIST)
+	$(MAKE) xcheck $(ECO_XCHECK)
+
+eco-xcheck-broken: $(ECO_RTL_FILES)
+	$(MAKE) xcheck-broken $(ECO_XCHECK)
+
+# Prove the patched netlist equal to the patched RTL, scan_en held low
+# The proof ends undecided on a routed netlist of this design, 1.0's as well: registers behind the clock
+# tree's copies of the clock gates find no partner, and the resized multiplier cones stay open. It therefore
+# proves the synthesized netlist of the patch, and sign-off's equiv check proves the routed ECO netlist equal
+# to that one register by register.
+eco-equiv: $(ECO_NETLIST) $(ECO_RTL_FILES)
+	@echo "make: equivalence of the patched netlist with the patched RTL"
+	$(call netlist_equiv,$(ECO_BUILD)/equiv,$(ECO_NETLIST),$(ECO_RTL_FILES)) || { tail -5 $(abspath $(ECO_BUILD))/equiv/run.log; exit 1; }
+	@tail -1 $(ECO_BUILD)/equiv/run.log | cut -c1-160
+
+# Turn the first two-input NAND into a NOR in a copy of the netlist; the proof must find the difference
+eco-equiv-broken: $(ECO_NETLIST) $(ECO_RTL_FILES)
+	@echo "make: equivalence of a netlist copy with one NAND made a NOR"
+	@mkdir -p $(ECO_DFT_BUILD)
+	sed -E '0,/^( *)sg13g2_nand2_1 /s//\1sg13g2_nor2_1 /' $(ECO_NETLIST) > $(ECO_DFT_BUILD)/equiv_broken.v
+	! cmp -s $(ECO_NETLIST) $(ECO_DFT_BUILD)/equiv_broken.v
+	! { $(call netlist_equiv,$(ECO_DFT_BUILD)/equiv_broken,$(ECO_DFT_BUILD)/equiv_broken.v,$(ECO_RTL_FILES)); }
+	@grep 'Verdict' $(ECO_DFT_BUILD)/equiv_broken/run.log | cut -c1-160
+	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO_DFT_BUILD)/equiv_broken/run.log \
+	  || { echo "make: the proof did not end as not equivalent"; exit 1; }
+	@echo "make: the broken netlist was found not equivalent as it must"
+
 # Hand-off views
-# make views writes the views of the final layout that the top and both neighbours read into build/views,
-# then reads every view back. Each timing view and its parasitics come from a session of one corner.
-VIEWS = build/views
+# make views writes the views of the release 1.1 layout that the top and both neighbours read into
+# build/views, then reads every view back. Each timing view and its parasitics come from a session of one
+# corner. make views-1.0 writes those of release 1.0 into build/views_1_0 in the same way.
+VIEW_BUILD ?= $(ECO_BUILD)
+VIEWS ?= build/views
 VIEW_CORNERS = slow typ fast
-VIEW_ENV = $(FLOW_ENV) VIEWS_DIR=$(VIEWS)
+VIEW_ENV = FLOW_BUILD=$(VIEW_BUILD) FLOW_SDC=$(SDC) FLOW_NETLIST=$(NETLIST) VIEWS_DIR=$(VIEWS)
 VIEW_MODES = func shift
 VIEW_FILES = $(addprefix $(VIEWS)/,tabby_pwu.gds tabby_pwu.lef tabby_pwu.v north.order south.order) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/tabby_pwu_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tabby_pwu_$(corner).lib $(VIEWS)/tabby_pwu_$(corner).spef)
 
-.PHONY: views views-check views-compare
+.PHONY: views views-check views-compare views-1.0 views-lef-compare
 
 views: $(VIEW_FILES)
 	$(MAKE) views-check views-compare
 
 # Copy the merged GDS
-$(VIEWS)/tabby_pwu.gds: $(FINAL)/tabby_pwu.gds
+$(VIEWS)/tabby_pwu.gds: $(VIEW_BUILD)/final/tabby_pwu.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
 # Abstract, netlist and the views' copy of the constraints without port drivers
-$(VIEWS)/tabby_pwu.lef $(VIEWS)/tabby_pwu.v $(VIEWS)/tabby_pwu_views.sdc &: flow/views_abstract.tcl $(SDC) $(FINAL)/tabby_pwu.def
+$(VIEWS)/tabby_pwu.lef $(VIEWS)/tabby_pwu.v $(VIEWS)/tabby_pwu_views.sdc &: flow/views_abstract.tcl $(SDC) $(VIEW_BUILD)/final/tabby_pwu.def
 	@mkdir -p $(VIEWS)
 	@echo "make: abstract, netlist and constraints views"
 	$(VIEW_ENV) $(PNR_CMD) flow/views_abstract.tcl > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
 
 # Constraints of one mode
-$(VIEW_MODES:%=$(VIEWS)/tabby_pwu_%.sdc): $(VIEWS)/tabby_pwu_%.sdc: flow/views_constraints.tcl $(VIEWS)/tabby_pwu_views.sdc $(FINAL)/tabby_pwu.def
+$(VIEW_MODES:%=$(VIEWS)/tabby_pwu_%.sdc): $(VIEWS)/tabby_pwu_%.sdc: flow/views_constraints.tcl $(VIEWS)/tabby_pwu_views.sdc $(VIEW_BUILD)/final/tabby_pwu.def
 	@echo "make: constraints view of the $* mode"
 	$(VIEW_ENV) VIEW_MODE=$* $(PNR_CMD) flow/views_constraints.tcl > $(VIEWS)/constraints_$*.log 2>&1 || { tail -20 $(VIEWS)/constraints_$*.log; exit 1; }
 
 # Timing model and parasitics of one corner
-$(VIEWS)/tabby_pwu_%.lib $(VIEWS)/tabby_pwu_%.spef: flow/views_timing.tcl flow/views_kit.tcl $(VIEWS)/tabby_pwu_views.sdc $(FINAL)/tabby_pwu.def
+$(VIEWS)/tabby_pwu_%.lib $(VIEWS)/tabby_pwu_%.spef: flow/views_timing.tcl flow/views_kit.tcl $(VIEWS)/tabby_pwu_views.sdc $(VIEW_BUILD)/final/tabby_pwu.def
 	@echo "make: timing views of the $* corner"
 	$(VIEW_ENV) VIEW_CORNER=$* $(PNR_CMD) flow/views_timing.tcl > $(VIEWS)/timing_$*.log 2>&1 || { tail -20 $(VIEWS)/timing_$*.log; exit 1; }
 	@grep '^views_timing: wrote' $(VIEWS)/timing_$*.log
@@ -366,7 +528,7 @@ views-compare:
 # Read every view back in a fresh session
 views-check:
 	@echo "make: reading back the views"
-	@cmp -s $(VIEWS)/tabby_pwu.gds $(FINAL)/tabby_pwu.gds || { echo "make: $(VIEWS)/tabby_pwu.gds differs from the final GDS"; exit 1; }
+	@cmp -s $(VIEWS)/tabby_pwu.gds $(VIEW_BUILD)/final/tabby_pwu.gds || { echo "make: $(VIEWS)/tabby_pwu.gds differs from the final GDS"; exit 1; }
 	$(VIEW_ENV) $(PNR_CMD) flow/views_check.tcl > $(VIEWS)/check.log 2>&1 || { grep -h '^views_check:\|ERROR\|Error' $(VIEWS)/check.log; exit 1; }
 	@grep '^views_check:' $(VIEWS)/check.log
 	@for mode in $(VIEW_MODES); do \
@@ -374,3 +536,13 @@ views-check:
 	    || { grep -h '^views_check:\|ERROR\|Error' $(VIEWS)/check_$$mode.log; exit 1; }; \
 	  grep '^views_check:' $(VIEWS)/check_$$mode.log; \
 	done
+
+# Views of release 1.0
+views-1.0:
+	$(MAKE) views VIEW_BUILD=$(BUILD) VIEWS=build/views_1_0
+
+# Compare the abstracts of both releases
+views-lef-compare:
+	@test -f build/views_1_0/tabby_pwu.lef || { echo "make: no build/views_1_0/tabby_pwu.lef, run make views-1.0"; exit 1; }
+	@test -f $(VIEWS)/tabby_pwu.lef || { echo "make: no $(VIEWS)/tabby_pwu.lef, run make views"; exit 1; }
+	cmp build/views_1_0/tabby_pwu.lef $(VIEWS)/tabby_pwu.lef && echo "make: the abstracts of release 1.0 and 1.1 are equal"

@@ -180,7 +180,7 @@ proc reached_pins {net} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match sg13g2_buf_* $master]} {
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
         set out [[$inst findITerm X] getNet]
       } elseif {[string match sg13g2_inv_* $master]} {
         set out [[$inst findITerm Y] getNet]
@@ -258,6 +258,13 @@ dict for {name count} $scan_flops {
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 verdict [expr {!$broken && !$unchained && !$repeated}] chains "$chain_count chains of $lengths flops, $unchained scan flops outside them, $repeated in two"
 verdict [expr {$spread <= 1}] chain_balance "chain lengths differ by $spread flops (at most 1)"
+if {[info exists ::env(CHECK_CHAIN_LENGTH)]} {
+  set off 0
+  foreach length $lengths {
+    incr off [expr {$length != $::env(CHECK_CHAIN_LENGTH)}]
+  }
+  verdict [expr {$off == 0}] chain_length "$off chains not of $::env(CHECK_CHAIN_LENGTH) flops"
+}
 verdict [expr {$inversions == 0}] chain_polarity "$inversions inverted links in the chains"
 
 # Scan enable to every scan flop and clock gate

@@ -30,6 +30,14 @@ step model python3 model/test_model.py
 step signoff-function signoff run signoff/tabby_pwu.toml -j "$threads" \
   --only lock,design,bench,mutants,coverage --out build/signoff_ci
 
+# Check the patched RTL of release 1.1 under the same bench, mutants and coverage
+step eco-rtl make eco-rtl
+step signoff-function-eco signoff run signoff/tabby_pwu_eco.toml -j "$threads" \
+  --only lock,design,bench,mutants,coverage --out build/signoff_ci_eco
+
+# Prove the row term range that the patch rests on
+step formal make formal-range
+
 # Run the flow through global placement and prove its netlist equal to the RTL
 step flow make THREADS="$threads" ci-flow
 

@@ -234,6 +234,7 @@ def main():
     parser.add_argument("--models", required=True)
     parser.add_argument("--mutate", choices=["cut", "move"])
     parser.add_argument("--chain", type=int, default=3)
+    parser.add_argument("--length", type=int, help="flops that every chain must have")
     arguments = parser.parse_args()
     netlist_command = shlex.split(os.environ.get("SCAN_NETLIST_COMMAND", ""))
     simulation_command = shlex.split(os.environ.get("SCAN_SIMULATION_COMMAND", ""))
@@ -325,6 +326,10 @@ def main():
                                ("traced", [len(flops) for flops in traced])):
             if lengths and max(lengths) - min(lengths) > 1:
                 failures.append(f"{label} chains unbalanced: {min(lengths)} to {max(lengths)} flops")
+        if arguments.length is not None:
+            for index, flops in enumerate(traced):
+                if len(flops) != arguments.length:
+                    failures.append(f"chain {index}: traced length {len(flops)}, not {arguments.length}")
 
         # Simulate a shift through every chain with the recorded lengths
         lengths = [recorded.get(index, (len(traced[index]),))[0] for index in range(CHAIN_COUNT)]
