@@ -16,3 +16,20 @@ tabby_pwu,setup_slack_ns,0.998952
 tabby_pwu,synth_cells,32058
 tabby_pwu,timed_endpoints,17366
 tabby_pwu,wire_length_um,1.70199e+06
+tabby_pwu_eco,bench_cycles,55890
+tabby_pwu_eco,bench_samples_per_cycle,3.9677
+tabby_pwu_eco,bench_view_cycles,16784
+tabby_pwu_eco,bench_workload_end_ns,460732
+tabby_pwu_eco,bench_workload_start_ns,47823.1
+tabby_pwu_eco,cell_area_um2,585019
+tabby_pwu_eco,core_area_um2,2.91157e+06
+tabby_pwu_eco,die_area_um2,2.94507e+06
+tabby_pwu_eco,excepted_endpoints,0
+tabby_pwu_eco,exceptions,2
+tabby_pwu_eco,hold_slack_ns,0.066144
+tabby_pwu_eco,period_ns,8.333
+tabby_pwu_eco,power_mw,72.1834
+tabby_pwu_eco,setup_slack_ns,0.998951
+tabby_pwu_eco,synth_cells,32000
+tabby_pwu_eco,timed_endpoints,17334
+tabby_pwu_eco,wire_length_um,1.70151e+06
