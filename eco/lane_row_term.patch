@@ -1,3 +1,5 @@
+Release 1.1: narrow the lane row term to 19 bits
+
 --- a/rtl/pwu_lane.sv
 +++ b/rtl/pwu_lane.sv
 @@ -31,8 +31,8 @@

@@ -119,12 +119,17 @@ else:
 worst = max(abs(model[key] - flat[key]) for key in model)
 print(f"views_compare: largest difference {worst:.3f} ns over {len(model)} figures")
 
-# Write the list-table
+# Write the table, one row per port and compared figure
+# The flat breakdown stays in the flat side's TSV.
+rows = [[f"``{row[0]}``"] + row[1:] for row in table if row[3]]
+widths = [max(len(row[column]) for row in rows + [heading]) for column in range(len(heading))]
+rule = "  ".join("=" * width for width in widths)
 with open(arguments.rst, "w") as target:
-    target.write(".. list-table::\n   :header-rows: 1\n\n")
-    for row in [heading] + table:
-        cells = [f"``{row[0]}``" if row is not heading else row[0]] + row[1:]
-        target.write(f"   * - {cells[0]}\n")
-        for cell in cells[1:]:
-            target.write(f"     - {cell}".rstrip() + "\n")
-print(f"views_compare: wrote {arguments.rst}")
+    target.write(rule + "\n")
+    target.write("  ".join(cell.ljust(width) for cell, width in zip(heading, widths)).rstrip() + "\n")
+    target.write(rule + "\n")
+    for row in rows:
+        target.write("  ".join(cell.ljust(width) if column < 2 else cell.rjust(width)
+                               for column, (cell, width) in enumerate(zip(row, widths))).rstrip() + "\n")
+    target.write(rule + "\n")
+print(f"views_compare: wrote {arguments.rst} with {len(rows)} rows")
