@@ -217,13 +217,6 @@ doc/images/tabby_pwu_routed.png: $(FINAL)/tabby_pwu.def scripts/layout_image.tcl
 	@mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL)/tabby_pwu.def LAYOUT_IMAGE=$(abspath $@) openroad -exit scripts/layout_image.tcl
 
-# Picture of the routed layout of release 1.1
-image-eco: doc/images/tabby_pwu_routed_1_1.png
-
-doc/images/tabby_pwu_routed_1_1.png: $(ECO_FINAL)/tabby_pwu.def scripts/layout_image.tcl scripts/layout_views.tcl
-	@mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_FINAL)/tabby_pwu.def LAYOUT_IMAGE=$(abspath $@) openroad -exit scripts/layout_image.tcl
-
 # Picture of the placed layout
 image: doc/images/tabby_pwu_placed.png
 
@@ -406,6 +399,13 @@ $(ECO_FINAL)/tabby_pwu.gds: $(ECO_FINAL)/tabby_pwu.def scripts/merge_gds.py
 	  -rd map=$(PLATFORM)/sg13g2.map -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" > $(ECO_BUILD)/gds.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
 	@grep '^merge_gds: wrote' $(ECO_BUILD)/gds.log
+
+# Picture of the routed layout of release 1.1
+image-eco: doc/images/tabby_pwu_routed_1_1.png
+
+doc/images/tabby_pwu_routed_1_1.png: $(ECO_FINAL)/tabby_pwu.def scripts/layout_image.tcl scripts/layout_views.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_FINAL)/tabby_pwu.def LAYOUT_IMAGE=$(abspath $@) openroad -exit scripts/layout_image.tcl
 
 # Project checks of release 1.1
 # The range proof that the patch rests on, the floorplan check on the final layout, the shift through every
