@@ -9,6 +9,8 @@ declare -A debian_package=(
   [tclsh]=tcl
   [rsync]=rsync
   [git]=git
+  [patch]=patch
+  [z3]=z3
 )
 
 missing=()
@@ -27,7 +29,7 @@ fi
 
 # Require the installed EDA tools
 status=0
-for command in signoff verilator yosys openroad klayout; do
+for command in signoff verilator yosys openroad klayout sby yices-smt2; do
   if command -v "$command" >/dev/null 2>&1; then
     echo "install: found $command"
   else
