@@ -108,27 +108,61 @@ named by their plusargs (see the Tabby-PWU testbench guide).
 Findings in the RTL
 -------------------
 
-Findings in the frozen RTL that cost area or test time but no function are
-listed here. None changes the RTL on its own. Each is removed by the next RTL
-change that has a reason of its own.
+Findings in the RTL of release 1.0 that cost area or test time but no
+function are listed here. The frozen RTL is not edited for them. A change
+after the freeze is a patch in ``eco/`` and an ECO on the routed database.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 45 20 30
+   :widths: 5 35 15 25 20
 
    * - id
      - finding
      - cost
-     - action
+     - fix
+     - covered by
    * - F1
      - ``vsq_plus_one`` in each lane is 20 bits wide, but it holds
        ``token_vsq + 65536``, at most 327,680, which is below 2^19. Bit 19 is
        always 0, and so is bit 19 of its delayed copy ``vsq_plus_one_q``.
        Synthesis keeps both as flip-flops because it cannot bound the sum.
-       The mutant check shows it as a survivor (see the Tabby-PWU testbench
-       guide, section Known survivors).
      - 8 scan flip-flops, two in each lane, or 0.2% of the block's 4,056
        flip-flops
-     - Narrow both registers to 19 bits with the next lane change. The model
-       and the bench need no change, and ``square_sum`` zero-extends the
-       narrower operand.
+     - Fixed in release 1.1. The patch ``eco/lane_row_term.patch`` narrows
+       both registers to 19 bits and zero-extends the operand of
+       ``square_sum``. The ECO removes the 8 flip-flops from the routed 1.0
+       layout with the 4 gates that only computed bit 19, and turns the 4
+       gates that read it into inverters.
+     - Range proof (``make formal-range``), the bench, mutants and
+       equivalence on the patched RTL, record ECO 01 and the sign-off of
+       ``tabby_pwu_eco`` in record Sign-off 05
+
+Range of the row term
+~~~~~~~~~~~~~~~~~~~~~
+
+The patch keeps the function at the ports only because ``token_vsq`` is
+bounded, which no combinational comparison can see. The bound is proved
+formally on the frozen RTL with SymbiYosys, by k-induction with both the
+yices and the z3 engines (``make formal-range``, about 100 s).
+
+The first proof runs the resampler from an arbitrary power-up state, with
+``scan_en`` low, the clock gates modelled as latch-based cells, and free
+inputs, stalls and later resets. Its region reset is held for the first 4
+clock edges, the shortest reset that the specification allows. It shows that
+``token_vsq`` never exceeds 262,144 after that reset. The bound is exact: a
+``v`` magnitude of 32,768 reaches it. The second proof takes a lane whose
+``token_vsq`` input keeps that bound, and shows that bit 19 of
+``vsq_plus_one`` is 0 from the first advance cycle after the reset on, and
+bit 19 of ``vsq_plus_one_q`` from the second. Three negative runs must fail
+on their assertions: a bound of 262,143, a reset of 2 cycles and a lane
+input bound of 458,752.
+
+Some links rest on reasoning rather than on these proofs. The resampler and
+the lanes take their resets from the same stage of the reset pipeline, so
+they see the same reset edges. With bit 19 at 0, the 19-bit registers of
+release 1.1 hold the values of the 20-bit ones and give the same ``sum``.
+Until their first advance cycles after the reset, the two registers of 1.0
+may still hold power-up values; those stages carry no valid token, so no
+port shows them. The bench passes unchanged on the patched RTL and on the
+netlists of both releases, and only lane 0 was run in the lane proof,
+because the lane number changes only the column offset.

@@ -78,6 +78,35 @@ is synchronous.
 Shift runs at 25 MHz (40 ns) in the ``shift`` mode of the constraints, with
 ``scan_en`` held high.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 removes eight scan flip-flops, bit 19 of ``vsq_plus_one`` and
+``vsq_plus_one_q`` in every lane (Tabby-PWU design review, finding F1). Its
+ECO stage on the routed 1.0 database drops them from chains 4 to 7, bridges
+each chain around them, and moves 17 flip-flops between neighbouring chains
+so that every chain has 506. A flip-flop moves from the inside of one chain
+to the place where its neighbour runs beside it, so no move adds more than
+6 um of scan wire, and the first and last flip-flop of every chain stay. The
+stage writes each chain's length and end flip-flops to
+``build/eco/16_eco.chains``, and record ECO 01 lists the moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - scan flip-flops
+     - 4,056
+     - 4,048
+   * - length of each chain
+     - 507
+     - 506
+   * - ``SCE`` pins that ``scan_en`` reaches on the final database
+     - 4,056 flip-flops and 46 clock gates
+     - 4,048 flip-flops and 46 clock gates
+
 Checks
 ------
 
@@ -201,6 +230,39 @@ Results
      - pass, eight chains of 507 traced and shifted; ``scan_en`` reaches the
        ``SCE`` pins of 4,056 flip-flops and 46 clock gates (the tree copies the
        21 gates of the netlist per tap)
+
+The checks of release 1.1 run the same scripts on the ECO's database and
+files, through ``make eco-checks`` and the negative targets beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - ``make eco-scan-check``
+     - ``build/eco/final/tabby_pwu.odb``
+     - pass, eight chains of 506 traced and shifted, 64 bits each, and every
+       chain exactly 506 long
+   * - ``make eco-scan-check-broken``, chain 3 cut
+     - mutated copy of the same netlist
+     - fails as required, since chain 3 ends after 253 flip-flops, 253
+       flip-flops are on no chain and 25 of 64 bits at ``scan_out[3]`` are
+       wrong
+   * - ``make eco-scan-check-broken``, chains 5 and 6 unbalanced
+     - mutated copy of the same netlist
+     - fails as required, since the traced lengths are 504 and 508
+   * - ``make eco-check-floorplan``
+     - ``build/eco/final/tabby_pwu.def``
+     - pass, with eight chains of exactly 506 traced through the hold
+       repair's delay cells on the scan paths
+   * - ``make eco-xcheck``, RTL and netlist
+     - ``build/eco/rtl``, ``build/eco/synth/tabby_pwu.v``
+     - pass, 1,887 input beats taken, 1,331 output beats, 5,785 cycles
+       checked
+   * - ``make eco-xcheck-broken``
+     - patched RTL copy without the reset of ``status_error``
+     - fails as required, with ``status_error`` unknown in 22 checked cycles
 
 Limits
 ------

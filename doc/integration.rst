@@ -12,8 +12,9 @@ Views
 -----
 
 You receive the views below. Every file is written from the final routed
-layout by ``make views`` into ``build/views``, and none of them is kept in the
-repository except the pin order files.
+layout of release 1.1 by ``make views`` into ``build/views``, and none of them
+is kept in the repository except the pin order files. ``make views-1.0``
+writes the views of release 1.0 into ``build/views_1_0`` in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -75,365 +76,53 @@ with every compared port's delay set to 0 against ``clk``, with the clock
 propagated, 5% derates and the block's uncertainty. For an input, setup is the
 time that the pin needs before the edge at the ``clk`` pin, and hold the time
 that it must stay stable after that edge. For an output, the figures are the
-latest and earliest arrival after the edge at the ``clk`` pin. The flat rows
-below each port show where the figure comes from. A negative setup means that
-the pin may change after the ``clk`` edge, because the block's own clock tree
-delays the capturing register.
+latest and earliest arrival after the edge at the ``clk`` pin. A negative setup
+means that the pin may change after the ``clk`` edge, because the block's own
+clock tree delays the capturing register. The flat side's breakdown of each
+figure, from input to register, clock latency and setup time, stays in
+``build/views/compare/flat.tsv``.
 
-The table below is the output of ``make views-compare`` (``build/views/compare/compare.rst``) on the
-layout of record Sign-off 04, from record views_01.
+The table below is the output of ``make views-compare``
+(``build/views/compare/compare.rst``) on the layout of release 1.1, from record
+views_02.
 
-.. list-table::
-   :header-rows: 1
+====================  ===================  =======  ========  ===============
+port                  figure               flat ns  model ns  model - flat ns
+====================  ===================  =======  ========  ===============
+``s_axis_tvalid``     setup                  0.203     0.205           +0.002
+``s_axis_tvalid``     hold                   1.805     1.805           +0.000
+``s_axis_tdata[0]``   setup                 -1.134    -1.134           +0.000
+``s_axis_tdata[0]``   hold                   2.091     2.091           +0.000
+``s_axis_tdata[63]``  setup                 -0.968    -0.968           +0.000
+``s_axis_tdata[63]``  hold                   2.018     2.018           +0.000
+``s_axis_tuser[1]``   setup                 -1.006    -1.006           +0.000
+``s_axis_tuser[1]``   hold                   1.998     1.998           +0.000
+``m_axis_tready``     setup                  0.042     0.042           +0.000
+``m_axis_tready``     hold                   2.146     2.146           +0.000
+``rst_n``             setup                 -1.315    -1.315           +0.000
+``rst_n``             hold                   2.061     2.061           +0.000
+``scan_en``           setup                  1.040     1.040           +0.000
+``scan_en``           hold                   1.996     1.996           +0.000
+``scan_in[0]``        setup                 -1.433    -1.433           +0.000
+``scan_in[0]``        hold                   2.141     2.141           +0.000
+``s_axis_tready``     clock_to_output        3.830     3.830           +0.000
+``s_axis_tready``     clock_to_output_min    3.388     3.388           +0.000
+``m_axis_tvalid``     clock_to_output        3.651     3.651           +0.000
+``m_axis_tvalid``     clock_to_output_min    3.246     3.246           +0.000
+``m_axis_tdata[0]``   clock_to_output        3.386     3.388           +0.002
+``m_axis_tdata[0]``   clock_to_output_min    3.043     3.043           +0.000
+``m_axis_tdata[63]``  clock_to_output        3.444     3.446           +0.002
+``m_axis_tdata[63]``  clock_to_output_min    3.095     3.094           -0.001
+``status_busy``       clock_to_output        4.115     4.117           +0.002
+``status_busy``       clock_to_output_min    3.633     3.633           +0.000
+``status_error``      clock_to_output        4.216     4.219           +0.002
+``status_error``      clock_to_output_min    3.715     3.715           +0.000
+``scan_out[0]``       clock_to_output        3.390     3.392           +0.002
+``scan_out[0]``       clock_to_output_min    3.043     3.042           -0.001
+====================  ===================  =======  ========  ===============
 
-   * - port
-     - figure
-     - flat ns
-     - model ns
-     - model - flat ns
-   * - ``s_axis_tvalid``
-     - setup
-     - 0.203
-     - 0.206
-     - +0.003
-   * - ``s_axis_tvalid``
-     - hold
-     - 1.805
-     - 1.805
-     - +0.000
-   * - ``s_axis_tvalid``
-     - input_to_register
-     - 2.064
-     -
-     -
-   * - ``s_axis_tvalid``
-     - capture_clock_latency
-     - 2.449
-     -
-     -
-   * - ``s_axis_tvalid``
-     - register_setup_time
-     - 0.338
-     -
-     -
-   * - ``s_axis_tdata[0]``
-     - setup
-     - -1.134
-     - -1.134
-     - +0.000
-   * - ``s_axis_tdata[0]``
-     - hold
-     - 2.091
-     - 2.091
-     - +0.000
-   * - ``s_axis_tdata[0]``
-     - input_to_register
-     - 0.731
-     -
-     -
-   * - ``s_axis_tdata[0]``
-     - capture_clock_latency
-     - 2.465
-     -
-     -
-   * - ``s_axis_tdata[0]``
-     - register_setup_time
-     - 0.350
-     -
-     -
-   * - ``s_axis_tdata[63]``
-     - setup
-     - -0.968
-     - -0.968
-     - +0.000
-   * - ``s_axis_tdata[63]``
-     - hold
-     - 2.018
-     - 2.018
-     - +0.000
-   * - ``s_axis_tdata[63]``
-     - input_to_register
-     - 0.888
-     -
-     -
-   * - ``s_axis_tdata[63]``
-     - capture_clock_latency
-     - 2.465
-     -
-     -
-   * - ``s_axis_tdata[63]``
-     - register_setup_time
-     - 0.359
-     -
-     -
-   * - ``s_axis_tuser[1]``
-     - setup
-     - -1.006
-     - -1.006
-     - +0.000
-   * - ``s_axis_tuser[1]``
-     - hold
-     - 1.998
-     - 1.998
-     - +0.000
-   * - ``s_axis_tuser[1]``
-     - input_to_register
-     - 0.859
-     -
-     -
-   * - ``s_axis_tuser[1]``
-     - capture_clock_latency
-     - 2.466
-     -
-     -
-   * - ``s_axis_tuser[1]``
-     - register_setup_time
-     - 0.351
-     -
-     -
-   * - ``m_axis_tready``
-     - setup
-     - 0.042
-     - 0.042
-     - +0.000
-   * - ``m_axis_tready``
-     - hold
-     - 2.146
-     - 2.146
-     - +0.000
-   * - ``m_axis_tready``
-     - input_to_register
-     - 1.849
-     -
-     -
-   * - ``m_axis_tready``
-     - capture_clock_latency
-     - 2.412
-     -
-     -
-   * - ``m_axis_tready``
-     - register_setup_time
-     - 0.355
-     -
-     -
-   * - ``rst_n``
-     - setup
-     - -1.315
-     - -1.315
-     - +0.000
-   * - ``rst_n``
-     - hold
-     - 2.061
-     - 2.061
-     - +0.000
-   * - ``rst_n``
-     - input_to_register
-     - 0.552
-     -
-     -
-   * - ``rst_n``
-     - capture_clock_latency
-     - 2.442
-     -
-     -
-   * - ``rst_n``
-     - register_setup_time
-     - 0.325
-     -
-     -
-   * - ``scan_en``
-     - setup
-     - 1.041
-     - 1.041
-     - +0.000
-   * - ``scan_en``
-     - hold
-     - 1.996
-     - 1.996
-     - +0.000
-   * - ``scan_en``
-     - input_to_register
-     - 2.754
-     -
-     -
-   * - ``scan_en``
-     - capture_clock_latency
-     - 2.380
-     -
-     -
-   * - ``scan_en``
-     - register_setup_time
-     - 0.416
-     -
-     -
-   * - ``scan_in[0]``
-     - setup
-     - -1.433
-     - -1.433
-     - +0.000
-   * - ``scan_in[0]``
-     - hold
-     - 2.141
-     - 2.141
-     - +0.000
-   * - ``scan_in[0]``
-     - input_to_register
-     - 0.327
-     -
-     -
-   * - ``scan_in[0]``
-     - capture_clock_latency
-     - 2.359
-     -
-     -
-   * - ``scan_in[0]``
-     - register_setup_time
-     - 0.350
-     -
-     -
-   * - ``s_axis_tready``
-     - clock_to_output
-     - 3.831
-     - 3.831
-     - +0.000
-   * - ``s_axis_tready``
-     - clock_to_output_min
-     - 3.388
-     - 3.388
-     - +0.000
-   * - ``s_axis_tready``
-     - launch_clock_latency
-     - 2.702
-     -
-     -
-   * - ``s_axis_tready``
-     - register_to_output
-     - 1.129
-     -
-     -
-   * - ``m_axis_tvalid``
-     - clock_to_output
-     - 3.651
-     - 3.651
-     - +0.000
-   * - ``m_axis_tvalid``
-     - clock_to_output_min
-     - 3.246
-     - 3.246
-     - +0.000
-   * - ``m_axis_tvalid``
-     - launch_clock_latency
-     - 2.683
-     -
-     -
-   * - ``m_axis_tvalid``
-     - register_to_output
-     - 0.968
-     -
-     -
-   * - ``m_axis_tdata[0]``
-     - clock_to_output
-     - 3.386
-     - 3.388
-     - +0.002
-   * - ``m_axis_tdata[0]``
-     - clock_to_output_min
-     - 3.043
-     - 3.043
-     - +0.000
-   * - ``m_axis_tdata[0]``
-     - launch_clock_latency
-     - 2.704
-     -
-     -
-   * - ``m_axis_tdata[0]``
-     - register_to_output
-     - 0.682
-     -
-     -
-   * - ``m_axis_tdata[63]``
-     - clock_to_output
-     - 3.444
-     - 3.446
-     - +0.002
-   * - ``m_axis_tdata[63]``
-     - clock_to_output_min
-     - 3.095
-     - 3.094
-     - -0.001
-   * - ``m_axis_tdata[63]``
-     - launch_clock_latency
-     - 2.666
-     -
-     -
-   * - ``m_axis_tdata[63]``
-     - register_to_output
-     - 0.778
-     -
-     -
-   * - ``status_busy``
-     - clock_to_output
-     - 4.115
-     - 4.117
-     - +0.002
-   * - ``status_busy``
-     - clock_to_output_min
-     - 3.633
-     - 3.633
-     - +0.000
-   * - ``status_busy``
-     - launch_clock_latency
-     - 2.718
-     -
-     -
-   * - ``status_busy``
-     - register_to_output
-     - 1.396
-     -
-     -
-   * - ``status_error``
-     - clock_to_output
-     - 4.216
-     - 4.219
-     - +0.002
-   * - ``status_error``
-     - clock_to_output_min
-     - 3.715
-     - 3.715
-     - +0.000
-   * - ``status_error``
-     - launch_clock_latency
-     - 2.726
-     -
-     -
-   * - ``status_error``
-     - register_to_output
-     - 1.490
-     -
-     -
-   * - ``scan_out[0]``
-     - clock_to_output
-     - 3.390
-     - 3.392
-     - +0.002
-   * - ``scan_out[0]``
-     - clock_to_output_min
-     - 3.043
-     - 3.042
-     - -0.001
-   * - ``scan_out[0]``
-     - launch_clock_latency
-     - 2.607
-     -
-     -
-   * - ``scan_out[0]``
-     - register_to_output
-     - 0.782
-     -
-     -
-
-The model agrees with flat timing within 3 ps on each of the 30 compared
-figures, so you can time the top with the models and expect the flat result.
+The model agrees with flat timing within 2 ps on each of the 30 compared
+figures. Release 1.0 agreed within 3 ps (record views_01).
 
 Outline, pins and layers
 ------------------------
@@ -518,13 +207,13 @@ block.
    * - power on the sustained workload, typical corner
      - 72.2 mW (60.2 mA at 1.20 V), of which 25.4 mW in the SRAMs and
        14.6 mW in the clock network
-     - record Sign-off 04
+     - records Sign-off 04 (1.0) and Sign-off 05 (1.1)
    * - static drop, ``VDD``
      - 1.24 mV (0.103% of the supply)
-     - record Sign-off 04
+     - records Sign-off 04 and Sign-off 05
    * - static drop, ``VSS``
      - 1.08 mV (0.090%)
-     - record Sign-off 04
+     - records Sign-off 04 and Sign-off 05
 
 The drop is measured from the TopMetal1 pins with every strap fed as an ideal
 source. It uses about 3.4% of the chip's 3% limit (0.103 of 3 points), which
@@ -551,7 +240,8 @@ Clock
 
 There is one clock, ``clk``, at 8.333 ns (120 MHz) in the functional mode and
 40 ns in the shift mode. The block builds its own tree from the ``clk`` pin to
-4,056 flip-flops, 46 clock gates and the SRAMs' clock pins.
+4,048 flip-flops (4,056 in release 1.0), 46 clock gates and the SRAMs' clock
+pins.
 
 .. list-table::
    :header-rows: 1
@@ -569,9 +259,11 @@ There is one clock, ``clk``, at 8.333 ns (120 MHz) in the functional mode and
      - 1.104 ns
      - 0.083 ns
 
-These figures come from record Sign-off 04. Over all registers the skew is
-0.194 ns at the slow corner. The SRAMs are clocked about 0.30 ns before the
-registers' mean.
+These figures come from records Sign-off 04 (1.0) and Sign-off 05 (1.1), which
+agree to 1 ps. Over all registers, the flow's clock report of the final
+layout (``make final`` and ``make eco-final``) gives a skew of 0.185 ns at the
+slow corner in both releases, and the SRAMs are clocked about 0.33 ns before
+the registers' mean.
 
 Balance your tree so that the ``clk`` pin receives its edge earlier than your
 own registers by the block's mean register latency of the corner. The port
@@ -647,7 +339,8 @@ document, section Reset.
 Scan
 ----
 
-The block has eight scan chains of 507 flip-flops each. Chain ``i`` runs from
+The block has eight scan chains of 506 flip-flops each in release 1.1 (507 in
+release 1.0). Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``, and both pins of a chain sit next to each
 other on the west edge, chains 0 to 3 south of ``clk`` and 4 to 7 north of it.
 ``scan_en`` high selects every chain and opens every clock gate. Shift at
@@ -664,6 +357,46 @@ each with a register of your own. ``status_busy`` is high while a view, a
 packet or a Parker pass is in progress. ``status_error`` is sticky and is
 cleared by reset and by an arming packet whose tilt check passes. Their meaning is in the Tabby-PWU
 interface document.
+
+Changes from release 1.0 to 1.1
+-------------------------------
+
+Release 1.1 removes eight redundant flip-flops from the lanes by an ECO on the
+routed 1.0 layout (record ECO 01). For the top and both neighbours, only the
+scan chain length and a few picoseconds of the timing models change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - outline, pins, pin order, layers
+     - as above
+     - unchanged: the abstracts of both releases are equal byte for byte
+       (``make views-lef-compare``), and sign-off's frozen check passes on
+       outline, pins, pin order and ports
+   * - supply pins, power, static drop
+     - TopMetal1 straps, 72.2 mW, 0.103%
+     - unchanged pins, 72.2 mW, 0.103%
+   * - scan chains
+     - 8 x 507 flip-flops
+     - 8 x 506 flip-flops, with the same first and last flip-flop on every
+       chain
+   * - timing models
+     - record views_01
+     - every arc within 6 ps of 1.0 at slow, 3 ps at typical and 2 ps at
+       fast. The largest change is the setup of ``s_axis_tdata[11]``.
+   * - clock latency and port skew
+     - 2.627, 1.652 and 1.104 ns; 0.123, 0.097 and 0.083 ns
+     - the same to 1 ps
+   * - flat hold inside the block at fast
+     - +0.066 ns
+     - +0.066 ns, on the same path
+
+A top that was timed with the 1.0 views needs the 1.1 models and parasitics,
+and a tester needs the chain length of 506. Nothing else changes at the
+block's edges.
 
 What rests on estimates
 -----------------------

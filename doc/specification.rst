@@ -629,3 +629,26 @@ goals.
 From the freeze on, an RTL change needs a reason from a report, a review or a
 failing test, and a netlist that no longer fits the outline stops the flow.
 
+
+Changes after the freeze
+------------------------
+
+A change after the freeze leaves ``rtl/`` and the 1.0 flow as they are, so
+that ``make`` still rebuilds release 1.0. The change is a patch in ``eco/``
+that ``make`` applies to a copy of the RTL in ``build/eco/rtl``. The patched
+copy is synthesized again, and a scripted ECO stage edits the routed 1.0
+database into the new release. A sign-off configuration of its own signs off
+the result with the same limits, and holds the outline, pins, pin order,
+ports, placement and clock tree to the 1.0 layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - change
+     - patch
+   * - 1.1
+     - ``vsq_plus_one`` and ``vsq_plus_one_q`` in every lane narrowed from
+       20 to 19 bits (finding F1 of the design review), leaving 4,048
+       flip-flops in eight chains of 506
+     - ``eco/lane_row_term.patch``

@@ -259,9 +259,13 @@ Limits of the bench
 Known survivors
 ---------------
 
-The mutant check of record Sign-off 04 leaves two of its 30 mutants over all
-modules alive and none of the 20 in control logic. Neither changes anything
-that you can see at the ports, so no test can catch them.
+The mutant check of release 1.1, on the patched RTL in record Sign-off 05,
+leaves one of its 30 mutants over all modules alive, mutant 12, and none of
+the 20 in control logic. The check of release 1.0 in record Sign-off 04 left
+mutants 12 and 18. Mutant 18 struck bit 19 of ``vsq_plus_one``, which the
+patch of release 1.1 removes, so its draw now falls elsewhere. Neither
+survivor changes anything that you can see at the ports, so no test can catch
+them, and the locked bench needs no test of its own beside it.
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +274,7 @@ that you can see at the ports, so no test can catch them.
    * - mutant
      - change
      - why no port shows it
-   * - 12
+   * - 12 (1.0 and 1.1)
      - ``A_REN`` of the geometry table macro stuck at 1, so every write also
        reads the written word back on ``A_DOUT``
      - The top asserts in every bench run that a table write and a Parker
@@ -281,10 +285,10 @@ that you can see at the ports, so no test can catch them.
        back after a write is therefore never marked valid. The assertion
        settles the first part. The second part is a reading of the RTL, not a
        proof.
-   * - 18
+   * - 18 (1.0 only)
      - bit 19 of ``vsq_plus_one`` in lane 2 stuck at 0
-     - ``token_vsq`` is ``(v16 * v16 + 2048) >> 12`` with ``|v16|`` at most
-       32,768, so it is at most 262,144. The sum with 65,536 is at most
-       327,680, below 2^19, so bit 19 is always 0. This is arithmetic on the
-       operand ranges and holds in every lane. The bit is a redundant
-       register, entered as finding F1 in the Tabby-PWU design review.
+     - ``token_vsq`` is at most 262,144, so the sum with 65,536 is at most
+       327,680, below 2^19, and bit 19 is always 0 once the register has been
+       loaded after reset. The bound is proved by k-induction (Tabby-PWU
+       design review, section Range of the row term). The bit was a redundant
+       register, finding F1, and release 1.1 removes it.

@@ -16,3 +16,9 @@ views_candidate,hand-off views of the candidate (equal to views_01),n/a,n/a,n/a,
 signoff_04,sign-off from a clean clone (whole run; func worst of corners),0.999,0.000,0.066,0,0,585599,52.58,signoff_04_release.rst,ebd4472
 release_1_0,sign-off --release on the layout of signoff_04,0.999,0.000,0.066,0,0,585599,52.58,signoff_04_release.rst,ebd4472
 views_01,hand-off views of release 1.0 (model within 3 ps of flat timing),n/a,n/a,n/a,n/a,n/a,n/a,n/a,views_01_handoff.rst,ebd4472
+eco_01_trial,release ECO trial with moves at the chain ends (sign-off timing only),0.835,0.000,0.038,n/a,n/a,n/a,n/a,eco_01_release_1_1.rst,before b7de5af
+eco_01,release ECO stage and sign-off --record of tabby_pwu_eco (func worst of corners),0.999,0.000,0.066,0,0,585019,52.56,eco_01_release_1_1.rst,fc4e5a1
+signoff_05_1_0,sign-off of release 1.0 in the clean run of both releases (whole run; func worst of corners),0.999,0.000,0.066,0,0,585599,52.58,signoff_05_release_1_1.rst,2799424
+signoff_05,sign-off of release 1.1 in the clean run of both releases (whole run; func worst of corners),0.999,0.000,0.066,0,0,585019,52.56,signoff_05_release_1_1.rst,2799424
+release_1_1,sign-off --release of tabby_pwu_eco on the layout of signoff_05,0.999,0.000,0.066,0,0,585019,52.56,signoff_05_release_1_1.rst,2799424
+views_02,hand-off views of release 1.1 and 1.0 (model within 2 ps of flat timing; equal abstracts),n/a,n/a,n/a,n/a,n/a,n/a,n/a,views_02_release_1_1.rst,2799424
