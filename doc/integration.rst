@@ -377,8 +377,8 @@ scan chain length and a few picoseconds of the timing models change.
        (``make views-lef-compare``), and sign-off's frozen check passes on
        outline, pins, pin order and ports
    * - supply pins, power, static drop
-     - TopMetal1 straps, 72.2 mW, 0.103%
-     - unchanged pins, 72.2 mW, 0.103%
+     - TopMetal1 straps, 72.2 mW, 0.103% (record Sign-off 04)
+     - unchanged pins, 72.2 mW, 0.103% (record Sign-off 05)
    * - scan chains
      - 8 x 507 flip-flops
      - 8 x 506 flip-flops, with the same first and last flip-flop on every
@@ -386,13 +386,15 @@ scan chain length and a few picoseconds of the timing models change.
    * - timing models
      - record views_01
      - every arc within 6 ps of 1.0 at slow, 3 ps at typical and 2 ps at
-       fast. The largest change is the setup of ``s_axis_tdata[11]``.
+       fast (record views_02). The largest change is the setup of
+       ``s_axis_tdata[11]``.
    * - clock latency and port skew
-     - 2.627, 1.652 and 1.104 ns; 0.123, 0.097 and 0.083 ns
-     - the same to 1 ps
+     - 2.627, 1.652 and 1.104 ns; 0.123, 0.097 and 0.083 ns (record
+       Sign-off 04)
+     - the same to 1 ps (record Sign-off 05)
    * - flat hold inside the block at fast
-     - +0.066 ns
-     - +0.066 ns, on the same path
+     - +0.066 ns (record Sign-off 04)
+     - +0.066 ns, on the same path (record Sign-off 05)
 
 A top that was timed with the 1.0 views needs the 1.1 models and parasitics,
 and a tester needs the chain length of 506. Nothing else changes at the

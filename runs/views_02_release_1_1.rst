@@ -35,8 +35,9 @@ one, as in 1.0.
 Models of 1.0 and 1.1
 ---------------------
 
-Every number of the three timing models was compared between the releases, line by line. The files
-have the same lines, and every arc of 1.1 lies within 6.0 ps of 1.0 at the slow corner, 3.2 ps at the
+Every number of the three timing models was compared between the releases, line by line, with a short
+Python comparison run once on the clean clone's ``build/views`` and ``build/views_1_0``. It is not part
+of ``make views`` and is not committed. The files have the same lines, and every arc of 1.1 lies within 6.0 ps of 1.0 at the slow corner, 3.2 ps at the
 typical corner and 1.7 ps at the fast corner. The largest change at each corner is in the setup arc of
 ``s_axis_tdata[11]``. Its input register ``u_packet.in_data[11]`` is one of the 17 flip-flops that the
 ECO moved to another chain, so its output net was routed again.

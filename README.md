@@ -67,11 +67,12 @@ partly on reading or on a tool's limit, not failing checks, so they stand here a
 rather than as pending rows.
 
 - Sign-off's `rtl` check leaves compare points to random cycles rather than a proof: 647 of
-  14,386 in release 1.0 and 650 of 14,362 in release 1.1, the lane multiplier products
+  14,386 in release 1.0 and 650 of 14,362 in release 1.1 (both in Sign-off 05, 2799424; 1.0 gave the
+  same in Sign-off 04, ebd4472), the lane multiplier products
   (`u_lane0.cross_product[10]` and others), each over 64 random runs of 20,000 cycles with no
   difference. For each release, `make equiv-synth` (1.0) and `make eco-equiv` (1.1) prove the
   synthesized netlist equal to its RTL with a certificate that the checker's Lean program
-  accepts, and sign-off's `equiv` check proves the routed netlist equal to the synthesized one,
+  accepts (Sign-off 05, 2799424), and sign-off's `equiv` check proves the routed netlist equal to the synthesized one,
   every register's next state included. Together the two proofs cover those points. The
   equivalence tool itself ends undecided on a routed netlist of either release (`tools/README.rst`).
 - The patch of 1.1 rests on the range of `token_vsq`. Both halves are proved (the design review,
@@ -82,7 +83,7 @@ rather than as pending rows.
   reading of the RTL (the testbench guide, section Known survivors). Mutant 18 of 1.0 was the
   bit that 1.1 removes.
 - The thinnest margin of both releases is hold at the fast corner, +0.066 ns, on a scan hop and
-  the weight copy path of lane 0. Record Sign-off 04 lists the five worst hold and setup paths
+  the weight copy path of lane 0 (Sign-off 05, 2799424). Record Sign-off 04 lists the five worst hold and setup paths
   and what to change first. The ECO left them as they were.
 - DRC ran without the density rules, which the configuration does not ask for, and the block
   carries no metal fill. The release run leaves out the kit's extra DRC rules, which the whole
@@ -128,8 +129,8 @@ view, what the top must do with it and what changed from 1.0 to 1.1.
 Every stage writes its database under `build/flow` (1.0) or `build/eco` (1.1) and reruns only
 when the content of its inputs changes. `build/` may be a link to a cache folder. A whole `make
 signoff` takes about 75 minutes on 8 threads, most of it in the DRC deck's extra rules, which run
-once for each release (record Sign-off 05). The release bars of 1.1 take about 10 minutes more,
-and `make views` under two minutes.
+once for each release (record Sign-off 05, 2799424). In the same run the release bars of 1.1 took
+12 minutes more, and `make views` under a minute.
 
 ## Tools
 
