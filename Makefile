@@ -14,6 +14,20 @@ include formal/formal.mk
 
 export THREADS PDK_ROOT FLOW_HOME
 
+# Speed grade
+# Unset, the flow builds the 120 MHz grade of releases 1.0 and 1.1. A grade's build sets FLOW_GRADE, which
+# selects the stage settings in flow/grades.tcl, and FUNC_PERIOD, which the constraints read as the
+# functional period. Both enter every stage's stamp.
+FLOW_GRADE ?=
+FUNC_PERIOD ?=
+ifneq ($(FLOW_GRADE),)
+export FLOW_GRADE
+endif
+ifneq ($(FUNC_PERIOD),)
+export FUNC_PERIOD
+endif
+GRADE_STAMP = $(if $(FLOW_GRADE)$(FUNC_PERIOD), grade $(FLOW_GRADE) period $(FUNC_PERIOD))
+
 # Slow corner views, the platform's copy first
 kit_view = $(firstword $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(1) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(1)))
 CELL_LIB = $(call kit_view,sg13g2_stdcell_slow_1p08V_125C.lib)
@@ -21,9 +35,9 @@ RING_LIB = $(call kit_view,RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib)
 WEIGHT_LIB = $(call kit_view,RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib)
 GEOMETRY_LIB = $(call kit_view,RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib)
 FLOW_ENV = FLOW_BUILD=$(BUILD) FLOW_SDC=$(SDC) FLOW_NETLIST=$(NETLIST)
-FLOW_COMMON = flow/load.tcl tools/tools.mk $(SDC)
+FLOW_COMMON = flow/load.tcl flow/grades.tcl tools/tools.mk $(SDC)
 
-.PHONY: synth floorplan place clock global-route route final gds image-routed image-eco signoff signoff-checks early ci-flow equiv check-floorplan zone-census image pin-orders clean-flow ci FORCE
+.PHONY: synth floorplan place clock global-route route final gds margins image-routed image-eco signoff signoff-checks early ci-flow equiv check-floorplan zone-census image pin-orders clean-flow ci FORCE
 .DELETE_ON_ERROR:
 
 # Content stamps
@@ -31,7 +45,7 @@ FLOW_COMMON = flow/load.tcl tools/tools.mk $(SDC)
 # touched only when its content differs, so make's dates follow content.
 define stamp
 @mkdir -p $(dir $@)
-@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+@{ sha256sum $(filter-out FORCE,$^); echo "$(1)$(GRADE_STAMP)"; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
@@ -135,9 +149,16 @@ global-route: $(BUILD)/12_global_route.odb
 route: $(BUILD)/13_detail_route.odb
 final: $(FINAL)/tabby_pwu.def
 
+# Margins of the specification's path classes on the final layout, extracted, in reports/15_final_margins.rpt
+margins: $(FINAL)/tabby_pwu.def
+	$(FLOW_ENV) FLOW_REPORT_STAGE=15_final FLOW_PARASITICS=extracted $(PNR_CMD) flow/margins.tcl > $(BUILD)/margins.log 2>&1 \
+	  || { tail -20 $(BUILD)/margins.log; exit 1; }
+	@grep '^margins:' $(BUILD)/margins.log
+
 # Sign-off's early checks on the placed layout
+SIGNOFF_CONFIG ?= signoff/tabby_pwu.toml
 early: $(BUILD)/8_detail.odb
-	signoff run signoff/tabby_pwu.toml -j $(THREADS) --out $(BUILD)/signoff_early --early $(BUILD)/8_detail.def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_early --early $(BUILD)/8_detail.def
 
 # Floorplan and scan targets on the placed layout
 check-floorplan: $(BUILD)/8_detail.odb
@@ -186,11 +207,18 @@ netlist_equiv = rm -rf $(1) && mkdir -p $(1)/in && cp $(2) $(1)/in/net.v && \
     --findings $(1)/in/ref.found $(3) > $(1)/ref.log 2>&1 && \
   cd $$(realpath $(1)) && $(EQUIV_CMD) > run.log 2>&1
 
-.PHONY: equiv-synth
+.PHONY: equiv-synth equiv-netlist
 equiv-synth: $(NETLIST)
 	@echo "make: equivalence of the synthesized netlist with the RTL"
 	$(call netlist_equiv,$(BUILD)/equiv_synth,$(NETLIST),$(RTL_FILES)) || { tail -5 $(abspath $(BUILD))/equiv_synth/run.log; exit 1; }
 	@tail -1 $(BUILD)/equiv_synth/run.log | cut -c1-160
+
+# Equivalence of a netlist that EQUIV_NETLIST names with the RTL, in the folder EQUIV_DIR
+equiv-netlist:
+	@test -f "$(EQUIV_NETLIST)" || { echo "make: no netlist '$(EQUIV_NETLIST)'"; exit 1; }
+	@echo "make: equivalence of $(EQUIV_NETLIST) with the RTL"
+	$(call netlist_equiv,$(EQUIV_DIR),$(EQUIV_NETLIST),$(RTL_FILES)) || { tail -5 $(abspath $(EQUIV_DIR))/run.log; exit 1; }
+	@tail -1 $(EQUIV_DIR)/run.log | cut -c1-160
 
 # GDS of the routed layout
 # The DEF's cells and macros take their drawings from the platform's cell GDS and the kit's SRAM GDS.
@@ -233,16 +261,25 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # Sign-off from a clean build
-# Every stage of release 1.0 and the ECO of release 1.1 are rebuilt from the RTL to the GDS, then the
-# sign-off command runs every check of both configurations in both modes at every corner, and then the
-# project's own checks of both releases, which run whatever the verdicts. The target fails when any fails;
-# the verdicts are in build/signoff/tabby_pwu/report.json and build/signoff/tabby_pwu_eco/report.json.
+# Every stage of release 1.0, the ECO of release 1.1 and the 140 MHz grade are rebuilt from the RTL to the
+# GDS. The sign-off command then runs every check of the three configurations side by side, SIGNOFF_JOBS
+# threads each, in both modes at every corner, and then the project's own checks of each release run,
+# whatever the verdicts. The target fails when any fails. The verdicts are in build/signoff/NAME/report.json
+# and the last lines of build/signoff_NAME.log.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_NAMES = tabby_pwu tabby_pwu_eco tabby_pwu_140
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(GRADE_BUILD)
 	$(MAKE) gds image-routed clock eco-gds image-eco
-	signoff run signoff/tabby_pwu.toml -j $(THREADS); release=$$?; \
-	signoff run signoff/tabby_pwu_eco.toml -j $(THREADS); eco=$$?; \
-	$(MAKE) signoff-checks eco-checks && exit $$((release | eco))
+	$(MAKE) grade-gds image-grade
+	@status=0; pids=""; \
+	for name in $(SIGNOFF_NAMES); do \
+	  echo "make: sign-off of $$name"; \
+	  signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) > build/signoff_$$name.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for name in $(SIGNOFF_NAMES); do echo "make: $$name: $$(tail -1 build/signoff_$$name.log)"; done; \
+	$(MAKE) signoff-checks eco-checks grade-checks && exit $$status
 
 # Project checks that sign-off does not make
 # The floorplan and scan targets on the placed layout, the shift through every chain of the final and the
@@ -481,7 +518,7 @@ VIEW_FILES = $(addprefix $(VIEWS)/,tabby_pwu.gds tabby_pwu.lef tabby_pwu.v north
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/tabby_pwu_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tabby_pwu_$(corner).lib $(VIEWS)/tabby_pwu_$(corner).spef)
 
-.PHONY: views views-check views-compare views-1.0 views-lef-compare
+.PHONY: views views-check views-compare views-1.0 views-lef-compare views-140 views-lef-compare-140
 
 views: $(VIEW_FILES)
 	$(MAKE) views-check views-compare
@@ -541,8 +578,94 @@ views-check:
 views-1.0:
 	$(MAKE) views VIEW_BUILD=$(BUILD) VIEWS=build/views_1_0
 
+# Views of the 140 MHz grade
+views-140: $(ECO_RTL_FILES)
+	$(MAKE) views VIEW_BUILD=$(GRADE_BUILD) VIEWS=build/views_140 FLOW_GRADE=$(GRADE) FUNC_PERIOD=$(GRADE_PERIOD)
+
+# Compare the abstract of the grade with that of release 1.1, section by section
+views-lef-compare-140:
+	@test -f $(VIEWS)/tabby_pwu.lef || { echo "make: no $(VIEWS)/tabby_pwu.lef, run make views"; exit 1; }
+	@test -f build/views_140/tabby_pwu.lef || { echo "make: no build/views_140/tabby_pwu.lef, run make views-140"; exit 1; }
+	python3 scripts/lef_compare.py $(VIEWS)/tabby_pwu.lef build/views_140/tabby_pwu.lef
+
 # Compare the abstracts of both releases
 views-lef-compare:
 	@test -f build/views_1_0/tabby_pwu.lef || { echo "make: no build/views_1_0/tabby_pwu.lef, run make views-1.0"; exit 1; }
 	@test -f $(VIEWS)/tabby_pwu.lef || { echo "make: no $(VIEWS)/tabby_pwu.lef, run make views"; exit 1; }
 	cmp build/views_1_0/tabby_pwu.lef $(VIEWS)/tabby_pwu.lef && echo "make: the abstracts of release 1.0 and 1.1 are equal"
+
+# Release 1.2, the 140 MHz grade
+# The grade builds the function of release 1.1, the patched copy of the RTL, afresh from synthesis to GDS at
+# a 7.142 ns functional period. The same stage scripts run in build/grade140 with the grade's settings from
+# flow/grades.tcl, and the constraints take the period from FUNC_PERIOD. Outline, pins, macros, grid and
+# chains come from the same floorplan, pin and scan scripts as release 1.0.
+GRADE = 140
+GRADE_PERIOD = 7.142
+GRADE_BUILD = build/grade140
+GRADE_CONFIG = signoff/tabby_pwu_140.toml
+GRADE_DFT_BUILD = build/dft_140
+GRADE_VARS = BUILD=$(GRADE_BUILD) RTL_FILES="$(ECO_RTL_FILES)" FLOW_GRADE=$(GRADE) FUNC_PERIOD=$(GRADE_PERIOD) \
+  SIGNOFF_CONFIG=$(GRADE_CONFIG) DFT_BUILD=$(GRADE_DFT_BUILD)
+
+.PHONY: grade-synth grade-place grade-clock grade-global-route grade-route grade-gds grade-ci-flow grade-early \
+  grade-checks grade-check-floorplan grade-scan-check grade-xcheck grade-equiv image-grade
+
+grade-synth: $(ECO_RTL_FILES)
+	$(MAKE) synth $(GRADE_VARS)
+grade-place: $(ECO_RTL_FILES)
+	$(MAKE) place $(GRADE_VARS)
+grade-clock: $(ECO_RTL_FILES)
+	$(MAKE) clock $(GRADE_VARS)
+grade-global-route: $(ECO_RTL_FILES)
+	$(MAKE) global-route $(GRADE_VARS)
+grade-route: $(ECO_RTL_FILES)
+	$(MAKE) route $(GRADE_VARS)
+grade-gds: $(ECO_RTL_FILES)
+	$(MAKE) gds clock $(GRADE_VARS)
+
+# The flow through global placement with its equivalence proof, and sign-off's early checks, as in CI
+grade-ci-flow: $(ECO_RTL_FILES)
+	$(MAKE) ci-flow $(GRADE_VARS)
+grade-early: $(ECO_RTL_FILES)
+	$(MAKE) early $(GRADE_VARS)
+
+# Picture of the routed layout of the grade
+image-grade: doc/images/tabby_pwu_routed_1_2.png
+
+doc/images/tabby_pwu_routed_1_2.png: $(GRADE_BUILD)/final/tabby_pwu.def scripts/layout_image.tcl scripts/layout_views.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(GRADE_BUILD)/final/tabby_pwu.def LAYOUT_IMAGE=$(abspath $@) openroad -exit scripts/layout_image.tcl
+
+# Project checks of the grade
+# The floorplan check on the final layout with chains of 506, the shift through every chain of the final and
+# the placed database, the four-state check of the patched RTL and the grade's netlist, and the equivalence
+# proof of the grade's netlist with the patched RTL. Each has the negative target of its kind above.
+GRADE_CHECKS = grade-check-floorplan grade-scan-check grade-xcheck grade-equiv
+grade-checks: $(GRADE_CHECKS)
+
+grade-check-floorplan: $(GRADE_BUILD)/final/tabby_pwu.def
+	CHECK_START_DEF=$(GRADE_BUILD)/5_grid.def CHECK_PLACED_DEF=$(GRADE_BUILD)/final/tabby_pwu.def CHECK_CHAIN_LENGTH=506 \
+	  openroad -exit scripts/check_floorplan.tcl
+
+grade-scan-check: $(GRADE_BUILD)/final/tabby_pwu.def
+	$(MAKE) scan-check $(GRADE_VARS) SCAN_LENGTH=506
+
+grade-xcheck: $(ECO_RTL_FILES)
+	$(MAKE) xcheck $(GRADE_VARS)
+
+grade-equiv: $(ECO_RTL_FILES)
+	$(MAKE) equiv-synth $(GRADE_VARS)
+
+# Margins of the grade, and those of the release 1.1 layout at 8.333 ns and at the grade's period, from which
+# the grade's plan starts; each in its build's reports folder
+.PHONY: grade-margins margins-1.1-at-140
+grade-margins: $(ECO_RTL_FILES)
+	$(MAKE) margins $(GRADE_VARS)
+
+margins-1.1-at-140: $(ECO_FINAL)/tabby_pwu.def
+	@for period in 8.333 $(GRADE_PERIOD); do \
+	  FLOW_BUILD=$(ECO_BUILD) FLOW_SDC=$(SDC) FUNC_PERIOD=$$period MARGINS_ODB=$(ECO_FINAL)/tabby_pwu.odb \
+	    FLOW_REPORT_STAGE=release_1_1_at_$$period FLOW_PARASITICS=extracted $(PNR_CMD) flow/margins.tcl \
+	    > $(ECO_BUILD)/margins_$$period.log 2>&1 || { tail -20 $(ECO_BUILD)/margins_$$period.log; exit 1; }; \
+	  echo "make: release 1.1 layout at $$period ns"; grep '^margins:' $(ECO_BUILD)/margins_$$period.log; \
+	done

@@ -15,7 +15,20 @@ if {$mode ni {func shift flow}} {
 }
 
 # Clock clk
-set period 8.333
+# The functional period is the speed grade's, from the variable FUNC_PERIOD: 8.333 ns (120 MHz, releases 1.0
+# and 1.1) when it is not set, 7.142 ns for the 140 MHz grade. Sign-off sets it as a mode variable, synthesis
+# and layout from the environment. The shift clock is the same for every grade.
+if {[info exists ::FUNC_PERIOD]} {
+  set func_period $::FUNC_PERIOD
+} elseif {[info exists ::env(FUNC_PERIOD)]} {
+  set func_period $::env(FUNC_PERIOD)
+} else {
+  set func_period 8.333
+}
+if {![string is double -strict $func_period] || $func_period <= 0} {
+  error "tabby_pwu.sdc: FUNC_PERIOD $func_period is not a period in ns"
+}
+set period $func_period
 if {$mode eq "shift"} {
   set period 40.0
 }
@@ -36,7 +49,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test mode
-# Hold scan_en low so that functional paths alone are timed at 120 MHz.
+# Hold scan_en low so that functional paths alone are timed at the functional clock.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -75,10 +88,19 @@ set_input_delay {*}$outside -min 0.0 [get_ports m_axis_tready]
 set_input_delay {*}$outside -max 4.2 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
+# Budgets of the scan and status ports
+# These are shares of the 120 MHz cycle in the functional mode, and of the shift cycle in the shift mode. They
+# stay in nanoseconds at every speed grade, as the stream ports' budgets do, so the neighbours see the same
+# figures at 140 MHz.
+set budget_period 8.333
+if {$mode eq "shift"} {
+  set budget_period 40.0
+}
+
 # Scan interface (west edge)
 # The chip's test controller drives and samples these from its own registers, so they get the stream ports'
-# share of the cycle (40%): 3.3 ns at 120 MHz and 16 ns at the shift clock.
-set scan_budget [expr {0.4 * $period}]
+# share of the cycle (40%): 3.3 ns in the functional mode and 16 ns at the shift clock.
+set scan_budget [expr {0.4 * $budget_period}]
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
@@ -86,6 +108,6 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # Status outputs (west edge)
 # The status flags are registers read by a register of the top, which gets the other half of the cycle to route.
-set status_budget [expr {0.5 * $period}]
+set status_budget [expr {0.5 * $budget_period}]
 set_output_delay {*}$outside -max $status_budget [get_ports {status_busy status_error}]
 set_output_delay {*}$outside -min 0.0 [get_ports {status_busy status_error}]

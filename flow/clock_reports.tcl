@@ -85,6 +85,54 @@ foreach corner {slow fast} {
   puts $summary [format "%s_sram_latency_max %.3f" $corner $macro_high]
 }
 
+# Registers on port paths
+# Each register that captures from an input port or launches to an output port, with its clock arrival at
+# each corner. Sign-off's port skew counts the registers of one level; this counts every one.
+set port_registers {}
+foreach port [get_ports {s_axis_t* m_axis_t* rst_n status_*}] {
+  set direction [get_property $port direction]
+  set option [expr {$direction eq "input" ? "-from" : "-to"}]
+  foreach path [find_timing_paths -path_delay max -scenes slow $option $port -group_path_count 10000 -endpoint_path_count 1] {
+    set pin [get_property $path [expr {$direction eq "input" ? "endpoint" : "startpoint"}]]
+    set inst [get_property $pin instance]
+    if {[get_property $inst is_sequential] && ![string match RM_IHPSG13_* [get_property $inst ref_name]]} {
+      dict set port_registers [get_full_name $inst] $inst
+    }
+  }
+}
+if {![dict size $port_registers]} {
+  error "clock_reports: no register on a port path"
+}
+puts $summary [format "port_registers %d" [dict size $port_registers]]
+foreach corner {slow fast} {
+  set latencies {}
+  dict for {name inst} $port_registers {
+    lappend latencies [clock_arrival [get_pins -of_objects $inst -filter "is_register_clock"] $corner]
+  }
+  set latencies [lsort -real $latencies]
+  set sum 0.0
+  foreach value $latencies {
+    set sum [expr {$sum + $value}]
+  }
+  puts $summary [format "%s_port_register_latency_min %.3f" $corner [lindex $latencies 0]]
+  puts $summary [format "%s_port_register_latency_mean %.3f" $corner [expr {$sum / [llength $latencies]}]]
+  puts $summary [format "%s_port_register_latency_max %.3f" $corner [lindex $latencies end]]
+  puts $summary [format "%s_port_register_skew %.3f" $corner [expr {[lindex $latencies end] - [lindex $latencies 0]}]]
+}
+
+# Slew at the clock pins, the worst over the corners
+# The constraints set no clock slew limit, so this is a figure to read, not a check.
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [concat $register_pins $macro_pins $gate_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts $summary [format "clock_pin_slew_max %.3f %s" $worst_slew $worst_pin]
+
 # Skew as the timer counts it, with CRPR
 puts $summary ""
 with_output_to_variable text { report_clock_skew -digits 3 }

@@ -171,6 +171,7 @@ puts "clock_tree: $free_count free registers on the taps"
 # wider than a tap. A smaller group joins the nearest larger one. The original gate keeps the largest group,
 # and every copy stands at the middle of its own registers.
 set gated_nets {}
+set copy_loads {}
 foreach iterm $sinks {
   set gate [$iterm getInst]
   if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
@@ -229,6 +230,7 @@ foreach iterm $sinks {
         $load connect $copy_net
       }
     }
+    dict set copy_loads [$copy getName] $loads
     $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $copy setPlacementStatus PLACED
     [$copy findITerm CLK] connect [lindex $tap_nets $tap]
@@ -355,6 +357,45 @@ proc pad_group {net_command latency_command target label} {
   puts [format "clock_tree: %s, %d delay buffers, %.3f ns against %.3f" $label $pads $latency $target]
 }
 
+# Balance the copies of a clock gate
+# The copies of one gate drive trees of different depth, from 16 to over 150 registers, and a register pair
+# across two copies sees their difference as skew. For each gate that the grade names, delay buffers go
+# behind the earlier copies until each copy's register mean is near the latest copy's. The fast corner's
+# hold between the copies gains what the slow means lose in spread.
+proc loads_mean {loads} {
+  set sum 0.0
+  foreach load $loads {
+    set sum [expr {$sum + [clock_arrival $load]}]
+  }
+  expr {$sum / [llength $loads]}
+}
+proc copy_means {gate} {
+  set means {}
+  dict for {copy loads} $::copy_loads {
+    if {$copy eq $gate || [string match ${gate}_tap* $copy]} {
+      dict set means $copy [loads_mean $loads]
+    }
+  }
+  return $means
+}
+foreach gate [grade_setting clock_tree balanced_gates] {
+  set means [copy_means $gate]
+  if {[dict size $means] < 2} {
+    error "clock_tree: gate $gate has [dict size $means] copies to balance"
+  }
+  set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
+  puts [format "clock_tree: %s, %d copies, register means %.3f ns apart before balancing" $gate [dict size $means] $spread]
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  dict for {copy mean} $means {
+    set copy_inst [$block findInst $copy]
+    pad_group [list apply {{inst} {[$inst findITerm GCLK] getNet}} $copy_inst] \
+      [list loads_mean [dict get $copy_loads $copy]] $target "$copy registers"
+  }
+  set means [copy_means $gate]
+  set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
+  puts [format "clock_tree: %s, register means %.3f ns apart after balancing" $gate $spread]
+}
+
 # Balance the taps
 # Each tap's tree differs in depth with its sinks and gates, so delay buffers go behind the earlier taps
 # until every tap's register mean is near the latest one. The SRAM buffers stay ahead of these.
@@ -367,9 +408,12 @@ foreach tap [dict keys [tap_latencies]] {
 }
 
 # Clock the SRAMs ahead of the registers
-# The ring's read data leave the macro about 0.6 ns before the capture edge at the slow corner, and every
-# SRAM input needs a long hold. Both gain when a macro sees the clock sram_lead before the registers.
-set sram_lead 0.30
+# The ring's read data leave the macro about 0.6 ns before the capture edge at the slow corner at 120 MHz,
+# and every SRAM input needs a long hold. Both gain when a macro sees the clock sram_lead before the
+# registers.
+# The lead is the grade's: 0.30 ns at 120 MHz, and 0.80 ns at 140 MHz, where the ring and geometry reads
+# miss by up to 0.21 ns with 0.30 and the SRAM inputs keep at least 1.6 ns of setup slack.
+set sram_lead [grade_setting clock_tree sram_lead]
 proc macro_mean {pins} {
   set sum 0.0
   foreach iterm $pins {
@@ -390,6 +434,91 @@ puts "clock_tree: before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+
+# Rebuild the fanout of multiplier operands
+# Placement buffers a wide operand, such as a Parker reciprocal bit that feeds a row of partial products, as a
+# chain of the smallest buffers, which costs up to 1.5 ns at the slow corner. For each register that the
+# grade names, whose output reaches at least operand_least loads through two or more levels of buffers,
+# the buffers go, the register takes the stronger size, and its loads are split in halves across their
+# longer spread until no group holds more than eight. Each group gets one buffer at its centre. The timing
+# repair below then sees the rebuilt trees.
+set operand_least 12
+proc buffer_tree {net depth} {
+  set leaves {}
+  set buffers {}
+  set deepest $depth
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lassign [buffer_tree [[$inst findITerm X] getNet] [expr {$depth + 1}]] below_leaves below_buffers below_depth
+      lappend leaves {*}$below_leaves
+      lappend buffers [$inst getName] {*}$below_buffers
+      set deepest [expr {max($deepest, $below_depth)}]
+    } else {
+      lappend leaves $iterm
+    }
+  }
+  list $leaves $buffers $deepest
+}
+proc average {values} {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  expr {$sum / [llength $values]}
+}
+proc split_loads {iterms} {
+  if {[llength $iterms] <= 8} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms {pin_x $iterm}]
+  set ys [lmap iterm $iterms {pin_y $iterm}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? "pin_x" : "pin_y"}]
+  set sorted [lsort -real -index 1 [lmap iterm $iterms {list $iterm [$axis $iterm]}]]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_loads [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]] \
+    [split_loads [lmap entry [lrange $sorted $half end] {lindex $entry 0}]]
+}
+set rebuilt 0
+set operand_index 0
+foreach pattern [grade_setting clock_tree operand_registers] {
+  set registers [get_cells -quiet -filter "is_sequential" $pattern]
+  if {![llength $registers]} {
+    error "clock_tree: no register matches $pattern"
+  }
+  foreach register $registers {
+    set inst [sta::sta_to_db_inst $register]
+    set net [[$inst findITerm Q] getNet]
+    lassign [buffer_tree $net 0] leaves buffers depth
+    if {[llength $leaves] < $operand_least || $depth < 2} {
+      continue
+    }
+    remove_buffers {*}$buffers
+    if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+      $inst swapMaster [$db findMaster sg13g2_sdfrbpq_2]
+    }
+    set groups [split_loads $leaves]
+    if {[llength $groups] > 8} {
+      error "clock_tree: [$inst getName] has [llength $leaves] loads, more than one level of buffers serves"
+    }
+    foreach group $groups {
+      set x [average [lmap iterm $group {pin_x $iterm}]]
+      set y [average [lmap iterm $group {pin_y $iterm}]]
+      set name operand_[incr operand_index]
+      insert_buffer -buffer_cell sg13g2_buf_4 -buffer_name $name -net_name ${name}_net -location [list $x $y] \
+        -load_pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    }
+    puts [format "clock_tree: operand %s, %d loads, %d buffers in %d levels replaced by %d" \
+      [$inst getName] [llength $leaves] [llength $buffers] $depth [llength $groups]]
+    incr rebuilt
+  }
+}
+puts "clock_tree: $rebuilt operand fanouts rebuilt"
+estimate_parasitics -placement
 
 # Repair setup and hold at both corners
 # The SRAM data inputs have the tightest hold at the fast corner, so hold is repaired with a margin.

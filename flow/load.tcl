@@ -6,6 +6,7 @@ set build $::env(FLOW_BUILD)
 set sdc_file $::env(FLOW_SDC)
 set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 set_thread_count $::env(THREADS)
+source [file dirname [info script]]/grades.tcl
 
 # Find a view of the kit
 # The platform's copy comes first and the kit's SRAM folder second, as sign-off reads them.

@@ -2,7 +2,11 @@
 source flow/views_kit.tcl
 set views $::env(VIEWS_DIR)
 set mode $::env(VIEW_MODE)
-set periods {func 8.333 shift 40.0}
+set func_period 8.333
+if {[info exists ::env(FUNC_PERIOD)]} {
+  set func_period $::env(FUNC_PERIOD)
+}
+set periods [list func $func_period shift 40.0]
 set scan_enable {func 0 shift 1}
 set failures {}
 

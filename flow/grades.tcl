@@ -1,0 +1,37 @@
+# Speed grades
+# The same stage scripts build every grade. A stage asks for a setting by its own name, and gets the value
+# of the grade that FLOW_GRADE names: 120 (120 MHz, releases 1.0 and 1.1, the default) or 140 (140 MHz,
+# release 1.2). The functional period itself comes from the constraints' FUNC_PERIOD, not from here.
+
+set grade 120
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  set grade $::env(FLOW_GRADE)
+}
+
+# Settings by stage: stage, setting, then the value of grade 120 and of grade 140
+set grade_settings {
+  clock_tree sram_lead {120 0.30 140 0.80}
+  clock_tree balanced_gates {120 {} 140 {u_lane0.u_weight_gate.u_cell}}
+  clock_tree operand_registers {120 {} 140 {
+    u_parker.rise_reciprocal* u_parker.fall_reciprocal* u_parker.difference* u_parker.beta*
+    u_lane*.fraction_7* u_lane*.interpolated* u_lane*.u_rsqrt.u_segment.product* u_lane*.u_magnitude_q*
+  }}
+}
+
+# Value of a setting for the grade of this run
+proc grade_setting {stage name} {
+  foreach {entry_stage entry_name values} $::grade_settings {
+    if {$entry_stage eq $stage && $entry_name eq $name} {
+      if {![dict exists $values $::grade]} {
+        error "grades: no value of $stage $name for grade $::grade"
+      }
+      return [dict get $values $::grade]
+    }
+  }
+  error "grades: no setting $stage $name"
+}
+
+if {![dict exists {120 1 140 1} $grade]} {
+  error "grades: unknown grade $grade"
+}
+puts "flow: speed grade $grade"
