@@ -35,6 +35,11 @@ step eco-rtl make eco-rtl
 step signoff-function-eco signoff run signoff/tabby_pwu_eco.toml -j "$threads" \
   --only lock,design,bench,mutants,coverage --out build/signoff_ci_eco
 
+# Check the locked limits and the design description of the 140 MHz grade
+# Its bench, mutants and coverage are those of release 1.1, the same RTL under the same bench.
+step signoff-function-140 signoff run signoff/tabby_pwu_140.toml -j "$threads" \
+  --only lock,design --out build/signoff_ci_140
+
 # Prove the row term range that the patch rests on
 step formal make formal-range
 
@@ -52,6 +57,11 @@ step xcheck make THREADS="$threads" xcheck
 
 # Run sign-off's early checks on the placed layout
 step early make THREADS="$threads" early
+
+# Run the 140 MHz grade through global placement, prove its netlist equal to the patched RTL, and run
+# sign-off's early checks on its placed layout
+step flow-140 make THREADS="$threads" grade-ci-flow
+step early-140 make THREADS="$threads" grade-early
 
 [ "$failed" -eq 0 ] || echo "ci: failed steps: ${failures[*]}"
 echo "ci: $passed passed, $failed failed"
