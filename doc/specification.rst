@@ -652,3 +652,138 @@ ports, placement and clock tree to the 1.0 layout.
        20 to 19 bits (finding F1 of the design review), leaving 4,048
        flip-flops in eight chains of 506
      - ``eco/lane_row_term.patch``
+
+
+Speed grade of 140 MHz
+----------------------
+
+Release 1.2 is a second speed grade of release 1.1 at 140 MHz (7.142 ns), for
+scanners that need a shorter view time. It is a drop-in for release 1.1: the
+same function (the frozen RTL with the 1.1 patch, applied to a copy), ports,
+pins, pin order, outline, macros and their places, supply grid and scan
+interface (eight chains of 506). Releases 1.0 and 1.1 stay as they are.
+
+The grade is built afresh from synthesis to GDS in ``build/grade140`` by the
+same stage scripts. ``make`` sets two variables for it: ``FUNC_PERIOD``, which
+the constraints read as the functional period, and ``FLOW_GRADE``, which
+selects the grade's column of the stage settings in ``flow/grades.tcl``. Every
+other setting, and the floorplan, pin, grid and scan scripts, are those of
+release 1.0. No port budget, uncertainty or derate changes: the requirements
+give the neighbours' budgets in nanoseconds, and the scan and status budgets
+stay at their 120 MHz values. The shift clock stays at 40 ns.
+
+Margins at 7.142 ns
+~~~~~~~~~~~~~~~~~~~
+
+The table derives each path class's margin at 7.142 ns as the table of sizes
+and margins does at 8.333 ns, and then measures it. ``make margins-1.1-at-140``
+times the routed release 1.1 layout with its extracted wires at both periods
+(``flow/margins.tcl``, flow constraints with ``scan_en`` free, OCV): the worst
+setup slack at the slow corner in each class. The period takes 1.191 ns from
+every setup path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - derivation at 7.142 ns
+     - 1.1 layout at 8.333 ns
+     - 1.1 layout at 7.142 ns
+     - plan of the grade
+   * - register to register
+     - 7.142 ns less 0.25 ns setup uncertainty, with 5% late derate on cells
+       and wires: about 6.5 ns of logic and wire
+     - +1.086
+     - -0.105 (``u_parker.rise_reciprocal[4]`` into the Parker multiplier,
+       1.5 ns of it in a chain of the smallest buffers and inverters)
+     - rebuild the operand fanouts, and repair at the grade's period
+   * - ring read
+     - the macro's clock-to-output of 6.56 to 6.70 ns, derated to about
+       6.9 ns, plus 0.335 ns setup, against 6.89 ns: the macro needs its
+       clock about 0.35 ns ahead before any wire or buffer
+     - +0.995
+     - -0.196 with the 1.1 lead of 0.30 ns; the slack is the lead less
+       0.50 ns
+     - lead of 0.80 ns: about +0.30
+   * - geometry read
+     - as the ring read, into ``rise_reciprocal`` and ``fall_reciprocal``
+       through one buffer
+     - +0.987
+     - -0.204; the lead less 0.50 ns
+     - lead of 0.80 ns: about +0.30
+   * - weight read
+     - the weight is registered beside the macro
+     - +2.048
+     - +0.857
+     - no constraint on the lead
+   * - SRAM inputs, setup
+     - one cycle from a register to an address, data or enable pin, less
+       the lead
+     - +2.815
+     - +1.624 (``u_weight_hi`` enable from ``advance``, 1,855 um)
+     - each 0.1 ns of further lead costs 0.1 ns: about +1.12 at a lead of
+       0.80
+   * - ``advance``
+     - one cycle from the register at the south port to the farthest SRAM
+       enable and every clock gate enable
+     - +2.815
+     - +1.624 (the same SRAM enable)
+     - as the SRAM inputs
+   * - row-position add
+     - the resampler's 20-bit ``position`` accumulator, one add a cycle
+     - +2.072
+     - +0.881
+     - none needed
+   * - input ports
+     - 3.3 ns outside (3.75 ns for ``m_axis_tready``, 4.2 ns for ``rst_n``),
+       3.59 ns inside (3.14 and 2.69 ns), straight into a register
+     - +1.889
+     - +0.698
+     - none needed
+   * - output ports
+     - 3.3 ns outside, 3.59 ns inside, straight from a register
+     - +2.330
+     - +1.139
+     - none needed
+
+Hold does not follow the period. On the 1.1 layout the thinnest hold at the
+fast corner is +0.072 ns into ``u_weight_lo`` data (flow constraints) and
++0.066 ns between two copies of lane 0's weight clock gate (sign-off, func
+mode); both stay in the grade unless the plan below changes them.
+
+Clock plan of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Trunk, taps, gate copies and tap balancing as in release 1.0.
+* Every SRAM is clocked 0.80 ns ahead of the register mean at the slow
+  corner, against 0.30 ns in release 1.1. The ring and geometry reads need
+  at least 0.50 ns of lead to meet setup, and 0.80 ns leaves them about
+  0.30 ns. The weight macros take the same lead, though their reads don't
+  need it: the thinnest hold of the 1.1 layout is at a weight data input, and
+  an earlier macro clock adds to hold at every SRAM input. The cost is the
+  same 0.50 ns at every SRAM input's setup, which leaves about 1.1 ns at the
+  farthest enable. The lead of 0.80 ns is about the most that the tree gives
+  without delay buffers, since each macro hangs on its tap through one
+  buffer; at the fast corner it is about 0.35 ns.
+* Budget at the macro inputs: setup at least 1.0 ns at the slow corner, hold
+  at least the flow's hold margin of 0.08 ns at the fast corner, repaired by
+  the flow as in release 1.0.
+* The four copies of lane 0's weight clock gate drive trees of 16 to about
+  150 registers, whose means differ by 0.17 to 0.20 ns. The grade pads the
+  earlier copies with delay buffers behind the gate until the means lie
+  within about 0.03 ns, so that a path from one copy to another sees no more
+  skew than one inside a copy.
+* Operand fanouts: for each multiplier operand register that the grade
+  names (the Parker reciprocals, difference and beta, the lanes' fraction,
+  interpolated sample, segment product and magnitude), whose output reaches
+  at least 12 loads through two or more levels of buffers, the buffers are
+  removed, the register takes the stronger size, and its loads are split
+  into groups of at most eight, each behind one buffer at its centre. This
+  runs after the tree is built and before timing repair.
+* Setup repair aims at 0 ns and hold repair at 0.08 ns at both corners, as
+  in release 1.0.
+
+Nothing of the floorplan moves: the outline, pins, macros, grid and chain
+count are those of release 1.1, and the grade's synthesis at 7.142 ns (32,092
+cells, 4,048 registers) starts global placement at 51.81% utilisation, within
+the outline's 52%.
