@@ -639,8 +639,12 @@ doc/images/tabby_pwu_routed_1_2.png: $(GRADE_BUILD)/final/tabby_pwu.def scripts/
 # Project checks of the grade
 # The floorplan check on the final layout with chains of 506, the shift through every chain of the final and
 # the placed database, the four-state check of the patched RTL and the grade's netlist, and the equivalence
-# proof of the grade's netlist with the patched RTL. Each has the negative target of its kind above.
-GRADE_CHECKS = grade-check-floorplan grade-scan-check grade-xcheck grade-equiv
+# proofs of the grade's synthesized and placed netlists with the patched RTL. The proof ends undecided on the
+# routed netlist, as on those of 1.0 and 1.1, so sign-off's equiv check proves that one equal to the
+# synthesized netlist register by register. Each check has a negative target that must fail.
+GRADE_CHECKS = grade-check-floorplan grade-scan-check grade-xcheck grade-equiv grade-equiv-placed
+GRADE_NEGATIVES = grade-check-floorplan-broken grade-scan-check-broken grade-xcheck-broken grade-equiv-broken
+.PHONY: grade-equiv-placed $(GRADE_NEGATIVES)
 grade-checks: $(GRADE_CHECKS)
 
 grade-check-floorplan: $(GRADE_BUILD)/final/tabby_pwu.def
@@ -655,6 +659,34 @@ grade-xcheck: $(ECO_RTL_FILES)
 
 grade-equiv: $(ECO_RTL_FILES)
 	$(MAKE) equiv-synth $(GRADE_VARS)
+
+grade-equiv-placed: $(ECO_RTL_FILES)
+	$(MAKE) equiv $(GRADE_VARS)
+
+# Negative targets of the grade's checks
+grade-check-floorplan-broken: $(GRADE_BUILD)/final/tabby_pwu.def
+	@mkdir -p $(GRADE_DFT_BUILD)/floorplan_broken
+	python3 scripts/move_macro.py $(GRADE_BUILD)/final/tabby_pwu.def u_ring.u_ring_even_lo.u_macro 10 $(GRADE_DFT_BUILD)/floorplan_broken/tabby_pwu.def
+	! CHECK_START_DEF=$(GRADE_BUILD)/5_grid.def CHECK_PLACED_DEF=$(GRADE_DFT_BUILD)/floorplan_broken/tabby_pwu.def CHECK_CHAIN_LENGTH=506 \
+	  openroad -exit scripts/check_floorplan.tcl > $(GRADE_DFT_BUILD)/floorplan_broken/run.log 2>&1
+	@grep 'check_floorplan: FAIL' $(GRADE_DFT_BUILD)/floorplan_broken/run.log
+	@echo "make: the moved macro failed the check as it must"
+
+grade-scan-check-broken: $(GRADE_BUILD)/final/tabby_pwu.def
+	$(MAKE) scan-check-broken $(GRADE_VARS) SCAN_LENGTH=506
+
+grade-xcheck-broken: $(ECO_RTL_FILES)
+	$(MAKE) xcheck-broken $(GRADE_VARS)
+
+grade-equiv-broken: $(ECO_RTL_FILES)
+	@echo "make: equivalence of a copy of the grade's netlist with one NAND made a NOR"
+	@mkdir -p $(GRADE_DFT_BUILD)
+	sed -E '0,/^( *)sg13g2_nand2_1 /s//\1sg13g2_nor2_1 /' $(GRADE_BUILD)/synth/tabby_pwu.v > $(GRADE_DFT_BUILD)/equiv_broken.v
+	! cmp -s $(GRADE_BUILD)/synth/tabby_pwu.v $(GRADE_DFT_BUILD)/equiv_broken.v
+	! $(MAKE) equiv-netlist EQUIV_NETLIST=$(GRADE_DFT_BUILD)/equiv_broken.v EQUIV_DIR=$(GRADE_DFT_BUILD)/equiv_broken RTL_FILES="$(ECO_RTL_FILES)"
+	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(GRADE_DFT_BUILD)/equiv_broken/run.log \
+	  || { echo "make: the proof did not end as not equivalent"; exit 1; }
+	@echo "make: the broken netlist was found not equivalent as it must"
 
 # Margins of the grade, and those of the release 1.1 layout at 8.333 ns and at the grade's period, from which
 # the grade's plan starts; each in its build's reports folder

@@ -357,11 +357,22 @@ proc pad_group {net_command latency_command target label} {
   puts [format "clock_tree: %s, %d delay buffers, %.3f ns against %.3f" $label $pads $latency $target]
 }
 
+# Balance the taps
+# Each tap's tree differs in depth with its sinks and gates, so delay buffers go behind the earlier taps
+# until every tap's register mean is near the latest one. The SRAM buffers stay ahead of these.
+proc tap_mean {tap} {
+  dict get [tap_latencies] $tap
+}
+set latest [tcl::mathfunc::max {*}[dict values [tap_latencies]]]
+foreach tap [dict keys [tap_latencies]] {
+  pad_group [list lindex $tap_nets $tap] [list tap_mean $tap] $latest "tap $tap registers"
+}
+
 # Balance the copies of a clock gate
-# The copies of one gate drive trees of different depth, from 16 to over 150 registers, and a register pair
-# across two copies sees their difference as skew. For each gate that the grade names, delay buffers go
-# behind the earlier copies until each copy's register mean is near the latest copy's. The fast corner's
-# hold between the copies gains what the slow means lose in spread.
+# The copies of one gate drive trees of different depth, from about 20 to over 150 registers, on taps that
+# the tap balancing pads by different amounts, and a register pair across two copies sees their difference
+# as skew. For each gate that the grade names, delay buffers go behind the earlier copies, after the taps
+# are balanced, until each copy's register mean is near the latest copy's.
 proc loads_mean {loads} {
   set sum 0.0
   foreach load $loads {
@@ -394,17 +405,6 @@ foreach gate [grade_setting clock_tree balanced_gates] {
   set means [copy_means $gate]
   set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
   puts [format "clock_tree: %s, register means %.3f ns apart after balancing" $gate $spread]
-}
-
-# Balance the taps
-# Each tap's tree differs in depth with its sinks and gates, so delay buffers go behind the earlier taps
-# until every tap's register mean is near the latest one. The SRAM buffers stay ahead of these.
-proc tap_mean {tap} {
-  dict get [tap_latencies] $tap
-}
-set latest [tcl::mathfunc::max {*}[dict values [tap_latencies]]]
-foreach tap [dict keys [tap_latencies]] {
-  pad_group [list lindex $tap_nets $tap] [list tap_mean $tap] $latest "tap $tap registers"
 }
 
 # Clock the SRAMs ahead of the registers

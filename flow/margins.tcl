@@ -50,7 +50,7 @@ set position [get_cells -filter "is_sequential" {u_resampler.position[*]*}]
 set weight_2 [get_cells -filter "is_sequential" {u_lane0.weight_2*}]
 set weight_3_data [get_pins -of_objects [get_cells -filter "is_sequential" {u_lane0.weight_3*}] -filter "lib_pin_name == D"]
 set inputs [get_ports {s_axis_t* m_axis_tready rst_n}]
-set outputs [get_ports {s_axis_tready m_axis_t* status_*}]
+set outputs [get_ports {s_axis_tready m_axis_t*}]
 
 # Worst slack of a class, or an error when it holds no path
 proc worst {kind corner args} {
@@ -68,10 +68,12 @@ set classes [list \
   geometry_read [list -from $geometry -to $registers] \
   sram_inputs [list -from $registers -to $macro_inputs] \
   advance_to_enables [list -from $advance -to [concat $gate_enables $macro_enables]] \
-  row_position_add [list -from $position -to $position] \
+  row_position_add [list -to [get_pins -of_objects $position -filter "lib_pin_name == D"]] \
   lane0_weight_2_to_3 [list -from $weight_2 -to $weight_3_data] \
   input_ports [list -from $inputs] \
   output_ports [list -to $outputs] \
+  status_outputs [list -to [get_ports {status_*}]] \
+  scan_enable [list -from [get_ports scan_en]] \
 ]
 
 set table [open $reports/${stage}_margins.rpt w]

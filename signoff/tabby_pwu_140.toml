@@ -5,11 +5,12 @@ design = "eco/design.json"
 # The 140 MHz grade builds the function of release 1.1 afresh at a 7.142 ns functional period
 [vars]
 period = "7.142"
+build = "build/grade140"
 
 [files]
-synth = "build/grade140/synth/tabby_pwu.v"
-def = "build/grade140/final/tabby_pwu.def"
-gds = "build/grade140/final/tabby_pwu.gds"
+synth = "$build/synth/tabby_pwu.v"
+def = "$build/final/tabby_pwu.def"
+gds = "$build/final/tabby_pwu.gds"
 
 # A drop-in for release 1.1: the same outline, pins, pin order and ports
 [frozen]
