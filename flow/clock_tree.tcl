@@ -253,9 +253,16 @@ clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] -sink_clust
 clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -sink_clustering_size 8 -no_timing
 
 # Join the SRAM buffers to their taps
+# At 140 MHz they join ahead of the tap buffer, one buffer earlier, so that every SRAM can reach its lead.
+set macro_feed [grade_setting clock_tree macro_feed]
 set macro_index 0
 dict for {macro entry} $macro_pins {
-  [[$block findInst clock_macro_$macro_index] findITerm A] connect [lindex $tap_nets [lindex $entry 0]]
+  set tap [lindex $entry 0]
+  set feed_net [lindex $tap_nets $tap]
+  if {$macro_feed eq "branch"} {
+    set feed_net [[[$block findInst clock_tap_$tap] findITerm A] getNet]
+  }
+  [[$block findInst clock_macro_$macro_index] findITerm A] connect $feed_net
   incr macro_index
 }
 
@@ -436,32 +443,38 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # Rebuild the fanout of multiplier operands
-# Placement buffers a wide operand, such as a Parker reciprocal bit that feeds a row of partial products, as a
-# chain of the smallest buffers, which costs up to 1.5 ns at the slow corner. For each register that the
-# grade names, whose output reaches at least operand_least loads through two or more levels of buffers,
-# the buffers go, the register takes the stronger size, and its loads are split in halves across their
-# longer spread until no group holds more than eight. Each group gets one buffer at its centre. The timing
-# repair below then sees the rebuilt trees.
+# Placement and repair drive a wide operand, such as a Parker reciprocal bit that feeds a row of partial
+# products, through chains of the smallest buffers and inverters, which cost up to 1.5 ns at the slow
+# corner. For each register that the grade names, whose output reaches at least operand_least loads
+# through two or more levels of buffers or inverters, those cells go. The loads that took the inverted
+# value hang on one new inverter, and the loads of each polarity are split in halves across their longer
+# spread until no group holds more than eight, each group behind one buffer at its centre. The register
+# takes the stronger size. The timing repair below then sees the rebuilt trees.
 set operand_least 12
-proc buffer_tree {net depth} {
+proc operand_tree {net inverted depth} {
   set leaves {}
-  set buffers {}
+  set cells {}
   set deepest $depth
+  set ports [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lassign [buffer_tree [[$inst findITerm X] getNet] [expr {$depth + 1}]] below_leaves below_buffers below_depth
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master - kind]} {
+      set output [$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]]
+      set flip [expr {$kind eq "inv" ? !$inverted : $inverted}]
+      lassign [operand_tree [$output getNet] $flip [expr {$depth + 1}]] below_leaves below_cells below_depth below_ports
       lappend leaves {*}$below_leaves
-      lappend buffers [$inst getName] {*}$below_buffers
+      lappend cells $inst {*}$below_cells
       set deepest [expr {max($deepest, $below_depth)}]
+      incr ports $below_ports
     } else {
-      lappend leaves $iterm
+      lappend leaves [list $iterm $inverted]
     }
   }
-  list $leaves $buffers $deepest
+  list $leaves $cells $deepest $ports
 }
 proc average {values} {
   set sum 0.0
@@ -483,6 +496,19 @@ proc split_loads {iterms} {
   concat [split_loads [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]] \
     [split_loads [lmap entry [lrange $sorted $half end] {lindex $entry 0}]]
 }
+
+# Put one buffer at the centre of each group of a net's loads
+proc buffer_groups {net iterms} {
+  set groups [split_loads $iterms]
+  foreach group $groups {
+    set x [average [lmap iterm $group {pin_x $iterm}]]
+    set y [average [lmap iterm $group {pin_y $iterm}]]
+    set name operand_[incr ::operand_index]
+    insert_buffer -buffer_cell sg13g2_buf_4 -buffer_name $name -net_name ${name}_net -location [list $x $y] \
+      -load_pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  }
+  llength $groups
+}
 set rebuilt 0
 set operand_index 0
 foreach pattern [grade_setting clock_tree operand_registers] {
@@ -493,27 +519,62 @@ foreach pattern [grade_setting clock_tree operand_registers] {
   foreach register $registers {
     set inst [sta::sta_to_db_inst $register]
     set net [[$inst findITerm Q] getNet]
-    lassign [buffer_tree $net 0] leaves buffers depth
-    if {[llength $leaves] < $operand_least || $depth < 2} {
+    lassign [operand_tree $net 0 0] leaves cells depth ports
+    if {[llength $leaves] < $operand_least || $depth < 2 || $ports} {
       continue
     }
-    remove_buffers {*}$buffers
+
+    # Take the old tree apart
+    set direct {}
+    set inverted {}
+    foreach leaf $leaves {
+      lassign $leaf iterm flip
+      $iterm disconnect
+      if {$flip} {
+        lappend inverted $iterm
+      } else {
+        lappend direct $iterm
+      }
+    }
+    foreach cell $cells {
+      set output [lindex [lmap iterm [$cell getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      set output_net [$output getNet]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output_net
+    }
     if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
       $inst swapMaster [$db findMaster sg13g2_sdfrbpq_2]
     }
-    set groups [split_loads $leaves]
-    if {[llength $groups] > 8} {
-      error "clock_tree: [$inst getName] has [llength $leaves] loads, more than one level of buffers serves"
-    }
-    foreach group $groups {
-      set x [average [lmap iterm $group {pin_x $iterm}]]
-      set y [average [lmap iterm $group {pin_y $iterm}]]
+
+    # Hang the inverted loads on one inverter at their centre
+    set added 0
+    if {[llength $inverted]} {
       set name operand_[incr operand_index]
-      insert_buffer -buffer_cell sg13g2_buf_4 -buffer_name $name -net_name ${name}_net -location [list $x $y] \
-        -load_pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+      set inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_4] $name]
+      $inverter setLocation [expr {round([average [lmap iterm $inverted {pin_x $iterm}]] * $dbu)}] \
+        [expr {round([average [lmap iterm $inverted {pin_y $iterm}]] * $dbu)}]
+      $inverter setPlacementStatus PLACED
+      [$inverter findITerm A] connect $net
+      set inverted_net [odb::dbNet_create $block ${name}_net]
+      [$inverter findITerm Y] connect $inverted_net
+      foreach iterm $inverted {
+        $iterm connect $inverted_net
+      }
+      if {[llength $inverted] > 8} {
+        incr added [buffer_groups $inverted_net $inverted]
+      }
+      incr added
     }
-    puts [format "clock_tree: operand %s, %d loads, %d buffers in %d levels replaced by %d" \
-      [$inst getName] [llength $leaves] [llength $buffers] $depth [llength $groups]]
+
+    # Join the direct loads, behind buffers where the register would drive more than eight
+    foreach iterm $direct {
+      $iterm connect $net
+    }
+    if {[llength $direct] + [llength $inverted] > 0 && [llength $direct] + ([llength $inverted] > 0) > 8} {
+      incr added [buffer_groups $net $direct]
+    }
+    puts [format "clock_tree: operand %s, %d loads (%d inverted), %d cells in %d levels replaced by %d" \
+      [$inst getName] [llength $leaves] [llength $inverted] [llength $cells] $depth $added]
     incr rebuilt
   }
 }

@@ -9,9 +9,10 @@ set rules $platform/rcx_patterns.rules
 
 # Limits of the repair
 # A repair runs when setup, hold with its margin, the router's checker or the antenna check fails. With
-# nothing to repair, the database is written back unchanged.
+# nothing to repair, the database is written back unchanged. The 140 MHz grade keeps the flow's hold margin
+# of 0.08 ns on the routed wires too.
 set setup_margin 0.0
-set hold_margin 0.03
+set hold_margin [grade_setting eco hold_margin]
 
 # Extract and judge
 proc judge {label} {

@@ -10,12 +10,14 @@ if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
 
 # Settings by stage: stage, setting, then the value of grade 120 and of grade 140
 set grade_settings {
-  clock_tree sram_lead {120 0.30 140 0.80}
+  clock_tree sram_lead {120 0.30 140 0.90}
+  clock_tree macro_feed {120 tap 140 branch}
   clock_tree balanced_gates {120 {} 140 {u_lane0.u_weight_gate.u_cell}}
   clock_tree operand_registers {120 {} 140 {
     u_parker.rise_reciprocal* u_parker.fall_reciprocal* u_parker.difference* u_parker.beta*
     u_lane*.fraction_7* u_lane*.interpolated* u_lane*.u_rsqrt.u_segment.product* u_lane*.u_magnitude_q*
   }}
+  eco hold_margin {120 0.03 140 0.08}
 }
 
 # Value of a setting for the grade of this run
