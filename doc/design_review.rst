@@ -166,3 +166,103 @@ may still hold power-up values; those stages carry no valid token, so no
 port shows them. The bench passes unchanged on the patched RTL and on the
 netlists of both releases, and only lane 0 was run in the lane proof,
 because the lane number changes only the column offset.
+
+
+Review of the 140 MHz grade
+---------------------------
+
+The plan of the 140 MHz grade (specification, section Speed grade of 140 MHz)
+was reviewed by timing the release 1.1 layout and the grade's second trial
+layout (run grade_03) against it, in the functional, flow and shift modes and
+with the extracted capacitance scaled by 1.12 and 0.88. No case failed
+sign-off or the requirements. Each row below is a margin that the plan stated
+more thickly than the layout bore out, or a claim that it did not support.
+Slacks are setup at the slow corner and hold at the fast corner, in ns, from
+the flow's nominal extraction unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The plan gave the SRAM inputs at least 0.08 ns of hold, but the
+       routed ECO stage repairs only below 0.03 ns. Four ring data inputs
+       had less: ``u_packet.write_data[23]`` to ``u_ring_even_lo`` ``B_DIN``
+       +0.067 (+0.060 at 0.88 of the capacitance), against +0.072 on 1.1.
+     - medium
+     - The grade's routed ECO keeps the flow's 0.08 ns hold margin, and the
+       SRAM lead rose to 0.90 ns, which adds hold at every SRAM input.
+     - runs grade_05 and grade_06 (+0.086 at the worst SRAM input); record
+       Sign-off 06
+   * - G2
+     - The lane 0 gate copies were balanced before the taps, and the tap
+       delay buffers then moved them apart again: their register means lay
+       0.112 ns apart at slow and 0.039 ns at fast on the routed layout.
+       The copy count follows placement (six copies in 1.1, four here).
+     - medium
+     - The copies are balanced after the taps.
+     - run grade_04 (0.044 ns at slow, 0.029 ns at fast)
+   * - G3
+     - The operand rebuild followed buffers only. The worst path of the
+       trial starts at ``u_lane1.u_rsqrt.u_segment.product[1]``, whose 25
+       loads hang behind one buffer and three inverters (1.05 ns), and the
+       rule skipped it. Of the 27 rebuilt trees, the later repairs sized 58
+       of 83 group buffers back to ``buf_1`` and every register back to
+       ``sdfrbpq_1``, and the trial without the rebuild had the better slack
+       (+0.300 against +0.284).
+     - medium
+     - The rebuild follows inverters too and hangs the inverted loads on
+       one new inverter: it now rebuilds 222 trees. The later repairs may
+       still size cells down where slack allows, and the plan no longer
+       claims the sizes stay.
+     - run grade_05 (register to register +0.326, from +0.302)
+   * - G4
+     - The margins table is at the flow's nominal extraction, while
+       sign-off times the slow corner at 1.12 and the fast corner at 0.88 of
+       the capacitance. Worst setup read +0.148 at 1.12 where nominal read
+       +0.284, and sign-off's hold can read about 0.03 ns below the flow's.
+     - low
+     - The plan states the extraction of its table and that sign-off's
+       figures are the ones that count.
+     - record Sign-off 06
+   * - G5
+     - The SRAM lead was not 0.80 ns at every macro: 0.738 to 0.852 ns at
+       slow, since the rings on tap 2 were later than their target even
+       without delay buffers. The plan's derivation also used the macro's
+       delay before the derate: 6.70 x 1.05 needs about 0.48 ns of lead,
+       not 0.35.
+     - low
+     - The SRAM buffers join ahead of their tap buffer, so that every
+       macro can reach the target, and the derivation is corrected.
+     - runs grade_05 and grade_06 (0.86 to 0.91 ns at slow)
+   * - G6
+     - The row-position class timed ``position`` to ``position`` only. The
+       worst path into the accumulator starts at ``cfg_tilt_slope[0]``
+       (+0.841, against +0.910 for the class).
+     - low
+     - The class now times every path into ``position``.
+     - ``make grade-margins``
+   * - G7
+     - The plan's port rows left out the status outputs (4.17 ns outside,
+       2.98 ns inside at 7.142 ns) and ``scan_en``, which the flow times at
+       the functional period to every scan enable and clock gate test input
+       (+0.460 on the trial, +0.157 on 1.1 at 7.142 ns).
+     - low
+     - Both rows are in the table. ``scan_en`` stays free in the flow so
+       that the shift paths get hold repair. Sign-off times it only in the
+       shift mode, where it has 40 ns.
+     - ``make grade-margins``
+   * - G8
+     - The grade stitches its chains by location, so their order differs
+       from release 1.1 (chain 1 begins at
+       ``u_parker.u_fall.high_product[3]`` in the grade), and test patterns
+       of 1.1 do not apply to 1.2, though both have eight chains of 506.
+     - low
+     - The integration notes and the DFT guide say that the chain order is
+       the grade's own and where its chain description is written.
+     - grade scan check (``make grade-scan-check``)

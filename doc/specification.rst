@@ -670,17 +670,20 @@ selects the grade's column of the stage settings in ``flow/grades.tcl``. Every
 other setting, and the floorplan, pin, grid and scan scripts, are those of
 release 1.0. No port budget, uncertainty or derate changes: the requirements
 give the neighbours' budgets in nanoseconds, and the scan and status budgets
-stay at their 120 MHz values. The shift clock stays at 40 ns.
+stay at their 120 MHz values. The shift clock stays at 40 ns. The chains are
+stitched by location as in release 1.0, so their order is the grade's own.
 
 Margins at 7.142 ns
 ~~~~~~~~~~~~~~~~~~~
 
 The table derives each path class's margin at 7.142 ns as the table of sizes
 and margins does at 8.333 ns, and then measures it. ``make margins-1.1-at-140``
-times the routed release 1.1 layout with its extracted wires at both periods
-(``flow/margins.tcl``, flow constraints with ``scan_en`` free, OCV): the worst
+times the routed release 1.1 layout at both periods with the flow's nominal
+extraction, flow constraints (``scan_en`` free) and OCV, and gives the worst
 setup slack at the slow corner in each class. The period takes 1.191 ns from
-every setup path.
+every setup path. Sign-off reads the slow corner at 1.12 times the nominal
+capacitance and the fast corner at 0.88 times, so its figures, not these,
+decide.
 
 .. list-table::
    :header-rows: 1
@@ -698,19 +701,19 @@ every setup path.
        1.5 ns of it in a chain of the smallest buffers and inverters)
      - rebuild the operand fanouts, and repair at the grade's period
    * - ring read
-     - the macro's clock-to-output of 6.56 to 6.70 ns, derated to about
-       6.9 ns, plus 0.335 ns setup, against 6.89 ns: the macro needs its
-       clock about 0.35 ns ahead before any wire or buffer
+     - the macro's clock-to-output of up to 6.70 ns, 7.04 ns with the 5%
+       derate, plus 0.335 ns setup, against 6.89 ns: the macro needs its
+       clock about 0.48 ns ahead before any wire or buffer
      - +0.995
      - -0.196 with the 1.1 lead of 0.30 ns; the slack is the lead less
        0.50 ns
-     - lead of 0.80 ns: about +0.30
+     - lead of 0.90 ns: about +0.40
    * - geometry read
      - as the ring read, into ``rise_reciprocal`` and ``fall_reciprocal``
        through one buffer
      - +0.987
      - -0.204; the lead less 0.50 ns
-     - lead of 0.80 ns: about +0.30
+     - lead of 0.90 ns: about +0.40
    * - weight read
      - the weight is registered beside the macro
      - +2.048
@@ -721,8 +724,8 @@ every setup path.
        the lead
      - +2.815
      - +1.624 (``u_weight_hi`` enable from ``advance``, 1,855 um)
-     - each 0.1 ns of further lead costs 0.1 ns: about +1.12 at a lead of
-       0.80
+     - each 0.1 ns of further lead costs 0.1 ns: about +1.0 at a lead of
+       0.90
    * - ``advance``
      - one cycle from the register at the south port to the farthest SRAM
        enable and every clock gate enable
@@ -730,9 +733,10 @@ every setup path.
      - +1.624 (the same SRAM enable)
      - as the SRAM inputs
    * - row-position add
-     - the resampler's 20-bit ``position`` accumulator, one add a cycle
-     - +2.072
-     - +0.881
+     - every path into the resampler's 20-bit ``position`` accumulator, one
+       add a cycle
+     - +1.977
+     - +0.786
      - none needed
    * - input ports
      - 3.3 ns outside (3.75 ns for ``m_axis_tready``, 4.2 ns for ``rst_n``),
@@ -742,44 +746,61 @@ every setup path.
      - none needed
    * - output ports
      - 3.3 ns outside, 3.59 ns inside, straight from a register
+     - +3.565
+     - +2.374
+     - none needed
+   * - status outputs
+     - 4.17 ns outside, 2.98 ns inside, straight from a register
      - +2.330
      - +1.139
+     - none needed
+   * - ``scan_en``
+     - timed by the flow at the functional period to every scan enable and
+       clock gate test input, 3.3 ns outside; sign-off times it only in the
+       shift mode
+     - +1.348
+     - +0.157
      - none needed
 
 Hold does not follow the period. On the 1.1 layout the thinnest hold at the
 fast corner is +0.072 ns into ``u_weight_lo`` data (flow constraints) and
 +0.066 ns between two copies of lane 0's weight clock gate (sign-off, func
-mode); both stay in the grade unless the plan below changes them.
+mode).
 
 Clock plan of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 * Trunk, taps, gate copies and tap balancing as in release 1.0.
-* Every SRAM is clocked 0.80 ns ahead of the register mean at the slow
+* Every SRAM is clocked 0.90 ns ahead of the register mean at the slow
   corner, against 0.30 ns in release 1.1. The ring and geometry reads need
-  at least 0.50 ns of lead to meet setup, and 0.80 ns leaves them about
-  0.30 ns. The weight macros take the same lead, though their reads don't
-  need it: the thinnest hold of the 1.1 layout is at a weight data input, and
-  an earlier macro clock adds to hold at every SRAM input. The cost is the
-  same 0.50 ns at every SRAM input's setup, which leaves about 1.1 ns at the
-  farthest enable. The lead of 0.80 ns is about the most that the tree gives
-  without delay buffers, since each macro hangs on its tap through one
-  buffer; at the fast corner it is about 0.35 ns.
-* Budget at the macro inputs: setup at least 1.0 ns at the slow corner, hold
-  at least the flow's hold margin of 0.08 ns at the fast corner, repaired by
-  the flow as in release 1.0.
-* The four copies of lane 0's weight clock gate drive trees of 16 to about
-  150 registers, whose means differ by 0.17 to 0.20 ns. The grade pads the
-  earlier copies with delay buffers behind the gate until the means lie
-  within about 0.03 ns, so that a path from one copy to another sees no more
-  skew than one inside a copy.
+  at least 0.50 ns of lead to meet setup, and 0.90 ns leaves them about
+  0.40 ns, above the register-to-register paths. The weight macros take the
+  same lead, though their reads don't need it: the thinnest hold of the 1.1
+  layout is at a weight data input, and an earlier macro clock adds to hold
+  at every SRAM input. The cost is the same 0.60 ns at every SRAM input's
+  setup, which leaves about 1.0 ns at the farthest enable. Each SRAM
+  buffer joins the trunk ahead of its tap buffer, one buffer earlier than
+  in release 1.1, because from the tap some rings could not reach the lead
+  even without delay buffers. Delay buffers then set each macro within
+  about 0.03 ns of its target. At the fast corner the lead is about 0.38 ns.
+* Budget at the macro inputs: setup at least 1.0 ns at the slow corner, and
+  hold at least the flow's hold margin of 0.08 ns at the fast corner, which
+  the routed ECO stage of the grade keeps too (0.03 ns in release 1.0).
+* The copies of lane 0's weight clock gate drive trees of about 20 to 150
+  registers, whose register means differ by up to 0.20 ns. After the taps
+  are balanced, the grade pads the earlier copies with delay buffers behind
+  the gate until the means lie within about 0.03 ns, so that a path from
+  one copy to another sees no more skew than one inside a copy. The number
+  of copies follows placement (six in release 1.1, four in the grade).
 * Operand fanouts: for each multiplier operand register that the grade
   names (the Parker reciprocals, difference and beta, the lanes' fraction,
   interpolated sample, segment product and magnitude), whose output reaches
-  at least 12 loads through two or more levels of buffers, the buffers are
-  removed, the register takes the stronger size, and its loads are split
-  into groups of at most eight, each behind one buffer at its centre. This
-  runs after the tree is built and before timing repair.
+  at least 12 loads through two or more levels of buffers or inverters,
+  those cells are removed. The loads that took the inverted value hang on
+  one new inverter, the loads of each polarity are split into groups of at
+  most eight, each behind one buffer at its centre, and the register takes
+  the stronger size. This runs after the tree is built and before timing
+  repair, which may size the new cells down again where slack allows.
 * Setup repair aims at 0 ns and hold repair at 0.08 ns at both corners, as
   in release 1.0.
 
