@@ -16,6 +16,23 @@ tabby_pwu,setup_slack_ns,0.998952
 tabby_pwu,synth_cells,32058
 tabby_pwu,timed_endpoints,17366
 tabby_pwu,wire_length_um,1.70199e+06
+tabby_pwu_140,bench_cycles,55890
+tabby_pwu_140,bench_samples_per_cycle,3.9677
+tabby_pwu_140,bench_view_cycles,16784
+tabby_pwu_140,bench_workload_end_ns,460732
+tabby_pwu_140,bench_workload_start_ns,47823.1
+tabby_pwu_140,cell_area_um2,587938
+tabby_pwu_140,core_area_um2,2.91157e+06
+tabby_pwu_140,die_area_um2,2.94507e+06
+tabby_pwu_140,excepted_endpoints,0
+tabby_pwu_140,exceptions,2
+tabby_pwu_140,hold_slack_ns,0.063749
+tabby_pwu_140,period_ns,7.142
+tabby_pwu_140,power_mw,83.9439
+tabby_pwu_140,setup_slack_ns,0.429381
+tabby_pwu_140,synth_cells,32085
+tabby_pwu_140,timed_endpoints,17332
+tabby_pwu_140,wire_length_um,1.7613e+06
 tabby_pwu_eco,bench_cycles,55890
 tabby_pwu_eco,bench_samples_per_cycle,3.9677
 tabby_pwu_eco,bench_view_cycles,16784
