@@ -107,6 +107,20 @@ stage writes each chain's length and end flip-flops to
      - 4,056 flip-flops and 46 clock gates
      - 4,048 flip-flops and 46 clock gates
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2, the 140 MHz grade, is built afresh from the patched RTL, so its
+chains are stitched by location in its own placement, as those of release 1.0
+were. It has the same eight chains of 506 flip-flops as release 1.1, but not
+the same order: chain 1, for example, begins at
+``u_parker.u_fall.high_product[3]`` in the grade and at
+``u_parker.rise_reciprocal[5]`` in 1.0 and 1.1. Test patterns must therefore
+be made for each release. The stitch stage writes each chain's length and end
+flip-flops to ``build/grade140/7_stitch.chains``. ``scan_en`` reaches the
+``SCE`` pins of the 4,048 flip-flops and of the tree's 45 copies of the clock
+gates.
+
 Checks
 ------
 
@@ -261,6 +275,37 @@ files, through ``make eco-checks`` and the negative targets beside it.
      - pass, 1,887 input beats taken, 1,331 output beats, 5,785 cycles
        checked
    * - ``make eco-xcheck-broken``
+     - patched RTL copy without the reset of ``status_error``
+     - fails as required, with ``status_error`` unknown in 22 checked cycles
+
+The checks of release 1.2 run the same scripts on the grade's build through
+``make grade-checks`` and the negative targets beside it (record Sign-off 06).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - ``make grade-scan-check``
+     - ``build/grade140/final/tabby_pwu.odb`` and ``8_detail.odb``
+     - pass, eight chains of 506 traced and shifted, 64 bits each
+   * - ``make grade-scan-check-broken``, chain 3 cut
+     - mutated copy of the same netlist
+     - fails as required, since chain 3 ends after 253 flip-flops and 253
+       flip-flops are on no chain
+   * - ``make grade-scan-check-broken``, chains 5 and 6 unbalanced
+     - mutated copy of the same netlist
+     - fails as required, since the traced lengths are 504 and 508
+   * - ``make grade-check-floorplan``
+     - ``build/grade140/final/tabby_pwu.def``
+     - pass, with eight chains of exactly 506 and ``scan_en`` reaching all
+       4,093 ``SCE`` pins
+   * - ``make grade-xcheck``, RTL and netlist
+     - ``build/eco/rtl``, ``build/grade140/synth/tabby_pwu.v``
+     - pass, 1,887 input beats taken, 1,331 output beats, 5,785 cycles
+       checked
+   * - ``make grade-xcheck-broken``
      - patched RTL copy without the reset of ``status_error``
      - fails as required, with ``status_error`` unknown in 22 checked cycles
 

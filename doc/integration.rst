@@ -400,6 +400,84 @@ A top that was timed with the 1.0 views needs the 1.1 models and parasitics,
 and a tester needs the chain length of 506. Nothing else changes at the
 block's edges.
 
+Release 1.2, the 140 MHz grade
+------------------------------
+
+Release 1.2 is the same function as release 1.1, built afresh at a
+functional period of 7.142 ns (140 MHz) for scanners that need a shorter view
+time. It replaces release 1.1 in the same place: the outline, the 160 pins,
+their shapes, layers and order, the ports and the supply pins are unchanged.
+Sign-off's frozen check holds the grade's outline, pins, pin order and ports
+to the 1.1 layout, and ``make views-lef-compare-140`` finds the two abstracts
+equal in size, pin shapes, directions and obstructions. Only the antenna
+figures of 30 output pins differ, since different wires and drivers sit
+behind them. ``make views-140`` writes the grade's views into
+``build/views_140`` and reads each one back, as ``make views`` does for 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - functional clock
+     - 8.333 ns
+     - 7.142 ns; the shift clock stays at 40 ns
+   * - port budgets outside the block
+     - as in the section Port timing budgets
+     - the same in ns, so your share of the shorter cycle shrinks by
+       1.191 ns
+   * - mean register arrival after the ``clk`` pin, slow, typical, fast
+     - 2.627, 1.652, 1.104 ns
+     - 2.583, 1.624, 1.086 ns
+   * - skew at the port registers, sign-off's count, slow
+     - 0.123 ns
+     - 0.080 ns
+   * - skew over all 276 port registers, the flow's clock report, slow and
+       fast
+     - 0.078 and 0.044 ns
+     - 0.139 and 0.058 ns
+   * - SRAMs clocked ahead of the register mean, slow and fast
+     - 0.29 to 0.33 ns and 0.13 to 0.15 ns
+     - 0.86 to 0.91 ns and 0.38 to 0.40 ns
+   * - input setup at the model's pins, slow (``s_axis_tvalid``,
+       ``m_axis_tready``)
+     - +0.203 and +0.042 ns
+     - +0.169 and -0.261 ns
+   * - clock-to-output at the model's pins, slow (``s_axis_tready``,
+       ``m_axis_tdata[63]``, ``status_error``)
+     - 3.830, 3.444, 4.216 ns
+     - 3.646, 3.420, 4.008 ns
+   * - timing model against flat timing, slow
+     - within 2 ps on 30 figures (record views_02)
+     - within 2 ps on 30 figures (record views_03)
+   * - power on the workload, supply current at 1.2 V
+     - 72.2 mW, 60.2 mA
+     - 83.9 mW, 70.0 mA
+   * - static drop, share of the 3% limit
+     - 0.103% (1.24 mV), 3.4%
+     - 0.157% (1.88 mV), 5.2%
+   * - scan chains
+     - 8 x 506 flip-flops
+     - 8 x 506 flip-flops in another order
+   * - flat hold inside the block at fast
+     - +0.066 ns
+     - +0.064 ns
+
+The figures of release 1.2 come from record Sign-off 06 and, for the flow's
+clock report and the models, from records Grade 06 and views_03.
+
+A top that uses release 1.2 needs its own models, parasitics and constraints
+(``tabby_pwu_func.sdc`` gives the 7.142 ns clock), and a tree balanced to the
+grade's register latency. The grade clocks its SRAMs earlier than 1.1 does,
+but only inside the block, so you see it only in the models' arcs. A tester
+needs the grade's chain order: the chains are stitched by location in the
+grade's own placement, so the patterns of release 1.1 do not apply. The
+chain description (length and end flip-flops of each chain) is written to
+``build/grade140/7_stitch.chains`` and is not yet a hand-off view. The
+neighbours see the same pins, the same budgets in nanoseconds and the same
+pin order files.
+
 What rests on estimates
 -----------------------
 
@@ -417,7 +495,8 @@ What rests on estimates
 Rebuilding the views
 --------------------
 
-Run ``make views`` from the repository's root. It rebuilds the final layout if
+Run ``make views`` (release 1.1), ``make views-1.0`` or ``make views-140``
+(release 1.2) from the repository's root. It rebuilds the final layout if
 its inputs have changed, writes every view, reads each one back in a fresh
 session, and then compares the slow model with flat timing (``make
 views-check`` and ``make views-compare`` alone repeat those steps). The check
