@@ -580,7 +580,7 @@ views-1.0:
 
 # Views of the 140 MHz grade
 views-140: $(ECO_RTL_FILES)
-	$(MAKE) views VIEW_BUILD=$(GRADE_BUILD) VIEWS=build/views_140 FLOW_GRADE=$(GRADE) FUNC_PERIOD=$(GRADE_PERIOD)
+	$(MAKE) views VIEW_BUILD=$(GRADE_BUILD) VIEWS=build/views_140 $(GRADE_VARS)
 
 # Compare the abstract of the grade with that of release 1.1, section by section
 views-lef-compare-140:
