@@ -22,3 +22,17 @@ signoff_05_1_0,sign-off of release 1.0 in the clean run of both releases (whole 
 signoff_05,sign-off of release 1.1 in the clean run of both releases (whole run; func worst of corners),0.999,0.000,0.066,0,0,585019,52.56,signoff_05_release_1_1.rst,2799424
 release_1_1,sign-off --release of tabby_pwu_eco on the layout of signoff_05,0.999,0.000,0.066,0,0,585019,52.56,signoff_05_release_1_1.rst,2799424
 views_02,hand-off views of release 1.1 and 1.0 (model within 2 ps of flat timing; equal abstracts),n/a,n/a,n/a,n/a,n/a,n/a,n/a,views_02_release_1_1.rst,2799424
+grade_01,release 1.1 layout timed at 7.142 ns (flow extraction and constraints),-0.204,-24.922,0.072,n/a,n/a,585019,n/a,grade_01_start.rst,9a3a1c5
+grade_02,first layout of the 140 MHz grade (flow extraction and constraints),0.300,0.000,0.068,0,0,584436,51.81,grade_02_first_layout.rst,before 0fbeedf
+grade_02_signoff,sign-off of the grade_02 layout (func worst of corners; power and DRC not run),0.239,0.000,0.060,0,n/a,n/a,51.81,grade_02_first_layout.rst,before 2f035bd
+grade_03,operand fanouts rebuilt through buffers (flow extraction and constraints),0.284,0.000,0.067,0,0,584906,51.81,grade_03_operands.rst,0fbeedf
+grade_04,gate copies balanced after the taps (flow extraction and constraints),0.302,0.000,0.079,0,0,584701,51.81,grade_04_gate_copies.rst,2f035bd
+grade_05,operand rebuild through inverters and SRAMs fed ahead of the taps (flow extraction and constraints),0.293,0.000,0.081,0,0,587940,51.81,grade_05_inverters.rst,before 9a3a1c5
+grade_06,SRAM lead of 0.90 ns (flow extraction and constraints),0.415,0.000,0.086,0,0,587938,51.81,grade_06_lead.rst,9a3a1c5
+grade_06_record,sign-off --record of tabby_pwu_140 on the grade_06 layout (func worst of corners),0.429,0.000,0.064,0,0,587938,51.81,grade_06_lead.rst,9a3a1c5
+grade_07_trial,gate copies of every lane balanced (sign-off slack check only; not kept),0.392,n/a,0.067,0,n/a,588049,51.81,grade_07_all_lane_copies.rst,08c75e1 with a changed setting
+signoff_06_1_0,sign-off of release 1.0 in the clean run of all three releases (whole run; func worst of corners),0.999,0.000,0.066,0,0,585599,52.58,signoff_06_release_1_2.rst,08c75e1
+signoff_06_1_1,sign-off of release 1.1 in the clean run of all three releases (whole run; func worst of corners),0.999,0.000,0.066,0,0,585019,52.56,signoff_06_release_1_2.rst,08c75e1
+signoff_06,sign-off of release 1.2 in the clean run of all three releases (whole run; func worst of corners),0.429,0.000,0.064,0,0,587938,51.81,signoff_06_release_1_2.rst,08c75e1
+release_1_2,sign-off --release of tabby_pwu_140 on the layout of signoff_06,0.429,0.000,0.064,0,0,587938,51.81,signoff_06_release_1_2.rst,08c75e1
+views_03,hand-off views of release 1.2 (model within 2 ps of flat timing; abstract equal to 1.1 but for antenna figures),n/a,n/a,n/a,n/a,n/a,n/a,n/a,views_03_release_1_2.rst,08c75e1

@@ -5,7 +5,8 @@ reconstruction ASIC. It takes detector rows of up to 512 columns from the correc
 resamples each output row along a tilted filter line, weights every sample by its cosine and
 Parker weights, and streams the result to the ramp filter, four 16-bit samples a cycle. It is
 hardened flat as `tabby_pwu` in IHP SG13G2 at 120 MHz, with about 32,000 cells and seven SRAM
-macros in a fixed 4:1 strip of 3,432.24 x 858.06 um.
+macros in a fixed 4:1 strip of 3,432.24 x 858.06 um, and as a second speed grade of the same
+function at 140 MHz in the same outline.
 
 ![Routed layout of release 1.1](doc/images/tabby_pwu_routed_1_1.png)
 
@@ -18,7 +19,11 @@ where 4 of them stood, too few to show at this scale.
 
 ## Status
 
-**Signed off, release 1.1 at commit 2799424.** Release 1.1 is release 1.0 with eight redundant
+**Signed off: release 1.1 at commit 2799424 (current, 120 MHz), release 1.0 at commit ebd4472, and
+release 1.2, the 140 MHz grade, at commit 08c75e1.** The opening picture and the table below are
+those of release 1.1. Release 1.2 has its own section.
+
+**Release 1.1.** Release 1.1 is release 1.0 with eight redundant
 flip-flops removed from the lanes (finding F1 of the design review). The frozen RTL and the 1.0
 flow are unchanged. A patch in `eco/` narrows the lane's row term to 19 bits in a copy of the
 RTL, and a scripted ECO stage edits the routed 1.0 database into 1.1 (record ECO 01).
@@ -28,8 +33,9 @@ A clean clone of commit 2799424 ran `make signoff` from an empty build folder. I
 `signoff/tabby_pwu.toml` (1.0) and `signoff/tabby_pwu_eco.toml` (1.1), with `signoff/pending`
 empty, and the project's own checks of both releases passed (record Sign-off 05).
 `signoff run signoff/tabby_pwu_eco.toml --release` on the 1.1 layout gave SIGNOFF PASS, and
-`make views` built every hand-off view of 1.1 and read each back. Later commits change only
-documents and run records.
+`make views` built every hand-off view of 1.1 and read each back. The clean `make signoff` of
+record Sign-off 06 (commit 08c75e1), which added release 1.2, gave SIGNOFF PASS on releases 1.0
+and 1.1 again, with DEFs equal byte for byte to those of Sign-off 05 and the same figures.
 
 | target | limit | 1.1 measured | run, commit |
 |---|---|---|---|
@@ -50,6 +56,56 @@ documents and run records.
 | mutants | 85% of 30, 70% of 20 | 29 of 30 and 20 of 20 caught | Sign-off 05, 2799424 |
 | row term range that the patch rests on | proved | `token_vsq` at most 262,144, by k-induction | `make formal-range`, Sign-off 05, 2799424 |
 | timing model against flat timing, slow | none | within 2 ps on 30 figures | views_02, 2799424 |
+
+## Release 1.2, the 140 MHz grade
+
+Release 1.2 is commit 08c75e1. It is the function of release 1.1 (the frozen RTL with the 1.1
+patch) built afresh from synthesis to GDS at a functional period of 7.142 ns, as a drop-in for
+release 1.1: the same ports, pins, pin order, outline, macro places, supply grid and eight scan
+chains of 506. The same stage scripts build it in `build/grade140` with the grade's settings from
+`flow/grades.tcl`, and the constraints take the period from `FUNC_PERIOD`. The specification's
+section Speed grade of 140 MHz derives its margins and clock plan, the design review lists the
+findings of its review (G1 to G8), and records Grade 01 to Grade 06 follow its closure. The SRAMs
+are clocked 0.90 ns ahead of the registers, the multiplier operands' fanout trees are rebuilt, and
+the copies of lane 0's weight clock gate are balanced.
+
+A clean clone of 08c75e1 ran `make signoff` from an empty build folder. It gave SIGNOFF PASS on
+all three configurations, `signoff/tabby_pwu.toml`, `signoff/tabby_pwu_eco.toml` and
+`signoff/tabby_pwu_140.toml`, with `signoff/pending` empty, and the project's own checks of every
+release passed. `signoff run signoff/tabby_pwu_140.toml --release` on the grade's layout gave
+SIGNOFF PASS, and `make views-140` built and read back every view of the grade (records Sign-off 06
+and views_03). Later commits change only documents, run records and the `views-140` target, which
+had rebuilt the 1.0 stages up to pin placement in the grade's settings to check the pin order
+files (record views_03).
+
+![Routed layout of release 1.2](doc/images/tabby_pwu_routed_1_2.png)
+
+| target | limit | 1.2 measured | run, commit |
+|---|---|---|---|
+| setup at slow, OCV, extracted | no negative slack at 7.142 ns | +0.429 ns (func), TNS 0 | Sign-off 06, 08c75e1 |
+| hold at slow and fast | no negative slack | +0.204 ns slow, +0.064 ns fast | Sign-off 06, 08c75e1 |
+| shift mode, 40 ns | no negative slack | setup +18.37 ns, hold +0.064 ns | Sign-off 06, 08c75e1 |
+| drop-in for 1.1, frozen check | outline, pins, pin order, ports kept | kept; abstracts equal but for the antenna figures of 30 pins | Sign-off 06, views_03, 08c75e1 |
+| outline | die area at most 2,945,068 um2 | die 3,432.24 x 858.06 um | Sign-off 06, 08c75e1 |
+| throughput, sustained workload | at least 3.9 samples a cycle | 3.9677 | Sign-off 06 bench `test=workload`, 08c75e1 |
+| slowest 512 x 128 view | at most 16,800 cycles | 16,784, or 119.9 us at 140 MHz | Sign-off 06 bench `test=workload`, 08c75e1 |
+| static IR drop per rail | at most 3% | 0.157% (1.88 mV) | Sign-off 06, 08c75e1 |
+| power, sustained workload at 7.142 ns | none | 83.9 mW | Sign-off 06, 08c75e1 |
+| cells | at most 62,000 | 32,085 synthesized, 37,923 placed with the clock tree and repair buffers | Sign-off 06, 08c75e1 |
+| SRAM clock lead, slow and fast | none | 0.86 to 0.91 ns, 0.38 to 0.40 ns | flow clock report, Grade 06, 08c75e1 |
+| scan chains | eight, balanced | 8 x 506, each shifted through | `make grade-scan-check`, Sign-off 06, 08c75e1 |
+| timing model against flat timing, slow | none | within 2 ps on 30 figures | views_03, 08c75e1 |
+
+Which grade checks run where:
+
+- CI (`make ci`) runs sign-off's `lock` and `design` checks on `signoff/tabby_pwu_140.toml`, the
+  grade's flow through global placement with its equivalence proof against the patched RTL, and
+  sign-off's early checks on its placed layout. The grade's bench, mutants and coverage are those
+  of release 1.1, the same RTL under the same bench, which CI runs once.
+- Only `make signoff` builds the grade to GDS and runs its whole sign-off and the grade's own checks
+  on the final layout: the floorplan check, the scan shift at 506, the four-state check, and the
+  equivalence proofs of its synthesized and placed netlists. The negative targets
+  (`grade-*-broken`), `--release`, `make views-140` and `make grade-margins` run by hand.
 
 ## Release 1.0
 
@@ -92,6 +148,13 @@ rather than as pending rows.
   SRAM models.
 - Not run: density DRC, and any check of shift timing beyond sign-off's `shift` mode (the scan
   shift simulation has no delays). The model comparison covers the slow corner and 15 ports.
+- Release 1.2: the equivalence tool proves the grade's synthesized and placed netlists, and ends
+  undecided on its routed netlist as on those of 1.0 and 1.1, which sign-off's `equiv` check proves
+  equal to the synthesized netlist instead. The grade's thinnest margin is hold at the fast corner,
+  +0.064 ns, on a scan hop from `u_lane3.weight_1[13]` to `u_lane2.weight_1[15]` (Sign-off 06). The
+  chain order of 1.2 differs from 1.1, and its chain description in
+  `build/grade140/7_stitch.chains` is not yet a hand-off view. The plan of the grade was reviewed
+  on its second trial layout, not before the first.
 - Every run record in `runs/` names its commit, and `runs/runs.csv` lists the commit of each run.
 
 ## Hand-off views
@@ -116,21 +179,26 @@ view, what the top must do with it and what changed from 1.0 to 1.1.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, sign-off's lock, design, bench, mutant and coverage checks on the RTL and on the patched RTL, the range proof, the flow through global placement with its equivalence proof, the floorplan, scan shift and four-state checks, and the early sign-off checks |
+| `make ci` | the test command: model self-test, sign-off's lock, design, bench, mutant and coverage checks on the RTL and on the patched RTL, the lock and design checks of the 140 MHz grade, the range proof, the flow through global placement with its equivalence proof, the floorplan, scan shift and four-state checks, the early sign-off checks, and the grade's flow through global placement with its proof and early checks |
 | `make place` | synthesis, scan replacement, floorplan, pins, power grid, placement and chain stitching |
 | `make gds` | clock tree, routing, ECO, final database and the merged GDS of release 1.0 |
 | `make eco-gds` | the patched RTL, its synthesis, the ECO stage on the 1.0 database and the merged GDS of release 1.1 |
-| `make signoff` | both releases from a clean build to GDS, `signoff run` on both configurations, and the project's own checks of both |
+| `make grade-gds` | the 140 MHz grade from the patched RTL to the merged GDS, in `build/grade140` |
+| `make signoff` | all three releases from a clean build to GDS, `signoff run` on the three configurations side by side, and the project's own checks of each |
+| `make grade-checks` | the own checks of 1.2: floorplan, scan shift at 506, four-state check and the equivalence proofs |
+| `make grade-margins`, `make margins-1.1-at-140` | the specification's path classes on the grade, and on the 1.1 layout at both periods |
+| `make views-140` | the hand-off views of 1.2, their read-back and the model against flat timing; `make views-lef-compare-140` compares its abstract with 1.1's |
 | `make eco-checks` | the own checks of 1.1: range proof, floorplan, scan shift at 506, four-state check and equivalence |
 | `make views` | the hand-off views of 1.1, their read-back and the comparison of the slow model with flat timing |
 | `make zone-census` | cells and filler in the free south-east corner and the centre band |
 | `python3 model/gen_vectors.py` | regenerates the bench vectors in `tests/cases` |
 
-Every stage writes its database under `build/flow` (1.0) or `build/eco` (1.1) and reruns only
-when the content of its inputs changes. `build/` may be a link to a cache folder. A whole `make
-signoff` takes about 75 minutes on 8 threads, most of it in the DRC deck's extra rules, which run
-once for each release (record Sign-off 05, 2799424). In the same run the release bars of 1.1 took
-12 minutes more, and `make views` under a minute.
+Every stage writes its database under `build/flow` (1.0), `build/eco` (1.1) or `build/grade140`
+(1.2) and reruns only when the content of its inputs changes. `build/` may be a link to a cache
+folder. A whole `make signoff` takes about 39 minutes with 8 layout threads and three
+sign-off runs of 4 threads side by side, most of it in the DRC deck's extra rules, which run once
+for each release (record Sign-off 06, 08c75e1). The release bars of 1.2 took 9 minutes more, and
+`make views-140` under a minute.
 
 ## Tools
 
@@ -145,10 +213,10 @@ that each runs, in `tools/README.rst`.
 
 | document | contents |
 |---|---|
-| `doc/specification.rst` | function, arithmetic, units, pipeline, floorplan, sizes and margins, clocking, RTL freeze and the changes after it |
+| `doc/specification.rst` | function, arithmetic, units, pipeline, floorplan, sizes and margins, clocking, RTL freeze, the changes after it and the 140 MHz grade |
 | `doc/interface.rst` | ports, packet format, registers and the outcome of every collision |
-| `doc/integration.rst` | the hand-off views, pins, supply, clock and budgets for the top and the neighbours, and the changes from 1.0 to 1.1 |
-| `doc/design_review.rst` | review findings, their fixes, the runs that cover them and the range proof of release 1.1 |
+| `doc/integration.rst` | the hand-off views, pins, supply, clock and budgets for the top and the neighbours, the changes from 1.0 to 1.1, and what the 140 MHz grade changes |
+| `doc/design_review.rst` | review findings, their fixes, the runs that cover them, the range proof of release 1.1 and the review of the 140 MHz grade |
 | `doc/model.rst` | the reference model and its vectors |
 | `doc/testbench.rst` | the bench runs, what each covers and the known survivors |
 | `doc/dft.rst` | scan architecture, the chains of both releases and the scan shift and four-state checks |
