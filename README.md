@@ -124,26 +124,29 @@ rather than as pending rows.
 
 - Sign-off's `rtl` check leaves compare points to random cycles rather than a proof: 647 of
   14,386 in release 1.0 and 650 of 14,362 in release 1.1 (both in Sign-off 05, 2799424; 1.0 gave the
-  same in Sign-off 04, ebd4472), the lane multiplier products
+  same in Sign-off 04, ebd4472), and 641 of 14,362 in release 1.2 (Sign-off 06, 08c75e1), the lane
+  multiplier products
   (`u_lane0.cross_product[10]` and others), each over 64 random runs of 20,000 cycles with no
-  difference. For each release, `make equiv-synth` (1.0) and `make eco-equiv` (1.1) prove the
+  difference. For each release, `make equiv-synth` (1.0), `make eco-equiv` (1.1) and `make
+  grade-equiv` (1.2) prove the
   synthesized netlist equal to its RTL with a certificate that the checker's Lean program
-  accepts (Sign-off 05, 2799424), and sign-off's `equiv` check proves the routed netlist equal to the synthesized one,
+  accepts (Sign-off 05, 2799424; Sign-off 06, 08c75e1), and sign-off's `equiv` check proves the
+  routed netlist equal to the synthesized one,
   every register's next state included. Together the two proofs cover those points. The
-  equivalence tool itself ends undecided on a routed netlist of either release (`tools/README.rst`).
+  equivalence tool itself ends undecided on a routed netlist of any release (`tools/README.rst`).
 - The patch of 1.1 rests on the range of `token_vsq`. Both halves are proved (the design review,
   section Range of the row term). The link between the resampler proof and the lane proof, and
   the step from bit 19 at 0 to equal `sum` values, are reasoning, backed by the bench passing
   unchanged on the patched RTL and on both netlists.
-- Mutant 12 survives in both releases, and no port can show it. Its reason rests partly on a
+- Mutant 12 survives in every release, and no port can show it. Its reason rests partly on a
   reading of the RTL (the testbench guide, section Known survivors). Mutant 18 of 1.0 was the
   bit that 1.1 removes.
-- The thinnest margin of both releases is hold at the fast corner, +0.066 ns, on a scan hop and
+- The thinnest margin of releases 1.0 and 1.1 is hold at the fast corner, +0.066 ns, on a scan hop and
   the weight copy path of lane 0 (Sign-off 05, 2799424). Record Sign-off 04 lists the five worst hold and setup paths
   and what to change first. The ECO left them as they were.
 - DRC ran without the density rules, which the configuration does not ask for, and the block
-  carries no metal fill. The release run leaves out the kit's extra DRC rules, which the whole
-  runs of Sign-off 05 passed. The SRAMs are the kit's black boxes in DRC and LVS.
+  carries no metal fill. The release runs leave out the kit's extra DRC rules, which the whole
+  runs of Sign-off 05 and Sign-off 06 passed. The SRAMs are the kit's black boxes in DRC and LVS.
 - The SRAM timing comes from the kit's Liberty views. The bench's figures come from zero-delay
   SRAM models.
 - Not run: density DRC, and any check of shift timing beyond sign-off's `shift` mode (the scan
@@ -151,7 +154,10 @@ rather than as pending rows.
 - Release 1.2: the equivalence tool proves the grade's synthesized and placed netlists, and ends
   undecided on its routed netlist as on those of 1.0 and 1.1, which sign-off's `equiv` check proves
   equal to the synthesized netlist instead. The grade's thinnest margin is hold at the fast corner,
-  +0.064 ns, on a scan hop from `u_lane3.weight_1[13]` to `u_lane2.weight_1[15]` (Sign-off 06). The
+  +0.064 ns, on a scan hop from `u_lane3.weight_1[13]` to `u_lane2.weight_1[15]` (Sign-off 06).
+  Lane 0's gate copies, the thinnest place of 1.1, lie within 0.029 ns at fast. Balancing every
+  lane's copies as well gained 0.003 ns of hold for 0.037 ns of setup and was not kept (record
+  Grade 07). The
   chain order of 1.2 differs from 1.1, and its chain description in
   `build/grade140/7_stitch.chains` is not yet a hand-off view. The plan of the grade was reviewed
   on its second trial layout, not before the first.
@@ -162,8 +168,10 @@ rather than as pending rows.
 `make views` writes the views of the release 1.1 layout into `build/views`, reads every view back
 in a fresh session, and compares the slow timing model with flat timing. `make views-1.0` does the
 same for release 1.0 into `build/views_1_0`, and `make views-lef-compare` shows that the two
-abstracts are equal. None of the built files is committed. The integration notes describe each
-view, what the top must do with it and what changed from 1.0 to 1.1.
+abstracts are equal. `make views-140` writes those of release 1.2 into `build/views_140`, and `make
+views-lef-compare-140` shows its abstract equal to 1.1's but for the antenna figures of 30 pins. None of the built files is committed. The integration notes describe each
+view, what the top must do with it, what changed from 1.0 to 1.1, and what the 140 MHz grade
+changes.
 
 | view | files |
 |---|---|
