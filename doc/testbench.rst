@@ -236,6 +236,10 @@ The ``workload`` run prints these lines, and fails when a target is missed.
 
 Every run also prints ``FIGURE cycles`` with its total cycle count.
 
+The figures count cycles, so they hold at every clock period. Sign-off's power
+check of the 140 MHz grade runs the workload with ``+period_ns=7.142``, and
+the other runs keep the default of 8.333 ns.
+
 Limits of the bench
 -------------------
 
