@@ -34,7 +34,9 @@ The reads gained 0.12 ns for the 0.10 ns of lead, and the SRAM inputs lost 0.31 
 because placement and repair differ from run to run. Register to register also gained 0.13 ns from a
 different placement after the same repair. The worst setup path is now a ring read,
 ``u_ring.u_ring_odd_hi.u_macro`` to ``u_ring.odd_hi_q[11]``, at +0.415 ns, and the worst hold at the fast
-corner is ``u_packet.write_data[23]`` into ``u_ring_even_lo`` ``B_DIN[23]``, at +0.086 ns.
+corner is ``u_packet.write_data[23]`` into ``u_ring_even_lo`` ``B_DIN[23]``, at +0.086 ns. The register
+means of the four copies of lane 0's weight clock gate lie 0.040 ns apart at slow (2.532 to 2.572 ns)
+and 0.025 ns at fast (1.084 to 1.109 ns).
 
 This is the layout of release 1.2. Its sign-off figures, power and IR drop are in record Sign-off 06,
 from a clean build at the same commit.

@@ -155,7 +155,8 @@ rather than as pending rows.
   undecided on its routed netlist as on those of 1.0 and 1.1, which sign-off's `equiv` check proves
   equal to the synthesized netlist instead. The grade's thinnest margin is hold at the fast corner,
   +0.064 ns, on a scan hop from `u_lane3.weight_1[13]` to `u_lane2.weight_1[15]` (Sign-off 06).
-  Lane 0's gate copies, the thinnest place of 1.1, lie within 0.029 ns at fast. Balancing every
+  The register means of lane 0's gate copies, the thinnest place of 1.1, lie 0.040 ns apart at
+  slow and 0.025 ns at fast (record Grade 06). Balancing every
   lane's copies as well gained 0.003 ns of hold for 0.037 ns of setup and was not kept (record
   Grade 07). The
   chain order of 1.2 differs from 1.1, and its chain description in
