@@ -95,4 +95,11 @@ sign-off's ``equiv`` check proved the routed netlist equal to it register by reg
 together cover those points. The equivalence tool ends undecided on the routed netlist itself (the tools'
 README).
 
-Release 1.2 is commit 08c75e1. The later commits change only documents and run records.
+After the release, the open items of the README were also written into ``signoff/pending`` as rows of the
+project's own (keys ``open:NAME``, which name no check of any configuration). ``signoff run
+signoff/tabby_pwu_140.toml --release -j 8`` on the same layout in the same clone, with that file in
+place, again gave ``SIGNOFF PASS tabby_pwu_140: 31 passed`` in 10 minutes, and ``--only lock`` on each of
+the three configurations read the file without complaint.
+
+Release 1.2 is commit 08c75e1. The later commits change only documents, run records, the open rows of
+``signoff/pending`` and the ``views-140`` target (record views_03).

@@ -71,7 +71,7 @@ the copies of lane 0's weight clock gate are balanced.
 
 A clean clone of 08c75e1 ran `make signoff` from an empty build folder. It gave SIGNOFF PASS on
 all three configurations, `signoff/tabby_pwu.toml`, `signoff/tabby_pwu_eco.toml` and
-`signoff/tabby_pwu_140.toml`, with `signoff/pending` empty, and the project's own checks of every
+`signoff/tabby_pwu_140.toml`, with `signoff/pending` then empty, and the project's own checks of every
 release passed. `signoff run signoff/tabby_pwu_140.toml --release` on the grade's layout gave
 SIGNOFF PASS, and `make views-140` built and read back every view of the grade (records Sign-off 06
 and views_03). Later commits change only documents, run records and the `views-140` target, which
@@ -118,9 +118,10 @@ own scripts and records, check out ebd4472 and run `make signoff`.
 
 ## Open items
 
-`signoff/pending` is empty. The items below are checks that were not run, or reasons that rest
-partly on reading or on a tool's limit, not failing checks, so they stand here and in the records
-rather than as pending rows.
+No sign-off check fails or is waived. The items below are checks that were not run, or reasons
+that rest partly on reading or on a tool's limit. Each also stands in `signoff/pending` as a row of
+the project's own, with a key `open:NAME` that names no check of any configuration, so that file
+lists every open item while every verdict stays SIGNOFF PASS.
 
 - Sign-off's `rtl` check leaves compare points to random cycles rather than a proof: 647 of
   14,386 in release 1.0 and 650 of 14,362 in release 1.1 (both in Sign-off 05, 2799424; 1.0 gave the
