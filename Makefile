@@ -701,3 +701,55 @@ margins-1.1-at-140: $(ECO_FINAL)/tabby_pwu.def
 	    > $(ECO_BUILD)/margins_$$period.log 2>&1 || { tail -20 $(ECO_BUILD)/margins_$$period.log; exit 1; }; \
 	  echo "make: release 1.1 layout at $$period ns"; grep '^margins:' $(ECO_BUILD)/margins_$$period.log; \
 	done
+
+# Release 1.3, low power at 120 MHz
+# The release builds the function of release 1.1 afresh from synthesis to GDS at 8.333 ns. Its RTL is a copy
+# of the frozen RTL with the 1.1 patch and then its own patch applied, so rtl/ and the 1.1 patch stay as they
+# are. The same stage scripts run in build/lp with the release's settings from flow/grades.tcl.
+LP_BUILD = build/lp
+LP_PATCH = eco/low_power.patch
+LP_RTL_FILES = $(addprefix $(LP_BUILD)/,$(RTL_FILES))
+LP_CONFIG = signoff/tabby_pwu_lp.toml
+LP_DFT_BUILD = build/dft_lp
+LP_VARS = BUILD=$(LP_BUILD) RTL_FILES="$(LP_RTL_FILES)" FLOW_GRADE=lp SIGNOFF_CONFIG=$(LP_CONFIG) DFT_BUILD=$(LP_DFT_BUILD)
+
+.PHONY: lp-rtl lp-synth lp-place lp-clock lp-global-route lp-route lp-gds lp-ci-flow lp-early image-lp
+
+lp-rtl: $(LP_RTL_FILES)
+
+# Patch a copy of the RTL twice
+$(LP_BUILD)/rtl.sha: $(RTL_FILES) $(ECO_PATCH) $(LP_PATCH) FORCE
+	$(call stamp)
+
+$(LP_RTL_FILES) &: $(LP_BUILD)/rtl.sha
+	rm -rf $(LP_BUILD)/rtl
+	mkdir -p $(LP_BUILD)/rtl
+	cp $(RTL_FILES) $(LP_BUILD)/rtl/
+	patch -p1 --no-backup-if-mismatch -d $(LP_BUILD) < $(ECO_PATCH)
+	patch -p1 --no-backup-if-mismatch -d $(LP_BUILD) < $(LP_PATCH)
+
+lp-synth: $(LP_RTL_FILES)
+	$(MAKE) synth $(LP_VARS)
+lp-place: $(LP_RTL_FILES)
+	$(MAKE) place $(LP_VARS)
+lp-clock: $(LP_RTL_FILES)
+	$(MAKE) clock $(LP_VARS)
+lp-global-route: $(LP_RTL_FILES)
+	$(MAKE) global-route $(LP_VARS)
+lp-route: $(LP_RTL_FILES)
+	$(MAKE) route $(LP_VARS)
+lp-gds: $(LP_RTL_FILES)
+	$(MAKE) gds clock $(LP_VARS)
+
+# The flow through global placement with its equivalence proof, and sign-off's early checks, as in CI
+lp-ci-flow: $(LP_RTL_FILES)
+	$(MAKE) ci-flow $(LP_VARS)
+lp-early: $(LP_RTL_FILES)
+	$(MAKE) early $(LP_VARS)
+
+# Picture of the routed layout of release 1.3
+image-lp: doc/images/tabby_pwu_routed_1_3.png
+
+doc/images/tabby_pwu_routed_1_3.png: $(LP_BUILD)/final/tabby_pwu.def scripts/layout_image.tcl scripts/layout_views.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LP_BUILD)/final/tabby_pwu.def LAYOUT_IMAGE=$(abspath $@) openroad -exit scripts/layout_image.tcl

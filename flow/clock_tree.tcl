@@ -249,8 +249,16 @@ global_connect
 # Build the leaf trees behind the gates, then on the taps
 # Clusters of at most eight sinks keep every clock driver within the library's fanout limit. The gated trees
 # come first, so that each tap's tree counts the delay behind its gates. The trunk is left as it stands.
-clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] -sink_clustering_size 8 -no_timing
-clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -sink_clustering_size 8 -no_timing
+# Left to itself, the builder drives most clusters with sg13g2_inv_16, whose 44 fF input is about two
+# thirds of the clock network's power at 120 MHz. The low-power grade names smaller buffers instead, and
+# each cluster of eight then sees a buffer no stronger than its load needs.
+set tree_options {}
+set tree_cells [grade_setting clock_tree tree_cells]
+if {[llength $tree_cells]} {
+  set tree_options [list -buf_list $tree_cells -sink_clustering_buffer sg13g2_buf_4 -no_inverters]
+}
+clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] -sink_clustering_size 8 -no_timing {*}$tree_options
+clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -sink_clustering_size 8 -no_timing {*}$tree_options
 
 # Join the SRAM buffers to their taps
 # At 140 MHz they join ahead of the tap buffer, one buffer earlier, so that every SRAM can reach its lead.
@@ -335,7 +343,7 @@ proc remove_delay {inst} {
 # Delay a group of sinks towards a target latency
 # A buffer goes behind the group's driver and takes the size that brings the group nearest the target; it
 # is taken out again when no size comes nearer than before.
-set pad_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set pad_sizes [grade_setting clock_tree pad_sizes]
 proc pad_group {net_command latency_command target label} {
   set error [expr {abs($target - [{*}$latency_command])}]
   set pads 0

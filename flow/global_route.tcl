@@ -29,6 +29,20 @@ report_tns -digits 3
 global_route -start_incremental
 repair_design
 repair_timing -setup_margin 0.0 -hold_margin 0.08
+
+# Recover power from setup slack
+# The low-power grade sizes cells down on paths whose setup slack on the global routes exceeds the margin.
+# The margin covers the difference between the global routes and extraction, so the routed design keeps
+# its setup slack. Hold is repaired again after it.
+set recover_margin [grade_setting global_route recover_margin]
+if {$recover_margin ne ""} {
+  report_power
+  repair_timing -recover_power 100 -setup_margin $recover_margin
+  repair_timing -hold -hold_margin 0.08
+  report_power
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
 detailed_placement
 global_route -end_incremental
 

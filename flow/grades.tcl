@@ -1,23 +1,33 @@
 # Speed grades
 # The same stage scripts build every grade. A stage asks for a setting by its own name, and gets the value
-# of the grade that FLOW_GRADE names: 120 (120 MHz, releases 1.0 and 1.1, the default) or 140 (140 MHz,
-# release 1.2). The functional period itself comes from the constraints' FUNC_PERIOD, not from here.
+# of the grade that FLOW_GRADE names: 120 (120 MHz, releases 1.0 and 1.1, the default), 140 (140 MHz,
+# release 1.2) or lp (120 MHz at low power, release 1.3). The functional period itself comes from the
+# constraints' FUNC_PERIOD, not from here.
 
 set grade 120
 if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
   set grade $::env(FLOW_GRADE)
 }
 
-# Settings by stage: stage, setting, then the value of grade 120 and of grade 140
+# Settings by stage: stage, setting, then the value of each grade
+# An empty tree_cells leaves the choice of clock cells to the tree builder. An empty recover_margin skips
+# the recovery of power from setup slack.
 set grade_settings {
-  clock_tree sram_lead {120 0.30 140 0.90}
-  clock_tree macro_feed {120 tap 140 branch}
-  clock_tree balanced_gates {120 {} 140 {u_lane0.u_weight_gate.u_cell}}
+  clock_tree sram_lead {120 0.30 140 0.90 lp 0.30}
+  clock_tree macro_feed {120 tap 140 branch lp tap}
+  clock_tree balanced_gates {120 {} 140 {u_lane0.u_weight_gate.u_cell} lp {}}
   clock_tree operand_registers {120 {} 140 {
     u_parker.rise_reciprocal* u_parker.fall_reciprocal* u_parker.difference* u_parker.beta*
     u_lane*.fraction_7* u_lane*.interpolated* u_lane*.u_rsqrt.u_segment.product* u_lane*.u_magnitude_q*
-  }}
-  eco hold_margin {120 0.03 140 0.08}
+  } lp {}}
+  clock_tree tree_cells {120 {} 140 {} lp {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}}
+  clock_tree pad_sizes {
+    120 {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+    140 {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+    lp {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+  }
+  global_route recover_margin {120 {} 140 {} lp 0.60}
+  eco hold_margin {120 0.03 140 0.08 lp 0.05}
 }
 
 # Value of a setting for the grade of this run
@@ -33,7 +43,7 @@ proc grade_setting {stage name} {
   error "grades: no setting $stage $name"
 }
 
-if {![dict exists {120 1 140 1} $grade]} {
+if {![dict exists {120 1 140 1 lp 1} $grade]} {
   error "grades: unknown grade $grade"
 }
 puts "flow: speed grade $grade"

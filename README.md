@@ -120,7 +120,7 @@ own scripts and records, check out ebd4472 and run `make signoff`.
 
 No sign-off check fails or is waived. The items below are checks that were not run, or reasons
 that rest partly on reading or on a tool's limit. Each also stands in `signoff/pending` as a row of
-the project's own, with a key `open:NAME` that names no check of any configuration, so that file
+the project's own, with a key `open_NAME` that has no colon, as the sign-off command asks of the project's own rows, so that file
 lists every open item while every verdict stays SIGNOFF PASS.
 
 - Sign-off's `rtl` check leaves compare points to random cycles rather than a proof: 647 of
