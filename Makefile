@@ -261,17 +261,18 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # Sign-off from a clean build
-# Every stage of release 1.0, the ECO of release 1.1 and the 140 MHz grade are rebuilt from the RTL to the
-# GDS. The sign-off command then runs every check of the three configurations side by side, SIGNOFF_JOBS
-# threads each, in both modes at every corner, and then the project's own checks of each release run,
-# whatever the verdicts. The target fails when any fails. The verdicts are in build/signoff/NAME/report.json
-# and the last lines of build/signoff_NAME.log.
+# Every stage of release 1.0, the ECO of release 1.1, the 140 MHz grade and the low-power release 1.3 are
+# rebuilt from the RTL to the GDS. The sign-off command then runs every check of the four configurations
+# side by side, SIGNOFF_JOBS threads each, in both modes at every corner, and then the project's own checks
+# of each release run, whatever the verdicts. The target fails when any fails. The verdicts are in
+# build/signoff/NAME/report.json and the last lines of build/signoff_NAME.log.
 SIGNOFF_JOBS ?= 4
-SIGNOFF_NAMES = tabby_pwu tabby_pwu_eco tabby_pwu_140
+SIGNOFF_NAMES = tabby_pwu tabby_pwu_eco tabby_pwu_140 tabby_pwu_lp
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(GRADE_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD)
 	$(MAKE) gds image-routed clock eco-gds image-eco
 	$(MAKE) grade-gds image-grade
+	$(MAKE) lp-gds image-lp
 	@status=0; pids=""; \
 	for name in $(SIGNOFF_NAMES); do \
 	  echo "make: sign-off of $$name"; \
@@ -279,7 +280,7 @@ signoff:
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for name in $(SIGNOFF_NAMES); do echo "make: $$name: $$(tail -1 build/signoff_$$name.log)"; done; \
-	$(MAKE) signoff-checks eco-checks grade-checks && exit $$status
+	$(MAKE) signoff-checks eco-checks grade-checks lp-checks && exit $$status
 
 # Project checks that sign-off does not make
 # The floorplan and scan targets on the placed layout, the shift through every chain of the final and the
@@ -510,11 +511,12 @@ eco-equiv-broken: $(ECO_NETLIST) $(ECO_RTL_FILES)
 # build/views, then reads every view back. Each timing view and its parasitics come from a session of one
 # corner. make views-1.0 writes those of release 1.0 into build/views_1_0 in the same way.
 VIEW_BUILD ?= $(ECO_BUILD)
+VIEW_CHAINS ?= $(ECO_BUILD)/16_eco.chains
 VIEWS ?= build/views
 VIEW_CORNERS = slow typ fast
 VIEW_ENV = FLOW_BUILD=$(VIEW_BUILD) FLOW_SDC=$(SDC) FLOW_NETLIST=$(NETLIST) VIEWS_DIR=$(VIEWS)
 VIEW_MODES = func shift
-VIEW_FILES = $(addprefix $(VIEWS)/,tabby_pwu.gds tabby_pwu.lef tabby_pwu.v north.order south.order) \
+VIEW_FILES = $(addprefix $(VIEWS)/,tabby_pwu.gds tabby_pwu.lef tabby_pwu.v tabby_pwu.chains north.order south.order) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/tabby_pwu_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tabby_pwu_$(corner).lib $(VIEWS)/tabby_pwu_$(corner).spef)
 
@@ -545,6 +547,14 @@ $(VIEWS)/tabby_pwu_%.lib $(VIEWS)/tabby_pwu_%.spef: flow/views_timing.tcl flow/v
 	$(VIEW_ENV) VIEW_CORNER=$* $(PNR_CMD) flow/views_timing.tcl > $(VIEWS)/timing_$*.log 2>&1 || { tail -20 $(VIEWS)/timing_$*.log; exit 1; }
 	@grep '^views_timing: wrote' $(VIEWS)/timing_$*.log
 
+# Scan chains of the netlist view, which must match the chain file's lengths and end flip-flops
+# The chain file is the stitch stage's, or the ECO stage's for release 1.1.
+$(VIEWS)/tabby_pwu.chains: scripts/chain_view.py scripts/scan_check.py $(VIEW_CHAINS) $(VIEWS)/tabby_pwu.v
+	@echo "make: chain view from $(VIEW_CHAINS)"
+	python3 scripts/chain_view.py write --chains $(VIEW_CHAINS) --netlist $(VIEWS)/tabby_pwu.v --view $@ \
+	  > $(VIEWS)/chains.log 2>&1 || { grep -h '^chain_view: FAIL' $(VIEWS)/chains.log; exit 1; }
+	@grep '^chain_view: PASS' $(VIEWS)/chains.log
+
 # Copy a pin order file, which must equal the one that pin placement wrote
 $(VIEWS)/%.order: views/%.order $(BUILD)/4_pins.odb
 	@mkdir -p $(VIEWS)
@@ -573,14 +583,46 @@ views-check:
 	    || { grep -h '^views_check:\|ERROR\|Error' $(VIEWS)/check_$$mode.log; exit 1; }; \
 	  grep '^views_check:' $(VIEWS)/check_$$mode.log; \
 	done
+	python3 scripts/chain_view.py check --netlist $(VIEWS)/tabby_pwu.v --view $(VIEWS)/tabby_pwu.chains \
+	  > $(VIEWS)/check_chains.log 2>&1 || { grep -h '^chain_view: FAIL' $(VIEWS)/check_chains.log; exit 1; }
+	@grep '^chain_view: PASS' $(VIEWS)/check_chains.log
+
+# The chain view's read-back must fail on a view with two flip-flops of chain 2 swapped, on a view with
+# chain 5 one flip-flop short, and against a copy of the netlist view with chain 3 cut
+VIEW_CHAINS_BROKEN = $(VIEWS)/chains_broken
+.PHONY: views-chains-broken
+views-chains-broken: $(VIEWS)/tabby_pwu.chains
+	@mkdir -p $(VIEW_CHAINS_BROKEN)
+	@echo "make: chain view with two flip-flops of chain 2 swapped"
+	python3 scripts/chain_view.py mutate --fault swap --chain 2 --netlist $(VIEWS)/tabby_pwu.v \
+	  --view $(VIEWS)/tabby_pwu.chains --out $(VIEW_CHAINS_BROKEN)/swapped.chains
+	! python3 scripts/chain_view.py check --netlist $(VIEWS)/tabby_pwu.v --view $(VIEW_CHAINS_BROKEN)/swapped.chains \
+	  > $(VIEW_CHAINS_BROKEN)/swapped.log 2>&1
+	@grep '^chain_view: FAIL chain 2: order differs' $(VIEW_CHAINS_BROKEN)/swapped.log \
+	  || { echo "make: the swap was not found"; exit 1; }
+	@echo "make: chain view with chain 5 one flip-flop short"
+	python3 scripts/chain_view.py mutate --fault length --chain 5 --netlist $(VIEWS)/tabby_pwu.v \
+	  --view $(VIEWS)/tabby_pwu.chains --out $(VIEW_CHAINS_BROKEN)/shortened.chains
+	! python3 scripts/chain_view.py check --netlist $(VIEWS)/tabby_pwu.v --view $(VIEW_CHAINS_BROKEN)/shortened.chains \
+	  > $(VIEW_CHAINS_BROKEN)/shortened.log 2>&1
+	@grep '^chain_view: FAIL chain 5: [0-9]* cells in the view, [0-9]* traced' $(VIEW_CHAINS_BROKEN)/shortened.log \
+	  || { echo "make: the short chain was not found"; exit 1; }
+	@echo "make: netlist view with chain 3 cut"
+	python3 scripts/chain_view.py mutate --fault cut --chain 3 --netlist $(VIEWS)/tabby_pwu.v \
+	  --view $(VIEWS)/tabby_pwu.chains --out $(VIEW_CHAINS_BROKEN)/tabby_pwu_cut.v
+	! python3 scripts/chain_view.py check --netlist $(VIEW_CHAINS_BROKEN)/tabby_pwu_cut.v --view $(VIEWS)/tabby_pwu.chains \
+	  > $(VIEW_CHAINS_BROKEN)/cut.log 2>&1
+	@grep '^chain_view: FAIL chain 3: [0-9]* cells in the view, [0-9]* traced' $(VIEW_CHAINS_BROKEN)/cut.log \
+	  || { echo "make: the cut chain was not found"; exit 1; }
+	@echo "make: the three broken cases failed the chain view check as they must"
 
 # Views of release 1.0
 views-1.0:
-	$(MAKE) views VIEW_BUILD=$(BUILD) VIEWS=build/views_1_0
+	$(MAKE) views VIEW_BUILD=$(BUILD) VIEWS=build/views_1_0 VIEW_CHAINS=$(BUILD)/7_stitch.chains
 
 # Views of the 140 MHz grade
 views-140: $(ECO_RTL_FILES)
-	$(MAKE) views VIEW_BUILD=$(GRADE_BUILD) VIEWS=build/views_140 $(GRADE_VARS)
+	$(MAKE) views VIEW_BUILD=$(GRADE_BUILD) VIEWS=build/views_140 VIEW_CHAINS=$(GRADE_BUILD)/7_stitch.chains $(GRADE_VARS)
 
 # Compare the abstract of the grade with that of release 1.1, section by section
 views-lef-compare-140:
@@ -753,3 +795,95 @@ image-lp: doc/images/tabby_pwu_routed_1_3.png
 doc/images/tabby_pwu_routed_1_3.png: $(LP_BUILD)/final/tabby_pwu.def scripts/layout_image.tcl scripts/layout_views.tcl
 	@mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LP_BUILD)/final/tabby_pwu.def LAYOUT_IMAGE=$(abspath $@) openroad -exit scripts/layout_image.tcl
+
+# Project checks of release 1.3
+# The floorplan check on the final layout, the shift through every chain of the final and the placed
+# database, the four-state check of the 1.3 RTL and its netlist, the proofs of the synthesized and placed
+# netlists against the 1.3 RTL, and the proof of the synthesized netlist against the 1.1 RTL, which holds
+# the register-by-register equality of the two releases. Each check has a negative target that must fail.
+LP_CHECKS = lp-check-floorplan lp-scan-check lp-xcheck lp-equiv lp-equiv-placed lp-equiv-1-1
+LP_NEGATIVES = lp-check-floorplan-broken lp-scan-check-broken lp-xcheck-broken lp-equiv-broken
+.PHONY: lp-checks $(LP_CHECKS) $(LP_NEGATIVES)
+lp-checks: $(LP_CHECKS)
+
+lp-check-floorplan: $(LP_BUILD)/final/tabby_pwu.def
+	CHECK_START_DEF=$(LP_BUILD)/5_grid.def CHECK_PLACED_DEF=$(LP_BUILD)/final/tabby_pwu.def CHECK_CHAIN_LENGTH=506 \
+	  openroad -exit scripts/check_floorplan.tcl
+
+lp-scan-check: $(LP_BUILD)/final/tabby_pwu.def
+	$(MAKE) scan-check $(LP_VARS) SCAN_LENGTH=506
+
+lp-xcheck: $(LP_RTL_FILES)
+	$(MAKE) xcheck $(LP_VARS)
+
+lp-equiv: $(LP_RTL_FILES)
+	$(MAKE) equiv-synth $(LP_VARS)
+
+lp-equiv-placed: $(LP_RTL_FILES)
+	$(MAKE) equiv $(LP_VARS)
+
+# Prove the 1.3 netlist equal to the 1.1 RTL
+lp-equiv-1-1: $(LP_RTL_FILES) $(ECO_RTL_FILES)
+	$(MAKE) lp-synth
+	$(MAKE) equiv-netlist EQUIV_NETLIST=$(LP_BUILD)/synth/tabby_pwu.v EQUIV_DIR=$(LP_BUILD)/equiv_1_1 RTL_FILES="$(ECO_RTL_FILES)"
+
+# Negative targets of release 1.3's checks
+lp-check-floorplan-broken: $(LP_BUILD)/final/tabby_pwu.def
+	@mkdir -p $(LP_DFT_BUILD)/floorplan_broken
+	python3 scripts/move_macro.py $(LP_BUILD)/final/tabby_pwu.def u_ring.u_ring_even_lo.u_macro 10 $(LP_DFT_BUILD)/floorplan_broken/tabby_pwu.def
+	! CHECK_START_DEF=$(LP_BUILD)/5_grid.def CHECK_PLACED_DEF=$(LP_DFT_BUILD)/floorplan_broken/tabby_pwu.def CHECK_CHAIN_LENGTH=506 \
+	  openroad -exit scripts/check_floorplan.tcl > $(LP_DFT_BUILD)/floorplan_broken/run.log 2>&1
+	@grep 'check_floorplan: FAIL' $(LP_DFT_BUILD)/floorplan_broken/run.log
+	@echo "make: the moved macro failed the check as it must"
+
+lp-scan-check-broken: $(LP_BUILD)/final/tabby_pwu.def
+	$(MAKE) scan-check-broken $(LP_VARS) SCAN_LENGTH=506
+
+lp-xcheck-broken: $(LP_RTL_FILES)
+	$(MAKE) xcheck-broken $(LP_VARS)
+
+lp-equiv-broken: $(LP_RTL_FILES)
+	@echo "make: equivalence of a copy of the 1.3 netlist with one NAND made a NOR"
+	@mkdir -p $(LP_DFT_BUILD)
+	sed -E '0,/^( *)sg13g2_nand2_1 /s//\1sg13g2_nor2_1 /' $(LP_BUILD)/synth/tabby_pwu.v > $(LP_DFT_BUILD)/equiv_broken.v
+	! cmp -s $(LP_BUILD)/synth/tabby_pwu.v $(LP_DFT_BUILD)/equiv_broken.v
+	! $(MAKE) equiv-netlist EQUIV_NETLIST=$(LP_DFT_BUILD)/equiv_broken.v EQUIV_DIR=$(LP_DFT_BUILD)/equiv_broken RTL_FILES="$(LP_RTL_FILES)"
+	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(LP_DFT_BUILD)/equiv_broken/run.log \
+	  || { echo "make: the proof did not end as not equivalent"; exit 1; }
+	@echo "make: the broken netlist was found not equivalent as it must"
+
+# Views of release 1.3
+.PHONY: views-lp views-lef-compare-lp
+views-lp: $(LP_RTL_FILES)
+	$(MAKE) views VIEW_BUILD=$(LP_BUILD) VIEWS=build/views_lp VIEW_CHAINS=$(LP_BUILD)/7_stitch.chains $(LP_VARS)
+
+# Compare the abstract of release 1.3 with that of release 1.1, section by section
+views-lef-compare-lp:
+	@test -f $(VIEWS)/tabby_pwu.lef || { echo "make: no $(VIEWS)/tabby_pwu.lef, run make views"; exit 1; }
+	@test -f build/views_lp/tabby_pwu.lef || { echo "make: no build/views_lp/tabby_pwu.lef, run make views-lp"; exit 1; }
+	python3 scripts/lef_compare.py $(VIEWS)/tabby_pwu.lef build/views_lp/tabby_pwu.lef
+
+# Power breakdown
+# power-breakdown runs sign-off's power check on a release's final layout into its own folder, then sums
+# its figures by group, unit, clock gate and register, with each SRAM port's accesses. power-sram-use counts
+# on the workload, in a simulation of a release's RTL, the SRAM accesses whose data are used.
+POWER_CONFIG ?= signoff/tabby_pwu_eco.toml
+POWER_RUN ?= build/power/eco
+POWER_RTL_FILES ?= $(ECO_RTL_FILES)
+SRAM_USE_BUILD ?= build/power/sram_use
+.PHONY: power-breakdown power-sram-use
+
+power-breakdown:
+	@mkdir -p $(dir $(POWER_RUN))
+	signoff run $(POWER_CONFIG) --only power -j $(THREADS) --out $(POWER_RUN) > $(POWER_RUN).log 2>&1 \
+	  || { tail -5 $(POWER_RUN).log; exit 1; }
+	@grep '^figures:' $(POWER_RUN).log
+	python3 scripts/power_breakdown.py --run $(POWER_RUN) --out $(POWER_RUN)/breakdown.rst
+
+power-sram-use: $(POWER_RTL_FILES)
+	@mkdir -p $(SRAM_USE_BUILD)
+	$(DFT_SIM_RTL_CMD) --top tabby_pwu_tb --threads 4 tb/tabby_pwu_tb.sv $(POWER_RTL_FILES) tests/power/sram_use.sv \
+	  $(DFT_MODELS) +test=workload +sram_use_out=$(SRAM_USE_BUILD)/sram_use.rst > $(SRAM_USE_BUILD)/workload.log 2>&1 \
+	  || { tail -15 $(SRAM_USE_BUILD)/workload.log; exit 1; }
+	@grep -q 'BENCH PASS' $(SRAM_USE_BUILD)/workload.log
+	@grep '^sram_use: u_' $(SRAM_USE_BUILD)/workload.log

@@ -266,3 +266,94 @@ the flow's nominal extraction unless a row says otherwise.
      - The integration notes and the DFT guide say that the chain order is
        the grade's own and where its chain description is written.
      - grade scan check (``make grade-scan-check``)
+
+Review of the low-power release
+-------------------------------
+
+The plan of release 1.3 (specification, section Low-power release) was
+reviewed before the release's first layout, against the requirements, the
+RTL of release 1.1, the flow scripts and the power run of record Power 01.
+The review ran no layout. Figures are recomputed from that run's
+per-instance power, pin activity and netlist, and from the Liberty views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Sign-off reads hold at the fast corner 0.006 to 0.022 ns thinner than
+       the flow (1.1: +0.072 in the flow, +0.066 at sign-off; grade_06:
+       +0.086 and +0.064). With the routed ECO repairing only below 0.05 ns,
+       a path could leave the flow at +0.050 and reach sign-off near +0.028,
+       under the +0.066 ns that 1.3 must keep. The thinnest paths are scan
+       hops between gated trees, and the plan adds gated trees.
+     - high
+     - Hold is repaired with 0.10 ns after the clock tree and at global
+       route, and the routed ECO stage repairs below 0.09 ns.
+     - sign-off of 1.3, slack at the fast corner in both modes
+   * - L2
+     - Gates enabled by ``advance`` and a load condition, or by reset alone,
+       change the next state under reset. A row-term gate without reset
+       keeps ``token_vsq_q`` at 1000 where 1.1 loads 1234 during reset; a
+       gate of ``packet_angle`` (no reset value) that opens in reset loads
+       a sample beat where 1.1 holds. The outputs do not change, but the
+       proof of the 1.3 netlist against the 1.1 RTL fails.
+     - medium
+     - A register without a reset value gets (``advance`` or reset) and its
+       load condition; one with a reset value gets reset, or ``advance``
+       and its load condition. The row-term gates open in reset.
+     - ``make lp-equiv-1-1``
+   * - L3
+     - The tilt check's registers do not load rarely: at ``tilt_step`` 0,
+       in every cycle of a view, 1.1 loads ``tilt_addend`` from the sample
+       data and clears ``tilt_product``. A gate on the tilt check would
+       change their next state, and the plan's 496 bits and 2.57 mW could
+       not be reproduced (295 configuration bits, 1.52 mW; 177 field bits,
+       0.91 mW; 64 tilt bits, 0.42 mW).
+     - medium
+     - The tilt registers stay as they are, and the figures are restated.
+     - ``make lp-equiv-1-1``; bench tests ``tilt`` and ``packets``
+   * - L4
+     - The output skid register loads when ``m_axis_tready`` falls with a
+       valid beat waiting, so its gate enable would take the port's ready
+       in the same cycle. The ready must enter only registers at the south
+       port, and an enable without it saves almost nothing, since
+       ``m_axis_tvalid`` is high in 90% of the workload.
+     - medium
+     - The output skid register stays on the free clock (0.35 mW).
+     - sign-off of 1.3, sdc and structure checks
+   * - L5
+     - A row-term enable that compares the register with its input, with no
+       reset value, gives an unknown enable in the first cycle after reset
+       in a four-state netlist simulation; the gate then passes an unknown
+       clock and the kit's flip-flop model keeps the register unknown for
+       good, so the output data stay unknown. The RTL simulation hides it.
+     - medium
+     - The row-term gate also opens during reset, which loads the three
+       registers in every reset cycle; the reset is longer than the three
+       cycles that their values take to become known.
+     - four-state simulation of the 1.3 netlist with the locked testbench
+   * - L6
+     - P1 was overstated and overlapped R1 and R2: 641 tree cells are
+       ``sg13g2_inv_16`` (27.9 pF, 3.07 mW internal), not 659, so a
+       one-for-one change saves at most about 4.7 mW, and about 0.7 mW of it
+       lies on branches that R1 and R2 stop. Each new gate costs about
+       7.6 uW.
+     - low
+     - The plan states P1 at 3.5 to 4.5 mW beyond R1 and R2 and counts the
+       gates' cost.
+     - sign-off power run of 1.3
+   * - L7
+     - The plan said a longer insertion delay moves the ports' clock edges,
+       but the port budgets count from the mean clock arrival. It gave
+       +0.999 ns as the register-to-register slack, which is sign-off's
+       worst, an SRAM read; the flow's register-to-register figure is
+       +1.086 ns.
+     - low
+     - The text is corrected.
+     - none needed

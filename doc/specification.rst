@@ -808,3 +808,143 @@ Nothing of the floorplan moves: the outline, pins, macros, grid and chain
 count are those of release 1.1, and the grade's synthesis at 7.142 ns (32,092
 cells, 4,048 registers) starts global placement at 51.81% utilisation, within
 the outline's 52%.
+
+
+Low-power release
+-----------------
+
+Release 1.3 is a low-power build of release 1.1 at 120 MHz, a drop-in for it:
+the same ports, pins, pin order, outline, macros and their places, supply grid
+and scan interface (eight balanced chains). Its goal is at most 67.5 mW on the
+sustained workload at the typical corner, against 72.18 mW for release 1.1.
+Releases 1.0, 1.1 and 1.2 stay as they are.
+
+Like the 140 MHz grade, the release is built afresh from synthesis to GDS by
+the same stage scripts, in ``build/lp`` with ``FLOW_GRADE=lp`` and the
+functional period of 8.333 ns. Its RTL is a copy of the frozen RTL with the
+1.1 patch and then ``eco/low_power.patch`` applied.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Record Power 01 breaks down sign-off's power figure of the routed 1.1 layout
+on the workload (72.18 mW). The SRAM accesses are set by the function: every
+weight read and all but 0.7% of the ring reads are used. So the 25.37 mW of
+the seven macros stay, and the goal takes 4.7 mW, 10% of the other 46.8 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - power (mW)
+     - where
+   * - sequential
+     - 23.74
+     - 4,048 flip-flops, 5.9 uW each on average, most of it at the clock pin
+   * - clock network
+     - 14.57
+     - 886 tree cells (14.10 mW), 641 of them ``sg13g2_inv_16``, and 46
+       clock gates
+   * - combinational
+     - 8.50
+     - logic, repair and hold buffers
+   * - macros
+     - 25.37
+     - four ring, two weight and one geometry SRAM
+   * - leakage
+     - 0.01
+     - (counted in the groups above)
+
+Two findings decide the plan. First, 3,774 of the 4,048 register bits are
+clocked in every cycle of the workload, and 3,061 of them on average keep
+their value. About 790 bits load only on a configuration packet or once a
+detector row, yet sit behind gates that open in every ``advance`` cycle and
+hold their value through a recirculating multiplexer: the packet unit's
+configuration registers (295 bits, 1.52 mW) and field registers (177 bits,
+0.91 mW), the output buffer's skid register (64 bits, 0.35 mW), and the
+lanes' row terms ``token_vsq_q``, ``vsq_plus_one`` and ``vsq_plus_one_q``
+with the resampler's row registers (287 bits, 1.34 mW). Second, the tree
+builder drives most clusters of eight flip-flops with ``sg13g2_inv_16``,
+whose input of 43.5 fF is about 12 times that of ``sg13g2_buf_4``. The 641
+tree inverters load the level above with 27.9 pF, which is 4.8 mW at 1.20 V
+and 120 MHz, and draw 3.1 mW of internal power.
+
+Changes
+~~~~~~~
+
+Each gated register keeps the next-state function of release 1.1, register
+by register. Under the gate it replaces, a register of 1.1 either loaded a
+new value or held its own through a multiplexer, and the new gate opens
+exactly when the old gate was open and the register was to load. Where the
+register has a reset value, a reset counts as a load. So a register without
+a reset value gets the enable (``advance`` or reset) and its load condition,
+and one with a reset value gets reset, or ``advance`` and its load condition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - expected saving
+     - cost
+     - why the function holds
+   * - R1: clock gates for the registers that load rarely (packet
+       configuration and field registers, resampler row registers), each
+       enabled as above by its own load condition
+     - 2.7 mW of flip-flop power and about 0.5 mW of leaf clock power
+     - about ten clock gates at 7.6 uW each; the recirculating
+       multiplexers go
+     - each register's next state is that of release 1.1
+   * - R2: one gate per lane for the row terms, enabled by reset, or by
+       ``advance`` when any of the three registers would change
+     - 1.1 mW of flip-flop power and 0.2 mW of leaf clock power
+     - four gates and a comparison of 57 bits per lane
+     - as R1: 1.1 loads these registers in every open cycle, and the gate
+       closes only where each would load its own value
+   * - P1: clock tree from ``sg13g2_buf_2``, ``_4`` and ``_8`` without
+       inverters, clusters driven by ``sg13g2_buf_4``, and tap balancing
+       from ``sg13g2_buf_1`` to ``_4``
+     - 3.5 to 4.5 mW beyond R1 and R2 (input capacitance about 25 pF less,
+       internal power of the cluster drivers)
+     - slower edges at the flip-flops, and a new skew between branches
+     - no logic change
+   * - P2: power recovery at global route, cells sized down on paths with
+       more than 0.60 ns of setup slack, then hold repaired again
+     - up to 0.5 mW of combinational power
+     - setup slack down to about +0.6 ns at global route
+     - no logic change
+
+The other registers stay as they are. The tilt check's registers
+(``tilt_addend``, ``tilt_product``, ``tilt_bits``, ``tilt_ok_q``) load in
+every cycle of a view, and the input skid register loads the beat in flight
+while ``advance`` is low. The output buffer's skid register would need the
+port's ``m_axis_tready`` at a clock gate's enable, and the ready must enter
+only registers at the south port, so it stays on the free clock too.
+
+Without a reset, a row-term gate whose enable compares an unknown register
+with its input would hold the register at an unknown value for good in a
+four-state netlist simulation, though not in silicon. The reset in R2's
+enable loads the three registers in every cycle of the reset, which lasts
+longer than the three cycles that their values need to become known.
+
+Timing and area. The slowest register-to-register paths of release 1.1 keep
++1.086 ns at the slow corner in the flow (sign-off's worst, +0.999 ns, is an
+SRAM read), so P2's margin of 0.60 ns at global route aims at no less than
++0.30 ns after extraction. The port budgets count from the mean clock
+arrival, so a longer insertion delay moves only the spread of the port
+registers around the mean. Hold at the fast corner must stay at +0.066 ns or
+better, and sign-off has read hold 0.006 to 0.022 ns thinner than the flow.
+So the release repairs hold with a margin of 0.10 ns after the clock tree and
+at global route, and the routed ECO stage repairs below 0.09 ns. The gates
+and comparators add about 300 cells, and about 470 multiplexers go, so the
+release fits the outline of 1.1.
+
+Stall rule and latency. Every new gate enable holds ``advance``, or the
+region's reset, so the registered downstream ready stops it in the following
+cycle; an assertion beside the present ones checks each. No pipeline stage
+is added or removed, so the latency from the ring read address to the
+output register stays 7 cycles, within the limit of 9.
+
+Equivalence. The equivalence tool proves the 1.3 synthesized netlist equal
+to the 1.3 RTL, and the 1.3 netlist equal to the 1.1 RTL, register by
+register. Sign-off's bench runs the locked testbench on the 1.3 RTL and its
+netlists.

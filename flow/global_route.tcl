@@ -28,7 +28,8 @@ report_tns -digits 3
 # margin as after the clock tree.
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin 0.0 -hold_margin 0.08
+set hold_margin [grade_setting global_route hold_margin]
+repair_timing -setup_margin 0.0 -hold_margin $hold_margin
 
 # Recover power from setup slack
 # The low-power grade sizes cells down on paths whose setup slack on the global routes exceeds the margin.
@@ -38,7 +39,7 @@ set recover_margin [grade_setting global_route recover_margin]
 if {$recover_margin ne ""} {
   report_power
   repair_timing -recover_power 100 -setup_margin $recover_margin
-  repair_timing -hold -hold_margin 0.08
+  repair_timing -hold -hold_margin $hold_margin
   report_power
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3

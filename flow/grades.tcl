@@ -26,8 +26,10 @@ set grade_settings {
     140 {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
     lp {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
   }
+  clock_tree hold_margin {120 0.08 140 0.08 lp 0.10}
+  global_route hold_margin {120 0.08 140 0.08 lp 0.10}
   global_route recover_margin {120 {} 140 {} lp 0.60}
-  eco hold_margin {120 0.03 140 0.08 lp 0.05}
+  eco hold_margin {120 0.03 140 0.08 lp 0.09}
 }
 
 # Value of a setting for the grade of this run

@@ -63,6 +63,16 @@ step early make THREADS="$threads" early
 step flow-140 make THREADS="$threads" grade-ci-flow
 step early-140 make THREADS="$threads" grade-early
 
+# Check the RTL of release 1.3 under the bench, mutants and coverage, since its patch changes the RTL of 1.1
+step lp-rtl make lp-rtl
+step signoff-function-lp signoff run signoff/tabby_pwu_lp.toml -j "$threads" \
+  --only lock,design,bench,mutants,coverage --out build/signoff_ci_lp
+
+# Run release 1.3 through global placement, prove its netlist equal to its RTL, and run sign-off's early
+# checks on its placed layout
+step flow-lp make THREADS="$threads" lp-ci-flow
+step early-lp make THREADS="$threads" lp-early
+
 [ "$failed" -eq 0 ] || echo "ci: failed steps: ${failures[*]}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
