@@ -249,19 +249,25 @@ global_connect
 # Build the leaf trees behind the gates, then on the taps
 # Clusters of at most eight sinks keep every clock driver within the library's fanout limit. The gated trees
 # come first, so that each tap's tree counts the delay behind its gates. The trunk is left as it stands.
-# Left to itself, the builder drives most clusters with sg13g2_inv_16, whose 44 fF input is about two
-# thirds of the clock network's power at 120 MHz. The low-power grade names smaller buffers instead, and
-# each cluster of eight then sees a buffer no stronger than its load needs.
+# Left to itself, the builder aims at a slew of about 84 ps at the registers and mixes sg13g2_inv_16 with
+# sg13g2_buf_16 and buf_8, which draw about twice an inverter's internal power. The low-power grade names
+# inverters and aims at 0.15 ns at the slow corner, which keeps the typical clock pin slew well under
+# sign-off's 150 ps. The builder still sizes each cluster driver by its load within the inverter family.
 set tree_options {}
 set tree_cells [grade_setting clock_tree tree_cells]
 if {[llength $tree_cells]} {
-  set tree_options [list -buf_list $tree_cells -sink_clustering_buffer sg13g2_buf_4 -no_inverters]
+  lappend tree_options -buf_list $tree_cells
+}
+set tree_slew [grade_setting clock_tree tree_slew]
+if {$tree_slew ne ""} {
+  lappend tree_options -max_slew $tree_slew
 }
 clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] -sink_clustering_size 8 -no_timing {*}$tree_options
 clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -sink_clustering_size 8 -no_timing {*}$tree_options
 
 # Join the SRAM buffers to their taps
 # At 140 MHz they join ahead of the tap buffer, one buffer earlier, so that every SRAM can reach its lead.
+# The low-power grade joins them there too, since its smaller tree can leave eight loads on a tap net.
 set macro_feed [grade_setting clock_tree macro_feed]
 set macro_index 0
 dict for {macro entry} $macro_pins {

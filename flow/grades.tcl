@@ -10,24 +10,25 @@ if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
 }
 
 # Settings by stage: stage, setting, then the value of each grade
-# An empty tree_cells leaves the choice of clock cells to the tree builder. An empty recover_margin skips
-# the recovery of power from setup slack.
+# An empty tree_cells or tree_slew leaves the choice of clock cells or the slew aim to the tree builder. An
+# empty recover_margin skips the recovery of power from setup slack.
 set grade_settings {
   clock_tree sram_lead {120 0.30 140 0.90 lp 0.30}
-  clock_tree macro_feed {120 tap 140 branch lp tap}
+  clock_tree macro_feed {120 tap 140 branch lp branch}
   clock_tree balanced_gates {120 {} 140 {u_lane0.u_weight_gate.u_cell} lp {}}
   clock_tree operand_registers {120 {} 140 {
     u_parker.rise_reciprocal* u_parker.fall_reciprocal* u_parker.difference* u_parker.beta*
     u_lane*.fraction_7* u_lane*.interpolated* u_lane*.u_rsqrt.u_segment.product* u_lane*.u_magnitude_q*
   } lp {}}
-  clock_tree tree_cells {120 {} 140 {} lp {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}}
+  clock_tree tree_cells {120 {} 140 {} lp {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}}
+  clock_tree tree_slew {120 {} 140 {} lp 0.15}
   clock_tree pad_sizes {
     120 {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
     140 {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
     lp {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
   }
-  clock_tree hold_margin {120 0.08 140 0.08 lp 0.10}
-  global_route hold_margin {120 0.08 140 0.08 lp 0.10}
+  clock_tree hold_margin {120 0.08 140 0.08 lp 0.08}
+  global_route hold_margin {120 0.08 140 0.08 lp 0.08}
   global_route recover_margin {120 {} 140 {} lp 0.60}
   eco hold_margin {120 0.03 140 0.08 lp 0.09}
 }
