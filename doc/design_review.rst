@@ -293,9 +293,13 @@ per-instance power, pin activity and netlist, and from the Liberty views.
        under the +0.066 ns that 1.3 must keep. The thinnest paths are scan
        hops between gated trees, and the plan adds gated trees.
      - high
-     - Hold is repaired with 0.10 ns after the clock tree and at global
-       route, and the routed ECO stage repairs below 0.09 ns.
-     - sign-off of 1.3, slack at the fast corner in both modes
+     - The routed ECO stage repairs hold below 0.09 ns on the extracted
+       wires. Margins of 0.10 ns after the clock tree and at global route
+       were tried too (record LP 01): they added about 1,000 hold buffers
+       and the routed hold before the ECO stayed at +0.066 ns, so they went
+       back to 0.08 ns.
+     - sign-off of 1.3, slack at the fast corner in both modes (+0.12 ns,
+       records LP 04 and LP 06)
    * - L2
      - Gates enabled by ``advance`` and a load condition, or by reset alone,
        change the next state under reset. A row-term gate without reset
@@ -334,10 +338,13 @@ per-instance power, pin activity and netlist, and from the Liberty views.
        clock and the kit's flip-flop model keeps the register unknown for
        good, so the output data stay unknown. The RTL simulation hides it.
      - medium
-     - The row-term gate also opens during reset, which loads the three
-       registers in every reset cycle; the reset is longer than the three
-       cycles that their values take to become known.
-     - four-state simulation of the 1.3 netlist with the locked testbench
+     - The row-term gates also open during reset and in the first three
+       ``advance`` cycles after it. Opening during reset alone was not
+       enough: with a reset of four cycles the four-state netlist run still
+       held the lanes' row terms unknown from the second view on (record
+       LP 06).
+     - ``make lp-netlist-bench``, the locked testbench on the 1.3 netlist in
+       four states
    * - L6
      - P1 was overstated and overlapped R1 and R2: 641 tree cells are
        ``sg13g2_inv_16`` (27.9 pF, 3.07 mW internal), not 659, so a

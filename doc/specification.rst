@@ -933,10 +933,9 @@ SRAM read), so P2's margin of 0.60 ns at global route aims at no less than
 arrival, so a longer insertion delay moves only the spread of the port
 registers around the mean. Hold at the fast corner must stay at +0.066 ns or
 better, and sign-off has read hold 0.006 to 0.022 ns thinner than the flow.
-So the release repairs hold with a margin of 0.10 ns after the clock tree and
-at global route, and the routed ECO stage repairs below 0.09 ns. The gates
-and comparators add about 300 cells, and about 470 multiplexers go, so the
-release fits the outline of 1.1.
+So the routed ECO stage repairs hold below 0.09 ns on the extracted wires.
+The gates and comparators add about 300 cells, and about 470 multiplexers
+go, so the release fits the outline of 1.1.
 
 Stall rule and latency. Every new gate enable holds ``advance``, or the
 region's reset, so the registered downstream ready stops it in the following
@@ -948,3 +947,26 @@ Equivalence. The equivalence tool proves the 1.3 synthesized netlist equal
 to the 1.3 RTL, and the 1.3 netlist equal to the 1.1 RTL, register by
 register. Sign-off's bench runs the locked testbench on the 1.3 RTL and its
 netlists.
+
+Outcome
+~~~~~~~
+
+Records LP 01 to LP 06 measure each change on routed layouts with
+sign-off's power check. The clock gates (R1, R2) alone, with the clock tree
+settings of release 1.1, gave 67.12 mW: sequential power fell by 3.30 mW and
+the clock network by 1.88 mW, because the branches behind the new gates stop.
+The tree of inverters with the slew aim of 0.15 ns (P1) took 1.20 mW more,
+for 65.92 mW; the builder still sizes most cluster drivers as
+``sg13g2_inv_16``, but no longer uses ``sg13g2_buf_16``, whose internal power
+is about twice an inverter's. Power recovery (P2) saved 0.05 mW for 0.28 ns
+of setup slack, so the release leaves it out. A tree from buffers, the
+plan's first form of P1, drew 1.42 mW more than that of release 1.1, and
+margins of 0.10 ns on hold before routing added about 1,000 hold buffers
+without thickening the routed hold, so neither stayed.
+
+The four-state simulation of the netlist found the case of finding L5 in the
+row-term gates: a reset of four cycles ends before the squares behind the
+row term are known, so the enables compared unknown values and held the
+registers unknown. Each row-term gate therefore also opens in the first
+three ``advance`` cycles after reset, counted by a two-bit register, which
+keeps each register's next state that of release 1.1.

@@ -11,25 +11,38 @@ Release 1.3: clock the registers that load rarely behind gates of their own
  
    logic [23:0] token_u_q;
    logic [18:0] token_vsq_q;
-@@ -33,6 +35,8 @@
+@@ -33,6 +35,9 @@
    logic [15:0] u_magnitude_q;
    logic [18:0] vsq_plus_one;
    logic [18:0] vsq_plus_one_q;
 +  logic [18:0] vsq_plus_one_next;
 +  logic        row_term_change;
++  logic [1:0]  row_term_primed;
    logic [7:0]  u_high;
    logic [7:0]  u_low;
    logic [15:0] high_square;
-@@ -85,9 +89,27 @@
+@@ -85,9 +90,39 @@
      .gated_clk   (sample_clk)
    );
  
++  // Count the first advance cycles after reset
++  // The row-term registers have no reset. Until each has loaded once after reset, the gate opens in every
++  // advance cycle, so that a four-state simulation does not keep them unknown behind a gate whose enable
++  // compares unknown values.
++  always_ff @(posedge weight_clk) begin
++    if (rst) begin
++      row_term_primed <= 2'd0;
++    end else if (row_term_primed != 2'd3) begin
++      row_term_primed <= row_term_primed + 2'd1;
++    end
++  end
++
 +  // Gate the row term on a change
-+  // The row term changes once a detector row, so its three registers are clocked only when one of them would take
-+  // a new value.
++  // The row term changes once a detector row, so its three registers are clocked only when one of them would
++  // take a new value.
 +  assign vsq_plus_one_next = token_vsq_q + 19'd65536;
 +  assign row_term_change = (token_vsq != token_vsq_q) | (vsq_plus_one != vsq_plus_one_next)
-+    | (vsq_plus_one_q != vsq_plus_one);
++    | (vsq_plus_one_q != vsq_plus_one) | (row_term_primed != 2'd3);
 +  assign row_gate_enable = (advance & row_term_change) | rst;
 +
 +  pwu_clock_gate u_row_gate (
@@ -48,7 +61,7 @@ Release 1.3: clock the registers that load rarely behind gates of their own
      token_vsq_q <= token_vsq;
    end
  
-@@ -107,13 +129,19 @@
+@@ -107,13 +142,19 @@
  
    always_ff @(posedge weight_clk) begin
      u_magnitude_q <= u_magnitude;
@@ -105,7 +118,7 @@ Release 1.3: clock the registers that load rarely behind gates of their own
    end
 --- a/rtl/pwu_packet.sv
 +++ b/rtl/pwu_packet.sv
-@@ -72,6 +72,19 @@
+@@ -72,6 +72,17 @@
    logic               control_clk;
    logic               write_clk;
    logic               config_clk;
@@ -120,20 +133,10 @@ Release 1.3: clock the registers that load rarely behind gates of their own
 +  logic               packet_u_gate_enable;
 +  logic               packet_v_clk;
 +  logic               packet_v_gate_enable;
-+  logic               tilt_clk;
-+  logic               tilt_gate_enable;
  
    // Input skid entry and ready
    logic               port_fire;
-@@ -158,6 +171,7 @@
-   logic               tilt_end_ok;
-   logic               tilt_ok;
-   logic               tilt_ok_q;
-+  logic               tilt_load;
- 
-   // Gate the stage groups
-   assign gate_enable = advance | rst;
-@@ -176,13 +190,6 @@
+@@ -176,13 +187,6 @@
      .gated_clk   (write_clk)
    );
  
@@ -147,42 +150,7 @@ Release 1.3: clock the registers that load rarely behind gates of their own
    // Take a beat from the port or the skid entry
    assign port_fire = s_axis_tvalid & s_axis_tready;
    assign take = advance & (~in_valid | consume);
-@@ -247,13 +254,30 @@
-     if (tilt_step == 4'd0) begin
-       tilt_bits <= packet_groups_m1;
-       tilt_addend <= 28'(tilt_slope_in);
--      tilt_product <= 28'sd0;
-     end else begin
-       tilt_bits <= tilt_bits >> 1;
-       tilt_addend <= tilt_addend <<< 1;
--      if (tilt_bits[0]) begin
--        tilt_product <= tilt_product + tilt_addend;
--      end
-+    end
-+  end
-+
-+  // Gate the product on a change
-+  // The product is cleared on every idle cycle, so the gate opens at step 0 only while it is not yet zero, and
-+  // on the later steps only to add.
-+  assign tilt_load = (tilt_step == 4'd0) ? (tilt_product != 28'sd0) : tilt_bits[0];
-+  assign tilt_gate_enable = gate_enable & tilt_load;
-+
-+  pwu_clock_gate u_tilt_gate (
-+    .clk         (clk),
-+    .enable      (tilt_gate_enable),
-+    .test_enable (scan_en),
-+    .gated_clk   (tilt_clk)
-+  );
-+
-+  always_ff @(posedge tilt_clk) begin
-+    if (tilt_step == 4'd0) begin
-+      tilt_product <= 28'sd0;
-+    end else begin
-+      tilt_product <= tilt_product + tilt_addend;
-     end
-   end
- 
-@@ -512,27 +536,61 @@
+@@ -512,27 +516,61 @@
      end
    end
  
@@ -262,7 +230,7 @@ Release 1.3: clock the registers that load rarely behind gates of their own
    end
  
    // Pulse the Parker request and the resampler reload
-@@ -584,6 +642,25 @@
+@@ -584,6 +622,25 @@
      geometry_write_address <= word;
    end
  
@@ -288,7 +256,7 @@ Release 1.3: clock the registers that load rarely behind gates of their own
    // Load the configuration registers together
    always_ff @(posedge config_clk) begin
      if (rst) begin
-@@ -591,7 +668,6 @@
+@@ -591,7 +648,6 @@
        cfg_groups <= 8'd1;
        cfg_groups_m1 <= 7'd0;
        cfg_rows_m1 <= 7'd0;
@@ -296,7 +264,7 @@ Release 1.3: clock the registers that load rarely behind gates of their own
        cfg_beta_step <= 24'd0;
        cfg_scan_end <= 16'd0;
        cfg_u0 <= 24'd0;
-@@ -603,14 +679,11 @@
+@@ -603,14 +659,11 @@
        cfg_v_step <= 24'd0;
        cfg_tilt_offset <= 20'd0;
        cfg_tilt_slope <= 20'd0;
@@ -312,7 +280,7 @@ Release 1.3: clock the registers that load rarely behind gates of their own
        cfg_beta_step <= packet_angle[47:24];
        cfg_scan_end <= packet_angle[63:48];
        cfg_u0 <= packet_u[23:0];
-@@ -625,4 +698,12 @@
+@@ -625,4 +678,12 @@
      end
    end
  
@@ -327,7 +295,7 @@ Release 1.3: clock the registers that load rarely behind gates of their own
  endmodule
 --- a/rtl/pwu_resampler.sv
 +++ b/rtl/pwu_resampler.sv
-@@ -51,6 +51,10 @@
+@@ -51,6 +51,11 @@
    logic              candidate_clk;
    logic              token_clk;
    logic              delay_clk;
@@ -335,10 +303,11 @@ Release 1.3: clock the registers that load rarely behind gates of their own
 +  logic              row_clk;
 +  logic              vsq_gate_enable;
 +  logic              vsq_clk;
++  logic [1:0]        vsq_primed;
  
    // Candidate group
    logic [6:0]        group;
-@@ -115,6 +119,7 @@
+@@ -115,6 +120,7 @@
    logic signed [2:0] offset0;
    logic signed [2:0] offset1;
    logic [31:0]       v_square;
@@ -346,7 +315,7 @@ Release 1.3: clock the registers that load rarely behind gates of their own
  
    // Token stage T (cycle 0)
    logic              t_valid;
-@@ -244,8 +249,6 @@
+@@ -244,8 +250,6 @@
        need <= 2'd0;
        position <= 20'd0;
        u <= 24'd0;
@@ -355,7 +324,7 @@ Release 1.3: clock the registers that load rarely behind gates of their own
      end else if (config_reload) begin
        group <= 7'd0;
        group_last <= cfg_groups_m1 == 7'd0;
-@@ -254,8 +257,6 @@
+@@ -254,8 +258,6 @@
        need <= need_first_row;
        position <= cfg_tilt_offset;
        u <= cfg_u0;
@@ -364,7 +333,7 @@ Release 1.3: clock the registers that load rarely behind gates of their own
      end else if (admit) begin
        if (group_last) begin
          group <= 7'd0;
-@@ -266,14 +267,10 @@
+@@ -266,14 +268,10 @@
            row_index <= 7'd0;
            remaining <= cfg_rows_m1;
            need <= need_first_row;
@@ -379,7 +348,7 @@ Release 1.3: clock the registers that load rarely behind gates of their own
          end
        end else begin
          group <= group_next;
-@@ -284,6 +281,30 @@
+@@ -284,6 +282,30 @@
      end
    end
  
@@ -410,14 +379,25 @@ Release 1.3: clock the registers that load rarely behind gates of their own
    // Count output rows and views
    always_ff @(posedge candidate_clk) begin
      if (rst) begin
-@@ -369,9 +390,24 @@
+@@ -369,9 +391,35 @@
      end
    end
  
++  // Count the first advance cycles after reset
++  // The row term has no reset, so its gate opens in every advance cycle until the squares behind it have
++  // settled after reset, as in the lanes.
++  always_ff @(posedge token_clk) begin
++    if (rst) begin
++      vsq_primed <= 2'd0;
++    end else if (vsq_primed != 2'd3) begin
++      vsq_primed <= vsq_primed + 2'd1;
++    end
++  end
++
 +  // Gate the row term on a change
 +  // The rounded square changes once a row, so its register is clocked only when the new value differs.
 +  assign vsq_next = 19'((v_square + 32'd2048) >> 12);
-+  assign vsq_gate_enable = (advance & (vsq_next != token_vsq)) | rst;
++  assign vsq_gate_enable = (advance & ((vsq_next != token_vsq) | (vsq_primed != 2'd3))) | rst;
 +
 +  pwu_clock_gate u_vsq_gate (
 +    .clk         (clk),
@@ -438,7 +418,7 @@ Release 1.3: clock the registers that load rarely behind gates of their own
      t_row0 <= b_global_row + offset0;
 --- a/rtl/tabby_pwu.sv
 +++ b/rtl/tabby_pwu.sv
-@@ -460,6 +460,20 @@
+@@ -460,6 +460,19 @@
    assert property (@(posedge clk) (~checks_off & ~advance) |->
      ~(u_lane3.weight_gate_enable | u_lane3.sample_gate_enable));
    assert property (@(posedge clk) (~checks_off & ~advance) |-> ~u_parker.parker_gate_enable);
@@ -446,7 +426,6 @@ Release 1.3: clock the registers that load rarely behind gates of their own
 +  assert property (@(posedge clk) (~checks_off & ~advance) |-> ~u_packet.angle_gate_enable);
 +  assert property (@(posedge clk) (~checks_off & ~advance) |-> ~u_packet.packet_u_gate_enable);
 +  assert property (@(posedge clk) (~checks_off & ~advance) |-> ~u_packet.packet_v_gate_enable);
-+  assert property (@(posedge clk) (~checks_off & ~advance) |-> ~u_packet.tilt_gate_enable);
 +  assert property (@(posedge clk) (~checks_off & ~advance) |-> ~u_packet.config_gate_enable);
 +  assert property (@(posedge clk) (~checks_off & ~advance) |-> ~u_packet.beta_gate_enable);
 +  assert property (@(posedge clk) (~checks_off & ~advance) |-> ~u_outbuf.views_gate_enable);

@@ -597,7 +597,7 @@ estimate_parasitics -placement
 
 # Repair setup and hold at both corners
 # The SRAM data inputs have the tightest hold at the fast corner, so hold is repaired with a margin.
-repair_timing -setup_margin 0.0 -hold_margin [grade_setting clock_tree hold_margin]
+repair_timing -setup_margin 0.0 -hold_margin 0.08
 detailed_placement
 check_placement
 global_connect

@@ -28,22 +28,7 @@ report_tns -digits 3
 # margin as after the clock tree.
 global_route -start_incremental
 repair_design
-set hold_margin [grade_setting global_route hold_margin]
-repair_timing -setup_margin 0.0 -hold_margin $hold_margin
-
-# Recover power from setup slack
-# The low-power grade sizes cells down on paths whose setup slack on the global routes exceeds the margin.
-# The margin covers the difference between the global routes and extraction, so the routed design keeps
-# its setup slack. A smaller cell has a smaller load limit, and sign-off reads the slow corner's wires 12%
-# heavier than the flow, so load and slew are repaired again with 15% in hand before hold.
-set recover_margin [grade_setting global_route recover_margin]
-if {$recover_margin ne ""} {
-  repair_timing -recover_power 100 -setup_margin $recover_margin
-  repair_design -cap_margin 15 -slew_margin 15
-  repair_timing -hold -hold_margin $hold_margin
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-}
+repair_timing -setup_margin 0.0 -hold_margin 0.08
 detailed_placement
 global_route -end_incremental
 

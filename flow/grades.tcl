@@ -10,8 +10,7 @@ if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
 }
 
 # Settings by stage: stage, setting, then the value of each grade
-# An empty tree_cells or tree_slew leaves the choice of clock cells or the slew aim to the tree builder. An
-# empty recover_margin skips the recovery of power from setup slack.
+# An empty tree_cells or tree_slew leaves the choice of clock cells or the slew aim to the tree builder.
 set grade_settings {
   clock_tree sram_lead {120 0.30 140 0.90 lp 0.30}
   clock_tree macro_feed {120 tap 140 branch lp branch}
@@ -27,9 +26,6 @@ set grade_settings {
     140 {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
     lp {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
   }
-  clock_tree hold_margin {120 0.08 140 0.08 lp 0.08}
-  global_route hold_margin {120 0.08 140 0.08 lp 0.08}
-  global_route recover_margin {120 {} 140 {} lp 0.60}
   eco hold_margin {120 0.03 140 0.08 lp 0.09}
 }
 
