@@ -798,7 +798,7 @@ doc/images/tabby_pwu_routed_1_3.png: $(LP_BUILD)/final/tabby_pwu.def scripts/lay
 
 # Project checks of release 1.3
 # The floorplan check on the final layout, the shift through every chain of the final and the placed
-# database, the four-state check of the 1.3 RTL and its netlist, and the proofs of the synthesized and placed
+# database (its ten new flip-flops make chains of 507 and 508), the four-state check of the 1.3 RTL and its netlist, and the proofs of the synthesized and placed
 # netlists against the 1.3 RTL. Each check has a negative target that must fail. lp-equiv-1-1 tries to prove
 # the 1.3 netlist equal to the 1.1 RTL; the equivalence tool ends undecided on it, so it runs by hand.
 LP_CHECKS = lp-check-floorplan lp-scan-check lp-xcheck lp-equiv lp-equiv-placed
@@ -807,11 +807,11 @@ LP_NEGATIVES = lp-check-floorplan-broken lp-scan-check-broken lp-xcheck-broken l
 lp-checks: $(LP_CHECKS)
 
 lp-check-floorplan: $(LP_BUILD)/final/tabby_pwu.def
-	CHECK_START_DEF=$(LP_BUILD)/5_grid.def CHECK_PLACED_DEF=$(LP_BUILD)/final/tabby_pwu.def CHECK_CHAIN_LENGTH=506 \
+	CHECK_START_DEF=$(LP_BUILD)/5_grid.def CHECK_PLACED_DEF=$(LP_BUILD)/final/tabby_pwu.def \
 	  openroad -exit scripts/check_floorplan.tcl
 
 lp-scan-check: $(LP_BUILD)/final/tabby_pwu.def
-	$(MAKE) scan-check $(LP_VARS) SCAN_LENGTH=506
+	$(MAKE) scan-check $(LP_VARS)
 
 lp-xcheck: $(LP_RTL_FILES)
 	$(MAKE) xcheck $(LP_VARS)
@@ -831,13 +831,13 @@ lp-equiv-1-1: $(LP_RTL_FILES) $(ECO_RTL_FILES)
 lp-check-floorplan-broken: $(LP_BUILD)/final/tabby_pwu.def
 	@mkdir -p $(LP_DFT_BUILD)/floorplan_broken
 	python3 scripts/move_macro.py $(LP_BUILD)/final/tabby_pwu.def u_ring.u_ring_even_lo.u_macro 10 $(LP_DFT_BUILD)/floorplan_broken/tabby_pwu.def
-	! CHECK_START_DEF=$(LP_BUILD)/5_grid.def CHECK_PLACED_DEF=$(LP_DFT_BUILD)/floorplan_broken/tabby_pwu.def CHECK_CHAIN_LENGTH=506 \
+	! CHECK_START_DEF=$(LP_BUILD)/5_grid.def CHECK_PLACED_DEF=$(LP_DFT_BUILD)/floorplan_broken/tabby_pwu.def \
 	  openroad -exit scripts/check_floorplan.tcl > $(LP_DFT_BUILD)/floorplan_broken/run.log 2>&1
 	@grep 'check_floorplan: FAIL' $(LP_DFT_BUILD)/floorplan_broken/run.log
 	@echo "make: the moved macro failed the check as it must"
 
 lp-scan-check-broken: $(LP_BUILD)/final/tabby_pwu.def
-	$(MAKE) scan-check-broken $(LP_VARS) SCAN_LENGTH=506
+	$(MAKE) scan-check-broken $(LP_VARS)
 
 lp-xcheck-broken: $(LP_RTL_FILES)
 	$(MAKE) xcheck-broken $(LP_VARS)
@@ -871,10 +871,53 @@ netlist-bench:
 lp-netlist-bench: $(LP_RTL_FILES)
 	$(MAKE) netlist-bench $(LP_VARS)
 
+# Compare releases 1.1 and 1.3 cycle by cycle
+# The equivalence tool could not decide the 1.3 netlist against the 1.1 RTL (record LP 05), so this stands
+# in: every test of the locked testbench runs on both RTL copies with +trace, which prints each input and
+# output beat with its cycle, and the two traces must be equal line for line and both runs must pass.
+TRACE_BUILD = build/lp_trace
+TRACE_TESTS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("eco/design_lp.json"))["bench"]["plusargs"]))')
+TRACE_RTL_A ?= $(ECO_RTL_FILES)
+TRACE_RTL_B ?= $(LP_RTL_FILES)
+.PHONY: lp-trace-compare lp-trace-compare-broken
+lp-trace-compare: $(ECO_RTL_FILES) $(LP_RTL_FILES)
+	@mkdir -p $(TRACE_BUILD)
+	@status=0; for test in $(TRACE_TESTS); do \
+	  args=$$(echo $$test | tr ',' ' '); name=$$(echo $$test | tr -c 'a-z0-9_\n' '_'); \
+	  for side in a b; do \
+	    files="$(TRACE_RTL_A)"; [ $$side = b ] && files="$(TRACE_RTL_B)"; \
+	    $(DFT_SIM_RTL_CMD) --top tabby_pwu_tb tb/tabby_pwu_tb.sv $$files $(DFT_MODELS) $$args +trace \
+	      > $(TRACE_BUILD)/$$name.$$side.log 2>&1 || status=1; \
+	    grep -q 'BENCH PASS' $(TRACE_BUILD)/$$name.$$side.log || { echo "trace_compare: $$test FAILED on side $$side"; status=1; }; \
+	  done; \
+	  if cmp -s $(TRACE_BUILD)/$$name.a.log $(TRACE_BUILD)/$$name.b.log; then \
+	    echo "trace_compare: $$test equal, $$(grep -c '\] out ' $(TRACE_BUILD)/$$name.a.log) output beats"; \
+	  else \
+	    echo "trace_compare: $$test DIFFERS"; status=1; \
+	  fi; \
+	done; exit $$status
+
+# Break the lanes' row-term gate in a copy of the 1.3 RTL, so that it opens only in reset; the compare must
+# fail on it
+lp-trace-compare-broken: $(LP_RTL_FILES)
+	rm -rf $(TRACE_BUILD)_broken/rtl
+	mkdir -p $(TRACE_BUILD)_broken/rtl
+	cp $(LP_RTL_FILES) $(TRACE_BUILD)_broken/rtl/
+	sed -i 's/^  assign row_gate_enable = (advance & row_term_change) | rst;$$/  assign row_gate_enable = rst;/' $(TRACE_BUILD)_broken/rtl/pwu_lane.sv
+	! cmp -s $(LP_BUILD)/rtl/pwu_lane.sv $(TRACE_BUILD)_broken/rtl/pwu_lane.sv
+	! $(MAKE) lp-trace-compare TRACE_BUILD=$(TRACE_BUILD)_broken TRACE_TESTS=+test=small \
+	  TRACE_RTL_B="$(addprefix $(TRACE_BUILD)_broken/,$(RTL_FILES))" > $(TRACE_BUILD)_broken.log 2>&1
+	@grep 'trace_compare: +test=small DIFFERS' $(TRACE_BUILD)_broken.log
+	@echo "make: the broken copy differed from release 1.1 as it must"
+
 # Views of release 1.3
-.PHONY: views-lp views-lef-compare-lp
+LP_VIEW_VARS = VIEW_BUILD=$(LP_BUILD) VIEWS=build/views_lp VIEW_CHAINS=$(LP_BUILD)/7_stitch.chains $(LP_VARS)
+.PHONY: views-lp views-lef-compare-lp views-chains-broken-lp
 views-lp: $(LP_RTL_FILES)
-	$(MAKE) views VIEW_BUILD=$(LP_BUILD) VIEWS=build/views_lp VIEW_CHAINS=$(LP_BUILD)/7_stitch.chains $(LP_VARS)
+	$(MAKE) views $(LP_VIEW_VARS)
+
+views-chains-broken-lp: $(LP_RTL_FILES)
+	$(MAKE) views-chains-broken $(LP_VIEW_VARS)
 
 # Compare the abstract of release 1.3 with that of release 1.1, section by section
 views-lef-compare-lp:

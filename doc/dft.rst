@@ -121,6 +121,27 @@ flip-flops to ``build/grade140/7_stitch.chains``. ``scan_en`` reaches the
 ``SCE`` pins of the 4,048 flip-flops and of the tree's 45 copies of the clock
 gates.
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3, the low-power build, is also stitched by location in its own
+placement. Its ten new flip-flops count the first cycles after reset for the
+row-term clock gates, so it has 4,058 scan flip-flops in chains of 508 (chains
+0 and 1) and 507 (chains 2 to 7). ``scan_en`` reaches the ``SCE`` pins of the
+4,058 flip-flops and of 59 clock gates and their copies, and the 12 new gates
+pass every clock edge in shift as the others do. Its own checks take no fixed
+chain length (``make lp-scan-check``, ``make lp-check-floorplan``).
+
+Chain views
+~~~~~~~~~~~
+
+Each release hands its chains off as the view ``tabby_pwu.chains``
+(Tabby-PWU integration notes, section Scan chains), which its views target
+writes from the stitch or ECO stage's chain file and ``make views-check``
+reads back against the netlist view. ``make views-chains-broken`` must fail
+on a view with two flip-flops swapped, a chain one flip-flop short and a
+netlist with chain 3 cut (``views-chains-broken-lp`` for release 1.3).
+
 Checks
 ------
 
