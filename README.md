@@ -57,6 +57,63 @@ and 1.1 again, with DEFs equal byte for byte to those of Sign-off 05 and the sam
 | row term range that the patch rests on | proved | `token_vsq` at most 262,144, by k-induction | `make formal-range`, Sign-off 05, 2799424 |
 | timing model against flat timing, slow | none | within 2 ps on 30 figures | views_02, 2799424 |
 
+## Release 1.3, low power at 120 MHz
+
+Release 1.3 is commit RELEASE13. It is the function of release 1.1 built afresh from synthesis to
+GDS at 8.333 ns with less power, as a drop-in for release 1.1: the same ports, pins, pin order,
+outline, macro places, supply grid and eight balanced scan chains. Its RTL is the frozen RTL with the
+1.1 patch and then `eco/low_power.patch`, which puts the registers that load only on a configuration
+packet or once a detector row behind 12 new clock gates, and narrows the enable of one more. The
+same stage scripts build it in `build/lp` with the settings of grade lp in `flow/grades.tcl`, which
+build the clock tree from inverters with a slew aim of 0.15 ns. Record Power 01 breaks down the power of release 1.1, the
+specification's section Low-power release holds the plan, the design review its findings (L1 to L7),
+and records LP 01 to LP 06 follow the layouts.
+
+SIGNOFF13
+
+![Routed layout of release 1.3](doc/images/tabby_pwu_routed_1_3.png)
+
+| target | limit | 1.3 measured | run, commit |
+|---|---|---|---|
+| power, sustained workload, typical | at most 67.5 mW | 66.54 mW (1.1: 72.18) | RUN13 |
+| setup at slow, OCV, extracted | at least +0.30 ns (no negative slack) | +0.837 ns (func), TNS 0 | RUN13 |
+| hold at fast | no thinner than 1.1's +0.066 ns | +0.120 ns fast, +0.387 ns slow | RUN13 |
+| shift mode, 40 ns | no negative slack | setup +18.14 ns, hold +0.120 ns | RUN13 |
+| drop-in for 1.1, frozen check | outline, pins, pin order, ports kept | kept; abstracts equal but for the antenna figures of 62 pins | RUN13, views_04 |
+| throughput, sustained workload | at least 3.9 samples a cycle | 3.9677 | RUN13 bench `test=workload` |
+| slowest 512 x 128 view | at most 16,800 cycles | 16,784 | RUN13 bench `test=workload` |
+| stall rule on every new or changed gate | following cycle | 13 new assertions, no failure in any bench run | RUN13 |
+| ring read address to output register | at most 9 cycles | 7, asserted in every bench run | RUN13 |
+| static IR drop per rail | at most 3% | IRDROP13 | RUN13 |
+| scan chains | eight, balanced | 2 x 508 and 6 x 507 (ten new flip-flops), each shifted through | `make lp-scan-check`, RUN13 |
+| cells | at most 62,000 | CELLS13 | RUN13 |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.76% lines, 99.75% branches; 29 of 30 and 20 of 20 | RUN13 |
+| timing model against flat timing, slow | none | within 2 ps on 30 figures | views_04 |
+
+Power by group, sign-off's figures on the workload at the typical corner, in mW:
+
+| group | 1.1 (Sign-off 05) | 1.3 | change |
+|---|---|---|---|
+| clock network | 14.57 | 11.92 | -2.65 |
+| sequential | 23.74 | 20.63 | -3.11 |
+| combinational | 8.50 | 8.60 | +0.10 |
+| SRAM macros | 25.38 | 25.38 | 0 |
+| total | 72.18 | 66.54 | -5.64 |
+
+The gates saved 5.06 mW and the inverter tree 1.20 mW on the same RTL (record LP 05). Power recovery
+from setup slack saved 0.05 mW for 0.28 ns of setup and was left out.
+
+Which checks of 1.3 run where:
+
+- CI (`make ci`) runs sign-off's lock, design, bench, mutants and coverage on
+  `signoff/tabby_pwu_lp.toml`, since the 1.3 RTL differs from 1.1's, and the 1.3 flow through global
+  placement with its equivalence proof and sign-off's early checks.
+- Only `make signoff` builds 1.3 to GDS and runs its whole sign-off and its own checks: the floorplan
+  check, the scan shift through chains of 507 and 508, the four-state check, and the proofs of its
+  synthesized and placed netlists against its RTL. The negative targets (`lp-*-broken`), the
+  four-state bench on the netlist (`make lp-netlist-bench`), the comparison of 1.1 and 1.3 traces
+  (`make lp-trace-compare`), `--release` and `make views-lp` run by hand.
+
 ## Release 1.2, the 140 MHz grade
 
 Release 1.2 is commit 08c75e1. It is the function of release 1.1 (the frozen RTL with the 1.1
@@ -120,8 +177,8 @@ own scripts and records, check out ebd4472 and run `make signoff`.
 
 No sign-off check fails or is waived. The items below are checks that were not run, or reasons
 that rest partly on reading or on a tool's limit. Each also stands in `signoff/pending` as a row of
-the project's own, with a key `open_NAME` that has no colon, as the sign-off command asks of the project's own rows, so that file
-lists every open item while every verdict stays SIGNOFF PASS.
+the project's own, with a key `open_NAME` that has no colon, as the sign-off command asks of the
+project's own rows, so that file lists every open item while every verdict stays SIGNOFF PASS.
 
 - Sign-off's `rtl` check leaves compare points to random cycles rather than a proof: 647 of
   14,386 in release 1.0 and 650 of 14,362 in release 1.1 (both in Sign-off 05, 2799424; 1.0 gave the
@@ -160,9 +217,16 @@ lists every open item while every verdict stays SIGNOFF PASS.
   slow and 0.025 ns at fast (record Grade 06). Balancing every
   lane's copies as well gained 0.003 ns of hold for 0.037 ns of setup and was not kept (record
   Grade 07). The
-  chain order of 1.2 differs from 1.1, and its chain description in
-  `build/grade140/7_stitch.chains` is not yet a hand-off view. The plan of the grade was reviewed
-  on its second trial layout, not before the first.
+  chain order of 1.2 differs from 1.1; every release now hands its chains off as the view
+  `tabby_pwu.chains`. The plan of the grade was reviewed on its second trial layout, not before the
+  first.
+- Release 1.3: the equivalence tool proves its synthesized and placed netlists equal to its RTL, but
+  ends undecided on its netlist against the 1.1 RTL in every form tried (record LP 05). That each
+  new gate keeps the next state of 1.1 register by register rests on reading its enable; `make
+  lp-trace-compare` stands in, with equal cycle-by-cycle traces of 1.1 and 1.3 on the twelve tests of
+  the locked testbench, which is simulation, not proof. The ten flip-flops that count the first
+  cycles after reset make its chains 507 and 508 long instead of 506. Its plan was reviewed before
+  its first layout.
 - Every run record in `runs/` names its commit, and `runs/runs.csv` lists the commit of each run.
 
 ## Hand-off views
@@ -171,9 +235,11 @@ lists every open item while every verdict stays SIGNOFF PASS.
 in a fresh session, and compares the slow timing model with flat timing. `make views-1.0` does the
 same for release 1.0 into `build/views_1_0`, and `make views-lef-compare` shows that the two
 abstracts are equal. `make views-140` writes those of release 1.2 into `build/views_140`, and `make
-views-lef-compare-140` shows its abstract equal to 1.1's but for the antenna figures of 30 pins. None of the built files is committed. The integration notes describe each
-view, what the top must do with it, what changed from 1.0 to 1.1, and what the 140 MHz grade
-changes.
+views-lef-compare-140` shows its abstract equal to 1.1's but for the antenna figures of 30 pins.
+`make views-lp` writes those of release 1.3 into `build/views_lp`, and `make views-lef-compare-lp`
+shows its abstract equal to 1.1's but for the antenna figures of 62 pins (record views_04). None of
+the built files is committed. The integration notes describe each view, what the top must do with
+it, what changed from 1.0 to 1.1, and what the 140 MHz grade and release 1.3 change.
 
 | view | files |
 |---|---|
@@ -184,17 +250,23 @@ changes.
 | parasitics | `tabby_pwu_slow.spef`, `tabby_pwu_typ.spef`, `tabby_pwu_fast.spef` |
 | constraints | `tabby_pwu_func.sdc`, `tabby_pwu_shift.sdc` |
 | pin orders | `north.order`, `south.order` (also committed in `views/`) |
+| scan chains | `tabby_pwu.chains` (each release's chains in shift order, read back against the netlist) |
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, sign-off's lock, design, bench, mutant and coverage checks on the RTL and on the patched RTL, the lock and design checks of the 140 MHz grade, the range proof, the flow through global placement with its equivalence proof, the floorplan, scan shift and four-state checks, the early sign-off checks, and the grade's flow through global placement with its proof and early checks |
+| `make ci` | the test command: model self-test, sign-off's lock, design, bench, mutant and coverage checks on the RTL, on the patched RTL and on the 1.3 RTL, the lock and design checks of the 140 MHz grade, the range proof, the flow through global placement with its equivalence proof, the floorplan, scan shift and four-state checks, the early sign-off checks, and the flows of the grade and of 1.3 through global placement with their proofs and early checks |
 | `make place` | synthesis, scan replacement, floorplan, pins, power grid, placement and chain stitching |
 | `make gds` | clock tree, routing, ECO, final database and the merged GDS of release 1.0 |
 | `make eco-gds` | the patched RTL, its synthesis, the ECO stage on the 1.0 database and the merged GDS of release 1.1 |
 | `make grade-gds` | the 140 MHz grade from the patched RTL to the merged GDS, in `build/grade140` |
-| `make signoff` | all three releases from a clean build to GDS, `signoff run` on the three configurations side by side, and the project's own checks of each |
+| `make lp-gds` | release 1.3 from its RTL to the merged GDS, in `build/lp` |
+| `make signoff` | all four releases from a clean build to GDS, `signoff run` on the four configurations side by side, and the project's own checks of each |
+| `make lp-checks` | the own checks of 1.3: floorplan, scan shift, four-state check and the equivalence proofs |
+| `make lp-trace-compare`, `make lp-netlist-bench` | the traces of 1.1 and 1.3 on every bench test, and the bench on the 1.3 netlist in four states |
+| `make power-breakdown`, `make power-sram-use` | sign-off's power of a release broken down by group, unit, gate and register; the SRAM accesses whose data are used |
+| `make views-lp` | the hand-off views of 1.3; `make views-lef-compare-lp` compares its abstract with 1.1's |
 | `make grade-checks` | the own checks of 1.2: floorplan, scan shift at 506, four-state check and the equivalence proofs |
 | `make grade-margins`, `make margins-1.1-at-140` | the specification's path classes on the grade, and on the 1.1 layout at both periods |
 | `make views-140` | the hand-off views of 1.2, their read-back and the model against flat timing; `make views-lef-compare-140` compares its abstract with 1.1's |
@@ -203,8 +275,8 @@ changes.
 | `make zone-census` | cells and filler in the free south-east corner and the centre band |
 | `python3 model/gen_vectors.py` | regenerates the bench vectors in `tests/cases` |
 
-Every stage writes its database under `build/flow` (1.0), `build/eco` (1.1) or `build/grade140`
-(1.2) and reruns only when the content of its inputs changes. `build/` may be a link to a cache
+Every stage writes its database under `build/flow` (1.0), `build/eco` (1.1), `build/grade140`
+(1.2) or `build/lp` (1.3) and reruns only when the content of its inputs changes. `build/` may be a link to a cache
 folder. A whole `make signoff` takes about 39 minutes with 8 layout threads and three
 sign-off runs of 4 threads side by side, most of it in the DRC deck's extra rules, which run once
 for each release (record Sign-off 06, 08c75e1). The release bars of 1.2 took 9 minutes more, and
@@ -223,11 +295,11 @@ that each runs, in `tools/README.rst`.
 
 | document | contents |
 |---|---|
-| `doc/specification.rst` | function, arithmetic, units, pipeline, floorplan, sizes and margins, clocking, RTL freeze, the changes after it and the 140 MHz grade |
+| `doc/specification.rst` | function, arithmetic, units, pipeline, floorplan, sizes and margins, clocking, RTL freeze, the changes after it, the 140 MHz grade and the low-power release |
 | `doc/interface.rst` | ports, packet format, registers and the outcome of every collision |
-| `doc/integration.rst` | the hand-off views, pins, supply, clock and budgets for the top and the neighbours, the changes from 1.0 to 1.1, and what the 140 MHz grade changes |
-| `doc/design_review.rst` | review findings, their fixes, the runs that cover them, the range proof of release 1.1 and the review of the 140 MHz grade |
+| `doc/integration.rst` | the hand-off views, pins, supply, clock and budgets for the top and the neighbours, the chain views, the changes from 1.0 to 1.1, and what the 140 MHz grade and release 1.3 change |
+| `doc/design_review.rst` | review findings, their fixes, the runs that cover them, the range proof of release 1.1 and the reviews of the 140 MHz grade and of release 1.3 |
 | `doc/model.rst` | the reference model and its vectors |
 | `doc/testbench.rst` | the bench runs, what each covers and the known survivors |
-| `doc/dft.rst` | scan architecture, the chains of both releases and the scan shift and four-state checks |
+| `doc/dft.rst` | scan architecture, the chains of every release, the chain views and the scan shift and four-state checks |
 | `runs/` | the run table `runs.csv`, a record of each run that decided something, and the sign-off report excerpts |
