@@ -344,7 +344,7 @@ Scan
 ----
 
 The block has eight scan chains of 506 flip-flops each in release 1.1 (507 in
-release 1.0). Chain ``i`` runs from
+release 1.0, and 507 or 508 in release 1.3). Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``, and both pins of a chain sit next to each
 other on the west edge, chains 0 to 3 south of ``clk`` and 4 to 7 north of it.
 ``scan_en`` high selects every chain and opens every clock gate. Shift at
@@ -589,7 +589,7 @@ plan, budget the figures below.
      - 66.5 mW, 55.4 mA
    * - static drop, share of the 3% limit
      - 0.103% (1.24 mV), 3.4%
-     - IRDROP13
+     - 0.086% (1.03 mV), 2.9%
 
 The timing at your side of the pins changes as below.
 

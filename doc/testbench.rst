@@ -265,7 +265,8 @@ Known survivors
 
 The mutant check of release 1.1, on the patched RTL in record Sign-off 05,
 leaves one of its 30 mutants over all modules alive, mutant 12, and none of
-the 20 in control logic. The check of release 1.0 in record Sign-off 04 left
+the 20 in control logic. The check of release 1.3, on its own RTL, leaves the
+same mutant 12 and catches 29 of 30 and 20 of 20 (record LP 06). The check of release 1.0 in record Sign-off 04 left
 mutants 12 and 18. Mutant 18 struck bit 19 of ``vsq_plus_one``, which the
 patch of release 1.1 removes, so its draw now falls elsewhere. Neither
 survivor changes anything that you can see at the ports, so no test can catch
@@ -278,7 +279,7 @@ them, and the locked bench needs no test of its own beside it.
    * - mutant
      - change
      - why no port shows it
-   * - 12 (1.0 and 1.1)
+   * - 12 (1.0, 1.1 and 1.3)
      - ``A_REN`` of the geometry table macro stuck at 1, so every write also
        reads the written word back on ``A_DOUT``
      - The top asserts in every bench run that a table write and a Parker

@@ -50,3 +50,20 @@ tabby_pwu_eco,setup_slack_ns,0.998951
 tabby_pwu_eco,synth_cells,32000
 tabby_pwu_eco,timed_endpoints,17334
 tabby_pwu_eco,wire_length_um,1.70151e+06
+tabby_pwu_lp,bench_cycles,55890
+tabby_pwu_lp,bench_samples_per_cycle,3.9677
+tabby_pwu_lp,bench_view_cycles,16784
+tabby_pwu_lp,bench_workload_end_ns,460732
+tabby_pwu_lp,bench_workload_start_ns,47823.1
+tabby_pwu_lp,cell_area_um2,593430
+tabby_pwu_lp,core_area_um2,2.91157e+06
+tabby_pwu_lp,die_area_um2,2.94507e+06
+tabby_pwu_lp,excepted_endpoints,0
+tabby_pwu_lp,exceptions,2
+tabby_pwu_lp,hold_slack_ns,0.119529
+tabby_pwu_lp,period_ns,8.333
+tabby_pwu_lp,power_mw,66.5379
+tabby_pwu_lp,setup_slack_ns,0.837337
+tabby_pwu_lp,synth_cells,31328
+tabby_pwu_lp,timed_endpoints,17394
+tabby_pwu_lp,wire_length_um,1.64333e+06

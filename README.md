@@ -59,7 +59,7 @@ and 1.1 again, with DEFs equal byte for byte to those of Sign-off 05 and the sam
 
 ## Release 1.3, low power at 120 MHz
 
-Release 1.3 is commit RELEASE13. It is the function of release 1.1 built afresh from synthesis to
+Release 1.3 is the commit that record Sign-off 07 signs off. It is the function of release 1.1 built afresh from synthesis to
 GDS at 8.333 ns with less power, as a drop-in for release 1.1: the same ports, pins, pin order,
 outline, macro places, supply grid and eight balanced scan chains. Its RTL is the frozen RTL with the
 1.1 patch and then `eco/low_power.patch`, which puts the registers that load only on a configuration
@@ -69,25 +69,28 @@ build the clock tree from inverters with a slew aim of 0.15 ns. Record Power 01 
 specification's section Low-power release holds the plan, the design review its findings (L1 to L7),
 and records LP 01 to LP 06 follow the layouts.
 
-SIGNOFF13
+A clean clone ran `make signoff` from an empty build folder, which built all four releases to GDS and
+ran `signoff run` on their four configurations (record Sign-off 07). `signoff run
+signoff/tabby_pwu_lp.toml --record` on the same layout first gave SIGNOFF PASS with 30 checks and
+wrote the release's record rows.
 
 ![Routed layout of release 1.3](doc/images/tabby_pwu_routed_1_3.png)
 
 | target | limit | 1.3 measured | run, commit |
 |---|---|---|---|
-| power, sustained workload, typical | at most 67.5 mW | 66.54 mW (1.1: 72.18) | RUN13 |
-| setup at slow, OCV, extracted | at least +0.30 ns (no negative slack) | +0.837 ns (func), TNS 0 | RUN13 |
-| hold at fast | no thinner than 1.1's +0.066 ns | +0.120 ns fast, +0.387 ns slow | RUN13 |
-| shift mode, 40 ns | no negative slack | setup +18.14 ns, hold +0.120 ns | RUN13 |
-| drop-in for 1.1, frozen check | outline, pins, pin order, ports kept | kept; abstracts equal but for the antenna figures of 62 pins | RUN13, views_04 |
-| throughput, sustained workload | at least 3.9 samples a cycle | 3.9677 | RUN13 bench `test=workload` |
-| slowest 512 x 128 view | at most 16,800 cycles | 16,784 | RUN13 bench `test=workload` |
-| stall rule on every new or changed gate | following cycle | 13 new assertions, no failure in any bench run | RUN13 |
-| ring read address to output register | at most 9 cycles | 7, asserted in every bench run | RUN13 |
-| static IR drop per rail | at most 3% | IRDROP13 | RUN13 |
-| scan chains | eight, balanced | 2 x 508 and 6 x 507 (ten new flip-flops), each shifted through | `make lp-scan-check`, RUN13 |
-| cells | at most 62,000 | CELLS13 | RUN13 |
-| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.76% lines, 99.75% branches; 29 of 30 and 20 of 20 | RUN13 |
+| power, sustained workload, typical | at most 67.5 mW | 66.54 mW (1.1: 72.18) | Sign-off 07 |
+| setup at slow, OCV, extracted | at least +0.30 ns (no negative slack) | +0.837 ns (func), TNS 0 | Sign-off 07 |
+| hold at fast | no thinner than 1.1's +0.066 ns | +0.120 ns fast, +0.387 ns slow | Sign-off 07 |
+| shift mode, 40 ns | no negative slack | setup +18.14 ns, hold +0.120 ns | Sign-off 07 |
+| drop-in for 1.1, frozen check | outline, pins, pin order, ports kept | kept; abstracts equal but for the antenna figures of 62 pins | Sign-off 07, views_04 |
+| throughput, sustained workload | at least 3.9 samples a cycle | 3.9677 | Sign-off 07 bench `test=workload` |
+| slowest 512 x 128 view | at most 16,800 cycles | 16,784 | Sign-off 07 bench `test=workload` |
+| stall rule on every new or changed gate | following cycle | 13 new assertions, no failure in any bench run | Sign-off 07 |
+| ring read address to output register | at most 9 cycles | 7, asserted in every bench run | Sign-off 07 |
+| static IR drop per rail | at most 3% | 0.086% (1.03 mV) | Sign-off 07 |
+| scan chains | eight, balanced | 2 x 508 and 6 x 507 (ten new flip-flops), each shifted through | `make lp-scan-check`, Sign-off 07 |
+| cells | at most 62,000 | 31,328 synthesized, 38,422 placed with the clock tree and repair buffers | Sign-off 07 |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.76% lines, 99.75% branches; 29 of 30 and 20 of 20 | Sign-off 07 |
 | timing model against flat timing, slow | none | within 2 ps on 30 figures | views_04 |
 
 Power by group, sign-off's figures on the workload at the typical corner, in mW:
