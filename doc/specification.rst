@@ -652,6 +652,12 @@ ports, placement and clock tree to the 1.0 layout.
        20 to 19 bits (finding F1 of the design review), leaving 4,048
        flip-flops in eight chains of 506
      - ``eco/lane_row_term.patch``
+   * - 1.3
+     - after the 1.1 patch, 12 new clock gates and one narrowed, for the
+       registers that load only on a configuration packet or once a detector
+       row (section Low-power release); built afresh, not by an ECO, with
+       4,058 flip-flops in chains of 507 and 508
+     - ``eco/low_power.patch``
 
 
 Speed grade of 140 MHz

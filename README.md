@@ -59,15 +59,15 @@ and 1.1 again, with DEFs equal byte for byte to those of Sign-off 05 and the sam
 
 ## Release 1.3, low power at 120 MHz
 
-Release 1.3 is the commit that record Sign-off 07 signs off. It is the function of release 1.1 built afresh from synthesis to
-GDS at 8.333 ns with less power, as a drop-in for release 1.1: the same ports, pins, pin order,
-outline, macro places, supply grid and eight balanced scan chains. Its RTL is the frozen RTL with the
-1.1 patch and then `eco/low_power.patch`, which puts the registers that load only on a configuration
-packet or once a detector row behind 12 new clock gates, and narrows the enable of one more. The
-same stage scripts build it in `build/lp` with the settings of grade lp in `flow/grades.tcl`, which
-build the clock tree from inverters with a slew aim of 0.15 ns. Record Power 01 breaks down the power of release 1.1, the
-specification's section Low-power release holds the plan, the design review its findings (L1 to L7),
-and records LP 01 to LP 06 follow the layouts.
+Release 1.3 is the commit that record Sign-off 07 signs off. It is the function of release 1.1 built
+afresh from synthesis to GDS at 8.333 ns with less power, as a drop-in for release 1.1: the same
+ports, pins, pin order, outline, macro places, supply grid and eight balanced scan chains. Its RTL
+is the frozen RTL with the 1.1 patch and then `eco/low_power.patch`, which puts the registers that
+load only on a configuration packet or once a detector row behind 12 new clock gates, and narrows
+the enable of one more. The same stage scripts build it in `build/lp` with the settings of grade lp
+in `flow/grades.tcl`, which build the clock tree from inverters with a slew aim of 0.15 ns. Record
+Power 01 breaks down the power of release 1.1, the specification's section Low-power release holds
+the plan, the design review its findings (L1 to L7), and records LP 01 to LP 06 follow the layouts.
 
 A clean clone ran `make signoff` from an empty build folder, which built all four releases to GDS and
 ran `signoff run` on their four configurations (record Sign-off 07). `signoff run
@@ -90,7 +90,7 @@ wrote the release's record rows.
 | static IR drop per rail | at most 3% | 0.086% (1.03 mV) | Sign-off 07 |
 | scan chains | eight, balanced | 2 x 508 and 6 x 507 (ten new flip-flops), each shifted through | `make lp-scan-check`, Sign-off 07 |
 | cells | at most 62,000 | 31,328 synthesized, 38,422 placed with the clock tree and repair buffers | Sign-off 07 |
-| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.76% lines, 99.75% branches; 29 of 30 and 20 of 20 | Sign-off 07 |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.77% lines, 99.76% branches; 29 of 30 and 20 of 20 | Sign-off 07 |
 | timing model against flat timing, slow | none | within 2 ps on 30 figures | views_04 |
 
 Power by group, sign-off's figures on the workload at the typical corner, in mW:
