@@ -45,4 +45,9 @@ lp_05_gates,1.3 RTL with the 1.1 tree settings and no power recovery (sign-off p
 lp_05_tree,1.3 RTL with the inverter tree and no power recovery (sign-off power 65.92 mW),0.896,0.000,0.119,0,0,592057,n/a,lp_05_savings.rst,00b2fc9
 lp_06,1.3 with primed row-term gates and without power recovery (sign-off power 66.54 mW),0.837,0.000,0.120,0,0,593430,n/a,lp_06_four_state.rst,478c765
 views_04,hand-off views of release 1.3 with chain views (model within 2 ps of flat timing; abstract equal to 1.1 but for antenna figures of 62 pins),n/a,n/a,n/a,n/a,n/a,n/a,n/a,views_04_release_1_3.rst,c903872
-lp_record,whole sign-off of 1.3 with --record on the layout of lp_06 (SIGNOFF PASS 30; 66.54 mW; IR drop 0.086%),0.837,0.000,0.120,0,0,593430,n/a,signoff_07_release_1_3.rst,975771d
+lp_record,whole sign-off of 1.3 with --record on the layout of lp_06 (SIGNOFF PASS 30; 66.54 mW; IR drop 0.086%),0.837,0.000,0.120,0,0,593430,n/a,signoff_07_release_1_3.rst,975771d (layout equal to 09a2a0e)
+signoff_07_1_0,sign-off of release 1.0 in the clean run of all four releases (whole run; func worst of corners),0.999,0.000,0.066,0,0,585599,52.58,signoff_07_release_1_3.rst,09a2a0e
+signoff_07_1_1,sign-off of release 1.1 in the clean run of all four releases (whole run; func worst of corners),0.999,0.000,0.066,0,0,585019,52.56,signoff_07_release_1_3.rst,09a2a0e
+signoff_07_1_2,sign-off of release 1.2 in the clean run of all four releases (whole run; func worst of corners),0.429,0.000,0.064,0,0,587938,51.81,signoff_07_release_1_3.rst,09a2a0e
+signoff_07,sign-off of release 1.3 in the clean run of all four releases (whole run; func worst of corners; 66.54 mW),0.837,0.000,0.120,0,0,593430,n/a,signoff_07_release_1_3.rst,09a2a0e
+release_1_3,sign-off --release of tabby_pwu_lp on the layout of signoff_07,0.837,0.000,0.120,0,0,593430,n/a,signoff_07_release_1_3.rst,09a2a0e

@@ -19,9 +19,11 @@ where 4 of them stood, too few to show at this scale.
 
 ## Status
 
-**Signed off: release 1.1 at commit 2799424 (current, 120 MHz), release 1.0 at commit ebd4472, and
-release 1.2, the 140 MHz grade, at commit 08c75e1.** The opening picture and the table below are
-those of release 1.1. Release 1.2 has its own section.
+**Signed off: release 1.1 at commit 2799424 (current, 120 MHz), release 1.0 at commit ebd4472,
+release 1.2, the 140 MHz grade, at commit 08c75e1, and release 1.3, low power at 120 MHz, at commit
+09a2a0e.** The opening picture and the table below are those of release 1.1. Releases 1.2 and 1.3
+have their own sections. The clean `make signoff` of record Sign-off 07 (commit 09a2a0e) gave SIGNOFF
+PASS on all four releases again.
 
 **Release 1.1.** Release 1.1 is release 1.0 with eight redundant
 flip-flops removed from the lanes (finding F1 of the design review). The frozen RTL and the 1.0
@@ -59,7 +61,7 @@ and 1.1 again, with DEFs equal byte for byte to those of Sign-off 05 and the sam
 
 ## Release 1.3, low power at 120 MHz
 
-Release 1.3 is the commit that record Sign-off 07 signs off. It is the function of release 1.1 built
+Release 1.3 is commit 09a2a0e. It is the function of release 1.1 built
 afresh from synthesis to GDS at 8.333 ns with less power, as a drop-in for release 1.1: the same
 ports, pins, pin order, outline, macro places, supply grid and eight balanced scan chains. Its RTL
 is the frozen RTL with the 1.1 patch and then `eco/low_power.patch`, which puts the registers that
@@ -69,29 +71,32 @@ in `flow/grades.tcl`, which build the clock tree from inverters with a slew aim 
 Power 01 breaks down the power of release 1.1, the specification's section Low-power release holds
 the plan, the design review its findings (L1 to L7), and records LP 01 to LP 06 follow the layouts.
 
-A clean clone ran `make signoff` from an empty build folder, which built all four releases to GDS and
-ran `signoff run` on their four configurations (record Sign-off 07). `signoff run
-signoff/tabby_pwu_lp.toml --record` on the same layout first gave SIGNOFF PASS with 30 checks and
-wrote the release's record rows.
+A clean clone of 09a2a0e ran `make signoff` from an empty build folder in 41 minutes. It built all
+four releases to GDS and gave SIGNOFF PASS on all four configurations, `signoff/tabby_pwu_lp.toml`
+with 31 checks, and the own checks of every release passed (record Sign-off 07). `signoff run
+signoff/tabby_pwu_lp.toml --release` on the 1.3 layout then gave SIGNOFF PASS, and `make views-lp`
+built and read back every view of 1.3 (record views_04). The release's record rows came from a
+`--record` run on the same layout, which had passed with 30 checks. Later commits change only
+documents and run records.
 
 ![Routed layout of release 1.3](doc/images/tabby_pwu_routed_1_3.png)
 
 | target | limit | 1.3 measured | run, commit |
 |---|---|---|---|
-| power, sustained workload, typical | at most 67.5 mW | 66.54 mW (1.1: 72.18) | Sign-off 07 |
-| setup at slow, OCV, extracted | at least +0.30 ns (no negative slack) | +0.837 ns (func), TNS 0 | Sign-off 07 |
-| hold at fast | no thinner than 1.1's +0.066 ns | +0.120 ns fast, +0.387 ns slow | Sign-off 07 |
-| shift mode, 40 ns | no negative slack | setup +18.14 ns, hold +0.120 ns | Sign-off 07 |
-| drop-in for 1.1, frozen check | outline, pins, pin order, ports kept | kept; abstracts equal but for the antenna figures of 62 pins | Sign-off 07, views_04 |
-| throughput, sustained workload | at least 3.9 samples a cycle | 3.9677 | Sign-off 07 bench `test=workload` |
-| slowest 512 x 128 view | at most 16,800 cycles | 16,784 | Sign-off 07 bench `test=workload` |
-| stall rule on every new or changed gate | following cycle | 13 new assertions, no failure in any bench run | Sign-off 07 |
-| ring read address to output register | at most 9 cycles | 7, asserted in every bench run | Sign-off 07 |
-| static IR drop per rail | at most 3% | 0.086% (1.03 mV) | Sign-off 07 |
-| scan chains | eight, balanced | 2 x 508 and 6 x 507 (ten new flip-flops), each shifted through | `make lp-scan-check`, Sign-off 07 |
-| cells | at most 62,000 | 31,328 synthesized, 38,422 placed with the clock tree and repair buffers | Sign-off 07 |
-| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.77% lines, 99.76% branches; 29 of 30 and 20 of 20 | Sign-off 07 |
-| timing model against flat timing, slow | none | within 2 ps on 30 figures | views_04 |
+| power, sustained workload, typical | at most 67.5 mW | 66.54 mW (1.1: 72.18) | Sign-off 07, 09a2a0e |
+| setup at slow, OCV, extracted | at least +0.30 ns (no negative slack) | +0.837 ns (func), TNS 0 | Sign-off 07, 09a2a0e |
+| hold at fast | no thinner than 1.1's +0.066 ns | +0.120 ns fast, +0.387 ns slow | Sign-off 07, 09a2a0e |
+| shift mode, 40 ns | no negative slack | setup +18.14 ns, hold +0.120 ns | Sign-off 07, 09a2a0e |
+| drop-in for 1.1, frozen check | outline, pins, pin order, ports kept | kept; abstracts equal but for the antenna figures of 62 pins | Sign-off 07, views_04, 09a2a0e |
+| throughput, sustained workload | at least 3.9 samples a cycle | 3.9677 | Sign-off 07 bench `test=workload`, 09a2a0e |
+| slowest 512 x 128 view | at most 16,800 cycles | 16,784 | Sign-off 07 bench `test=workload`, 09a2a0e |
+| stall rule on every new or changed gate | following cycle | 13 new assertions, no failure in any bench run | Sign-off 07, 09a2a0e |
+| ring read address to output register | at most 9 cycles | 7, asserted in every bench run | Sign-off 07, 09a2a0e |
+| static IR drop per rail | at most 3% | 0.086% (1.03 mV) | Sign-off 07, 09a2a0e |
+| scan chains | eight, balanced | 2 x 508 and 6 x 507 (ten new flip-flops), each shifted through | `make lp-scan-check`, Sign-off 07, 09a2a0e |
+| cells | at most 62,000 | 31,328 synthesized, 38,422 placed with the clock tree and repair buffers | Sign-off 07, 09a2a0e |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.77% lines, 99.76% branches; 29 of 30 and 20 of 20 | Sign-off 07, 09a2a0e |
+| timing model against flat timing, slow | none | within 2 ps on 30 figures | views_04, 09a2a0e |
 
 Power by group, sign-off's figures on the workload at the typical corner, in mW:
 
@@ -280,10 +285,10 @@ it, what changed from 1.0 to 1.1, and what the 140 MHz grade and release 1.3 cha
 
 Every stage writes its database under `build/flow` (1.0), `build/eco` (1.1), `build/grade140`
 (1.2) or `build/lp` (1.3) and reruns only when the content of its inputs changes. `build/` may be a link to a cache
-folder. A whole `make signoff` takes about 39 minutes with 8 layout threads and three
+folder. A whole `make signoff` takes about 41 minutes with 8 layout threads and four
 sign-off runs of 4 threads side by side, most of it in the DRC deck's extra rules, which run once
-for each release (record Sign-off 06, 08c75e1). The release bars of 1.2 took 9 minutes more, and
-`make views-140` under a minute.
+for each release (record Sign-off 07, 09a2a0e). The release bars of 1.3 took 9 minutes more, and
+`make views-lp` under a minute.
 
 ## Tools
 
