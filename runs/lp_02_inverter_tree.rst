@@ -3,7 +3,9 @@ LP 02, clock tree of inverters
 
 Record LP 01 left the clock network 1.42 mW above release 1.1, because the builder drew the tree from
 buffers. This run named ``sg13g2_inv_2``, ``_4`` and ``_8`` with a slew aim of 0.15 ns at the slow
-corner (``-buf_list``, ``-max_slew``), and put the hold margins before routing back to 0.08 ns.
+corner (``-buf_list``, ``-max_slew``), and put the hold margins before routing back to 0.08 ns. It ran
+with the RTL of commit 00b2fc9 and settings between 2eba1e4 and 00b2fc9 (SRAM buffers still joined at the
+taps); 00b2fc9 holds them with the fixes of records LP 03 and LP 04.
 
 ::
 

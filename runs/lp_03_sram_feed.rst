@@ -3,7 +3,8 @@ LP 03, SRAM buffers ahead of the taps
 
 Record LP 02 found nine loads on the net of tap 2. In this run the SRAM buffers of grade lp join the
 trunk ahead of their tap buffer, one buffer earlier, and delay buffers bring each SRAM back to its lead
-of 0.30 ns.
+of 0.30 ns. The RTL is that of commit 00b2fc9; the settings are those of 00b2fc9 without the load
+and slew repair after power recovery, which this run led to.
 
 ::
 

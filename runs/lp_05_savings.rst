@@ -2,8 +2,8 @@ LP 05, what each change saved
 =============================
 
 Records LP 01 to LP 04 changed the RTL and the physical settings together. To give each change its own
-saving and its own cost in setup slack, two more layouts of the LP 04 RTL were built from the same placed
-database, each with one group of settings taken back, in scratch copies of the stage scripts:
+saving and its own cost in setup slack, two more layouts of the LP 04 RTL (commit 00b2fc9) were built from
+the same placed database, each with one group of settings taken back, in scratch copies of the stage scripts:
 
 - gates only: the 1.1 clock tree settings (the builder's own cells and slew aim, buffers up to
   ``sg13g2_buf_16`` for tap balancing) and no power recovery;

@@ -74,4 +74,7 @@ SRAMs (seven)   25.38  25.37  25.38
 The tilt product back on its old gate costs the packet unit 0.14 mW, and the tree of this layout draws
 0.44 mW more than that of LP 04. The worst setup path is a ring read again (``u_ring_even_hi`` to
 ``even_hi_q[22]``, +0.837 ns), and the worst hold at the fast corner a scan hop
-(``u_packet.skid_data[46]`` to ``u_packet.cfg_v0[11]``, +0.120 ns). This is the layout of release 1.3.
+(``u_packet.skid_data[46]`` to ``u_packet.cfg_v0[11]``, +0.120 ns). This is the layout of commit 478c765,
+and the clean build of release 1.3 at 09a2a0e (record Sign-off 07) gave the same DEF byte for byte. The
+trials of the tilt gate and the bisection of the four-state failure ran on scratch copies of the patch,
+which are not committed.

@@ -2,8 +2,9 @@ Power 01: where release 1.1 draws its power
 ============================================
 
 Release 1.3 must draw at most 67.5 mW on the sustained workload, so this run breaks down the 72.18 mW of
-release 1.1 before any change is planned. Sign-off's power check ran on the routed 1.1 layout, rebuilt at
-db3a2b1 from committed files (its DEF is byte-identical to that of record Sign-off 05 at 2799424), with the
+release 1.1 before any change is planned. Sign-off's power check ran on the routed 1.1 layout, built at
+commit 28c9106, whose flow equals that of be82e0a (its DEF is byte-identical to that of record Sign-off 05
+at 2799424), with the
 workload of the locked testbench (``test=workload``, 55,890 cycles at 8.333 ns) at the typical corner::
 
   signoff run signoff/tabby_pwu_eco.toml --only power -j 8 --out build/power_11
@@ -13,7 +14,8 @@ workload of the locked testbench (``test=workload``, 55,890 cycles at 8.333 ns) 
 ``scripts/power_breakdown.py`` then summed sign-off's per-instance power (``power/instances.tsv``) and
 pin activity (``activity/activity.tcl``), and ``tests/power/sram_use.sv``, bound into the 1.1 RTL under the
 same workload in the simulator, counted the SRAM accesses whose data are used (``make power-breakdown`` and
-``make power-sram-use``). The tables below are that script's and that monitor's output, unedited.
+``make power-sram-use``; both were committed in 2eba1e4, and the monitor ran on the 1.1 RTL of that
+commit). The tables below are that script's and that monitor's output, unedited.
 
 Groups
 ------

@@ -36,7 +36,7 @@ signoff_06_1_1,sign-off of release 1.1 in the clean run of all three releases (w
 signoff_06,sign-off of release 1.2 in the clean run of all three releases (whole run; func worst of corners),0.429,0.000,0.064,0,0,587938,51.81,signoff_06_release_1_2.rst,08c75e1
 release_1_2,sign-off --release of tabby_pwu_140 on the layout of signoff_06,0.429,0.000,0.064,0,0,587938,51.81,signoff_06_release_1_2.rst,08c75e1
 views_03,hand-off views of release 1.2 (model within 2 ps of flat timing; abstract equal to 1.1 but for antenna figures),n/a,n/a,n/a,n/a,n/a,n/a,n/a,views_03_release_1_2.rst,08c75e1
-power_01,sign-off power check of the routed 1.1 layout (72.18 mW) broken down by group and unit,n/a,n/a,n/a,n/a,n/a,n/a,n/a,power_01_breakdown.rst,2eba1e4
+power_01,sign-off power check of the routed 1.1 layout (72.18 mW) broken down by group and unit,n/a,n/a,n/a,n/a,n/a,n/a,n/a,power_01_breakdown.rst,28c9106 (tables by the script of 2eba1e4)
 lp_01,first layout of 1.3 (buffer tree; sign-off power 70.31 mW; flow extraction before the routed ECO),0.738,0.000,0.066,0,0,n/a,n/a,lp_01_first_layout.rst,2eba1e4 without its report_power calls
 lp_02,1.3 with an inverter tree (sign-off power 65.79 mW; sign-off slack; clock tap fanout 9),0.717,0.000,0.123,0,0,n/a,n/a,lp_02_inverter_tree.rst,before 00b2fc9
 lp_03,1.3 with the SRAM buffers ahead of the taps (sign-off power 65.85 mW; one load 307.7 fF over 300),0.637,0.000,0.122,0,0,n/a,n/a,lp_03_sram_feed.rst,before 00b2fc9

@@ -482,17 +482,17 @@ def main():
                 stray_loads.append((net, "port " + pin))
                 continue
             cell = cells[load][0]
-            if is_repeater(cell):
-                tree_cells.add(load)
+            if is_repeater(cell) or (is_clock_gate(cell) and pin == "CLK"):
+                # A repeater passes its net's gate on, a clock gate starts its own
+                owner = gate
+                if is_repeater(cell):
+                    tree_cells.add(load)
+                else:
+                    gate_cells.add(load)
+                    owner = load
                 for out in outputs[load]:
                     if out not in net_gate:
-                        net_gate[out] = gate
-                        queue.append(out)
-            elif is_clock_gate(cell) and pin == "CLK":
-                gate_cells.add(load)
-                for out in outputs[load]:
-                    if out not in net_gate:
-                        net_gate[out] = load
+                        net_gate[out] = owner
                         queue.append(out)
             elif is_flop(cell) and pin == "CLK":
                 flop_gate[load] = gate

@@ -234,7 +234,11 @@ project's own rows, so that file lists every open item while every verdict stays
   lp-trace-compare` stands in, with equal cycle-by-cycle traces of 1.1 and 1.3 on the twelve tests of
   the locked testbench, which is simulation, not proof. The ten flip-flops that count the first
   cycles after reset make its chains 507 and 508 long instead of 506. Its plan was reviewed before
-  its first layout.
+  its first layout. Its register clock arrivals spread wider than 1.1's (0.483 against 0.185 ns at
+  slow in the flow's clock report), its SRAM lead is 0.21 to 0.32 ns against a target of 0.30, and
+  the input setup at the slow model's pins grew by 0.76 ns (`s_axis_tvalid`) and 0.29 ns
+  (`m_axis_tready`); sign-off's skew, slew and port budget checks pass, and the causes were not
+  traced further (records LP 06 and views_04, Sign-off 07, 09a2a0e).
 - Every run record in `runs/` names its commit, and `runs/runs.csv` lists the commit of each run.
 
 ## Hand-off views
