@@ -7,3 +7,4 @@ FORMAL_BUILD ?= build/formal
 # Prove the row term range
 formal-range:
 	bash formal/run_range.sh $(FORMAL_BUILD)
+include formal/lp_equiv.mk
