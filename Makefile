@@ -910,6 +910,40 @@ lp-trace-compare-broken: $(LP_RTL_FILES)
 	@grep 'trace_compare: +test=small DIFFERS' $(TRACE_BUILD)_broken.log
 	@echo "make: the broken copy differed from release 1.1 as it must"
 
+# Input setup paths of releases 1.1 and 1.3
+# One session per release at the slow corner, on each final layout with the constraints of its views.
+TRACE_INPUT = build/trace_input
+TRACE_INPUT_CASES = 1.1:$(ECO_BUILD)/final/tabby_pwu.odb:build/views/tabby_pwu_views.sdc \
+  1.3:$(LP_BUILD)/final/tabby_pwu.odb:build/views_lp/tabby_pwu_views.sdc
+.PHONY: trace-input-setup trace-input-setup-broken
+trace-input-setup:
+	@mkdir -p $(TRACE_INPUT)
+	@for case in $(TRACE_INPUT_CASES); do \
+	  release=$${case%%:*}; rest=$${case#*:}; \
+	  echo "make: input setup paths of release $$release"; \
+	  TRACE_RELEASE=$$release TRACE_LAYOUT=$${rest%%:*} TRACE_SDC=$${rest#*:} TRACE_OUT=$(TRACE_INPUT) \
+	    $(PNR_CMD) scripts/trace_input_setup.tcl > $(TRACE_INPUT)/$$release.log 2>&1 \
+	    || { grep -h '^trace_input:\|ERROR\|Error' $(TRACE_INPUT)/$$release.log; exit 1; }; \
+	  grep '^trace_input:' $(TRACE_INPUT)/$$release.log; \
+	done
+
+# The trace must fail on a port that does not exist
+trace-input-setup-broken:
+	@mkdir -p $(TRACE_INPUT)/broken
+	! TRACE_RELEASE=1.3 TRACE_PORTS="s_axis_tvalid s_axis_tvalidd" TRACE_LAYOUT=$(LP_BUILD)/final/tabby_pwu.odb \
+	  TRACE_SDC=build/views_lp/tabby_pwu_views.sdc TRACE_OUT=$(TRACE_INPUT)/broken \
+	  $(PNR_CMD) scripts/trace_input_setup.tcl > $(TRACE_INPUT)/broken/run.log 2>&1
+	@grep 'trace_input: FAIL no port s_axis_tvalidd' $(TRACE_INPUT)/broken/run.log
+	@echo "make: the unknown port failed the trace as it must"
+
+# Sign-off's rtl check of the routed 1.3 netlist against the 1.1 RTL, in a scratch configuration of its own
+.PHONY: lp-rtl-1-1
+lp-rtl-1-1:
+	signoff run signoff/scratch/tabby_pwu_lp_vs_1_1.toml --only rtl -j $(THREADS) --out build/lp_rtl_1_1 > build/lp_rtl_1_1.log 2>&1 \
+	  || { tail -5 build/lp_rtl_1_1.log; exit 1; }
+	@grep -A4 '^PASS\|^FAIL' build/lp_rtl_1_1.log
+	@tail -1 build/lp_rtl_1_1.log
+
 # Views of release 1.3
 LP_VIEW_VARS = VIEW_BUILD=$(LP_BUILD) VIEWS=build/views_lp VIEW_CHAINS=$(LP_BUILD)/7_stitch.chains $(LP_VARS)
 .PHONY: views-lp views-lef-compare-lp views-chains-broken-lp
