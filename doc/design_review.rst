@@ -364,3 +364,158 @@ per-instance power, pin activity and netlist, and from the Liberty views.
      - low
      - The text is corrected.
      - none needed
+
+Review of the spare cells
+-------------------------
+
+The plan of release 1.4 (specification, section Spare cells) was reviewed
+before its first layout, against the requirements, the routed layout and
+netlist of release 1.3, its flow reports, record Sign-off 07 and the
+group plan that ``scripts/spare_plan.py`` wrote for the 1.3 layout. The
+review ran no layout and no sign-off. It recounted the groups, ties, sites,
+blockages and routing use from the plan's output and the 1.3 DEF, counted
+clock leaf nets, reset and scan pins in the DEF, ran a static timing
+analysis of the 1.3 layout at the slow corner with sign-off's extracted
+parasitics of release 1.3 (worst path +0.84 ns, an SRAM read, as in
+sign-off), and computed the cost of a fix from the slow Liberty tables.
+Every function cell lies within 200 um of every cell of some group (worst
+191.9 um), no tie drives more than eight inputs, every planned cell stands
+in a legal site of its row's orientation, clear of the macro blockages, and
+the grid's Metal2 to Metal4 shapes in the core are rail via stacks, as
+under the 1.3 cells. The group and unit counts (55 groups, 21 in the lanes,
+19 beside the SRAMs), the leakage (3.16 nW a group at the typical corner)
+and the counts of 100 and 40 groups at 150 and 250 um are confirmed.
+Whether a flip-flop with a constant clock passes sign-off's constrained and
+clocks checks was not shown either way. The plan was then revised as the fix
+column says, to a reach of 120 um and 174 groups of 23 cells, before the
+first layout of 1.4, and that layout passed sign-off's constrained, clocks
+and frozen checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SP1
+     - The distance bound leaves out the input slope. At 200 um the
+       function cell's output slope reaches 0.69 ns, which slows the spare
+       and the load cell too. On the worst register-to-register path of 1.3
+       (``u_lane1.combined_weight_q[2]`` to
+       ``u_lane1.u_scale.low_product[23]``, +0.905 ns), a spare
+       ``sg13g2_o21ai_1`` put between ``_31587_`` and ``_31589_`` costs
+       1.32 ns at 0.173 fF/um and 1.51 ns with sign-off's 1.12 times the
+       capacitance and the 5% derate, not 0.75 ns. Even at 100 um the cost
+       is 0.77 to 0.88 ns. ``sg13g2_o21ai_1`` and ``sg13g2_nor2_1`` are not
+       the weakest cells either: ``sg13g2_nor4_1`` (50 cells) slows by
+       18.8 ps/fF and ``sg13g2_a221oi_1`` and ``sg13g2_nor3_1`` by 14.1. On
+       1.3, 246 flip-flop inputs have less than 1.5 ns of setup slack.
+     - high
+     - The section states 200 um as a reach bound only and gives the cost
+       from the Liberty tables with the input slope, the sign-off
+       capacitance and the derate (about 1.3 to 1.5 ns at 200 um with
+       single-drive cells at both ends, about 0.5 ns less with the
+       return leg from ``sg13g2_buf_2``). The sentence on paths with less
+       slack than the worst goes. Every claim is timed at both corners, as
+       the last claim step says. Applied as a tighter bound instead:
+       ``scripts/spare_reach.py`` computes the cost in this way, legs of
+       125 um with ``sg13g2_o21ai_1`` at all three places add 0.83 ns, and
+       the plan takes 120 um (0.80 ns), which needs 174 groups.
+     - ``make spare-reach``; spare check at 120 um (worst cell 113.9 um);
+       no trial claim was made, which is left to the first metal fix
+   * - SP2
+     - Reset is synchronous. All 4,058 flip-flops of 1.3 have ``RESET_B``
+       on an ``sg13g2_tiehi`` and reset through ``D``. A claimed flip-flop
+       whose ``RESET_B`` is wired to the region's reset gets an
+       asynchronous reset that the RTL does not have, so equivalence with
+       the resynthesized netlist fails, and the reset then needs recovery
+       and removal timing. A group has no ``sg13g2_tiehi`` to take
+       ``RESET_B`` high in metal alone.
+     - high
+     - Each group also holds one ``sg13g2_tiehi``, which takes the spare
+       flip-flop's ``RESET_B`` high from the start (six tie cells a group,
+       1,265 cells added). Its output, which nothing reads, is then unknown
+       in a four-state simulation. The claim step leaves
+       ``RESET_B`` as it is and brings the region's reset into ``D``
+       through a spare gate of the group. Applied: 23 cells a group,
+       4,002 in all at 174 groups.
+     - spare check (``RESET_B`` on the group's ``sg13g2_tiehi``);
+       sign-off of the fix release, equiv and rtl
+   * - SP3
+     - The claim step assumes a clock leaf net with room near each group.
+       Of the 598 leaf nets at flip-flop clock pins of 1.3, 246 already
+       have eight sinks, and 564 lie behind a clock gate, so a flip-flop
+       hung there loads only when that gate is open. No leaf net with fewer
+       than eight sinks has a sink within 200 um of the centre of groups
+       g00, g01, g02, g32 and g54, and 34 of the 55 groups have no
+       free-running leaf with room within that distance.
+     - high
+     - The spare map lists, for each group, every leaf net with room
+       within reach, with its clock gate or the free clock. A claim takes
+       the leaf whose gate enable suits the new register (the stall rule
+       needs ``advance`` in it), and the map marks the flip-flops of the
+       five groups without such a leaf as not claimable. Applied in part:
+       the spare map names, for each group, the nearest leaf net with room,
+       its sinks and its distance (3.6 to 421 um, median 53 um on the 1.4
+       layout), and the claim step asks for a leaf whose clock suits the
+       register. The leaf's clock gate and a mark of unclaimable flip-flops
+       are not in the map.
+     - ``make views-spare-map``; open in signoff/pending
+   * - SP4
+     - The chains of 1.3 hold 508, 508 and six of 507 flip-flops. A
+       claimed flip-flop stitched into a chain of 508 makes 509, two more
+       than the others, which breaks the balance target and the floorplan
+       check's chain balance. Left out of the chains, it breaks full scan.
+       The scan check also deletes every flip-flop named ``spare_`` before
+       it traces the chains, so its trace stops at a stitched one.
+     - medium
+     - A claimed flip-flop is always stitched, into a chain of 507 (six
+       can take one), with ``SCE`` on a ``scan_en`` net with room (243 of
+       the 723 nets that drive ``SCE`` pins have eight loads). The scan
+       check skips only the spares that the map lists as unclaimed.
+       Applied: the claim step stitches into a chain of 507, and the scan
+       and floorplan checks leave out only the spare flip-flops whose
+       ``SCE`` is still driven by a ``sg13g2_tielo``.
+     - floorplan check and scan check of 1.4 (174 spare flip-flops left
+       out); the negative case of a stitched spare is left to the fix
+       release
+   * - SP5
+     - The ECO removes the 1,140 fill cells under the planned cells and
+       refills the rest with new fill. These are start cells not named
+       ``spare_``, yet the sign-off configuration of 1.4 keeps placement
+       with only ``spare_*`` excepted and sets ``cells_removed`` to at most
+       0 and ``cells_added`` to at most 1,210.
+     - medium
+     - The configuration lists the fill cells under ``except`` with their
+       reason, or the goals count only cells that are not fill. A first
+       trial layout is run through the frozen check and the goals before
+       the layout of record. The first layout ran through sign-off's frozen
+       check: it passed placement, since the check does not count fill
+       cells, so no fill is excepted. ``cells_added`` is set to the planned
+       4,002.
+     - sign-off of 1.4, frozen and goals
+   * - SP6
+     - The claim step wires spare inputs to function nets without a
+       fanout check. Of the 36,145 signal nets of 1.3, 1,257 already drive
+       eight loads, the limit of the constraints, so a ninth load fails the
+       electrical check.
+     - low
+     - The claim step moves a load of a full net behind the spare, or
+       takes the signal from the group's ``sg13g2_buf_2``. Applied in the
+       claim step.
+     - sign-off of the fix release, electrical
+   * - SP7
+     - Figures of the section differ from the plan's output. Metal2 and
+       Metal3 use averages 0.12 over the routed tiles (0.14 is Metal2
+       alone) and reaches 0.49. The cell area is 254.02 um2 a group and
+       13,971 um2 in all. The spare flip-flop's output is 0 after
+       power-up only while ``RESET_B`` is low (see P2).
+     - low
+     - The figures are restated from the plan's log and the final layout's
+       summary: the plan script's figure is the mean of Metal2 and Metal3
+       over the tiles that carry wires (0.14, largest 0.48), and the area
+       261 um2 a group with the ``sg13g2_tiehi``, 45,462 um2 in all.
+     - ``make spare-plan``; ``build/spare/reports/17_final_summary.rpt``

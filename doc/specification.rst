@@ -976,3 +976,218 @@ row term are known, so the enables compared unknown values and held the
 registers unknown. Each row-term gate therefore also opens in the first
 three ``advance`` cycles after reset, counted by a two-bit register, which
 keeps each register's next state that of release 1.1.
+
+
+Spare cells
+-----------
+
+Release 1.4 is release 1.3 with groups of spare cells added to its routed
+layout by a placement ECO, so that a later functional fix can be made in
+metal alone. It is a drop-in for release 1.3: the same function, ports,
+pins, pin order, outline, macros, grid, clock tree and scan chains. Nothing
+of 1.3 moves, is resized or is removed but fill, and the spares are tied
+off, so the RTL and the synthesized netlist of 1.4 are those of 1.3.
+
+Group contents
+~~~~~~~~~~~~~~
+
+A group holds the kinds that a metal fix most often needs, in the drive
+strengths that the netlist uses most. Synthesis of 1.3 builds its logic
+mostly from ``sg13g2_o21ai_1`` (3,969 cells), ``sg13g2_a22oi_1`` (3,100),
+``sg13g2_inv_1`` (3,030), ``sg13g2_nand2_1`` (2,952), ``sg13g2_nor2_1``
+(2,649), ``sg13g2_xnor2_1`` (2,554) and ``sg13g2_a21oi_1`` (2,072), and
+4,027 of its 4,058 registers are ``sg13g2_sdfrbpq_1``. It maps no
+multiplexer cell, but a fix that selects between two values needs one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per group
+     - tied inputs
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 2
+     - 2 low
+   * - inverter, strong
+     - ``sg13g2_inv_4``
+     - 1
+     - 1 low
+   * - buffer
+     - ``sg13g2_buf_2``
+     - 1
+     - 1 low
+   * - NAND, NOR
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 8 low
+   * - AND, OR
+     - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - 4 low
+   * - XOR, XNOR
+     - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - 4 low
+   * - AOI, OAI
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``
+     - 1 each
+     - 10 low
+   * - multiplexer
+     - ``sg13g2_mux2_1``
+     - 1
+     - 3 low
+   * - scan flip-flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - ``D``, ``SCD``, ``SCE``, ``CLK`` low, ``RESET_B`` high
+   * - tie
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 5 and 1
+     - none
+
+A group has 17 spares and 6 tie cells, 261 um2 of cell area. The strong
+inverter and the buffer drive the long leg of a fix back into the function.
+
+Every input of a spare is tied by one of the group's own tie cells, which
+stand inside the group's box, so no tie net leaves the group. A tie cell
+drives at most eight inputs, the fanout limit of the constraints, and the
+plan assigns each spare's low inputs to the nearest ``sg13g2_tielo`` with
+room for all of them. The flip-flop's ``CLK`` is tied low, so it draws no
+clock power, and the clock tree of 1.3 keeps its sinks. Its ``RESET_B`` is
+tied high by the group's ``sg13g2_tiehi``, as the ``RESET_B`` of every
+register of the design is: the design resets synchronously through ``D``.
+Its output, which drives nothing, stays at its power-up value, unknown in a
+four-state simulation. Its ``SCE`` and ``SCD`` are tied low and it joins no
+chain, so the eight chains of 1.3 stay as they are, at 508, 508 and six of
+507. The spares' outputs are left unconnected.
+
+Distance to a group
+~~~~~~~~~~~~~~~~~~~
+
+A fix that uses a spare adds two wires to a path: from the function cell to
+the spare, and from the spare back to the load. Every function cell must
+lie within 120 um of every cell of a complete group (Manhattan distance
+between cell centres), so neither wire need be longer than 120 um.
+
+The bound follows from the setup margin that release 1.3 keeps, +0.837 ns
+at the slow corner (record Sign-off 07). ``scripts/spare_reach.py`` takes
+the delay and slew tables of the slow Liberty view, the platform's signal
+wire of 0.173 fF and 2.07 ohm per um, sign-off's capacitance scale of 1.12
+at the slow corner and the late derate of 5%. It computes what the two legs
+add to a fix, over the same fix with no wire: the driver's larger load, the
+spare's slower input slope and larger load, the load cell's slower input
+slope, and the wires' own delay. With ``sg13g2_o21ai_1``, the most used
+cell, at the driver, as the spare and at the load, legs of 125 um add
+0.83 ns, so the plan takes 120 um, which adds 0.80 ns and keeps the margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fix
+     - legs of 60 um
+     - 120 um
+     - 200 um
+   * - ``o21ai_1`` to a spare ``o21ai_1`` to ``o21ai_1``
+     - +0.39 ns
+     - +0.80 ns
+     - +1.31 ns
+   * - ``o21ai_1`` to a spare ``buf_2`` to ``o21ai_1``
+     - +0.24 ns
+     - +0.46 ns
+     - +0.76 ns
+   * - ``nand2_1`` to a spare ``nand2_1`` to ``nand2_1``
+     - +0.26 ns
+     - +0.53 ns
+     - +0.87 ns
+   * - ``nor4_1`` to a spare ``nor2_1`` to ``nand2_1``
+     - +0.50 ns
+     - +1.04 ns
+     - +1.72 ns
+
+A fix driven by one of the weakest cells (``sg13g2_nor3_1``,
+``sg13g2_nor4_1`` and ``sg13g2_a221oi_1``, 520 cells of 1.3) spends more
+than the margin at 120 um and must use a nearer group or a buffer. Every
+claim is timed at both corners before it is made.
+
+Number and places
+~~~~~~~~~~~~~~~~~
+
+The groups are placed by ``scripts/spare_plan.py`` from the routed 1.3
+layout (``make spare-plan``). It maps the routing of the layout in tiles of
+20 um, as wire length over track length on each layer, and finds every box
+of 40 um by six rows whose free sites (fill or empty) can hold a whole
+group. It then covers the function cells greedily: it takes the box that
+brings the most cells within reach of all its cells, among boxes whose
+Metal2 and Metal3 use, averaged over the 3 x 3 tiles around it, is at most
+0.30, until every function cell is covered. Groups do not overlap. Metal2
+and Metal3 carry the short connections of a fix. Their mean use in 1.3 is
+0.14 over the tiles that carry wires and 0.48 in the tightest tile, so a
+group's pins can be reached from every side.
+
+On the 1.3 layout the plan needs 174 groups, none of them above the use
+limit. The groups follow the logic, since the cover is weighted by the
+function cells: the lanes take 74, the packet unit 21, the Parker unit 13,
+the output buffer 8 and the resampler 6, and the registers beside the ring,
+weight and geometry SRAMs 52. A reach of 150 um would need 100 groups and
+one of 200 um 55, but a fix at those distances would spend more than the
+margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - groups
+     - at most 180 (174 on the 1.3 layout)
+   * - spares
+     - 17 a group, 2,958 in all
+   * - tie cells
+     - 6 a group, 1,044 in all
+   * - cells added
+     - 4,002, 10.4% of the 38,422 placed cells of 1.3
+   * - cell area
+     - 45,462 um2, 7.7% of the 593,430 um2 of standard cells
+   * - leakage
+     - 3.2 nW a group at the typical corner (0.55 uW in all), 13 nW at the
+       slow one; no switching power, since every input is constant
+
+Building the release
+~~~~~~~~~~~~~~~~~~~~
+
+A scripted ECO stage reads the routed 1.3 database in its own build folder
+(``build/spare``). It removes the fill cells that overlap each planned cell,
+places the spares and ties in the planned sites, connects the ties and the
+supplies, fills the leftover sites, marks the spares fixed and untouchable,
+and routes only the new tie nets incrementally. Every spare and tie carries
+the prefix ``spare_``, with its group in the name (``spare_g07_nand2_0``).
+The sign-off configuration ``tabby_pwu_spare`` holds outline, pins, pin
+order, ports, placement, clock tree and logic to the 1.3 layout, with the
+spares excepted by their prefix.
+
+Claiming a spare
+~~~~~~~~~~~~~~~~
+
+The spare map, a hand-off view of 1.4, lists every group with its place,
+its unit and the nearest clock leaf net with fewer than eight sinks, and
+each cell with its place and the tie of each input. A fix claims a spare as
+follows:
+
+#. Take the nearest complete group to the function cells that the fix
+   touches, and in it a spare of the needed kind that no earlier fix
+   claimed.
+#. Cut the spare's inputs from their tie net and wire them to the function
+   nets, and wire its output to the loads. The tie cell stays with its
+   other loads, and a tie net left with no load stays as it is. A function
+   net that already drives eight loads, the fanout limit, hands one of them
+   to the spare or feeds the spare through the group's ``sg13g2_buf_2``.
+#. For the flip-flop, wire ``CLK`` to a clock leaf net with fewer than
+   eight sinks that carries the clock the new register needs, free-running
+   or behind the right clock gate; 246 of the 598 leaf nets of 1.3 already
+   have eight. Keep ``RESET_B`` on the tie high and bring a reset in through
+   ``D``, as every register of the design does. Stitch it into a chain of
+   507 flip-flops, with ``SCE`` on a ``scan_en`` net that has room, so that
+   the chains stay within one flip-flop of each other.
+#. Route the changed nets in metal alone, time the changed paths at both
+   corners, and mark the spare claimed in the map.
