@@ -261,18 +261,19 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # Sign-off from a clean build
-# Every stage of release 1.0, the ECO of release 1.1, the 140 MHz grade and the low-power release 1.3 are
-# rebuilt from the RTL to the GDS. The sign-off command then runs every check of the four configurations
-# side by side, SIGNOFF_JOBS threads each, in both modes at every corner, and then the project's own checks
-# of each release run, whatever the verdicts. The target fails when any fails. The verdicts are in
+# Every stage of release 1.0, the ECO of release 1.1, the 140 MHz grade, the low-power release 1.3 and the
+# spare ECO of release 1.4 are rebuilt from the RTL to the GDS. The sign-off command then runs every check of
+# the five configurations side by side, SIGNOFF_JOBS threads each, in both modes at every corner, and then the
+# project's own checks of each release run, whatever the verdicts. The target fails when any fails. The verdicts are in
 # build/signoff/NAME/report.json and the last lines of build/signoff_NAME.log.
-SIGNOFF_JOBS ?= 4
-SIGNOFF_NAMES = tabby_pwu tabby_pwu_eco tabby_pwu_140 tabby_pwu_lp
+SIGNOFF_JOBS ?= 3
+SIGNOFF_NAMES = tabby_pwu tabby_pwu_eco tabby_pwu_140 tabby_pwu_lp tabby_pwu_spare
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(SPARE_BUILD)
 	$(MAKE) gds image-routed clock eco-gds image-eco
 	$(MAKE) grade-gds image-grade
 	$(MAKE) lp-gds image-lp
+	$(MAKE) spare-gds image-spare
 	@status=0; pids=""; \
 	for name in $(SIGNOFF_NAMES); do \
 	  echo "make: sign-off of $$name"; \
@@ -280,7 +281,7 @@ signoff:
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for name in $(SIGNOFF_NAMES); do echo "make: $$name: $$(tail -1 build/signoff_$$name.log)"; done; \
-	$(MAKE) signoff-checks eco-checks grade-checks lp-checks && exit $$status
+	$(MAKE) signoff-checks eco-checks grade-checks lp-checks spare-checks && exit $$status
 
 # Project checks that sign-off does not make
 # The floorplan and scan targets on the placed layout, the shift through every chain of the final and the
@@ -311,7 +312,7 @@ XCHECK_BAD_FILE ?= pwu_packet.sv
 scan_check = SCAN_NETLIST_COMMAND="$(PNR_CMD)" SCAN_SIMULATION_COMMAND="$(SCAN_SIM_CMD)" \
   python3 scripts/scan_check.py --chains $(DFT_CHAINS) --bench tests/scan/scan_tb.sv \
   --netlist-script scripts/write_netlist.tcl --models "$(DFT_MODELS)" \
-  $(addprefix --database ,$(or $(SCAN_DATABASE),$(DFT_DATABASES))) $(if $(SCAN_LENGTH),--length $(SCAN_LENGTH))
+  $(addprefix --database ,$(or $(SCAN_DATABASE),$(DFT_DATABASES))) $(if $(SCAN_LENGTH),--length $(SCAN_LENGTH)) $(SCAN_OPTIONS)
 
 .PHONY: scan-check scan-check-broken xcheck xcheck-rtl xcheck-netlist xcheck-broken
 
@@ -512,6 +513,7 @@ eco-equiv-broken: $(ECO_NETLIST) $(ECO_RTL_FILES)
 # corner. make views-1.0 writes those of release 1.0 into build/views_1_0 in the same way.
 VIEW_BUILD ?= $(ECO_BUILD)
 VIEW_CHAINS ?= $(ECO_BUILD)/16_eco.chains
+VIEW_CHAIN_OPTIONS ?=
 VIEWS ?= build/views
 VIEW_CORNERS = slow typ fast
 VIEW_ENV = FLOW_BUILD=$(VIEW_BUILD) FLOW_SDC=$(SDC) FLOW_NETLIST=$(NETLIST) VIEWS_DIR=$(VIEWS)
@@ -551,7 +553,7 @@ $(VIEWS)/tabby_pwu_%.lib $(VIEWS)/tabby_pwu_%.spef: flow/views_timing.tcl flow/v
 # The chain file is the stitch stage's, or the ECO stage's for release 1.1.
 $(VIEWS)/tabby_pwu.chains: scripts/chain_view.py scripts/scan_check.py $(VIEW_CHAINS) $(VIEWS)/tabby_pwu.v
 	@echo "make: chain view from $(VIEW_CHAINS)"
-	python3 scripts/chain_view.py write --chains $(VIEW_CHAINS) --netlist $(VIEWS)/tabby_pwu.v --view $@ \
+	python3 scripts/chain_view.py write $(VIEW_CHAIN_OPTIONS) --chains $(VIEW_CHAINS) --netlist $(VIEWS)/tabby_pwu.v --view $@ \
 	  > $(VIEWS)/chains.log 2>&1 || { grep -h '^chain_view: FAIL' $(VIEWS)/chains.log; exit 1; }
 	@grep '^chain_view: PASS' $(VIEWS)/chains.log
 
@@ -583,7 +585,7 @@ views-check:
 	    || { grep -h '^views_check:\|ERROR\|Error' $(VIEWS)/check_$$mode.log; exit 1; }; \
 	  grep '^views_check:' $(VIEWS)/check_$$mode.log; \
 	done
-	python3 scripts/chain_view.py check --netlist $(VIEWS)/tabby_pwu.v --view $(VIEWS)/tabby_pwu.chains \
+	python3 scripts/chain_view.py check $(VIEW_CHAIN_OPTIONS) --netlist $(VIEWS)/tabby_pwu.v --view $(VIEWS)/tabby_pwu.chains \
 	  > $(VIEWS)/check_chains.log 2>&1 || { grep -h '^chain_view: FAIL' $(VIEWS)/check_chains.log; exit 1; }
 	@grep '^chain_view: PASS' $(VIEWS)/check_chains.log
 
@@ -594,23 +596,23 @@ VIEW_CHAINS_BROKEN = $(VIEWS)/chains_broken
 views-chains-broken: $(VIEWS)/tabby_pwu.chains
 	@mkdir -p $(VIEW_CHAINS_BROKEN)
 	@echo "make: chain view with two flip-flops of chain 2 swapped"
-	python3 scripts/chain_view.py mutate --fault swap --chain 2 --netlist $(VIEWS)/tabby_pwu.v \
+	python3 scripts/chain_view.py mutate $(VIEW_CHAIN_OPTIONS) --fault swap --chain 2 --netlist $(VIEWS)/tabby_pwu.v \
 	  --view $(VIEWS)/tabby_pwu.chains --out $(VIEW_CHAINS_BROKEN)/swapped.chains
-	! python3 scripts/chain_view.py check --netlist $(VIEWS)/tabby_pwu.v --view $(VIEW_CHAINS_BROKEN)/swapped.chains \
+	! python3 scripts/chain_view.py check $(VIEW_CHAIN_OPTIONS) --netlist $(VIEWS)/tabby_pwu.v --view $(VIEW_CHAINS_BROKEN)/swapped.chains \
 	  > $(VIEW_CHAINS_BROKEN)/swapped.log 2>&1
 	@grep '^chain_view: FAIL chain 2: order differs' $(VIEW_CHAINS_BROKEN)/swapped.log \
 	  || { echo "make: the swap was not found"; exit 1; }
 	@echo "make: chain view with chain 5 one flip-flop short"
-	python3 scripts/chain_view.py mutate --fault length --chain 5 --netlist $(VIEWS)/tabby_pwu.v \
+	python3 scripts/chain_view.py mutate $(VIEW_CHAIN_OPTIONS) --fault length --chain 5 --netlist $(VIEWS)/tabby_pwu.v \
 	  --view $(VIEWS)/tabby_pwu.chains --out $(VIEW_CHAINS_BROKEN)/shortened.chains
-	! python3 scripts/chain_view.py check --netlist $(VIEWS)/tabby_pwu.v --view $(VIEW_CHAINS_BROKEN)/shortened.chains \
+	! python3 scripts/chain_view.py check $(VIEW_CHAIN_OPTIONS) --netlist $(VIEWS)/tabby_pwu.v --view $(VIEW_CHAINS_BROKEN)/shortened.chains \
 	  > $(VIEW_CHAINS_BROKEN)/shortened.log 2>&1
 	@grep '^chain_view: FAIL chain 5: [0-9]* cells in the view, [0-9]* traced' $(VIEW_CHAINS_BROKEN)/shortened.log \
 	  || { echo "make: the short chain was not found"; exit 1; }
 	@echo "make: netlist view with chain 3 cut"
-	python3 scripts/chain_view.py mutate --fault cut --chain 3 --netlist $(VIEWS)/tabby_pwu.v \
+	python3 scripts/chain_view.py mutate $(VIEW_CHAIN_OPTIONS) --fault cut --chain 3 --netlist $(VIEWS)/tabby_pwu.v \
 	  --view $(VIEWS)/tabby_pwu.chains --out $(VIEW_CHAINS_BROKEN)/tabby_pwu_cut.v
-	! python3 scripts/chain_view.py check --netlist $(VIEW_CHAINS_BROKEN)/tabby_pwu_cut.v --view $(VIEWS)/tabby_pwu.chains \
+	! python3 scripts/chain_view.py check $(VIEW_CHAIN_OPTIONS) --netlist $(VIEW_CHAINS_BROKEN)/tabby_pwu_cut.v --view $(VIEWS)/tabby_pwu.chains \
 	  > $(VIEW_CHAINS_BROKEN)/cut.log 2>&1
 	@grep '^chain_view: FAIL chain 3: [0-9]* cells in the view, [0-9]* traced' $(VIEW_CHAINS_BROKEN)/cut.log \
 	  || { echo "make: the cut chain was not found"; exit 1; }
@@ -983,3 +985,171 @@ power-sram-use: $(POWER_RTL_FILES)
 	  || { tail -15 $(SRAM_USE_BUILD)/workload.log; exit 1; }
 	@grep -q 'BENCH PASS' $(SRAM_USE_BUILD)/workload.log
 	@grep '^sram_use: u_' $(SRAM_USE_BUILD)/workload.log
+
+# Release 1.4, spare cells
+# A plan from the routed 1.3 layout places groups of spare cells in its free sites. The ECO stage inserts them
+# into the routed 1.3 database in build/spare, ties their inputs to the groups' own tie cells and routes only
+# the tie nets. Nothing of 1.3 moves, so the RTL and the synthesized netlist of 1.4 are those of 1.3.
+SPARE_BUILD = build/spare
+SPARE_FINAL = $(SPARE_BUILD)/final
+SPARE_PLAN = $(SPARE_BUILD)/plan/groups.tsv
+SPARE_REACH = 120
+SPARE_CONFIG = signoff/tabby_pwu_spare.toml
+SPARE_DFT_BUILD = build/dft_spare
+STDCELL_LEF = $(PLATFORM)/lef/sg13g2_stdcell.lef
+SPARE_ENV = FLOW_BUILD=$(SPARE_BUILD) FLOW_SDC=$(SDC) FLOW_NETLIST=$(LP_BUILD)/synth/tabby_pwu.v FLOW_GRADE=lp \
+  ECO_START=$(LP_BUILD)/final/tabby_pwu.odb SPARE_PLAN=$(SPARE_PLAN)
+
+.PHONY: spare-plan spare spare-final spare-gds spare-gds-only image-spare
+
+# Build release 1.3 first, then the spares
+spare-plan: $(LP_RTL_FILES)
+	$(MAKE) lp-gds
+	$(MAKE) $(SPARE_PLAN)
+spare: $(LP_RTL_FILES)
+	$(MAKE) lp-gds
+	$(MAKE) $(SPARE_BUILD)/16_spare.odb
+spare-gds: $(LP_RTL_FILES)
+	$(MAKE) lp-gds
+	$(MAKE) spare-gds-only
+spare-gds-only: $(SPARE_FINAL)/tabby_pwu.gds
+spare-final: spare-gds
+
+# Delay that a fix's wires add at the slow corner, against the setup margin that release 1.3 keeps
+SPARE_MARGIN = 0.837
+.PHONY: spare-reach
+spare-reach:
+	python3 scripts/spare_reach.py --lib $(CELL_LIB) --margin $(SPARE_MARGIN)
+
+# Plan the groups on the routed 1.3 layout
+$(SPARE_BUILD)/plan/plan.sha: scripts/spare_plan.py $(LP_BUILD)/final/tabby_pwu.def FORCE
+	$(call stamp,reach $(SPARE_REACH))
+
+$(SPARE_PLAN): $(SPARE_BUILD)/plan/plan.sha
+	@echo "make: spare plan on $(LP_BUILD)/final/tabby_pwu.def"
+	python3 scripts/spare_plan.py --def $(LP_BUILD)/final/tabby_pwu.def --lef $(STDCELL_LEF) --reach $(SPARE_REACH) \
+	  --out $@ --map $(SPARE_BUILD)/plan/routing_map.tsv > $(SPARE_BUILD)/plan/plan.log 2>&1 \
+	  || { tail -5 $(SPARE_BUILD)/plan/plan.log; exit 1; }
+	@grep '^spare_plan: [0-9]* groups' $(SPARE_BUILD)/plan/plan.log
+
+# Insert the spares into the routed 1.3 database
+$(SPARE_BUILD)/16_spare.sha: flow/spare_eco.tcl $(FLOW_COMMON) $(LP_BUILD)/final/tabby_pwu.odb $(SPARE_PLAN) FORCE
+	$(call stamp)
+
+$(SPARE_BUILD)/16_spare.odb: $(SPARE_BUILD)/16_spare.sha
+	@echo "make: stage 16_spare"
+	$(SPARE_ENV) $(PNR_CMD) flow/spare_eco.tcl > $(SPARE_BUILD)/16_spare.log 2>&1 || { tail -20 $(SPARE_BUILD)/16_spare.log; exit 1; }
+	@grep '^spare: .*cells placed\|^spare: setup\|^spare: .*nets to route' $(SPARE_BUILD)/16_spare.log
+
+# Final views of release 1.4
+$(SPARE_BUILD)/17_final.sha: flow/spare_final.tcl flow/clock_reports.tcl $(FLOW_COMMON) $(SPARE_BUILD)/16_spare.odb FORCE
+	$(call stamp)
+
+$(SPARE_FINAL)/tabby_pwu.def: $(SPARE_BUILD)/17_final.sha
+	@echo "make: stage 17_final of release 1.4"
+	$(SPARE_ENV) $(PNR_CMD) flow/spare_final.tcl > $(SPARE_BUILD)/17_final.log 2>&1 || { tail -20 $(SPARE_BUILD)/17_final.log; exit 1; }
+	$(SPARE_ENV) FLOW_REPORT_STAGE=17_final FLOW_PARASITICS=extracted $(PNR_CMD) flow/clock_reports.tcl > $(SPARE_BUILD)/17_clock_reports.log 2>&1 || { tail -20 $(SPARE_BUILD)/17_clock_reports.log; exit 1; }
+
+$(SPARE_FINAL)/tabby_pwu.gds: $(SPARE_FINAL)/tabby_pwu.def scripts/merge_gds.py
+	@echo "make: GDS merge of release 1.4"
+	klayout -zz -r scripts/merge_gds.py -rd def=$(SPARE_FINAL)/tabby_pwu.def -rd out=$@ -rd top=tabby_pwu \
+	  -rd map=$(PLATFORM)/sg13g2.map -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" > $(SPARE_BUILD)/gds.log 2>&1 \
+	  || { tail -20 $(SPARE_BUILD)/gds.log; exit 1; }
+	@grep '^merge_gds: wrote' $(SPARE_BUILD)/gds.log
+
+# Picture of the routed layout of release 1.4
+image-spare: doc/images/tabby_pwu_routed_1_4.png
+
+doc/images/tabby_pwu_routed_1_4.png: $(SPARE_FINAL)/tabby_pwu.def scripts/layout_image.tcl scripts/layout_views.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(SPARE_FINAL)/tabby_pwu.def LAYOUT_IMAGE=$(abspath $@) openroad -exit scripts/layout_image.tcl
+
+# Project checks of release 1.4
+# The floorplan check and the shift through every chain of the final database, with the spare flops left out
+# of the chains by their prefix, the four-state check of the 1.3 RTL and of the final 1.4 netlist with its
+# spares, and the spare check. The synthesized and placed netlists are those of release 1.3, so lp-equiv and
+# lp-equiv-placed prove them. Each check has a negative target that must fail.
+SPARE_CHECKS = spare-check spare-check-floorplan spare-scan-check spare-xcheck
+SPARE_NEGATIVES = spare-check-broken spare-check-floorplan-broken spare-scan-check-broken spare-xcheck-broken
+SPARE_SCAN = DFT_CHAINS=$(LP_BUILD)/7_stitch.chains SCAN_DATABASE=$(SPARE_FINAL)/tabby_pwu.odb DFT_BUILD=$(SPARE_DFT_BUILD) \
+  RTL_FILES="$(LP_RTL_FILES)" NETLIST=$(SPARE_FINAL)/tabby_pwu.v
+spare_check = python3 scripts/spare_check.py check --lef $(STDCELL_LEF) --plan $(SPARE_PLAN)
+.PHONY: spare-checks $(SPARE_CHECKS) $(SPARE_NEGATIVES)
+spare-checks: $(SPARE_CHECKS) lp-equiv lp-equiv-placed
+
+spare-check:
+	@echo "make: spare check of $(SPARE_FINAL)/tabby_pwu.def"
+	$(spare_check) --def $(SPARE_FINAL)/tabby_pwu.def > $(SPARE_BUILD)/spare_check.log 2>&1 \
+	  || { grep '^spare_check:' $(SPARE_BUILD)/spare_check.log; exit 1; }
+	@grep '^spare_check:' $(SPARE_BUILD)/spare_check.log
+
+# A spare missing, a spare input on a function net, a spare output on a function net, and a function cell
+# moved out of reach; each copy must fail
+spare-check-broken:
+	@mkdir -p $(SPARE_DFT_BUILD)/spare_broken
+	@for fault in missing connected driving far; do \
+	  echo "make: spare check of a copy with the fault '$$fault'"; \
+	  python3 scripts/spare_check.py mutate --def $(SPARE_FINAL)/tabby_pwu.def --plan $(SPARE_PLAN) --fault $$fault \
+	    --out $(SPARE_DFT_BUILD)/spare_broken/$$fault.def || exit 1; \
+	  if $(spare_check) --def $(SPARE_DFT_BUILD)/spare_broken/$$fault.def > $(SPARE_DFT_BUILD)/spare_broken/$$fault.log 2>&1; then \
+	    echo "make: the copy with the fault '$$fault' passed"; exit 1; fi; \
+	  grep -m1 '^spare_check: FAIL ' $(SPARE_DFT_BUILD)/spare_broken/$$fault.log; \
+	done
+	@grep -q 'is missing' $(SPARE_DFT_BUILD)/spare_broken/missing.log
+	@grep -q 'is on .*, driven by' $(SPARE_DFT_BUILD)/spare_broken/connected.log
+	@grep -q 'which reaches' $(SPARE_DFT_BUILD)/spare_broken/driving.log
+	@grep -q 'function cells lie beyond' $(SPARE_DFT_BUILD)/spare_broken/far.log
+	@echo "make: the four broken copies failed the spare check as they must"
+
+spare-check-floorplan:
+	CHECK_START_DEF=$(LP_BUILD)/5_grid.def CHECK_PLACED_DEF=$(SPARE_FINAL)/tabby_pwu.def CHECK_SPARE_PREFIX=spare_ \
+	  openroad -exit scripts/check_floorplan.tcl
+
+spare-check-floorplan-broken:
+	@mkdir -p $(SPARE_DFT_BUILD)/floorplan_broken
+	python3 scripts/move_macro.py $(SPARE_FINAL)/tabby_pwu.def u_ring.u_ring_even_lo.u_macro 10 $(SPARE_DFT_BUILD)/floorplan_broken/tabby_pwu.def
+	! CHECK_START_DEF=$(LP_BUILD)/5_grid.def CHECK_PLACED_DEF=$(SPARE_DFT_BUILD)/floorplan_broken/tabby_pwu.def CHECK_SPARE_PREFIX=spare_ \
+	  openroad -exit scripts/check_floorplan.tcl > $(SPARE_DFT_BUILD)/floorplan_broken/run.log 2>&1
+	@grep 'check_floorplan: FAIL' $(SPARE_DFT_BUILD)/floorplan_broken/run.log
+	@echo "make: the moved macro failed the check as it must"
+
+spare-scan-check:
+	$(MAKE) scan-check $(SPARE_SCAN) SCAN_OPTIONS=--spare-prefix=spare_
+
+spare-scan-check-broken:
+	$(MAKE) scan-check-broken $(SPARE_SCAN) SCAN_OPTIONS=--spare-prefix=spare_
+
+# The four-state check of the final netlist, whose spare flip-flops are held in reset
+spare-xcheck:
+	$(MAKE) xcheck $(SPARE_SCAN)
+
+spare-xcheck-broken:
+	$(MAKE) xcheck-broken $(SPARE_SCAN)
+
+# Views of release 1.4, with the spare map
+# The spare map is written from the final DEF and read back against it by the spare check.
+SPARE_VIEWS = build/views_spare
+SPARE_VIEW_VARS = VIEW_BUILD=$(SPARE_BUILD) VIEWS=$(SPARE_VIEWS) VIEW_CHAINS=$(LP_BUILD)/7_stitch.chains \
+  VIEW_CHAIN_OPTIONS=--spare-prefix=spare_ $(LP_VARS)
+.PHONY: views-spare views-spare-map views-lef-compare-spare views-chains-broken-spare
+views-spare: $(LP_RTL_FILES)
+	$(MAKE) views $(SPARE_VIEW_VARS)
+	$(MAKE) views-spare-map
+
+views-chains-broken-spare: $(LP_RTL_FILES)
+	$(MAKE) views-chains-broken $(SPARE_VIEW_VARS)
+
+views-spare-map:
+	@mkdir -p $(SPARE_VIEWS)
+	python3 scripts/spare_check.py map --def $(SPARE_FINAL)/tabby_pwu.def --plan $(SPARE_PLAN) --lef $(STDCELL_LEF) \
+	  --out $(SPARE_VIEWS)/tabby_pwu.spares
+	@echo "make: reading back the spare map"
+	python3 scripts/spare_check.py check --def $(SPARE_FINAL)/tabby_pwu.def --plan $(SPARE_VIEWS)/tabby_pwu.spares \
+	  --lef $(STDCELL_LEF) > $(SPARE_VIEWS)/check_spares.log 2>&1 || { grep '^spare_check:' $(SPARE_VIEWS)/check_spares.log; exit 1; }
+	@grep '^spare_check:' $(SPARE_VIEWS)/check_spares.log
+
+# Compare the abstract of release 1.4 with that of release 1.3
+views-lef-compare-spare:
+	@test -f build/views_lp/tabby_pwu.lef || { echo "make: no build/views_lp/tabby_pwu.lef, run make views-lp"; exit 1; }
+	@test -f $(SPARE_VIEWS)/tabby_pwu.lef || { echo "make: no $(SPARE_VIEWS)/tabby_pwu.lef, run make views-spare"; exit 1; }
+	python3 scripts/lef_compare.py build/views_lp/tabby_pwu.lef $(SPARE_VIEWS)/tabby_pwu.lef

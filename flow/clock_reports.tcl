@@ -37,7 +37,8 @@ proc clock_arrival {pin corner} {
 }
 
 # Sort the clock sinks
-set register_pins [get_pins -of_objects [get_cells -filter "is_sequential && ref_name !~ RM_IHPSG13_*"] -filter "is_register_clock"]
+# Spare flip-flops of release 1.4 have their clock tied off, so they are left out
+set register_pins [get_pins -of_objects [get_cells -filter "is_sequential && ref_name !~ RM_IHPSG13_* && full_name !~ spare_*"] -filter "is_register_clock"]
 set macro_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "lib_pin_name =~ *_CLK && lib_pin_name !~ *BIST*"]
 set gate_pins [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1"] -filter "lib_pin_name == CLK"]
 set clock_buffers 0

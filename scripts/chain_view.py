@@ -7,6 +7,7 @@ import re
 import sys
 
 from scan_check import (BUFFER, CHAIN_COUNT, CLOCK_GATE, INVERTER, SCAN_FLOP, CheckError, build_maps, clean_name,
+                        drop_unclaimed_spares,
                         mutate, read_chains_file, read_netlist, trace_chains)
 
 DESIGN = "tabby_pwu"
@@ -57,10 +58,13 @@ def trace_back(net, instances, drivers, ports, through_gates):
     return None, f"more than 256 cells back from {net}"
 
 
-def describe_chains(netlist):
+def describe_chains(netlist, spare_prefix=None):
     """Trace the chains of a netlist and give each its ports, cells, clock and scan enable."""
     log(f"reading {netlist}")
     instances = read_netlist(netlist)
+    if spare_prefix:
+        spares = drop_unclaimed_spares(instances, spare_prefix)
+        log(f"{len(spares)} unclaimed spare scan flip-flops ({spare_prefix}*, SCE tied low) left out")
     ports = read_ports(netlist)
     loads, drivers = build_maps(instances)
     scan_flops = {name for name, (cell, _pins) in instances.items() if SCAN_FLOP.match(cell)}
@@ -214,6 +218,7 @@ def main():
     parser.add_argument("--chains", help="chain file of the stitch or ECO stage (write)")
     parser.add_argument("--fault", choices=["swap", "length", "cut"], help="fault of a mutated copy (mutate)")
     parser.add_argument("--chain", type=int, default=3, help="chain to mutate")
+    parser.add_argument("--spare-prefix", help="name prefix of spare flip-flops, which join no chain while unclaimed")
     parser.add_argument("--out", help="mutated copy of the view, or of the netlist for --fault cut")
     arguments = parser.parse_args()
     failures = []
@@ -229,7 +234,7 @@ def main():
             recorded = read_chains_file(arguments.chains)
             log(f"chain file {arguments.chains} gives {len(recorded)} chains, "
                 f"lengths {' '.join(str(recorded[index][0]) for index in sorted(recorded))}")
-            traced, problems, _count, _instances = describe_chains(arguments.netlist)
+            traced, problems, _count, _instances = describe_chains(arguments.netlist, arguments.spare_prefix)
             failures += problems
             if sorted(recorded) != list(range(CHAIN_COUNT)):
                 failures.append(f"{arguments.chains} holds chains {sorted(recorded)}, not 0 to {CHAIN_COUNT - 1}")
@@ -253,7 +258,7 @@ def main():
             view = read_view(arguments.view)
             log(f"view lists {len(view['chains'])} chains, lengths "
                 f"{' '.join(str(len(chain['cells'])) for chain in view['chains'])}")
-            traced, problems, flop_count, _instances = describe_chains(arguments.netlist)
+            traced, problems, flop_count, _instances = describe_chains(arguments.netlist, arguments.spare_prefix)
             failures, lines = compare(view, traced, problems, flop_count)
             if not failures:
                 lines.append(f"chain_view: PASS {arguments.view} matches {arguments.netlist}, {len(traced)} chains, "
@@ -264,7 +269,7 @@ def main():
             if not arguments.out or not arguments.fault:
                 raise CheckError("mutate needs --fault and --out")
             if arguments.fault == "cut":
-                traced, problems, _count, instances = describe_chains(arguments.netlist)
+                traced, problems, _count, instances = describe_chains(arguments.netlist, arguments.spare_prefix)
                 if problems:
                     raise CheckError(f"mutation needs a clean netlist: {problems[0]}")
                 mutate(instances, arguments.netlist, [chain["cells"] for chain in traced], "cut", arguments.chain,

@@ -202,11 +202,33 @@ proc reached_pins {net} {
 }
 
 # Scan chains from scan_in to scan_out
+# Spare flops, named by CHECK_SPARE_PREFIX, join no chain while their scan enable is tied low
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"} {
+      return 1
+    }
+  }
+  return 0
+}
+set spare_prefix [expr {[info exists ::env(CHECK_SPARE_PREFIX)] ? $::env(CHECK_SPARE_PREFIX) : ""}]
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {$spare_prefix ne "" && [string match ${spare_prefix}* [$inst getName]] && [tied_low [$inst findITerm SCE]]} {
+      incr spare_flops
+      continue
+    }
     dict set scan_flops [$inst getName] 0
   }
+}
+if {$spare_prefix ne ""} {
+  puts "check_floorplan: $spare_flops unclaimed spare scan flops ($spare_prefix*, SCE tied low) left out of the chains and the enable count"
 }
 set lengths {}
 set broken 0

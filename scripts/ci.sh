@@ -73,6 +73,11 @@ step signoff-function-lp signoff run signoff/tabby_pwu_lp.toml -j "$threads" \
 step flow-lp make THREADS="$threads" lp-ci-flow
 step early-lp make THREADS="$threads" lp-early
 
+# Check the locked limits and the design description of release 1.4
+# Its RTL is that of release 1.3, whose bench, mutants and coverage run above.
+step signoff-function-spare signoff run signoff/tabby_pwu_spare.toml -j "$threads" \
+  --only lock,design --out build/signoff_ci_spare
+
 [ "$failed" -eq 0 ] || echo "ci: failed steps: ${failures[*]}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

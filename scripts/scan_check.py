@@ -135,6 +135,19 @@ def trace_chains(instances, loads):
     return chains, problems
 
 
+def drop_unclaimed_spares(instances, prefix):
+    """Remove the spare flops whose scan enable is still tied low; they join no chain."""
+    _loads, drivers = build_maps(instances)
+    spares = []
+    for name, (cell, pins) in instances.items():
+        source = drivers.get(pins.get("SCE"))
+        if name.startswith(prefix) and SCAN_FLOP.match(cell) and source and instances[source[0]][0] == "sg13g2_tielo":
+            spares.append(name)
+    for name in spares:
+        del instances[name]
+    return spares
+
+
 def check_enables(instances, drivers):
     """Every SCE pin of a scan flop or clock gate must be driven from scan_en without inversion."""
     problems = []
@@ -235,6 +248,7 @@ def main():
     parser.add_argument("--mutate", choices=["cut", "move"])
     parser.add_argument("--chain", type=int, default=3)
     parser.add_argument("--length", type=int, help="flops that every chain must have")
+    parser.add_argument("--spare-prefix", help="name prefix of spare flops, which join no chain")
     arguments = parser.parse_args()
     netlist_command = shlex.split(os.environ.get("SCAN_NETLIST_COMMAND", ""))
     simulation_command = shlex.split(os.environ.get("SCAN_SIMULATION_COMMAND", ""))
@@ -270,6 +284,9 @@ def main():
         # Trace the chains from the netlist
         log(f"tracing chains in {netlist}")
         instances = read_netlist(netlist)
+        if arguments.spare_prefix:
+            spares = drop_unclaimed_spares(instances, arguments.spare_prefix)
+            log(f"{len(spares)} unclaimed spare scan flops ({arguments.spare_prefix}*, SCE tied low) left out")
         loads, drivers = build_maps(instances)
         traced, problems = trace_chains(instances, loads)
         failures += problems
