@@ -273,7 +273,7 @@ signoff:
 	$(MAKE) gds image-routed clock eco-gds image-eco
 	$(MAKE) grade-gds image-grade
 	$(MAKE) lp-gds image-lp
-	$(MAKE) spare-gds image-spare
+	$(MAKE) spare-gds image-spare image-spare-map
 	@status=0; pids=""; \
 	for name in $(SIGNOFF_NAMES); do \
 	  echo "make: sign-off of $$name"; \
@@ -1000,7 +1000,7 @@ STDCELL_LEF = $(PLATFORM)/lef/sg13g2_stdcell.lef
 SPARE_ENV = FLOW_BUILD=$(SPARE_BUILD) FLOW_SDC=$(SDC) FLOW_NETLIST=$(LP_BUILD)/synth/tabby_pwu.v FLOW_GRADE=lp \
   ECO_START=$(LP_BUILD)/final/tabby_pwu.odb SPARE_PLAN=$(SPARE_PLAN)
 
-.PHONY: spare-plan spare spare-final spare-gds spare-gds-only image-spare
+.PHONY: spare-plan spare spare-final spare-gds spare-gds-only image-spare image-spare-map
 
 # Build release 1.3 first, then the spares
 spare-plan: $(LP_RTL_FILES)
@@ -1063,6 +1063,14 @@ image-spare: doc/images/tabby_pwu_routed_1_4.png
 doc/images/tabby_pwu_routed_1_4.png: $(SPARE_FINAL)/tabby_pwu.def scripts/layout_image.tcl scripts/layout_views.tcl
 	@mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(SPARE_FINAL)/tabby_pwu.def LAYOUT_IMAGE=$(abspath $@) openroad -exit scripts/layout_image.tcl
+
+# Picture of the spare groups over the placed cells of release 1.4
+image-spare-map: doc/images/tabby_pwu_spares_1_4.png
+
+doc/images/tabby_pwu_spares_1_4.png: $(SPARE_FINAL)/tabby_pwu.def scripts/spare_image.py scripts/spare_check.py
+	@mkdir -p $(dir $@)
+	python3 scripts/spare_image.py --def $(SPARE_FINAL)/tabby_pwu.def --lef $(STDCELL_LEF) \
+	  $(foreach macro,$(MACROS),$(call macro_lef,$(macro))) --out $@
 
 # Project checks of release 1.4
 # The floorplan check and the shift through every chain of the final database, with the spare flops left out
