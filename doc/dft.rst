@@ -132,6 +132,22 @@ row-term clock gates, so it has 4,058 scan flip-flops in chains of 508 (chains
 pass every clock edge in shift as the others do. Its own checks take no fixed
 chain length (``make lp-scan-check``, ``make lp-check-floorplan``).
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 keeps the chains of release 1.3 as they are and adds 174 spare
+``sg13g2_sdfrbpq_1`` flip-flops, one in each spare group (specification,
+section Spare cells). Their ``SCE``, ``SCD``, ``D`` and ``CLK`` pins are tied
+low and ``RESET_B`` high, so they join no chain and never clock. The scan
+check, the floorplan check and the chain view leave out exactly the spare
+flip-flops whose ``SCE`` is still driven by a ``sg13g2_tielo``; a claimed
+spare counts as any other flip-flop. ``make spare-scan-check`` and ``make
+spare-check-floorplan`` found the same eight chains as in 1.3 and ``scan_en``
+at all 4,117 ``SCE`` pins of the chains and the clock gates (record
+Spare 01). ``make spare-xcheck`` runs the four-state check on the final 1.4
+netlist with its spares, whose flip-flop outputs stay unknown and drive
+nothing.
+
 Chain views
 ~~~~~~~~~~~
 
@@ -140,7 +156,8 @@ Each release hands its chains off as the view ``tabby_pwu.chains``
 writes from the stitch or ECO stage's chain file and ``make views-check``
 reads back against the netlist view. ``make views-chains-broken`` must fail
 on a view with two flip-flops swapped, a chain one flip-flop short and a
-netlist with chain 3 cut (``views-chains-broken-lp`` for release 1.3).
+netlist with chain 3 cut (``views-chains-broken-lp`` for release 1.3 and
+``views-chains-broken-spare`` for release 1.4).
 
 Checks
 ------

@@ -14,7 +14,10 @@ Views
 You receive the views below. Every file is written from the final routed
 layout of release 1.1 by ``make views`` into ``build/views``, and none of them
 is kept in the repository except the pin order files. ``make views-1.0``
-writes the views of release 1.0 into ``build/views_1_0`` in the same way.
+writes the views of release 1.0 into ``build/views_1_0`` in the same way, and
+the targets of the section Rebuilding the views those of the later releases.
+Release 1.4 adds the spare map ``tabby_pwu.spares`` (section Release 1.4,
+spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -416,10 +419,16 @@ file of the release that you integrate. Read against the netlist of release
      - 8
      - two of 508, six of 507
      - 4,058
+   * - 1.4
+     - ``make views-spare``
+     - 8
+     - two of 508, six of 507, as 1.3
+     - 4,058, and 174 spares outside the chains
 
-The figures of 1.1 and 1.3 come from ``make views`` and ``make views-lp``
-(records views_04 and Sign-off 07); those of 1.0 and 1.2 from the chain view
-written and read back on the netlists of their builds.
+The figures of 1.1, 1.3 and 1.4 come from ``make views``, ``make views-lp``
+and ``make views-spare`` (records views_04, views_05 and Sign-off 07); those
+of 1.0 and 1.2 from the chain view written and read back on the netlists of
+their builds.
 
 Status outputs
 --------------
@@ -633,9 +642,20 @@ The timing at your side of the pins changes as below.
      - +0.066 ns
      - +0.120 ns
 
-The input setup figures at the model's pins grew by 0.76 and 0.29 ns. Both
-stay within the budgets of the section Port timing budgets, which sign-off
-checks, and the paths behind them were not traced further.
+The setup at the model's pins of ``s_axis_tvalid`` and ``m_axis_tready``
+grew by 0.76 and 0.29 ns, with the same endpoints as in 1.1: the input skid
+register and the output register, both flip-flops, and no clock gate. Three
+layout changes add up to the growth (record LP 07). The load enable of the
+input skid register is buffered as a chain of eight levels instead of a tree
+of four (+0.67 ns). The routed hold repair of 1.3, which works to a margin of
+0.09 ns, added two hold buffers at the skid register and a delay cell at the
+``m_axis_tready`` pin (+0.21 and +0.20 ns). The clock tree reaches the
+registers 0.10 ns sooner, which the models count from the ``clk`` pin. Your
+budgets of 3.3 and 3.75 ns do not change and still hold, with 1.51 and
+1.69 ns to spare against 2.16 and 1.87 ns with 1.1. With your tree balanced
+to the block's mean register arrival, your path may take up to 4.81 ns to
+``s_axis_tvalid`` and 5.44 ns to ``m_axis_tready``. If you time the top with
+the models, use those of the release that you place.
 The register skew inside the block is wider than in 1.1, since the tree's
 smaller inverters give slower edges, but the port registers stay within
 sign-off's limit. A tester needs the release's own chain view: ten new
@@ -643,6 +663,65 @@ flip-flops, which count the first cycles after reset for the row-term gates,
 make chains of 507 and 508 in the release's own order. The figures of
 release 1.3 come from record Sign-off 07 and, for the flow's clock report and
 the models, from records LP 06 and views_04.
+
+Release 1.4, spare cells
+------------------------
+
+Release 1.4 is release 1.3 with 174 groups of spare cells added to its
+routed layout, so that a later functional fix can be made in metal alone.
+It replaces release 1.3 in the same place, and nothing changes for the top:
+the outline, the 160 pins, their shapes, layers, order and antenna figures,
+the supply pins, the function, the clock tree and the scan chains are those
+of 1.3. ``make views-lef-compare-spare`` finds the two abstracts equal,
+antenna figures included, and the slow model stays within 3 ps of the 1.3
+model at every compared pin (record views_05). Release 1.4 adds no
+measurable power (66.55 against 66.54 mW), since every spare input is tied
+and the spare flip-flops' clocks are tied low. ``make views-spare`` writes
+its views into ``build/views_spare`` and reads each one back.
+
+A tester uses the chain view of 1.3: the 174 spare flip-flops have
+``scan_en`` tied low at their ``SCE`` pins and join no chain. In the netlist
+view each spare and each of its tie cells is named ``spare_`` with its group
+(``spare_g07_nand2_0``, ``spare_g07_tie_1``); their outputs are open. If
+your tools count scan flip-flops, leave out those whose ``SCE`` is tied low.
+
+Claiming a spare
+~~~~~~~~~~~~~~~~
+
+The spare map ``tabby_pwu.spares`` is a hand-off view of release 1.4. It is
+a tab-separated text file with two kinds of line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - fields
+   * - ``group``
+     - group, unit, centre x and y in um, the nearest clock leaf net with
+       fewer than eight sinks, its sinks, its distance in um
+   * - ``cell``
+     - group, instance, cell, x and y in DEF units of 1/1000 um,
+       orientation, and each tied input with the tie cell that drives it
+
+Every function cell lies within 120 um of every cell of some group, which
+keeps the wires of a fix within the setup margin of the block (+0.837 ns at
+the slow corner) when its cells are of ``sg13g2_o21ai_1`` strength or
+stronger. To make a fix, follow the specification's section Spare cells,
+Claiming a spare:
+
+#. Take the nearest group to the function cells of the fix, and in it an
+   unclaimed spare of the kind that the fix needs.
+#. Cut its inputs from the tie net and wire them and its output to the
+   function nets. Hand one load of a net that already drives eight to the
+   spare, or feed the spare through the group's ``sg13g2_buf_2``.
+#. For a flip-flop, wire ``CLK`` to a leaf net with room that carries the
+   clock it needs, keep ``RESET_B`` on its tie high, bring any reset in
+   through ``D``, and stitch it into a chain of 507.
+#. Route the changed nets in metal alone, time the changed paths at both
+   corners, and mark the spare claimed in the map.
+
+The figures of release 1.4 come from record Sign-off 08 and, for the models
+and the abstract, from record views_05.
 
 What rests on estimates
 -----------------------
@@ -661,8 +740,9 @@ What rests on estimates
 Rebuilding the views
 --------------------
 
-Run ``make views`` (release 1.1), ``make views-1.0`` or ``make views-140``
-(release 1.2) from the repository's root. It rebuilds the final layout if
+Run ``make views`` (release 1.1), ``make views-1.0``, ``make views-140``
+(release 1.2), ``make views-lp`` (release 1.3) or ``make views-spare``
+(release 1.4, with the spare map) from the repository's root. It rebuilds the final layout if
 its inputs have changed, writes every view, reads each one back in a fresh
 session, and then compares the slow model with flat timing (``make
 views-check`` and ``make views-compare`` alone repeat those steps). The check

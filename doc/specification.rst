@@ -658,6 +658,10 @@ ports, placement and clock tree to the 1.0 layout.
        row (section Low-power release); built afresh, not by an ECO, with
        4,058 flip-flops in chains of 507 and 508
      - ``eco/low_power.patch``
+   * - 1.4
+     - no RTL change: 174 groups of spare cells added to the routed 1.3
+       layout by an ECO (section Spare cells)
+     - none
 
 
 Speed grade of 140 MHz

@@ -1,5 +1,5 @@
 LP 08, each changed module of 1.3 against its 1.1 form
-=====================================================
+======================================================
 
 The equivalence tool could not decide the release 1.3 netlist against the release 1.1 RTL (record LP 05).
 This run proves the RTL instead, module by module, with the formal tools: for each module that the

@@ -51,3 +51,8 @@ signoff_07_1_1,sign-off of release 1.1 in the clean run of all four releases (wh
 signoff_07_1_2,sign-off of release 1.2 in the clean run of all four releases (whole run; func worst of corners),0.429,0.000,0.064,0,0,587938,51.81,signoff_07_release_1_3.rst,09a2a0e
 signoff_07,sign-off of release 1.3 in the clean run of all four releases (whole run; func worst of corners; 66.54 mW),0.837,0.000,0.120,0,0,593430,n/a,signoff_07_release_1_3.rst,09a2a0e
 release_1_3,sign-off --release of tabby_pwu_lp on the layout of signoff_07,0.837,0.000,0.120,0,0,593430,n/a,signoff_07_release_1_3.rst,09a2a0e
+lp_07,input setup paths of s_axis_tvalid and m_axis_tready on the 1.1 and 1.3 layouts (slow corner; chained skid enable and hold repair),n/a,n/a,n/a,n/a,n/a,n/a,n/a,lp_07_input_setup.rst,b7ae1c8 (script added in b2600cf)
+lp_08,k-induction proofs of the lane; resampler; packet unit and output buffer of 1.3 against their 1.1 form (all pass; five broken copies fail),n/a,n/a,n/a,n/a,n/a,n/a,n/a,lp_08_module_equivalence.rst,b7ae1c8 (files added in a78defd)
+lp_09,sign-off rtl check of the routed 1.3 netlist against the 1.1 RTL (PASS; 648 multiplier registers on random runs),n/a,n/a,n/a,n/a,n/a,n/a,n/a,lp_09_rtl_against_1_1.rst,b7ae1c8 (configuration added in b2600cf)
+spare_01,first layout of 1.4: 174 spare groups in the routed 1.3 layout (sign-off subset; 66.55 mW; 1458 nets rerouted),0.839,0.000,0.120,0,0,638892,n/a,spare_01_first_layout.rst,35e0efe
+views_05,hand-off views of release 1.4 with the spare map (model within 2 ps of flat timing; abstract equal to 1.3),n/a,n/a,n/a,n/a,n/a,n/a,n/a,views_05_release_1_4.rst,35e0efe
