@@ -56,3 +56,4 @@ lp_08,k-induction proofs of the lane; resampler; packet unit and output buffer o
 lp_09,sign-off rtl check of the routed 1.3 netlist against the 1.1 RTL (PASS; 648 multiplier registers on random runs),n/a,n/a,n/a,n/a,n/a,n/a,n/a,lp_09_rtl_against_1_1.rst,b7ae1c8 (configuration added in b2600cf)
 spare_01,first layout of 1.4: 174 spare groups in the routed 1.3 layout (sign-off subset; 66.55 mW; 1458 nets rerouted),0.839,0.000,0.120,0,0,638892,n/a,spare_01_first_layout.rst,35e0efe
 views_05,hand-off views of release 1.4 with the spare map (model within 2 ps of flat timing; abstract equal to 1.3),n/a,n/a,n/a,n/a,n/a,n/a,n/a,views_05_release_1_4.rst,35e0efe
+spare_record,whole sign-off of 1.4 with --record on the layout of spare_01 (SIGNOFF PASS 30; 66.55 mW; IR drop 0.093%; DRC 40 minutes),0.839,0.000,0.120,0,0,638892,n/a,spare_01_first_layout.rst,a0740f4 (layout equal to spare_01)

@@ -67,3 +67,20 @@ tabby_pwu_lp,setup_slack_ns,0.837337
 tabby_pwu_lp,synth_cells,31328
 tabby_pwu_lp,timed_endpoints,17394
 tabby_pwu_lp,wire_length_um,1.64333e+06
+tabby_pwu_spare,bench_cycles,55890
+tabby_pwu_spare,bench_samples_per_cycle,3.9677
+tabby_pwu_spare,bench_view_cycles,16784
+tabby_pwu_spare,bench_workload_end_ns,460732
+tabby_pwu_spare,bench_workload_start_ns,47823.1
+tabby_pwu_spare,cell_area_um2,638892
+tabby_pwu_spare,core_area_um2,2.91157e+06
+tabby_pwu_spare,die_area_um2,2.94507e+06
+tabby_pwu_spare,excepted_endpoints,0
+tabby_pwu_spare,exceptions,2
+tabby_pwu_spare,hold_slack_ns,0.119934
+tabby_pwu_spare,period_ns,8.333
+tabby_pwu_spare,power_mw,66.5524
+tabby_pwu_spare,setup_slack_ns,0.83935
+tabby_pwu_spare,synth_cells,31328
+tabby_pwu_spare,timed_endpoints,17394
+tabby_pwu_spare,wire_length_um,1.67203e+06
