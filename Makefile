@@ -1120,6 +1120,13 @@ spare-check-floorplan-broken:
 	  openroad -exit scripts/check_floorplan.tcl > $(SPARE_DFT_BUILD)/floorplan_broken/run.log 2>&1
 	@grep 'check_floorplan: FAIL' $(SPARE_DFT_BUILD)/floorplan_broken/run.log
 	@echo "make: the moved macro failed the check as it must"
+	@echo "make: floorplan check of a copy whose first spare flip-flop has its scan enable on scan_en but no chain"
+	python3 scripts/spare_check.py mutate --def $(SPARE_FINAL)/tabby_pwu.def --plan $(SPARE_PLAN) --fault claimed \
+	  --out $(SPARE_DFT_BUILD)/floorplan_broken/claimed.def
+	! CHECK_START_DEF=$(LP_BUILD)/5_grid.def CHECK_PLACED_DEF=$(SPARE_DFT_BUILD)/floorplan_broken/claimed.def CHECK_SPARE_PREFIX=spare_ \
+	  openroad -exit scripts/check_floorplan.tcl > $(SPARE_DFT_BUILD)/floorplan_broken/claimed.log 2>&1
+	@grep 'check_floorplan: FAIL chains' $(SPARE_DFT_BUILD)/floorplan_broken/claimed.log
+	@echo "make: the unchained spare flip-flop failed the check as it must"
 
 spare-scan-check:
 	$(MAKE) scan-check $(SPARE_SCAN) SCAN_OPTIONS=--spare-prefix=spare_

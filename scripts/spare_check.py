@@ -264,6 +264,20 @@ def mutate(layout_path, plan_path, fault, out):
     elif fault == "driving":
         text, count = re.subn(r"(\n    - (_\d+_) \( )", rf"\1{spare} Y ) ( ", text, count=1)
         log(f"put {spare}/Y on a function net")
+    elif fault == "claimed":
+        # Put the first spare flip-flop's scan enable on a function flip-flop's enable net, as a claim
+        # that leaves it out of the chains would
+        flop = sorted(name for name, cell in cells.items() if cell["master"].startswith("sg13g2_sdf"))[0]
+        text, count = re.subn(rf" \( {re.escape(flop)} SCE \)", "", text, count=1)
+        nets = text.index("\nNETS ")
+        match = re.compile(r"\( (?!spare_)\S+ SCE \)").search(text, nets)
+        if match and count:
+            start = text.rfind("\n    - ", 0, match.start())
+            head = text.index(" ", start + 7)
+            text = text[:head] + f" ( {flop} SCE )" + text[head:]
+            log(f"moved {flop}/SCE onto the scan enable net {text[start + 7:head]}")
+        else:
+            count = 0
     elif fault == "far":
         pattern = re.compile(r"(\n    - (_\d+_) sg13g2_(?!fill)\S+ \+ (?:SOURCE \S+ \+ )?PLACED \( )(\d+) (\d+)( \) \S+ ;)")
         match = pattern.search(text)
@@ -290,7 +304,7 @@ def main():
     parser.add_argument("--plan", required=True, help="the plan, or for check a spare map")
     parser.add_argument("--lef", nargs="+")
     parser.add_argument("--reach", type=float)
-    parser.add_argument("--fault", choices=["missing", "connected", "driving", "far"])
+    parser.add_argument("--fault", choices=["missing", "connected", "driving", "claimed", "far"])
     parser.add_argument("--out")
     arguments = parser.parse_args()
     try:
