@@ -1021,9 +1021,16 @@ SPARE_MARGIN = 0.837
 spare-reach:
 	python3 scripts/spare_reach.py --lib $(CELL_LIB) --margin $(SPARE_MARGIN)
 
+# Stamp without the grade, which the views targets pass on
+define spare_stamp
+@mkdir -p $(dir $@)
+@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
 # Plan the groups on the routed 1.3 layout
 $(SPARE_BUILD)/plan/plan.sha: scripts/spare_plan.py $(LP_BUILD)/final/tabby_pwu.def FORCE
-	$(call stamp,reach $(SPARE_REACH))
+	$(call spare_stamp,reach $(SPARE_REACH))
 
 $(SPARE_PLAN): $(SPARE_BUILD)/plan/plan.sha
 	@echo "make: spare plan on $(LP_BUILD)/final/tabby_pwu.def"
@@ -1034,7 +1041,7 @@ $(SPARE_PLAN): $(SPARE_BUILD)/plan/plan.sha
 
 # Insert the spares into the routed 1.3 database
 $(SPARE_BUILD)/16_spare.sha: flow/spare_eco.tcl $(FLOW_COMMON) $(LP_BUILD)/final/tabby_pwu.odb $(SPARE_PLAN) FORCE
-	$(call stamp)
+	$(call spare_stamp)
 
 $(SPARE_BUILD)/16_spare.odb: $(SPARE_BUILD)/16_spare.sha
 	@echo "make: stage 16_spare"
@@ -1043,7 +1050,7 @@ $(SPARE_BUILD)/16_spare.odb: $(SPARE_BUILD)/16_spare.sha
 
 # Final views of release 1.4
 $(SPARE_BUILD)/17_final.sha: flow/spare_final.tcl flow/clock_reports.tcl $(FLOW_COMMON) $(SPARE_BUILD)/16_spare.odb FORCE
-	$(call stamp)
+	$(call spare_stamp)
 
 $(SPARE_FINAL)/tabby_pwu.def: $(SPARE_BUILD)/17_final.sha
 	@echo "make: stage 17_final of release 1.4"
