@@ -57,3 +57,9 @@ lp_09,sign-off rtl check of the routed 1.3 netlist against the 1.1 RTL (PASS; 64
 spare_01,first layout of 1.4: 174 spare groups in the routed 1.3 layout (sign-off subset; 66.55 mW; 1458 nets rerouted),0.839,0.000,0.120,0,0,638892,n/a,spare_01_first_layout.rst,35e0efe
 views_05,hand-off views of release 1.4 with the spare map (model within 2 ps of flat timing; abstract equal to 1.3),n/a,n/a,n/a,n/a,n/a,n/a,n/a,views_05_release_1_4.rst,35e0efe
 spare_record,whole sign-off of 1.4 with --record on the layout of spare_01 (SIGNOFF PASS 30; 66.55 mW; IR drop 0.093%; DRC 40 minutes),0.839,0.000,0.120,0,0,638892,n/a,spare_01_first_layout.rst,a0740f4 (layout equal to spare_01)
+signoff_08_1_0,sign-off of release 1.0 in the clean run of all five releases (whole run; func worst of corners),0.999,0.000,0.066,0,0,585599,52.58,signoff_08_release_1_4.rst,6f82ca9
+signoff_08_1_1,sign-off of release 1.1 in the clean run of all five releases (whole run; func worst of corners),0.999,0.000,0.066,0,0,585019,52.56,signoff_08_release_1_4.rst,6f82ca9
+signoff_08_1_2,sign-off of release 1.2 in the clean run of all five releases (whole run; func worst of corners),0.429,0.000,0.064,0,0,587938,51.81,signoff_08_release_1_4.rst,6f82ca9
+signoff_08_1_3,sign-off of release 1.3 in the clean run of all five releases (whole run; func worst of corners; 66.54 mW),0.837,0.000,0.120,0,0,593430,n/a,signoff_08_release_1_4.rst,6f82ca9
+signoff_08,sign-off of release 1.4 in the clean run of all five releases (whole run; func worst of corners; 66.55 mW; IR drop 0.093%; 1458 nets rerouted),0.839,0.000,0.120,0,0,638892,n/a,signoff_08_release_1_4.rst,6f82ca9
+release_1_4,sign-off --release of tabby_pwu_spare on the layout of signoff_08,0.839,0.000,0.120,0,0,638892,n/a,signoff_08_release_1_4.rst,6f82ca9
