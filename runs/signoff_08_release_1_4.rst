@@ -12,8 +12,8 @@ release's own checks. The floorplan, scan and chain view checks now leave out sp
 scan enable is tied low, and the project's clock reports leave out cells named ``spare_``, which leaves
 their figures for the earlier releases as they were. ``make signoff`` now rebuilds five releases and runs
 the five configurations side by side, 3 threads each. The record rows of ``tabby_pwu_spare`` were
-written by a ``--record`` run on the layout of record Spare 01 (SIGNOFF PASS, 30 checks, 47 minutes, 40
-of them in the DRC deck), which equals this one byte for byte.
+written by a ``--record`` run on the layout of record Spare 01 at commit a0740f4 (SIGNOFF PASS, 30
+checks, 47 minutes, 40 of them in the DRC deck), which equals this one byte for byte.
 
 Runs
 ----
@@ -107,3 +107,11 @@ the cause was not traced further. Every other figure moved by less than 5 ps or 
 Not run here: the negative targets of releases 1.0 to 1.3 (their checks are unchanged since Sign-off 07),
 the module proofs ``make formal-lp-equiv`` (record LP 08, 28 minutes), and the kit's density rules,
 which no configuration asks for.
+
+Some scripts of this release repeat blocks of earlier ones. ``flow/spare_final.tcl`` is
+``flow/eco_final.tcl`` with another start stage and the spare counts, and ``flow/spare_eco.tcl`` repeats
+the net snapshot and the incremental routing of ``flow/eco_release.tcl``. They were copied rather than
+shared, so that the scripts of release 1.1 and its stamps stay as released; a shared file would rerun the
+1.1 ECO. The check targets of 1.4 in the Makefile repeat the shape of those of 1.2 and 1.3, and the miters
+of record LP 08 repeat the module ports of the RTL and the reset harness of the range proofs, as a miter
+must. None of this was changed after the run.

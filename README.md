@@ -121,38 +121,44 @@ the project's own, with a key `open_NAME` that has no colon, so that file lists 
 while every verdict stays SIGNOFF PASS.
 
 - Sign-off's `rtl` check leaves the multiplier product registers to 64 random runs of 20,000 cycles
-  rather than a proof (about 650 of 14,400 compare points in every release). For each release the
+  rather than a proof: 647 of 14,386 compare points in 1.0, 650 and 641 of 14,362 in 1.1 and 1.2
+  (Sign-off 06, 08c75e1), and 646 of 14,392 in 1.4 (Sign-off 08, 6f82ca9). For each release the
   equivalence tool proves the synthesized netlist equal to its RTL (`make equiv-synth`, `eco-equiv`,
   `grade-equiv`, `lp-equiv`), and sign-off's `equiv` check proves the routed netlist equal to the
   synthesized one, so the two proofs together cover those points. The equivalence tool itself ends
-  undecided on a routed netlist of any release (`tools/README.rst`, tried again on 1.4).
+  undecided on a routed netlist of any release (`tools/README.rst`, tried again on 1.4 at 35e0efe).
 - Release 1.3 against 1.1: the equivalence tool still ends undecided on the 1.3 netlist against the
-  1.1 RTL (tried again). Sign-off's `rtl` check proves the routed 1.3 netlist against the 1.1 RTL at
-  every output and at every register but the multiplier products (record LP 09), and `make
-  formal-lp-equiv` proves the RTL of each changed module equal to its 1.1 form (record LP 08). Scan
-  shift and start states that differ between the releases are not compared.
+  1.1 RTL (record LP 05, and tried again at 35e0efe in `tools/README.rst`). Sign-off's `rtl` check
+  proves the routed 1.3 netlist against the 1.1 RTL at every output and at every register but the
+  648 multiplier products (record LP 09, b7ae1c8), and `make formal-lp-equiv` proves the RTL of each
+  changed module equal to its 1.1 form (record LP 08, b7ae1c8). Scan shift and start states that
+  differ between the releases are not compared.
 - Release 1.4: no spare has been claimed yet. The reach of 120 um rests on the Liberty calculation of
   `make spare-reach`, not on a routed trial fix, and a fix driven by one of the 520 weakest cells
   needs a nearer group or a buffer. The spare map names the nearest clock leaf net with room for each
-  group (up to 421 um away) but not its clock gate (design review SP1, SP3, SP4).
-- The patch of 1.1 rests on the range of `token_vsq`. Both halves are proved (`make formal-range`);
-  the link between the two proofs is reasoning.
+  group (up to 421 um away) but not its clock gate (design review SP1, SP3, SP4; record views_05,
+  35e0efe). The static drop of 1.4 is 0.093% against 0.086% for 1.3, although the spares draw only
+  leakage; the cause was not traced (Sign-off 08, 6f82ca9).
+- The patch of 1.1 rests on the range of `token_vsq`. Both halves are proved (`make formal-range`,
+  Sign-off 08, 6f82ca9); the link between the two proofs is reasoning.
 - Mutant 12 survives in every release, and no port can show it (the testbench guide, section Known
-  survivors).
+  survivors; 29 of 30 caught in 1.4, Sign-off 08, 6f82ca9).
 - The thinnest margin of releases 1.0 and 1.1 is hold at the fast corner, +0.066 ns, and of 1.2
-  +0.064 ns, both on scan hops. Releases 1.3 and 1.4 keep +0.120 ns.
-- Release 1.3 and 1.4 spread their register clock arrivals wider than 1.1 (0.483 against 0.185 ns at
-  slow in the flow's clock report) and clock their SRAMs 0.21 to 0.32 ns ahead of the register mean
-  against a target of 0.30 ns; sign-off's skew, slew and slack checks pass. Their input setup at
-  `s_axis_tvalid` and `m_axis_tready` grew against 1.1 for reasons traced in record LP 07; why
-  placement chains the skid enable is not traced.
+  +0.064 ns, both on scan hops. Releases 1.3 and 1.4 keep +0.120 ns (all from Sign-off 08, 6f82ca9).
+- Releases 1.3 and 1.4 spread their register clock arrivals wider than 1.1 (0.483 against 0.185 ns
+  at slow in the flow's clock report, records LP 06 and Sign-off 08) and clock their SRAMs 0.21 to
+  0.32 ns ahead of the register mean against a target of 0.30 ns; sign-off's skew, slew and slack
+  checks pass. Their input setup at `s_axis_tvalid` and `m_axis_tready` grew against 1.1 for reasons
+  traced in record LP 07 (b7ae1c8); why placement chains the skid enable is not traced.
 - DRC ran without the density rules, which no configuration asks for, and the block carries no metal
-  fill. The release runs leave out the kit's extra DRC rules, which the whole runs pass. The SRAMs
-  are the kit's black boxes in DRC and LVS, their timing comes from the kit's Liberty views, and the
-  bench's figures come from zero-delay SRAM models.
+  fill. The release runs leave out the kit's extra DRC rules, which the whole runs of Sign-off 08
+  (6f82ca9) passed. The SRAMs are the kit's black boxes in DRC and LVS, their timing comes from the
+  kit's Liberty views, and the bench's figures come from zero-delay SRAM models.
 - Not run: any check of shift timing beyond sign-off's `shift` mode (the scan shift simulation has no
   delays). The model comparison covers the slow corner and 15 ports. The plan of the 140 MHz grade
-  was reviewed on its second trial layout, not before the first.
+  was reviewed on its second trial layout, not before the first. Sign-off 08 did not rerun the
+  negative targets of 1.0 to 1.3, whose checks are unchanged since Sign-off 07, and `make signoff`
+  does not run `make formal-lp-equiv` (28 minutes, record LP 08).
 - Every run record in `runs/` names its commit, and `runs/runs.csv` lists the commit of each run.
 
 ## Hand-off views
