@@ -519,3 +519,96 @@ and frozen checks.
        over the tiles that carry wires (0.14, largest 0.48), and the area
        261 um2 a group with the ``sg13g2_tiehi``, 45,462 um2 in all.
      - ``make spare-plan``; ``build/spare/reports/17_final_summary.rpt``
+
+Review of the extra-row fix
+---------------------------
+
+The plan of release 1.5 (specification, section Release 1.5, extra rows)
+was reviewed before its first layout, with the requirements, the interface,
+the patch, the claims, the ECO stage and the routed netlist and reports of
+release 1.4 (record Sign-off 08). The review proved the function of each
+tapped net from its cone in the 1.4 netlist, for every register state,
+unreachable states included, with a SAT proof against the patched RTL's
+terms; a copy with the fill term dropped failed. It worked the claims
+through the cell functions, traced the clock leaf to the control clock gate
+(four ``sg13g2_inv_16``, true polarity) and ``net8421`` to ``scan_en``
+(eight inversions), walked chain 4 from its end (``fill_ends_view`` at
+position 101 feeds ``state[0]`` at 102 directly), counted the loads of every
+tapped net, and ran the packet unit alone on both RTL copies. It found no
+wrong function and no high finding. It ran no layout and no sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - The stage destroys the whole wire of each of the 28 changed nets
+       and the detailed router may move neighbours too, while the plan
+       said that only the changed nets are routed. The configuration had
+       no ``nets_rerouted`` goal.
+     - medium
+     - The plan says that changed nets are rerouted in full and that the
+       router may move neighbours. A ``nets_rerouted`` goal is set from the
+       first routed layout.
+     - sign-off of 1.5, frozen and goals
+   * - X2
+     - The clock leaf ``clknet_leaf_2__00464_`` (six sinks), the reset copy
+       ``net7440`` and the scan enable ``net8421`` are rerouted, but the
+       stage reported slack only at the four new endpoints and the
+       design's worst paths.
+     - medium
+     - The stage writes the slack at every input on the tapped nets before
+       the change and on every changed net after it, with the clock
+       arrival at each clock pin (``16_fix_loads.rpt``).
+     - ``make fix-gds``, record Fix 01
+   * - X3
+     - The locked testbench judges only the final flag. A flag wrongly
+       raised by the discards of ``discard_clear`` or before the arming
+       packets of ``discard_quiet`` would be hidden.
+     - low
+     - The directed bench's ``discards`` case, which checks the flag after
+       every edge, is the test of record for these discards.
+     - ``make fix-bench``, extra bench of the configuration
+   * - X4
+     - A rejected packet after a view, and a view ended by a zero fill,
+       cannot be told from 1.4 at the ports, since the rejection and the
+       fill set the flag themselves.
+     - low
+     - The specification says that the proof of the routed netlist against
+       the patched RTL stands in for a test there.
+     - sign-off of 1.5, equiv and rtl
+   * - X5
+     - The reach of ``u_packet.in_first`` passes on a load 70 um away,
+       though its driver stands about 320 um away, and the reach was
+       measured between cell origins.
+     - low
+     - The reach is measured between cell centres and the stage reports
+       each tapped net's distance to its driver. The routed paths through
+       the tapped nets are in the load report.
+     - ``make fix-gds``
+   * - X6
+     - No diode can be added in metal alone, and the plan named no remedy
+       should the 111 um leg to ``status_error`` break an antenna rule.
+     - low
+     - The plan lists a jumper to a higher layer near the gate, or a claim
+       nearer the load.
+     - sign-off of 1.5, antenna
+   * - X7
+     - The new register is ``spare_g72_sdfrbpq`` in the layout and
+       ``u_packet.after_view`` in the RTL; a renamed register can slow or
+       stall a proof.
+     - low
+     - Sign-off's equiv and rtl checks run on the first routed layout,
+       each with its own output folder, before the whole run.
+     - record Fix 01
+   * - X8
+     - The plan described ``_27092_`` as not ``view_done`` while reset is
+       low, but its cone holds no reset.
+     - low
+     - The qualifier is dropped.
+     - specification

@@ -307,7 +307,11 @@ Views ending early
      - the discard ends and the beat starts a view or a packet; configuration
        beats without ``tuser[1]`` are discarded and do not end it
    * - more rows than configured
-     - rows after the last configured one are discarded, no error
+     - rows after the last configured one are discarded. Release 1.5 sets
+       ``status_error`` for each sample beat without ``tuser[1]`` between the
+       end of a view and the next beat with ``tuser[1]``; releases 1.0 to 1.4
+       set no error. Configuration beats without ``tuser[1]`` there are
+       discarded without an error in every release
 
 Where requests meet
 -------------------
