@@ -858,13 +858,14 @@ lp-equiv-broken: $(LP_RTL_FILES)
 # models. A clock gate whose enable compares a register that no reset sets can keep it unknown for good
 # here, though not in silicon, and the bench's output checks then fail (design review, finding L5).
 NETLIST_BENCH_TESTS ?= small tilt
+NETLIST_BENCH_ARGS ?=
 .PHONY: netlist-bench lp-netlist-bench
 netlist-bench:
 	@test -f $(NETLIST) || { echo "make: no $(NETLIST), run make synth first"; exit 1; }
 	@mkdir -p $(DFT_BUILD)/netlist_bench
 	@for test in $(NETLIST_BENCH_TESTS); do \
 	  echo "make: four-state bench +test=$$test on $(NETLIST)"; \
-	  $(DFT_SIM_NETLIST_CMD) --top tabby_pwu_tb tb/tabby_pwu_tb.sv $(NETLIST) $(DFT_MODELS) +test=$$test \
+	  $(DFT_SIM_NETLIST_CMD) --top tabby_pwu_tb tb/tabby_pwu_tb.sv $(NETLIST) $(DFT_MODELS) +test=$$test $(NETLIST_BENCH_ARGS) \
 	    > $(DFT_BUILD)/netlist_bench/$$test.log 2>&1 || { tail -15 $(DFT_BUILD)/netlist_bench/$$test.log; exit 1; }; \
 	  grep -q 'BENCH PASS' $(DFT_BUILD)/netlist_bench/$$test.log || { tail -15 $(DFT_BUILD)/netlist_bench/$$test.log; exit 1; }; \
 	  grep 'BENCH PASS' $(DFT_BUILD)/netlist_bench/$$test.log; \
@@ -1175,3 +1176,294 @@ views-lef-compare-spare:
 	@test -f build/views_lp/tabby_pwu.lef || { echo "make: no build/views_lp/tabby_pwu.lef, run make views-lp"; exit 1; }
 	@test -f $(SPARE_VIEWS)/tabby_pwu.lef || { echo "make: no $(SPARE_VIEWS)/tabby_pwu.lef, run make views-spare"; exit 1; }
 	python3 scripts/lef_compare.py build/views_lp/tabby_pwu.lef $(SPARE_VIEWS)/tabby_pwu.lef
+
+# Release 1.5, extra rows flagged by a metal-only fix
+# The fix patch is applied to a copy of the 1.3 RTL, model and tests, on top of the 1.3 patch, and the copy is
+# synthesized for the equivalence checks. The ECO stage claims spares of release 1.4 in its routed database,
+# connects them by the claims in eco/ and routes only the changed nets. No cell is added, removed or moved.
+FIX_BUILD = build/fix
+FIX_FINAL = $(FIX_BUILD)/final
+FIX_PATCH = eco/extra_rows.patch
+FIX_CLAIMS = eco/extra_rows.claims
+FIX_RTL_FILES = $(addprefix $(FIX_BUILD)/,$(RTL_FILES))
+FIX_NETLIST = $(FIX_BUILD)/synth/tabby_pwu.v
+FIX_CONFIG = signoff/tabby_pwu_fix.toml
+FIX_DFT_BUILD = build/dft_fix
+FIX_SPARE_MAP = $(FIX_BUILD)/start/tabby_pwu.spares
+FIX_MODEL_FILES = model/pwu_model.py model/test_model.py model/gen_vectors.py
+FIX_VARS = BUILD=$(FIX_BUILD) RTL_FILES="$(FIX_RTL_FILES)" FLOW_GRADE=lp SIGNOFF_CONFIG=$(FIX_CONFIG) DFT_BUILD=$(FIX_DFT_BUILD)
+FIX_ENV = FLOW_BUILD=$(FIX_BUILD) FLOW_SDC=$(SDC) FLOW_NETLIST=$(FIX_NETLIST) FLOW_GRADE=lp \
+  ECO_START=$(SPARE_FINAL)/tabby_pwu.odb SPARE_MAP=$(FIX_SPARE_MAP) SPARE_REACH=$(SPARE_REACH) \
+  FIX_CLAIMS=$(FIX_CLAIMS) FIX_START_CHAINS=$(LP_BUILD)/7_stitch.chains
+
+.PHONY: fix-rtl fix-synth fix fix-gds fix-gds-only image-fix
+
+fix-rtl: $(FIX_RTL_FILES) $(FIX_BUILD)/tests/cases/workload.out.hex
+fix-synth: $(FIX_NETLIST)
+
+# Patch a copy of the RTL, model and tests three times
+$(FIX_BUILD)/rtl.sha: $(RTL_FILES) $(FIX_MODEL_FILES) $(ECO_PATCH) $(LP_PATCH) $(FIX_PATCH) FORCE
+	$(call spare_stamp)
+
+$(FIX_RTL_FILES) &: $(FIX_BUILD)/rtl.sha
+	rm -rf $(FIX_BUILD)/rtl $(FIX_BUILD)/model $(FIX_BUILD)/tests
+	mkdir -p $(FIX_BUILD)/rtl $(FIX_BUILD)/model
+	cp $(RTL_FILES) $(FIX_BUILD)/rtl/
+	cp $(FIX_MODEL_FILES) $(FIX_BUILD)/model/
+	patch -p1 --no-backup-if-mismatch -d $(FIX_BUILD) < $(ECO_PATCH)
+	patch -p1 --no-backup-if-mismatch -d $(FIX_BUILD) < $(LP_PATCH)
+	patch -p1 --no-backup-if-mismatch -d $(FIX_BUILD) < $(FIX_PATCH)
+
+# Expected vectors from the patched model
+$(FIX_BUILD)/tests/cases/workload.out.hex: $(FIX_RTL_FILES)
+	@echo "make: vectors of release 1.5 from the patched model"
+	python3 $(FIX_BUILD)/model/gen_vectors.py --directory $(FIX_BUILD)/tests/cases > $(FIX_BUILD)/vectors.log 2>&1 \
+	  || { tail -5 $(FIX_BUILD)/vectors.log; exit 1; }
+
+# Synthesize the patched copy
+$(FIX_BUILD)/synth/tabby_pwu.sha: $(FIX_RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC) FORCE
+	$(call spare_stamp,$(FIX_RTL_FILES))
+
+$(FIX_NETLIST): $(FIX_BUILD)/synth/tabby_pwu.sha
+	@echo "make: synthesis of the RTL of release 1.5"
+	$(SYNTH_CMD) $(FIX_NETLIST) $(SDC) $(FIX_RTL_FILES) > $(FIX_BUILD)/synth/synth.log 2>&1 || { tail -20 $(FIX_BUILD)/synth/synth.log; exit 1; }
+	@grep -h $(SYNTH_SUMMARY) $(FIX_BUILD)/synth/synth.log || true
+	@if grep -E $(SYNTH_SDC_FAILED) $(FIX_BUILD)/synth/synth.log; then echo "make: synthesis could not apply a constraint"; exit 1; fi
+
+# Build release 1.4 first, then the fix
+fix: $(LP_RTL_FILES)
+	$(MAKE) spare-gds
+	$(MAKE) $(FIX_BUILD)/16_fix.odb
+fix-gds: $(LP_RTL_FILES)
+	$(MAKE) spare-gds
+	$(MAKE) fix-gds-only
+fix-gds-only: $(FIX_FINAL)/tabby_pwu.gds $(FIX_NETLIST)
+
+# Spare map of the start layout
+$(FIX_SPARE_MAP): $(SPARE_FINAL)/tabby_pwu.def $(SPARE_PLAN) scripts/spare_check.py
+	@mkdir -p $(dir $@)
+	python3 scripts/spare_check.py map --def $(SPARE_FINAL)/tabby_pwu.def --plan $(SPARE_PLAN) --lef $(STDCELL_LEF) --out $@
+
+# Claim the spares in the routed 1.4 database
+$(FIX_BUILD)/16_fix.sha: flow/fix_eco.tcl $(FLOW_COMMON) $(SPARE_FINAL)/tabby_pwu.odb $(FIX_SPARE_MAP) $(FIX_CLAIMS) \
+  $(LP_BUILD)/7_stitch.chains FORCE
+	$(call spare_stamp)
+
+$(FIX_BUILD)/16_fix.odb: $(FIX_BUILD)/16_fix.sha
+	@echo "make: stage 16_fix"
+	$(FIX_ENV) $(PNR_CMD) flow/fix_eco.tcl > $(FIX_BUILD)/16_fix.log 2>&1 || { tail -20 $(FIX_BUILD)/16_fix.log; exit 1; }
+	@grep '^fix: .*spares\|^fix: setup\|^fix: slow setup\|^fix: fast hold' $(FIX_BUILD)/16_fix.log
+
+# Final views of release 1.5
+$(FIX_BUILD)/17_final.sha: flow/fix_final.tcl flow/clock_reports.tcl $(FLOW_COMMON) $(FIX_BUILD)/16_fix.odb FORCE
+	$(call spare_stamp)
+
+$(FIX_FINAL)/tabby_pwu.def: $(FIX_BUILD)/17_final.sha
+	@echo "make: stage 17_final of release 1.5"
+	$(FIX_ENV) $(PNR_CMD) flow/fix_final.tcl > $(FIX_BUILD)/17_final.log 2>&1 || { tail -20 $(FIX_BUILD)/17_final.log; exit 1; }
+	$(FIX_ENV) FLOW_REPORT_STAGE=17_final FLOW_PARASITICS=extracted $(PNR_CMD) flow/clock_reports.tcl > $(FIX_BUILD)/17_clock_reports.log 2>&1 || { tail -20 $(FIX_BUILD)/17_clock_reports.log; exit 1; }
+
+$(FIX_FINAL)/tabby_pwu.gds: $(FIX_FINAL)/tabby_pwu.def scripts/merge_gds.py
+	@echo "make: GDS merge of release 1.5"
+	klayout -zz -r scripts/merge_gds.py -rd def=$(FIX_FINAL)/tabby_pwu.def -rd out=$@ -rd top=tabby_pwu \
+	  -rd map=$(PLATFORM)/sg13g2.map -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" > $(FIX_BUILD)/gds.log 2>&1 \
+	  || { tail -20 $(FIX_BUILD)/gds.log; exit 1; }
+	@grep '^merge_gds: wrote' $(FIX_BUILD)/gds.log
+
+# Picture of the routed layout of release 1.5
+image-fix: doc/images/tabby_pwu_routed_1_5.png
+
+doc/images/tabby_pwu_routed_1_5.png: $(FIX_FINAL)/tabby_pwu.def scripts/layout_image.tcl scripts/layout_views.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FIX_FINAL)/tabby_pwu.def LAYOUT_IMAGE=$(abspath $@) openroad -exit scripts/layout_image.tcl
+
+# Timing of the claimed connections from placement, before any routing, for the plan
+.PHONY: fix-estimate
+fix-estimate: $(FIX_SPARE_MAP)
+	@mkdir -p build/fix_estimate
+	FLOW_BUILD=build/fix_estimate FLOW_SDC=$(SDC) FLOW_NETLIST=$(FIX_NETLIST) FLOW_GRADE=lp ECO_START=$(SPARE_FINAL)/tabby_pwu.odb \
+	  SPARE_MAP=$(FIX_SPARE_MAP) SPARE_REACH=$(SPARE_REACH) FIX_CLAIMS=$(FIX_CLAIMS) FIX_START_CHAINS=$(LP_BUILD)/7_stitch.chains \
+	  FIX_ESTIMATE=1 $(PNR_CMD) flow/fix_eco.tcl > build/fix_estimate/estimate.log 2>&1 || { tail -20 build/fix_estimate/estimate.log; exit 1; }
+	@grep '^fix: ' build/fix_estimate/estimate.log
+
+# Project checks of release 1.5
+# The spare check with the claims, the floorplan check and the shift through every chain of the final
+# database, where the claimed flip-flop is in chain 4, the four-state check of the 1.5 RTL and of the final
+# netlist, the proof of the synthesized patched netlist against the patched RTL, and the directed bench and
+# the new cases of the locked testbench on the RTL and on the final netlist. Each check has a negative target
+# that must fail; fix-bench-broken runs the new cases on the RTL of release 1.4.
+FIX_CHECKS = fix-spare-check fix-check-floorplan fix-scan-check fix-xcheck fix-equiv fix-bench fix-netlist-bench
+FIX_NEGATIVES = fix-eco-broken fix-spare-check-broken fix-check-floorplan-broken fix-scan-check-broken fix-xcheck-broken \
+  fix-equiv-broken fix-bench-broken
+FIX_CASES = extra_rows extra_rows_cleared discard_clear discard_quiet
+FIX_SCAN = DFT_CHAINS=$(FIX_BUILD)/16_fix.chains SCAN_DATABASE=$(FIX_FINAL)/tabby_pwu.odb DFT_BUILD=$(FIX_DFT_BUILD) \
+  RTL_FILES="$(FIX_RTL_FILES)" NETLIST=$(FIX_FINAL)/tabby_pwu.v
+fix_spare_check = python3 scripts/spare_check.py check --lef $(STDCELL_LEF) --plan $(SPARE_PLAN) --claims $(FIX_CLAIMS)
+.PHONY: fix-checks $(FIX_CHECKS) $(FIX_NEGATIVES)
+fix-checks: $(FIX_CHECKS)
+
+fix-spare-check:
+	@echo "make: spare check of $(FIX_FINAL)/tabby_pwu.def with the claims of $(FIX_CLAIMS)"
+	$(fix_spare_check) --def $(FIX_FINAL)/tabby_pwu.def > $(FIX_BUILD)/spare_check.log 2>&1 \
+	  || { grep '^spare_check:' $(FIX_BUILD)/spare_check.log; exit 1; }
+	@grep '^spare_check:' $(FIX_BUILD)/spare_check.log
+
+# A claimed input moved to another net and an unclaimed spare input on a function net; each copy must fail
+fix-spare-check-broken:
+	@mkdir -p $(FIX_DFT_BUILD)/spare_broken
+	@for fault in misclaimed connected; do \
+	  echo "make: spare check of a 1.5 copy with the fault '$$fault'"; \
+	  python3 scripts/spare_check.py mutate --def $(FIX_FINAL)/tabby_pwu.def --plan $(SPARE_PLAN) --claims $(FIX_CLAIMS) \
+	    --fault $$fault --out $(FIX_DFT_BUILD)/spare_broken/$$fault.def || exit 1; \
+	  if $(fix_spare_check) --def $(FIX_DFT_BUILD)/spare_broken/$$fault.def > $(FIX_DFT_BUILD)/spare_broken/$$fault.log 2>&1; then \
+	    echo "make: the copy with the fault '$$fault' passed"; exit 1; fi; \
+	  grep -m1 '^spare_check: FAIL ' $(FIX_DFT_BUILD)/spare_broken/$$fault.log; \
+	done
+	@grep -q 'claimed .* is on .*, claimed' $(FIX_DFT_BUILD)/spare_broken/misclaimed.log
+	@grep -q 'is on .*, driven by' $(FIX_DFT_BUILD)/spare_broken/connected.log
+	@echo "make: both broken copies failed the spare check as they must"
+
+# The stage on a claims file with a spare that the map has but the database lacks, on the routed 1.5
+# database whose spares are claimed already, and with a claim moved to a group far away; each must stop
+FIX_BROKEN = build/fix_broken
+fix-eco-broken: $(FIX_SPARE_MAP)
+	@test -f $(FIX_BUILD)/16_fix.odb || { echo "make: no $(FIX_BUILD)/16_fix.odb, run make fix-gds"; exit 1; }
+	@mkdir -p $(FIX_BROKEN)
+	cp $(FIX_SPARE_MAP) $(FIX_BROKEN)/missing.spares
+	printf 'cell\tg72\tspare_g72_nor2_9\tsg13g2_nor2_1\t1419840\t491400\tFS\tA=spare_g72_tie_1,B=spare_g72_tie_1\n' >> $(FIX_BROKEN)/missing.spares
+	sed 's/spare_g72_nor2_0/spare_g72_nor2_9/' $(FIX_CLAIMS) > $(FIX_BROKEN)/missing.claims
+	sed 's/spare_g72_nor2_0/spare_g00_nor2_0/' $(FIX_CLAIMS) > $(FIX_BROKEN)/far.claims
+	@for fault in missing claimed far; do \
+	  start=$(SPARE_FINAL)/tabby_pwu.odb; map=$(FIX_SPARE_MAP); claims=$(FIX_BROKEN)/$$fault.claims; \
+	  case $$fault in missing) map=$(FIX_BROKEN)/missing.spares;; claimed) start=$(FIX_BUILD)/16_fix.odb; claims=$(FIX_CLAIMS);; esac; \
+	  echo "make: ECO stage with the fault '$$fault'"; \
+	  if FLOW_BUILD=$(FIX_BROKEN)/$$fault FLOW_SDC=$(SDC) FLOW_NETLIST=$(FIX_NETLIST) FLOW_GRADE=lp ECO_START=$$start \
+	    SPARE_MAP=$$map SPARE_REACH=$(SPARE_REACH) FIX_CLAIMS=$$claims FIX_START_CHAINS=$(LP_BUILD)/7_stitch.chains \
+	    $(PNR_CMD) flow/fix_eco.tcl > $(FIX_BROKEN)/$$fault.log 2>&1; then echo "make: the stage ran through"; exit 1; fi; \
+	  grep -m1 '^Error: .*fix: ' $(FIX_BROKEN)/$$fault.log; \
+	done
+	@grep -q 'is missing from the database' $(FIX_BROKEN)/missing.log
+	@grep -q 'is already claimed' $(FIX_BROKEN)/claimed.log
+	@grep -q 'is out of reach' $(FIX_BROKEN)/far.log
+	@echo "make: the stage stopped on each broken input as it must"
+
+fix-check-floorplan:
+	CHECK_START_DEF=$(LP_BUILD)/5_grid.def CHECK_PLACED_DEF=$(FIX_FINAL)/tabby_pwu.def CHECK_SPARE_PREFIX=spare_ \
+	  openroad -exit scripts/check_floorplan.tcl
+
+fix-check-floorplan-broken:
+	@mkdir -p $(FIX_DFT_BUILD)/floorplan_broken
+	python3 scripts/move_macro.py $(FIX_FINAL)/tabby_pwu.def u_ring.u_ring_even_lo.u_macro 10 $(FIX_DFT_BUILD)/floorplan_broken/tabby_pwu.def
+	! CHECK_START_DEF=$(LP_BUILD)/5_grid.def CHECK_PLACED_DEF=$(FIX_DFT_BUILD)/floorplan_broken/tabby_pwu.def CHECK_SPARE_PREFIX=spare_ \
+	  openroad -exit scripts/check_floorplan.tcl > $(FIX_DFT_BUILD)/floorplan_broken/run.log 2>&1
+	@grep 'check_floorplan: FAIL' $(FIX_DFT_BUILD)/floorplan_broken/run.log
+	@echo "make: the moved macro failed the check as it must"
+
+fix-scan-check:
+	$(MAKE) scan-check $(FIX_SCAN) SCAN_OPTIONS=--spare-prefix=spare_
+
+# The usual broken netlists, and the 1.5 layout against the chain lengths of 1.4, where chain 4 has one
+# flip-flop less than the claimed spare gives it
+fix-scan-check-broken:
+	$(MAKE) scan-check-broken $(FIX_SCAN) SCAN_OPTIONS=--spare-prefix=spare_
+	@echo "make: scan shift check of the 1.5 layout against the chains of release 1.4"
+	! $(MAKE) scan-check $(FIX_SCAN) DFT_CHAINS=$(LP_BUILD)/7_stitch.chains DFT_BUILD=$(FIX_DFT_BUILD)/old_chains \
+	  SCAN_OPTIONS=--spare-prefix=spare_ > $(FIX_DFT_BUILD)/old_chains.log 2>&1
+	@grep -m2 'FAIL\|differ\|length' $(FIX_DFT_BUILD)/old_chains.log
+	@echo "make: the old chain lengths failed as they must"
+
+# The four-state check of the 1.5 RTL and of the final netlist
+fix-xcheck: $(FIX_RTL_FILES)
+	$(MAKE) xcheck $(FIX_SCAN)
+
+fix-xcheck-broken: $(FIX_RTL_FILES)
+	$(MAKE) xcheck-broken $(FIX_SCAN)
+
+fix-equiv: $(FIX_RTL_FILES)
+	$(MAKE) equiv-synth $(FIX_VARS)
+
+fix-equiv-broken: $(FIX_RTL_FILES)
+	@echo "make: equivalence of a copy of the 1.5 netlist with one NAND made a NOR"
+	@mkdir -p $(FIX_DFT_BUILD)
+	sed -E '0,/^( *)sg13g2_nand2_1 /s//\1sg13g2_nor2_1 /' $(FIX_NETLIST) > $(FIX_DFT_BUILD)/equiv_broken.v
+	! cmp -s $(FIX_NETLIST) $(FIX_DFT_BUILD)/equiv_broken.v
+	! $(MAKE) equiv-netlist EQUIV_NETLIST=$(FIX_DFT_BUILD)/equiv_broken.v EQUIV_DIR=$(FIX_DFT_BUILD)/equiv_broken RTL_FILES="$(FIX_RTL_FILES)"
+	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(FIX_DFT_BUILD)/equiv_broken/run.log \
+	  || { echo "make: the proof did not end as not equivalent"; exit 1; }
+	@echo "make: the broken netlist was found not equivalent as it must"
+
+# Directed bench and the new cases of the locked testbench on an RTL or a netlist
+FIX_BENCH_FILES ?= $(FIX_RTL_FILES)
+FIX_BENCH_DIR ?= $(FIX_DFT_BUILD)/bench_rtl
+fix-bench-run:
+	@mkdir -p $(FIX_BENCH_DIR)
+	@echo "make: directed bench on $(firstword $(FIX_BENCH_FILES))"
+	$(FIX_BENCH_SIM) --top extra_rows_tb $(FIX_BUILD)/tests/fix/extra_rows_tb.sv $(FIX_BENCH_FILES) $(DFT_MODELS) \
+	  > $(FIX_BENCH_DIR)/extra_rows_tb.log 2>&1 || { tail -12 $(FIX_BENCH_DIR)/extra_rows_tb.log; exit 1; }
+	@grep -q '^BENCH PASS' $(FIX_BENCH_DIR)/extra_rows_tb.log || { tail -12 $(FIX_BENCH_DIR)/extra_rows_tb.log; exit 1; }
+	@grep 'cases,' $(FIX_BENCH_DIR)/extra_rows_tb.log
+	@for test in $(FIX_CASES); do \
+	  echo "make: locked testbench +test=$$test"; \
+	  $(FIX_BENCH_SIM) --top tabby_pwu_tb tb/tabby_pwu_tb.sv $(FIX_BENCH_FILES) $(DFT_MODELS) +test=$$test +cases=$(FIX_BUILD)/tests/cases \
+	    > $(FIX_BENCH_DIR)/$$test.log 2>&1 || { tail -12 $(FIX_BENCH_DIR)/$$test.log; exit 1; }; \
+	  grep -q 'BENCH PASS' $(FIX_BENCH_DIR)/$$test.log || { tail -12 $(FIX_BENCH_DIR)/$$test.log; exit 1; }; \
+	done
+	@echo "make: every new case passed"
+
+fix-bench: $(FIX_RTL_FILES)
+	$(MAKE) fix-bench-run FIX_BENCH_SIM="$(DFT_SIM_RTL_CMD)"
+
+# The final netlist in four states with the kit's cell models
+fix-netlist-bench: $(FIX_RTL_FILES)
+	$(MAKE) fix-bench-run FIX_BENCH_SIM="$(DFT_SIM_NETLIST_CMD)" FIX_BENCH_FILES=$(FIX_FINAL)/tabby_pwu.v \
+	  FIX_BENCH_DIR=$(FIX_DFT_BUILD)/bench_netlist
+
+# The new cases on the RTL of release 1.4: the directed bench and every case but discard_quiet must fail
+fix-bench-broken: $(FIX_RTL_FILES) $(LP_RTL_FILES)
+	@mkdir -p $(FIX_DFT_BUILD)/bench_1_4
+	! $(DFT_SIM_RTL_CMD) --top extra_rows_tb $(FIX_BUILD)/tests/fix/extra_rows_tb.sv $(LP_RTL_FILES) $(DFT_MODELS) \
+	  > $(FIX_DFT_BUILD)/bench_1_4/extra_rows_tb.log 2>&1
+	@grep 'cases,' $(FIX_DFT_BUILD)/bench_1_4/extra_rows_tb.log
+	@grep -q '^BENCH FAIL' $(FIX_DFT_BUILD)/bench_1_4/extra_rows_tb.log
+	@for test in extra_rows extra_rows_cleared discard_clear; do \
+	  echo "make: locked testbench +test=$$test on the RTL of release 1.4"; \
+	  if $(DFT_SIM_RTL_CMD) --top tabby_pwu_tb tb/tabby_pwu_tb.sv $(LP_RTL_FILES) $(DFT_MODELS) +test=$$test +cases=$(FIX_BUILD)/tests/cases \
+	    > $(FIX_DFT_BUILD)/bench_1_4/$$test.log 2>&1; then echo "make: +test=$$test passed on release 1.4"; exit 1; fi; \
+	  grep -q 'BENCH FAIL' $(FIX_DFT_BUILD)/bench_1_4/$$test.log || exit 1; \
+	done
+	@echo "make: the new cases failed on release 1.4 as they must"
+
+# Views of release 1.5, with the spare map that marks the claimed spares
+FIX_VIEWS = build/views_fix
+FIX_VIEW_VARS = VIEW_BUILD=$(FIX_BUILD) VIEWS=$(FIX_VIEWS) VIEW_CHAINS=$(FIX_BUILD)/16_fix.chains \
+  VIEW_CHAIN_OPTIONS=--spare-prefix=spare_ $(FIX_VARS)
+.PHONY: views-fix views-fix-map views-lef-compare-fix views-chains-broken-fix fix-gds-layers
+views-fix: $(FIX_RTL_FILES)
+	$(MAKE) views $(FIX_VIEW_VARS)
+	$(MAKE) views-fix-map fix-gds-layers
+
+views-chains-broken-fix: $(FIX_RTL_FILES)
+	$(MAKE) views-chains-broken $(FIX_VIEW_VARS)
+
+views-fix-map:
+	@mkdir -p $(FIX_VIEWS)
+	python3 scripts/spare_check.py map --def $(FIX_FINAL)/tabby_pwu.def --plan $(SPARE_PLAN) --claims $(FIX_CLAIMS) \
+	  --lef $(STDCELL_LEF) --out $(FIX_VIEWS)/tabby_pwu.spares
+	@echo "make: reading back the spare map"
+	python3 scripts/spare_check.py check --def $(FIX_FINAL)/tabby_pwu.def --plan $(FIX_VIEWS)/tabby_pwu.spares \
+	  --lef $(STDCELL_LEF) > $(FIX_VIEWS)/check_spares.log 2>&1 || { grep '^spare_check:' $(FIX_VIEWS)/check_spares.log; exit 1; }
+	@grep '^spare_check:' $(FIX_VIEWS)/check_spares.log
+
+# Compare the abstract of release 1.5 with that of release 1.4
+views-lef-compare-fix:
+	@test -f $(SPARE_VIEWS)/tabby_pwu.lef || { echo "make: no $(SPARE_VIEWS)/tabby_pwu.lef, run make views-spare"; exit 1; }
+	@test -f $(FIX_VIEWS)/tabby_pwu.lef || { echo "make: no $(FIX_VIEWS)/tabby_pwu.lef, run make views-fix"; exit 1; }
+	python3 scripts/lef_compare.py $(SPARE_VIEWS)/tabby_pwu.lef $(FIX_VIEWS)/tabby_pwu.lef
+
+# The layers of the 1.5 GDS that differ from the 1.4 GDS, so the masks that a 1.5 tape-out reissues
+fix-gds-layers:
+	@mkdir -p $(FIX_VIEWS)
+	python3 scripts/gds_layers.py --old $(SPARE_FINAL)/tabby_pwu.gds --new $(FIX_FINAL)/tabby_pwu.gds --top tabby_pwu \
+	  --map $(PLATFORM)/sg13g2.map --out $(FIX_VIEWS)/gds_layers.txt > $(FIX_VIEWS)/gds_layers.log 2>&1 \
+	  || { tail -5 $(FIX_VIEWS)/gds_layers.log; exit 1; }
+	@grep '^gds_layers:' $(FIX_VIEWS)/gds_layers.log

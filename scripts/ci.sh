@@ -78,6 +78,13 @@ step early-lp make THREADS="$threads" lp-early
 step signoff-function-spare signoff run signoff/tabby_pwu_spare.toml -j "$threads" \
   --only lock,design --out build/signoff_ci_spare
 
+# Check the RTL, model and vectors of release 1.5 under the bench, with its directed bench, mutants and coverage
+step fix-rtl make fix-rtl
+step fix-model python3 build/fix/model/test_model.py
+step signoff-function-fix signoff run signoff/tabby_pwu_fix.toml -j "$threads" \
+  --only lock,design,bench,mutants,coverage --out build/signoff_ci_fix
+step fix-bench make fix-bench
+
 [ "$failed" -eq 0 ] || echo "ci: failed steps: ${failures[*]}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -69,7 +69,7 @@ def read_layout(path):
 
 # Groups and cells of the plan or of a map
 def read_plan(path):
-    groups, cells = {}, {}
+    groups, cells, claims = {}, {}, {}
     reach = None
     with open(path) as handle:
         for line in handle:
@@ -86,15 +86,37 @@ def read_plan(path):
                         ties[pin] = tie
                 cells[fields[2]] = {"group": fields[1], "master": fields[3], "x": int(fields[4]),
                                     "y": int(fields[5]), "orient": fields[6], "ties": ties}
+            elif fields[0] == "claimed":
+                claims[fields[1]] = dict(entry.split("=", 1) for entry in fields[2].split(","))
     if not groups or not cells:
         raise CheckError(f"{path} holds no groups or cells")
-    return groups, cells, reach
+    return groups, cells, reach, claims
+
+
+# Claimed pins of the fix claims: spare -> {pin: net}
+def read_claims(path):
+    claims = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "claim" and len(fields) == 4:
+                claims.setdefault(fields[1], {})[fields[2]] = fields[3]
+            elif fields[0] not in ("net", "rewire", "chain", "") and not fields[0].startswith("#"):
+                raise CheckError(f"{path} line {number} unparsed: {line.strip()}")
+    if not claims:
+        raise CheckError(f"{path} claims no spare")
+    return claims
 
 
 # Check the spares of a layout against the plan
-def check(layout_path, plan_path, lef_files, reach_override):
+def check(layout_path, plan_path, lef_files, reach_override, claims_path=None):
     sizes = read_sizes(lef_files)
-    groups, cells, reach = read_plan(plan_path)
+    groups, cells, reach, claims = read_plan(plan_path)
+    if claims_path:
+        for name, pins in read_claims(claims_path).items():
+            if name in claims and claims[name] != pins:
+                raise CheckError(f"{name} is claimed as {claims[name]} in {plan_path} and as {pins} in {claims_path}")
+            claims[name] = pins
     if reach_override is not None:
         reach = reach_override
     if reach is None:
@@ -126,12 +148,26 @@ def check(layout_path, plan_path, lef_files, reach_override):
     for name in extra:
         failures.append(f"{name} is not in the plan")
 
+    # Claimed pins on their claimed nets
+    for name, pins in sorted(claims.items()):
+        if name not in cells:
+            failures.append(f"claimed {name} is not in the plan")
+            continue
+        for pin, claimed in sorted(pins.items()):
+            net = pins_of.get((name, pin))
+            if net != claimed:
+                failures.append(f"claimed {name}/{pin} is on {net}, claimed {claimed}")
+        log(f"claimed {name} {cells[name]['master']}: " + " ".join(f"{pin}={net}" for pin, net in sorted(pins.items())))
+
     # Inputs on the group's own ties, outputs on nothing
     tied_ok = set()
     tie_loads = {}
     for name, cell in present.items():
         problems = []
+        claimed = claims.get(name, {})
         for pin, tie in cell["ties"].items():
+            if pin in claimed:
+                continue
             net = pins_of.get((name, pin))
             if net is None:
                 problems.append(f"{name}/{pin} is unconnected")
@@ -142,12 +178,12 @@ def check(layout_path, plan_path, lef_files, reach_override):
                 continue
             tie_loads.setdefault(tie, set()).add((name, pin))
         for pin, net in by_inst.get(name, []):
-            if pin not in cell["ties"] and pin not in ("VDD", "VSS"):
+            if pin not in cell["ties"] and pin not in claimed and pin not in ("VDD", "VSS"):
                 others = [entry for entry in nets[net] if entry[0] != name]
                 if cell["master"] not in TIE_MASTERS and others:
                     problems.append(f"{name}/{pin} drives {net}, which reaches {others[0][0]}/{others[0][1]}")
         failures += problems
-        if not problems:
+        if not problems and not claimed:
             tied_ok.add(name)
 
     # Tie nets hold only their group's spares
@@ -159,7 +195,8 @@ def check(layout_path, plan_path, lef_files, reach_override):
         if net is None:
             continue
         loads = [(inst, pin) for inst, pin in nets[net] if (inst, pin) != (name, output)]
-        strangers = [f"{inst}/{pin}" for inst, pin in loads if inst not in cells or cells[inst]["group"] != cell["group"]]
+        strangers = [f"{inst}/{pin}" for inst, pin in loads if inst not in cells or cells[inst]["group"] != cell["group"]
+                     or pin in claims.get(inst, {})]
         if strangers:
             failures.append(f"tie {name} drives {strangers[0]}, outside its group")
             tied_ok.discard(name)
@@ -167,16 +204,19 @@ def check(layout_path, plan_path, lef_files, reach_override):
             failures.append(f"tie {name} drives {len(loads)} inputs, more than {TIE_FANOUT}")
             tied_ok.discard(name)
 
-    # Complete groups
+    # Complete groups; a group with a claimed spare is no longer complete
     complete = []
+    claimed_groups = sorted({cells[name]["group"] for name in claims if name in cells})
     for group in groups:
         members = [name for name, cell in cells.items() if cell["group"] == group]
         if all(name in tied_ok for name in members):
             complete.append(group)
     log(f"{len(present)} of {len(cells)} spares and ties in place, {len(tied_ok)} tied as planned, "
-        f"{len(complete)} of {len(groups)} groups complete")
-    if len(complete) != len(groups):
-        failures.append(f"{len(groups) - len(complete)} groups incomplete")
+        f"{len(claims)} claimed, {len(complete)} of {len(groups)} groups complete")
+    if claimed_groups:
+        log(f"groups with claimed spares: {' '.join(claimed_groups)}")
+    if len(complete) + len(claimed_groups) != len(groups):
+        failures.append(f"{len(groups) - len(complete) - len(claimed_groups)} groups incomplete")
 
     # Every function cell within reach of every cell of a complete group
     def centre(name):
@@ -199,14 +239,21 @@ def check(layout_path, plan_path, lef_files, reach_override):
     log(f"{len(function)} function cells, farthest {worst:.1f} um from every cell of its nearest complete group")
     if len(beyond):
         sample = function[beyond[0]]
-        failures.append(f"{len(beyond)} function cells lie beyond {reach:.0f} um, such as {sample} at {nearest[beyond[0]]:.1f} um")
+        message = f"{len(beyond)} function cells lie beyond {reach:.0f} um, such as {sample} at {nearest[beyond[0]]:.1f} um"
+        if claimed_groups:
+            # Claims use up groups, so the next fix there takes the rest of a claimed group or a farther one
+            log(f"after the claims, {message}")
+        else:
+            failures.append(message)
     return failures
 
 
 # Write the spare map from the layout
-def write_map(layout_path, plan_path, lef_files, out):
+def write_map(layout_path, plan_path, lef_files, out, claims_path=None):
     sizes = read_sizes(lef_files)
-    groups, cells, reach = read_plan(plan_path)
+    groups, cells, reach, claims = read_plan(plan_path)
+    if claims_path:
+        claims.update(read_claims(claims_path))
     components, nets = read_layout(layout_path)
     pins_of = {}
     for net, pins in nets.items():
@@ -229,6 +276,8 @@ def write_map(layout_path, plan_path, lef_files, out):
         handle.write(f"# reach_um {reach:.0f}\n")
         handle.write("# group  unit  centre_x_um  centre_y_um  clock_leaf_with_room  its_sinks  distance_um\n")
         handle.write("# cell  group  instance  master  x_dbu  y_dbu  orient  tied_inputs\n")
+        if claims:
+            handle.write("# claimed  instance  pin=net of each claimed pin, after its cell\n")
         for group, entry in groups.items():
             members = [name for name, cell in cells.items() if cell["group"] == group]
             xs = [components[name][1] / 1000.0 + sizes[components[name][0]][0] / 2 for name in members]
@@ -240,19 +289,37 @@ def write_map(layout_path, plan_path, lef_files, out):
                 master, x, y, orient, _status = components[name]
                 ties = []
                 for pin in cells[name]["ties"]:
+                    if pin in claims.get(name, {}):
+                        continue
                     net_name = pins_of.get((name, pin))
                     driver = [inst for inst, p in nets.get(net_name, []) if p in TIE_PINS]
                     ties.append(f"{pin}={driver[0] if driver else 'none'}")
                 handle.write(f"cell\t{group}\t{name}\t{master}\t{x}\t{y}\t{orient}\t{','.join(ties) or '-'}\n")
+                if name in claims:
+                    pins = ",".join(f"{pin}={net}" for pin, net in sorted(claims[name].items()))
+                    handle.write(f"claimed\t{name}\t{pins}\n")
     log(f"wrote {out}")
 
 
 # Break a copy of the layout
-def mutate(layout_path, plan_path, fault, out):
-    groups, cells, _reach = read_plan(plan_path)
+def mutate(layout_path, plan_path, fault, out, claims_path=None):
+    groups, cells, _reach, claims = read_plan(plan_path)
+    if claims_path:
+        claims.update(read_claims(claims_path))
     text = open(layout_path).read()
-    spare = sorted(name for name, cell in cells.items() if cell["master"] == "sg13g2_nand2_1")[0]
-    if fault == "missing":
+    spare = sorted(name for name, cell in cells.items() if cell["master"] == "sg13g2_nand2_1" and name not in claims)[0]
+    if fault == "misclaimed":
+        # Move the first claimed input to another function net
+        name, pins = sorted(claims.items())[0]
+        pin = sorted(pins)[0]
+        text, count = re.subn(rf" \( {re.escape(name)} {pin} \)", "", text, count=1)
+        match = re.compile(r"\n    - (_\d+_) \( ").search(text, text.index("\nNETS "))
+        if match and match.group(1) != pins[pin]:
+            text = text[:match.end()] + f"{name} {pin} ) ( " + text[match.end():]
+            log(f"moved {name}/{pin} from {pins[pin]} onto {match.group(1)}")
+        else:
+            count = 0
+    elif fault == "missing":
         text, count = re.subn(rf"\n    - {re.escape(spare)} [^\n]*", "", text, count=1)
         text = text.replace(f" ( {spare} A )", "").replace(f" ( {spare} B )", "")
         log(f"removed {spare}")
@@ -304,12 +371,13 @@ def main():
     parser.add_argument("--plan", required=True, help="the plan, or for check a spare map")
     parser.add_argument("--lef", nargs="+")
     parser.add_argument("--reach", type=float)
-    parser.add_argument("--fault", choices=["missing", "connected", "driving", "claimed", "far"])
+    parser.add_argument("--fault", choices=["missing", "connected", "driving", "claimed", "far", "misclaimed"])
+    parser.add_argument("--claims", help="claims of a fix, whose spares are held to their claimed nets")
     parser.add_argument("--out")
     arguments = parser.parse_args()
     try:
         if arguments.mode == "check":
-            failures = check(arguments.def_path, arguments.plan, arguments.lef, arguments.reach)
+            failures = check(arguments.def_path, arguments.plan, arguments.lef, arguments.reach, arguments.claims)
             for failure in failures[:20]:
                 log(f"FAIL {failure}")
             if len(failures) > 20:
@@ -317,9 +385,9 @@ def main():
             log("FAIL" if failures else "PASS")
             return 1 if failures else 0
         if arguments.mode == "map":
-            write_map(arguments.def_path, arguments.plan, arguments.lef, arguments.out)
+            write_map(arguments.def_path, arguments.plan, arguments.lef, arguments.out, arguments.claims)
         else:
-            mutate(arguments.def_path, arguments.plan, arguments.fault, arguments.out)
+            mutate(arguments.def_path, arguments.plan, arguments.fault, arguments.out, arguments.claims)
         return 0
     except (CheckError, OSError, KeyError, ValueError) as error:
         log(f"FAIL {error}")
