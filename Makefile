@@ -261,19 +261,21 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # Sign-off from a clean build
-# Every stage of release 1.0, the ECO of release 1.1, the 140 MHz grade, the low-power release 1.3 and the
-# spare ECO of release 1.4 are rebuilt from the RTL to the GDS. The sign-off command then runs every check of
-# the five configurations side by side, SIGNOFF_JOBS threads each, in both modes at every corner, and then the
+# Every stage of release 1.0, the ECO of release 1.1, the 140 MHz grade, the low-power release 1.3, the
+# spare ECO of release 1.4 and the metal fix of release 1.5 are rebuilt from the RTL to the GDS. The sign-off
+# command then runs every check of the six configurations side by side, SIGNOFF_JOBS threads each, in both
+# modes at every corner, and then the
 # project's own checks of each release run, whatever the verdicts. The target fails when any fails. The verdicts are in
 # build/signoff/NAME/report.json and the last lines of build/signoff_NAME.log.
 SIGNOFF_JOBS ?= 3
-SIGNOFF_NAMES = tabby_pwu tabby_pwu_eco tabby_pwu_140 tabby_pwu_lp tabby_pwu_spare
+SIGNOFF_NAMES = tabby_pwu tabby_pwu_eco tabby_pwu_140 tabby_pwu_lp tabby_pwu_spare tabby_pwu_fix
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(SPARE_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(SPARE_BUILD) $(FIX_BUILD)
 	$(MAKE) gds image-routed clock eco-gds image-eco
 	$(MAKE) grade-gds image-grade
 	$(MAKE) lp-gds image-lp
 	$(MAKE) spare-gds image-spare image-spare-map
+	$(MAKE) fix-gds image-fix
 	@status=0; pids=""; \
 	for name in $(SIGNOFF_NAMES); do \
 	  echo "make: sign-off of $$name"; \
@@ -281,7 +283,7 @@ signoff:
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for name in $(SIGNOFF_NAMES); do echo "make: $$name: $$(tail -1 build/signoff_$$name.log)"; done; \
-	$(MAKE) signoff-checks eco-checks grade-checks lp-checks spare-checks && exit $$status
+	$(MAKE) signoff-checks eco-checks grade-checks lp-checks spare-checks fix-checks && exit $$status
 
 # Project checks that sign-off does not make
 # The floorplan and scan targets on the placed layout, the shift through every chain of the final and the
@@ -1185,13 +1187,13 @@ FIX_BUILD = build/fix
 FIX_FINAL = $(FIX_BUILD)/final
 FIX_PATCH = eco/extra_rows.patch
 FIX_CLAIMS = eco/extra_rows.claims
-FIX_RTL_FILES = $(addprefix $(FIX_BUILD)/,$(RTL_FILES))
+FIX_BASE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FIX_RTL_FILES = $(addprefix $(FIX_BUILD)/,$(FIX_BASE_RTL))
 FIX_NETLIST = $(FIX_BUILD)/synth/tabby_pwu.v
 FIX_CONFIG = signoff/tabby_pwu_fix.toml
 FIX_DFT_BUILD = build/dft_fix
 FIX_SPARE_MAP = $(FIX_BUILD)/start/tabby_pwu.spares
 FIX_MODEL_FILES = model/pwu_model.py model/test_model.py model/gen_vectors.py
-FIX_VARS = BUILD=$(FIX_BUILD) RTL_FILES="$(FIX_RTL_FILES)" FLOW_GRADE=lp SIGNOFF_CONFIG=$(FIX_CONFIG) DFT_BUILD=$(FIX_DFT_BUILD)
 FIX_ENV = FLOW_BUILD=$(FIX_BUILD) FLOW_SDC=$(SDC) FLOW_NETLIST=$(FIX_NETLIST) FLOW_GRADE=lp \
   ECO_START=$(SPARE_FINAL)/tabby_pwu.odb SPARE_MAP=$(FIX_SPARE_MAP) SPARE_REACH=$(SPARE_REACH) \
   FIX_CLAIMS=$(FIX_CLAIMS) FIX_START_CHAINS=$(LP_BUILD)/7_stitch.chains
@@ -1202,13 +1204,13 @@ fix-rtl: $(FIX_RTL_FILES) $(FIX_BUILD)/tests/cases/workload.out.hex
 fix-synth: $(FIX_NETLIST)
 
 # Patch a copy of the RTL, model and tests three times
-$(FIX_BUILD)/rtl.sha: $(RTL_FILES) $(FIX_MODEL_FILES) $(ECO_PATCH) $(LP_PATCH) $(FIX_PATCH) FORCE
+$(FIX_BUILD)/rtl.sha: $(FIX_BASE_RTL) $(FIX_MODEL_FILES) $(ECO_PATCH) $(LP_PATCH) $(FIX_PATCH) FORCE
 	$(call spare_stamp)
 
 $(FIX_RTL_FILES) &: $(FIX_BUILD)/rtl.sha
 	rm -rf $(FIX_BUILD)/rtl $(FIX_BUILD)/model $(FIX_BUILD)/tests
 	mkdir -p $(FIX_BUILD)/rtl $(FIX_BUILD)/model
-	cp $(RTL_FILES) $(FIX_BUILD)/rtl/
+	cp $(FIX_BASE_RTL) $(FIX_BUILD)/rtl/
 	cp $(FIX_MODEL_FILES) $(FIX_BUILD)/model/
 	patch -p1 --no-backup-if-mismatch -d $(FIX_BUILD) < $(ECO_PATCH)
 	patch -p1 --no-backup-if-mismatch -d $(FIX_BUILD) < $(LP_PATCH)
@@ -1221,6 +1223,9 @@ $(FIX_BUILD)/tests/cases/workload.out.hex: $(FIX_RTL_FILES)
 	  || { tail -5 $(FIX_BUILD)/vectors.log; exit 1; }
 
 # Synthesize the patched copy
+# A sub-make whose BUILD is the fix's folder has the flow's own rule for this netlist, so this one stands only
+# outside it.
+ifneq ($(BUILD),$(FIX_BUILD))
 $(FIX_BUILD)/synth/tabby_pwu.sha: $(FIX_RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC) FORCE
 	$(call spare_stamp,$(FIX_RTL_FILES))
 
@@ -1229,6 +1234,7 @@ $(FIX_NETLIST): $(FIX_BUILD)/synth/tabby_pwu.sha
 	$(SYNTH_CMD) $(FIX_NETLIST) $(SDC) $(FIX_RTL_FILES) > $(FIX_BUILD)/synth/synth.log 2>&1 || { tail -20 $(FIX_BUILD)/synth/synth.log; exit 1; }
 	@grep -h $(SYNTH_SUMMARY) $(FIX_BUILD)/synth/synth.log || true
 	@if grep -E $(SYNTH_SDC_FAILED) $(FIX_BUILD)/synth/synth.log; then echo "make: synthesis could not apply a constraint"; exit 1; fi
+endif
 
 # Build release 1.4 first, then the fix
 fix: $(LP_RTL_FILES)
@@ -1369,7 +1375,7 @@ fix-scan-check-broken:
 	@echo "make: scan shift check of the 1.5 layout against the chains of release 1.4"
 	! $(MAKE) scan-check $(FIX_SCAN) DFT_CHAINS=$(LP_BUILD)/7_stitch.chains DFT_BUILD=$(FIX_DFT_BUILD)/old_chains \
 	  SCAN_OPTIONS=--spare-prefix=spare_ > $(FIX_DFT_BUILD)/old_chains.log 2>&1
-	@grep -m2 'FAIL\|differ\|length' $(FIX_DFT_BUILD)/old_chains.log
+	@grep 'chain 4 length 507 FAILED' $(FIX_DFT_BUILD)/old_chains.log
 	@echo "make: the old chain lengths failed as they must"
 
 # The four-state check of the 1.5 RTL and of the final netlist
@@ -1379,8 +1385,8 @@ fix-xcheck: $(FIX_RTL_FILES)
 fix-xcheck-broken: $(FIX_RTL_FILES)
 	$(MAKE) xcheck-broken $(FIX_SCAN)
 
-fix-equiv: $(FIX_RTL_FILES)
-	$(MAKE) equiv-synth $(FIX_VARS)
+fix-equiv: $(FIX_NETLIST)
+	$(MAKE) equiv-netlist EQUIV_NETLIST=$(FIX_NETLIST) EQUIV_DIR=$(FIX_BUILD)/equiv_synth RTL_FILES="$(FIX_RTL_FILES)"
 
 fix-equiv-broken: $(FIX_RTL_FILES)
 	@echo "make: equivalence of a copy of the 1.5 netlist with one NAND made a NOR"
@@ -1436,7 +1442,8 @@ fix-bench-broken: $(FIX_RTL_FILES) $(LP_RTL_FILES)
 # Views of release 1.5, with the spare map that marks the claimed spares
 FIX_VIEWS = build/views_fix
 FIX_VIEW_VARS = VIEW_BUILD=$(FIX_BUILD) VIEWS=$(FIX_VIEWS) VIEW_CHAINS=$(FIX_BUILD)/16_fix.chains \
-  VIEW_CHAIN_OPTIONS=--spare-prefix=spare_ $(FIX_VARS)
+  VIEW_CHAIN_OPTIONS=--spare-prefix=spare_ $(LP_VARS) RTL_FILES="$(FIX_RTL_FILES)" SIGNOFF_CONFIG=$(FIX_CONFIG) \
+  DFT_BUILD=$(FIX_DFT_BUILD)
 .PHONY: views-fix views-fix-map views-lef-compare-fix views-chains-broken-fix fix-gds-layers
 views-fix: $(FIX_RTL_FILES)
 	$(MAKE) views $(FIX_VIEW_VARS)
@@ -1467,3 +1474,15 @@ fix-gds-layers:
 	  --map $(PLATFORM)/sg13g2.map --out $(FIX_VIEWS)/gds_layers.txt > $(FIX_VIEWS)/gds_layers.log 2>&1 \
 	  || { tail -5 $(FIX_VIEWS)/gds_layers.log; exit 1; }
 	@grep '^gds_layers:' $(FIX_VIEWS)/gds_layers.log
+
+# The claims tried: the routed legs and slow delay of each claimed spare against the reach calculation
+FIX_TRIAL = build/fix_trial
+.PHONY: fix-spare-trial
+fix-spare-trial:
+	@mkdir -p $(FIX_TRIAL)
+	FLOW_BUILD=$(SPARE_BUILD) FLOW_SDC=$(SDC) FIX_CLAIMS=$(FIX_CLAIMS) TRIAL_OUT=$(FIX_TRIAL)/start TRIAL_NETS_ONLY=1 \
+	  $(PNR_CMD) flow/fix_trial.tcl > $(FIX_TRIAL)/start.log 2>&1 || { tail -5 $(FIX_TRIAL)/start.log; exit 1; }
+	FLOW_BUILD=$(FIX_BUILD) FLOW_SDC=$(SDC) FIX_CLAIMS=$(FIX_CLAIMS) TRIAL_OUT=$(FIX_TRIAL)/trial \
+	  $(PNR_CMD) flow/fix_trial.tcl > $(FIX_TRIAL)/trial.log 2>&1 || { tail -5 $(FIX_TRIAL)/trial.log; exit 1; }
+	python3 scripts/spare_trial.py --pins $(FIX_TRIAL)/trial.pins --paths $(FIX_TRIAL)/trial.paths --start $(FIX_TRIAL)/start.nets \
+	  --lib $(CELL_LIB) --out $(FIX_TRIAL)/trial.txt

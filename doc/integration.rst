@@ -723,6 +723,41 @@ Claiming a spare:
 The figures of release 1.4 come from record Sign-off 08 and, for the models
 and the abstract, from record views_05.
 
+Release 1.5, extra rows
+-----------------------
+
+Release 1.5 is release 1.4 with one change of function, made in metal
+alone. A view that carries more rows than its packet configured still loses
+the extra rows, and ``status_error`` now rises for them. Every cell of 1.4,
+fill included, keeps its master and its place; only Metal1 to Metal5 and
+Via1 to Via4 change. A tape-out of 1.5 over 1.4 therefore reissues those
+nine masks and no other (``make fix-gds-layers`` lists the GDS layers that
+differ). Release 1.4 stays valid for a top that does not want the change.
+
+For software, ``status_error`` now also means that a sample beat without
+``tuser[1]`` arrived after the last configured row of a view and before the
+next beat with ``tuser[1]``. The beat is still dropped. The flag rises at the
+edge after the beat is accepted when ``m_axis_tready`` is high, later by one
+edge for each edge at which the output holds, and it clears as before, by
+reset or by an arming packet that passes its tilt check. Configuration beats
+without ``tuser[1]`` after a view still set nothing. If your correction
+block can send more rows than the packet's row count, either send the
+matching count or expect the flag. The specification's section Release
+1.5, extra rows, gives the rule in full.
+
+For the top and the neighbours nothing else changes: the outline, the 160
+pins, their order, layers and shapes, the supply pins and the timing
+budgets are those of 1.4. The new register joins chain 4, which grows from
+507 to 508 flip-flops, so make your test patterns from the 1.5 chain view.
+The chains are now three of 508 and five of 507.
+
+The spare map of 1.5 marks the ten spares of group g72 that the fix
+claimed, with a ``claimed`` line after each one that lists the net on each
+claimed pin. Group g72 is no longer complete, so the next fix near it takes
+a spare from the rest of g72, with its own ties, or from a group farther
+away (``make fix-spare-check`` lists the cells that no complete group
+reaches within 120 um any more).
+
 What rests on estimates
 -----------------------
 
@@ -741,8 +776,9 @@ Rebuilding the views
 --------------------
 
 Run ``make views`` (release 1.1), ``make views-1.0``, ``make views-140``
-(release 1.2), ``make views-lp`` (release 1.3) or ``make views-spare``
-(release 1.4, with the spare map) from the repository's root. It rebuilds the final layout if
+(release 1.2), ``make views-lp`` (release 1.3), ``make views-spare``
+(release 1.4, with the spare map) or ``make views-fix`` (release 1.5, with
+the spare map that marks the claims) from the repository's root. It rebuilds the final layout if
 its inputs have changed, writes every view, reads each one back in a fresh
 session, and then compares the slow model with flat timing (``make
 views-check`` and ``make views-compare`` alone repeat those steps). The check
