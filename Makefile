@@ -1441,9 +1441,9 @@ fix-bench-broken: $(FIX_RTL_FILES) $(LP_RTL_FILES)
 
 # Views of release 1.5, with the spare map that marks the claimed spares
 FIX_VIEWS = build/views_fix
+# The views read the final layout of 1.5 and the pin placement of the 1.3 build it stands on.
 FIX_VIEW_VARS = VIEW_BUILD=$(FIX_BUILD) VIEWS=$(FIX_VIEWS) VIEW_CHAINS=$(FIX_BUILD)/16_fix.chains \
-  VIEW_CHAIN_OPTIONS=--spare-prefix=spare_ $(LP_VARS) RTL_FILES="$(FIX_RTL_FILES)" SIGNOFF_CONFIG=$(FIX_CONFIG) \
-  DFT_BUILD=$(FIX_DFT_BUILD)
+  VIEW_CHAIN_OPTIONS=--spare-prefix=spare_ $(LP_VARS)
 .PHONY: views-fix views-fix-map views-lef-compare-fix views-chains-broken-fix fix-gds-layers
 views-fix: $(FIX_RTL_FILES)
 	$(MAKE) views $(FIX_VIEW_VARS)
