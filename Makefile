@@ -1221,6 +1221,9 @@ $(FIX_BUILD)/tests/cases/workload.out.hex: $(FIX_RTL_FILES)
 	@echo "make: vectors of release 1.5 from the patched model"
 	python3 $(FIX_BUILD)/model/gen_vectors.py --directory $(FIX_BUILD)/tests/cases > $(FIX_BUILD)/vectors.log 2>&1 \
 	  || { tail -5 $(FIX_BUILD)/vectors.log; exit 1; }
+	@# The bench's workload run, whose activity gives the power figure of every release, reads tests/cases
+	cmp tests/cases/workload.in.hex $(FIX_BUILD)/tests/cases/workload.in.hex
+	cmp tests/cases/workload.out.hex $(FIX_BUILD)/tests/cases/workload.out.hex
 
 # Synthesize the patched copy
 # A sub-make whose BUILD is the fix's folder has the flow's own rule for this netlist, so this one stands only

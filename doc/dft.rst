@@ -148,6 +148,19 @@ Spare 01). ``make spare-xcheck`` runs the four-state check on the final 1.4
 netlist with its spares, whose flip-flop outputs stay unknown and drive
 nothing.
 
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 claims the spare flip-flop of group g72 as the packet unit's
+``after_view`` register. Its ``SCE`` goes to a ``scan_en`` net with room
+and it enters chain 4 between ``u_packet.fill_ends_view`` and
+``u_packet.state[0]``, on the same clock leaf, so the chains are three of
+508 and five of 507 flip-flops. The other 173 spare flip-flops stay out of
+the chains as in 1.4. ``make fix-scan-check`` shifts through all eight
+chains of the final 1.5 database, and ``make fix-scan-check-broken`` must
+fail on the usual broken netlists and on the 1.5 layout read against the
+1.4 chain lengths, where chain 4 comes out one flip-flop long.
+
 Chain views
 ~~~~~~~~~~~
 
@@ -157,7 +170,8 @@ writes from the stitch or ECO stage's chain file and ``make views-check``
 reads back against the netlist view. ``make views-chains-broken`` must fail
 on a view with two flip-flops swapped, a chain one flip-flop short and a
 netlist with chain 3 cut (``views-chains-broken-lp`` for release 1.3 and
-``views-chains-broken-spare`` for release 1.4).
+``views-chains-broken-spare`` for release 1.4 and ``views-chains-broken-fix``
+for release 1.5).
 
 Checks
 ------

@@ -260,6 +260,55 @@ Limits of the bench
   hidden by earlier errors of their cases, so the bench checks only their
   effect on the output.
 
+Cases of release 1.5
+--------------------
+
+The bench itself is the same for release 1.5. Make writes the 1.5 vectors
+into ``build/fix/tests/cases`` with the patched model, and every run takes
+them with ``+cases=build/fix/tests/cases``. Only ``short`` changes there, in
+its final ``status_error``, since its last view carries one row more than
+configured. Four cases are new, and two runs play them after their own
+cases, since the bench takes at most twelve runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - content
+     - final flag
+   * - ``extra_rows``
+     - a 32 x 4 view with whole extra rows, an extra row cut by ``tlast`` and
+       three extra rows at the end
+     - 1
+   * - ``extra_rows_cleared``
+     - extra rows, an arming packet and views, then a 4 x 1 setting, views
+       of one beat and one extra beat
+     - 1
+   * - ``discard_clear``
+     - stray beats before arming, configuration beats after a view, a
+       rejected packet with rows behind it, then a view with one extra row
+     - 1
+   * - ``discard_quiet``
+     - discards that must leave the flag clear, after the last arming packet
+     - 0
+
+The first three fail on the RTL of release 1.4 and pass on 1.5. ``discard_quiet``
+passes on both, since its flag stays low; it guards against a 1.5 RTL that
+flags too much.
+
+The locked bench sees only the final flag. The directed bench
+``extra_rows_tb`` (in the patch, ``tests/fix/extra_rows_tb.sv``) checks it
+after every edge, in six cases: ``ready_high``, ``stalls`` (16 trials with
+input gaps and ``m_axis_tready`` low spells), ``first_cycle`` (an extra beat
+in the first cycle that can carry one, also after a view of one beat),
+``clear``, ``discards`` and ``reset``. Each case fails on 1.4 and passes on
+1.5. Sign-off runs it as an extra bench of ``tabby_pwu_fix``, ``make
+fix-bench`` runs it with the new cases on the RTL, ``make
+fix-netlist-bench`` on the final netlist in four states, and ``make
+fix-bench-broken`` must fail on the 1.4 RTL. Where an extra row directly
+follows the last row, which may wait for ring room, ``stalls`` checks only
+that the flag rises after the beat is accepted, not the edge.
+
 Known survivors
 ---------------
 

@@ -42,7 +42,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +cases=build/fix/tests/cases",
+      "+test=workload",
       "+test=stalls +seed=1 +cases=build/fix/tests/cases",
       "+test=stalls +seed=2 +cases=build/fix/tests/cases",
       "+test=tilt +cases=build/fix/tests/cases",

@@ -50,6 +50,23 @@ tabby_pwu_eco,setup_slack_ns,0.998951
 tabby_pwu_eco,synth_cells,32000
 tabby_pwu_eco,timed_endpoints,17334
 tabby_pwu_eco,wire_length_um,1.70151e+06
+tabby_pwu_fix,bench_cycles,55890
+tabby_pwu_fix,bench_samples_per_cycle,3.9677
+tabby_pwu_fix,bench_view_cycles,16784
+tabby_pwu_fix,bench_workload_end_ns,460732
+tabby_pwu_fix,bench_workload_start_ns,47823.1
+tabby_pwu_fix,cell_area_um2,638892
+tabby_pwu_fix,core_area_um2,2.91157e+06
+tabby_pwu_fix,die_area_um2,2.94507e+06
+tabby_pwu_fix,excepted_endpoints,0
+tabby_pwu_fix,exceptions,2
+tabby_pwu_fix,hold_slack_ns,0.119934
+tabby_pwu_fix,period_ns,8.333
+tabby_pwu_fix,power_mw,66.5589
+tabby_pwu_fix,setup_slack_ns,0.83935
+tabby_pwu_fix,synth_cells,31688
+tabby_pwu_fix,timed_endpoints,17398
+tabby_pwu_fix,wire_length_um,1.67287e+06
 tabby_pwu_lp,bench_cycles,55890
 tabby_pwu_lp,bench_samples_per_cycle,3.9677
 tabby_pwu_lp,bench_view_cycles,16784
