@@ -1246,7 +1246,7 @@ fix: $(LP_RTL_FILES)
 fix-gds: $(LP_RTL_FILES)
 	$(MAKE) spare-gds
 	$(MAKE) fix-gds-only
-fix-gds-only: $(FIX_FINAL)/tabby_pwu.gds $(FIX_NETLIST)
+fix-gds-only: $(FIX_FINAL)/tabby_pwu.gds $(FIX_NETLIST) $(FIX_BUILD)/tests/cases/workload.out.hex
 
 # Spare map of the start layout
 $(FIX_SPARE_MAP): $(SPARE_FINAL)/tabby_pwu.def $(SPARE_PLAN) scripts/spare_check.py

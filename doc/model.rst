@@ -176,3 +176,20 @@ following.
   view with the rows received and sets ``status_error``, with no zero fill.
 - The angle of view ``n`` is the angle of view ``n-1`` plus the
   ``beta_step`` that was in force when view ``n-1`` began.
+
+Release 1.5
+-----------
+
+The patch of release 1.5 changes the model with the RTL. The model keeps a
+flag ``after_view``, set when a view is emitted and cleared by every beat
+with ``tuser[1]``. The clear comes after an early view end and before a new
+view starts, so a view of one row of one group leaves the flag set. A sample
+beat without ``tuser[1]`` that arrives while the model waits for a first beat
+and the flag is set raises ``status_error`` ("sample beat after the last
+row"); configuration beats there still set nothing. The unit test
+``test_extra_rows_and_clear`` now expects that error and its clearing by an
+arming packet, and seven tests cover the other discards. Make writes the
+vectors of 1.5 into ``build/fix/tests/cases``. Of the existing cases only
+``short`` changes, in its final ``status_error``, and four cases are new
+(testbench guide, section Cases of release 1.5). The committed
+``tests/cases`` stay those of releases 1.0 to 1.4.
