@@ -758,6 +758,11 @@ a spare from the rest of g72, with its own ties, or from a group farther
 away (``make fix-spare-check`` lists the cells that no complete group
 reaches within 120 um any more).
 
+The abstract of 1.5 equals that of 1.4, antenna figures included, and the
+slow model stays within 1 ps of the 1.4 model. The figures of release 1.5
+come from record Sign-off 09 and, for the models, the abstract and the GDS
+layers, from record views_06.
+
 What rests on estimates
 -----------------------
 

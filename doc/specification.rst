@@ -1405,8 +1405,14 @@ values):
      - +7.333 ns
      - +0.197 ns
 
-The worst path runs from ``u_packet.state[1]`` through the unit's state
-decoder to ``status_error``. The block's worst setup slack, +0.839 ns on
+These figures were taken before the stage extracted the start layout for
+its load report. Since then ``make fix-estimate`` keeps the extracted wires
+of the unchanged nets and estimates only the new ones, and reads +3.595,
++4.222, +7.343 and +7.333 ns of setup and +0.305, +0.285, +0.193 and
++0.197 ns of hold for the same four endpoints (record Sign-off 09). The
+routed layout gives +3.338 ns and +0.312 ns at ``status_error`` (record
+Fix 01). The worst path runs from ``u_packet.state[1]`` through the unit's
+state decoder to ``status_error``. The block's worst setup slack, +0.839 ns on
 an SRAM read, is not on these paths. A setup miss would be fixed by a
 claimed ``sg13g2_buf_2`` or ``sg13g2_inv_4`` on the long leg, or by
 moving a claim to a spare that stands nearer its load. A hold miss would

@@ -65,3 +65,9 @@ signoff_08,sign-off of release 1.4 in the clean run of all five releases (whole 
 release_1_4,sign-off --release of tabby_pwu_spare on the layout of signoff_08,0.839,0.000,0.120,0,0,638892,n/a,signoff_08_release_1_4.rst,6f82ca9
 fix_01,metal fix of release 1.5 on the routed 1.4 database (flow figures; 0 router and 0 antenna violations; 30 nets rerouted),0.828,0.000,0.147,0,0,638892,n/a,fix_01_first_layout.rst,f728a2b
 fix_record,whole sign-off of 1.5 with --record on the layout of fix_01 and a renewal of bench power ir (66.56 mW; IR drop 0.093%),0.839,0.000,0.120,0,0,638892,n/a,fix_01_first_layout.rst,1fdea45 (layout equal to fix_01)
+signoff_09_1_0,sign-off of release 1.0 in the clean run of all six releases (whole run; func worst of corners),0.999,0.000,0.066,0,0,585599,52.58,signoff_09_release_1_5.rst,654d658
+signoff_09_1_1,sign-off of release 1.1 in the clean run of all six releases (whole run; func worst of corners),0.999,0.000,0.066,0,0,585019,52.56,signoff_09_release_1_5.rst,654d658
+signoff_09_1_2,sign-off of release 1.2 in the clean run of all six releases (whole run; func worst of corners),0.429,0.000,0.064,0,0,587938,51.81,signoff_09_release_1_5.rst,654d658
+signoff_09_1_3,sign-off of release 1.3 in the clean run of all six releases (whole run; func worst of corners; 66.54 mW),0.837,0.000,0.120,0,0,593430,n/a,signoff_09_release_1_5.rst,654d658
+signoff_09_1_4,sign-off of release 1.4 in the clean run of all six releases (whole run; func worst of corners; 66.55 mW; IR drop 0.093%; 1458 nets rerouted),0.839,0.000,0.120,0,0,638892,n/a,signoff_09_release_1_5.rst,654d658
+signoff_09,sign-off of release 1.5 in the clean run of all six releases (whole run; func worst of corners; 66.56 mW; IR drop 0.093%; 0 cells changed; 30 nets rerouted),0.839,0.000,0.120,0,0,638892,n/a,signoff_09_release_1_5.rst,654d658

@@ -5,74 +5,95 @@ reconstruction ASIC. It takes detector rows of up to 512 columns from the correc
 resamples each output row along a tilted filter line, weights every sample by its cosine and
 Parker weights, and streams the result to the ramp filter, four 16-bit samples a cycle. It is
 hardened flat as `tabby_pwu` in IHP SG13G2 at 120 MHz, with about 31,000 cells and seven SRAM
-macros in a fixed 4:1 strip of 3,432.24 x 858.06 um. Release 1.4 is the one that the top takes at
-120 MHz: the low-power build of release 1.3 with spare cells for metal-only fixes.
+macros in a fixed 4:1 strip of 3,432.24 x 858.06 um. Release 1.5 is the one that the top takes at
+120 MHz: release 1.4, the low-power build with spare cells, with one metal-only fix. A view that
+carries more rows than its packet configured still loses the extra rows, and `status_error` now
+rises for them.
 
-![Routed layout of release 1.4](doc/images/tabby_pwu_routed_1_4.png)
+![Routed layout of release 1.5](doc/images/tabby_pwu_routed_1_5.png)
 
-The picture is the routed layout of release 1.4 (record Sign-off 08, commit 6f82ca9): ring macros
-above and below the centre band, the weight buffers at the north-west and north-east corners, the
-geometry table at the south-west corner, the sample input in the north channel and the output in
-the south channel. The south-east corner holds filler cells. The spare groups are too small to
-show at this scale; the second picture draws them in red over the placed cells.
+The picture is the routed layout of release 1.5 (record Sign-off 09, commit 654d658): ring
+macros above and below the centre band, the weight buffers at the north-west and north-east
+corners, the geometry table at the south-west corner, the sample input in the north channel and the
+output in the south channel. The south-east corner holds filler cells. The fix's ten spares and
+their wires lie in group g72 beside the packet unit, too small to show at this scale. The second
+picture draws the spare groups of release 1.4 in red over the placed cells.
 
 ![Spare groups of release 1.4](doc/images/tabby_pwu_spares_1_4.png)
 
 ## Status
 
-**Signed off: release 1.4 at commit 6f82ca9 (current, 120 MHz, low power with spare cells), release
-1.3 at commit 09a2a0e, release 1.2, the 140 MHz grade, at commit 08c75e1, release 1.1 at commit
-2799424 and release 1.0 at commit ebd4472.** The clean `make signoff` of record Sign-off 08 (commit
-6f82ca9) rebuilt all five releases and gave SIGNOFF PASS on all five configurations, and the own
-checks of every release passed. The table below is that of release 1.4; each earlier release has a
-short section of its own.
+**Signed off: release 1.5 at commit 654d658 (current, 120 MHz, extra rows flagged by a
+metal-only fix), release 1.4 at commit 6f82ca9, release 1.3 at commit 09a2a0e, release 1.2, the
+140 MHz grade, at commit 08c75e1, release 1.1 at commit 2799424 and release 1.0 at commit
+ebd4472.** The clean `make signoff` of record Sign-off 09 (commit 654d658) rebuilt all six
+releases and gave SIGNOFF PASS on all six configurations, and the own checks of every release
+passed. The table below is that of release 1.5; each earlier release has a short section of its own.
+
+## Release 1.5, extra rows at 120 MHz
+
+Release 1.5 changes one outcome of the interface. A sample beat without `tuser[1]` that arrives
+after the last configured row of a view, and before the next beat with `tuser[1]`, is still
+dropped, and it now sets `status_error`; releases 1.0 to 1.4 drop it without an error. The change
+is made in metal alone on the routed release 1.4: ten spares of group g72, one of them a flip-flop
+that holds the new `after_view` register, are wired to nets of the 1.4 netlist, and only Metal1 to
+Metal5 and Via1 to Via4 change. Every cell, fill included, keeps its master and place, so a
+tape-out reissues those nine masks and no other. Release 1.4 stays valid for a top that does not
+want the change. The specification's section Release 1.5, extra rows, holds the rule and the plan,
+the design review its findings (X1 to X8), record Fix 01 follows the layout, and the integration
+notes say what the change means for software, the top and test.
+
+The RTL, model, tests and a directed bench are a patch, `eco/extra_rows.patch`, applied by make to
+a copy in `build/fix` on top of the 1.1 and 1.3 patches. `make fix-gds` builds 1.4 and then 1.5:
+`flow/fix_eco.tcl` reads the claims in `eco/extra_rows.claims`, checks each spare against the 1.4
+spare map (present, in place, unclaimed, within reach, no net above eight loads), connects the
+pins and reroutes only the changed nets. A clean clone of 654d658 ran `make signoff` from an
+empty build folder in 87 minutes and gave SIGNOFF PASS on `signoff/tabby_pwu_fix.toml`
+with 31 checks (record Sign-off 09). `signoff run signoff/tabby_pwu_fix.toml --release`
+then passed, and `make views-fix` built and read back every view of 1.5.
+
+| target | limit | 1.5 measured | run, commit |
+|---|---|---|---|
+| changed outcome | extra rows set `status_error`, every other discard as before | the directed bench (6 cases) and 3 new cases fail on 1.4 and pass on 1.5; `discard_quiet` passes on both | Sign-off 09 bench, `make fix-bench`, `make fix-bench-broken`, 654d658 |
+| metal-only change of 1.4, frozen check | base layers, outline, pins, pin order, ports and the layers above Metal5 kept | kept: 0 cells added, removed, moved or resized; 30 nets rerouted (28 changed, 2 neighbours) | Sign-off 09, 654d658 |
+| function of the layout | routed netlist equal to the resynthesized patch | equiv 6 of 6, rtl 7 of 7 (645 of 14,395 points on random runs, as in every release) | Sign-off 09, 654d658 |
+| power, sustained workload, typical | at most 67.5 mW | 66.56 mW (1.4: 66.55) | Sign-off 09, 654d658 |
+| setup at slow, OCV, extracted | no negative slack | +0.839 ns (func), TNS 0 | Sign-off 09, 654d658 |
+| hold at fast and slow | no negative slack | +0.120 ns fast, +0.387 ns slow | Sign-off 09, 654d658 |
+| shift mode, 40 ns | no negative slack | setup +18.14 ns, hold +0.120 ns | Sign-off 09, 654d658 |
+| throughput, sustained workload | at least 3.9 samples a cycle | 3.9677 | Sign-off 09 bench `test=workload`, 654d658 |
+| slowest 512 x 128 view | at most 16,800 cycles | 16,784 | Sign-off 09 bench `test=workload`, 654d658 |
+| static IR drop per rail | at most 3% | 0.093% (1.115 mV, as 1.4) | Sign-off 09, 654d658 |
+| scan chains | eight, balanced | 3 x 508 and 5 x 507, each shifted through; the claimed flip-flop in chain 4 | `make fix-scan-check`, Sign-off 09, 654d658 |
+| spares | claims free, in place and within reach | 10 spares of g72 claimed, longest leg 110.7 um; 173 other groups and the rest of g72 tied as planned | `make fix-spare-check`, record Fix 01, Sign-off 09 |
+| cells | at most 62,000 | 31,688 synthesized, 42,424 placed with the spares | Sign-off 09, 654d658 |
+| DRC, router and antenna | none | 0, 0, 0 | Sign-off 09, 654d658 |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.77% lines, 99.76% branches; 29 of 30 and 20 of 20 | Sign-off 09, 654d658 |
+
+Which checks of 1.5 run where:
+
+- CI (`make ci`) builds the 1.5 copy and runs its model test, sign-off's lock, design, bench,
+  mutant and coverage checks on `signoff/tabby_pwu_fix.toml` (with the directed bench as an extra
+  bench), and `make fix-bench`.
+- Only `make signoff` builds 1.5 and runs its whole sign-off and its own checks (`make fix-checks`):
+  the spare check with the claims, the floorplan check, the scan shift through the eight chains,
+  the four-state check of the 1.5 RTL and the final netlist, the proof of the synthesized patch
+  against its RTL, and the directed bench with the new cases on the RTL and on the final netlist.
+  The negative targets (`fix-*-broken`), `--release`, `make views-fix`, `make fix-spare-trial` and
+  `make fix-estimate` run by hand.
 
 ## Release 1.4, spare cells at 120 MHz
 
-Release 1.4 is release 1.3 with 174 groups of spare cells added to its routed layout by a scripted
-placement ECO, so that a later functional fix can be made in metal alone. It is a drop-in for
-release 1.3: the same function, RTL, ports, pins, pin order, outline, macros, grid, clock tree and
-scan chains. A group holds 17 spares (inverters, a buffer, NAND, NOR, AND, OR, XOR, XNOR, AOI,
-OAI, a multiplexer and a scan flip-flop with reset) and 6 tie cells of its own, and every function
-cell lies within 120 um of every cell of some group, the reach at which the wires of a fix keep the
-setup margin of 1.3. The specification's section Spare cells holds the plan, the design review its
-findings (SP1 to SP7), and records Spare 01 and views_05 follow the layout. The integration notes
-say how a fix claims a spare, from the hand-off view `tabby_pwu.spares`.
+Release 1.4 is commit 6f82ca9 (record Sign-off 08). It is release 1.3 with 174 groups of spare cells
+(17 spares and 6 tie cells each, 4,002 cells) added to its routed layout by a placement ECO, a
+drop-in for release 1.3 with the same function, pins and clock tree. Every function cell lies
+within 120 um of every cell of some group. Setup at slow is +0.839 ns, hold +0.120 ns at fast,
+66.55 mW on the workload and an IR drop of 0.093%, whose rise over 1.3 record Spare 02 traces to one
+spare's pin overlap in the static solver. Its plan is the specification's section Spare cells.
+`make spare-gds` builds it in `build/spare`, and `make views-spare` writes its views with the spare
+map.
 
-`make spare-gds` builds 1.3 and then 1.4 in `build/spare`: `scripts/spare_plan.py` places the groups
-by query of the routed 1.3 DEF, and `flow/spare_eco.tcl` inserts them into the routed 1.3 database,
-ties their inputs and routes only the tie nets. A clean clone of 6f82ca9 ran `make signoff` from an
-empty build folder in 64 minutes and gave SIGNOFF PASS on `signoff/tabby_pwu_spare.toml`
-with 31 checks (record Sign-off 08). `signoff run signoff/tabby_pwu_spare.toml --release`
-then passed, and `make views-spare` built and read back every view of 1.4 with the spare map. The
-commits after 6f82ca9 add one negative case to `make spare-check-floorplan-broken` and change
-documents and run records only.
-
-| target | limit | 1.4 measured | run, commit |
-|---|---|---|---|
-| drop-in for 1.3, frozen check | outline, pins, pin order, ports, placement, clock tree and logic kept but the `spare_` cells | kept: 4,002 cells added, 0 moved, resized or removed, 1,458 nets rerouted; abstract equal to 1.3's | Sign-off 08, views_05, 6f82ca9 |
-| spares | complete groups within reach of every function cell | 174 groups, 2,958 spares and 1,044 ties; farthest function cell 113.9 um from a whole group (reach 120 um) | `make spare-check`, Sign-off 08, 6f82ca9 |
-| power, sustained workload, typical | at most 67.5 mW | 66.55 mW (1.3: 66.54) | Sign-off 08, 6f82ca9 |
-| setup at slow, OCV, extracted | no negative slack | +0.839 ns (func), TNS 0 | Sign-off 08, 6f82ca9 |
-| hold at fast and slow | no negative slack | +0.120 ns fast, +0.387 ns slow | Sign-off 08, 6f82ca9 |
-| shift mode, 40 ns | no negative slack | setup +18.14 ns, hold +0.120 ns | Sign-off 08, 6f82ca9 |
-| throughput, sustained workload | at least 3.9 samples a cycle | 3.9677 | Sign-off 08 bench `test=workload`, 6f82ca9 |
-| slowest 512 x 128 view | at most 16,800 cycles | 16,784 | Sign-off 08 bench `test=workload`, 6f82ca9 |
-| stall rule, ring read to output | following cycle; at most 9 cycles | asserted in every bench run, 7 cycles | Sign-off 08, 6f82ca9 |
-| static IR drop per rail | at most 3% | 0.093% (1.11 mV; 1.3: 0.086%) | Sign-off 08, 6f82ca9 |
-| scan chains | eight, balanced | 2 x 508 and 6 x 507 as in 1.3, each shifted through; 174 spare flip-flops outside them | `make spare-scan-check`, Sign-off 08, 6f82ca9 |
-| cells | at most 62,000 | 31,328 synthesized, 42,424 placed with the spares | Sign-off 08, 6f82ca9 |
-| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.77% lines, 99.76% branches; 29 of 30 and 20 of 20 | Sign-off 08, 6f82ca9 |
-| timing model against flat timing, slow | none | within 2 ps on 30 figures, within 3 ps of 1.3's model | views_05, 35e0efe (layout equal to 6f82ca9) |
-
-Which checks of 1.4 run where:
-
-- CI (`make ci`) runs sign-off's lock and design checks on `signoff/tabby_pwu_spare.toml`. The RTL of
-  1.4 is that of 1.3, whose bench, mutants and coverage CI already runs.
-- Only `make signoff` builds 1.4 and runs its whole sign-off and its own checks: the spare check, the
-  floorplan check, the scan shift through the eight chains, the four-state check of the final netlist
-  with its spares, and the proofs of the 1.3 synthesized and placed netlists. The negative targets
-  (`spare-*-broken`), `--release`, `make views-spare` and `make spare-reach` run by hand.
+![Routed layout of release 1.4](doc/images/tabby_pwu_routed_1_4.png)
 
 ## Release 1.3, low power at 120 MHz
 
@@ -126,19 +147,29 @@ while every verdict stays SIGNOFF PASS.
   equivalence tool proves the synthesized netlist equal to its RTL (`make equiv-synth`, `eco-equiv`,
   `grade-equiv`, `lp-equiv`), and sign-off's `equiv` check proves the routed netlist equal to the
   synthesized one, so the two proofs together cover those points. The equivalence tool itself ends
-  undecided on a routed netlist of any release (`tools/README.rst`, tried again on 1.4 at 35e0efe).
+  undecided on a routed netlist of any release (`tools/README.rst`, tried again on 1.4 at 35e0efe and
+  on 1.5 at 1fdea45). For 1.5 the equivalence tool proves the synthesized patch equal to its RTL
+  (`make fix-equiv`) and sign-off's `equiv` check the routed 1.5 netlist equal to that patch.
 - Release 1.3 against 1.1: the equivalence tool still ends undecided on the 1.3 netlist against the
-  1.1 RTL (record LP 05, and tried again at 35e0efe in `tools/README.rst`). Sign-off's `rtl` check
+  1.1 RTL (record LP 05, and tried again at 35e0efe and 654d658 in `tools/README.rst`). Sign-off's `rtl` check
   proves the routed 1.3 netlist against the 1.1 RTL at every output and at every register but the
   648 multiplier products (record LP 09, b7ae1c8), and `make formal-lp-equiv` proves the RTL of each
   changed module equal to its 1.1 form (record LP 08, b7ae1c8). Scan shift and start states that
   differ between the releases are not compared.
-- Release 1.4: no spare has been claimed yet. The reach of 120 um rests on the Liberty calculation of
-  `make spare-reach`, not on a routed trial fix, and a fix driven by one of the 520 weakest cells
-  needs a nearer group or a buffer. The spare map names the nearest clock leaf net with room for each
-  group (up to 421 um away) but not its clock gate (design review SP1, SP3, SP4; record views_05,
-  35e0efe). The static drop of 1.4 is 0.093% against 0.086% for 1.3, although the spares draw only
-  leakage; the cause was not traced (Sign-off 08, 6f82ca9).
+- Release 1.5 is the first fix on the spares. Its ten claimed spares, with legs up to 110.7 um, took
+  0.125 to 0.385 ns at slow against 0.117 to 0.412 ns from the reach calculation (`make
+  fix-spare-trial`, record Fix 01). A fix driven by one of the 520 weakest cells was not tried. After
+  the claims, 335 function cells lie beyond 120 um of every complete group, and 33 of the 174 groups
+  have no clock leaf with room within reach; the spare map of 1.5 marks both (design review SP3).
+- Two outcomes of 1.5 cannot be told from 1.4 at the ports (a rejected packet and a zero fill set
+  the flag themselves); sign-off's `equiv` and `rtl` checks stand in there (design review X4). The
+  locked bench sees only the final flag, so the directed bench is the test of the flag's edge, and it
+  predicts the edge only where the input register is free (testbench guide, Cases of release 1.5).
+  The case `discard_quiet` passes on 1.4 by design, since its flag stays low.
+- The static drop rise of 1.4 (0.093% against 0.086% for 1.3) comes from one spare,
+  `spare_g132_nand2_0`, whose pin overlaps a neighbour's across the Metal1 rail so that the static
+  solver sees about 6 ohm there; without it the drop is that of 1.3 (record Spare 02). The solver's
+  rule is inferred from its outputs, and VSS was not rerun. Release 1.5 keeps 0.093%.
 - The patch of 1.1 rests on the range of `token_vsq`. Both halves are proved (`make formal-range`,
   Sign-off 08, 6f82ca9); the link between the two proofs is reasoning.
 - Mutant 12 survives in every release, and no port can show it (the testbench guide, section Known
@@ -156,18 +187,19 @@ while every verdict stays SIGNOFF PASS.
   kit's Liberty views, and the bench's figures come from zero-delay SRAM models.
 - Not run: any check of shift timing beyond sign-off's `shift` mode (the scan shift simulation has no
   delays). The model comparison covers the slow corner and 15 ports. The plan of the 140 MHz grade
-  was reviewed on its second trial layout, not before the first. Sign-off 08 did not rerun the
-  negative targets of 1.0 to 1.3, whose checks are unchanged since Sign-off 07, and `make signoff`
+  was reviewed on its second trial layout, not before the first. Sign-off 09 did not rerun the
+  negative targets of 1.0 to 1.4, whose checks are unchanged since Sign-off 08, and `make signoff`
   does not run `make formal-lp-equiv` (28 minutes, record LP 08).
 - Every run record in `runs/` names its commit, and `runs/runs.csv` lists the commit of each run.
 
 ## Hand-off views
 
-`make views-spare` writes the views of the release 1.4 layout into `build/views_spare`, reads every
-view back in a fresh session, compares the slow timing model with flat timing, and writes and reads
-back the spare map. `make views-lef-compare-spare` shows its abstract equal to 1.3's (record
-views_05). `make views-lp` (1.3), `make views-140` (1.2), `make views` (1.1) and `make views-1.0`
-do the same for the earlier releases, each into a folder of its own. None of the built files is
+`make views-fix` writes the views of the release 1.5 layout into `build/views_fix`, reads every
+view back in a fresh session, compares the slow timing model with flat timing, writes and reads
+back the spare map with the claimed spares marked, and lists the GDS layers that differ from 1.4
+(`make fix-gds-layers`). `make views-lef-compare-fix` finds its abstract equal to 1.4's (record
+views_06). `make views-spare` (1.4), `make views-lp` (1.3), `make views-140` (1.2), `make views`
+(1.1) and `make views-1.0` do the same for the earlier releases, each into a folder of its own. None of the built files is
 committed. The integration notes describe each view, what the top must do with it, and what each
 release changes.
 
@@ -181,19 +213,22 @@ release changes.
 | constraints | `tabby_pwu_func.sdc`, `tabby_pwu_shift.sdc` |
 | pin orders | `north.order`, `south.order` (also committed in `views/`) |
 | scan chains | `tabby_pwu.chains` (each release's chains in shift order, read back against the netlist) |
-| spare map | `tabby_pwu.spares` (release 1.4: every group and spare cell with its place and ties) |
+| spare map | `tabby_pwu.spares` (releases 1.4 and 1.5: every group with its leaf clock gate, and every spare cell with its place and ties; 1.5 marks the claimed spares) |
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, sign-off's lock, design, bench, mutant and coverage checks on the RTL, on the patched RTL and on the 1.3 RTL, the lock and design checks of the 140 MHz grade and of release 1.4, the range proof, the flow through global placement with its equivalence proof, the floorplan, scan shift and four-state checks, the early sign-off checks, and the flows of the grade and of 1.3 through global placement with their proofs and early checks |
+| `make ci` | the test command: model self-test, sign-off's lock, design, bench, mutant and coverage checks on the RTL, on the patched RTL, on the 1.3 RTL and on the 1.5 RTL with its directed bench, the 1.5 model test, the lock and design checks of the 140 MHz grade and of release 1.4, the range proof, the flow through global placement with its equivalence proof, the floorplan, scan shift and four-state checks, the early sign-off checks, and the flows of the grade and of 1.3 through global placement with their proofs and early checks |
 | `make place` | synthesis, scan replacement, floorplan, pins, power grid, placement and chain stitching |
 | `make gds` | clock tree, routing, ECO, final database and the merged GDS of release 1.0 |
 | `make eco-gds` | the patched RTL, its synthesis, the ECO stage on the 1.0 database and the merged GDS of release 1.1 |
 | `make grade-gds` | the 140 MHz grade from the patched RTL to the merged GDS, in `build/grade140` |
 | `make lp-gds` | release 1.3 from its RTL to the merged GDS, in `build/lp` |
-| `make signoff` | all five releases from a clean build to GDS, `signoff run` on the five configurations side by side, and the project's own checks of each |
+| `make signoff` | all six releases from a clean build to GDS, `signoff run` on the six configurations side by side, and the project's own checks of each |
+| `make fix-gds`, `make fix-checks` | release 1.5 from the 1.4 layout to the merged GDS in `build/fix`; its own checks: spare check with the claims, floorplan, scan shift, four-state check, the proof of the patch and the new bench cases on the RTL and the final netlist |
+| `make fix-rtl`, `make fix-bench`, `make fix-estimate`, `make fix-spare-trial` | the patched copy of 1.5 with its vectors; the directed bench and the new cases; the placement estimate of the claims; the claims' routed legs and delays against the reach calculation |
+| `make views-fix` | the hand-off views of 1.5 with the spare map and the GDS layer list; `make views-lef-compare-fix` compares its abstract with 1.4's |
 | `make spare-gds`, `make spare-checks` | release 1.4 from the 1.3 layout to the merged GDS in `build/spare`; its own checks: spare check, floorplan, scan shift, four-state check and the proofs |
 | `make spare-plan`, `make spare-reach` | the spare groups placed on the 1.3 layout; the delay that a fix's wires add, against the setup margin |
 | `make views-spare` | the hand-off views of 1.4 with the spare map; `make views-lef-compare-spare` compares its abstract with 1.3's |
@@ -211,10 +246,13 @@ release changes.
 | `python3 model/gen_vectors.py` | regenerates the bench vectors in `tests/cases` |
 
 Every stage writes its database under `build/flow` (1.0), `build/eco` (1.1), `build/grade140`
-(1.2), `build/lp` (1.3) or `build/spare` (1.4) and reruns only when the content of its inputs
-changes. `build/` may be a link to a cache folder. A whole `make signoff` takes about 64
-minutes with 8 layout threads and five sign-off runs of 3 threads side by side, most of it in the
-DRC deck's extra rules, which run once for each release (record Sign-off 08, 6f82ca9).
+(1.2), `build/lp` (1.3), `build/spare` (1.4) or `build/fix` (1.5) and reruns only when the content
+of its inputs changes. `build/` may be a link to a cache folder. A whole `make signoff` takes about
+87 minutes with 8 layout threads and six sign-off runs of 3 threads side by side, most of it in
+the DRC deck's extra rules, which run once for each release (record Sign-off 09, 654d658). The six
+runs need up to about 45 GB of memory together: on a 48 GB machine give it a swap file and run
+nothing else beside it, since one attempt without swap lost a sign-off run to the out-of-memory
+killer.
 
 ## Tools
 
@@ -230,10 +268,10 @@ that each runs, in `tools/README.rst`.
 
 | document | contents |
 |---|---|
-| `doc/specification.rst` | function, arithmetic, units, pipeline, floorplan, sizes and margins, clocking, RTL freeze, the changes after it, the 140 MHz grade, the low-power release and the spare cells |
+| `doc/specification.rst` | function, arithmetic, units, pipeline, floorplan, sizes and margins, clocking, RTL freeze, the changes after it, the 140 MHz grade, the low-power release, the spare cells and the extra-row fix of release 1.5 |
 | `doc/interface.rst` | ports, packet format, registers and the outcome of every collision |
-| `doc/integration.rst` | the hand-off views, pins, supply, clock and budgets for the top and the neighbours, the chain views, the changes from 1.0 to 1.1, what the 140 MHz grade and releases 1.3 and 1.4 change, and how a fix claims a spare |
-| `doc/design_review.rst` | review findings, their fixes, the runs that cover them, the range proof of release 1.1 and the reviews of the 140 MHz grade, of release 1.3 and of the spare plan |
+| `doc/integration.rst` | the hand-off views, pins, supply, clock and budgets for the top and the neighbours, the chain views, the changes from 1.0 to 1.1, what the 140 MHz grade and releases 1.3, 1.4 and 1.5 change, and how a fix claims a spare |
+| `doc/design_review.rst` | review findings, their fixes, the runs that cover them, the range proof of release 1.1 and the reviews of the 140 MHz grade, of release 1.3, of the spare plan and of the extra-row fix |
 | `doc/model.rst` | the reference model and its vectors |
 | `doc/testbench.rst` | the bench runs, what each covers and the known survivors |
 | `doc/dft.rst` | scan architecture, the chains of every release, the chain views and the scan shift and four-state checks |
