@@ -50,7 +50,9 @@ spare map (present, in place, unclaimed, within reach, no net above eight loads)
 pins and reroutes only the changed nets. A clean clone of 654d658 ran `make signoff` from an
 empty build folder in 87 minutes and gave SIGNOFF PASS on `signoff/tabby_pwu_fix.toml`
 with 31 checks (record Sign-off 09). `signoff run signoff/tabby_pwu_fix.toml --release`
-then passed, and `make views-fix` built and read back every view of 1.5.
+then passed, and `make views-fix` built and read back every view of 1.5. The commits after 654d658
+change the GDS layer report (`scripts/gds_layers.py`, which now names the layers of changed via
+placements), the tool notes, run records and documents only.
 
 | target | limit | 1.5 measured | run, commit |
 |---|---|---|---|
@@ -74,7 +76,9 @@ Which checks of 1.5 run where:
 
 - CI (`make ci`) builds the 1.5 copy and runs its model test, sign-off's lock, design, bench,
   mutant and coverage checks on `signoff/tabby_pwu_fix.toml` (with the directed bench as an extra
-  bench), and `make fix-bench`.
+  bench), and `make fix-bench`. A clean clone of 0f2b55f with an empty HOME ran its 22 steps in 17.5
+  minutes, within the 20-minute aim, with nothing else on the machine. The range proof (160 s) and the
+  mutant runs of the four RTL copies (106 to 142 s each) take most of it.
 - Only `make signoff` builds 1.5 and runs its whole sign-off and its own checks (`make fix-checks`):
   the spare check with the claims, the floorplan check, the scan shift through the eight chains,
   the four-state check of the 1.5 RTL and the final netlist, the proof of the synthesized patch
