@@ -1384,7 +1384,8 @@ Shift through every chain is checked on the final layout.
 
 Timing of the new paths, from placement before any routing (``make
 fix-estimate``, the stage's estimate mode with the platform's wire
-values):
+values, run before the first layout on the stage as it stood before its
+load report was added; that form of the stage was not committed):
 
 .. list-table::
    :header-rows: 1

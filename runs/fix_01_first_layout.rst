@@ -99,7 +99,8 @@ DRC violations                            0                       0
 The claims tried
 ----------------
 
-``make fix-spare-trial`` measures every claimed spare on the routed layout: the growth of its input and
+``make fix-spare-trial`` (added at commit e759502, run on this layout) measures every claimed spare on the
+routed layout: the growth of its input and
 output nets against 1.4, and the slow delay of the spare with its wires on its slowest path. The figure
 next to it comes from the reach calculation's model of the spare arc and the two legs, with the same
 capacitance scale and derate.

@@ -122,6 +122,11 @@ Not run here: the negative targets of releases 1.0 to 1.4 (their checks are unch
 the module proofs ``make formal-lp-equiv`` (record LP 08, 28 minutes), and the kit's density rules,
 which no configuration asks for.
 
-``flow/fix_final.tcl`` is ``flow/spare_final.tcl`` with another start stage, and the check targets of 1.5
-repeat the shape of those of 1.4. They were copied rather than shared, so that the scripts of release 1.4
-and their stamps stay as released.
+Some files of this release repeat blocks of earlier ones. ``flow/fix_final.tcl`` is
+``flow/spare_final.tcl`` with another start stage, and so shares its view writing and summary with
+``flow/eco_final.tcl`` and ``flow/final.tcl``. ``flow/fix_eco.tcl`` repeats the net snapshot of
+``flow/spare_eco.tcl``, ``flow/eco_release.tcl`` and ``flow/eco.tcl``. The 1.5 rules of the Makefile repeat
+the shape of the 1.1 and 1.4 ones (patched copy, synthesis, ECO stage, final stage, GDS merge, checks and
+their negative targets), and ``scripts/spare_trial.py`` has the argument and error handling of the other
+spare scripts. They were copied rather than shared, because a shared stage script would change the stamps
+of releases 1.1 to 1.4 and rebuild them; nothing of this was changed after the run.

@@ -26,8 +26,8 @@ in chain 4.
 
 The GDS layer list (``make fix-gds-layers``, ``scripts/gds_layers.py``) at commit 654d658 listed the
 changed Metal2 to Metal5 shapes of the top cell and 259 differing placements, without telling the
-placements of via cells from those of library cells. The script now resolves each via placement into the
-layers of its via cell; run again on the two GDS files of this clone, it gave::
+placements of via cells from those of library cells. The script at commit 8dc4ab8 resolves each via
+placement into the layers of its via cell; run on the same two GDS files of this clone, it gave::
 
   gds_layers: 439 and 439 cells below the top, 0 differ
   gds_layers: 462267 and 462344 placements in the top cell, 259 via placements and 0 cell placements differ

@@ -67,7 +67,7 @@ placements), the tool notes, run records and documents only.
 | slowest 512 x 128 view | at most 16,800 cycles | 16,784 | Sign-off 09 bench `test=workload`, 654d658 |
 | static IR drop per rail | at most 3% | 0.093% (1.115 mV, as 1.4) | Sign-off 09, 654d658 |
 | scan chains | eight, balanced | 3 x 508 and 5 x 507, each shifted through; the claimed flip-flop in chain 4 | `make fix-scan-check`, Sign-off 09, 654d658 |
-| spares | claims free, in place and within reach | 10 spares of g72 claimed, longest leg 110.7 um; 173 other groups and the rest of g72 tied as planned | `make fix-spare-check`, record Fix 01, Sign-off 09 |
+| spares | claims free, in place and within reach | 10 spares of g72 claimed, longest leg 110.7 um; 173 other groups and the rest of g72 tied as planned | `make fix-spare-check`, Sign-off 09, 654d658; leg from record Fix 01, e759502 |
 | cells | at most 62,000 | 31,688 synthesized, 42,424 placed with the spares | Sign-off 09, 654d658 |
 | DRC, router and antenna | none | 0, 0, 0 | Sign-off 09, 654d658 |
 | coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.77% lines, 99.76% branches; 29 of 30 and 20 of 20 | Sign-off 09, 654d658 |
@@ -92,7 +92,7 @@ Release 1.4 is commit 6f82ca9 (record Sign-off 08). It is release 1.3 with 174 g
 (17 spares and 6 tie cells each, 4,002 cells) added to its routed layout by a placement ECO, a
 drop-in for release 1.3 with the same function, pins and clock tree. Every function cell lies
 within 120 um of every cell of some group. Setup at slow is +0.839 ns, hold +0.120 ns at fast,
-66.55 mW on the workload and an IR drop of 0.093%, whose rise over 1.3 record Spare 02 traces to one
+66.55 mW on the workload and an IR drop of 0.093%, whose rise over 1.3 record Spare 02 (f321a7e) traces to one
 spare's pin overlap in the static solver. Its plan is the specification's section Spare cells.
 `make spare-gds` builds it in `build/spare`, and `make views-spare` writes its views with the spare
 map.
@@ -162,9 +162,10 @@ while every verdict stays SIGNOFF PASS.
   differ between the releases are not compared.
 - Release 1.5 is the first fix on the spares. Its ten claimed spares, with legs up to 110.7 um, took
   0.125 to 0.385 ns at slow against 0.117 to 0.412 ns from the reach calculation (`make
-  fix-spare-trial`, record Fix 01). A fix driven by one of the 520 weakest cells was not tried. After
+  fix-spare-trial`, record Fix 01, e759502, equal in Sign-off 09). A fix driven by one of the 520 weakest cells was not tried. After
   the claims, 335 function cells lie beyond 120 um of every complete group, and 33 of the 174 groups
-  have no clock leaf with room within reach; the spare map of 1.5 marks both (design review SP3).
+  have no clock leaf with room within reach; the spare map of 1.5 marks both (design review SP3;
+  Sign-off 09 and views_06, 654d658).
 - Two outcomes of 1.5 cannot be told from 1.4 at the ports (a rejected packet and a zero fill set
   the flag themselves); sign-off's `equiv` and `rtl` checks stand in there (design review X4). The
   locked bench sees only the final flag, so the directed bench is the test of the flag's edge, and it
@@ -172,7 +173,8 @@ while every verdict stays SIGNOFF PASS.
   The case `discard_quiet` passes on 1.4 by design, since its flag stays low.
 - The static drop rise of 1.4 (0.093% against 0.086% for 1.3) comes from one spare,
   `spare_g132_nand2_0`, whose pin overlaps a neighbour's across the Metal1 rail so that the static
-  solver sees about 6 ohm there; without it the drop is that of 1.3 (record Spare 02). The solver's
+  solver sees about 6 ohm there; without it the drop is that of 1.3 (record Spare 02, f321a7e, on the
+  layouts of Sign-off 08). The solver's
   rule is inferred from its outputs, and VSS was not rerun. Release 1.5 keeps 0.093%.
 - The patch of 1.1 rests on the range of `token_vsq`. Both halves are proved (`make formal-range`,
   Sign-off 08, 6f82ca9); the link between the two proofs is reasoning.
