@@ -612,3 +612,246 @@ wrong function and no high finding. It ran no layout and no sign-off.
      - low
      - The qualifier is dropped.
      - specification
+
+Review of the compact derivative
+--------------------------------
+
+The plan of release 1.6 (specification, section Release 1.6, compact
+derivative) was reviewed on 2026-12-26, before the first layout of the
+derivative. The review read the requirements, the locked limits of the
+derivative, its floorplan and pin scripts, the grid, clock tree and global
+placement scripts that it reuses, and the material of release 1.5 (record
+Sign-off 09): the routed layout and netlist, the placement of release 1.3,
+the final reports, the path classes at the slow corner with extracted wires,
+and records Spare 02 and Fix 01. It rebuilt the outline, rows and keep-outs
+of the plan on the 0.48 um site grid from the macro views, counted the
+connected macro pins and the nets between units in the 1.5 netlist, assigned
+the placed 1.3 cells to units by the registers that their outputs reach, and
+timed the 1.5 layout at the slow corner with wires extracted from its DEF
+(worst +0.807 ns, against +0.839 ns in sign-off). It repeated the group cover
+of the spare plan in a model that gives 173 groups on the 1.4 layout (174
+planned) and 101 at a reach of 150 um (100 planned). It ran no layout step of
+the derivative, no global route and no sign-off, and it did not look at
+antennas, DRC or hold at the fast corner. Several parts of the plan hold. The
+die of 2,745.60 x 858.06 um (2,355,890 um2, one site short of the limit), the
+core of 2,327,784 um2 and the 64.8% at the start of global placement are
+right. Every macro stands on the site grid inside the core, the west column
+also on the row grid, the keep-outs touch without overlapping, and the hi
+stack ends 0.43 um inside the east core edge, less than a site. The 21 west pins fit at a pitch of 12.98 um
+from y = 588.17 um, and the 69 north and 68 south pins at 4.0 um in the centre
+channel, in the order of release 1.5. ``weight_1`` takes the read data beside
+the macro and four register hops follow to ``weight_5``. The farthest enable
+of ``advance`` stays ``u_weight_hi``, about 1,780 to 1,980 um from
+``ready_q`` against 1,841 um. The ``rst_n`` input kept +2.4 ns in 1.5 with its
+port register 416 um from the pin, so the pin's move leaves ample margin. The
+core holds 36 VDD and 37 VSS straps on TopMetal1, and the north-west zone
+reaches the band over more than 600 tracks for about 150 nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The Parker unit does not fit its channel. In the placed 1.3 netlist
+       it holds 4,152 cells of 55,009 um2, 19,369 um2 of them in 305
+       registers. With the 429 tie cells of the tied pins of ``u_geometry``
+       and ``u_weight_lo`` (3,114 um2) and the 32 ``weight_1`` registers of
+       lanes 0 and 1 (2,032 um2), the channel must take about 60,200 um2.
+       Its 15 rows (56.7 um from y = 207.90 um, not 60.8 um) offer 45,047
+       um2, so the load is 134%. Global placement, reused with a target
+       density of 0.60, keeps about 27,000 um2 there and pushes the rest
+       into the strip and the band.
+     - high
+     - Widen the Parker channel to 132 um between keep-outs, with
+       ``u_weight_lo`` at y = 347.76 um and ``u_weight_hi`` at 506.52 um.
+       The channel then has 34 rows (102,107 um2, 59% with the load above),
+       and the north-west zone keeps 53 rows (200.8 um), where the west pins
+       get a pitch of 9.56 um. The zone then reaches the band only through
+       the strip (101.7 um between macros, 423 vertical tracks) and over
+       ``u_ring_even_lo`` on Metal5, which is ample for its nets.
+     - floorplan check of 1.6 (macro places); run Compact 01, share of the
+       Parker unit's cell area inside the channel (at least 90%)
+   * - C2
+     - The channel's east end cannot carry its nets. In the 1.5 netlist 199
+       nets reach logic on the two macro faces. On ``u_geometry`` these are
+       32 used read bits, 64 write bits, 9 address bits, three enables and
+       the clock, and on ``u_weight_lo`` 32 read bits, 32 write bits on 28
+       nets, 32 mask bits on 8 nets, two addresses of 8 bits, four enables
+       and two clocks. Another 429 pins are tied, each by a tie cell of its
+       own. With the Parker unit in the channel, 329 signal nets of the
+       placed 1.3 netlist join it and the two faces to the rest of the block
+       (configuration and geometry writes from the packet unit, lanes 0 and
+       1, the writes to ``u_weight_hi``, the read address from the
+       resampler), besides scan nets. All of them leave through the east
+       end, since Metal2 to Metal4 are blocked over the macros and Metal5
+       runs east-west. Its 80.8 um between macros give 192 Metal3 and 192
+       Metal5 tracks, 269 after the flow's 30% reserve for the detailed
+       router. The plan counted about 250 nets against 380 tracks.
+     - high
+     - With the channel of C1 the east end is 152.6 um high, 363 tracks a
+       layer and 508 after the reserve, about 70% used. The trial reports
+       the overflow and the track use of the tiles between the macros at
+       x = 700 to 810 um.
+     - run Compact 01, global route of the placed cells with its overflow
+       map
+   * - C3
+     - The reused clock tree stage takes its trunk height from all MX and R0
+       macros, and ``u_weight_hi`` (MX) and ``u_weight_lo`` (R0) put it at
+       y = 423.8 um, in the 21.8 um gap between the two weight buffers,
+       inside their keep-outs, where no row exists. Eight trunk buffers land
+       there (``clock_spine_1`` and ``_2``, ``clock_branch_1_0_2``,
+       ``_2_0_1``, ``_3_0_1``, ``_3_1_1``, ``clock_tap_0`` and ``_1``), and
+       legalization must move six of them at least 158 um. The root at
+       (6.3, 743.9) um reaches ``clock_spine_1`` only around the weight
+       column, with about 1,380 um of wire against 662 um. Taps 0 and 1
+       take their sinks by x alone (x below 688.6 um), so each drives
+       registers of both the Parker channel and the north-west zone, about
+       350 um apart across the macros. The router adds about 1,100 um to
+       such a branch (some 0.3 ns) that the tree builder, which estimates
+       straight wires, does not see. The SRAM clock buffers of both weight
+       buffers go 12 um from their pins towards the trunk, inside the
+       macros (y = 288.1 and 559.5 um). The expected latency and skew have
+       no basis.
+     - high
+     - Give the derivative its own trunk. The band comes from the ring rows
+       only (y = 429.0 um), the spine runs from the root down the strip
+       (x about 760 um) into the band, and the binary tree of eight taps
+       spans x = 799 to 2,741 um. The west column gets two taps of its own,
+       one in the Parker channel and one in the north-west zone, both fed
+       from the strip with equal wire, and a register joins the tap of its
+       zone. Each SRAM clock buffer stands 12 um outside the macro on the
+       side that its pins face.
+     - run Compact 02, a trial through the clock tree (no clock cell moved
+       by more than one row at legalization, latency and skew at the slow
+       corner); ``make compact-gds``, final clock report
+   * - C4
+     - The zone figures can be neither met nor measured. Global placement
+       spreads every bin to its target density of 0.60, so the Parker
+       channel cannot reach the planned 60 to 70%, the trial's rule of a
+       zone above 70% can never fire, and the spare plan's limit of 75% on
+       placed density never excludes a box. The north-west zone draws only
+       about 5,000 um2 of logic of its own (the tie cells of
+       ``u_weight_hi``, the ``weight_1`` registers of lanes 2 and 3 and the
+       reset pipeline), not 35 to 50%.
+     - medium
+     - Judge the arrangement by the share of each unit's cell area inside
+       its planned zone and by the largest move at legalization. Take the
+       spare boxes where the placed density is at most the target plus
+       0.05, and restate the zone table from the trial.
+     - run Compact 01
+   * - C5
+     - The group count is scaled from 174 groups over the 1,840,000 um2 of
+       free rows of 1.3, but the logic of 1.3 filled only 9,946 bins of
+       10 um (about 995,000 um2), while the derivative's logic fills its
+       rows. The plan's cover, repeated in the model above, needs 135 groups
+       with an empty north-west zone and 155 with logic in every bin, not
+       125, so up to 3,565 cells and 40,455 um2.
+     - low
+     - Restate the count as about 135 to 155 groups and up to 40,500 um2.
+       The cap of 180 stands.
+     - run Compact 01, group count of the spare plan; spare check of 1.6
+   * - C6
+     - The reach of 120 um spends 0.80 ns of the +0.837 ns margin of 1.3.
+       The plan starts routing at +0.5 ns at placement and assumes +0.83 ns
+       without a layout. In record Fix 01, six of the ten claimed spares
+       measured above the reach model (``nand2_1`` 0.173 ns against
+       0.117 ns), and no weak driver was tried. At a margin of 0.66 ns the
+       reach is 100 um, and the same cover then needs about 225 to 250
+       groups, above the cap of 180.
+     - medium
+     - Take the reach from the routed margin of 1.6 with
+       ``scripts/spare_reach.py`` and hold the group plan to it. With less
+       than +0.9 ns at placement, plan the groups for 100 um (about 250
+       groups, 65,000 um2) before the first route, or mark in the spare map
+       that a claim needs the group's ``sg13g2_buf_2`` on its long leg.
+     - ``make spare-reach`` on the routed 1.6; spare check of 1.6 at that
+       reach
+   * - C7
+     - A claimed flip-flop needs a clock leaf with fewer than eight sinks
+       near its group. On 1.4, 246 of the 598 leaf nets had eight, and only
+       141 of the 174 groups had a leaf with room within reach (record
+       Fix 01). The derivative places its groups before the clock tree but
+       makes no room for them, so about one group in five would again have
+       no clock for its flip-flop.
+     - medium
+     - Build the tree with each group's spare flip-flop as a sink of the
+       free clock, then tie its ``CLK`` low before timing repair, so that
+       every group keeps a leaf with one free place beside it. The spare
+       map names that leaf and its gate.
+     - ``make views-compact``, spare map (a leaf with room within 120 um of
+       every group)
+   * - C8
+     - The chains are cut by height over the whole core, but all 16 scan
+       pins now stand between y = 588 and 848 um. Chains 0 to 5 start and
+       end in stripes south of the north-west zone, 800 to 2,000 um from
+       their pins. Chain 0 starts in the south part of the centre channel
+       (about x = 1,504 um, y = 50 um), about 2,000 um from ``scan_in[0]``,
+       and its end can lie at the west end of the Parker channel, about
+       1,800 um from ``scan_out[0]`` around the weight column. About twelve
+       such nets pass the Parker channel's east end and the strip. The pin
+       script's comment on eighths of the band no longer holds.
+     - low
+     - Stitch the derivative's chains so that each starts and ends at the
+       flop of its stripe nearest to the north-west zone, measured around
+       the weight column, and correct the comment.
+     - scan check of 1.6; run Compact 01, length of the scan port nets
+   * - C9
+     - The plan gives no power estimate, and release 1.5 leaves 0.94 mW
+       (66.56 of 67.5 mW). The weight registers of lanes 2 and 3 now run
+       from ``u_weight_hi`` at the west end to lanes near the east end,
+       about 1,500 um further than in 1.5 on 32 bits. That is about 48 mm
+       of wire, 11 pF with repeaters and sign-off's capacitance scale, and
+       about 0.5 mW at a toggle rate of one in two cycles.
+     - low
+     - The trial estimates power on the placed database with the
+       workload's activity, and the plan states the expected figure.
+     - run Compact 01, power estimate; sign-off of 1.6, power
+   * - C10
+     - The path table says that every class that lengthens keeps 3 ns, but
+       it leaves out the status outputs (+2.207 ns in 1.5, with the
+       register 1,325 um from its pin, and 1,600 to 2,100 um in the
+       derivative, about +1.9 ns) and the scan enable (+1.472 ns). The
+       Parker unit's writes reach ``u_weight_hi`` only around the column's
+       east end, and its data and mask pins spread over 684 um of the
+       macro's top edge, so they run 1,000 to 1,700 um, not 700 um (about
+       +4.5 ns, against +3.686 ns over about 2,900 um of wire in 1.5).
+     - low
+     - Add the status outputs and the scan enable to the table with these
+       estimates, and correct the length of the Parker writes.
+     - run Compact 01, margins of every class
+   * - C11
+     - The IR estimate scales 1.115 mV, which record Spare 02 traced to the
+       solver's model of one spare's overlapping supply finger. The real
+       peak of 1.3, 1.030 mV, sits on a rail end in the centre channel
+       (x = 1,504 to 1,568 um) that one strap feeds, because the next lies
+       over a keep-out. The derivative keeps that rail end and adds more in
+       the strip, where each rail has one VDD strap (x = 736.12 um, 62.7 um
+       from the rail's east end) and one VSS strap (773.92 um). Scaled by
+       1.4 this gives about 1.5 mV, and a legalized spare can add a step of
+       about 0.25 mV, far below 36 mV.
+     - low
+     - Restate the basis as 1.030 mV on rail ends fed from one strap. The
+       grid needs no change.
+     - sign-off of 1.6, IR
+   * - C12
+     - The requirements set a starting utilization of 52%. For about
+       1,508,000 um2 this needs 2,900,000 um2 of core, more than the
+       derivative's whole die, and the plan states 64.8% without saying that
+       it departs from the target. The requirements relax no target.
+     - low
+     - The specification states that the outline of the second chip sets
+       release 1.6 at 64.8%, and ``signoff/pending`` lists the 52% target
+       as missed for 1.6, with its figure and cause.
+     - floorplan check of 1.6 (64.8% +- 1); ``signoff/pending``
+
+The plan takes the fixes of C1 to C5, C7 and C9 to C12 as proposed. For C6
+it keeps the reach of 120 um, on the legs that record Fix 01 routed and
+measured, and checks it again against the routed margin of 1.6. For C8 it
+keeps the stitching of 1.3 by height, since the shift runs at 40 ns, and
+the trial measures the scan port nets. For C4 the spare boxes take a
+density limit of 0.65.

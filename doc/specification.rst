@@ -1443,3 +1443,401 @@ stage also reports each tapped net's distance to its driver. No
 legalization, buffering, repair or fill step runs. The tie cells stay in
 place, each with the loads it keeps. The final stage writes the DEF,
 netlist and GDS as for 1.4.
+
+Release 1.6, compact derivative
+-------------------------------
+
+Release 1.6 is release 1.5 for a second reconstruction chip, which places
+the block in the same channel between the detector-correction block and the
+ramp filter but needs the east part of the channel for another block. The
+function (extra rows flagged), the ports, the pin edges and the pin order,
+the four lanes, the seven macros at their sizes, the 120 MHz clock, the
+limits of releases 1.3 to 1.5 and the power goal of 67.5 mW stay. The
+outline keeps the height of 858.06 um and takes at most 2,356,054 um2, 80%
+of the 3,432.24 x 858.06 um strip. Releases 1.0 to 1.5 stay as they are,
+and the first chip keeps release 1.5.
+
+The derivative is built afresh from the RTL of release 1.5 to GDS in
+``build/compact`` (``make compact-gds``), by the stage scripts of release
+1.3 with the low-power settings and four scripts of its own: the floorplan
+(``flow/compact_floorplan.tcl``), the pins (``flow/compact_pins.tcl``),
+detailed placement with the spare groups (``flow/compact_detail_place.tcl``)
+and the clock tree (``flow/compact_clock_tree.tcl``). No RTL change is
+needed, as the path table below shows, so the latency from the ring read
+address to the output register stays 7 cycles and the stall rule and
+throughput are those of release 1.5. The plan below was reviewed before the
+first layout (design review, Review of the compact derivative), and it
+carries the fixes of findings C1 to C12.
+
+Outline and core
+~~~~~~~~~~~~~~~~
+
+The margins stay one row and nine sites, so the die follows from whole
+rows and sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.6
+   * - rows, sites a row
+     - 225, 7,132
+     - 225, 5,702
+   * - core (um)
+     - 3,423.36 x 850.50
+     - 2,736.96 x 850.50
+   * - die (um)
+     - 3,432.24 x 858.06
+     - 2,745.60 x 858.06
+   * - die area (um2)
+     - 2,945,068
+     - 2,355,890 (79.99% of the strip)
+   * - utilization at the start of global placement
+     - 51.70% (record Sign-off 07)
+     - 64.8%
+
+The utilization keeps the measure of the releases: standard-cell and macro
+area over core area at the start of global placement, on the scan-replaced
+netlist, before spares. Release 1.3 starts global placement with 560,187
+um2 of standard cells and 945,236 um2 of macros, and synthesis of the 1.5
+RTL adds 2,483 um2 (the extra-row register and its logic), so the
+derivative starts with about 1,508,000 um2 in a core of 2,327,784 um2. The
+starting utilization of 52% that the requirements set would need a core of
+about 2,900,000 um2, more than the whole die that the second chip allows,
+so release 1.6 departs from it and starts at 64.8%. The floorplan stage
+stops when the utilization exceeds 66%.
+
+Macro places
+~~~~~~~~~~~~
+
+The north row of release 1.5 holds 2,776.64 um of macros, ``u_weight_lo``,
+``u_ring_even_lo``, ``u_ring_even_hi`` and ``u_weight_hi``, more than the
+new core of 2,736.96 um is long. No other split into two rows fits either:
+each row holds a ring pair (1,370.98 um), so one row must also take two of
+the other three macros, at least 2,776.64 um. The macros could turn (the
+kit's views allow R90), but then a weight buffer's 372 pins spread over
+703 um of a vertical edge, most of it facing a ring macro across a halo.
+So the geometry table and both weight buffers stack in one column at the
+west end, and the ring stacks keep their pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - lower left (um)
+     - pins face
+   * - ``u_geometry``
+     - MX
+     - 4.32, 3.78
+     - north, into the Parker channel
+   * - ``u_weight_lo``
+     - R0
+     - 4.32, 347.76
+     - south, into the Parker channel
+   * - ``u_weight_hi``
+     - MX
+     - 4.32, 506.52
+     - north, into the north-west zone
+   * - ``u_ring_even_lo``
+     - R0
+     - 808.80, 634.51
+     - south, into the centre band
+   * - ``u_ring_odd_lo``
+     - MX
+     - 808.80, 3.78
+     - north, into the centre band
+   * - ``u_ring_even_hi``
+     - R0
+     - 2,055.36, 634.51
+     - south, into the centre band
+   * - ``u_ring_odd_hi``
+     - MX
+     - 2,055.36, 3.78
+     - north, into the centre band
+
+The data flow decides the order. The Parker unit reads the geometry table
+and writes both weight buffers, so it sits in the Parker channel between
+the geometry table's pins and those of ``u_weight_lo``, and writes
+``u_weight_hi`` through the strip east of the weight buffers. The weight
+buffers turn their backs to each other, so their read pins face the two
+zones that open east into the centre band. Each even ring macro stays
+exactly above its odd partner, so a lane's two rows still arrive from the
+same x range. The lo stack stands one double halo east of the column and
+the hi stack against the east core edge (0.43 um inside it, less than a
+site), and the centre channel between them, 561.07 um wide (443.4 um in
+1.5), takes the input pins on the north edge and the output pins on the
+south edge, as before. The west pins (``clk``, ``rst_n``, scan and status)
+move to the longest stretch of the west edge that no macro keep-out
+reaches, the north-west zone, at a pitch of 9.56 um. The pins keep their
+edges and their order, and only their positions move with the outline.
+Every macro keeps a 10 um keep-out on every side, and the rows are cut
+around it.
+
+Zones and channels
+~~~~~~~~~~~~~~~~~~
+
+The Parker unit holds 4,152 cells of 55,009 um2 in the placed 1.3 netlist.
+With the tie cells of the tied pins of ``u_geometry`` and ``u_weight_lo``
+and the first weight registers of lanes 0 and 1, its channel must take
+about 60,200 um2. So the channel is 132 um between the keep-outs, 34 rows
+of 102,107 um2 (59% with that load), and the north-west zone above
+``u_weight_hi`` keeps 53 rows (200.8 um). The zone reaches the band through
+the strip east of the weight buffers (101.7 um between the macros, about
+420 vertical tracks) and over ``u_ring_even_lo`` on Metal5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - zone
+     - bounds (um)
+     - free rows (um2)
+     - planned logic
+   * - Parker channel
+     - x 4 to 789, y 208 to 337
+     - 102,100
+     - Parker unit, the tie cells of two macros, the first weight
+       registers of lanes 0 and 1
+   * - north-west zone
+     - x 4 to 789, y 653 to 854
+     - 157,500
+     - west pins, reset pipeline, the tie cells of ``u_weight_hi``, the
+       first weight registers of lanes 2 and 3, and what placement spreads
+       there
+   * - centre band, with the strip east of the weight buffers
+     - x 717 to 2,741, y 234 to 625
+     - 785,200
+     - the four lanes, the ring output registers, the packet unit's ring
+       writes
+   * - centre channel, north and south of the band
+     - x 1,504 to 2,045
+     - 248,600
+     - input and output registers, resampler, output stage, packet unit
+
+Global placement spreads every bin to its target density of 0.60, so the
+zones cannot be judged by a density above that. Run Compact 01, the trial
+at global placement, judges the arrangement by the share of the Parker
+unit's cell area inside its channel (at least 90% planned), by the largest
+move of a cell at legalization, and by the density of each zone.
+
+All nets of the Parker channel leave through its east end, since Metal2 to
+Metal4 are blocked over the macros and Metal5 runs east-west. The 1.5
+netlist joins the two macro faces to logic with 199 nets, and with the
+Parker unit in the channel about 329 signal nets join it to the rest of
+the block. The east end is 152.6 um high between the macros, 363 tracks a
+layer on Metal3 and Metal5 and about 508 after the router's reserve, so
+about 70% is used. The trial reports the overflow and the track use there.
+Signals cross the ring rows on Metal5 only, as before.
+
+Paths across the strip
+~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the worst setup slack at the slow corner of each class of
+release 1.5, read from its final database with extracted wires (record
+Sign-off 09, commit 654d658), and the slack expected in the derivative.
+Each SRAM read is registered beside its macro, and the weight then passes
+four more registers (``weight_1`` to ``weight_5``) before the lane's
+multiplier, which placement spreads along the way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - release 1.5 (ns)
+     - change of length
+     - expected (ns)
+   * - ring read into its capture register
+     - +0.828
+     - none, beside the macro
+     - about +0.83
+   * - lane logic, register to register
+     - +0.942
+     - none
+     - about +0.9
+   * - geometry read into the Parker unit
+     - +1.175
+     - none, with the Parker unit in its channel
+     - about +1.1
+   * - weight read into ``weight_1``, lanes 0 to 3
+     - +1.968 to +2.214
+     - none, beside the macro
+     - about +2.0
+   * - ``weight_1`` to ``weight_5``, lanes 2 and 3
+     - +6.733 or more
+     - up to 2,700 um from ``u_weight_hi`` to the lanes, over four hops
+     - +5.5 or more
+   * - weight read address, resampler to ``u_weight_hi``
+     - +5.605
+     - from about 1,400 um to about 1,800 um
+     - about +5.3
+   * - Parker unit to ``u_weight_hi`` (data, mask, address)
+     - +3.686
+     - from about 2,900 um of wire to 1,000 to 1,700 um around the
+       column's east end
+     - about +4.5
+   * - ``advance`` to the SRAM enables and clock gates
+     - +3.784
+     - the farthest enable, ``u_weight_hi``, from 1,841 um to 1,780 to
+       1,980 um
+     - about +3.7
+   * - packet unit to the geometry table
+     - +5.173
+     - about 1,000 um, as before
+     - about +5.1
+   * - packet unit to the ring writes
+     - +5.999 or more
+     - shorter, the stacks are closer
+     - +6 or more
+   * - operands, resampler to the lanes
+     - +5.861
+     - shorter
+     - +5.8 or more
+   * - input and output ports
+     - +1.554, +3.445
+     - none, the registers stay at the pins
+     - about +1.5, +3.4
+   * - status outputs
+     - +2.207
+     - register 1,600 to 2,100 um from its pin, against 1,325 um
+     - about +1.9
+   * - scan enable
+     - +1.472
+     - its buffer tree spans a shorter strip
+     - about +1.4
+
+The block's worst path therefore stays a ring read, near +0.83 ns. Should
+a weight path fall below +1 ns in the trial, a register stage in front of
+``u_weight_hi`` would be a patch in ``eco/`` on top of release 1.5, with
+its tests; no stage is planned.
+
+Power
+~~~~~
+
+The weight registers of lanes 2 and 3 now run from ``u_weight_hi`` at the
+west end to lanes near the east end, about 1,500 um further than in 1.5 on
+32 bits. That adds about 48 mm of wire and 11 pF, about 0.5 mW at a toggle
+rate of one in two cycles. The shorter trunk of the clock and the shorter
+operand and enable wires save part of it. The derivative should draw about
+66.6 to 67.1 mW on the workload at the typical corner, against the goal of
+67.5 mW (release 1.5: 66.56 mW). Sign-off's power check on the routed
+layout decides it.
+
+Supply grid
+~~~~~~~~~~~
+
+The supply grid keeps the script and the pitches of release 1.3: Metal1
+rails on every row, TopMetal1 straps 2.2 um wide at a pitch of 75.6 um,
+which are the block's supply pins, Metal5 straps 2.0 um wide at 30 um over
+every macro, down to its Metal4 supply pins, and TopMetal2 left empty for
+the top. The core holds 36 VDD and 37 VSS straps on TopMetal1. The block
+draws about 55.5 mA (66.6 mW at 1.20 V), as in 1.5, in 30% less free area.
+The static drop of release 1.3, 1.030 mV at a rail end in the centre
+channel that one strap feeds (record Spare 02), scales by about 1.4 to
+about 1.5 mV (0.13%). The strip east of the weight buffers adds such rail
+ends, each fed by one VDD and one VSS strap. The limit is 3% (36 mV), so
+the grid needs no change.
+
+Clock tree
+~~~~~~~~~~
+
+The clock tree keeps the cells and settings of release 1.3: an inverter
+tree with a slew aim of 0.15 ns, the SRAM lead of 0.30 ns and the macro
+feed from a branch, on a trunk of buffers that the stage lays itself. The
+trunk of 1.3 takes its height from every macro row, which in the
+derivative would put it between the weight buffers, where no row exists.
+So the derivative's stage takes the band from the ring rows only (y =
+429.0 um). The trunk runs from the ``clk`` pin in the north-west zone east
+to the strip and down it into the band, and a balanced binary tree spreads
+eight taps over the band from x = 799 to 2,741 um. The west column gets
+two taps of its own, one in the Parker channel and one in the north-west
+zone, each fed from the strip, and a register joins the tap of its zone.
+Each SRAM's clock buffer stands 12 um outside the macro on the side that
+its pins face. The tap balancing of 1.3 then pads the early taps.
+
+A claimed spare flip-flop needs a clock leaf with fewer than eight sinks
+near its group, and in 1.5 only 141 of 174 groups had one within reach. So
+each group's flip-flop joins the free clock as a sink while the leaf trees
+are built, and its clock is tied low again before timing repair, which
+leaves a free place on a leaf beside every group. The farthest sink lies
+about 3,460 um from the pin (3,850 um in 1.5), so the insertion delay at
+the slow corner should stay near the 2.53 ns mean of 1.5, with a skew near
+its 0.48 ns. Run Compact 02, the layout through the clock tree, measures
+the legalization moves of the clock cells, the latency and the skew.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains keep the stitching of 1.3, eight stripes by height, balanced to
+within one flip-flop. All 16 scan pins now stand in the north-west zone, so
+the chains that start and end in the south stripes reach their pins over
+up to about 2,000 um around the weight column. The shift runs at 40 ns, and
+the functional mode holds ``scan_en`` low, so these wires cost no margin
+that binds. The trial reports the length of the scan port nets.
+
+Spare groups
+~~~~~~~~~~~~
+
+Spares are placed with the logic from the first placement. After global
+placement and scan stitching, ``scripts/compact_spare_plan.py`` covers the
+placed function cells with groups of the contents of release 1.4, 40 um by
+six rows, each function cell within 120 um of every cell of a group. The
+box is taken where the placed cell density is at most 0.65, the target of
+global placement plus 0.05. The groups are then fixed and the function
+cells legalized around them.
+
+The reach stays 120 um. The reach model of release 1.4 spends 0.80 ns of
+the +0.837 ns margin at 120 um for the slowest common fix (``o21ai_1``
+through a spare ``o21ai_1``), but the spare trial of release 1.5 (record
+Fix 01) routed legs of up to 110.7 um and measured 0.125 to 0.385 ns at the
+slow corner, at most half the model for the long legs. At a reach of 100
+um the cover would need about 225 to 250 groups, above the cap of 180. A
+claim on a long leg can take the group's ``sg13g2_buf_2`` where the
+measured margin is short, as in every release (section Spare cells,
+Claiming a spare), and the reach is checked again with ``make
+spare-reach`` against the routed margin of 1.6.
+
+The count follows from the area to cover. A cover model that gives 173
+groups on the 1.4 layout (174 planned) needs 135 groups on the derivative
+with an empty north-west zone and 155 with logic in every bin. The plan
+allows up to 180.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.6, expected
+   * - groups
+     - 174
+     - 135 to 155
+   * - cells added
+     - 4,002, 10.4% of the placed cells
+     - 3,100 to 3,565, 7.5% to 8.5%
+   * - cell area
+     - 45,462 um2, 7.7% of the standard cells
+     - 35,200 to 40,500 um2, 6% to 7%
+
+The spare map of the derivative is written from the final layout by ``make
+views-compact`` in the form of the 1.5 map: each group with its place, its
+unit, the nearest clock leaf with fewer than eight sinks and its clock
+gate, and each cell with its place and ties. A picture of the groups over
+the placed cells goes with it.
+
+Checks and trials
+~~~~~~~~~~~~~~~~~
+
+The arrangement is judged at global placement, before the clock tree (run
+Compact 01). The trial reads the placed database with the spares, the scan
+flip-flops, the clock gates, the derates and the uncertainty in, and gives
+the worst paths at the slow corner, the margins of the path classes above,
+the density of each zone, the Parker unit's share of its channel, a global
+route of the placed cells with its overflow and congestion map, and the
+picture (``make compact-trial``). Routing starts only with no overflow and
+the worst slack at placement above +0.5 ns. Run Compact 02 takes the layout
+through the clock tree. The own checks of the releases run on the
+derivative with its outline: the floorplan check (utilization by the
+measure above, keep-outs, pin sides, each macro's orientation, the chains
+and the routing layers), the shift through eight balanced chains, the
+four-state check, the proof of the synthesized netlist against the 1.5
+RTL, and the spare check.
