@@ -62,14 +62,20 @@ $(NETLIST): $(BUILD)/synth/tabby_pwu.sha
 	@if grep -E $(SYNTH_SDC_FAILED) $(BUILD)/synth/synth.log; then echo "make: synthesis could not apply a constraint"; exit 1; fi
 
 # Layout stages
-# Each stage reads the database of the one before and writes its own.
+# Each stage reads the database of the one before and writes its own. A derivative may name its own
+# floorplan, pin, detailed placement and clock tree scripts, with the extra inputs of detailed placement.
+FLOORPLAN_STAGE ?= floorplan
+PINS_STAGE ?= pins
+DETAIL_STAGE ?= detail_place
+DETAIL_INPUTS ?=
+CLOCK_STAGE ?= clock_tree
 $(BUILD)/1_setup.sha: flow/setup.tcl $(FLOW_COMMON) $(NETLIST) FORCE
 	$(call stamp)
 $(BUILD)/2_scan.sha: flow/scan_replace.tcl $(FLOW_COMMON) $(BUILD)/1_setup.odb FORCE
 	$(call stamp)
-$(BUILD)/3_floorplan.sha: flow/floorplan.tcl $(FLOW_COMMON) $(BUILD)/2_scan.odb FORCE
+$(BUILD)/3_floorplan.sha: flow/$(FLOORPLAN_STAGE).tcl $(FLOW_COMMON) $(BUILD)/2_scan.odb FORCE
 	$(call stamp)
-$(BUILD)/4_pins.sha: flow/pins.tcl $(FLOW_COMMON) $(BUILD)/3_floorplan.odb FORCE
+$(BUILD)/4_pins.sha: flow/$(PINS_STAGE).tcl $(FLOW_COMMON) $(BUILD)/3_floorplan.odb FORCE
 	$(call stamp)
 $(BUILD)/5_grid.sha: flow/grid.tcl $(FLOW_COMMON) $(BUILD)/4_pins.odb FORCE
 	$(call stamp)
@@ -77,11 +83,11 @@ $(BUILD)/6_global.sha: flow/global_place.tcl $(FLOW_COMMON) $(BUILD)/5_grid.odb 
 	$(call stamp)
 $(BUILD)/7_stitch.sha: flow/scan_stitch.tcl $(FLOW_COMMON) $(BUILD)/6_global.odb FORCE
 	$(call stamp)
-$(BUILD)/8_detail.sha: flow/detail_place.tcl $(FLOW_COMMON) $(BUILD)/7_stitch.odb FORCE
+$(BUILD)/8_detail.sha: flow/$(DETAIL_STAGE).tcl $(DETAIL_INPUTS) $(FLOW_COMMON) $(BUILD)/7_stitch.odb FORCE
 	$(call stamp)
 $(BUILD)/9_reports.sha: flow/place_reports.tcl $(FLOW_COMMON) $(BUILD)/8_detail.odb FORCE
 	$(call stamp)
-$(BUILD)/10_clock_tree.sha: flow/clock_tree.tcl $(FLOW_COMMON) $(BUILD)/8_detail.odb FORCE
+$(BUILD)/10_clock_tree.sha: flow/$(CLOCK_STAGE).tcl $(FLOW_COMMON) $(BUILD)/8_detail.odb FORCE
 	$(call stamp)
 $(BUILD)/11_clock_reports.sha: flow/clock_reports.tcl $(FLOW_COMMON) $(BUILD)/10_clock_tree.odb FORCE
 	$(call stamp)
@@ -105,9 +111,9 @@ $(BUILD)/1_setup.odb: $(BUILD)/1_setup.sha
 $(BUILD)/2_scan.odb: $(BUILD)/2_scan.sha
 	$(call run_stage,2_scan,scan_replace)
 $(BUILD)/3_floorplan.odb: $(BUILD)/3_floorplan.sha
-	$(call run_stage,3_floorplan,floorplan)
+	$(call run_stage,3_floorplan,$(FLOORPLAN_STAGE))
 $(BUILD)/4_pins.odb: $(BUILD)/4_pins.sha
-	$(call run_stage,4_pins,pins)
+	$(call run_stage,4_pins,$(PINS_STAGE))
 $(BUILD)/5_grid.odb: $(BUILD)/5_grid.sha
 	$(call run_stage,5_grid,grid)
 $(BUILD)/6_global.odb: $(BUILD)/6_global.sha
@@ -115,11 +121,11 @@ $(BUILD)/6_global.odb: $(BUILD)/6_global.sha
 $(BUILD)/7_stitch.odb: $(BUILD)/7_stitch.sha
 	$(call run_stage,7_stitch,scan_stitch)
 $(BUILD)/8_detail.odb: $(BUILD)/8_detail.sha
-	$(call run_stage,8_detail,detail_place)
+	$(call run_stage,8_detail,$(DETAIL_STAGE))
 $(BUILD)/reports/place_summary.rpt: $(BUILD)/9_reports.sha
 	$(call run_stage,9_reports,place_reports)
 $(BUILD)/10_clock_tree.odb: $(BUILD)/10_clock_tree.sha
-	$(call run_stage,10_clock_tree,clock_tree)
+	$(call run_stage,10_clock_tree,$(CLOCK_STAGE))
 $(BUILD)/reports/10_clock_tree_clock.rpt: $(BUILD)/11_clock_reports.sha
 	$(call run_stage,11_clock_reports,clock_reports)
 $(BUILD)/12_global_route.odb: $(BUILD)/12_global_route.sha
@@ -262,28 +268,28 @@ clean-flow:
 
 # Sign-off from a clean build
 # Every stage of release 1.0, the ECO of release 1.1, the 140 MHz grade, the low-power release 1.3, the
-# spare ECO of release 1.4 and the metal fix of release 1.5 are rebuilt from the RTL to the GDS. The sign-off
-# command then runs every check of the six configurations side by side, SIGNOFF_JOBS threads each, in both
-# modes at every corner, and then the
-# project's own checks of each release run, whatever the verdicts. The target fails when any fails. The verdicts are in
-# build/signoff/NAME/report.json and the last lines of build/signoff_NAME.log.
+# spare ECO of release 1.4, the metal fix of release 1.5 and the compact derivative 1.6 are rebuilt from the
+# RTL to the GDS. The sign-off command then runs every check of the seven configurations, SIGNOFF_JOBS of
+# them side by side with SIGNOFF_THREADS cores each, in both modes at every corner, and then the project's
+# own checks of each release run, whatever the verdicts. The target fails when any fails. The verdicts are
+# in build/signoff/NAME/report.json and the last lines of build/signoff_NAME.log, and the peak memory of
+# each run and of the machine in build/memory.
+# A run takes up to about 11 GiB at its peak, so three side by side keep within about 40 GiB of the 48 GiB
+# machine with no swap (record Sign-off 10).
 SIGNOFF_JOBS ?= 3
-SIGNOFF_NAMES = tabby_pwu tabby_pwu_eco tabby_pwu_140 tabby_pwu_lp tabby_pwu_spare tabby_pwu_fix
+SIGNOFF_THREADS ?= 4
+SIGNOFF_NAMES = tabby_pwu tabby_pwu_eco tabby_pwu_140 tabby_pwu_lp tabby_pwu_spare tabby_pwu_fix tabby_pwu_compact
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(SPARE_BUILD) $(FIX_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(SPARE_BUILD) $(FIX_BUILD) $(COMPACT_BUILD)
 	$(MAKE) gds image-routed clock eco-gds image-eco
 	$(MAKE) grade-gds image-grade
 	$(MAKE) lp-gds image-lp
 	$(MAKE) spare-gds image-spare image-spare-map
 	$(MAKE) fix-gds image-fix
-	@status=0; pids=""; \
-	for name in $(SIGNOFF_NAMES); do \
-	  echo "make: sign-off of $$name"; \
-	  signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) > build/signoff_$$name.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	$(MAKE) compact-gds image-compact
+	@status=0; bash scripts/signoff_pool.sh $(SIGNOFF_JOBS) $(SIGNOFF_THREADS) build $(SIGNOFF_NAMES) || status=1; \
 	for name in $(SIGNOFF_NAMES); do echo "make: $$name: $$(tail -1 build/signoff_$$name.log)"; done; \
-	$(MAKE) signoff-checks eco-checks grade-checks lp-checks spare-checks fix-checks && exit $$status
+	$(MAKE) signoff-checks eco-checks grade-checks lp-checks spare-checks fix-checks compact-checks && exit $$status
 
 # Project checks that sign-off does not make
 # The floorplan and scan targets on the placed layout, the shift through every chain of the final and the
@@ -560,7 +566,8 @@ $(VIEWS)/tabby_pwu.chains: scripts/chain_view.py scripts/scan_check.py $(VIEW_CH
 	@grep '^chain_view: PASS' $(VIEWS)/chains.log
 
 # Copy a pin order file, which must equal the one that pin placement wrote
-$(VIEWS)/%.order: views/%.order $(BUILD)/4_pins.odb
+PIN_ORDERS ?= views
+$(VIEWS)/%.order: $(PIN_ORDERS)/%.order $(BUILD)/4_pins.odb
 	@mkdir -p $(VIEWS)
 	@cmp -s $< $(BUILD)/pins/$*.order || { echo "make: $< differs from $(BUILD)/pins/$*.order, run make pin-orders"; exit 1; }
 	cp $< $@
@@ -575,6 +582,21 @@ views-compare:
 	    > $(VIEW_COMPARE)/$$side.log 2>&1 || { grep -h '^views_compare:\|ERROR\|Error' $(VIEW_COMPARE)/$$side.log; exit 1; }; \
 	done
 	python3 scripts/views_compare.py $(VIEW_COMPARE)/flat.tsv $(VIEW_COMPARE)/model.tsv $(VIEW_COMPARE)/compare.rst
+
+# Compare the timing model of each corner with flat timing at that corner
+.PHONY: views-compare-corners
+views-compare-corners:
+	@for corner in $(VIEW_CORNERS); do \
+	  mkdir -p $(VIEW_COMPARE)/$$corner; \
+	  echo "make: $$corner timing model against flat timing"; \
+	  for side in flat model; do \
+	    $(VIEW_ENV) COMPARE_CORNER=$$corner COMPARE_SIDE=$$side COMPARE_OUT=$(VIEW_COMPARE)/$$corner/$$side.tsv \
+	      $(PNR_CMD) flow/views_compare.tcl > $(VIEW_COMPARE)/$$corner/$$side.log 2>&1 \
+	      || { grep -h '^views_compare:\|ERROR\|Error' $(VIEW_COMPARE)/$$corner/$$side.log; exit 1; }; \
+	  done; \
+	  python3 scripts/views_compare.py --corner $$corner $(VIEW_COMPARE)/$$corner/flat.tsv $(VIEW_COMPARE)/$$corner/model.tsv \
+	    $(VIEW_COMPARE)/$$corner/compare.rst || exit 1; \
+	done
 
 # Read every view back in a fresh session
 views-check:
@@ -1489,3 +1511,184 @@ fix-spare-trial:
 	  $(PNR_CMD) flow/fix_trial.tcl > $(FIX_TRIAL)/trial.log 2>&1 || { tail -5 $(FIX_TRIAL)/trial.log; exit 1; }
 	python3 scripts/spare_trial.py --pins $(FIX_TRIAL)/trial.pins --paths $(FIX_TRIAL)/trial.paths --start $(FIX_TRIAL)/start.nets \
 	  --lib $(CELL_LIB) --out $(FIX_TRIAL)/trial.txt
+
+# Release 1.6, compact derivative
+# The RTL of release 1.5 built afresh from synthesis to GDS in a strip of the same height and at most 80% of
+# the area, for a second chip. The stage scripts of release 1.3 run in build/compact with the low-power
+# settings, and the derivative's own floorplan, pin, detailed placement and clock tree scripts. Spare groups
+# are placed with the logic after global placement, before the cells are legalized.
+COMPACT_BUILD = build/compact
+COMPACT_FINAL = $(COMPACT_BUILD)/final
+COMPACT_CONFIG = signoff/tabby_pwu_compact.toml
+COMPACT_DFT_BUILD = build/dft_compact
+COMPACT_VARS = BUILD=$(COMPACT_BUILD) RTL_FILES="$(FIX_RTL_FILES)" FLOW_GRADE=lp SIGNOFF_CONFIG=$(COMPACT_CONFIG) \
+  DFT_BUILD=$(COMPACT_DFT_BUILD) FLOORPLAN_STAGE=compact_floorplan PINS_STAGE=compact_pins \
+  DETAIL_STAGE=compact_detail_place DETAIL_INPUTS="scripts/compact_spare_plan.py scripts/spare_plan.py" \
+  CLOCK_STAGE=compact_clock_tree
+
+.PHONY: compact-synth compact-floorplan compact-place compact-clock compact-global-route compact-route compact-gds \
+  compact-ci-flow compact-early image-compact
+
+compact-synth: $(FIX_RTL_FILES)
+	$(MAKE) synth $(COMPACT_VARS)
+compact-floorplan: $(FIX_RTL_FILES)
+	$(MAKE) floorplan $(COMPACT_VARS)
+compact-place: $(FIX_RTL_FILES)
+	$(MAKE) place $(COMPACT_VARS)
+compact-clock: $(FIX_RTL_FILES)
+	$(MAKE) clock $(COMPACT_VARS)
+compact-global-route: $(FIX_RTL_FILES)
+	$(MAKE) global-route $(COMPACT_VARS)
+compact-route: $(FIX_RTL_FILES)
+	$(MAKE) route $(COMPACT_VARS)
+compact-gds: $(FIX_RTL_FILES) $(FIX_BUILD)/tests/cases/workload.out.hex
+	$(MAKE) gds clock $(COMPACT_VARS)
+
+# The flow through global placement with its equivalence proof, and sign-off's early checks, as in CI
+compact-ci-flow: $(FIX_RTL_FILES)
+	$(MAKE) ci-flow $(COMPACT_VARS)
+compact-early: $(FIX_RTL_FILES)
+	$(MAKE) early $(COMPACT_VARS)
+
+# Picture of the routed layout of release 1.6
+image-compact: doc/images/tabby_pwu_routed_1_6.png
+
+doc/images/tabby_pwu_routed_1_6.png: $(COMPACT_FINAL)/tabby_pwu.def scripts/layout_image.tcl scripts/layout_views.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(COMPACT_FINAL)/tabby_pwu.def LAYOUT_IMAGE=$(abspath $@) openroad -exit scripts/layout_image.tcl
+
+# Trial at global placement
+# The placed layout with spares, scan flip-flops and clock gates in: the worst paths and the path classes at
+# the slow corner with derates and uncertainty, a global route of the placed cells with its overflow, the
+# congestion map, the density of each zone and the picture, all in build/compact/reports.
+COMPACT_ENV = FLOW_BUILD=$(COMPACT_BUILD) FLOW_SDC=$(SDC) FLOW_NETLIST=$(COMPACT_BUILD)/synth/tabby_pwu.v FLOW_GRADE=lp
+COMPACT_LEFS = $(STDCELL_LEF) $(foreach macro,$(MACROS),$(call macro_lef,$(macro)))
+.PHONY: compact-trial compact-trial-only
+compact-trial: $(FIX_RTL_FILES)
+	$(MAKE) place $(COMPACT_VARS)
+	$(MAKE) compact-trial-only
+
+compact-trial-only:
+	@echo "make: trial route and reports of the placed derivative"
+	$(COMPACT_ENV) $(PNR_CMD) flow/compact_trial.tcl > $(COMPACT_BUILD)/trial.log 2>&1 || { tail -20 $(COMPACT_BUILD)/trial.log; exit 1; }
+	$(COMPACT_ENV) FLOW_REPORT_STAGE=8_detail FLOW_PARASITICS=placement $(PNR_CMD) flow/margins.tcl > $(COMPACT_BUILD)/trial_margins.log 2>&1 \
+	  || { tail -20 $(COMPACT_BUILD)/trial_margins.log; exit 1; }
+	@grep '^margins:' $(COMPACT_BUILD)/trial_margins.log
+	python3 scripts/congestion_map.py --guide $(COMPACT_BUILD)/trial.guide --def $(COMPACT_BUILD)/8_detail.def \
+	  --lef $(COMPACT_LEFS) --out $(COMPACT_BUILD)/reports/trial_congestion.txt --image $(COMPACT_BUILD)/reports/trial_congestion.png
+	python3 scripts/compact_zones.py --def $(COMPACT_BUILD)/8_detail.def --lef $(COMPACT_LEFS)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(COMPACT_BUILD)/8_detail.def LAYOUT_IMAGE=$(abspath $(COMPACT_BUILD)/reports/trial_placed.png) \
+	  openroad -exit scripts/layout_image.tcl > $(COMPACT_BUILD)/trial_image.log 2>&1 || { tail -5 $(COMPACT_BUILD)/trial_image.log; exit 1; }
+	@cat $(COMPACT_BUILD)/reports/place_summary.rpt
+
+# Project checks of release 1.6
+# The floorplan check with the derivative's outline, the shift through every chain of the final and the
+# placed database, the four-state check of the 1.5 RTL and the final netlist, the proofs of the synthesized
+# and placed netlists against the 1.5 RTL, and the spare check of the groups placed with the logic. Each check
+# has a negative target that must fail.
+COMPACT_PLAN = $(COMPACT_BUILD)/spares/groups.tsv
+COMPACT_SCAN = DFT_CHAINS=$(COMPACT_BUILD)/7_stitch.chains DFT_BUILD=$(COMPACT_DFT_BUILD) RTL_FILES="$(FIX_RTL_FILES)" \
+  NETLIST=$(COMPACT_FINAL)/tabby_pwu.v SCAN_DATABASE="$(COMPACT_FINAL)/tabby_pwu.odb $(COMPACT_BUILD)/8_detail.odb"
+COMPACT_FLOORPLAN = CHECK_LAYOUT=compact CHECK_START_DEF=$(COMPACT_BUILD)/5_grid.def CHECK_SPARE_PREFIX=spare_
+COMPACT_CHECKS = compact-check-floorplan compact-scan-check compact-xcheck compact-equiv compact-equiv-placed compact-spare-check
+COMPACT_NEGATIVES = compact-check-floorplan-broken compact-scan-check-broken compact-xcheck-broken compact-equiv-broken \
+  compact-spare-check-broken
+compact_spare_check = python3 scripts/spare_check.py check --lef $(STDCELL_LEF) --plan $(COMPACT_PLAN)
+.PHONY: compact-checks compact-negatives $(COMPACT_CHECKS) $(COMPACT_NEGATIVES)
+compact-checks: $(COMPACT_CHECKS)
+compact-negatives: $(COMPACT_NEGATIVES)
+
+compact-check-floorplan:
+	$(COMPACT_FLOORPLAN) CHECK_PLACED_DEF=$(COMPACT_FINAL)/tabby_pwu.def openroad -exit scripts/check_floorplan.tcl
+
+# Move the high weight buffer 10 um east, then turn it to R0; each copy must fail
+compact-check-floorplan-broken:
+	@mkdir -p $(COMPACT_DFT_BUILD)/floorplan_broken
+	python3 scripts/move_macro.py $(COMPACT_FINAL)/tabby_pwu.def u_weight_hi.u_macro 10 $(COMPACT_DFT_BUILD)/floorplan_broken/moved.def
+	! $(COMPACT_FLOORPLAN) CHECK_PLACED_DEF=$(COMPACT_DFT_BUILD)/floorplan_broken/moved.def \
+	  openroad -exit scripts/check_floorplan.tcl > $(COMPACT_DFT_BUILD)/floorplan_broken/moved.log 2>&1
+	@grep 'check_floorplan: FAIL west_column' $(COMPACT_DFT_BUILD)/floorplan_broken/moved.log
+	sed -E 's/^(\s*- u_weight_hi\.u_macro \S+ \+ (FIXED|PLACED|FIRM) \( -?[0-9]+ -?[0-9]+ \)) FS/\1 N/' \
+	  $(COMPACT_FINAL)/tabby_pwu.def > $(COMPACT_DFT_BUILD)/floorplan_broken/turned.def
+	! cmp -s $(COMPACT_FINAL)/tabby_pwu.def $(COMPACT_DFT_BUILD)/floorplan_broken/turned.def
+	! $(COMPACT_FLOORPLAN) CHECK_PLACED_DEF=$(COMPACT_DFT_BUILD)/floorplan_broken/turned.def \
+	  openroad -exit scripts/check_floorplan.tcl > $(COMPACT_DFT_BUILD)/floorplan_broken/turned.log 2>&1
+	@grep 'check_floorplan: FAIL orientation: weight_hi' $(COMPACT_DFT_BUILD)/floorplan_broken/turned.log
+	@echo "make: the moved and the turned macro failed the check as they must"
+
+compact-scan-check: $(FIX_RTL_FILES)
+	$(MAKE) scan-check $(COMPACT_SCAN)
+
+compact-scan-check-broken: $(FIX_RTL_FILES)
+	$(MAKE) scan-check-broken $(COMPACT_SCAN)
+
+compact-xcheck: $(FIX_RTL_FILES)
+	$(MAKE) xcheck $(COMPACT_SCAN)
+
+compact-xcheck-broken: $(FIX_RTL_FILES)
+	$(MAKE) xcheck-broken $(COMPACT_SCAN)
+
+compact-equiv: $(FIX_RTL_FILES)
+	$(MAKE) equiv-netlist EQUIV_NETLIST=$(COMPACT_BUILD)/synth/tabby_pwu.v EQUIV_DIR=$(COMPACT_BUILD)/equiv_synth \
+	  RTL_FILES="$(FIX_RTL_FILES)"
+
+compact-equiv-placed: $(FIX_RTL_FILES)
+	$(MAKE) equiv $(COMPACT_VARS)
+
+compact-equiv-broken: $(FIX_RTL_FILES)
+	@echo "make: equivalence of a copy of the 1.6 netlist with one NAND made a NOR"
+	@mkdir -p $(COMPACT_DFT_BUILD)
+	sed -E '0,/^( *)sg13g2_nand2_1 /s//\1sg13g2_nor2_1 /' $(COMPACT_BUILD)/synth/tabby_pwu.v > $(COMPACT_DFT_BUILD)/equiv_broken.v
+	! cmp -s $(COMPACT_BUILD)/synth/tabby_pwu.v $(COMPACT_DFT_BUILD)/equiv_broken.v
+	! $(MAKE) equiv-netlist EQUIV_NETLIST=$(COMPACT_DFT_BUILD)/equiv_broken.v EQUIV_DIR=$(COMPACT_DFT_BUILD)/equiv_broken \
+	  RTL_FILES="$(FIX_RTL_FILES)"
+	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(COMPACT_DFT_BUILD)/equiv_broken/run.log \
+	  || { echo "make: the proof did not end as not equivalent"; exit 1; }
+	@echo "make: the broken netlist was found not equivalent as it must"
+
+compact-spare-check:
+	@echo "make: spare check of $(COMPACT_FINAL)/tabby_pwu.def"
+	$(compact_spare_check) --def $(COMPACT_FINAL)/tabby_pwu.def > $(COMPACT_BUILD)/spare_check.log 2>&1 \
+	  || { grep '^spare_check:' $(COMPACT_BUILD)/spare_check.log; exit 1; }
+	@grep '^spare_check:' $(COMPACT_BUILD)/spare_check.log
+
+compact-spare-check-broken:
+	@mkdir -p $(COMPACT_DFT_BUILD)/spare_broken
+	@for fault in missing connected driving far; do \
+	  echo "make: spare check of a 1.6 copy with the fault '$$fault'"; \
+	  python3 scripts/spare_check.py mutate --def $(COMPACT_FINAL)/tabby_pwu.def --plan $(COMPACT_PLAN) --fault $$fault \
+	    --out $(COMPACT_DFT_BUILD)/spare_broken/$$fault.def || exit 1; \
+	  if $(compact_spare_check) --def $(COMPACT_DFT_BUILD)/spare_broken/$$fault.def > $(COMPACT_DFT_BUILD)/spare_broken/$$fault.log 2>&1; then \
+	    echo "make: the copy with the fault '$$fault' passed"; exit 1; fi; \
+	  grep -m1 '^spare_check: FAIL ' $(COMPACT_DFT_BUILD)/spare_broken/$$fault.log; \
+	done
+	@echo "make: the four broken copies failed the spare check as they must"
+
+# Views of release 1.6
+# Every view of the releases, the timing model compared with flat timing at each corner, the pin order files of
+# the derivative's outline and its spare map. make compact-pin-orders refreshes the committed order files.
+COMPACT_VIEWS = build/views_compact
+COMPACT_VIEW_VARS = VIEW_BUILD=$(COMPACT_BUILD) VIEWS=$(COMPACT_VIEWS) VIEW_CHAINS=$(COMPACT_BUILD)/7_stitch.chains \
+  VIEW_CHAIN_OPTIONS=--spare-prefix=spare_ PIN_ORDERS=views/compact $(COMPACT_VARS)
+.PHONY: views-compact views-compact-map views-chains-broken-compact compact-pin-orders
+views-compact: $(FIX_RTL_FILES)
+	$(MAKE) views $(COMPACT_VIEW_VARS)
+	$(MAKE) views-compare-corners $(COMPACT_VIEW_VARS)
+	$(MAKE) views-compact-map
+
+views-chains-broken-compact: $(FIX_RTL_FILES)
+	$(MAKE) views-chains-broken $(COMPACT_VIEW_VARS)
+
+views-compact-map:
+	@mkdir -p $(COMPACT_VIEWS)
+	python3 scripts/spare_check.py map --def $(COMPACT_FINAL)/tabby_pwu.def --plan $(COMPACT_PLAN) \
+	  --lef $(STDCELL_LEF) --out $(COMPACT_VIEWS)/tabby_pwu.spares
+	@echo "make: reading back the spare map"
+	python3 scripts/spare_check.py check --def $(COMPACT_FINAL)/tabby_pwu.def --plan $(COMPACT_VIEWS)/tabby_pwu.spares \
+	  --lef $(STDCELL_LEF) > $(COMPACT_VIEWS)/check_spares.log 2>&1 || { grep '^spare_check:' $(COMPACT_VIEWS)/check_spares.log; exit 1; }
+	@grep '^spare_check:' $(COMPACT_VIEWS)/check_spares.log
+
+compact-pin-orders: $(FIX_RTL_FILES)
+	$(MAKE) $(COMPACT_BUILD)/4_pins.odb $(COMPACT_VARS)
+	@mkdir -p views/compact
+	cp $(COMPACT_BUILD)/pins/north.order $(COMPACT_BUILD)/pins/south.order views/compact/

@@ -29,7 +29,10 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set utilization [expr {100.0 * $area / ([microns [$core dx]] * [microns [$core dy]])}]
-verdict [expr {abs($utilization - 52.0) <= 1.0}] utilization [format "%.2f%% at the start of global placement (52 +- 1)" $utilization]
+# The compact derivative (CHECK_LAYOUT=compact) has its own outline, utilization and macro places
+set layout [expr {[info exists ::env(CHECK_LAYOUT)] ? $::env(CHECK_LAYOUT) : "strip"}]
+set planned [expr {$layout eq "compact" ? 64.8 : 52.0}]
+verdict [expr {abs($utilization - $planned) <= 1.0}] utilization [format "%.2f%% at the start of global placement (%.1f +- 1)" $utilization $planned]
 
 # Placed layout
 puts "check_floorplan: reading $::env(CHECK_PLACED_DEF)"
@@ -38,17 +41,33 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
-verdict [expr {abs($die_width / $die_height - 4.0) < 0.02}] outline [format "die %.2f x %.2f um, %.3f to 1" $die_width $die_height [expr {$die_width / $die_height}]]
+if {$layout eq "compact"} {
+  verdict [expr {$die_width * $die_height <= 2356054.0 && $die_height <= 858.06}] outline \
+    [format "die %.2f x %.2f um, %.0f um2 (at most 2,356,054 um2 and 858.06 um high)" $die_width $die_height [expr {$die_width * $die_height}]]
+} else {
+  verdict [expr {abs($die_width / $die_height - 4.0) < 0.02}] outline [format "die %.2f x %.2f um, %.3f to 1" $die_width $die_height [expr {$die_width / $die_height}]]
+}
 
-# Macros by master and name
+# Macros by master and name, with orientation, the core edge each is flush with and the side its pins face
 set expected {
-  weight_lo    RM_IHPSG13_2P_256x32_c2_bm_bist north
-  ring_even_lo RM_IHPSG13_2P_512x32_c2_bm_bist north
-  ring_even_hi RM_IHPSG13_2P_512x32_c2_bm_bist north
-  weight_hi    RM_IHPSG13_2P_256x32_c2_bm_bist north
-  geometry     RM_IHPSG13_1P_512x64_c2_bm_bist south
-  ring_odd_lo  RM_IHPSG13_2P_512x32_c2_bm_bist south
-  ring_odd_hi  RM_IHPSG13_2P_512x32_c2_bm_bist south
+  weight_lo    RM_IHPSG13_2P_256x32_c2_bm_bist R0 north south
+  ring_even_lo RM_IHPSG13_2P_512x32_c2_bm_bist R0 north south
+  ring_even_hi RM_IHPSG13_2P_512x32_c2_bm_bist R0 north south
+  weight_hi    RM_IHPSG13_2P_256x32_c2_bm_bist R0 north south
+  geometry     RM_IHPSG13_1P_512x64_c2_bm_bist MX south north
+  ring_odd_lo  RM_IHPSG13_2P_512x32_c2_bm_bist MX south north
+  ring_odd_hi  RM_IHPSG13_2P_512x32_c2_bm_bist MX south north
+}
+if {$layout eq "compact"} {
+  set expected {
+    weight_lo    RM_IHPSG13_2P_256x32_c2_bm_bist R0 none  south
+    ring_even_lo RM_IHPSG13_2P_512x32_c2_bm_bist R0 north south
+    ring_even_hi RM_IHPSG13_2P_512x32_c2_bm_bist R0 north south
+    weight_hi    RM_IHPSG13_2P_256x32_c2_bm_bist MX none  north
+    geometry     RM_IHPSG13_1P_512x64_c2_bm_bist MX south north
+    ring_odd_lo  RM_IHPSG13_2P_512x32_c2_bm_bist MX south north
+    ring_odd_hi  RM_IHPSG13_2P_512x32_c2_bm_bist MX south north
+  }
 }
 set macro_count 0
 foreach inst [$block getInsts] {
@@ -57,7 +76,7 @@ foreach inst [$block getInsts] {
   }
 }
 verdict [expr {$macro_count == 7}] macros "$macro_count macros in the layout"
-foreach {role master row} $expected {
+foreach {role master want_orient flush facing} $expected {
   set found {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $master && [string match *${role}* [$inst getName]]} {
@@ -72,10 +91,12 @@ foreach {role master row} $expected {
   set macro($role) $inst
   set box [$inst getBBox]
   set orient [$inst getOrient]
-  if {$row eq "north"} {
-    verdict [expr {$orient eq "R0" && [$box yMax] == [$core yMax]}] orientation "$role is $orient, top edge at [microns [$box yMax]] (R0, flush with the core's north edge)"
+  if {$flush eq "north"} {
+    verdict [expr {$orient eq $want_orient && [$box yMax] == [$core yMax]}] orientation "$role is $orient, top edge at [microns [$box yMax]] ($want_orient, flush with the core's north edge)"
+  } elseif {$flush eq "south"} {
+    verdict [expr {$orient eq $want_orient && [$box yMin] == [$core yMin]}] orientation "$role is $orient, bottom edge at [microns [$box yMin]] ($want_orient, flush with the core's south edge)"
   } else {
-    verdict [expr {$orient eq "MX" && [$box yMin] == [$core yMin]}] orientation "$role is $orient, bottom edge at [microns [$box yMin]] (MX, flush with the core's south edge)"
+    verdict [expr {$orient eq $want_orient}] orientation "$role is $orient at [microns [$box xMin]] [microns [$box yMin]] ($want_orient)"
   }
 
   # Signal pins face the centre band
@@ -88,16 +109,36 @@ foreach {role master row} $expected {
   }
   set pin_side [expr {[tcl::mathop::+ {*}$pin_y] / [llength $pin_y]}]
   set macro_middle [expr {[[$inst getMaster] getHeight] / 2}]
+  set low_pins [expr {$pin_side < $macro_middle}]
   if {$orient eq "MX"} {
-    set faces_centre [expr {$row eq "south" ? $pin_side < $macro_middle : 0}]
+    set faces [expr {$low_pins ? "north" : "south"}]
+  } elseif {$orient eq "R0"} {
+    set faces [expr {$low_pins ? "south" : "north"}]
   } else {
-    set faces_centre [expr {$row eq "north" ? $pin_side < $macro_middle : 0}]
+    set faces "east or west"
   }
-  verdict $faces_centre pins_face_centre "$role has its signal pins on the edge towards the centre band"
+  verdict [expr {$faces eq $facing}] pins_face_centre "$role has its signal pins on its $faces edge ($facing)"
 }
 
 # Macro rows and stacks
-if {[array size macro] == 7} {
+if {[array size macro] == 7 && $layout eq "compact"} {
+  proc left {role} { [$::macro($role) getBBox] xMin }
+  proc right {role} { [$::macro($role) getBBox] xMax }
+  proc bottom {role} { [$::macro($role) getBBox] yMin }
+  proc top {role} { [$::macro($role) getBBox] yMax }
+  set column_east [tcl::mathfunc::max [right geometry] [right weight_lo] [right weight_hi]]
+  verdict [expr {[left geometry] == [$core xMin] && [left weight_lo] == [$core xMin] && [left weight_hi] == [$core xMin] &&
+      [top geometry] < [bottom weight_lo] && [top weight_lo] < [bottom weight_hi]}] west_column \
+    "geometry, weight_lo and weight_hi stacked from south to north against the core's west edge"
+  verdict [expr {$column_east < [left ring_even_lo] && [right ring_even_lo] < [left ring_even_hi] && [right ring_even_hi] <= [$core xMax]}] \
+    north_row "west column, ring_even_lo, centre channel, ring_even_hi from west to east"
+  verdict [expr {$column_east < [left ring_odd_lo] && [right ring_odd_lo] < [left ring_odd_hi] && [right ring_odd_hi] <= [$core xMax]}] \
+    south_row "west column, ring_odd_lo, centre channel, ring_odd_hi from west to east"
+  verdict [expr {[left ring_even_lo] == [left ring_odd_lo] && [left ring_even_hi] == [left ring_odd_hi]}] \
+    stacks "each even ring macro exactly above its odd partner"
+  set channel [microns [expr {[left ring_even_hi] - [right ring_even_lo]}]]
+  verdict [expr {$channel >= 400.0}] channel [format "centre channel %.1f um wide" $channel]
+} elseif {[array size macro] == 7} {
   proc left {role} { [$::macro($role) getBBox] xMin }
   proc right {role} { [$::macro($role) getBBox] xMax }
   verdict [expr {[right weight_lo] <= [left ring_even_lo] && [right ring_even_lo] < [left ring_even_hi] && [right ring_even_hi] <= [left weight_hi]}] \

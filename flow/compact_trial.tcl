@@ -1,0 +1,21 @@
+# Trial route of a placed layout
+source [file dirname [info script]]/load.tcl
+read_stage 8_detail
+set reports $build/reports
+file mkdir $reports
+
+# Route the placed cells as the global route stage will
+# The clock is not built yet, so the clock nets route as signal nets, which overstates their share a little.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+global_route -allow_congestion -guide_file $build/trial.guide -congestion_report_file $reports/trial_congestion.rpt -verbose
+
+# Time the placement on the routed wires
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_checks -path_delay max -scenes slow -group_path_count 30 -endpoint_path_count 1 -format end -digits 3 > $reports/trial_endpoints.rpt
+report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 3 > $reports/trial_worst.rpt
+puts "trial: written to $reports"

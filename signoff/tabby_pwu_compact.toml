@@ -1,0 +1,65 @@
+include = "signoff/tabby_pwu_compact.limits.toml"
+name = "tabby_pwu_compact"
+design = "eco/design_fix.json"
+
+# Release 1.6 builds the function of release 1.5 afresh in a shorter strip of the same height
+[files]
+synth = "build/compact/synth/tabby_pwu.v"
+def = "build/compact/final/tabby_pwu.def"
+gds = "build/compact/final/tabby_pwu.gds"
+
+# The pins move with the outline, but keep their order and the ports stay
+[frozen]
+start = "build/fix/final/tabby_pwu.def"
+keep = ["pin_order", "ports"]
+reason = "release 1.6 takes a shorter outline in the same channel of another chip, so its pins move with the outline, but both neighbours keep the port list and the pin order of release 1.5 on every edge"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tabby_pwu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tabby_pwu.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the plain ones and the chains are stitched after global placement"
+
+# The workload, mode, corner and window of releases 1.3 to 1.5
+[power]
+workload = "test=workload"
+
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "status_*"
+modes = ["func"]
+output_ns = [0.0, 4.1]
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Directed bench of the extra-row flag, cycle by cycle at the ports, as for release 1.5
+[[extra_bench]]
+top = "extra_rows_tb"
+files = ["build/fix/tests/fix/extra_rows_tb.sv"]
+plusargs = ["+case=ready_high", "+case=stalls", "+case=first_cycle", "+case=clear", "+case=discards", "+case=reset"]
