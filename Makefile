@@ -274,10 +274,11 @@ clean-flow:
 # own checks of each release run, whatever the verdicts. The target fails when any fails. The verdicts are
 # in build/signoff/NAME/report.json and the last lines of build/signoff_NAME.log, and the peak memory of
 # each run and of the machine in build/memory.
-# A run takes up to about 11 GiB at its peak, so three side by side keep within about 40 GiB of the 48 GiB
-# machine with no swap (record Sign-off 10).
-SIGNOFF_JOBS ?= 3
-SIGNOFF_THREADS ?= 4
+# A run peaks at about 9.5 GiB, during the kit's DRC decks (8.55 GiB for tabby_pwu and 9.49 GiB for
+# tabby_pwu_fix, record Sign-off 10), so four side by side keep within about 40 GiB of the 48 GiB machine
+# with no swap.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_THREADS ?= 3
 SIGNOFF_NAMES = tabby_pwu tabby_pwu_eco tabby_pwu_140 tabby_pwu_lp tabby_pwu_spare tabby_pwu_fix tabby_pwu_compact
 signoff:
 	rm -rf $(BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(SPARE_BUILD) $(FIX_BUILD) $(COMPACT_BUILD)
@@ -1571,7 +1572,7 @@ compact-trial: $(FIX_RTL_FILES)
 compact-trial-only:
 	@echo "make: trial route and reports of the placed derivative"
 	$(COMPACT_ENV) $(PNR_CMD) flow/compact_trial.tcl > $(COMPACT_BUILD)/trial.log 2>&1 || { tail -20 $(COMPACT_BUILD)/trial.log; exit 1; }
-	$(COMPACT_ENV) FLOW_REPORT_STAGE=8_detail FLOW_PARASITICS=placement $(PNR_CMD) flow/margins.tcl > $(COMPACT_BUILD)/trial_margins.log 2>&1 \
+	$(COMPACT_ENV) FLOW_REPORT_STAGE=8_detail FLOW_PARASITICS=placement MARGINS_IDEAL_CLOCK=1 $(PNR_CMD) flow/margins.tcl > $(COMPACT_BUILD)/trial_margins.log 2>&1 \
 	  || { tail -20 $(COMPACT_BUILD)/trial_margins.log; exit 1; }
 	@grep '^margins:' $(COMPACT_BUILD)/trial_margins.log
 	python3 scripts/congestion_map.py --guide $(COMPACT_BUILD)/trial.guide --def $(COMPACT_BUILD)/8_detail.def \
@@ -1617,10 +1618,10 @@ compact-check-floorplan-broken:
 	@echo "make: the moved and the turned macro failed the check as they must"
 
 compact-scan-check: $(FIX_RTL_FILES)
-	$(MAKE) scan-check $(COMPACT_SCAN)
+	$(MAKE) scan-check $(COMPACT_SCAN) SCAN_OPTIONS=--spare-prefix=spare_
 
 compact-scan-check-broken: $(FIX_RTL_FILES)
-	$(MAKE) scan-check-broken $(COMPACT_SCAN)
+	$(MAKE) scan-check-broken $(COMPACT_SCAN) SCAN_OPTIONS=--spare-prefix=spare_
 
 compact-xcheck: $(FIX_RTL_FILES)
 	$(MAKE) xcheck $(COMPACT_SCAN)

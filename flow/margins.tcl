@@ -4,7 +4,8 @@
 # worst hold slack at the fast corner of each path class to reports/STAGE_margins.rpt. The flow constraints
 # leave scan_en free, so the scan hops appear among the hold paths.
 source [file dirname [info script]]/load.tcl
-set ::clock_tree_built 1
+# MARGINS_IDEAL_CLOCK=1 times a layout before its clock tree with ideal clocks
+set ::clock_tree_built [expr {!([info exists ::env(MARGINS_IDEAL_CLOCK)] && $::env(MARGINS_IDEAL_CLOCK))}]
 set stage 15_final
 if {[info exists ::env(FLOW_REPORT_STAGE)]} {
   set stage $::env(FLOW_REPORT_STAGE)

@@ -76,7 +76,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--reach", type=float, default=120.0)
     parser.add_argument("--tile", type=float, default=20.0)
-    parser.add_argument("--density-limit", type=float, default=0.65)
+    parser.add_argument("--density-limit", type=float, default=0.75)
     parser.add_argument("--max-groups", type=int, default=180)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -202,16 +202,17 @@ def main():
         for first in range(0, grid["total"] - box_sites + 1, stride):
             if any(window[line][first] for line in box_lines):
                 continue
-            # An empty box packs the same way everywhere
-            if any(grid["occupied"][line][first:first + box_sites].any() for line in box_lines):
-                placed = pack(grid, first, box_sites, row_index, BOX_ROWS, group_cells)
-            else:
-                if template is None:
-                    packed = pack(grid, first, box_sites, row_index, BOX_ROWS, group_cells)
-                    if packed is None:
-                        fail(f"a group does not fit an empty box of {BOX_WIDTH_UM:.0f} um x {BOX_ROWS} rows")
-                    template = [(n, m, s - first, box_lines.index(y), w) for n, m, s, y, w in packed]
-                placed = [(n, m, first + s, box_lines[k], w) for n, m, s, k, w in template]
+            # Every box packs the same way
+            # The cells are not legal yet, so a group takes its template wherever no macro or blockage stands,
+            # and legalization moves the function cells off it. The density limit keeps groups out of crowded
+            # places.
+            if template is None:
+                empty = dict(grid, occupied={line: numpy.zeros_like(grid["occupied"][line]) for line in grid["ys"]})
+                packed = pack(empty, first, box_sites, row_index, BOX_ROWS, group_cells)
+                if packed is None:
+                    fail(f"a group does not fit an empty box of {BOX_WIDTH_UM:.0f} um x {BOX_ROWS} rows")
+                template = [(n, m, s - first, box_lines.index(y), w) for n, m, s, y, w in packed]
+            placed = [(n, m, first + s, box_lines[k], w) for n, m, s, k, w in template]
             if placed is None:
                 continue
             xs = [grid["x0"] / units + (p[2] + p[4] / 2) * site_um for p in placed]
@@ -234,6 +235,18 @@ def main():
     for x, y in zip(cell_x, cell_y):
         key = (int(x // BIN_UM), int(y // BIN_UM))
         bins[key] = bins.get(key, 0) + 1
+
+    # Free rows count too
+    # Repair after the clock tree and routing adds buffers wherever wires run, so every bin of free rows must
+    # lie within reach of a group, not only the bins that hold cells now.
+    for line_dbu in grid["ys"][::3]:
+        free = numpy.nonzero(~blocked[line_dbu])[0]
+        if not len(free):
+            continue
+        centres = grid["x0"] / units + (free + 0.5) * site_um
+        y = line_dbu / units + row_um / 2
+        for key in {(int(x // BIN_UM), int(y // BIN_UM)) for x in centres}:
+            bins.setdefault(key, 1)
     keys = list(bins)
     bin_x = numpy.array([(k[0] + 0.5) * BIN_UM for k in keys])
     bin_y = numpy.array([(k[1] + 0.5) * BIN_UM for k in keys])
@@ -259,9 +272,11 @@ def main():
         if not usable[k]:
             continue
         reached = (numpy.abs(centres[k, 0] - bin_x) + numpy.abs(centres[k, 1] - bin_y) <= radius[k]) & uncovered
-        score = weight[reached].sum() - density[k]
-        if score < 0.5:
+        gain = weight[reached].sum()
+        if gain < 1:
             continue
+        # Density only breaks ties, so a box that reaches one last cell still counts
+        score = gain - density[k]
         if heap and score < -heap[0][0]:
             heapq.heappush(heap, (-score, k))
             continue
