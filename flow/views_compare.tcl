@@ -24,6 +24,30 @@ file mkdir $out_dir
 file delete -force $out
 set_thread_count $::env(THREADS)
 
+# Pick the corner's kit views
+# The SRAMs have no fast view at -40 C, so the fast corner takes their -55 C view, as the timing views do.
+set corner slow
+if {[info exists ::env(COMPARE_CORNER)] && $::env(COMPARE_CORNER) ne ""} {
+  set corner $::env(COMPARE_CORNER)
+}
+switch $corner {
+  slow {
+    set cell_suffix slow_1p08V_125C
+    set macro_suffix slow_1p08V_125C
+  }
+  typ {
+    set cell_suffix typ_1p20V_25C
+    set macro_suffix typ_1p20V_25C
+  }
+  fast {
+    set cell_suffix fast_1p32V_m40C
+    set macro_suffix fast_1p32V_m55C
+  }
+  default {
+    fail "COMPARE_CORNER is $corner, not slow, typ or fast"
+  }
+}
+
 # Find a view of the block
 proc block_view {name} {
   set path $::views/$name
@@ -33,14 +57,15 @@ proc block_view {name} {
   return $path
 }
 
-# Read the block flat on the slow cells
+# Read the block flat on the corner's cells
 if {$side eq "flat"} {
   read_kit_abstracts
-  read_corner_liberty slow_1p08V_125C slow_1p08V_125C
-  puts "views_compare: reading [block_view tabby_pwu.v] with [block_view tabby_pwu_slow.spef]"
+  read_corner_liberty $cell_suffix $macro_suffix
+  set spef [block_view tabby_pwu_$corner.spef]
+  puts "views_compare: reading [block_view tabby_pwu.v] with $spef"
   read_verilog [block_view tabby_pwu.v]
   link_design tabby_pwu
-  read_spef [block_view tabby_pwu_slow.spef]
+  read_spef $spef
 }
 
 # Read the model under a wrapper
@@ -49,11 +74,12 @@ if {$side eq "flat"} {
 if {$side eq "model"} {
   read_lef [kit_view lef sg13g2_tech.lef]
   read_lef [block_view tabby_pwu.lef]
-  puts "views_compare: reading [block_view tabby_pwu_slow.lib]"
-  read_liberty [block_view tabby_pwu_slow.lib]
-  set cell [get_lib_cells -quiet tabby_pwu_slow/tabby_pwu]
+  set model tabby_pwu_$corner
+  puts "views_compare: reading [block_view $model.lib]"
+  read_liberty [block_view $model.lib]
+  set cell [get_lib_cells -quiet $model/tabby_pwu]
   if {$cell eq ""} {
-    fail "tabby_pwu_slow.lib has no cell tabby_pwu in library tabby_pwu_slow"
+    fail "$model.lib has no cell tabby_pwu in library $model"
   }
   set bits {}
   set directions {}

@@ -72,8 +72,15 @@ parser = argparse.ArgumentParser(description="Compare the timing model with flat
 parser.add_argument("flat", help="figures of the flat netlist (TSV)")
 parser.add_argument("model", help="figures of the timing model (TSV)")
 parser.add_argument("rst", help="list-table to write")
+parser.add_argument("--corner", choices=["slow", "typ", "fast"], default="slow",
+                    help="corner at which both sides were timed (default slow)")
+parser.add_argument("--limit", type=float, default=0.010,
+                    help="largest difference between model and flat timing, in ns (default 0.010)")
 arguments = parser.parse_args()
 
+# Name the corner
+# The figures files do not record it, so it is taken from the caller, who ran both sides at it.
+print(f"views_compare: {arguments.corner} model against flat timing at the {arguments.corner} corner")
 flat_notes, flat, flat_directions = read_side(arguments.flat, "flat")
 model_notes, model, model_directions = read_side(arguments.model, "model")
 print(f"views_compare: read {len(flat)} flat rows from {arguments.flat} and {len(model)} model rows from {arguments.model}")
@@ -133,3 +140,6 @@ with open(arguments.rst, "w") as target:
                                for column, (cell, width) in enumerate(zip(row, widths))).rstrip() + "\n")
     target.write(rule + "\n")
 print(f"views_compare: wrote {arguments.rst} with {len(rows)} rows")
+if worst > arguments.limit:
+    fail(f"the model differs from flat timing by {worst:.3f} ns, more than {arguments.limit:.3f} ns")
+print(f"views_compare: PASS every figure within {arguments.limit:.3f} ns")
