@@ -26,14 +26,16 @@ step() {
 # Check the reference model
 step model python3 model/test_model.py
 
-# Check the locked limits, the design description, the bench, mutants and coverage
+# Check the locked limits, the design description and the bench of release 1.0
+# The RTL copies of the releases up to 1.3 no longer change, so their mutant and coverage runs stay in make
+# signoff, which runs every check of every release.
 step signoff-function signoff run signoff/tabby_pwu.toml -j "$threads" \
-  --only lock,design,bench,mutants,coverage --out build/signoff_ci
+  --only lock,design,bench --out build/signoff_ci
 
-# Check the patched RTL of release 1.1 under the same bench, mutants and coverage
+# Check the patched RTL of release 1.1 under the same bench
 step eco-rtl make eco-rtl
 step signoff-function-eco signoff run signoff/tabby_pwu_eco.toml -j "$threads" \
-  --only lock,design,bench,mutants,coverage --out build/signoff_ci_eco
+  --only lock,design,bench --out build/signoff_ci_eco
 
 # Check the locked limits and the design description of the 140 MHz grade
 # Its bench, mutants and coverage are those of release 1.1, the same RTL under the same bench.
@@ -63,10 +65,10 @@ step early make THREADS="$threads" early
 step flow-140 make THREADS="$threads" grade-ci-flow
 step early-140 make THREADS="$threads" grade-early
 
-# Check the RTL of release 1.3 under the bench, mutants and coverage, since its patch changes the RTL of 1.1
+# Check the RTL of release 1.3 under the bench, since its patch changes the RTL of 1.1
 step lp-rtl make lp-rtl
 step signoff-function-lp signoff run signoff/tabby_pwu_lp.toml -j "$threads" \
-  --only lock,design,bench,mutants,coverage --out build/signoff_ci_lp
+  --only lock,design,bench --out build/signoff_ci_lp
 
 # Run release 1.3 through global placement, prove its netlist equal to its RTL, and run sign-off's early
 # checks on its placed layout
@@ -84,6 +86,16 @@ step fix-model python3 build/fix/model/test_model.py
 step signoff-function-fix signoff run signoff/tabby_pwu_fix.toml -j "$threads" \
   --only lock,design,bench,mutants,coverage --out build/signoff_ci_fix
 step fix-bench make fix-bench
+
+# Check the locked limits and the design description of release 1.6
+# Its RTL is that of release 1.5, whose bench, mutants and coverage run above.
+step signoff-function-compact signoff run signoff/tabby_pwu_compact.toml -j "$threads" \
+  --only lock,design --out build/signoff_ci_compact
+
+# Run release 1.6 through global placement with its spares, prove its netlist equal to the 1.5 RTL, and run
+# sign-off's early checks on its placed layout, since its floorplan is new
+step flow-compact make THREADS="$threads" compact-ci-flow
+step early-compact make THREADS="$threads" compact-early
 
 [ "$failed" -eq 0 ] || echo "ci: failed steps: ${failures[*]}"
 echo "ci: $passed passed, $failed failed"
