@@ -853,5 +853,8 @@ The plan takes the fixes of C1 to C5, C7 and C9 to C12 as proposed. For C6
 it keeps the reach of 120 um, on the legs that record Fix 01 routed and
 measured, and checks it again against the routed margin of 1.6. For C8 it
 keeps the stitching of 1.3 by height, since the shift runs at 40 ns, and
-the trial measures the scan port nets. For C4 the spare boxes take a
-density limit of 0.65.
+the trial measures the scan port nets. For C4 the spare boxes took a
+density limit of 0.65 at first. When the plan then left one cell of the
+Parker channel uncovered, the limit went back to 0.75; the cause proved to
+be a fault of the plan's scoring, not the limit (record Compact 01), and
+the limit stayed at 0.75.

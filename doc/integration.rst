@@ -763,6 +763,63 @@ slow model stays within 1 ps of the 1.4 model. The figures of release 1.5
 come from record Sign-off 09 and, for the models, the abstract and the GDS
 layers, from record views_06.
 
+Release 1.6, compact derivative
+-------------------------------
+
+Release 1.6 is the block for the second reconstruction chip, whose channel
+keeps the height of 858.06 um but gives the block at most 80% of the
+strip's area. Its function, ports, pin edges, pin order, timing budgets,
+scan interface (eight balanced chains) and supply pins by layer are those
+of release 1.5, and its layout is new. The first chip keeps release 1.5,
+and the second takes release 1.6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.6
+   * - outline (um)
+     - 3,432.24 x 858.06
+     - 2,745.60 x 858.06
+   * - area (um2)
+     - 2,945,068
+     - 2,355,890
+   * - north pins, Metal4, x of the first and last centre (um)
+     - 1,580.16 to 1,851.84
+     - 1,638.72 to 1,910.88
+   * - south pins, Metal4, x of the first and last centre (um)
+     - 1,582.08 to 1,849.92
+     - 1,640.64 to 1,908.96
+   * - west pins, Metal3, y of the first and last centre (um)
+     - 242.76 to 615.30
+     - 658.27 to 849.47, at a pitch of 9.56 um
+   * - TopMetal1 supply straps
+     - 45 VDD and 45 VSS at 75.6 um
+     - 36 VDD (x 55.72 to 2,701.72 um) and 37 VSS (x 17.92 to
+       2,739.52 um), 2.2 um wide at 75.6 um
+
+The pins keep their edges and their order. On the north and south edges
+they move 58.56 um east with the narrower west column and the wider centre
+channel, still about 4 um apart, so the correction block and the ramp
+filter of the second chip place their pins from the order files of 1.6
+(``views/compact/north.order`` and ``south.order``). The west pins move up
+into the north-west corner, between y = 658 and 849 um, because the
+geometry table and both weight buffers now stand in a column along the
+lower two thirds of the west edge. The east edge has no pins. The layers
+are used as before: TopMetal2 is left to the top, and the abstract blocks
+Metal1 to Metal5 and TopMetal1 over the whole outline.
+
+The block draws about the same current as release 1.5 in a smaller area,
+and the clock insertion grows slightly with the new trunk, which runs from
+the ``clk`` pin in the north-west corner down a strip beside the weight
+buffers into the band. Record Sign-off 10 gives the static drop, the power
+and the timing, and record views_07 the models; the spare map of 1.6 lists
+165 groups placed with the logic. ``make compact-gds`` builds the layout
+in ``build/compact`` and ``make views-compact`` writes its views into
+``build/views_compact``, with the timing models compared with flat timing
+at the slow, typical and fast corners.
+
 What rests on estimates
 -----------------------
 

@@ -1780,11 +1780,11 @@ Spare groups
 
 Spares are placed with the logic from the first placement. After global
 placement and scan stitching, ``scripts/compact_spare_plan.py`` covers the
-placed function cells with groups of the contents of release 1.4, 40 um by
-six rows, each function cell within 120 um of every cell of a group. The
-box is taken where the placed cell density is at most 0.65, the target of
-global placement plus 0.05. The groups are then fixed and the function
-cells legalized around them.
+placed function cells and every bin of free rows with groups of the
+contents of release 1.4, 40 um by six rows, so that each function cell, and
+each buffer that later repair adds, lies within 120 um of every cell of a
+group. The box is taken where the placed cell density is at most 0.75. The
+groups are then fixed and the function cells legalized around them.
 
 The reach stays 120 um. The reach model of release 1.4 spends 0.80 ns of
 the +0.837 ns margin at 120 um for the slowest common fix (``o21ai_1``
@@ -1799,8 +1799,8 @@ spare-reach`` against the routed margin of 1.6.
 
 The count follows from the area to cover. A cover model that gives 173
 groups on the 1.4 layout (174 planned) needs 135 groups on the derivative
-with an empty north-west zone and 155 with logic in every bin. The plan
-allows up to 180.
+with an empty north-west zone and 155 with logic in every bin. Covering the
+free rows as well takes 165 (record Compact 01). The plan allows up to 180.
 
 .. list-table::
    :header-rows: 1
@@ -1810,13 +1810,13 @@ allows up to 180.
      - release 1.6, expected
    * - groups
      - 174
-     - 135 to 155
+     - 135 to 155 (165 with the free rows)
    * - cells added
      - 4,002, 10.4% of the placed cells
-     - 3,100 to 3,565, 7.5% to 8.5%
+     - 3,100 to 3,565 (3,795, 10.5%)
    * - cell area
      - 45,462 um2, 7.7% of the standard cells
-     - 35,200 to 40,500 um2, 6% to 7%
+     - 35,200 to 40,500 um2 (43,110 um2, 7.8%)
 
 The spare map of the derivative is written from the final layout by ``make
 views-compact`` in the form of the 1.5 map: each group with its place, its

@@ -1,0 +1,95 @@
+Compact 02: the derivative through clock tree and routing
+=========================================================
+
+The trial of record (record Compact 01, commit 650cdd9) was taken through
+the clock tree, global and detailed routing, the ECO stage and the final
+stage with ``make compact-gds`` (8 threads, 62 s from synthesis to GDS).
+Figures are the flow's, with extracted wires in the final stage; sign-off's
+own figures are in record Sign-off 10.
+
+Clock tree
+----------
+
+The derivative's trunk (``flow/compact_clock_tree.tcl``) ran at y = 429.0
+um, with eight taps 242.8 um apart from x = 798.8 um, the strip at x =
+758.0 um, and the two taps of the west column at (396.6, 271.4) um in the
+Parker channel and (396.6, 753.9) um in the north-west zone. The 146 spare
+flip-flops of the first layout, and the 165 of the layout of record, were
+sinks while the leaf trees were built and were tied low again afterwards.
+Legalization after the tree moved no cell more than 12.3 um, and 26.5 um
+after the repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, slow corner
+     - release 1.3 (final)
+     - release 1.6 (final)
+   * - register latency, mean (ns)
+     - 2.530
+     - 2.749
+   * - register skew (ns)
+     - 0.483
+     - 0.296
+   * - ring SRAMs ahead of the register mean (ns)
+     - 0.21 to 0.32
+     - 0.27 to 0.29
+   * - weight and geometry SRAMs ahead of the register mean (ns)
+     - 0.21 to 0.32
+     - 0.68 to 0.91
+
+The west column's SRAMs are clocked 0.68 to 0.91 ns before the register
+mean, against the plan's lead of 0.30 ns. Their buffers join the west taps
+ahead of the tap buffer, as every SRAM's does, and those taps have fewer
+trunk buffers than the band's, so their registers took five delay buffers
+each in the tap balancing, behind the tap buffer. The SRAM padding then
+stopped at its limit of eight buffers (``u_weight_lo`` 2.006 ns,
+``u_weight_hi`` 1.950 ns and ``u_geometry`` 2.128 ns against a target of
+2.536 ns). The early clock gives the reads of these SRAMs more setup and
+their inputs more hold, and costs setup at their inputs, which keep more
+than 2 ns (margins below).
+
+Routing and final figures
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (final, flow)
+     - release 1.6 (final, flow)
+   * - setup, slow / fast (ns)
+     - +0.825 / +3.217
+     - +0.862 / +3.136
+   * - hold, slow / fast (ns)
+     - +0.372 / +0.147
+     - +0.320 / +0.138
+   * - worst setup path
+     - ring read, ``u_ring.even_hi_q``
+     - ring read, ``u_ring.odd_hi_q``
+   * - global route overflow after repair
+     - 0
+     - 2 gcell edges (Metal4), 0 after detailed routing
+   * - router and antenna violations
+     - 0, 0
+     - 0, 0
+   * - standard cells, area (with spares)
+     - 38,422, 593,430 um2
+     - 42,592, 640,198 um2
+
+After the clock tree the worst slack was +0.860 ns with placement wires
+(-0.311 ns before repair), and +0.859 ns after repair on the global
+routes. The ECO stage added 984 hold buffers on extracted wires at 150
+endpoints, with the low-power grade's hold margin of 0.09 ns, and rerouted
+87 nets. The geometry reads, which set the worst slack of the trial, are no
+longer among the 20 worst endpoints.
+
+The first routed layout (146 spare groups, commit f7aa439 with the trial's
+spare plan) reached +0.793 ns and failed the spare check on one repair
+buffer 147.1 um from every group, which led to the cover of free rows
+(record Compact 01). At the routed margin of +0.862 ns, ``make spare-reach
+SPARE_MARGIN=0.862`` gives a reach of 130 um for the slowest common fix, so
+the plan's 120 um holds.
+
+Open: the SRAM lead of the west column, as above, and the hold buffers,
+which were not traced beyond their count.
