@@ -1551,8 +1551,13 @@ compact-ci-flow: $(FIX_RTL_FILES)
 compact-early: $(FIX_RTL_FILES)
 	$(MAKE) early $(COMPACT_VARS)
 
-# Picture of the routed layout of release 1.6
-image-compact: doc/images/tabby_pwu_routed_1_6.png
+# Pictures of the routed layout of release 1.6 and of its spare groups over the placed cells
+image-compact: doc/images/tabby_pwu_routed_1_6.png doc/images/tabby_pwu_spares_1_6.png
+
+doc/images/tabby_pwu_spares_1_6.png: $(COMPACT_FINAL)/tabby_pwu.def scripts/spare_image.py scripts/spare_check.py
+	@mkdir -p $(dir $@)
+	python3 scripts/spare_image.py --def $(COMPACT_FINAL)/tabby_pwu.def --lef $(STDCELL_LEF) \
+	  $(foreach macro,$(MACROS),$(call macro_lef,$(macro))) --out $@
 
 doc/images/tabby_pwu_routed_1_6.png: $(COMPACT_FINAL)/tabby_pwu.def scripts/layout_image.tcl scripts/layout_views.tcl
 	@mkdir -p $(dir $@)
