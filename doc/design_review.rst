@@ -849,7 +849,11 @@ reaches the band over more than 600 tracks for about 150 nets.
        as missed for 1.6, with its figure and cause.
      - floorplan check of 1.6 (64.8% +- 1); ``signoff/pending``
 
-The plan takes the fixes of C1 to C5, C7 and C9 to C12 as proposed. For C6
+The plan takes the fixes of C1 to C5 and C9 to C12 as proposed. It took
+the fix of C7 too, but the spare flip-flops as sinks of the tree cost
+about 0.42 mW, and with them the derivative drew 67.80 mW against the goal
+of 67.5 mW (record Sign-off 10), so the tree is built without them and the
+spare map names each group's nearest leaf with room, as in release 1.5. For C6
 it keeps the reach of 120 um, on the legs that record Fix 01 routed and
 measured, and checks it again against the routed margin of 1.6. For C8 it
 keeps the stitching of 1.3 by height, since the shift runs at 40 ns, and

@@ -1756,10 +1756,14 @@ Each SRAM's clock buffer stands 12 um outside the macro on the side that
 its pins face. The tap balancing of 1.3 then pads the early taps.
 
 A claimed spare flip-flop needs a clock leaf with fewer than eight sinks
-near its group, and in 1.5 only 141 of 174 groups had one within reach. So
-each group's flip-flop joins the free clock as a sink while the leaf trees
-are built, and its clock is tied low again before timing repair, which
-leaves a free place on a leaf beside every group. The farthest sink lies
+near its group. The plan first made each group's flip-flop a sink of the
+free clock while the leaf trees were built, then tied its clock low again,
+to leave a free place on a leaf beside every group (design review C7). That
+tree drew 1.01 mW more clock power than release 1.5 and took the derivative
+to 67.80 mW, above the goal of 67.5 mW (record Sign-off 10), and without
+the spare sinks the layout draws 0.42 mW less. So the tree is built for the
+function's registers alone, as in 1.4 and 1.5, and the spare map names the
+nearest leaf with room for each group. The farthest sink lies
 about 3,460 um from the pin (3,850 um in 1.5), so the insertion delay at
 the slow corner should stay near the 2.53 ns mean of 1.5, with a skew near
 its 0.48 ns. Run Compact 02, the layout through the clock tree, measures

@@ -174,23 +174,6 @@ proc pin_y {iterm} {
   expr {double([$box yMin] + [$box yMax]) / 2 / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 
-# Clock the spare flip-flops while the tree is built
-# Each group's flip-flop joins the free clock as a sink, so that its leaf keeps one free place when its
-# clock is tied low again after the leaf trees are built.
-set spare_flops {}
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
-    set clock_pin [$inst findITerm CLK]
-    set tie_net [$clock_pin getNet]
-    $inst setDoNotTouch 0
-    $tie_net setDoNotTouch 0
-    $clock_pin disconnect
-    lappend spare_flops [list $clock_pin $tie_net]
-    lappend sinks $clock_pin
-  }
-}
-puts "clock_tree: [llength $spare_flops] spare flip-flops clocked while the tree is built"
-
 # Give each SRAM its own clock buffer beside its clock pins
 # The buffer joins its tap only once the tree is built, so that the builder does not balance the macro
 # against the registers, and the macro can be clocked ahead of them.
@@ -335,18 +318,6 @@ if {$tree_slew ne ""} {
 }
 clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] -sink_clustering_size 8 -no_timing {*}$tree_options
 clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -sink_clustering_size 8 -no_timing {*}$tree_options
-
-# Tie the spare flip-flops' clocks low again
-foreach entry $spare_flops {
-  lassign $entry clock_pin tie_net
-  set leaf [$clock_pin getNet]
-  $clock_pin disconnect
-  $clock_pin connect $tie_net
-  $tie_net setDoNotTouch 1
-  [$clock_pin getInst] setDoNotTouch 1
-  dict unset register_tap $clock_pin
-}
-puts "clock_tree: [llength $spare_flops] spare flip-flops tied low again, each leaving a free place on its leaf"
 
 # Join the SRAM buffers to their taps
 # At 140 MHz they join ahead of the tap buffer, one buffer earlier, so that every SRAM can reach its lead.
