@@ -1575,6 +1575,7 @@ compact-trial: $(FIX_RTL_FILES)
 	$(MAKE) compact-trial-only
 
 compact-trial-only:
+	$(MAKE) $(COMPACT_BUILD)/reports/place_summary.rpt $(COMPACT_VARS)
 	@echo "make: trial route and reports of the placed derivative"
 	$(COMPACT_ENV) $(PNR_CMD) flow/compact_trial.tcl > $(COMPACT_BUILD)/trial.log 2>&1 || { tail -20 $(COMPACT_BUILD)/trial.log; exit 1; }
 	$(COMPACT_ENV) FLOW_REPORT_STAGE=8_detail FLOW_PARASITICS=placement MARGINS_IDEAL_CLOCK=1 $(PNR_CMD) flow/margins.tcl > $(COMPACT_BUILD)/trial_margins.log 2>&1 \

@@ -14,8 +14,9 @@ The derivative's trunk (``flow/compact_clock_tree.tcl``) ran at y = 429.0
 um, with eight taps 242.8 um apart from x = 798.8 um, the strip at x =
 758.0 um, and the two taps of the west column at (396.6, 271.4) um in the
 Parker channel and (396.6, 753.9) um in the north-west zone. The 146 spare
-flip-flops of the first layout, and the 165 of the layout of record, were
-sinks while the leaf trees were built and were tied low again afterwards.
+flip-flops of the first layout, and the 165 of the layout below, were
+sinks while the leaf trees were built and were tied low again afterwards
+(see the last section).
 Legalization after the tree moved no cell more than 12.3 um, and 26.5 um
 after the repair.
 
@@ -91,5 +92,23 @@ buffer 147.1 um from every group, which led to the cover of free rows
 SPARE_MARGIN=0.862`` gives a reach of 130 um for the slowest common fix, so
 the plan's 120 um holds.
 
-Open: the SRAM lead of the west column, as above, and the hold buffers,
-which were not traced beyond their count.
+Power and the spare sinks
+-------------------------
+
+The clean run of record Sign-off 10 (commit a82ca39) measured this layout
+at 67.799 mW on the workload, above the goal of 67.5 mW: clock network
+12.94 mW against 11.93 mW in release 1.5, sequential 20.59, combinational
+8.88 and macros 25.40 mW. The tree had 701 leaf drivers and 435 other tree
+cells against 637 and 304 in 1.5, since the 165 spare flip-flops, spread
+over the whole core, were sinks while the leaf trees were built. Two
+builds of the final stages were then measured with sign-off's power check
+alone (``--only power``): without the spare sinks, 67.375 mW, with +0.886
+ns of setup at slow and +0.137 ns of hold at fast in the flow; without them
+and without the delay buffers of the west column's SRAMs as well, 67.290
+mW, but with those SRAMs clocked 1.74 ns ahead of the registers. The first
+was taken (commit e387911), and the tree is built for the function's
+registers alone, as in 1.4 and 1.5.
+
+Open: the SRAM lead of the west column, as above, the power margin of
+about 0.12 mW, and the hold buffers, which were not traced beyond their
+count.
