@@ -33,6 +33,23 @@ tabby_pwu_140,setup_slack_ns,0.429381
 tabby_pwu_140,synth_cells,32085
 tabby_pwu_140,timed_endpoints,17332
 tabby_pwu_140,wire_length_um,1.7613e+06
+tabby_pwu_compact,bench_cycles,55890
+tabby_pwu_compact,bench_samples_per_cycle,3.9677
+tabby_pwu_compact,bench_view_cycles,16784
+tabby_pwu_compact,bench_workload_end_ns,460732
+tabby_pwu_compact,bench_workload_start_ns,47823.1
+tabby_pwu_compact,cell_area_um2,641844
+tabby_pwu_compact,core_area_um2,2.32778e+06
+tabby_pwu_compact,die_area_um2,2.35589e+06
+tabby_pwu_compact,excepted_endpoints,0
+tabby_pwu_compact,exceptions,2
+tabby_pwu_compact,hold_slack_ns,0.115857
+tabby_pwu_compact,period_ns,8.333
+tabby_pwu_compact,power_mw,67.3747
+tabby_pwu_compact,setup_slack_ns,0.907332
+tabby_pwu_compact,synth_cells,31688
+tabby_pwu_compact,timed_endpoints,17424
+tabby_pwu_compact,wire_length_um,1.74603e+06
 tabby_pwu_eco,bench_cycles,55890
 tabby_pwu_eco,bench_samples_per_cycle,3.9677
 tabby_pwu_eco,bench_view_cycles,16784
