@@ -795,7 +795,7 @@ and the second takes release 1.6.
      - 242.76 to 615.30
      - 658.27 to 849.47, at a pitch of 9.56 um
    * - TopMetal1 supply straps
-     - 45 VDD and 45 VSS at 75.6 um
+     - 45 VDD and 46 VSS at 75.6 um
      - 36 VDD (x 55.72 to 2,701.72 um) and 37 VSS (x 17.92 to
        2,739.52 um), 2.2 um wide at 75.6 um
 
@@ -810,12 +810,19 @@ lower two thirds of the west edge. The east edge has no pins. The layers
 are used as before: TopMetal2 is left to the top, and the abstract blocks
 Metal1 to Metal5 and TopMetal1 over the whole outline.
 
-The block draws about the same current as release 1.5 in a smaller area,
-and the clock insertion grows slightly with the new trunk, which runs from
-the ``clk`` pin in the north-west corner down a strip beside the weight
-buffers into the band. Record Sign-off 10 gives the static drop, the power
-and the timing, and record views_07 the models; the spare map of 1.6 lists
-165 groups placed with the logic. ``make compact-gds`` builds the layout
+The block draws 67.38 mW on the workload at the typical corner (1.5:
+66.56 mW), about 56 mA from the supply pins, and its static drop with
+ideal supplies at the TopMetal1 straps is 1.119 mV, 0.093% of 1.20 V (1.5:
+1.115 mV), so nearly the whole drop budget of the supply stays with the
+top. The clock insertion grows with the new trunk, which runs from the
+``clk`` pin in the north-west corner down a strip beside the weight
+buffers into the band: sign-off's mean clock arrival at the registers is
+2.734 ns at slow, 1.716 ns at typical and 1.150 ns at fast (1.5: 2.526,
+1.589 and 1.062 ns), with a
+skew of 0.288 ns at slow, so balance the top's clock to these figures or
+to the timing models. Record Sign-off 11 gives these figures, and record
+views_07 the models; the spare map of 1.6 lists 165 groups placed with the
+logic, 157 of them with a clock leaf with room within reach. ``make compact-gds`` builds the layout
 in ``build/compact`` and ``make views-compact`` writes its views into
 ``build/views_compact``, with the timing models compared with flat timing
 at the slow, typical and fast corners.

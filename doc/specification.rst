@@ -1845,3 +1845,21 @@ measure above, keep-outs, pin sides, each macro's orientation, the chains
 and the routing layers), the shift through eight balanced chains, the
 four-state check, the proof of the synthesized netlist against the 1.5
 RTL, and the spare check.
+
+Outcome
+~~~~~~~
+
+The plan held for the outline, the macro places, the channels and the
+paths. The trial at global placement found no overflow and kept +0.212 ns
+on the geometry reads, since placement put the Parker unit above the
+weight buffers; a placement region for the unit broke the rest of the
+layout and was dropped (record Compact 01). Timing repair after the clock
+tree took those paths off the worst list. Two changes followed the first
+sign-off run (record Sign-off 10): the spare plan covers the free rows,
+which gives 165 groups, and the clock tree leaves the spare flip-flops
+out, which brought the power from 67.80 mW to 67.38 mW. Record Sign-off 11
+signs off the derivative with +0.907 ns of setup at slow, +0.116 ns of hold
+at fast, 67.375 mW, a static drop of 0.093% and no DRC, router or antenna
+violation. The west column's SRAMs are clocked 0.70 to 0.93 ns ahead of the
+registers, not 0.30 ns, because their padding stops at eight buffers
+(record Compact 02).

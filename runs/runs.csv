@@ -71,3 +71,10 @@ signoff_09_1_2,sign-off of release 1.2 in the clean run of all six releases (who
 signoff_09_1_3,sign-off of release 1.3 in the clean run of all six releases (whole run; func worst of corners; 66.54 mW),0.837,0.000,0.120,0,0,593430,n/a,signoff_09_release_1_5.rst,654d658
 signoff_09_1_4,sign-off of release 1.4 in the clean run of all six releases (whole run; func worst of corners; 66.55 mW; IR drop 0.093%; 1458 nets rerouted),0.839,0.000,0.120,0,0,638892,n/a,signoff_09_release_1_5.rst,654d658
 signoff_09,sign-off of release 1.5 in the clean run of all six releases (whole run; func worst of corners; 66.56 mW; IR drop 0.093%; 0 cells changed; 30 nets rerouted),0.839,0.000,0.120,0,0,638892,n/a,signoff_09_release_1_5.rst,654d658
+compact_01_plan,trial of 1.6 at global placement (plan as reviewed; geometry reads; trial global route),0.212,0.000,-0.588,1 (trial global route),n/a,,64.78,compact_01_trial.rst,f7aa439
+compact_01_regions,trials 2 to 5 of 1.6 with a placement region for the Parker unit (worst of the four at placement; trial global route 492 to 18896 edges),-2.643,n/a,-0.628,492 (trial global route),n/a,,64.78,compact_01_trial.rst,working copy of f7aa439
+compact_01,trial of record of 1.6 at global placement (165 spare groups; trial global route +0.271 ns),0.212,0.000,-0.588,0 (trial global route),n/a,,64.78,compact_01_trial.rst,650cdd9
+compact_02,1.6 routed with spare flip-flops as tree sinks (flow; extracted),0.862,0.000,0.138,0,0,640198,n/a,compact_02_layout.rst,5616455
+signoff_10_1_5,sign-off of release 1.5 in the clean run of all seven releases (whole run; no swap; 66.56 mW),0.839,0.000,0.120,0,0,638892,n/a,signoff_10_release_1_6.rst,a82ca39
+signoff_10_1_6,sign-off of release 1.6 in the clean run of all seven releases (whole run; FAIL: 67.799 mW over 67.5 and no record row),0.884,0.000,0.113,0,0,640198,n/a,signoff_10_release_1_6.rst,a82ca39
+signoff_11,sign-off of release 1.6 alone (whole run with --record at e387911; --release at 0b7dcc5 passed 31 checks; 67.375 mW; IR drop 0.093%),0.907,0.000,0.116,0,0,641844,n/a,signoff_11_release_1_6.rst,e387911

@@ -5,10 +5,11 @@ reconstruction ASIC. It takes detector rows of up to 512 columns from the correc
 resamples each output row along a tilted filter line, weights every sample by its cosine and
 Parker weights, and streams the result to the ramp filter, four 16-bit samples a cycle. It is
 hardened flat as `tabby_pwu` in IHP SG13G2 at 120 MHz, with about 31,000 cells and seven SRAM
-macros in a fixed 4:1 strip of 3,432.24 x 858.06 um. Release 1.5 is the one that the top takes at
-120 MHz: release 1.4, the low-power build with spare cells, with one metal-only fix. A view that
-carries more rows than its packet configured still loses the extra rows, and `status_error` now
-rises for them.
+macros. Two chips take it. The first takes release 1.5 in a fixed 4:1 strip of 3,432.24 x 858.06
+um: release 1.4, the low-power build with spare cells, with one metal-only fix, so that a view that
+carries more rows than its packet configured now sets `status_error`. The second chip takes release
+1.6, the same function built afresh in a strip of the same height and 80% of the area, 2,745.60 x
+858.06 um.
 
 ![Routed layout of release 1.5](doc/images/tabby_pwu_routed_1_5.png)
 
@@ -23,12 +24,86 @@ picture draws the spare groups of release 1.4 in red over the placed cells.
 
 ## Status
 
-**Signed off: release 1.5 at commit 654d658 (current, 120 MHz, extra rows flagged by a
-metal-only fix), release 1.4 at commit 6f82ca9, release 1.3 at commit 09a2a0e, release 1.2, the
-140 MHz grade, at commit 08c75e1, release 1.1 at commit 2799424 and release 1.0 at commit
-ebd4472.** The clean `make signoff` of record Sign-off 09 (commit 654d658) rebuilt all six
-releases and gave SIGNOFF PASS on all six configurations, and the own checks of every release
-passed. The table below is that of release 1.5; each earlier release has a short section of its own.
+**Signed off: release 1.6 at commit 0b7dcc5 (the compact derivative for the second chip, built from
+commit e387911; record Sign-off 11), release 1.5 at commit 654d658 (the first chip, 120 MHz, extra
+rows flagged by a metal-only fix), release 1.4 at commit 6f82ca9, release 1.3 at commit 09a2a0e,
+release 1.2, the 140 MHz grade, at commit 08c75e1, release 1.1 at commit 2799424 and release 1.0 at
+commit ebd4472.** The clean `make signoff` of record Sign-off 10 (commit a82ca39), with no swap and
+four sign-off runs at a time, rebuilt all seven releases, gave SIGNOFF PASS on the six configurations
+of releases 1.0 to 1.5 with DEFs equal byte for byte to those of Sign-off 09, and the own checks of
+every release passed. Release 1.6 failed there on power and on its missing record row, and was
+signed off alone after the fix (record Sign-off 11); no single `make signoff` has yet passed all
+seven configurations. The tables below are those of releases 1.6 and 1.5; each earlier release has a
+short section of its own.
+
+## Release 1.6, the compact derivative at 120 MHz
+
+Release 1.6 is release 1.5 for a second reconstruction chip, whose channel keeps the height of
+858.06 um but gives the block at most 80% of the strip's area. The function (extra rows flagged),
+ports, pin edges and pin order, the four lanes, the seven macros, 120 MHz and every limit of
+releases 1.3 to 1.5 with the power goal stay; the outline is 2,745.60 x 858.06 um (2,355,890 um2).
+The north row of 1.5 alone holds 2,776.64 um of macros, more than the new core is long, so the
+geometry table and both weight buffers stack in a column at the west end, with the Parker unit in
+a channel between the geometry table and the low weight buffer, and the ring stacks keep their
+pairs. The derivative starts global placement at 64.78%, since the 52% of the block would need more
+core than the whole die. It has its own clock trunk, which takes the band from the ring rows and
+gives the west column two taps, and 165 spare groups placed with the logic after global placement.
+The plan is the specification's section Release 1.6, compact derivative, reviewed before the first
+layout (design review, findings C1 to C12); records Compact 01 and Compact 02 follow the trials and
+the layout. The first chip keeps release 1.5.
+
+![Routed layout of release 1.6](doc/images/tabby_pwu_routed_1_6.png)
+
+The picture is the routed layout of release 1.6 (record Sign-off 11, commit e387911): at the west end the
+geometry table at the bottom, the Parker channel above it, the low weight buffer facing down into
+it and the high weight buffer facing up into the north-west zone; the ring stacks and the centre
+channel with the sample input above and the output below. The second picture draws the 165 spare
+groups in red over the placed cells.
+
+![Spare groups of release 1.6](doc/images/tabby_pwu_spares_1_6.png)
+
+`make compact-gds` builds 1.6 in `build/compact` from the 1.5 RTL. The clean `make signoff` of record
+Sign-off 10 (a82ca39, no swap) built 1.6 with the spare flip-flops as clock tree sinks, and it failed
+there on power (67.799 mW) and on its missing record row. Commit e387911 builds the tree without
+them; a clean clone of it built 1.6 from an empty build folder, and `signoff run
+signoff/tabby_pwu_compact.toml --record` gave SIGNOFF PASS with 30 checks (record Sign-off 11). `signoff run
+signoff/tabby_pwu_compact.toml --release` then gave SIGNOFF PASS with 31 checks in 761 s, the record among them (excerpt in `runs/signoff_report_1_6.txt`), and `make views-compact` built and
+read back every view, with the timing models within 3 ps of flat timing at slow, typical and fast
+(record views_07).
+
+| target | limit | 1.6 measured (1.5 in brackets) | run, commit |
+|---|---|---|---|
+| outline | at most 2,356,054 um2 and 858.06 um high | 2,745.60 x 858.06 um, 2,355,890 um2 (2,945,068) | Sign-off 11, e387911 |
+| pin order and ports | those of 1.5 on every edge | kept (frozen check 2 of 2) | Sign-off 11, e387911 |
+| utilization at the start of global placement | 52% for the block; the outline allows no less than 64.8% | 64.78% (51.70%); sign-off's own measure 68.18% (54.41%) | floorplan check, Sign-off 10 and 11 |
+| function of the layout | routed netlist equal to the synthesized one, RTL of 1.5 | equiv 6 of 6, rtl 7 of 7 | Sign-off 11, e387911 |
+| power, sustained workload, typical | at most 67.5 mW | 67.375 mW (66.559): clock 12.40, sequential 20.60, combinational 8.98, macros 25.40 | Sign-off 11, e387911 |
+| setup at slow / typical / fast, OCV, extracted | no negative slack | +0.907 / +2.623 / +3.201 ns (+0.839 / +2.658 / +3.218) | Sign-off 11, e387911 |
+| hold at slow / typical / fast | no negative slack | +0.402 / +0.223 / +0.116 ns (+0.387 / +0.244 / +0.120) | Sign-off 11, e387911 |
+| shift mode, 40 ns | no negative slack | setup +17.94 ns, hold +0.116 ns (+18.14, +0.120) | Sign-off 11, e387911 |
+| throughput, sustained workload | at least 3.9 samples a cycle | 3.9677 | Sign-off 11 bench, e387911 |
+| slowest 512 x 128 view | at most 16,800 cycles | 16,784 | Sign-off 11 bench, e387911 |
+| static IR drop per rail | at most 3% | 0.093% (1.119 mV; 1.115) | Sign-off 11, e387911 |
+| clock at slow | skew and slew within sign-off's limits | latency 2.734 ns, skew 0.288 ns, pin slew 80 ps, port skew 0.125 ns (2.526, 0.479, 81, 0.092) | Sign-off 11, e387911 |
+| cells, area | at most 62,000 cells | 31,688 synthesized, 42,797 placed with the spares, 641,844 um2 (42,424, 638,892) | Sign-off 11, e387911 |
+| spares | every function cell within 120 um of a complete group | 165 groups, 3,795 cells, 43,110 um2; farthest cell 113.2 um; 157 groups with a clock leaf with room in reach | `make compact-checks`, views_07, e387911 |
+| wire length, vias | none | 1,746,033 um, 279,241 (1,672,869, 276,110) | Sign-off 11, e387911 |
+| global route overflow, DRC, router and antenna | none after routing | 3 gcell edges at global route, 0 after detailed routing; 0, 0, 0 | flow logs and Sign-off 11, e387911 |
+| scan chains | eight, balanced | 3 x 508 and 5 x 507, each shifted through | `make compact-scan-check`, e387911 |
+| timing models | within 10 ps of flat timing | 2, 3 and 2 ps at slow, typical and fast | views_07, e387911 |
+
+Which checks of 1.6 run where:
+
+- CI (`make ci`) runs sign-off's lock and design checks on `signoff/tabby_pwu_compact.toml`, the
+  flow of 1.6 through global placement with its spares and the proof of its netlist against the 1.5
+  RTL, and sign-off's early checks on its placed layout. Its RTL is that of 1.5, whose bench, mutant
+  and coverage checks CI runs on `signoff/tabby_pwu_fix.toml`.
+- Only `make signoff` builds 1.6 to GDS and runs its whole sign-off and its own checks (`make
+  compact-checks`): the floorplan check with the new outline, the scan shift through the eight
+  chains of the final and placed databases, the four-state check of the 1.5 RTL and the final
+  netlist, the proofs of the synthesized and placed netlists against the 1.5 RTL, and the spare
+  check. The negative targets (`make compact-negatives`), `--release`, `make views-compact` and
+  `make compact-trial` run by hand.
 
 ## Release 1.5, extra rows at 120 MHz
 
@@ -76,9 +151,10 @@ Which checks of 1.5 run where:
 
 - CI (`make ci`) builds the 1.5 copy and runs its model test, sign-off's lock, design, bench,
   mutant and coverage checks on `signoff/tabby_pwu_fix.toml` (with the directed bench as an extra
-  bench), and `make fix-bench`. A clean clone of 0f2b55f with an empty HOME ran its 22 steps in 17.5
-  minutes, within the 20-minute aim, with nothing else on the machine. The range proof (160 s) and the
-  mutant runs of the four RTL copies (106 to 142 s each) take most of it.
+  bench), and `make fix-bench`. The RTL copies of 1.0, 1.1 and 1.3 no longer change, so CI runs only
+  their lock, design and bench checks, and `make signoff` their mutants and coverage in full. A clean
+  clone of dbf740d with an empty HOME ran the 25 steps of CI in 827 s (13.8 minutes), within the
+  20-minute aim, with a sign-off run of 1.6 beside it.
 - Only `make signoff` builds 1.5 and runs its whole sign-off and its own checks (`make fix-checks`):
   the spare check with the claims, the floorplan check, the scan shift through the eight chains,
   the four-state check of the 1.5 RTL and the final netlist, the proof of the synthesized patch
@@ -192,10 +268,22 @@ while every verdict stays SIGNOFF PASS.
   (6f82ca9) passed. The SRAMs are the kit's black boxes in DRC and LVS, their timing comes from the
   kit's Liberty views, and the bench's figures come from zero-delay SRAM models.
 - Not run: any check of shift timing beyond sign-off's `shift` mode (the scan shift simulation has no
-  delays). The model comparison covers the slow corner and 15 ports. The plan of the 140 MHz grade
-  was reviewed on its second trial layout, not before the first. Sign-off 09 did not rerun the
-  negative targets of 1.0 to 1.4, whose checks are unchanged since Sign-off 08, and `make signoff`
-  does not run `make formal-lp-equiv` (28 minutes, record LP 08).
+  delays). The model comparison covers 15 ports, and the slow corner only for releases 1.0 to 1.5;
+  release 1.6 compares slow, typical and fast, within 10 ps. The plan of the 140 MHz grade was
+  reviewed on its second trial layout, not before the first. Sign-off 10 did not rerun the negative
+  targets of 1.0 to 1.5, whose checks are unchanged, and `make signoff` does not run `make
+  formal-lp-equiv` (28 minutes, record LP 08).
+- Release 1.6: no single `make signoff` has yet given SIGNOFF PASS on all seven configurations. The
+  run of record Sign-off 10 (a82ca39, no swap) passed six, and 1.6 failed there on its power goal
+  (67.799 mW, with the spare flip-flops as clock tree sinks) and on its missing record row; record
+  Sign-off 11 signs off 1.6 alone from a clean clone after the fix. The derivative starts global
+  placement at 64.78%, not the 52% of the block, since the outline of the second chip is smaller than
+  that would need. Its trial kept +0.212 ns on the geometry reads at placement, below the plan's bar
+  of +0.5 ns, because placement put the Parker unit above the weight buffers; placement regions for it
+  broke the rest and were dropped (record Compact 01). The west column's SRAMs are clocked 0.68 to
+  0.91 ns ahead of the registers instead of 0.30 ns (record Compact 02), and the power margin is
+  about 0.12 mW. The equivalence tool also ends undecided on the routed 1.6 netlist against the 1.5
+  RTL, with the reset named (`tools/README.rst`).
 - Every run record in `runs/` names its commit, and `runs/runs.csv` lists the commit of each run.
 
 ## Hand-off views
@@ -225,13 +313,15 @@ release changes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, sign-off's lock, design, bench, mutant and coverage checks on the RTL, on the patched RTL, on the 1.3 RTL and on the 1.5 RTL with its directed bench, the 1.5 model test, the lock and design checks of the 140 MHz grade and of release 1.4, the range proof, the flow through global placement with its equivalence proof, the floorplan, scan shift and four-state checks, the early sign-off checks, and the flows of the grade and of 1.3 through global placement with their proofs and early checks |
+| `make ci` | the test command: model self-test, sign-off's lock, design and bench checks on the RTL, on the patched RTL and on the 1.3 RTL, its lock, design, bench, mutant and coverage checks on the 1.5 RTL with its directed bench, the 1.5 model test, the lock and design checks of the 140 MHz grade and of releases 1.4 and 1.6, the range proof, the flow through global placement with its equivalence proof, the floorplan, scan shift and four-state checks, the early sign-off checks, and the flows of the grade, of 1.3 and of 1.6 through global placement with their proofs and early checks |
 | `make place` | synthesis, scan replacement, floorplan, pins, power grid, placement and chain stitching |
 | `make gds` | clock tree, routing, ECO, final database and the merged GDS of release 1.0 |
 | `make eco-gds` | the patched RTL, its synthesis, the ECO stage on the 1.0 database and the merged GDS of release 1.1 |
 | `make grade-gds` | the 140 MHz grade from the patched RTL to the merged GDS, in `build/grade140` |
 | `make lp-gds` | release 1.3 from its RTL to the merged GDS, in `build/lp` |
-| `make signoff` | all six releases from a clean build to GDS, `signoff run` on the six configurations side by side, and the project's own checks of each |
+| `make signoff` | all seven releases from a clean build to GDS, `signoff run` on the seven configurations, four at a time with 3 cores each and the peak memory of each run measured, and the project's own checks of each |
+| `make compact-gds`, `make compact-checks`, `make compact-negatives` | release 1.6 from the 1.5 RTL to the merged GDS in `build/compact`; its own checks: floorplan with the new outline, scan shift, four-state check, the proofs of the synthesized and placed netlists, spare check; and their negative targets |
+| `make compact-trial`, `make compact-pin-orders`, `make views-compact` | the trial of 1.6 at global placement (paths, margins, zones, global route, congestion map, picture); the pin order files of its outline; its hand-off views with the models compared at every corner and the spare map |
 | `make fix-gds`, `make fix-checks` | release 1.5 from the 1.4 layout to the merged GDS in `build/fix`; its own checks: spare check with the claims, floorplan, scan shift, four-state check, the proof of the patch and the new bench cases on the RTL and the final netlist |
 | `make fix-rtl`, `make fix-bench`, `make fix-estimate`, `make fix-spare-trial` | the patched copy of 1.5 with its vectors; the directed bench and the new cases; the placement estimate of the claims; the claims' routed legs and delays against the reach calculation |
 | `make views-fix` | the hand-off views of 1.5 with the spare map and the GDS layer list; `make views-lef-compare-fix` compares its abstract with 1.4's |
@@ -252,13 +342,13 @@ release changes.
 | `python3 model/gen_vectors.py` | regenerates the bench vectors in `tests/cases` |
 
 Every stage writes its database under `build/flow` (1.0), `build/eco` (1.1), `build/grade140`
-(1.2), `build/lp` (1.3), `build/spare` (1.4) or `build/fix` (1.5) and reruns only when the content
-of its inputs changes. `build/` may be a link to a cache folder. A whole `make signoff` takes about
-87 minutes with 8 layout threads and six sign-off runs of 3 threads side by side, most of it in
-the DRC deck's extra rules, which run once for each release (record Sign-off 09, 654d658). The six
-runs need up to about 45 GB of memory together: on a 48 GB machine give it a swap file and run
-nothing else beside it, since one attempt without swap lost a sign-off run to the out-of-memory
-killer.
+(1.2), `build/lp` (1.3), `build/spare` (1.4), `build/fix` (1.5) or `build/compact` (1.6) and reruns
+only when the content of its inputs changes. `build/` may be a link to a cache folder. A whole
+`make signoff` takes about 128 minutes with its defaults, 4 layout threads and four sign-off runs of
+3 cores at a time, most of it in the DRC deck's extra rules, which run once for each release (record
+Sign-off 10, a82ca39). A run peaks at 8.5 to 10.3 GiB, in the DRC decks, and the machine's memory in
+use peaked at 36.2 GiB of 48 GiB with no swap; `SIGNOFF_JOBS` and `SIGNOFF_THREADS` change the
+pool, and `build/memory` holds the peak of each run.
 
 ## Tools
 
@@ -274,10 +364,10 @@ that each runs, in `tools/README.rst`.
 
 | document | contents |
 |---|---|
-| `doc/specification.rst` | function, arithmetic, units, pipeline, floorplan, sizes and margins, clocking, RTL freeze, the changes after it, the 140 MHz grade, the low-power release, the spare cells and the extra-row fix of release 1.5 |
+| `doc/specification.rst` | function, arithmetic, units, pipeline, floorplan, sizes and margins, clocking, RTL freeze, the changes after it, the 140 MHz grade, the low-power release, the spare cells, the extra-row fix of release 1.5 and the compact derivative 1.6 |
 | `doc/interface.rst` | ports, packet format, registers and the outcome of every collision |
-| `doc/integration.rst` | the hand-off views, pins, supply, clock and budgets for the top and the neighbours, the chain views, the changes from 1.0 to 1.1, what the 140 MHz grade and releases 1.3, 1.4 and 1.5 change, and how a fix claims a spare |
-| `doc/design_review.rst` | review findings, their fixes, the runs that cover them, the range proof of release 1.1 and the reviews of the 140 MHz grade, of release 1.3, of the spare plan and of the extra-row fix |
+| `doc/integration.rst` | the hand-off views, pins, supply, clock and budgets for the top and the neighbours, the chain views, the changes from 1.0 to 1.1, what the 140 MHz grade and releases 1.3, 1.4 and 1.5 change, the outline and pins of the compact derivative 1.6, and how a fix claims a spare |
+| `doc/design_review.rst` | review findings, their fixes, the runs that cover them, the range proof of release 1.1 and the reviews of the 140 MHz grade, of release 1.3, of the spare plan, of the extra-row fix and of the compact derivative |
 | `doc/model.rst` | the reference model and its vectors |
 | `doc/testbench.rst` | the bench runs, what each covers and the known survivors |
 | `doc/dft.rst` | scan architecture, the chains of every release, the chain views and the scan shift and four-state checks |
