@@ -288,7 +288,10 @@ while every verdict stays SIGNOFF PASS.
 
 ## Hand-off views
 
-`make views-fix` writes the views of the release 1.5 layout into `build/views_fix`, reads every
+`make views-compact` writes the views of the release 1.6 layout into `build/views_compact`, reads
+every view back, compares the timing model of each corner with flat timing at that corner (within 10
+ps; 2, 3 and 2 ps at slow, typical and fast, record views_07) and writes the spare map; its pin order
+files are committed in `views/compact`. `make views-fix` writes the views of the release 1.5 layout into `build/views_fix`, reads every
 view back in a fresh session, compares the slow timing model with flat timing, writes and reads
 back the spare map with the claimed spares marked, and lists the GDS layers that differ from 1.4
 (`make fix-gds-layers`). `make views-lef-compare-fix` finds its abstract equal to 1.4's (record
@@ -305,9 +308,9 @@ release changes.
 | netlist | `tabby_pwu.v` |
 | parasitics | `tabby_pwu_slow.spef`, `tabby_pwu_typ.spef`, `tabby_pwu_fast.spef` |
 | constraints | `tabby_pwu_func.sdc`, `tabby_pwu_shift.sdc` |
-| pin orders | `north.order`, `south.order` (also committed in `views/`) |
+| pin orders | `north.order`, `south.order` (also committed in `views/`, and for 1.6 in `views/compact`) |
 | scan chains | `tabby_pwu.chains` (each release's chains in shift order, read back against the netlist) |
-| spare map | `tabby_pwu.spares` (releases 1.4 and 1.5: every group with its leaf clock gate, and every spare cell with its place and ties; 1.5 marks the claimed spares) |
+| spare map | `tabby_pwu.spares` (releases 1.4 to 1.6: every group with its leaf clock gate, and every spare cell with its place and ties; 1.5 marks the claimed spares) |
 
 ## Using the repository
 
