@@ -4,6 +4,8 @@ import argparse
 import re
 import sys
 
+from spare_plan import read_sizes
+
 HALO = 10.0
 SKIP = ("sg13g2_fill_", "sg13g2_decap_", "sg13g2_antennanp")
 
@@ -15,18 +17,6 @@ def log(message):
 def fail(message):
     print(f"compact_zones: FAIL {message}", flush=True)
     sys.exit(1)
-
-
-def read_sizes(paths):
-    sizes, master = {}, None
-    for path in paths:
-        for line in open(path):
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                master = words[1]
-            elif master and len(words) >= 4 and words[0] == "SIZE":
-                sizes[master] = (float(words[1]), float(words[3]))
-    return sizes
 
 
 def read_def(path, sizes):

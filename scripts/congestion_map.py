@@ -8,6 +8,8 @@ import zlib
 
 import numpy
 
+from spare_plan import read_sizes
+
 PITCH = {"Metal2": 0.48, "Metal3": 0.42, "Metal4": 0.48, "Metal5": 0.42}
 VERTICAL = {"Metal2": True, "Metal3": False, "Metal4": True, "Metal5": False}
 
@@ -55,18 +57,6 @@ def macro_boxes(macros, units, lef_sizes):
             width, height = height, width
         boxes.append((x, y, x + width, y + height))
     return boxes
-
-
-def read_sizes(paths):
-    sizes, master = {}, None
-    for path in paths:
-        for line in open(path):
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                master = words[1]
-            elif master and len(words) >= 4 and words[0] == "SIZE":
-                sizes[master] = (float(words[1]), float(words[3]))
-    return sizes
 
 
 # Write an RGB image as PNG
