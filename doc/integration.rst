@@ -771,7 +771,9 @@ keeps the height of 858.06 um but gives the block at most 80% of the
 strip's area. Its function, ports, pin edges, pin order, timing budgets,
 scan interface (eight balanced chains) and supply pins by layer are those
 of release 1.5, and its layout is new. The first chip keeps release 1.5,
-and the second takes release 1.6.
+and the second takes release 1.6. The figures of 1.6 below come from the
+layout of record Sign-off 11 (built from commit e387911) and its pin order
+files, and those of 1.5 from record Sign-off 09.
 
 .. list-table::
    :header-rows: 1

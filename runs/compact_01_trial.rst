@@ -87,12 +87,17 @@ Trial of record (commit 650cdd9)
      -
      - 11.9 um (mean 2.18 um)
 
-The zones held 44.0% (Parker channel), 40.4% (north-west zone), 46.6%
+The trial of record ran in a clone of commit 5616455, whose build inputs
+equal those of 650cdd9. The zones held 44.0% (Parker channel), 40.4% (north-west zone), 46.6%
 (centre band), 45.7% and 49.3% (centre channel south and north) of their
 free rows. The congestion map (``doc/images/tabby_pwu_trial_1_6_congestion.png``,
 wire use over usable tracks in tiles of 10 um, fullest layer) shows a 99th
 percentile of 0.85 on Metal2 and 0.91 on Metal3, against 0.78 and 0.86 on
-the routed 1.3 layout. The placed picture is
+the routed 1.3 layout. The east end of the Parker channel, which finding
+C2 asked to watch, was judged by the router's overflow there (none) and by
+the map; its track use was not written out as a figure of its own. The
+zone script fails when a zone passes its limit, as it did with the limit
+set to 30% on this placement. The placed picture is
 ``doc/images/tabby_pwu_trial_1_6_placed.png``.
 
 The trial missed the plan's bar of +0.5 ns at placement on one class, the

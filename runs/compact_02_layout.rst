@@ -3,9 +3,11 @@ Compact 02: the derivative through clock tree and routing
 
 The trial of record (record Compact 01, commit 650cdd9) was taken through
 the clock tree, global and detailed routing, the ECO stage and the final
-stage with ``make compact-gds`` (8 threads, 62 s from synthesis to GDS).
-Figures are the flow's, with extracted wires in the final stage; sign-off's
-own figures are in record Sign-off 10.
+stage with ``make compact-gds`` (8 threads, 62 s from synthesis to GDS), in
+a clone of commit 5616455, whose build inputs equal those of 650cdd9.
+Figures are the flow's, with extracted wires in the final stage, unless a
+section names another run; sign-off's own figures of this layout are in
+record Sign-off 10 and those of the released layout in record Sign-off 11.
 
 Clock tree
 ----------
@@ -85,8 +87,9 @@ endpoints, with the low-power grade's hold margin of 0.09 ns, and rerouted
 87 nets. The geometry reads, which set the worst slack of the trial, are no
 longer among the 20 worst endpoints.
 
-The first routed layout (146 spare groups, commit f7aa439 with the trial's
-spare plan) reached +0.793 ns and failed the spare check on one repair
+The first routed layout (146 spare groups, a working copy of commit
+f7aa439 with the scoring fix of the spare plan but not yet its cover of
+free rows) reached +0.793 ns and failed the spare check on one repair
 buffer 147.1 um from every group, which led to the cover of free rows
 (record Compact 01). At the routed margin of +0.862 ns, ``make spare-reach
 SPARE_MARGIN=0.862`` gives a reach of 130 um for the slowest common fix, so
@@ -108,6 +111,19 @@ and without the delay buffers of the west column's SRAMs as well, 67.290
 mW, but with those SRAMs clocked 1.74 ns ahead of the registers. The first
 was taken (commit e387911), and the tree is built for the function's
 registers alone, as in 1.4 and 1.5.
+
+Scan port nets
+--------------
+
+Design review C8 asked for the length of the scan port nets. On the final
+DEF of the released layout (record Sign-off 11, commit e387911), the
+Manhattan distance from each ``scan_in`` pin to the first flip-flop of its
+chain and from the last flip-flop to its ``scan_out`` pin is 196 to 2,071
+um (chain 0 starts 2,071 um from ``scan_in[0]``, at
+``u_outbuf.ready_q``). Each port has a buffer at its pin, and sign-off's
+slack check, which times the scan ports in both modes, passed. The
+figures come from a script run by hand on the DEF and the chain file, not
+from a make target.
 
 Open: the SRAM lead of the west column, as above, the power margin of
 about 0.12 mW, and the hold buffers, which were not traced beyond their

@@ -52,7 +52,7 @@ bench samples a cycle, view cycles                  3.968 / 1.678e+04           
 
 Global routing of 1.6 left 3 gcell edges of overflow on Metal4 after repair and detailed routing none;
 the ECO stage added 1,136 hold buffers and rerouted 116 nets (the flow's logs). Power by group against
-1.5: clock network +0.47 mW, combinational +0.37 mW (the hold buffers among them), sequential -0.04 mW,
+1.5: clock network +0.47 mW, combinational +0.37 mW (not broken down further), sequential -0.04 mW,
 macros +0.02 mW. The static drop is that of 1.5 within 4 uV, 0.093% of 1.20 V.
 
 Open: no single ``make signoff`` has given SIGNOFF PASS on all seven configurations at once. Sign-off 10

@@ -47,7 +47,8 @@ geometry table and both weight buffers stack in a column at the west end, with t
 a channel between the geometry table and the low weight buffer, and the ring stacks keep their
 pairs. The derivative starts global placement at 64.78%, since the 52% of the block would need more
 core than the whole die. It has its own clock trunk, which takes the band from the ring rows and
-gives the west column two taps, and 165 spare groups placed with the logic after global placement.
+gives the west column two taps, and 165 spare groups placed with the logic after global placement
+(both figures from the build of record Sign-off 11, e387911).
 The plan is the specification's section Release 1.6, compact derivative, reviewed before the first
 layout (design review, findings C1 to C12); records Compact 01 and Compact 02 follow the trials and
 the layout. The first chip keeps release 1.5.
@@ -70,6 +71,10 @@ signoff/tabby_pwu_compact.toml --record` gave SIGNOFF PASS with 30 checks (recor
 signoff/tabby_pwu_compact.toml --release` then gave SIGNOFF PASS with 31 checks in 761 s, the record among them (excerpt in `runs/signoff_report_1_6.txt`), and `make views-compact` built and
 read back every view, with the timing models within 3 ps of flat timing at slow, typical and fast
 (record views_07).
+
+The figures of 1.6 in the table come from the runs that its last column names; those of 1.5 in
+brackets from sign-off's figures of release 1.5 in record Sign-off 10 (a82ca39), equal to those of
+Sign-off 09.
 
 | target | limit | 1.6 measured (1.5 in brackets) | run, commit |
 |---|---|---|---|
@@ -154,7 +159,8 @@ Which checks of 1.5 run where:
   bench), and `make fix-bench`. The RTL copies of 1.0, 1.1 and 1.3 no longer change, so CI runs only
   their lock, design and bench checks, and `make signoff` their mutants and coverage in full. A clean
   clone of dbf740d with an empty HOME ran the 25 steps of CI in 827 s (13.8 minutes), within the
-  20-minute aim, with a sign-off run of 1.6 beside it.
+  20-minute aim, with a sign-off run of 1.6 beside it, and a clean clone of 6dd8e19, whose build and
+  CI inputs equal those of the later commits, in 871 s with nothing else on the machine.
 - Only `make signoff` builds 1.5 and runs its whole sign-off and its own checks (`make fix-checks`):
   the spare check with the claims, the floorplan check, the scan shift through the eight chains,
   the four-state check of the 1.5 RTL and the final netlist, the proof of the synthesized patch
@@ -282,8 +288,16 @@ while every verdict stays SIGNOFF PASS.
   of +0.5 ns, because placement put the Parker unit above the weight buffers; placement regions for it
   broke the rest and were dropped (record Compact 01). The west column's SRAMs are clocked 0.68 to
   0.91 ns ahead of the registers instead of 0.30 ns (record Compact 02), and the power margin is
-  about 0.12 mW. The equivalence tool also ends undecided on the routed 1.6 netlist against the 1.5
-  RTL, with the reset named (`tools/README.rst`).
+  about 0.12 mW. The 1,136 hold buffers of its ECO stage were counted, not traced. The equivalence
+  tool also ends undecided on the routed 1.6 netlist against the 1.5 RTL, with the reset named
+  (`tools/README.rst`).
+- Repeated blocks of 1.6: `flow/compact_clock_tree.tcl`, `flow/compact_floorplan.tcl` and
+  `flow/compact_pins.tcl` copy most of `flow/clock_tree.tcl`, `flow/floorplan.tcl` and
+  `flow/pins.tcl`, `flow/compact_detail_place.tcl` repeats the spare insertion of
+  `flow/spare_eco.tcl`, `scripts/compact_spare_plan.py` the cover and measurement of
+  `scripts/spare_plan.py`, and the Makefile rules of 1.6 the shape of those of 1.3 and 1.5. They were
+  kept apart so that the stage scripts and stamps of releases 1.0 to 1.5 stay as released; merging
+  them would need a whole `make signoff` to show that every release still builds the same DEF.
 - Every run record in `runs/` names its commit, and `runs/runs.csv` lists the commit of each run.
 
 ## Hand-off views
