@@ -771,9 +771,10 @@ keeps the height of 858.06 um but gives the block at most 80% of the
 strip's area. Its function, ports, pin edges, pin order, timing budgets,
 scan interface (eight balanced chains) and supply pins by layer are those
 of release 1.5, and its layout is new. The first chip keeps release 1.5,
-and the second takes release 1.6. The figures of 1.6 below come from the
-layout of record Sign-off 11 (built from commit e387911) and its pin order
-files, and those of 1.5 from record Sign-off 09.
+and the second takes release 1.6 (commit 9d3b7ff, record Sign-off 12).
+The figures of 1.6 below come from the layout of record Sign-off 11 (built
+from commit e387911), whose DEF that of Sign-off 12 equals, and its pin
+order files, and those of 1.5 from record Sign-off 09.
 
 .. list-table::
    :header-rows: 1
@@ -822,7 +823,7 @@ buffers into the band: sign-off's mean clock arrival at the registers is
 2.734 ns at slow, 1.716 ns at typical and 1.150 ns at fast (1.5: 2.526,
 1.589 and 1.062 ns), with a
 skew of 0.288 ns at slow, so balance the top's clock to these figures or
-to the timing models. Record Sign-off 11 gives these figures, and record
+to the timing models. Records Sign-off 11 and 12 give these figures, and record
 views_07 the models; the spare map of 1.6 lists 165 groups placed with the
 logic, 157 of them with a clock leaf with room within reach. ``make compact-gds`` builds the layout
 in ``build/compact`` and ``make views-compact`` writes its views into

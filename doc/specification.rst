@@ -1860,6 +1860,7 @@ which gives 165 groups, and the clock tree leaves the spare flip-flops
 out, which brought the power from 67.80 mW to 67.38 mW. Record Sign-off 11
 signs off the derivative with +0.907 ns of setup at slow, +0.116 ns of hold
 at fast, 67.375 mW, a static drop of 0.093% and no DRC, router or antenna
-violation. The west column's SRAMs are clocked 0.70 to 0.93 ns ahead of the
+violation, and record Sign-off 12 repeats those figures in one clean
+``make signoff`` of all seven releases. The west column's SRAMs are clocked 0.70 to 0.93 ns ahead of the
 registers, not 0.30 ns, because their padding stops at eight buffers
 (record Compact 02).

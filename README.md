@@ -24,17 +24,17 @@ picture draws the spare groups of release 1.4 in red over the placed cells.
 
 ## Status
 
-**Signed off: release 1.6 at commit 0b7dcc5 (the compact derivative for the second chip, built from
-commit e387911; record Sign-off 11), release 1.5 at commit 654d658 (the first chip, 120 MHz, extra
-rows flagged by a metal-only fix), release 1.4 at commit 6f82ca9, release 1.3 at commit 09a2a0e,
-release 1.2, the 140 MHz grade, at commit 08c75e1, release 1.1 at commit 2799424 and release 1.0 at
-commit ebd4472.** The clean `make signoff` of record Sign-off 10 (commit a82ca39), with no swap and
-four sign-off runs at a time, rebuilt all seven releases, gave SIGNOFF PASS on the six configurations
-of releases 1.0 to 1.5 with DEFs equal byte for byte to those of Sign-off 09, and the own checks of
-every release passed. Release 1.6 failed there on power and on its missing record row, and was
-signed off alone after the fix (record Sign-off 11); no single `make signoff` has yet passed all
-seven configurations. The tables below are those of releases 1.6 and 1.5; each earlier release has a
-short section of its own.
+**Signed off: release 1.6 at commit 9d3b7ff (the compact derivative for the second chip; record
+Sign-off 12), release 1.5 at commit 654d658 (the first chip, 120 MHz, extra rows flagged by a
+metal-only fix), release 1.4 at commit 6f82ca9, release 1.3 at commit 09a2a0e, release 1.2, the 140
+MHz grade, at commit 08c75e1, release 1.1 at commit 2799424 and release 1.0 at commit ebd4472.** The
+clean `make signoff` of record Sign-off 12 (commit 9d3b7ff), with no swap and four sign-off runs at a
+time, rebuilt all seven releases to GDS in 7,527 s and gave SIGNOFF PASS on all seven configurations,
+`tabby_pwu`, `tabby_pwu_eco`, `tabby_pwu_140`, `tabby_pwu_lp`, `tabby_pwu_spare`, `tabby_pwu_fix` and
+`tabby_pwu_compact`; the own checks of every release passed, and `--release` passed on
+`tabby_pwu_compact`. The DEFs of releases 1.0 to 1.5 equal byte for byte those of Sign-off 10 and 09,
+and that of 1.6 the one of Sign-off 11 (e387911), where 1.6 was first signed off alone. The tables
+below are those of releases 1.6 and 1.5; each earlier release has a short section of its own.
 
 ## Release 1.6, the compact derivative at 120 MHz
 
@@ -48,14 +48,15 @@ a channel between the geometry table and the low weight buffer, and the ring sta
 pairs. The derivative starts global placement at 64.78%, since the 52% of the block would need more
 core than the whole die. It has its own clock trunk, which takes the band from the ring rows and
 gives the west column two taps, and 165 spare groups placed with the logic after global placement
-(both figures from the build of record Sign-off 11, e387911).
+(both figures from the build of record Sign-off 12, 9d3b7ff).
 The plan is the specification's section Release 1.6, compact derivative, reviewed before the first
 layout (design review, findings C1 to C12); records Compact 01 and Compact 02 follow the trials and
 the layout. The first chip keeps release 1.5.
 
 ![Routed layout of release 1.6](doc/images/tabby_pwu_routed_1_6.png)
 
-The picture is the routed layout of release 1.6 (record Sign-off 11, commit e387911): at the west end the
+The picture is the routed layout of release 1.6 (drawn in record Sign-off 11 from commit e387911, whose
+DEF that of Sign-off 12 equals): at the west end the
 geometry table at the bottom, the Parker channel above it, the low weight buffer facing down into
 it and the high weight buffer facing up into the north-west zone; the ring stacks and the centre
 channel with the sample input above and the output below. The second picture draws the 165 spare
@@ -66,36 +67,38 @@ groups in red over the placed cells.
 `make compact-gds` builds 1.6 in `build/compact` from the 1.5 RTL. The clean `make signoff` of record
 Sign-off 10 (a82ca39, no swap) built 1.6 with the spare flip-flops as clock tree sinks, and it failed
 there on power (67.799 mW) and on its missing record row. Commit e387911 builds the tree without
-them; a clean clone of it built 1.6 from an empty build folder, and `signoff run
-signoff/tabby_pwu_compact.toml --record` gave SIGNOFF PASS with 30 checks (record Sign-off 11). `signoff run
-signoff/tabby_pwu_compact.toml --release` then gave SIGNOFF PASS with 31 checks in 761 s, the record among them (excerpt in `runs/signoff_report_1_6.txt`), and `make views-compact` built and
-read back every view, with the timing models within 3 ps of flat timing at slow, typical and fast
-(record views_07).
+them, and record Sign-off 11 signed 1.6 off alone and wrote its record row (0b7dcc5). In the clean
+`make signoff` of record Sign-off 12 (9d3b7ff, no swap), `tabby_pwu_compact` gave SIGNOFF PASS with
+31 checks beside the six other configurations. In the same clone, `signoff run
+signoff/tabby_pwu_compact.toml --release` then gave SIGNOFF PASS with 31 checks in 691 s, the record
+among them (excerpt in `runs/signoff_report_1_6.txt`). `make views-compact` built and read back every
+view, with the timing models within 3 ps of flat timing at slow, typical and fast (record views_07,
+repeated in Sign-off 12).
 
 The figures of 1.6 in the table come from the runs that its last column names; those of 1.5 in
-brackets from sign-off's figures of release 1.5 in record Sign-off 10 (a82ca39), equal to those of
-Sign-off 09.
+brackets from sign-off's figures of release 1.5 in the same run, record Sign-off 12 (9d3b7ff), equal
+to those of Sign-off 09 and 10.
 
 | target | limit | 1.6 measured (1.5 in brackets) | run, commit |
 |---|---|---|---|
-| outline | at most 2,356,054 um2 and 858.06 um high | 2,745.60 x 858.06 um, 2,355,890 um2 (2,945,068) | Sign-off 11, e387911 |
-| pin order and ports | those of 1.5 on every edge | kept (frozen check 2 of 2) | Sign-off 11, e387911 |
-| utilization at the start of global placement | 52% for the block; the outline allows no less than 64.8% | 64.78% (51.70%); sign-off's own measure 68.18% (54.41%) | floorplan check, Sign-off 10 and 11 |
-| function of the layout | routed netlist equal to the synthesized one, RTL of 1.5 | equiv 6 of 6, rtl 7 of 7 | Sign-off 11, e387911 |
-| power, sustained workload, typical | at most 67.5 mW | 67.375 mW (66.559): clock 12.40, sequential 20.60, combinational 8.98, macros 25.40 | Sign-off 11, e387911 |
-| setup at slow / typical / fast, OCV, extracted | no negative slack | +0.907 / +2.623 / +3.201 ns (+0.839 / +2.658 / +3.218) | Sign-off 11, e387911 |
-| hold at slow / typical / fast | no negative slack | +0.402 / +0.223 / +0.116 ns (+0.387 / +0.244 / +0.120) | Sign-off 11, e387911 |
-| shift mode, 40 ns | no negative slack | setup +17.94 ns, hold +0.116 ns (+18.14, +0.120) | Sign-off 11, e387911 |
-| throughput, sustained workload | at least 3.9 samples a cycle | 3.9677 | Sign-off 11 bench, e387911 |
-| slowest 512 x 128 view | at most 16,800 cycles | 16,784 | Sign-off 11 bench, e387911 |
-| static IR drop per rail | at most 3% | 0.093% (1.119 mV; 1.115) | Sign-off 11, e387911 |
-| clock at slow | skew and slew within sign-off's limits | latency 2.734 ns, skew 0.288 ns, pin slew 80 ps, port skew 0.125 ns (2.526, 0.479, 81, 0.092) | Sign-off 11, e387911 |
-| cells, area | at most 62,000 cells | 31,688 synthesized, 42,797 placed with the spares, 641,844 um2 (42,424, 638,892) | Sign-off 11, e387911 |
-| spares | every function cell within 120 um of a complete group | 165 groups, 3,795 cells, 43,110 um2; farthest cell 113.2 um; 157 groups with a clock leaf with room in reach | `make compact-checks`, views_07, e387911 |
-| wire length, vias | none | 1,746,033 um, 279,241 (1,672,869, 276,110) | Sign-off 11, e387911 |
-| global route overflow, DRC, router and antenna | none after routing | 3 gcell edges at global route, 0 after detailed routing; 0, 0, 0 | flow logs and Sign-off 11, e387911 |
-| scan chains | eight, balanced | 3 x 508 and 5 x 507, each shifted through | `make compact-scan-check`, e387911 |
-| timing models | within 10 ps of flat timing | 2, 3 and 2 ps at slow, typical and fast | views_07, e387911 |
+| outline | at most 2,356,054 um2 and 858.06 um high | 2,745.60 x 858.06 um, 2,355,890 um2 (2,945,068) | Sign-off 12, 9d3b7ff |
+| pin order and ports | those of 1.5 on every edge | kept (frozen check 2 of 2) | Sign-off 12, 9d3b7ff |
+| utilization at the start of global placement | 52% for the block; the outline allows no less than 64.8% | 64.78% (51.70%); sign-off's own measure 68.18% (54.41%) | floorplan check and sign-off, Sign-off 12, 9d3b7ff |
+| function of the layout | routed netlist equal to the synthesized one, RTL of 1.5 | equiv 6 of 6, rtl 7 of 7 | Sign-off 12, 9d3b7ff |
+| power, sustained workload, typical | at most 67.5 mW | 67.375 mW (66.559): clock 12.40, sequential 20.60, combinational 8.98, macros 25.40 | Sign-off 12, 9d3b7ff |
+| setup at slow / typical / fast, OCV, extracted | no negative slack | +0.907 / +2.623 / +3.201 ns (+0.839 / +2.658 / +3.218) | Sign-off 12, 9d3b7ff |
+| hold at slow / typical / fast | no negative slack | +0.402 / +0.223 / +0.116 ns (+0.387 / +0.244 / +0.120) | Sign-off 12, 9d3b7ff |
+| shift mode, 40 ns | no negative slack | setup +17.94 ns, hold +0.116 ns (+18.14, +0.120) | Sign-off 12, 9d3b7ff |
+| throughput, sustained workload | at least 3.9 samples a cycle | 3.9677 | Sign-off 12 bench, 9d3b7ff |
+| slowest 512 x 128 view | at most 16,800 cycles | 16,784 | Sign-off 12 bench, 9d3b7ff |
+| static IR drop per rail | at most 3% | 0.093% (1.119 mV; 1.115) | Sign-off 12, 9d3b7ff |
+| clock at slow | skew and slew within sign-off's limits | latency 2.734 ns, skew 0.288 ns, pin slew 80 ps, port skew 0.125 ns (2.526, 0.479, 81, 0.092) | Sign-off 12, 9d3b7ff |
+| cells, area | at most 62,000 cells | 31,688 synthesized, 42,797 placed with the spares, 641,844 um2 (42,424, 638,892) | Sign-off 12, 9d3b7ff |
+| spares | every function cell within 120 um of a complete group | 165 groups, 3,795 cells, 43,110 um2; farthest cell 113.2 um; 157 groups with a clock leaf with room in reach | `make compact-checks` in Sign-off 12, 9d3b7ff; clock leaves: views_07, e387911 |
+| wire length, vias | none | 1,746,033 um, 279,241 (1,672,869, 276,110) | Sign-off 12, 9d3b7ff |
+| global route overflow, DRC, router and antenna | none after routing | 3 gcell edges at global route, 0 after detailed routing; 0, 0, 0 | flow logs of Sign-off 11 (e387911, the same DEF); Sign-off 12, 9d3b7ff |
+| scan chains | eight, balanced | 3 x 508 and 5 x 507, each shifted through | `make compact-scan-check` in Sign-off 12, 9d3b7ff |
+| timing models | within 10 ps of flat timing | 2, 3 and 2 ps at slow, typical and fast | views_07, e387911; repeated in Sign-off 12, 9d3b7ff |
 
 Which checks of 1.6 run where:
 
@@ -276,19 +279,17 @@ while every verdict stays SIGNOFF PASS.
 - Not run: any check of shift timing beyond sign-off's `shift` mode (the scan shift simulation has no
   delays). The model comparison covers 15 ports, and the slow corner only for releases 1.0 to 1.5;
   release 1.6 compares slow, typical and fast, within 10 ps. The plan of the 140 MHz grade was
-  reviewed on its second trial layout, not before the first. Sign-off 10 did not rerun the negative
-  targets of 1.0 to 1.5, whose checks are unchanged, and `make signoff` does not run `make
-  formal-lp-equiv` (28 minutes, record LP 08).
-- Release 1.6: no single `make signoff` has yet given SIGNOFF PASS on all seven configurations. The
-  run of record Sign-off 10 (a82ca39, no swap) passed six, and 1.6 failed there on its power goal
-  (67.799 mW, with the spare flip-flops as clock tree sinks) and on its missing record row; record
-  Sign-off 11 signs off 1.6 alone from a clean clone after the fix. The derivative starts global
-  placement at 64.78%, not the 52% of the block, since the outline of the second chip is smaller than
-  that would need. Its trial kept +0.212 ns on the geometry reads at placement, below the plan's bar
-  of +0.5 ns, because placement put the Parker unit above the weight buffers; placement regions for it
-  broke the rest and were dropped (record Compact 01). The west column's SRAMs are clocked 0.68 to
-  0.91 ns ahead of the registers instead of 0.30 ns (record Compact 02), and the power margin is
-  about 0.12 mW. The 1,136 hold buffers of its ECO stage were counted, not traced. The equivalence
+  reviewed on its second trial layout, not before the first. `make signoff` does not run the
+  negative targets or `make formal-lp-equiv` (62 s); record Sign-off 12 ran them all after it, and
+  each passed.
+- Release 1.6 is signed off in the whole run of record Sign-off 12, with a power margin of 0.125
+  mW. The derivative starts global placement at 64.78%, not the 52% of the block, since the outline
+  of the second chip is smaller than that would need. Its trial kept +0.212 ns on the geometry reads
+  at placement, below the plan's bar of +0.5 ns, because placement put the Parker unit above the
+  weight buffers; placement regions for it broke the rest and were dropped (record Compact 01). The
+  west column's SRAMs are clocked 0.70 to 0.93 ns ahead of the registers in the flow's clock report
+  of the released layout instead of 0.30 ns (0.68 to 0.91 ns in the layout of record Compact 02).
+  The 1,136 hold buffers of its ECO stage were counted, not traced. The equivalence
   tool also ends undecided on the routed 1.6 netlist against the 1.5 RTL, with the reset named
   (`tools/README.rst`).
 - Repeated blocks of 1.6: `flow/compact_clock_tree.tcl`, `flow/compact_floorplan.tcl` and
@@ -361,10 +362,11 @@ release changes.
 Every stage writes its database under `build/flow` (1.0), `build/eco` (1.1), `build/grade140`
 (1.2), `build/lp` (1.3), `build/spare` (1.4), `build/fix` (1.5) or `build/compact` (1.6) and reruns
 only when the content of its inputs changes. `build/` may be a link to a cache folder. A whole
-`make signoff` takes about 128 minutes with its defaults, 4 layout threads and four sign-off runs of
-3 cores at a time, most of it in the DRC deck's extra rules, which run once for each release (record
-Sign-off 10, a82ca39). A run peaks at 8.5 to 10.3 GiB, in the DRC decks, and the machine's memory in
-use peaked at 36.2 GiB of 48 GiB with no swap; `SIGNOFF_JOBS` and `SIGNOFF_THREADS` change the
+`make signoff` takes about 125 minutes with its defaults, 4 layout threads and four sign-off runs of
+3 cores at a time, most of it in the DRC deck's extra rules, which run once for each release (7,527 s
+in record Sign-off 12, 9d3b7ff; 7,684 s in Sign-off 10). A run peaks at 8.2 to 9.9 GiB, in the DRC
+decks, and the machine's memory in use peaked at 34.3 GiB of 48 GiB with no swap (8.5 to 10.3 and
+36.2 GiB in Sign-off 10); `SIGNOFF_JOBS` and `SIGNOFF_THREADS` change the
 pool, and `build/memory` holds the peak of each run.
 
 ## Tools
