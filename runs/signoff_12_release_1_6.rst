@@ -99,6 +99,14 @@ In the same clone, once ``make signoff`` had ended:
 The negative targets and the module proofs ran beside the ``--release`` run, after the memory figures
 had been taken.
 
+The two undecided proofs of the equivalence tool were tried again from this clone, by hand in folders
+outside it. The routed 1.6 netlist against the 1.5 RTL was tried in five forms, and the 1.3 netlist
+against the 1.1 RTL (``make lp-equiv-1-1``) as made and in two more. The added forms used the tool's
+settings for copied and library clock gates, some with the reset named. All seven ended undecided (exit
+2), with the gate copies and the added gates still without partner (``tools/README.rst``). The first of
+the 1.6 forms is the proof that ran beside the start of the pool, as said above; the rest ran after
+``make signoff`` had ended.
+
 Release 1.5 against release 1.6
 -------------------------------
 

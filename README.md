@@ -240,7 +240,7 @@ while every verdict stays SIGNOFF PASS.
   on 1.5 at 1fdea45). For 1.5 the equivalence tool proves the synthesized patch equal to its RTL
   (`make fix-equiv`) and sign-off's `equiv` check the routed 1.5 netlist equal to that patch.
 - Release 1.3 against 1.1: the equivalence tool still ends undecided on the 1.3 netlist against the
-  1.1 RTL (record LP 05, and tried again at 35e0efe and 654d658 in `tools/README.rst`). Sign-off's `rtl` check
+  1.1 RTL (record LP 05, and tried again at 35e0efe, 654d658 and 9d3b7ff in `tools/README.rst`). Sign-off's `rtl` check
   proves the routed 1.3 netlist against the 1.1 RTL at every output and at every register but the
   648 multiplier products (record LP 09, b7ae1c8), and `make formal-lp-equiv` proves the RTL of each
   changed module equal to its 1.1 form (record LP 08, b7ae1c8). Scan shift and start states that
@@ -290,8 +290,8 @@ while every verdict stays SIGNOFF PASS.
   west column's SRAMs are clocked 0.70 to 0.93 ns ahead of the registers in the flow's clock report
   of the released layout instead of 0.30 ns (0.68 to 0.91 ns in the layout of record Compact 02).
   The 1,136 hold buffers of its ECO stage were counted, not traced. The equivalence
-  tool also ends undecided on the routed 1.6 netlist against the 1.5 RTL, with the reset named
-  (`tools/README.rst`).
+  tool also ends undecided on the routed 1.6 netlist against the 1.5 RTL, with the reset named and,
+  at 9d3b7ff, with its settings for copied and library clock gates (`tools/README.rst`).
 - Repeated blocks of 1.6: `flow/compact_clock_tree.tcl`, `flow/compact_floorplan.tcl` and
   `flow/compact_pins.tcl` copy most of `flow/clock_tree.tcl`, `flow/floorplan.tcl` and
   `flow/pins.tcl`, `flow/compact_detail_place.tcl` repeats the spare insertion of
