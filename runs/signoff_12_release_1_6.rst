@@ -68,10 +68,12 @@ the machine          34.32       2,266          6,435
 ===================  ==========  =============  ========
 
 The machine's memory in use peaked at 34.32 GiB, 2,266 s into the pool, during the first four runs.
-At least 12.88 GiB stayed available, and no swap was in use at any time, since there was none. One other
-process ran beside the pool: a proof of the equivalence tool on the routed 1.6 netlist (2 threads,
-1.8 GB resident), from before the pool until 03:36, eight minutes into it. It was stopped then, 30 minutes
-before the machine's peak. Nothing else ran until ``make signoff`` had ended.
+At least 12.88 GiB stayed available, and no swap was in use at any time, since there was none. During
+the builds, before the pool, five proofs of the equivalence tool with 2 threads each ran beside ``make
+signoff`` (below). The last of them (1.8 GB resident) ran on into the pool until 03:36, eight minutes
+in, and was stopped then, 30 minutes before the machine's peak. From then on nothing else ran until
+``make signoff`` had ended. The layout runs pin their thread counts, and their DEFs equal those of the
+earlier records.
 
 After the run
 -------------
@@ -103,9 +105,10 @@ The two undecided proofs of the equivalence tool were tried again from this clon
 outside it. The routed 1.6 netlist against the 1.5 RTL was tried in five forms, and the 1.3 netlist
 against the 1.1 RTL (``make lp-equiv-1-1``) as made and in two more. The added forms used the tool's
 settings for copied and library clock gates, some with the reset named. All seven ended undecided (exit
-2), with the gate copies and the added gates still without partner (``tools/README.rst``). The first of
-the 1.6 forms is the proof that ran beside the start of the pool, as said above; the rest ran after
-``make signoff`` had ended.
+2), with the gate copies and the added gates still without partner (``tools/README.rst``). The five 1.6
+forms ran during the builds of ``make signoff``, with 2 threads each. The one with the reset named was
+stopped eight minutes into the pool, as said above, and was run again in full after ``make signoff`` had
+ended, as were the three forms of the 1.3 proof.
 
 Release 1.5 against release 1.6
 -------------------------------
