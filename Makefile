@@ -1699,3 +1699,34 @@ compact-pin-orders: $(FIX_RTL_FILES)
 	$(MAKE) $(COMPACT_BUILD)/4_pins.odb $(COMPACT_VARS)
 	@mkdir -p views/compact
 	cp $(COMPACT_BUILD)/pins/north.order $(COMPACT_BUILD)/pins/south.order views/compact/
+
+# Trace of the hold buffers that the routed ECO stage adds (record Compact 03)
+# Three layout runs write the endpoints below the repair target before the ECO, the buffers that the ECO
+# added with the pins that they drive, and those pins' hold slack before the ECO; scripts/hold_trace.py
+# summarizes them. hold-trace-broken drops one buffer from a copy of the files, which must fail the count.
+HOLD_TRACE = $(BUILD)/reports/hold_trace
+.PHONY: hold-trace hold-trace-broken compact-hold-trace compact-hold-trace-broken
+hold-trace:
+	@test -f $(BUILD)/13_detail_route.odb -a -f $(BUILD)/14_eco.odb || { echo "make: no routed and ECO databases in $(BUILD)"; exit 1; }
+	rm -rf $(HOLD_TRACE)
+	mkdir -p $(HOLD_TRACE)
+	for step in before after slack; do \
+	  $(FLOW_ENV) HOLD_TRACE_STEP=$$step HOLD_TRACE_DIR=$(HOLD_TRACE) $(PNR_CMD) flow/hold_trace.tcl \
+	    > $(HOLD_TRACE)/$$step.log 2>&1 || { tail -20 $(HOLD_TRACE)/$$step.log; exit 1; }; \
+	  grep '^hold_trace:' $(HOLD_TRACE)/$$step.log; \
+	done
+	python3 scripts/hold_trace.py $(HOLD_TRACE) $(BUILD)/14_eco.log | tee $(HOLD_TRACE)/summary.rpt
+
+hold-trace-broken:
+	@test -f $(HOLD_TRACE)/eco_buffers.tsv || { echo "make: run make hold-trace first"; exit 1; }
+	rm -rf $(HOLD_TRACE)_broken
+	cp -r $(HOLD_TRACE) $(HOLD_TRACE)_broken
+	sed -i '1d' $(HOLD_TRACE)_broken/eco_buffers.tsv
+	! python3 scripts/hold_trace.py $(HOLD_TRACE)_broken $(BUILD)/14_eco.log
+	@echo "make: the copy with one buffer dropped failed the count as it must"
+
+compact-hold-trace:
+	$(MAKE) hold-trace $(COMPACT_VARS)
+
+compact-hold-trace-broken:
+	$(MAKE) hold-trace-broken $(COMPACT_VARS)
