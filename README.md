@@ -289,7 +289,9 @@ while every verdict stays SIGNOFF PASS.
   weight buffers; placement regions for it broke the rest and were dropped (record Compact 01). The
   west column's SRAMs are clocked 0.70 to 0.93 ns ahead of the registers in the flow's clock report
   of the released layout instead of 0.30 ns (0.68 to 0.91 ns in the layout of record Compact 02).
-  The 1,136 hold buffers of its ECO stage were counted, not traced. The equivalence
+  The 1,136 hold buffers of its ECO stage drive 903 pins, of which only 73 were below the repair
+  target of 0.11 ns before the ECO, as in 1.3 (record Compact 03); why the repair buffers pins that
+  already meet its target is not traced. The equivalence
   tool also ends undecided on the routed 1.6 netlist against the 1.5 RTL, with the reset named and,
   at 9d3b7ff, with its settings for copied and library clock gates (`tools/README.rst`).
 - Repeated blocks of 1.6: `flow/compact_clock_tree.tcl`, `flow/compact_floorplan.tcl` and
@@ -340,6 +342,7 @@ release changes.
 | `make signoff` | all seven releases from a clean build to GDS, `signoff run` on the seven configurations, four at a time with 3 cores each and the peak memory of each run measured, and the project's own checks of each |
 | `make compact-gds`, `make compact-checks`, `make compact-negatives` | release 1.6 from the 1.5 RTL to the merged GDS in `build/compact`; its own checks: floorplan with the new outline, scan shift, four-state check, the proofs of the synthesized and placed netlists, spare check; and their negative targets |
 | `make compact-trial`, `make compact-pin-orders`, `make views-compact` | the trial of 1.6 at global placement (paths, margins, zones, global route, congestion map, picture); the pin order files of its outline; its hand-off views with the models compared at every corner and the spare map |
+| `make compact-hold-trace`, `make hold-trace` | where the routed ECO stage puts its hold buffers, from the databases before and after it (release 1.6; any release with `BUILD` and `FLOW_GRADE`); `-broken` sees the summary fail on a copy with one buffer dropped |
 | `make fix-gds`, `make fix-checks` | release 1.5 from the 1.4 layout to the merged GDS in `build/fix`; its own checks: spare check with the claims, floorplan, scan shift, four-state check, the proof of the patch and the new bench cases on the RTL and the final netlist |
 | `make fix-rtl`, `make fix-bench`, `make fix-estimate`, `make fix-spare-trial` | the patched copy of 1.5 with its vectors; the directed bench and the new cases; the placement estimate of the claims; the claims' routed legs and delays against the reach calculation |
 | `make views-fix` | the hand-off views of 1.5 with the spare map and the GDS layer list; `make views-lef-compare-fix` compares its abstract with 1.4's |
