@@ -54,8 +54,22 @@ paths that already met the target on the same extracted wires. Nearly half of th
 where the shift path from one flip-flop's output to the next one's SCD is short. The two releases show
 the same pattern, so it comes with the flow's repair and not with the compact floorplan.
 
-The cause is not traced. The ECO calls the repair once, with its hold margin and the flow's corners.
-The trace does not show which corner or which estimate the repair judged those pins on, nor why it buffers
-pins above its target. The buffers cost area and some power, but no check fails on them. Sign-off passes
-both releases with hold at fast of +0.120 ns (1.3) and +0.116 ns (1.6). Neither the area nor the power
-of the buffers was broken out.
+Cause
+-----
+
+By default the repair keeps slack in hand at ends that already meet its hold margin. Its own help says
+so, and a setting turns this off (``tools/README.rst``, section Hold repair of the ECO stage). The ECO's
+repair call was repeated by hand on the routed 1.6 database before the ECO, and nothing was written back:
+
+- As in the flow, it gave the same 1,136 buffers and 105 resized cells.
+- With the padding of met ends turned off, it gave 73 buffers and 10 resized cells. Hold was then 0.110
+  ns at the target, on the same extracted wires, and setup was unchanged at +0.886 ns.
+
+So about 1,060 of the 1,136 buffers are padding, not repair.
+
+The released layouts keep their buffers. ``flow/eco.tcl`` is the ECO stage of releases 1.0, 1.2, 1.3 and
+1.6, and 1.4 and 1.5 build on the layout of 1.3. Turning the padding off would change the layouts from 1.3
+on, and each would need a new sign-off. The buffers cost
+area and some power, which was not broken out, but no check fails on them. Sign-off passes both releases
+with hold at fast of +0.120 ns (1.3) and +0.116 ns (1.6). The margin that sign-off would keep without the
+padding was not measured.

@@ -290,8 +290,9 @@ while every verdict stays SIGNOFF PASS.
   west column's SRAMs are clocked 0.70 to 0.93 ns ahead of the registers in the flow's clock report
   of the released layout instead of 0.30 ns (0.68 to 0.91 ns in the layout of record Compact 02).
   The 1,136 hold buffers of its ECO stage drive 903 pins, of which only 73 were below the repair
-  target of 0.11 ns before the ECO, as in 1.3 (record Compact 03); why the repair buffers pins that
-  already meet its target is not traced. The equivalence
+  target of 0.11 ns before the ECO, as in 1.3. The repair pads ends that already meet its margin by
+  default; without that, the same call adds 73 buffers (record Compact 03). The released layouts
+  keep the padding, since releases 1.3 to 1.6 share that stage or build on its layout. The equivalence
   tool also ends undecided on the routed 1.6 netlist against the 1.5 RTL, with the reset named and,
   at 9d3b7ff, with its settings for copied and library clock gates (`tools/README.rst`).
 - Repeated blocks of 1.6: `flow/compact_clock_tree.tcl`, `flow/compact_floorplan.tcl` and
