@@ -8,8 +8,9 @@ the repair target, so this record traces where the buffers went.
 Run
 ---
 
-``make compact-hold-trace`` and ``make hold-trace BUILD=build/lp FLOW_GRADE=lp`` ran at commit edbbbb8, in
-the clean clone of record Sign-off 12, on the databases that its ``make signoff`` built at 9d3b7ff. The
+``make compact-hold-trace`` and ``make hold-trace BUILD=build/lp FLOW_GRADE=lp`` ran in the clean clone of
+record Sign-off 12 (9d3b7ff), with the Makefile, ``flow/hold_trace.tcl`` and ``scripts/hold_trace.py`` of
+commit edbbbb8 copied in, on the databases that its ``make signoff`` had built. The
 routed DEFs of both releases equal those of their sign-off records. Each trace reads the routed database
 before the ECO (``13_detail_route``) and the one after it (``14_eco``), with the wires extracted as
 ``flow/eco.tcl`` extracts them, at the flow's two corners. ``scripts/hold_trace.py`` writes the summary,
