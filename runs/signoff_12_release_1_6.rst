@@ -153,3 +153,10 @@ Open
 
 The power margin of 1.6 is still 0.125 mW. The rows of ``signoff/pending`` that name release 1.6 stay
 open: utilization, the SRAM clock lead, the trial slack, the hold buffers and the repeated blocks.
+
+Not run here:
+- the ``--release`` runs of releases 1.0 to 1.5, whose figures stand in records Sign-off 04 to 09;
+- the views of releases 1.0 to 1.5, which stand in records views_02 to views_06;
+- the kit's density rules, which no configuration asks for.
+
+The ``--release`` run of 1.6 leaves out the kit's extra DRC rules, which the whole run above passed.
