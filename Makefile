@@ -1730,3 +1730,38 @@ compact-hold-trace:
 
 compact-hold-trace-broken:
 	$(MAKE) hold-trace-broken $(COMPACT_VARS)
+
+# Release 1.7: power by cause and hold slack by endpoint class
+# power-causes sets the sign-off power runs of releases 1.5 and 1.6 side by side by cause, with the hold
+# traces of the ECO stages of 1.3 (whose buffers 1.5 keeps) and 1.6 (record Power 02). endpoint-slacks
+# times every endpoint of a layout in the flow's view and in sign-off's views of the fast and slow corner
+# and the shift mode, and compares the hold slack by endpoint class.
+CAUSES_OLD ?= 1.5=build/signoff/tabby_pwu_fix
+CAUSES_NEW ?= 1.6=build/signoff/tabby_pwu_compact
+CAUSES_OLD_TRACE ?= build/lp/reports/hold_trace
+CAUSES_NEW_TRACE ?= $(COMPACT_BUILD)/reports/hold_trace
+CAUSES_OUT ?= build/power/causes_1_6.rst
+SLACKS_BUILD ?= $(COMPACT_BUILD)
+SLACKS_RUN ?= build/signoff/tabby_pwu_compact
+SLACKS_DIR ?= build/power/slacks_compact
+SLACKS_VIEWS = func/fast_1p32V_m40C func/slow_1p08V_125C shift/fast_1p32V_m40C
+.PHONY: power-causes endpoint-slacks
+power-causes:
+	@mkdir -p $(dir $(CAUSES_OUT))
+	python3 scripts/power_causes.py --old $(CAUSES_OLD) --new $(CAUSES_NEW) --old-trace $(CAUSES_OLD_TRACE) \
+	  --new-trace $(CAUSES_NEW_TRACE) --out $(CAUSES_OUT)
+
+endpoint-slacks:
+	@mkdir -p $(SLACKS_DIR)
+	@for view in $(SLACKS_VIEWS); do \
+	  name=$$(echo $$view | tr / _); \
+	  SLACKS_VIEW=signoff SLACKS_TIMING=$(SLACKS_RUN)/timing/$$view SLACKS_OUT=$(SLACKS_DIR)/signoff_$$name \
+	    openroad -threads $(THREADS) -exit scripts/endpoint_slacks.tcl > $(SLACKS_DIR)/signoff_$$name.log 2>&1 \
+	    || { tail -5 $(SLACKS_DIR)/signoff_$$name.log; exit 1; }; \
+	  grep '^endpoint_slacks:' $(SLACKS_DIR)/signoff_$$name.log; \
+	done
+	$(FLOW_ENV) FLOW_BUILD=$(SLACKS_BUILD) SLACKS_VIEW=flow SLACKS_STAGE=15_final SLACKS_OUT=$(SLACKS_DIR)/flow \
+	  $(PNR_CMD) scripts/endpoint_slacks.tcl > $(SLACKS_DIR)/flow.log 2>&1 || { tail -5 $(SLACKS_DIR)/flow.log; exit 1; }
+	@grep '^endpoint_slacks:' $(SLACKS_DIR)/flow.log
+	python3 scripts/slack_offsets.py --flow $(SLACKS_DIR)/flow/hold.tsv --signoff $(SLACKS_DIR)/signoff_func_fast_1p32V_m40C/hold.tsv
+	python3 scripts/slack_offsets.py --flow $(SLACKS_DIR)/flow/hold.tsv --signoff $(SLACKS_DIR)/signoff_shift_fast_1p32V_m40C/hold.tsv

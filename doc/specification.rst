@@ -1864,3 +1864,273 @@ violation, and record Sign-off 12 repeats those figures in one clean
 ``make signoff`` of all seven releases. The west column's SRAMs are clocked 0.70 to 0.93 ns ahead of the
 registers, not 0.30 ns, because their padding stops at eight buffers
 (record Compact 02).
+
+Release 1.7, power and area recovery
+------------------------------------
+
+Release 1.7 is release 1.6 for the compact chip with its power and cell
+area brought down at their causes. The function (the RTL of release 1.5),
+the ports, the pin edges and the pin order, the outline, the macro places
+and orientations, the four lanes, the spare groups, the 120 MHz clock and
+every limit of 1.6 stay. The limits of 1.7 are those of 1.6 with the power
+goal at 67.0 mW instead of 67.5 mW and a goal on the standard-cell area of
+at most 636,000 um2. Releases 1.0 to 1.6 stay as they are, and the first
+chip keeps release 1.5.
+
+The plan below derives each change from the reports of release 1.6 (record
+Sign-off 12, commit 9d3b7ff) and the breakdown and slack comparison of record
+Power 02. It was
+reviewed before the first layout of 1.7 (design review, Review of the power
+recovery).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Record Power 02 breaks down the typical-corner power of the workload of
+1.5 and 1.6 from their sign-off runs. 1.6 draws 0.816 mW more than 1.5:
++0.469 mW of clock, +0.374 mW of combinational logic, -0.044 mW of
+registers and +0.017 mW of SRAMs.
+
+- Clock (+0.469 mW). The leaf drivers of the tree builder draw +0.239 mW
+  (1,012 cells against 941), the clock gates +0.149 mW (72 gates and copies
+  against 59, since the shorter taps copy more gates), the two runs to the
+  west-column taps +0.065 mW, the tap delay buffers +0.058 mW (16 against
+  4, eleven of them behind the two west taps, which the short run from the
+  strip makes early) and the SRAM delay buffers +0.021 mW (49 against 40;
+  24 of them, eight each, behind the geometry table and both weight
+  buffers). Every trunk, tap and SRAM branch cell is a ``sg13g2_buf_8``,
+  whose internal power is about 8.7 uW at any load. The 37 cells of the
+  trunk and taps draw 0.54 mW, and the taps and the seven SRAM branch
+  buffers drive less than 3 uW of switching each.
+- Combinational (+0.374 mW). The repair buffers draw +0.149 mW, the port
+  buffers +0.096 mW and the other logic +0.138 mW. These follow the denser
+  placement of the shorter strip and are not changed by this plan. The hold
+  buffers draw 0.426 mW in 1.6 and 0.435 mW in 1.5, about the same.
+- Hold buffers. 1.6 has 1,562: 176 from the repair of the clock tree
+  stage, 250 from that of global routing and 1,136 from the routed ECO. Of
+  the ECO's buffers, 1,030 (0.216 mW) drive only pins that met the ECO's
+  target of 0.11 ns before it, and 106 (0.040 mW) drive at least one pin
+  below it (record Compact 03 traced the same database). By the pins that
+  they serve, the 1.6 hold buffers draw 0.092 mW on scan inputs, 0.061 mW
+  on data inputs, 0.122 mW on SRAM inputs, 0.077 mW on output ports and
+  0.074 mW on logic.
+
+Hold repair
+~~~~~~~~~~~
+
+The hold repairs of the clock tree stage (target 0.08 ns on placement
+wires), of global routing (0.08 ns on global routes) and of the routed ECO
+(0.09 + 0.02 = 0.11 ns on extracted wires) keep their targets. Each pads,
+by the repair's default, ends that already meet its target; 1.7 turns that
+padding off in all three, so each repair adds cells only where an end
+misses its target. The setting comes from the tool notes (``tools/``), as
+every option of the layout tool that is not one of OpenROAD's.
+
+The target that each endpoint class needs follows from the difference
+between the flow's timing and sign-off's at the fast corner. On the final
+1.6 database, the flow's extracted fast corner and sign-off's fast view
+(its SPEF, Liberty and constraints, 5% derate and 50 ps of hold
+uncertainty) were timed at every endpoint (``scripts/endpoint_slacks.tcl``).
+For the endpoints below 0.3 ns in the flow, sign-off sees up to this much
+less hold slack than the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint class
+     - endpoints below 0.3 ns
+     - flow less sign-off, largest (ns)
+     - sign-off hold with the flow at 0.11 ns, least (ns)
+   * - data inputs (D)
+     - 2,092
+     - +0.072
+     - +0.038
+   * - scan inputs (SCD)
+     - 3,975
+     - +0.070
+     - +0.040
+   * - SRAM inputs
+     - 201
+     - +0.040
+     - +0.070
+   * - clock gate enables
+     - (none below 0.3 ns; worst sign-off +0.392 ns)
+     -
+     -
+
+Shift mode gives the same figures, since the scan inputs are timed in both
+modes and the shift clock's hold check is the same edge. Output ports are
+timed against the clock latency of the registers in sign-off; the flow's
+worst port holds +0.182 ns after the ECO, and sign-off's worst five hold
+paths of 1.6 all end at registers. So the ECO's target of 0.11 ns keeps
+every class at least +0.038 ns in sign-off, and no class needs more. A
+lower target would leave the data inputs at under 0.04 ns, so the target
+stays. Without the padding the ECO is expected to add about 73 buffers and
+10 resizes, as the same call did by hand on the 1.6 database (tool notes,
+Hold repair of the ECO stage), and the repairs before routing, which were
+not traced, are taken to drop about half of their 426. Expected: 1,100 to
+1,300 fewer hold buffers, 0.25 to 0.30 mW and 7,700 to 9,500 um2 less; sign-off hold at fast near +0.04 to +0.10 ns
+instead of +0.116 ns.
+
+SRAM clock
+~~~~~~~~~~
+
+Each SRAM has its own clock buffer beside its pins. In 1.6 it joins the
+net ahead of its tap's buffer, and delay buffers then bring it to the lead
+before the registers, eight at most. The ring SRAMs reach the lead of 0.30
+ns with six or seven each. The west column's tap nets lie about 0.6 ns
+earlier, behind the short run from the strip, so the geometry table and
+both weight buffers stop at eight buffers and sign-off sees these leads at
+the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - lead, slow (ns)
+     - read setup, slow (ns)
+     - input setup, slow (ns)
+     - lead, fast (ns)
+     - input hold, fast (ns)
+   * - ``u_geometry``
+     - 0.767
+     - +0.995
+     - +3.698
+     - 0.333
+     - +0.200
+   * - ``u_weight_lo``
+     - 0.898
+     - +2.067
+     - +3.772
+     - 0.391
+     - +0.265
+   * - ``u_weight_hi``
+     - 0.990
+     - +1.595
+     - +3.738
+     - 0.426
+     - +0.204
+   * - ring SRAMs
+     - 0.26 to 0.37
+     - +0.907 to +1.019
+     - +3.71 to +4.86
+     - 0.13 to 0.18
+     - +0.160 to +0.194
+
+(Late clock arrival at the SRAM's clock pins against the mean of the
+4,059 registers, from sign-off's views of 1.6 by
+``scripts/endpoint_slacks.tcl``.)
+
+A lead of 0.30 ns on the west column would take about 0.47 to 0.69 ns from
+its read paths at slow, leaving the geometry reads near +0.53 ns as the
+block's worst path, and 0.20 to 0.30 ns from its input hold at fast,
+leaving the geometry and weight inputs near or below 0.0 ns. The ECO
+would then buffer most of their 244 timed inputs (76 on the geometry
+table, 84 on each weight buffer), which costs more power and area than the
+24 delay buffers that the lead now takes. The input setup of +3.7 ns would
+gain what the reads lose, but it does not bind. So 1.7 keeps the west
+column's lead near its 1.6 value: 0.80 ns at the slow corner on placement
+wires, where the clock tree stage of 1.6 aimed at 0.30 ns and stopped at
+leads of 0.74 to 0.91 ns after eight buffers each. The ring SRAMs keep 0.30
+ns.
+
+The lead comes from where the branch joins the tree instead of from
+padding. After the taps are balanced, each tap drives a chain: its buffer,
+then its delay buffers, then the roots of its leaf tree. Each SRAM's
+buffer joins the net of that chain whose arrival, with the SRAM buffer's
+own delay, comes nearest below the SRAM's target, and delay buffers make up
+the rest, eight at most as before. A chain net keeps at most three loads.
+The west taps carry five and six delay buffers, so the west column's SRAMs
+join near the end of their chain and should need at most two delay
+buffers each, instead of eight; the ring SRAMs join after their tap's
+buffer and should need about one fewer each. Where the joined net's driver
+is a delay buffer smaller than ``sg13g2_buf_4``, it takes that size, so
+that the branch's wire to the SRAM keeps the slew of 1.6. Expected: about
+25 fewer delay buffers, 0.06 mW less.
+
+Trunk and taps
+~~~~~~~~~~~~~~
+
+The last run of each branch of the trunk ends at the place of its tap, and
+the tap is one more buffer at the same place: the eight band taps stand on
+the last buffer of their level-3 branch, and the two west taps on the last
+buffer of their run from the strip. The ten buffers in series with their
+taps draw about 0.09 mW of internal power and do nothing that the tap does
+not; their wires stay, driven by the buffer before them. In 1.7 the tap takes the place of that last
+buffer, so a tap's tree hangs one buffer nearer the root. Every tap loses
+the same buffer, so the balance of the taps holds and the insertion delay
+falls by about 0.1 ns at slow.
+
+The taps and the seven SRAM branch buffers drive a leaf tree's roots or
+one SRAM's clock pins over a few micrometres, 0.5 to 3 uW of switching
+each. They take ``sg13g2_buf_4`` instead of ``sg13g2_buf_8``, which halves
+their internal power. The runs of the trunk keep ``sg13g2_buf_8``, since
+they drive up to 440 um each. Expected: 0.09 mW for the buffers in series
+and 0.075 mW for the sizes.
+
+The leaf trees, the clock gate copies and the slew aim of 0.15 ns stay. The
+leaf drivers and gates follow the number of taps and registers, which the
+outline sets; fewer copies would widen the gated trees beyond a tap.
+
+Expected power and area
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - power (mW)
+     - cell area (um2)
+   * - release 1.6 (Sign-off 12)
+     - 67.375
+     - 641,844
+   * - hold repair without padding
+     - -0.25 to -0.30
+     - -7,700 to -9,500
+   * - SRAM branches joined at their chain
+     - -0.06
+     - -250
+   * - taps on the last trunk buffer
+     - -0.09
+     - -240
+   * - taps and SRAM branch buffers at ``sg13g2_buf_4``
+     - -0.075
+     - -150
+   * - release 1.7, expected
+     - 66.85 to 66.90 (goal 67.0)
+     - 631,700 to 633,500 (goal 636,000)
+
+The margin to the power goal is thus 0.10 to 0.15 mW. Should the layout
+fall short, the next causes in line are the clock gate copies (+0.149 mW
+against 1.5) and the repair buffers (+0.149 mW); each is a further attempt
+with its own plan.
+
+Flow
+~~~~
+
+The first stage that changes is the clock tree, so 1.7 restarts from the
+detailed placement of 1.6 (``8_detail.odb``): ``make compact-lp-gds``
+builds 1.6 through detailed placement in ``build/compact``, copies that
+database into ``build/compact_lp`` and runs the clock tree, global and
+detailed routing, the ECO and the final stage there. The stage scripts are
+those of 1.6. The changes are settings of a grade of their own, ``lp2``,
+which is ``lp`` with the hold repairs unpadded, the SRAM branches fed from
+their tap's chain with the west column's lead, the taps on their last
+trunk buffer and the smaller tap and SRAM branch cells. With ``lp`` every
+stage script does what it did, so the DEFs of 1.3 to 1.6 stay byte for
+byte.
+
+Checks
+~~~~~~
+
+The clock tree stage is judged before routing (record Compact 04): the
+tree's latency, skew and each SRAM's lead on placement wires, the count of
+delay buffers and of hold buffers, and the worst setup and hold on
+placement wires, against 1.6's database at the same stage. Routing starts
+only with setup above +0.5 ns there. After routing, ``make
+compact-lp-hold-trace`` repeats the trace of record Compact 03 on 1.7,
+which should show every ECO buffer serving a pin below the target. Sign-off
+of ``tabby_pwu_compact_lp`` checks power, cell area, setup and hold at
+every corner and mode, the clock slew, IR and the frozen outline, pins,
+pin order, ports and logic against the routed 1.6 DEF; the own checks of
+1.6 run on the new layout.
