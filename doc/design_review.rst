@@ -862,3 +862,205 @@ density limit of 0.65 at first. When the plan then left one cell of the
 Parker channel uncovered, the limit went back to 0.75; the cause proved to
 be a fault of the plan's scoring, not the limit (record Compact 01), and
 the limit stayed at 0.75.
+
+Review of the power recovery
+----------------------------
+
+The plan of release 1.7 (specification, section Release 1.7, power and area
+recovery) was reviewed on 2026-12-27, before the first layout of 1.7. The
+review read the
+requirements, the locked limits of ``tabby_pwu_compact_lp``, the plan and
+the section of release 1.6 before it, records Power 02 and Compact 03, the
+tool notes on the hold repair of the ECO stage, the clock tree, global
+route, ECO, grade and load scripts and the constraints. It worked on the
+build of record Sign-off 12 and never wrote a database back. On the routed
+1.6 database before the ECO (``13_detail_route``) it repeated the ECO's
+repair without padding in memory, and it took each endpoint's hold slack
+before and after. It then predicted sign-off's slack pin by pin as that
+result less the pin's own offset between the flow's and sign-off's views of
+the final 1.6 layout (the slack files of record Power 02). It read the
+output ports' hold from sign-off's own slack table of 1.6. On the clock tree
+stage of 1.6 (``10_clock_tree``, placement wires, flow corners) it walked
+every tap chain and SRAM branch and timed them. It then applied the clock
+changes of the plan in memory: the west SRAM buffers joined at the end of
+their tap chains, the chain's last delay buffer at ``sg13g2_buf_4``, the
+taps on their last trunk buffer, the taps and SRAM branch buffers at
+``sg13g2_buf_4`` and the ring SRAM buffers after their tap. After each step
+it timed the registers and the SRAM clock pins again. On the global route
+database (``12_global_route``) it took out the 426 hold buffers of the two
+repairs before routing and repaired hold again without padding at 0.08 ns,
+on placement wires. It ran no layout of 1.7, no clock tree build, no
+routing, no extraction of a changed layout and no sign-off. It did not
+measure clock slew at each tree pin and corner, IR drop or the spare map's
+leaves, and it did not rebuild 1.3 to 1.6 to compare DEFs. Figures from
+placement wires are estimates for the routed layout.
+
+Several parts of the plan hold. The unpadded ECO call again gave 73 hold
+buffers and 10 resized cells, with hold 0.110 ns and setup +0.886 ns in the
+flow's view. With each pin's own offset, the least sign-off hold at fast
+comes to +0.077 ns in both modes, which beats the plan's bound of +0.038 ns.
+The output ports, which the plan left out, are safe. In sign-off's slack
+table of 1.6 the worst port (``m_axis_tdata[22]``) holds +0.228 ns at fast,
+against +0.182 ns in the flow, so sign-off gives the ports 0.046 ns more
+than the flow does. Hold at slow stays above +0.34 ns. Once their west SRAM
+buffers join the end of the chains, the west column's SRAMs reach a lead of
+0.80 to 0.91 ns at slow without any delay buffer. Taking the trunk buffer in
+series with each tap out and using ``sg13g2_buf_4`` lowers the mean register
+latency at slow from 2.861 to 2.777 ns. On placement wires the changes leave
+no slew, capacitance or fanout violation. The savings in hold buffers stay
+inside the plan's range of 0.25 to 0.30 mW (row P3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Joining the SRAM branches after tap balancing undoes the balance of
+       the west taps. On the 1.6 clock tree stage both west chains end in an
+       ``sg13g2_buf_1`` that the tap balancing chose for its delay.
+       ``clock_pad_14`` takes 0.269 ns at slow (1.601 to 1.870 ns) and
+       drives tap 8's two tree roots. ``clock_pad_5`` takes 0.260 ns (1.700
+       to 1.960 ns) and drives tap 9's root and ``u_parker_gate``. These are
+       the nets where the west SRAMs join, since the last net plus the SRAM
+       buffer comes nearest below the target of about 2.06 ns. Upsizing both
+       to ``sg13g2_buf_4`` and joining the three SRAM buffers moved the
+       mean of the 684 west registers from 2.887 to 2.751 ns at slow (1.270
+       to 1.218 ns at fast). The band's mean stayed at 2.855 ns, so the
+       west column now runs 0.10 ns ahead of the band where it ran 0.03 ns
+       behind, and the spread of register arrivals grew from 0.262 to 0.281
+       ns. The paths between the Parker channel, the north-west zone and the
+       band lose this much of their hold or setup. Tap 8's last chain net
+       also carries four loads (two roots, ``clock_macro_0`` and
+       ``clock_macro_6``), although the plan allows three.
+     - medium
+     - Decide the joins and the size of each chain's last driver before the
+       taps are balanced. In ``lp2`` the balancing can offer only
+       ``sg13g2_buf_4`` for the last delay buffer of a chain that feeds an
+       SRAM, or it can run again after the joins. Let ``u_geometry`` and
+       ``u_weight_lo`` join different nets of tap 8's chain (one a net
+       earlier, with one more delay buffer), so that no chain net has more
+       than three loads.
+     - run Compact 04, clock tree stage: mean latency of each tap's
+       registers before and after the SRAM joins, the load count of every
+       chain net, and the west and band means
+   * - P2
+     - Without padding, the repairs before routing leave the routed ECO
+       about three times as many endpoints below its target. On
+       ``12_global_route`` of 1.6, 62 endpoints are below 0.11 ns on
+       placement wires with the 426 hold buffers of the two earlier repairs
+       in place. With them taken out, 160 endpoints are below 0.08 ns. An
+       unpadded repair at 0.08 ns then inserted 176 hold buffers, 250 fewer
+       than 1.6, which agrees with the plan's "about half". It left 172
+       endpoints below 0.11 ns, because the targets before routing (0.08 ns)
+       lie below the ECO's (0.11 ns) and padding no longer bridges the gap.
+       In 1.6, 82 endpoints below target before the ECO took 73 unpadded
+       buffers, so 1.7's ECO can expect roughly 150 to 250 buffers on the
+       routed database, not 73, and as many rerouted nets. The same repair
+       also made a setup pass (327 buffers, 1,441 resized cells), so this
+       figure is an estimate.
+     - medium
+     - Give ``lp2`` a hold target of 0.11 ns in the repairs of the clock
+       tree stage and of global routing, the ECO's own target, so that the
+       cells go in before routing and the ECO fixes only what extraction
+       changes. Otherwise state the expected ECO range and the router's
+       clean result as a condition of the ECO stage.
+     - run Compact 04, hold buffers by stage and endpoints below 0.11 ns
+       after global routing; ``make compact-lp-hold-trace`` (endpoints below
+       target before the ECO, buffers added); router violations of the ECO
+       stage
+   * - P3
+     - The power estimate for hold repair holds only if row P2's buffers are
+       counted. The 1,063 ECO buffers that the unpadded call drops draw
+       about 0.22 mW (record Power 02: 1,030 drive only met pins, 0.216
+       mW). The 250 buffers dropped before routing draw about 0.10 mW (the
+       426 draw 0.170 mW, the total of 0.426 mW less the ECO's 0.256 mW).
+       About 100 to 180 more ECO buffers (row P2) give back 0.02 to 0.04
+       mW, which leaves 0.28 to 0.30 mW and 8,000 to 9,000 um2 at 7.26 um2
+       a buffer. That is inside the plan's range, but at its top, so the
+       power margin of 0.10 to 0.15 mW rests on the clock rows. The review
+       found those rows at or above their estimates (P4).
+     - low
+     - Quote the hold saving net of the ECO's extra buffers. Keep the clock
+       gate copies as the next step should the layout miss 67.0 mW.
+     - sign-off of 1.7, power; run Compact 04, hold buffer count
+   * - P4
+     - The ring SRAMs need about two fewer delay buffers each, not one.
+       With the taps on their last trunk buffer at ``sg13g2_buf_4`` and the
+       ring SRAM buffers after the tap, their 1.6 delay buffers (six or
+       seven each) give leads of only 0.060 to 0.128 ns at slow (0.044 to
+       0.074 ns at fast), against 0.30 ns. The insertion delay falls by
+       0.084 ns at slow, near the plan's 0.1 ns. This is no fault in itself,
+       but if a ring SRAM joined after a chain's delay buffer instead of
+       the tap, it could arrive later than its target, and the padding can
+       only add delay. The block's worst path is a ring read (+0.907 ns at
+       slow), so a ring lead below 0.30 ns lowers it.
+     - low
+     - Join each ring SRAM at the tap's own output net, where its arrival
+       stays below the target, and check that each ring lead reaches 0.30
+       ns within 0.025 ns. Count about 25 to 35 fewer SRAM delay buffers.
+     - run Compact 04, each SRAM's lead on placement wires; sign-off of
+       1.7, setup at slow (ring reads)
+   * - P5
+     - The pin-by-pin margins come from 1.6's tree and wires, and 1.7 moves
+       the west leads. With the west branches joined, ``u_weight_hi``'s
+       lead at fast falls from 0.409 to 0.358 ns. Its least predicted input
+       hold in sign-off (+0.134 ns, ``B_DIN[14]``) then comes near +0.08
+       ns. The least predicted endpoints overall, ``u_resampler.b_u[20]/D``
+       and ``u_lane1.u_scale.product[11]/SCD``, hold +0.077 ns, 0.039 ns
+       above the plan's own bound of +0.038 ns. No case below zero was
+       found.
+     - low
+     - Run the slack comparison of record Power 02 again on the 1.7 layout
+       before sign-off. Record the output ports from sign-off's own slack
+       table, where they hold +0.228 ns or more, instead of leaving them out.
+     - ``make endpoint-slacks`` on 1.7; sign-off of 1.7, hold at fast in
+       func and shift
+   * - P6
+     - The grade machinery does not yet take a new grade. ``grades.tcl``
+       rejects any grade but 120, 140 and lp, and ``grade_setting`` fails
+       where a setting has no value for the running grade. The clock tree
+       script writes ``sg13g2_buf_8`` for the trunk, taps and SRAM buffers
+       directly. The three ``repair_timing`` calls carry their options in
+       the stage scripts, and the option that turns padding off is the
+       layout tool's, not OpenROAD's. A change made carelessly here changes
+       1.3 to 1.6, and the plan names no check that shows the DEFs stay the
+       same.
+     - low
+     - Add every new setting (tap, SRAM branch and last chain cell, SRAM
+       join, hold targets) to ``grade_settings`` with values for 120, 140,
+       lp and lp2. lp2's values must reproduce today's calls. Pass the
+       padding option through a make variable in ``tools/``, empty for the
+       old grades. Rebuild 1.6 through ``15_final`` with the changed
+       scripts and compare it with the build of record Sign-off 12.
+     - ``make compact-gds`` with the changed scripts, with DEF and stage
+       hashes compared with those of record Sign-off 12; ``make signoff``
+       of all releases
+   * - P7
+     - The spare map of 1.6 names the clock leaves of 1.6's tree. 1.7
+       builds a new tree from ``8_detail.odb``, so every group's nearest
+       leaf with fewer than eight sinks, and its gate, can change. Restarting
+       from ``8_detail.odb`` is otherwise sound, since the spares and the
+       placement are fixed there and the clock tree is the first stage that
+       changes. The review did not count the leaves.
+     - low
+     - Write the spare map of 1.7 from its own final layout and run the
+       spare check and ``make spare-reach`` against 1.7's routed margin.
+     - spare check and ``make spare-reach`` on 1.7; ``make views`` for
+       ``compact_lp``
+
+The plan takes the fixes of P1 to P7. For P1 the taps are balanced again
+after every SRAM has joined its chain, and a chain net keeps at most three
+loads. For P2 the repairs of the clock tree stage and of global routing
+take the ECO's target of 0.11 ns in 1.7. P3 sets the hold saving at 0.28 to
+0.30 mW net. For P4 no SRAM joins a net that brings it later than its
+target, and run Compact 04 reports each ring lead. For P5 ``make
+endpoint-slacks`` runs again on 1.7, and for P7 the spare map and the spare
+check run on 1.7's own layout. For P6 the new settings carry a value for
+every grade, the layout tool's option comes from ``tools/``, and the 1.6
+build with the changed scripts gave the DEF of record Sign-off 12 byte for
+byte.

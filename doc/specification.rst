@@ -1918,13 +1918,16 @@ registers and +0.017 mW of SRAMs.
 Hold repair
 ~~~~~~~~~~~
 
-The hold repairs of the clock tree stage (target 0.08 ns on placement
-wires), of global routing (0.08 ns on global routes) and of the routed ECO
-(0.09 + 0.02 = 0.11 ns on extracted wires) keep their targets. Each pads,
-by the repair's default, ends that already meet its target; 1.7 turns that
+In 1.6 the hold repairs of the clock tree stage (target 0.08 ns on
+placement wires), of global routing (0.08 ns on global routes) and of the
+routed ECO (0.09 + 0.02 = 0.11 ns on extracted wires) each pad, by the
+repair's default, ends that already meet their target. 1.7 turns that
 padding off in all three, so each repair adds cells only where an end
 misses its target. The setting comes from the tool notes (``tools/``), as
-every option of the layout tool that is not one of OpenROAD's.
+every option of the layout tool that is not one of OpenROAD's. Without the
+padding, the repairs before routing no longer lift the ends between 0.08
+and 0.11 ns, which would leave them to the ECO (design review P2), so in
+1.7 those two repairs take the ECO's target of 0.11 ns as well.
 
 The target that each endpoint class needs follows from the difference
 between the flow's timing and sign-off's at the fast corner. On the final
@@ -1965,12 +1968,15 @@ worst port holds +0.182 ns after the ECO, and sign-off's worst five hold
 paths of 1.6 all end at registers. So the ECO's target of 0.11 ns keeps
 every class at least +0.038 ns in sign-off, and no class needs more. A
 lower target would leave the data inputs at under 0.04 ns, so the target
-stays. Without the padding the ECO is expected to add about 73 buffers and
-10 resizes, as the same call did by hand on the 1.6 database (tool notes,
-Hold repair of the ECO stage), and the repairs before routing, which were
-not traced, are taken to drop about half of their 426. Expected: 1,100 to
-1,300 fewer hold buffers, 0.25 to 0.30 mW and 7,700 to 9,500 um2 less; sign-off hold at fast near +0.04 to +0.10 ns
-instead of +0.116 ns.
+stays. On the 1.6 database the same ECO call without padding added 73
+buffers and 10 resizes (tool notes, Hold repair of the ECO stage), and an
+unpadded repair at 0.08 ns on the global route added 176 of the 426
+buffers before routing (design review P2). Counted net of the ends that the
+ECO then takes over, the saving is 0.28 to 0.30 mW and 8,000 to 9,000 um2
+(design review P3), for 1,100 to 1,300 fewer hold buffers. Sign-off hold at
+fast is expected near +0.04 to +0.10 ns instead of +0.116 ns, and the
+comparison above runs again on the 1.7 layout before its sign-off, with the
+output ports taken from sign-off's own slack table (design review P5).
 
 SRAM clock
 ~~~~~~~~~~
@@ -2039,14 +2045,20 @@ padding. After the taps are balanced, each tap drives a chain: its buffer,
 then its delay buffers, then the roots of its leaf tree. Each SRAM's
 buffer joins the net of that chain whose arrival, with the SRAM buffer's
 own delay, comes nearest below the SRAM's target, and delay buffers make up
-the rest, eight at most as before. A chain net keeps at most three loads.
-The west taps carry five and six delay buffers, so the west column's SRAMs
-join near the end of their chain and should need at most two delay
-buffers each, instead of eight; the ring SRAMs join after their tap's
-buffer and should need about one fewer each. Where the joined net's driver
-is a delay buffer smaller than ``sg13g2_buf_4``, it takes that size, so
-that the branch's wire to the SRAM keeps the slew of 1.6. Expected: about
-25 fewer delay buffers, 0.06 mW less.
+the rest, eight at most as before. No net is chosen that brings an SRAM
+later than its target, since delay buffers can only add. A chain net keeps
+at most three loads, so the second SRAM of a tap may join a net earlier.
+Where the joined net's driver is a delay buffer smaller than
+``sg13g2_buf_4``, it takes that size, so that the branch's wire to the SRAM
+keeps the slew of 1.6. That makes its tap's registers earlier, by up to
+0.13 ns on the west taps (design review P1), so the taps are balanced again
+once every SRAM has joined, before the SRAMs are padded. The west taps
+carry five and six delay buffers, so the west column's SRAMs join near the
+end of their chain and should need at most two delay buffers each, instead
+of eight. With the taps changed as below, the ring SRAMs' six or seven
+buffers would give leads of only 0.06 to 0.13 ns, so they need about two
+fewer each (design review P4), and each ring lead must reach 0.30 ns within
+0.025 ns. Expected: 25 to 35 fewer delay buffers, 0.06 mW less.
 
 Trunk and taps
 ~~~~~~~~~~~~~~
@@ -2085,8 +2097,8 @@ Expected power and area
      - 67.375
      - 641,844
    * - hold repair without padding
-     - -0.25 to -0.30
-     - -7,700 to -9,500
+     - -0.28 to -0.30
+     - -8,000 to -9,000
    * - SRAM branches joined at their chain
      - -0.06
      - -250
@@ -2097,10 +2109,10 @@ Expected power and area
      - -0.075
      - -150
    * - release 1.7, expected
-     - 66.85 to 66.90 (goal 67.0)
-     - 631,700 to 633,500 (goal 636,000)
+     - 66.85 to 66.87 (goal 67.0)
+     - 632,200 to 633,200 (goal 636,000)
 
-The margin to the power goal is thus 0.10 to 0.15 mW. Should the layout
+The margin to the power goal is thus 0.13 to 0.15 mW. Should the layout
 fall short, the next causes in line are the clock gate copies (+0.149 mW
 against 1.5) and the repair buffers (+0.149 mW); each is a further attempt
 with its own plan.
@@ -2124,12 +2136,16 @@ Checks
 ~~~~~~
 
 The clock tree stage is judged before routing (record Compact 04): the
-tree's latency, skew and each SRAM's lead on placement wires, the count of
-delay buffers and of hold buffers, and the worst setup and hold on
+tree's latency, skew and each SRAM's lead on placement wires, the mean
+latency of each tap's registers and the load count of every chain net, the
+count of delay buffers and of hold buffers, and the worst setup and hold on
 placement wires, against 1.6's database at the same stage. Routing starts
 only with setup above +0.5 ns there. After routing, ``make
 compact-lp-hold-trace`` repeats the trace of record Compact 03 on 1.7,
-which should show every ECO buffer serving a pin below the target. Sign-off
+which should show every ECO buffer serving a pin below the target. The
+spare map is written again from the clock tree of 1.7 (design review P7).
+A rebuild of 1.6 with the changed stage scripts must give its DEF of record
+Sign-off 12 byte for byte (design review P6). Sign-off
 of ``tabby_pwu_compact_lp`` checks power, cell area, setup and hold at
 every corner and mode, the clock slew, IR and the frozen outline, pins,
 pin order, ports and logic against the routed 1.6 DEF; the own checks of
