@@ -30,3 +30,6 @@ DFT_SIM_RTL_CMD = $(SIM_CMD) -DFUNCTIONAL --seed 1
 SCAN_SIM_CMD = $(DFT_SIM_NETLIST_CMD) --top scan_tb
 XCHECK_RTL_CMD = $(DFT_SIM_RTL_CMD) --top xcheck_tb
 XCHECK_NETLIST_CMD = $(DFT_SIM_NETLIST_CMD) --top xcheck_tb
+
+# Layout option that keeps a hold repair from padding ends that meet its margin
+PNR_HOLD_UNPADDED = -hold_missed_only
