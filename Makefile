@@ -14,6 +14,9 @@ include formal/formal.mk
 
 export THREADS PDK_ROOT FLOW_HOME
 
+# Hold repair without padding, for the grades that ask for it
+export FLOW_HOLD_UNPADDED = $(PNR_HOLD_UNPADDED)
+
 # Speed grade
 # Unset, the flow builds the 120 MHz grade of releases 1.0 and 1.1. A grade's build sets FLOW_GRADE, which
 # selects the stage settings in flow/grades.tcl, and FUNC_PERIOD, which the constraints read as the
@@ -63,12 +66,14 @@ $(NETLIST): $(BUILD)/synth/tabby_pwu.sha
 
 # Layout stages
 # Each stage reads the database of the one before and writes its own. A derivative may name its own
-# floorplan, pin, detailed placement and clock tree scripts, with the extra inputs of detailed placement.
+# floorplan, pin, detailed placement and clock tree scripts, with the extra inputs of detailed placement,
+# or start from the detailed placement of another build (FLOW_START), which is copied in.
 FLOORPLAN_STAGE ?= floorplan
 PINS_STAGE ?= pins
 DETAIL_STAGE ?= detail_place
 DETAIL_INPUTS ?=
 CLOCK_STAGE ?= clock_tree
+FLOW_START ?=
 $(BUILD)/1_setup.sha: flow/setup.tcl $(FLOW_COMMON) $(NETLIST) FORCE
 	$(call stamp)
 $(BUILD)/2_scan.sha: flow/scan_replace.tcl $(FLOW_COMMON) $(BUILD)/1_setup.odb FORCE
@@ -83,8 +88,13 @@ $(BUILD)/6_global.sha: flow/global_place.tcl $(FLOW_COMMON) $(BUILD)/5_grid.odb 
 	$(call stamp)
 $(BUILD)/7_stitch.sha: flow/scan_stitch.tcl $(FLOW_COMMON) $(BUILD)/6_global.odb FORCE
 	$(call stamp)
+ifeq ($(FLOW_START),)
 $(BUILD)/8_detail.sha: flow/$(DETAIL_STAGE).tcl $(DETAIL_INPUTS) $(FLOW_COMMON) $(BUILD)/7_stitch.odb FORCE
 	$(call stamp)
+else
+$(BUILD)/8_detail.sha: $(FLOW_START)/8_detail.odb FORCE
+	$(call stamp)
+endif
 $(BUILD)/9_reports.sha: flow/place_reports.tcl $(FLOW_COMMON) $(BUILD)/8_detail.odb FORCE
 	$(call stamp)
 $(BUILD)/10_clock_tree.sha: flow/$(CLOCK_STAGE).tcl $(FLOW_COMMON) $(BUILD)/8_detail.odb FORCE
@@ -120,8 +130,14 @@ $(BUILD)/6_global.odb: $(BUILD)/6_global.sha
 	$(call run_stage,6_global,global_place)
 $(BUILD)/7_stitch.odb: $(BUILD)/7_stitch.sha
 	$(call run_stage,7_stitch,scan_stitch)
+ifeq ($(FLOW_START),)
 $(BUILD)/8_detail.odb: $(BUILD)/8_detail.sha
 	$(call run_stage,8_detail,$(DETAIL_STAGE))
+else
+$(BUILD)/8_detail.odb: $(BUILD)/8_detail.sha
+	@echo "make: stage 8_detail copied from $(FLOW_START)"
+	cp $(FLOW_START)/8_detail.odb $@
+endif
 $(BUILD)/reports/place_summary.rpt: $(BUILD)/9_reports.sha
 	$(call run_stage,9_reports,place_reports)
 $(BUILD)/10_clock_tree.odb: $(BUILD)/10_clock_tree.sha
@@ -268,29 +284,32 @@ clean-flow:
 
 # Sign-off from a clean build
 # Every stage of release 1.0, the ECO of release 1.1, the 140 MHz grade, the low-power release 1.3, the
-# spare ECO of release 1.4, the metal fix of release 1.5 and the compact derivative 1.6 are rebuilt from the
-# RTL to the GDS. The sign-off command then runs every check of the seven configurations, SIGNOFF_JOBS of
-# them side by side with SIGNOFF_THREADS cores each, in both modes at every corner, and then the project's
-# own checks of each release run, whatever the verdicts. The target fails when any fails. The verdicts are
-# in build/signoff/NAME/report.json and the last lines of build/signoff_NAME.log, and the peak memory of
-# each run and of the machine in build/memory.
+# spare ECO of release 1.4, the metal fix of release 1.5, the compact derivative 1.6 and its power recovery
+# 1.7 are rebuilt from the RTL to the GDS. The sign-off command then runs every check of the eight
+# configurations, SIGNOFF_JOBS of them side by side with SIGNOFF_THREADS cores each, in both modes at every
+# corner, and then the project's own checks of each release run, whatever the verdicts. The target fails
+# when any fails. The verdicts are in build/signoff/NAME/report.json and the last lines of
+# build/signoff_NAME.log, and the peak memory of each run and of the machine in build/memory.
 # A run peaks at about 9.5 GiB, during the kit's DRC decks (8.55 GiB for tabby_pwu and 9.49 GiB for
 # tabby_pwu_fix, record Sign-off 10), so four side by side keep within about 40 GiB of the 48 GiB machine
 # with no swap.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_THREADS ?= 3
-SIGNOFF_NAMES = tabby_pwu tabby_pwu_eco tabby_pwu_140 tabby_pwu_lp tabby_pwu_spare tabby_pwu_fix tabby_pwu_compact
+SIGNOFF_NAMES = tabby_pwu tabby_pwu_eco tabby_pwu_140 tabby_pwu_lp tabby_pwu_spare tabby_pwu_fix tabby_pwu_compact \
+  tabby_pwu_compact_lp
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(SPARE_BUILD) $(FIX_BUILD) $(COMPACT_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(SPARE_BUILD) $(FIX_BUILD) $(COMPACT_BUILD) $(COMPACT_LP_BUILD)
 	$(MAKE) gds image-routed clock eco-gds image-eco
 	$(MAKE) grade-gds image-grade
 	$(MAKE) lp-gds image-lp
 	$(MAKE) spare-gds image-spare image-spare-map
 	$(MAKE) fix-gds image-fix
 	$(MAKE) compact-gds image-compact
+	$(MAKE) compact-lp-gds image-compact-lp
 	@status=0; bash scripts/signoff_pool.sh $(SIGNOFF_JOBS) $(SIGNOFF_THREADS) build $(SIGNOFF_NAMES) || status=1; \
 	for name in $(SIGNOFF_NAMES); do echo "make: $$name: $$(tail -1 build/signoff_$$name.log)"; done; \
-	$(MAKE) signoff-checks eco-checks grade-checks lp-checks spare-checks fix-checks compact-checks && exit $$status
+	$(MAKE) signoff-checks eco-checks grade-checks lp-checks spare-checks fix-checks compact-checks compact-lp-checks \
+	  && exit $$status
 
 # Project checks that sign-off does not make
 # The floorplan and scan targets on the placed layout, the shift through every chain of the final and the
@@ -1765,3 +1784,127 @@ endpoint-slacks:
 	@grep '^endpoint_slacks:' $(SLACKS_DIR)/flow.log
 	python3 scripts/slack_offsets.py --flow $(SLACKS_DIR)/flow/hold.tsv --signoff $(SLACKS_DIR)/signoff_func_fast_1p32V_m40C/hold.tsv
 	python3 scripts/slack_offsets.py --flow $(SLACKS_DIR)/flow/hold.tsv --signoff $(SLACKS_DIR)/signoff_shift_fast_1p32V_m40C/hold.tsv
+
+# Release 1.7, power and area recovery
+# Release 1.6 with the hold repairs unpadded, each SRAM branch joined at its tap's chain and the taps on the
+# last buffer of their trunk runs (grade lp2). It starts from the detailed placement of 1.6, copied from
+# build/compact, and runs the stages from the clock tree on in build/compact_lp.
+COMPACT_LP_BUILD = build/compact_lp
+COMPACT_LP_FINAL = $(COMPACT_LP_BUILD)/final
+COMPACT_LP_CONFIG = signoff/tabby_pwu_compact_lp.toml
+COMPACT_LP_DFT_BUILD = build/dft_compact_lp
+COMPACT_LP_VARS = BUILD=$(COMPACT_LP_BUILD) RTL_FILES="$(FIX_RTL_FILES)" FLOW_GRADE=lp2 SIGNOFF_CONFIG=$(COMPACT_LP_CONFIG) \
+  DFT_BUILD=$(COMPACT_LP_DFT_BUILD) FLOORPLAN_STAGE=compact_floorplan PINS_STAGE=compact_pins \
+  DETAIL_STAGE=compact_detail_place DETAIL_INPUTS="scripts/compact_spare_plan.py scripts/spare_plan.py" \
+  CLOCK_STAGE=compact_clock_tree FLOW_START=$(COMPACT_BUILD)
+
+.PHONY: compact-lp-start compact-lp-clock compact-lp-global-route compact-lp-route compact-lp-gds image-compact-lp
+
+compact-lp-start: $(FIX_RTL_FILES)
+	$(MAKE) $(COMPACT_BUILD)/8_detail.odb $(COMPACT_VARS)
+compact-lp-clock: compact-lp-start
+	$(MAKE) clock $(COMPACT_LP_VARS)
+compact-lp-global-route: compact-lp-start
+	$(MAKE) global-route $(COMPACT_LP_VARS)
+compact-lp-route: compact-lp-start
+	$(MAKE) route $(COMPACT_LP_VARS)
+compact-lp-gds: compact-lp-start $(FIX_BUILD)/tests/cases/workload.out.hex
+	$(MAKE) gds clock $(COMPACT_LP_VARS)
+
+# Picture of the routed layout of release 1.7
+image-compact-lp: doc/images/tabby_pwu_routed_1_7.png
+
+doc/images/tabby_pwu_routed_1_7.png: $(COMPACT_LP_FINAL)/tabby_pwu.def scripts/layout_image.tcl scripts/layout_views.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(COMPACT_LP_FINAL)/tabby_pwu.def LAYOUT_IMAGE=$(abspath $@) openroad -exit scripts/layout_image.tcl
+
+# Project checks of release 1.7
+# The floorplan check, the shift through every chain and the four-state check of the final netlist, and the
+# spare check run on the 1.7 layout. Its synthesized and placed netlists are those of 1.6, whose proofs
+# compact-equiv and compact-equiv-placed give. The spare groups are 1.6's, placed before the clock tree.
+COMPACT_LP_SCAN = DFT_CHAINS=$(COMPACT_BUILD)/7_stitch.chains DFT_BUILD=$(COMPACT_LP_DFT_BUILD) RTL_FILES="$(FIX_RTL_FILES)" \
+  NETLIST=$(COMPACT_LP_FINAL)/tabby_pwu.v SCAN_DATABASE="$(COMPACT_LP_FINAL)/tabby_pwu.odb $(COMPACT_LP_BUILD)/8_detail.odb"
+COMPACT_LP_CHECKS = compact-lp-check-floorplan compact-lp-scan-check compact-lp-xcheck compact-equiv compact-equiv-placed \
+  compact-lp-spare-check
+COMPACT_LP_NEGATIVES = compact-lp-check-floorplan-broken compact-lp-scan-check-broken compact-lp-xcheck-broken \
+  compact-lp-spare-check-broken compact-lp-hold-trace-broken
+.PHONY: compact-lp-checks compact-lp-negatives compact-lp-check-floorplan compact-lp-check-floorplan-broken \
+  compact-lp-scan-check compact-lp-scan-check-broken compact-lp-xcheck compact-lp-xcheck-broken compact-lp-spare-check \
+  compact-lp-spare-check-broken compact-lp-hold-trace compact-lp-hold-trace-broken
+compact-lp-checks: $(COMPACT_LP_CHECKS)
+compact-lp-negatives: $(COMPACT_LP_NEGATIVES)
+
+compact-lp-check-floorplan:
+	$(COMPACT_FLOORPLAN) CHECK_PLACED_DEF=$(COMPACT_LP_FINAL)/tabby_pwu.def openroad -exit scripts/check_floorplan.tcl
+
+# Move the high weight buffer 10 um east; the copy must fail
+compact-lp-check-floorplan-broken:
+	@mkdir -p $(COMPACT_LP_DFT_BUILD)/floorplan_broken
+	python3 scripts/move_macro.py $(COMPACT_LP_FINAL)/tabby_pwu.def u_weight_hi.u_macro 10 $(COMPACT_LP_DFT_BUILD)/floorplan_broken/moved.def
+	! $(COMPACT_FLOORPLAN) CHECK_PLACED_DEF=$(COMPACT_LP_DFT_BUILD)/floorplan_broken/moved.def \
+	  openroad -exit scripts/check_floorplan.tcl > $(COMPACT_LP_DFT_BUILD)/floorplan_broken/moved.log 2>&1
+	@grep 'check_floorplan: FAIL west_column' $(COMPACT_LP_DFT_BUILD)/floorplan_broken/moved.log
+	@echo "make: the moved macro failed the check as it must"
+
+compact-lp-scan-check: $(FIX_RTL_FILES)
+	$(MAKE) scan-check $(COMPACT_LP_SCAN) SCAN_OPTIONS=--spare-prefix=spare_
+
+compact-lp-scan-check-broken: $(FIX_RTL_FILES)
+	$(MAKE) scan-check-broken $(COMPACT_LP_SCAN) SCAN_OPTIONS=--spare-prefix=spare_
+
+compact-lp-xcheck: $(FIX_RTL_FILES)
+	$(MAKE) xcheck $(COMPACT_LP_SCAN)
+
+compact-lp-xcheck-broken: $(FIX_RTL_FILES)
+	$(MAKE) xcheck-broken $(COMPACT_LP_SCAN)
+
+compact-lp-spare-check:
+	@echo "make: spare check of $(COMPACT_LP_FINAL)/tabby_pwu.def"
+	$(compact_spare_check) --def $(COMPACT_LP_FINAL)/tabby_pwu.def > $(COMPACT_LP_BUILD)/spare_check.log 2>&1 \
+	  || { grep '^spare_check:' $(COMPACT_LP_BUILD)/spare_check.log; exit 1; }
+	@grep '^spare_check:' $(COMPACT_LP_BUILD)/spare_check.log
+
+compact-lp-spare-check-broken:
+	@mkdir -p $(COMPACT_LP_DFT_BUILD)/spare_broken
+	@for fault in missing connected driving far; do \
+	  echo "make: spare check of a 1.7 copy with the fault '$$fault'"; \
+	  python3 scripts/spare_check.py mutate --def $(COMPACT_LP_FINAL)/tabby_pwu.def --plan $(COMPACT_PLAN) --fault $$fault \
+	    --out $(COMPACT_LP_DFT_BUILD)/spare_broken/$$fault.def || exit 1; \
+	  if $(compact_spare_check) --def $(COMPACT_LP_DFT_BUILD)/spare_broken/$$fault.def > $(COMPACT_LP_DFT_BUILD)/spare_broken/$$fault.log 2>&1; then \
+	    echo "make: the copy with the fault '$$fault' passed"; exit 1; fi; \
+	  grep -m1 '^spare_check: FAIL ' $(COMPACT_LP_DFT_BUILD)/spare_broken/$$fault.log; \
+	done
+	@echo "make: the four broken copies failed the spare check as they must"
+
+# Trace of the hold buffers of the 1.7 ECO, as in record Compact 03
+compact-lp-hold-trace:
+	$(MAKE) hold-trace $(COMPACT_LP_VARS)
+
+compact-lp-hold-trace-broken:
+	$(MAKE) hold-trace-broken $(COMPACT_LP_VARS)
+
+# Views of release 1.7
+# Every view of the releases, the timing model against flat timing at each corner, and the spare map. The
+# pins and abstract must equal those of 1.6, which views-lef-compare-compact-lp compares.
+COMPACT_LP_VIEWS = build/views_compact_lp
+COMPACT_LP_VIEW_VARS = VIEW_BUILD=$(COMPACT_LP_BUILD) VIEWS=$(COMPACT_LP_VIEWS) VIEW_CHAINS=$(COMPACT_BUILD)/7_stitch.chains \
+  VIEW_CHAIN_OPTIONS=--spare-prefix=spare_ PIN_ORDERS=views/compact $(COMPACT_LP_VARS)
+.PHONY: views-compact-lp views-compact-lp-map views-lef-compare-compact-lp
+views-compact-lp: $(FIX_RTL_FILES)
+	$(MAKE) views $(COMPACT_LP_VIEW_VARS)
+	$(MAKE) views-compare-corners $(COMPACT_LP_VIEW_VARS)
+	$(MAKE) views-compact-lp-map
+
+views-compact-lp-map:
+	@mkdir -p $(COMPACT_LP_VIEWS)
+	python3 scripts/spare_check.py map --def $(COMPACT_LP_FINAL)/tabby_pwu.def --plan $(COMPACT_PLAN) \
+	  --lef $(STDCELL_LEF) --out $(COMPACT_LP_VIEWS)/tabby_pwu.spares
+	@echo "make: reading back the spare map"
+	python3 scripts/spare_check.py check --def $(COMPACT_LP_FINAL)/tabby_pwu.def --plan $(COMPACT_LP_VIEWS)/tabby_pwu.spares \
+	  --lef $(STDCELL_LEF) > $(COMPACT_LP_VIEWS)/check_spares.log 2>&1 || { grep '^spare_check:' $(COMPACT_LP_VIEWS)/check_spares.log; exit 1; }
+	@grep '^spare_check:' $(COMPACT_LP_VIEWS)/check_spares.log
+
+views-lef-compare-compact-lp:
+	@test -f $(COMPACT_VIEWS)/tabby_pwu.lef || { echo "make: no $(COMPACT_VIEWS)/tabby_pwu.lef, run make views-compact"; exit 1; }
+	@test -f $(COMPACT_LP_VIEWS)/tabby_pwu.lef || { echo "make: no $(COMPACT_LP_VIEWS)/tabby_pwu.lef, run make views-compact-lp"; exit 1; }
+	python3 scripts/lef_compare.py $(COMPACT_VIEWS)/tabby_pwu.lef $(COMPACT_LP_VIEWS)/tabby_pwu.lef

@@ -11,7 +11,8 @@ set core_x1 [expr {double([$core xMax]) / $dbu}]
 # Trunk settings
 set tap_count 8
 set trunk_cell [$db findMaster sg13g2_buf_8]
-set macro_cell [$db findMaster sg13g2_buf_8]
+set tap_cell [$db findMaster [grade_setting clock_tree tap_cell]]
+set macro_cell [$db findMaster [grade_setting clock_tree macro_cell]]
 set pad_index 0
 set longest_hop 440.0
 set least_group 16
@@ -63,10 +64,11 @@ proc add_buffer {name master x y input_net} {
 }
 
 # Add a straight run of buffers from one point to another, none more than a hop apart
-proc add_run {name master x0 y0 x1 y1 input_net} {
+# With short set, the run stops one hop short of its end, where a tap takes the place of its last buffer.
+proc add_run {name master x0 y0 x1 y1 input_net {short 0}} {
   set hops [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $::longest_hop)))}]
   set net $input_net
-  for {set i 1} {$i <= $hops} {incr i} {
+  for {set i 1} {$i <= $hops - $short} {incr i} {
     set x [expr {$x0 + ($x1 - $x0) * $i / $hops}]
     set y [expr {$y0 + ($y1 - $y0) * $i / $hops}]
     set net [add_buffer ${name}_$i $master $x $y $net]
@@ -97,6 +99,7 @@ set spine_net [add_run clock_spine $trunk_cell $strip_x $trunk_y $middle $trunk_
 # Split the trunk into a balanced binary tree of taps
 # The taps stand evenly along the band, one for each eighth of it. Each branch is a run of buffers of equal
 # length on both sides, so every tap sees the same number of buffers and the same wire from the pin.
+set tap_on_run [grade_setting clock_tree tap_on_run]
 set level_nets [list $spine_net]
 set level_xs [list $middle]
 set span [expr {$core_x1 - $band_x0}]
@@ -109,7 +112,9 @@ while {[llength $level_nets] < $tap_count} {
   foreach net $level_nets x $level_xs {
     foreach side {west east} sign {-1 1} {
       set branch_x [expr {$x + $sign * $offset}]
-      lappend next_nets [add_run clock_branch_${level}_[llength $next_nets] $trunk_cell $x $trunk_y $branch_x $trunk_y $net]
+      set short [expr {$tap_on_run && 2 * [llength $level_nets] == $tap_count}]
+      lappend next_nets [add_run clock_branch_${level}_[llength $next_nets] $trunk_cell $x $trunk_y $branch_x $trunk_y \
+        $net $short]
       lappend next_xs $branch_x
     }
   }
@@ -119,7 +124,7 @@ while {[llength $level_nets] < $tap_count} {
 set tap_nets {}
 set index 0
 foreach net $level_nets x $level_xs {
-  set tap_net [add_buffer clock_tap_$index $trunk_cell $x $trunk_y $net]
+  set tap_net [add_buffer clock_tap_$index $tap_cell $x $trunk_y $net]
   lappend tap_nets $tap_net
   puts [format "clock_tree: tap %d at x %.1f um" $index $x]
   incr index
@@ -150,8 +155,8 @@ set west_x [expr {($core_x0 + $column_east) / 2}]
 set west_taps [list [expr {($parker_south + $parker_north) / 2}] [expr {($zone_south + $core_y1) / 2}]]
 foreach west_y $west_taps name {parker zone} {
   set turn_net [add_run clock_west_${name} $trunk_cell $strip_x $trunk_y $strip_x $west_y $strip_net]
-  set run_net [add_run clock_west_${name}_run $trunk_cell $strip_x $west_y $west_x $west_y $turn_net]
-  set tap_net [add_buffer clock_tap_$index $trunk_cell $west_x $west_y $run_net]
+  set run_net [add_run clock_west_${name}_run $trunk_cell $strip_x $west_y $west_x $west_y $turn_net $tap_on_run]
+  set tap_net [add_buffer clock_tap_$index $tap_cell $west_x $west_y $run_net]
   lappend tap_nets $tap_net
   puts [format "clock_tree: tap %d at x %.1f, y %.1f um (%s)" $index $west_x $west_y $name]
   incr index
@@ -322,9 +327,13 @@ clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -sink_cluster
 # Join the SRAM buffers to their taps
 # At 140 MHz they join ahead of the tap buffer, one buffer earlier, so that every SRAM can reach its lead.
 # The low-power grade joins them there too, since its smaller tree can leave eight loads on a tap net.
+# Fed from the chain, they join only once the taps are balanced, below.
 set macro_feed [grade_setting clock_tree macro_feed]
 set macro_index 0
 dict for {macro entry} $macro_pins {
+  if {$macro_feed eq "chain"} {
+    break
+  }
   set tap [lindex $entry 0]
   set feed_net [lindex $tap_nets $tap]
   if {$macro_feed eq "branch"} {
@@ -488,7 +497,9 @@ foreach gate [grade_setting clock_tree balanced_gates] {
 # registers.
 # The lead is the grade's: 0.30 ns at 120 MHz, and 0.80 ns at 140 MHz, where the ring and geometry reads
 # miss by up to 0.21 ns with 0.30 and the SRAM inputs keep at least 1.6 ns of setup slack.
+# A grade may give single SRAMs a lead of their own.
 set sram_lead [grade_setting clock_tree sram_lead]
+set sram_leads [grade_setting clock_tree sram_leads]
 proc macro_mean {pins} {
   set sum 0.0
   foreach iterm $pins {
@@ -496,9 +507,94 @@ proc macro_mean {pins} {
   }
   expr {$sum / [llength $pins]}
 }
+proc macro_target {macro} {
+  set lead $::sram_lead
+  if {[dict exists $::sram_leads [$macro getName]]} {
+    set lead [dict get $::sram_leads [$macro getName]]
+  }
+  expr {$::latest - $lead}
+}
+
+# Nets of a tap's chain, from its input through the tap and its delay buffers to its tree's roots
+proc input_loads {net} {
+  llength [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+}
+proc tap_chain {tap} {
+  set inst [[ord::get_db_block] findInst clock_tap_$tap]
+  set nets [list [[$inst findITerm A] getNet]]
+  set net [[$inst findITerm X] getNet]
+  while {1} {
+    lappend nets $net
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && ![string match clock_macro_* [[$iterm getInst] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || ![string match clock_pad_* [[[lindex $loads 0] getInst] getName]]} {
+      break
+    }
+    set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+  }
+  return $nets
+}
+
+# Join the SRAM buffers to their tap's chain
+# Each SRAM buffer tries every net of the chain with fewer than three loads and joins the one that brings
+# its SRAM latest without passing the target, or the earliest when none is early enough. A delay buffer
+# smaller than sg13g2_buf_4 that then drives the branch's wire takes that size, to keep the branch's slew.
+if {$macro_feed eq "chain"} {
+  set macro_index 0
+  dict for {macro entry} $macro_pins {
+    set tap [lindex $entry 0]
+    set pins [lrange $entry 1 end]
+    set input [[$block findInst clock_macro_$macro_index] findITerm A]
+    set target [macro_target $macro]
+    set best {}
+    foreach net [tap_chain $tap] {
+      if {[input_loads $net] >= 3} {
+        continue
+      }
+      $input connect $net
+      estimate_parasitics -placement
+      set arrival [macro_mean $pins]
+      $input disconnect
+      if {$best eq "" || ($arrival <= $target && ([lindex $best 1] > $target || $arrival > [lindex $best 1]))} {
+        set best [list $net $arrival]
+      }
+    }
+    if {$best eq ""} {
+      error "clock_tree: no net of tap $tap's chain can take [$macro getName]"
+    }
+    set net [lindex $best 0]
+    $input connect $net
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match clock_pad_* [$driver getName]] &&
+          [[$driver getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+        $driver swapMaster [$db findMaster sg13g2_buf_4]
+      }
+    }
+    estimate_parasitics -placement
+    puts [format "clock_tree: %s joins %s on tap %d, %.3f ns against %.3f" [$macro getName] [$net getName] $tap \
+      [macro_mean $pins] $target]
+    incr macro_index
+  }
+
+  # Balance the taps again, since a larger delay buffer makes its tap earlier
+  foreach tap [dict keys [tap_latencies]] {
+    pad_group [list lindex $tap_nets $tap] [list tap_mean $tap] $latest "tap $tap registers, again"
+  }
+  foreach tap [dict keys [tap_latencies]] {
+    set loads [lmap net [tap_chain $tap] {input_loads $net}]
+    puts [format "clock_tree: tap %d at %.3f ns, chain loads %s" $tap [tap_mean $tap] $loads]
+  }
+}
+
+# Pad each SRAM to its target
 dict for {macro entry} $macro_pins {
   set pins [lrange $entry 1 end]
-  pad_group [list [lindex $pins 0] getNet] [list macro_mean $pins] [expr {$latest - $sram_lead}] [$macro getName]
+  pad_group [list [lindex $pins 0] getNet] [list macro_mean $pins] [macro_target $macro] [$macro getName]
 }
 
 # Legalize the delay buffers
@@ -651,7 +747,7 @@ estimate_parasitics -placement
 
 # Repair setup and hold at both corners
 # The SRAM data inputs have the tightest hold at the fast corner, so hold is repaired with a margin.
-repair_timing -setup_margin 0.0 -hold_margin 0.08
+repair_timing -setup_margin 0.0 -hold_margin [grade_setting repair hold_margin] {*}[hold_options]
 detailed_placement
 check_placement
 global_connect

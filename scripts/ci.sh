@@ -97,6 +97,12 @@ step signoff-function-compact signoff run signoff/tabby_pwu_compact.toml -j "$th
 step flow-compact make THREADS="$threads" compact-ci-flow
 step early-compact make THREADS="$threads" compact-early
 
+# Check the locked limits and the design description of release 1.7
+# Its RTL is that of release 1.5, and its layout starts from the detailed placement of release 1.6, so the
+# flow through global placement and the early checks above are its own as well.
+step signoff-function-compact-lp signoff run signoff/tabby_pwu_compact_lp.toml -j "$threads" \
+  --only lock,design --out build/signoff_ci_compact_lp
+
 [ "$failed" -eq 0 ] || echo "ci: failed steps: ${failures[*]}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
