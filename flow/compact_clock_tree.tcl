@@ -541,9 +541,11 @@ proc tap_chain {tap} {
 
 # Join the SRAM buffers to their tap's chain
 # Each SRAM buffer tries every net of the chain with fewer than three loads and joins the one that brings
-# its SRAM latest without passing the target, or the earliest when none is early enough. A delay buffer
-# smaller than sg13g2_buf_4 that then drives the branch's wire takes that size, to keep the branch's slew.
+# its SRAM latest without passing the target, or the earliest when none is early enough. The tap or delay
+# buffer that then drives the branch's wire takes the grade's join cell: a small driver slowed its tap's
+# registers by up to 0.14 ns under the branch's load (record Compact 04).
 if {$macro_feed eq "chain"} {
+  set join_cell [$db findMaster [grade_setting clock_tree join_cell]]
   set macro_index 0
   dict for {macro entry} $macro_pins {
     set tap [lindex $entry 0]
@@ -570,9 +572,8 @@ if {$macro_feed eq "chain"} {
     $input connect $net
     foreach iterm [$net getITerms] {
       set driver [$iterm getInst]
-      if {[$iterm isOutputSignal] && [string match clock_pad_* [$driver getName]] &&
-          [[$driver getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
-        $driver swapMaster [$db findMaster sg13g2_buf_4]
+      if {[$iterm isOutputSignal] && [regexp {^clock_(pad|tap)_} [$driver getName]]} {
+        $driver swapMaster $join_cell
       }
     }
     estimate_parasitics -placement
