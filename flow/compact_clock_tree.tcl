@@ -582,6 +582,23 @@ if {$macro_feed eq "chain"} {
     incr macro_index
   }
 
+  # Give the last delay buffer of each chain the size to drive its tree's roots
+  # The balancing picks a delay buffer's size for its delay alone, and a sg13g2_buf_1 at the end of tap 9's
+  # chain drove the Parker gate and two roots 350 um away with a slew of 0.41 ns at slow (record Compact 04).
+  set root_cell [grade_setting clock_tree root_feed_cell]
+  foreach tap [dict keys [tap_latencies]] {
+    set net [lindex [tap_chain $tap] end]
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match clock_pad_* [$driver getName]] &&
+          [[$driver getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+        $driver swapMaster [$db findMaster $root_cell]
+        puts "clock_tree: [$driver getName] before the roots of tap $tap takes $root_cell"
+      }
+    }
+  }
+  estimate_parasitics -placement
+
   # Balance the taps again, since a larger delay buffer makes its tap earlier
   foreach tap [dict keys [tap_latencies]] {
     pad_group [list lindex $tap_nets $tap] [list tap_mean $tap] $latest "tap $tap registers, again"

@@ -32,6 +32,7 @@ set grade_settings {
   clock_tree macro_cell {120 sg13g2_buf_8 140 sg13g2_buf_8 lp sg13g2_buf_8 lp2 sg13g2_buf_4}
   clock_tree tap_on_run {120 0 140 0 lp 0 lp2 1}
   clock_tree join_cell {120 sg13g2_buf_8 140 sg13g2_buf_8 lp sg13g2_buf_8 lp2 sg13g2_buf_8}
+  clock_tree root_feed_cell {120 sg13g2_buf_4 140 sg13g2_buf_4 lp sg13g2_buf_4 lp2 sg13g2_buf_4}
   repair hold_padding {120 1 140 1 lp 1 lp2 0}
   repair hold_margin {120 0.08 140 0.08 lp 0.08 lp2 0.11}
   eco hold_margin {120 0.03 140 0.08 lp 0.09 lp2 0.09}
