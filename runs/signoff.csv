@@ -55,18 +55,18 @@ tabby_pwu_compact_lp,bench_samples_per_cycle,3.9677
 tabby_pwu_compact_lp,bench_view_cycles,16784
 tabby_pwu_compact_lp,bench_workload_end_ns,460732
 tabby_pwu_compact_lp,bench_workload_start_ns,47823.1
-tabby_pwu_compact_lp,cell_area_um2,631466
+tabby_pwu_compact_lp,cell_area_um2,630651
 tabby_pwu_compact_lp,core_area_um2,2.32778e+06
 tabby_pwu_compact_lp,die_area_um2,2.35589e+06
 tabby_pwu_compact_lp,excepted_endpoints,0
 tabby_pwu_compact_lp,exceptions,2
-tabby_pwu_compact_lp,hold_slack_ns,0.064494
+tabby_pwu_compact_lp,hold_slack_ns,0.072463
 tabby_pwu_compact_lp,period_ns,8.333
-tabby_pwu_compact_lp,power_mw,66.8071
-tabby_pwu_compact_lp,setup_slack_ns,0.949985
+tabby_pwu_compact_lp,power_mw,66.8276
+tabby_pwu_compact_lp,setup_slack_ns,0.934119
 tabby_pwu_compact_lp,synth_cells,31688
 tabby_pwu_compact_lp,timed_endpoints,17424
-tabby_pwu_compact_lp,wire_length_um,1.73576e+06
+tabby_pwu_compact_lp,wire_length_um,1.70025e+06
 tabby_pwu_eco,bench_cycles,55890
 tabby_pwu_eco,bench_samples_per_cycle,3.9677
 tabby_pwu_eco,bench_view_cycles,16784
