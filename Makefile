@@ -1880,7 +1880,7 @@ compact-lp-spare-check-broken:
 compact-lp-hold-trace:
 	$(MAKE) hold-trace $(COMPACT_LP_VARS)
 
-compact-lp-hold-trace-broken:
+compact-lp-hold-trace-broken: compact-lp-hold-trace
 	$(MAKE) hold-trace-broken $(COMPACT_LP_VARS)
 
 # Views of release 1.7

@@ -1063,4 +1063,6 @@ endpoint-slacks`` runs again on 1.7, and for P7 the spare map and the spare
 check run on 1.7's own layout. For P6 the new settings carry a value for
 every grade, the layout tool's option comes from ``tools/``, and the 1.6
 build with the changed scripts gave the DEF of record Sign-off 12 byte for
-byte.
+byte. The review did not measure port skew or IR. Sign-off's clocks and ir
+checks of 1.7 cover them (record Sign-off 13): port skew 0.132 ns at slow
+against 0.5 ns (1.6: 0.125 ns), and a static drop of 0.092% against 3%.

@@ -771,7 +771,8 @@ keeps the height of 858.06 um but gives the block at most 80% of the
 strip's area. Its function, ports, pin edges, pin order, timing budgets,
 scan interface (eight balanced chains) and supply pins by layer are those
 of release 1.5, and its layout is new. The first chip keeps release 1.5,
-and the second takes release 1.6 (commit 9d3b7ff, record Sign-off 12).
+and the second took release 1.6 (commit 9d3b7ff, record Sign-off 12)
+until release 1.7, below.
 The figures of 1.6 below come from the layout of record Sign-off 11 (built
 from commit e387911), whose DEF that of Sign-off 12 equals, and its pin
 order files, and those of 1.5 from record Sign-off 09.
@@ -829,6 +830,51 @@ logic, 157 of them with a clock leaf with room within reach. ``make compact-gds`
 in ``build/compact`` and ``make views-compact`` writes its views into
 ``build/views_compact``, with the timing models compared with flat timing
 at the slow, typical and fast corners.
+
+Release 1.7, power recovery
+---------------------------
+
+Release 1.7 is release 1.6 for the same second chip with less power and
+cell area. It keeps the placement of 1.6 and builds the clock tree and the
+routing again, so its outline, pin shapes, pin order, ports, supply straps
+and abstract equal those of 1.6 (``make views-lef-compare-compact-lp``
+compares the two abstracts), and the order files of 1.6 serve it. Take
+1.7 for the second chip (record Sign-off 13, commit 1b1811c); the figures
+below come from that record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.6
+     - release 1.7
+   * - power on the workload, typical (mW)
+     - 67.38
+     - 66.83
+   * - mean clock arrival at the registers, slow / typical / fast (ns)
+     - 2.734 / 1.716 / 1.150
+     - 2.655 / 1.666 / 1.114
+   * - register skew at slow (ns)
+     - 0.288
+     - 0.290
+   * - port skew at slow (ns)
+     - 0.125
+     - 0.132
+   * - hold at fast, func / shift (ns)
+     - +0.116 / +0.116
+     - +0.072 / +0.072
+   * - static drop at the TopMetal1 straps
+     - 1.119 mV, 0.093%
+     - 1.105 mV, 0.092%
+
+The clock arrives about 0.08 ns earlier at slow, since each tap stands on
+the last buffer of its trunk run, so balance the top's clock to the new
+figures or to the 1.7 timing models. The block's own hold repair no longer
+pads paths that already meet its target, so its internal hold at fast is
++0.072 ns instead of +0.116 ns. The ports' budgets are those of 1.6, and
+``make views-compact-lp`` writes the 1.7 views into
+``build/views_compact_lp``, with the timing models compared with flat
+timing at the slow, typical and fast corners.
 
 What rests on estimates
 -----------------------

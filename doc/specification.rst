@@ -2048,11 +2048,17 @@ own delay, comes nearest below the SRAM's target, and delay buffers make up
 the rest, eight at most as before. No net is chosen that brings an SRAM
 later than its target, since delay buffers can only add. A chain net keeps
 at most three loads, so the second SRAM of a tap may join a net earlier.
-Where the joined net's driver is a delay buffer smaller than
-``sg13g2_buf_4``, it takes that size, so that the branch's wire to the SRAM
-keeps the slew of 1.6. That makes its tap's registers earlier, by up to
-0.13 ns on the west taps (design review P1), so the taps are balanced again
-once every SRAM has joined, before the SRAMs are padded. The west taps
+The joined net's driver, the tap or a delay buffer, then takes
+``sg13g2_buf_8``, the size of the trunk buffers that drove the branches in
+1.6. With ``sg13g2_buf_4``, as first planned, the branches' wires made tap
+6's registers 0.14 ns later than the balanced target (record Compact 04).
+The larger driver makes its tap's registers earlier instead, by up to 0.13
+ns on the west taps (design review P1), so the taps are balanced again once
+every SRAM has joined, before the SRAMs are padded. Before that balancing,
+the delay buffer that feeds a tap's tree roots takes at least
+``sg13g2_buf_4``, since the balancing sizes delay buffers for their delay
+alone and left a ``sg13g2_buf_1`` driving roots 350 um away (record Compact
+04). The west taps
 carry five and six delay buffers, so the west column's SRAMs join near the
 end of their chain and should need at most two delay buffers each, instead
 of eight. With the taps changed as below, the ring SRAMs' six or seven
@@ -2150,3 +2156,25 @@ of ``tabby_pwu_compact_lp`` checks power, cell area, setup and hold at
 every corner and mode, the clock slew, IR and the frozen outline, pins,
 pin order, ports and logic against the routed 1.6 DEF; the own checks of
 1.6 run on the new layout.
+
+Outcome
+~~~~~~~
+
+The plan held. Record Compact 04 took 1.7 through the clock tree and the
+routing in three runs. In the first, a joined tap left at
+``sg13g2_buf_4`` made its registers 0.14 ns late under the SRAM branches'
+wires, so the joined drivers take ``sg13g2_buf_8``. The second left a
+``sg13g2_buf_1`` at the end of tap 9's chain with a clock pin slew of 0.411
+ns at slow, so the delay buffer before each tap's tree roots takes at least
+``sg13g2_buf_4``. The third run, the released layout, gave a register skew
+of 0.231 ns at the clock tree stage (1.6: 0.262 ns), 75 clock buffers
+instead of 109, 21 SRAM delay buffers instead of 49, west-column leads of
+0.77 to 0.78 ns and ring leads of 0.28 to 0.34 ns, and a worst clock pin
+slew of 0.146 ns in the final layout (1.6: 0.254 ns). The three hold
+repairs added 181, 86 and 66 buffers (1.6: 176, 250 and 1,136). In record
+Sign-off 13, 1.7 draws 66.828 mW against the goal of 67.0 mW (1.6: 67.375
+mW) and places 630,651 um2 of cells against 636,000 um2 (641,844 um2),
+with +0.934 ns of setup at slow and +0.072 ns of hold at fast. The hold
+repairs saved 0.265 mW and the clock network 0.292 mW. Its first sign-off
+there failed only on its record rows, which came from the second run; with
+the rows written again from the third, ``--release`` passed.

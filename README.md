@@ -8,8 +8,8 @@ hardened flat as `tabby_pwu` in IHP SG13G2 at 120 MHz, with about 31,000 cells a
 macros. Two chips take it. The first takes release 1.5 in a fixed 4:1 strip of 3,432.24 x 858.06
 um: release 1.4, the low-power build with spare cells, with one metal-only fix, so that a view that
 carries more rows than its packet configured now sets `status_error`. The second chip takes release
-1.6, the same function built afresh in a strip of the same height and 80% of the area, 2,745.60 x
-858.06 um.
+1.7: release 1.6, the same function built afresh in a strip of the same height and 80% of the area,
+2,745.60 x 858.06 um, with its power and cell area brought down in a new clock tree and routing.
 
 ![Routed layout of release 1.5](doc/images/tabby_pwu_routed_1_5.png)
 
@@ -24,17 +24,84 @@ picture draws the spare groups of release 1.4 in red over the placed cells.
 
 ## Status
 
-**Signed off: release 1.6 at commit 9d3b7ff (the compact derivative for the second chip; record
+**Signed off: release 1.7 at commit 1b1811c (the power recovery of the compact derivative, for the
+second chip; record Sign-off 13), release 1.6 at commit 9d3b7ff (the compact derivative; record
 Sign-off 12), release 1.5 at commit 654d658 (the first chip, 120 MHz, extra rows flagged by a
 metal-only fix), release 1.4 at commit 6f82ca9, release 1.3 at commit 09a2a0e, release 1.2, the 140
 MHz grade, at commit 08c75e1, release 1.1 at commit 2799424 and release 1.0 at commit ebd4472.** The
-clean `make signoff` of record Sign-off 12 (commit 9d3b7ff), with no swap and four sign-off runs at a
-time, rebuilt all seven releases to GDS in 7,527 s and gave SIGNOFF PASS on all seven configurations,
-`tabby_pwu`, `tabby_pwu_eco`, `tabby_pwu_140`, `tabby_pwu_lp`, `tabby_pwu_spare`, `tabby_pwu_fix` and
-`tabby_pwu_compact`; the own checks of every release passed, and `--release` passed on
-`tabby_pwu_compact`. The DEFs of releases 1.0 to 1.5 equal byte for byte those of Sign-off 10 and 09,
-and that of 1.6 the one of Sign-off 11 (e387911), where 1.6 was first signed off alone. The tables
-below are those of releases 1.6 and 1.5; each earlier release has a short section of its own.
+clean `make signoff` of record Sign-off 13 (commit 11fc05d), with no swap and four sign-off runs at a
+time, rebuilt all eight releases to GDS in 8,064 s. It gave SIGNOFF PASS on `tabby_pwu`,
+`tabby_pwu_eco`, `tabby_pwu_140`, `tabby_pwu_lp`, `tabby_pwu_spare`, `tabby_pwu_fix` and
+`tabby_pwu_compact`, with the DEFs of releases 1.0 to 1.6 equal byte for byte to those of Sign-off 12,
+and the own checks of all eight releases passed. `tabby_pwu_compact_lp` passed 30 checks and failed its
+record check, whose rows came from an earlier layout run of 1.7 (wire length 2.05% off, against 2%). The
+rows were written again from that build with `--record`, and `--release` then passed on
+`tabby_pwu_compact_lp` at commit 1b1811c. So 1.7 is signed off on its own, as 1.6 first was; one
+`make signoff` that passes all eight is still open. The clean `make signoff` of record Sign-off 12
+(9d3b7ff) passed the seven earlier configurations. The tables below are those of releases 1.7, 1.6 and
+1.5; each earlier release has a short section of its own.
+
+## Release 1.7, power and area recovery of the compact derivative
+
+Release 1.7 is release 1.6 for the same second chip, with 0.547 mW and 11,193 um2 of cells less. It
+keeps the placement of 1.6, with its outline, pins, macros and spare groups, and builds the clock tree
+and the routing again with the settings of the grade `lp2` (`flow/grades.tcl`). The limits are those of
+1.6 with a power goal of 67.0 mW and a goal of at most 636,000 um2 of cell area
+(`signoff/tabby_pwu_compact_lp.limits.toml`). Record Power 02 broke the power of 1.5 and 1.6 down by
+cause, and the specification's section Release 1.7, power and area recovery plans three changes from
+it, reviewed before the first layout (design review, findings P1 to P7):
+
+- The three hold repairs no longer pad paths that already meet their target, and the repairs before
+  routing take the ECO's target of 0.11 ns. The hold buffers fall from 1,562 to 333.
+- Each SRAM's clock branch joins its tap's chain at the net that brings it nearest below its target,
+  driven by an `sg13g2_buf_8`, and the taps are balanced again after the joins. The geometry table and
+  the weight buffers keep a lead of about 0.8 ns, which the read and input slacks of 1.6 favour over
+  0.30 ns, with one delay buffer each instead of eight. The SRAM delay buffers fall from 49 to 21.
+- Each tap stands on the last buffer of its trunk run instead of behind it, and the taps and SRAM
+  branch buffers are `sg13g2_buf_4`, while the delay buffer before each tap's tree roots is at least
+  `sg13g2_buf_4`. The clock buffers fall from 109 to 75.
+
+![Routed layout of release 1.7](doc/images/tabby_pwu_routed_1_7.png)
+
+The picture is the routed layout of release 1.7 (drawn in record Sign-off 13 at 11fc05d). The macros,
+pins and cells stand as in 1.6; only the clock tree, the repair cells and the wires differ.
+
+`make compact-lp-gds` builds 1.6 through detailed placement in `build/compact`, copies that database
+into `build/compact_lp` and runs the stages from the clock tree on there. Record Compact 04 follows the
+three layout runs: the first showed that a joined tap left at `sg13g2_buf_4` made its registers 0.14 ns
+late, and the second that a `sg13g2_buf_1` before a tree's roots gave a clock pin slew of 0.411 ns.
+
+The figures of 1.7 come from record Sign-off 13 (the `make signoff` at 11fc05d, whose build the
+`--release` run at 1b1811c read); those of 1.6 in brackets from the same run, equal to those of
+Sign-off 12.
+
+| target | limit | 1.7 measured (1.6 in brackets) | run, commit |
+|---|---|---|---|
+| outline, pins, pin order, ports, logic | those of 1.6 | kept (frozen check 5 of 5) | Sign-off 13, 11fc05d |
+| power, sustained workload, typical | at most 67.0 mW | 66.828 mW (67.375): clock 12.106, sequential 20.607, combinational 8.730, macros 25.385 | Sign-off 13, 11fc05d |
+| cell area | at most 636,000 um2 | 630,651 um2 (641,844), 41,289 cells placed with the spares (42,797) | Sign-off 13, 11fc05d |
+| setup at slow / typical / fast | no negative slack | +0.934 / +2.689 / +3.253 ns (+0.907 / +2.623 / +3.201) | Sign-off 13, 11fc05d |
+| hold at slow / typical / fast | no negative slack | +0.241 / +0.164 / +0.072 ns (+0.402 / +0.223 / +0.116) | Sign-off 13, 11fc05d |
+| shift mode, 40 ns | no negative slack | setup +18.03 ns, hold +0.072 ns (+17.94, +0.116) | Sign-off 13, 11fc05d |
+| hold buffers | none beyond the repair target | 333 (1,562); the ECO's 66 buffers drive 64 pins, 61 of them below 0.11 ns before it | `make compact-lp-hold-trace` in Sign-off 13, 11fc05d |
+| SRAM lead at slow, sign-off's views | 0.80 ns for the west column, 0.30 ns for the rings (plan) | 0.80 to 0.82 ns and 0.28 to 0.37 ns (0.77 to 0.99 and 0.26 to 0.37) | `make endpoint-slacks` in Sign-off 13, 11fc05d |
+| clock at slow | skew and slew within sign-off's limits | latency 2.655 ns, skew 0.290 ns, pin slew 79 ps, port skew 0.132 ns (2.734, 0.288, 80, 0.125); worst clock pin slew in the flow 0.146 ns (0.254) | Sign-off 13, 11fc05d |
+| static IR drop per rail | at most 3% | 0.092% (1.105 mV; 1.119) | Sign-off 13, 11fc05d |
+| wire length, vias | none | 1,700,250 um, 273,190 (1,746,033, 279,241) | Sign-off 13, 11fc05d |
+| DRC, router and antenna | none after routing | 0, 0, 0 | Sign-off 13, 11fc05d |
+| throughput, slowest view | at least 3.9 samples a cycle, at most 16,800 cycles | 3.9677, 16,784 | Sign-off 13 bench, 11fc05d |
+| timing models | within 10 ps of flat timing | 2, 1 and 1 ps at slow, typical and fast; abstract equal to that of 1.6 | `make views-compact-lp` in Sign-off 13, 11fc05d |
+
+Which checks of 1.7 run where:
+
+- CI (`make ci`) runs sign-off's lock and design checks on `signoff/tabby_pwu_compact_lp.toml`. The
+  flow of 1.7 through global placement and its early checks are those of 1.6, which CI runs, since
+  1.7 starts from the detailed placement of 1.6.
+- Only `make signoff` builds 1.7 to GDS and runs its whole sign-off and its own checks (`make
+  compact-lp-checks`): the floorplan check, the scan shift through the eight chains, the four-state
+  check of the final netlist, the spare check, and the proofs of the synthesized and placed netlists,
+  which are those of 1.6. The negative targets (`make compact-lp-negatives`), `--release`, `make
+  views-compact-lp`, `make compact-lp-hold-trace` and `make endpoint-slacks` run by hand.
 
 ## Release 1.6, the compact derivative at 120 MHz
 
@@ -295,6 +362,18 @@ while every verdict stays SIGNOFF PASS.
   keep the padding, since releases 1.3 to 1.6 share that stage or build on its layout. The equivalence
   tool also ends undecided on the routed 1.6 netlist against the 1.5 RTL, with the reset named and,
   at 9d3b7ff, with its settings for copied and library clock gates (`tools/README.rst`).
+- Release 1.7 is signed off on its own. In the `make signoff` of record Sign-off 13 it failed only its
+  record check, on rows from an earlier layout run of 1.7, and `--release` passed once they were
+  written again from that build; one `make signoff` that passes all eight configurations is still to
+  run (134 minutes). Its hold at fast is +0.072 ns, since its repairs no longer pad; in sign-off's
+  view every endpoint class keeps at least +0.046 ns over the flow's target of 0.11 ns. Its power
+  margin is 0.172 mW. It keeps the placement of 1.6, so its 64.78% at the start of global placement
+  and its trial slack are those of 1.6. The review of its plan did not measure port skew or IR, which
+  sign-off's clocks and ir checks of 1.7 cover (0.132 ns against 0.5 ns, 0.092% against 3%). One ring
+  SRAM, `u_ring_odd_hi`, keeps a lead of 0.337 ns at the clock tree stage, 0.012 ns beyond the
+  tolerance that the review set (record Compact 04). Its
+  stage settings are a grade of the shared stage scripts, but the scripts of 1.6 are still copies
+  (next item).
 - Repeated blocks of 1.6: `flow/compact_clock_tree.tcl`, `flow/compact_floorplan.tcl` and
   `flow/compact_pins.tcl` copy most of `flow/clock_tree.tcl`, `flow/floorplan.tcl` and
   `flow/pins.tcl`, `flow/compact_detail_place.tcl` repeats the spare insertion of
@@ -334,13 +413,16 @@ release changes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, sign-off's lock, design and bench checks on the RTL, on the patched RTL and on the 1.3 RTL, its lock, design, bench, mutant and coverage checks on the 1.5 RTL with its directed bench, the 1.5 model test, the lock and design checks of the 140 MHz grade and of releases 1.4 and 1.6, the range proof, the flow through global placement with its equivalence proof, the floorplan, scan shift and four-state checks, the early sign-off checks, and the flows of the grade, of 1.3 and of 1.6 through global placement with their proofs and early checks |
+| `make ci` | the test command: model self-test, sign-off's lock, design and bench checks on the RTL, on the patched RTL and on the 1.3 RTL, its lock, design, bench, mutant and coverage checks on the 1.5 RTL with its directed bench, the 1.5 model test, the lock and design checks of the 140 MHz grade and of releases 1.4, 1.6 and 1.7, the range proof, the flow through global placement with its equivalence proof, the floorplan, scan shift and four-state checks, the early sign-off checks, and the flows of the grade, of 1.3 and of 1.6 through global placement with their proofs and early checks |
 | `make place` | synthesis, scan replacement, floorplan, pins, power grid, placement and chain stitching |
 | `make gds` | clock tree, routing, ECO, final database and the merged GDS of release 1.0 |
 | `make eco-gds` | the patched RTL, its synthesis, the ECO stage on the 1.0 database and the merged GDS of release 1.1 |
 | `make grade-gds` | the 140 MHz grade from the patched RTL to the merged GDS, in `build/grade140` |
 | `make lp-gds` | release 1.3 from its RTL to the merged GDS, in `build/lp` |
-| `make signoff` | all seven releases from a clean build to GDS, `signoff run` on the seven configurations, four at a time with 3 cores each and the peak memory of each run measured, and the project's own checks of each |
+| `make signoff` | all eight releases from a clean build to GDS, `signoff run` on the eight configurations, four at a time with 3 cores each and the peak memory of each run measured, and the project's own checks of each |
+| `make compact-lp-gds`, `make compact-lp-checks`, `make compact-lp-negatives` | release 1.7 from the detailed placement of 1.6 to the merged GDS in `build/compact_lp`; its own checks: floorplan, scan shift, four-state check, spare check and the proofs of 1.6's synthesized and placed netlists; and their negative targets |
+| `make views-compact-lp`, `make views-lef-compare-compact-lp`, `make compact-lp-hold-trace` | the hand-off views of 1.7 with the models compared at every corner and the spare map; its abstract against 1.6's; where its ECO puts its hold buffers |
+| `make power-causes`, `make endpoint-slacks` | the power of two sign-off runs side by side by cause (clock tree level and cell class, hold buffers by endpoint class, other cells); the hold slack of every endpoint in the flow's view against sign-off's, by endpoint class, with each SRAM's lead and slacks |
 | `make compact-gds`, `make compact-checks`, `make compact-negatives` | release 1.6 from the 1.5 RTL to the merged GDS in `build/compact`; its own checks: floorplan with the new outline, scan shift, four-state check, the proofs of the synthesized and placed netlists, spare check; and their negative targets |
 | `make compact-trial`, `make compact-pin-orders`, `make views-compact` | the trial of 1.6 at global placement (paths, margins, zones, global route, congestion map, picture); the pin order files of its outline; its hand-off views with the models compared at every corner and the spare map |
 | `make compact-hold-trace`, `make hold-trace` | where the routed ECO stage puts its hold buffers, from the databases before and after it (release 1.6; any release with `BUILD` and `FLOW_GRADE`); `-broken` sees the summary fail on a copy with one buffer dropped |
@@ -364,13 +446,14 @@ release changes.
 | `python3 model/gen_vectors.py` | regenerates the bench vectors in `tests/cases` |
 
 Every stage writes its database under `build/flow` (1.0), `build/eco` (1.1), `build/grade140`
-(1.2), `build/lp` (1.3), `build/spare` (1.4), `build/fix` (1.5) or `build/compact` (1.6) and reruns
+(1.2), `build/lp` (1.3), `build/spare` (1.4), `build/fix` (1.5), `build/compact` (1.6) or
+`build/compact_lp` (1.7) and reruns
 only when the content of its inputs changes. `build/` may be a link to a cache folder. A whole
-`make signoff` takes about 125 minutes with its defaults, 4 layout threads and four sign-off runs of
-3 cores at a time, most of it in the DRC deck's extra rules, which run once for each release (7,527 s
-in record Sign-off 12, 9d3b7ff; 7,684 s in Sign-off 10). A run peaks at 8.2 to 9.9 GiB, in the DRC
-decks, and the machine's memory in use peaked at 34.3 GiB of 48 GiB with no swap (8.5 to 10.3 and
-36.2 GiB in Sign-off 10); `SIGNOFF_JOBS` and `SIGNOFF_THREADS` change the
+`make signoff` takes about 135 minutes with its defaults, 4 layout threads and four sign-off runs of
+3 cores at a time, most of it in the DRC deck's extra rules, which run once for each release (8,064 s
+for eight releases in record Sign-off 13, 11fc05d; 7,527 s for seven in Sign-off 12). A run peaks at
+8.5 to 10.1 GiB, in the DRC decks, and the machine's memory in use peaked at 35.5 GiB of 48 GiB with
+no swap (8.2 to 9.9 and 34.3 GiB in Sign-off 12); `SIGNOFF_JOBS` and `SIGNOFF_THREADS` change the
 pool, and `build/memory` holds the peak of each run.
 
 ## Tools
