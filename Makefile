@@ -1908,3 +1908,25 @@ views-lef-compare-compact-lp:
 	@test -f $(COMPACT_VIEWS)/tabby_pwu.lef || { echo "make: no $(COMPACT_VIEWS)/tabby_pwu.lef, run make views-compact"; exit 1; }
 	@test -f $(COMPACT_LP_VIEWS)/tabby_pwu.lef || { echo "make: no $(COMPACT_LP_VIEWS)/tabby_pwu.lef, run make views-compact-lp"; exit 1; }
 	python3 scripts/lef_compare.py $(COMPACT_VIEWS)/tabby_pwu.lef $(COMPACT_LP_VIEWS)/tabby_pwu.lef
+
+# Each must fail: the breakdown on a copy of the later run whose power table lost its last instance, and
+# the comparison on a copy of the flow's slacks with one line that does not parse
+.PHONY: power-causes-broken endpoint-slacks-broken
+power-causes-broken:
+	rm -rf build/power/causes_broken
+	mkdir -p build/power/causes_broken/power
+	ln -s $(abspath $(lastword $(subst =, ,$(CAUSES_NEW))))/report.json build/power/causes_broken/report.json
+	ln -s $(abspath $(lastword $(subst =, ,$(CAUSES_NEW))))/layout build/power/causes_broken/layout
+	ln -s $(abspath $(lastword $(subst =, ,$(CAUSES_NEW))))/parasitics build/power/causes_broken/parasitics
+	for file in $(abspath $(lastword $(subst =, ,$(CAUSES_NEW))))/power/*.lib; do ln -s $$file build/power/causes_broken/power/; done
+	sed '$$d' $(lastword $(subst =, ,$(CAUSES_NEW)))/power/instances.tsv > build/power/causes_broken/power/instances.tsv
+	! python3 scripts/power_causes.py --old $(CAUSES_OLD) --new broken=build/power/causes_broken \
+	  --out build/power/causes_broken/causes.rst
+	@echo "make: the copy with one instance dropped failed as it must"
+
+endpoint-slacks-broken:
+	@test -f $(SLACKS_DIR)/flow/hold.tsv || { echo "make: run make endpoint-slacks first"; exit 1; }
+	sed '2s/\t.*/\tnone/' $(SLACKS_DIR)/flow/hold.tsv > $(SLACKS_DIR)/flow_broken_hold.tsv
+	! python3 scripts/slack_offsets.py --flow $(SLACKS_DIR)/flow_broken_hold.tsv \
+	  --signoff $(SLACKS_DIR)/signoff_func_fast_1p32V_m40C/hold.tsv
+	@echo "make: the copy with one line that does not parse failed as it must"

@@ -1879,9 +1879,8 @@ chip keeps release 1.5.
 
 The plan below derives each change from the reports of release 1.6 (record
 Sign-off 12, commit 9d3b7ff) and the breakdown and slack comparison of record
-Power 02. It was
-reviewed before the first layout of 1.7 (design review, Review of the power
-recovery).
+Power 02. It was reviewed before the first layout of 1.7 (design review,
+Review of the power recovery).
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~

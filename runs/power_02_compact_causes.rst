@@ -182,3 +182,14 @@ u_weight_lo.u_macro            0.898      +2.067           +3.772            0.3
 
 Leads in ns are the registers' mean late arrival less the SRAM's late arrival at its clock pins, at the slow
 and the fast corner; slacks in ns.
+
+Both scripts stop on what they cannot read. ``make power-causes-broken``, a target added after record
+Sign-off 13, ran the breakdown on a copy of the 1.6 run whose power table lost its last line, and it
+failed as it must::
+
+  power_causes: FAIL: broken: instances.tsv lacks the netlist instance u_weight_lo.u_macro_5758
+
+``make endpoint-slacks-broken`` ran the comparison on a copy of the flow's slacks of 1.7 with one slack
+made unreadable, and it failed as it must::
+
+  slack_offsets: FAIL: build/power/slacks_compact_lp/flow_broken_hold.tsv line 2 does not parse

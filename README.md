@@ -422,7 +422,7 @@ release changes.
 | `make signoff` | all eight releases from a clean build to GDS, `signoff run` on the eight configurations, four at a time with 3 cores each and the peak memory of each run measured, and the project's own checks of each |
 | `make compact-lp-gds`, `make compact-lp-checks`, `make compact-lp-negatives` | release 1.7 from the detailed placement of 1.6 to the merged GDS in `build/compact_lp`; its own checks: floorplan, scan shift, four-state check, spare check and the proofs of 1.6's synthesized and placed netlists; and their negative targets |
 | `make views-compact-lp`, `make views-lef-compare-compact-lp`, `make compact-lp-hold-trace` | the hand-off views of 1.7 with the models compared at every corner and the spare map; its abstract against 1.6's; where its ECO puts its hold buffers |
-| `make power-causes`, `make endpoint-slacks` | the power of two sign-off runs side by side by cause (clock tree level and cell class, hold buffers by endpoint class, other cells); the hold slack of every endpoint in the flow's view against sign-off's, by endpoint class, with each SRAM's lead and slacks |
+| `make power-causes`, `make endpoint-slacks` | the power of two sign-off runs side by side by cause (clock tree level and cell class, hold buffers by endpoint class, other cells); the hold slack of every endpoint in the flow's view against sign-off's, by endpoint class, with each SRAM's lead and slacks; `-broken` sees each fail on a damaged copy of its input |
 | `make compact-gds`, `make compact-checks`, `make compact-negatives` | release 1.6 from the 1.5 RTL to the merged GDS in `build/compact`; its own checks: floorplan with the new outline, scan shift, four-state check, the proofs of the synthesized and placed netlists, spare check; and their negative targets |
 | `make compact-trial`, `make compact-pin-orders`, `make views-compact` | the trial of 1.6 at global placement (paths, margins, zones, global route, congestion map, picture); the pin order files of its outline; its hand-off views with the models compared at every corner and the spare map |
 | `make compact-hold-trace`, `make hold-trace` | where the routed ECO stage puts its hold buffers, from the databases before and after it (release 1.6; any release with `BUILD` and `FLOW_GRADE`); `-broken` sees the summary fail on a copy with one buffer dropped |
