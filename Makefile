@@ -1620,6 +1620,42 @@ COMPACT_CHECKS = compact-check-floorplan compact-scan-check compact-xcheck compa
 COMPACT_NEGATIVES = compact-check-floorplan-broken compact-scan-check-broken compact-xcheck-broken compact-equiv-broken \
   compact-spare-check-broken
 compact_spare_check = python3 scripts/spare_check.py check --lef $(STDCELL_LEF) --plan $(COMPACT_PLAN)
+
+# Checks of the compact layouts, shared by releases 1.6 and 1.7
+# $(1) is the final DEF, $(2) a folder for the broken copies or the views, $(3) the release.
+define compact_moved_macro
+@mkdir -p $(2)
+python3 scripts/move_macro.py $(1) u_weight_hi.u_macro 10 $(2)/moved.def
+! $(COMPACT_FLOORPLAN) CHECK_PLACED_DEF=$(2)/moved.def openroad -exit scripts/check_floorplan.tcl > $(2)/moved.log 2>&1
+@grep 'check_floorplan: FAIL west_column' $(2)/moved.log
+endef
+
+define compact_spare_run
+@echo "make: spare check of $(1)"
+$(compact_spare_check) --def $(1) > $(2)/spare_check.log 2>&1 || { grep '^spare_check:' $(2)/spare_check.log; exit 1; }
+@grep '^spare_check:' $(2)/spare_check.log
+endef
+
+define compact_spare_broken
+@mkdir -p $(2)
+@for fault in missing connected driving far; do \
+  echo "make: spare check of a $(3) copy with the fault '$$fault'"; \
+  python3 scripts/spare_check.py mutate --def $(1) --plan $(COMPACT_PLAN) --fault $$fault --out $(2)/$$fault.def || exit 1; \
+  if $(compact_spare_check) --def $(2)/$$fault.def > $(2)/$$fault.log 2>&1; then \
+    echo "make: the copy with the fault '$$fault' passed"; exit 1; fi; \
+  grep -m1 '^spare_check: FAIL ' $(2)/$$fault.log; \
+done
+@echo "make: the four broken copies failed the spare check as they must"
+endef
+
+define compact_spare_map
+@mkdir -p $(2)
+python3 scripts/spare_check.py map --def $(1) --plan $(COMPACT_PLAN) --lef $(STDCELL_LEF) --out $(2)/tabby_pwu.spares
+@echo "make: reading back the spare map"
+python3 scripts/spare_check.py check --def $(1) --plan $(2)/tabby_pwu.spares --lef $(STDCELL_LEF) > $(2)/check_spares.log 2>&1 \
+  || { grep '^spare_check:' $(2)/check_spares.log; exit 1; }
+@grep '^spare_check:' $(2)/check_spares.log
+endef
 .PHONY: compact-checks compact-negatives $(COMPACT_CHECKS) $(COMPACT_NEGATIVES)
 compact-checks: $(COMPACT_CHECKS)
 compact-negatives: $(COMPACT_NEGATIVES)
@@ -1629,11 +1665,7 @@ compact-check-floorplan:
 
 # Move the high weight buffer 10 um east, then turn it to R0; each copy must fail
 compact-check-floorplan-broken:
-	@mkdir -p $(COMPACT_DFT_BUILD)/floorplan_broken
-	python3 scripts/move_macro.py $(COMPACT_FINAL)/tabby_pwu.def u_weight_hi.u_macro 10 $(COMPACT_DFT_BUILD)/floorplan_broken/moved.def
-	! $(COMPACT_FLOORPLAN) CHECK_PLACED_DEF=$(COMPACT_DFT_BUILD)/floorplan_broken/moved.def \
-	  openroad -exit scripts/check_floorplan.tcl > $(COMPACT_DFT_BUILD)/floorplan_broken/moved.log 2>&1
-	@grep 'check_floorplan: FAIL west_column' $(COMPACT_DFT_BUILD)/floorplan_broken/moved.log
+	$(call compact_moved_macro,$(COMPACT_FINAL)/tabby_pwu.def,$(COMPACT_DFT_BUILD)/floorplan_broken)
 	sed -E 's/^(\s*- u_weight_hi\.u_macro \S+ \+ (FIXED|PLACED|FIRM) \( -?[0-9]+ -?[0-9]+ \)) FS/\1 N/' \
 	  $(COMPACT_FINAL)/tabby_pwu.def > $(COMPACT_DFT_BUILD)/floorplan_broken/turned.def
 	! cmp -s $(COMPACT_FINAL)/tabby_pwu.def $(COMPACT_DFT_BUILD)/floorplan_broken/turned.def
@@ -1673,22 +1705,10 @@ compact-equiv-broken: $(FIX_RTL_FILES)
 	@echo "make: the broken netlist was found not equivalent as it must"
 
 compact-spare-check:
-	@echo "make: spare check of $(COMPACT_FINAL)/tabby_pwu.def"
-	$(compact_spare_check) --def $(COMPACT_FINAL)/tabby_pwu.def > $(COMPACT_BUILD)/spare_check.log 2>&1 \
-	  || { grep '^spare_check:' $(COMPACT_BUILD)/spare_check.log; exit 1; }
-	@grep '^spare_check:' $(COMPACT_BUILD)/spare_check.log
+	$(call compact_spare_run,$(COMPACT_FINAL)/tabby_pwu.def,$(COMPACT_BUILD))
 
 compact-spare-check-broken:
-	@mkdir -p $(COMPACT_DFT_BUILD)/spare_broken
-	@for fault in missing connected driving far; do \
-	  echo "make: spare check of a 1.6 copy with the fault '$$fault'"; \
-	  python3 scripts/spare_check.py mutate --def $(COMPACT_FINAL)/tabby_pwu.def --plan $(COMPACT_PLAN) --fault $$fault \
-	    --out $(COMPACT_DFT_BUILD)/spare_broken/$$fault.def || exit 1; \
-	  if $(compact_spare_check) --def $(COMPACT_DFT_BUILD)/spare_broken/$$fault.def > $(COMPACT_DFT_BUILD)/spare_broken/$$fault.log 2>&1; then \
-	    echo "make: the copy with the fault '$$fault' passed"; exit 1; fi; \
-	  grep -m1 '^spare_check: FAIL ' $(COMPACT_DFT_BUILD)/spare_broken/$$fault.log; \
-	done
-	@echo "make: the four broken copies failed the spare check as they must"
+	$(call compact_spare_broken,$(COMPACT_FINAL)/tabby_pwu.def,$(COMPACT_DFT_BUILD)/spare_broken,1.6)
 
 # Views of release 1.6
 # Every view of the releases, the timing model compared with flat timing at each corner, the pin order files of
@@ -1706,13 +1726,7 @@ views-chains-broken-compact: $(FIX_RTL_FILES)
 	$(MAKE) views-chains-broken $(COMPACT_VIEW_VARS)
 
 views-compact-map:
-	@mkdir -p $(COMPACT_VIEWS)
-	python3 scripts/spare_check.py map --def $(COMPACT_FINAL)/tabby_pwu.def --plan $(COMPACT_PLAN) \
-	  --lef $(STDCELL_LEF) --out $(COMPACT_VIEWS)/tabby_pwu.spares
-	@echo "make: reading back the spare map"
-	python3 scripts/spare_check.py check --def $(COMPACT_FINAL)/tabby_pwu.def --plan $(COMPACT_VIEWS)/tabby_pwu.spares \
-	  --lef $(STDCELL_LEF) > $(COMPACT_VIEWS)/check_spares.log 2>&1 || { grep '^spare_check:' $(COMPACT_VIEWS)/check_spares.log; exit 1; }
-	@grep '^spare_check:' $(COMPACT_VIEWS)/check_spares.log
+	$(call compact_spare_map,$(COMPACT_FINAL)/tabby_pwu.def,$(COMPACT_VIEWS))
 
 compact-pin-orders: $(FIX_RTL_FILES)
 	$(MAKE) $(COMPACT_BUILD)/4_pins.odb $(COMPACT_VARS)
@@ -1839,11 +1853,7 @@ compact-lp-check-floorplan:
 
 # Move the high weight buffer 10 um east; the copy must fail
 compact-lp-check-floorplan-broken:
-	@mkdir -p $(COMPACT_LP_DFT_BUILD)/floorplan_broken
-	python3 scripts/move_macro.py $(COMPACT_LP_FINAL)/tabby_pwu.def u_weight_hi.u_macro 10 $(COMPACT_LP_DFT_BUILD)/floorplan_broken/moved.def
-	! $(COMPACT_FLOORPLAN) CHECK_PLACED_DEF=$(COMPACT_LP_DFT_BUILD)/floorplan_broken/moved.def \
-	  openroad -exit scripts/check_floorplan.tcl > $(COMPACT_LP_DFT_BUILD)/floorplan_broken/moved.log 2>&1
-	@grep 'check_floorplan: FAIL west_column' $(COMPACT_LP_DFT_BUILD)/floorplan_broken/moved.log
+	$(call compact_moved_macro,$(COMPACT_LP_FINAL)/tabby_pwu.def,$(COMPACT_LP_DFT_BUILD)/floorplan_broken)
 	@echo "make: the moved macro failed the check as it must"
 
 compact-lp-scan-check: $(FIX_RTL_FILES)
@@ -1859,22 +1869,10 @@ compact-lp-xcheck-broken: $(FIX_RTL_FILES)
 	$(MAKE) xcheck-broken $(COMPACT_LP_SCAN)
 
 compact-lp-spare-check:
-	@echo "make: spare check of $(COMPACT_LP_FINAL)/tabby_pwu.def"
-	$(compact_spare_check) --def $(COMPACT_LP_FINAL)/tabby_pwu.def > $(COMPACT_LP_BUILD)/spare_check.log 2>&1 \
-	  || { grep '^spare_check:' $(COMPACT_LP_BUILD)/spare_check.log; exit 1; }
-	@grep '^spare_check:' $(COMPACT_LP_BUILD)/spare_check.log
+	$(call compact_spare_run,$(COMPACT_LP_FINAL)/tabby_pwu.def,$(COMPACT_LP_BUILD))
 
 compact-lp-spare-check-broken:
-	@mkdir -p $(COMPACT_LP_DFT_BUILD)/spare_broken
-	@for fault in missing connected driving far; do \
-	  echo "make: spare check of a 1.7 copy with the fault '$$fault'"; \
-	  python3 scripts/spare_check.py mutate --def $(COMPACT_LP_FINAL)/tabby_pwu.def --plan $(COMPACT_PLAN) --fault $$fault \
-	    --out $(COMPACT_LP_DFT_BUILD)/spare_broken/$$fault.def || exit 1; \
-	  if $(compact_spare_check) --def $(COMPACT_LP_DFT_BUILD)/spare_broken/$$fault.def > $(COMPACT_LP_DFT_BUILD)/spare_broken/$$fault.log 2>&1; then \
-	    echo "make: the copy with the fault '$$fault' passed"; exit 1; fi; \
-	  grep -m1 '^spare_check: FAIL ' $(COMPACT_LP_DFT_BUILD)/spare_broken/$$fault.log; \
-	done
-	@echo "make: the four broken copies failed the spare check as they must"
+	$(call compact_spare_broken,$(COMPACT_LP_FINAL)/tabby_pwu.def,$(COMPACT_LP_DFT_BUILD)/spare_broken,1.7)
 
 # Trace of the hold buffers of the 1.7 ECO, as in record Compact 03
 compact-lp-hold-trace:
@@ -1896,13 +1894,7 @@ views-compact-lp: $(FIX_RTL_FILES)
 	$(MAKE) views-compact-lp-map
 
 views-compact-lp-map:
-	@mkdir -p $(COMPACT_LP_VIEWS)
-	python3 scripts/spare_check.py map --def $(COMPACT_LP_FINAL)/tabby_pwu.def --plan $(COMPACT_PLAN) \
-	  --lef $(STDCELL_LEF) --out $(COMPACT_LP_VIEWS)/tabby_pwu.spares
-	@echo "make: reading back the spare map"
-	python3 scripts/spare_check.py check --def $(COMPACT_LP_FINAL)/tabby_pwu.def --plan $(COMPACT_LP_VIEWS)/tabby_pwu.spares \
-	  --lef $(STDCELL_LEF) > $(COMPACT_LP_VIEWS)/check_spares.log 2>&1 || { grep '^spare_check:' $(COMPACT_LP_VIEWS)/check_spares.log; exit 1; }
-	@grep '^spare_check:' $(COMPACT_LP_VIEWS)/check_spares.log
+	$(call compact_spare_map,$(COMPACT_LP_FINAL)/tabby_pwu.def,$(COMPACT_LP_VIEWS))
 
 views-lef-compare-compact-lp:
 	@test -f $(COMPACT_VIEWS)/tabby_pwu.lef || { echo "make: no $(COMPACT_VIEWS)/tabby_pwu.lef, run make views-compact"; exit 1; }

@@ -26,7 +26,10 @@ the commit that adds this record. The clock network of each run sums to sign-off
 Output
 ------
 
-The text below is the script's output from its first section on, unedited.
+The text below is the script's output from its first section on, unedited. It was written again once the
+script shared its Liberty reading with ``scripts/power_breakdown.py``: the first version took the
+capacitance of a macro's bus groups as that of the pin before them, and the shared reading moves 0.001 mW
+of the SRAM delay buffers' switching from pin to wire capacitance and changes no total.
 
 Sign-off groups
 ---------------
@@ -55,10 +58,10 @@ trunk: runs to the west-column taps  0          4          0.000         0.035  
 taps                                 8          10         0.071         0.087         0.020         0.006         0.045        0.008        0.136      0.101      -0.035
 tap delay buffers                    4          16         0.013         0.053         0.017         0.020         0.013        0.027        0.043      0.100      +0.058
 SRAM branch buffers                  7          7          0.061         0.061         0.001         0.001         0.003        0.003        0.065      0.065      +0.000
-SRAM delay buffers                   40         49         0.096         0.111         0.012         0.014         0.026        0.030        0.134      0.155      +0.021
+SRAM delay buffers                   40         49         0.096         0.111         0.013         0.014         0.025        0.029        0.134      0.155      +0.021
 leaf drivers (tree builder)          941        1012       3.164         3.268         1.577         1.621         5.926        6.016        10.668     10.906     +0.239
 clock gates (originals and copies)   59         72         0.176         0.222         0.014         0.018         0.295        0.393        0.485      0.633      +0.149
-total                                1080       1193       3.769         4.042         1.799         1.813         6.360        6.542        11.928     12.398     +0.469
+total                                1080       1193       3.769         4.042         1.800         1.814         6.359        6.541        11.928     12.398     +0.469
 ===================================  =========  =========  ============  ============  ============  ============  ===========  ===========  =========  =========  ==========
 
 Hold buffers

@@ -148,7 +148,8 @@ After the run
 In the same clone: ``make views-compact-lp`` built and read back every view of 1.7, with the timing
 models within 2, 1 and 1 ps of flat timing at slow, typical and fast; ``make views-compact`` did the same
 for 1.6, and ``make views-lef-compare-compact-lp`` found the outline, pins and obstructions of the two
-abstracts equal (the antenna figures of some pins differ with the routes). ``make
+abstracts equal (the antenna figures of some pins differ with the routes). The spare map of 1.7 names a
+clock leaf with room within reach for 156 of its 165 groups (1.6: 157). ``make
 compact-lp-hold-trace`` traced the 1.7 ECO: 70 endpoints below 0.11 ns before it (41 of them ports),
 66 buffers driving 64 pins, 61 of them below the target and the other three at most 0.001 ns above it.
 ``make compact-lp-negatives`` ran before the trace, so its last target, the broken copy of the trace,

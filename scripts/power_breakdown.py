@@ -137,27 +137,37 @@ def read_components(path):
     return names
 
 
-# Read pin directions from Liberty
+# Walk Liberty files line by line, with the cell and pin or bus that each line belongs to
 
-def read_liberty(paths):
-    directions = {}
-    cell = None
-    pin = None
+def liberty_lines(paths):
     for path in paths:
+        cell = None
+        pin = None
         with open(path) as handle:
             for line in handle:
                 match = re.match(r'\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', line)
                 if match:
                     cell = match.group(1)
-                    directions.setdefault(cell, {})
+                    pin = None
+                    yield cell, None, line
                     continue
                 match = re.match(r'\s*(pin|bus)\s*\(\s*"?([^")\s\[]+)', line)
                 if match:
                     pin = match.group(2)
                     continue
-                match = re.match(r'\s*direction\s*:\s*"?(\w+)', line)
-                if match and cell and pin:
-                    directions[cell].setdefault(pin, match.group(1))
+                yield cell, pin, line
+
+
+# Read pin directions from Liberty
+
+def read_liberty(paths):
+    directions = {}
+    for cell, pin, line in liberty_lines(paths):
+        if cell:
+            directions.setdefault(cell, {})
+        match = re.match(r'\s*direction\s*:\s*"?(\w+)', line)
+        if match and cell and pin:
+            directions[cell].setdefault(pin, match.group(1))
     return directions
 
 

@@ -12,7 +12,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from power_breakdown import (BreakdownError, build_graph, fail, is_clock_gate, is_flop, is_macro,  # noqa: E402
-                             is_repeater, read_instances, read_liberty, read_netlist, read_report, rst_table)
+                             is_repeater, liberty_lines, read_instances, read_liberty, read_netlist, read_report,
+                             rst_table)
 
 TOLERANCE_MW = 0.01
 
@@ -24,24 +25,11 @@ def progress(text):
 # Pin capacitance from Liberty, the larger of the rise and fall values where the pin gives them
 def read_pin_caps(paths):
     caps = {}
-    cell = None
-    pin = None
-    for path in paths:
-        with open(path) as handle:
-            for line in handle:
-                match = re.match(r'\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', line)
-                if match:
-                    cell = match.group(1)
-                    pin = None
-                    continue
-                match = re.match(r'\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)', line)
-                if match:
-                    pin = match.group(1)
-                    continue
-                match = re.match(r'\s*(capacitance|rise_capacitance|fall_capacitance)\s*:\s*([0-9.eE+-]+)', line)
-                if match and cell and pin:
-                    key = (cell, pin)
-                    caps[key] = max(caps.get(key, 0.0), float(match.group(2)))
+    for cell, pin, line in liberty_lines(paths):
+        match = re.match(r'\s*(capacitance|rise_capacitance|fall_capacitance)\s*:\s*([0-9.eE+-]+)', line)
+        if match and cell and pin:
+            key = (cell, pin)
+            caps[key] = max(caps.get(key, 0.0), float(match.group(2)))
     return caps
 
 
@@ -196,8 +184,9 @@ class Run:
                             queue.append(out)
         return network
 
-    def reaches_macros_only(self, name, network):
-        sinks = set()
+    # Pins that a cell reaches through the cells that pass() lets through, with "" for a port
+    def fanout_sinks(self, name, passes):
+        sinks = []
         stack = [name]
         visited = set()
         while stack:
@@ -207,11 +196,15 @@ class Run:
             visited.add(current)
             for net in self.outputs[current]:
                 for load, pin in self.loads.get(net, []):
-                    if load in network:
+                    if load and passes(load):
                         stack.append(load)
-                    elif load:
-                        sinks.add("macro" if is_macro(self.cells[load][0]) else "other")
-        return sinks == {"macro"}
+                    else:
+                        sinks.append((load, pin))
+        return sinks
+
+    def reaches_macros_only(self, name, network):
+        sinks = self.fanout_sinks(name, lambda load: load in network)
+        return bool(sinks) and all(load and is_macro(self.cells[load][0]) for load, _ in sinks)
 
     def clock_table(self):
         network = self.clock_network()
@@ -245,28 +238,17 @@ class Run:
     # Class of the pins that a hold buffer serves, found through any hold buffers behind it
     def sink_classes(self, name):
         counts = collections.Counter()
-        stack = [name]
-        visited = set()
-        while stack:
-            current = stack.pop()
-            if current in visited:
-                continue
-            visited.add(current)
-            for net in self.outputs[current]:
-                for load, pin in self.loads.get(net, []):
-                    if load == "":
-                        counts["output ports"] += 1
-                        continue
-                    cell = self.cells[load][0]
-                    if re.match(r"hold\d+$", load):
-                        stack.append(load)
-                    elif is_macro(cell):
-                        counts["SRAM inputs"] += 1
-                    elif is_flop(cell):
-                        counts["scan inputs (SCD)" if pin == "SCD" else "data inputs (D)" if pin == "D"
-                               else "other register pins"] += 1
-                    else:
-                        counts["logic"] += 1
+        for load, pin in self.fanout_sinks(name, lambda load: re.match(r"hold\d+$", load)):
+            cell = self.cells[load][0] if load else None
+            if not load:
+                counts["output ports"] += 1
+            elif is_macro(cell):
+                counts["SRAM inputs"] += 1
+            elif is_flop(cell):
+                counts["scan inputs (SCD)" if pin == "SCD" else "data inputs (D)" if pin == "D"
+                       else "other register pins"] += 1
+            else:
+                counts["logic"] += 1
         return counts
 
     # Pins at the end of a chain of ECO buffers

@@ -61,6 +61,9 @@ it, reviewed before the first layout (design review, findings P1 to P7):
   branch buffers are `sg13g2_buf_4`, while the delay buffer before each tap's tree roots is at least
   `sg13g2_buf_4`. The clock buffers fall from 109 to 75.
 
+The counts of buffers come from the flow's logs and clock reports of the third layout run of record
+Compact 04, whose DEF the build of record Sign-off 13 repeats byte for byte.
+
 ![Routed layout of release 1.7](doc/images/tabby_pwu_routed_1_7.png)
 
 The picture is the routed layout of release 1.7 (drawn in record Sign-off 13 at 11fc05d). The macros,
@@ -91,6 +94,7 @@ Sign-off 12.
 | DRC, router and antenna | none after routing | 0, 0, 0 | Sign-off 13, 11fc05d |
 | throughput, slowest view | at least 3.9 samples a cycle, at most 16,800 cycles | 3.9677, 16,784 | Sign-off 13 bench, 11fc05d |
 | timing models | within 10 ps of flat timing | 2, 1 and 1 ps at slow, typical and fast; abstract equal to that of 1.6 | `make views-compact-lp` in Sign-off 13, 11fc05d |
+| spares | every function cell within 120 um of a complete group | 165 of 165 groups complete, farthest function cell 112.9 um; 156 groups with a clock leaf with room in reach (157) | `make compact-lp-checks` and `make views-compact-lp` in Sign-off 13, 11fc05d |
 
 Which checks of 1.7 run where:
 
