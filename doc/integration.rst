@@ -840,7 +840,8 @@ routing again, so its outline, pin shapes, pin order, ports, supply straps
 and abstract equal those of 1.6 (``make views-lef-compare-compact-lp``
 compares the two abstracts), and the order files of 1.6 serve it. Take
 1.7 for the second chip (record Sign-off 13, commit 1b1811c); the figures
-below come from that record.
+below come from that record, and record Sign-off 14 (bb963ba) gave the
+same figures in one run of all eight releases.
 
 .. list-table::
    :header-rows: 1

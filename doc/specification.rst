@@ -2176,4 +2176,6 @@ mW) and places 630,651 um2 of cells against 636,000 um2 (641,844 um2),
 with +0.934 ns of setup at slow and +0.072 ns of hold at fast. The hold
 repairs saved 0.265 mW and the clock network 0.292 mW. Its first sign-off
 there failed only on its record rows, which came from the second run; with
-the rows written again from the third, ``--release`` passed.
+the rows written again from the third, ``--release`` passed. Record Sign-off
+14 (bb963ba) then passed all eight releases in one ``make signoff``, with
+the same layout and figures.

@@ -83,3 +83,4 @@ compact_03,trace of the ECO hold buffers of 1.6 and 1.3 on the build of Sign-off
 power_02,power of 1.6 against 1.5 by cause and hold slack by endpoint class on the build of Sign-off 12 at 9d3b7ff (clock +0.469 mW; combinational +0.374 mW; 1030 of 1136 ECO hold buffers pad pins that met the target; sign-off hold at least +0.038 ns with the flow at 0.11 ns),n/a,n/a,0.116,n/a,n/a,641844,n/a,power_02_compact_causes.rst,9d3b7ff
 compact_04,clock tree and routing of release 1.7 from the placement of 1.6 (two runs; register skew 0.231 ns at the clock tree stage; 299 hold buffers; sign-off 66.807 mW and 631466 um2; --record gave SIGNOFF PASS with 30 checks),0.950,0.000,0.064,2 tracks on 2 edges at global route,0,631466,n/a,compact_04_power_recovery.rst,7b00488
 signoff_13,sign-off of releases 1.0 to 1.7 in one clean make signoff (no swap; 7 of 8 SIGNOFF PASS with 1.0 to 1.6 DEFs unchanged; 1.7 failed only its record check on rows from an earlier layout; 8064 s; machine peak 35.53 GiB; 1.7: 66.828 mW and 630651 um2; --record then --release at 1b1811c),0.934,0.000,0.072,0,0,630651,n/a,signoff_13_release_1_7.rst,11fc05d
+signoff_14,sign-off of releases 1.0 to 1.7 in one clean make signoff (no swap; 8 of 8 SIGNOFF PASS with the DEFs of 1.0 to 1.6 equal to Sign-off 12 and of 1.7 equal to Sign-off 13; 7515 s; machine peak 35.54 GiB; 1.7: 66.828 mW and 630651 um2; --release passed 31 checks at bb963ba),0.934,0.000,0.072,0,0,630651,n/a,signoff_14_one_run_1_7.rst,bb963ba

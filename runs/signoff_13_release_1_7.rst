@@ -79,7 +79,7 @@ In the same clone, ``signoff run signoff/tabby_pwu_compact_lp.toml --record -j 6
 the 1.7 layout into ``runs/signoff.csv`` and gave ``SIGNOFF PASS tabby_pwu_compact_lp: 30 passed; not applicable: rebuilt, levels, faults, record``. Commit 1b1811c holds those rows, and
 ``signoff run signoff/tabby_pwu_compact_lp.toml --release -j 12`` on a clone of it, with the build of this
 run, gave ``SIGNOFF PASS tabby_pwu_compact_lp: 31 passed; not applicable: rebuilt, levels, faults`` in 734
-s, with the record check 19 of 19 and the goals 6 of 6 (excerpt in ``runs/signoff_report_1_7.txt``).
+s, with the record check 19 of 19 and the goals 6 of 6 (excerpt in ``runs/signoff_report_1_7.txt`` as of commit 82b54e0; record Sign-off 14 replaced it with the excerpt of its own run).
 
 The figures of 1.7 against 1.6, both from this run:
 

@@ -25,21 +25,20 @@ picture draws the spare groups of release 1.4 in red over the placed cells.
 ## Status
 
 **Signed off: release 1.7 at commit 1b1811c (the power recovery of the compact derivative, for the
-second chip; record Sign-off 13), release 1.6 at commit 9d3b7ff (the compact derivative; record
+second chip; records Sign-off 13 and Sign-off 14), release 1.6 at commit 9d3b7ff (the compact derivative; record
 Sign-off 12), release 1.5 at commit 654d658 (the first chip, 120 MHz, extra rows flagged by a
 metal-only fix), release 1.4 at commit 6f82ca9, release 1.3 at commit 09a2a0e, release 1.2, the 140
 MHz grade, at commit 08c75e1, release 1.1 at commit 2799424 and release 1.0 at commit ebd4472.** The
-clean `make signoff` of record Sign-off 13 (commit 11fc05d), with no swap and four sign-off runs at a
-time, rebuilt all eight releases to GDS in 8,064 s. It gave SIGNOFF PASS on `tabby_pwu`,
-`tabby_pwu_eco`, `tabby_pwu_140`, `tabby_pwu_lp`, `tabby_pwu_spare`, `tabby_pwu_fix` and
-`tabby_pwu_compact`, with the DEFs of releases 1.0 to 1.6 equal byte for byte to those of Sign-off 12,
-and the own checks of all eight releases passed. `tabby_pwu_compact_lp` passed 30 checks and failed its
-record check, whose rows came from an earlier layout run of 1.7 (wire length 2.05% off, against 2%). The
-rows were written again from that build with `--record`, and `--release` then passed on
-`tabby_pwu_compact_lp` at commit 1b1811c. So 1.7 is signed off on its own, as 1.6 first was; one
-`make signoff` that passes all eight is still open. The clean `make signoff` of record Sign-off 12
-(9d3b7ff) passed the seven earlier configurations. The tables below are those of releases 1.7, 1.6 and
-1.5; each earlier release has a short section of its own.
+clean `make signoff` of record Sign-off 14 (commit bb963ba), with no swap and four sign-off runs at a
+time, rebuilt all eight releases to GDS in 7,515 s and gave SIGNOFF PASS on all eight configurations:
+`tabby_pwu`, `tabby_pwu_eco`, `tabby_pwu_140`, `tabby_pwu_lp`, `tabby_pwu_spare`, `tabby_pwu_fix`,
+`tabby_pwu_compact` and `tabby_pwu_compact_lp`. The DEFs of releases 1.0 to 1.6 equal byte for byte
+those of Sign-off 12, and the DEF of 1.7 that of Sign-off 13; the own checks of all eight releases
+passed, and `--release` passed again on `tabby_pwu_compact_lp` on that build. The commits from 1b1811c
+to bb963ba change records, documents and check targets, not the layout. Record Sign-off 13 (11fc05d)
+had built the same eight layouts, with 1.7 failing only its record check on rows from an earlier layout
+run; 1.7 was first signed off there by `--record` and then `--release` at 1b1811c. The tables below are
+those of releases 1.7, 1.6 and 1.5; each earlier release has a short section of its own.
 
 ## Release 1.7, power and area recovery of the compact derivative
 
@@ -76,25 +75,27 @@ late, and the second that a `sg13g2_buf_1` before a tree's roots gave a clock pi
 
 The figures of 1.7 come from record Sign-off 13 (the `make signoff` at 11fc05d, whose build the
 `--release` run at 1b1811c read); those of 1.6 in brackets from the same run, equal to those of
-Sign-off 12.
+Sign-off 12. The `make signoff` of record Sign-off 14 at bb963ba, which passed all eight
+configurations, gave every sign-off figure of both again (all but the RTL bench's wall time), and
+its views, hold trace and endpoint slacks of 1.7 gave the same figures too.
 
 | target | limit | 1.7 measured (1.6 in brackets) | run, commit |
 |---|---|---|---|
-| outline, pins, pin order, ports, logic | those of 1.6 | kept (frozen check 5 of 5) | Sign-off 13, 11fc05d |
-| power, sustained workload, typical | at most 67.0 mW | 66.828 mW (67.375): clock 12.106, sequential 20.607, combinational 8.730, macros 25.385 | Sign-off 13, 11fc05d |
-| cell area | at most 636,000 um2 | 630,651 um2 (641,844), 41,289 cells placed with the spares (42,797) | Sign-off 13, 11fc05d |
-| setup at slow / typical / fast | no negative slack | +0.934 / +2.689 / +3.253 ns (+0.907 / +2.623 / +3.201) | Sign-off 13, 11fc05d |
-| hold at slow / typical / fast | no negative slack | +0.241 / +0.164 / +0.072 ns (+0.402 / +0.223 / +0.116) | Sign-off 13, 11fc05d |
-| shift mode, 40 ns | no negative slack | setup +18.03 ns, hold +0.072 ns (+17.94, +0.116) | Sign-off 13, 11fc05d |
-| hold buffers | none beyond the repair target | 333 (1,562); the ECO's 66 buffers drive 64 pins, 61 of them below 0.11 ns before it | `make compact-lp-hold-trace` in Sign-off 13, 11fc05d |
-| SRAM lead at slow, sign-off's views | 0.80 ns for the west column, 0.30 ns for the rings (plan) | 0.80 to 0.82 ns and 0.28 to 0.37 ns (0.77 to 0.99 and 0.26 to 0.37) | `make endpoint-slacks` in Sign-off 13, 11fc05d |
-| clock at slow | skew and slew within sign-off's limits | latency 2.655 ns, skew 0.290 ns, pin slew 79 ps, port skew 0.132 ns (2.734, 0.288, 80, 0.125); worst clock pin slew in the flow 0.146 ns (0.254) | Sign-off 13, 11fc05d |
-| static IR drop per rail | at most 3% | 0.092% (1.105 mV; 1.119) | Sign-off 13, 11fc05d |
-| wire length, vias | none | 1,700,250 um, 273,190 (1,746,033, 279,241) | Sign-off 13, 11fc05d |
-| DRC, router and antenna | none after routing | 0, 0, 0 | Sign-off 13, 11fc05d |
+| outline, pins, pin order, ports, logic | those of 1.6 | kept (frozen check 5 of 5) | Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
+| power, sustained workload, typical | at most 67.0 mW | 66.828 mW (67.375): clock 12.106, sequential 20.607, combinational 8.730, macros 25.385 | Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
+| cell area | at most 636,000 um2 | 630,651 um2 (641,844), 41,289 cells placed with the spares (42,797) | Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
+| setup at slow / typical / fast | no negative slack | +0.934 / +2.689 / +3.253 ns (+0.907 / +2.623 / +3.201) | Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
+| hold at slow / typical / fast | no negative slack | +0.241 / +0.164 / +0.072 ns (+0.402 / +0.223 / +0.116) | Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
+| shift mode, 40 ns | no negative slack | setup +18.03 ns, hold +0.072 ns (+17.94, +0.116) | Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
+| hold buffers | none beyond the repair target | 333 (1,562); the ECO's 66 buffers drive 64 pins, 61 of them below 0.11 ns before it | `make compact-lp-hold-trace` in Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
+| SRAM lead at slow, sign-off's views | 0.80 ns for the west column, 0.30 ns for the rings (plan) | 0.80 to 0.82 ns and 0.28 to 0.37 ns (0.77 to 0.99 and 0.26 to 0.37) | `make endpoint-slacks` in Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
+| clock at slow | skew and slew within sign-off's limits | latency 2.655 ns, skew 0.290 ns, pin slew 79 ps, port skew 0.132 ns (2.734, 0.288, 80, 0.125); worst clock pin slew in the flow 0.146 ns (0.254) | Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
+| static IR drop per rail | at most 3% | 0.092% (1.105 mV; 1.119) | Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
+| wire length, vias | none | 1,700,250 um, 273,190 (1,746,033, 279,241) | Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
+| DRC, router and antenna | none after routing | 0, 0, 0 | Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
 | throughput, slowest view | at least 3.9 samples a cycle, at most 16,800 cycles | 3.9677, 16,784 | Sign-off 13 bench, 11fc05d |
-| timing models | within 10 ps of flat timing | 2, 1 and 1 ps at slow, typical and fast; abstract equal to that of 1.6 | `make views-compact-lp` in Sign-off 13, 11fc05d |
-| spares | every function cell within 120 um of a complete group | 165 of 165 groups complete, farthest function cell 112.9 um; 156 groups with a clock leaf with room in reach (157) | `make compact-lp-checks` and `make views-compact-lp` in Sign-off 13, 11fc05d |
+| timing models | within 10 ps of flat timing | 2, 1 and 1 ps at slow, typical and fast; abstract equal to that of 1.6 | `make views-compact-lp` in Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
+| spares | every function cell within 120 um of a complete group | 165 of 165 groups complete, farthest function cell 112.9 um; 156 groups with a clock leaf with room in reach (157) | `make compact-lp-checks` and `make views-compact-lp` in Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
 
 Which checks of 1.7 run where:
 
@@ -366,11 +367,9 @@ while every verdict stays SIGNOFF PASS.
   default; without that, the same call adds 73 buffers (record Compact 03). The released layouts
   keep the padding, since releases 1.3 to 1.6 share that stage or build on its layout. The equivalence
   tool also ends undecided on the routed 1.6 netlist against the 1.5 RTL, with the reset named and,
-  at 9d3b7ff, with its settings for copied and library clock gates (`tools/README.rst`).
-- Release 1.7 is signed off on its own. In the `make signoff` of record Sign-off 13 it failed only its
-  record check, on rows from an earlier layout run of 1.7, and `--release` passed once they were
-  written again from that build; one `make signoff` that passes all eight configurations is still to
-  run (134 minutes). Its hold at fast is +0.072 ns, since its repairs no longer pad; in sign-off's
+  at 9d3b7ff, with its settings for copied and library clock gates, and on the routed 1.7 netlist in
+  the same five forms (`tools/README.rst`).
+- Release 1.7: its hold at fast is +0.072 ns, since its repairs no longer pad; in sign-off's
   view every endpoint class keeps at least +0.046 ns over the flow's target of 0.11 ns. Its power
   margin is 0.172 mW. It keeps the placement of 1.6, so its 64.78% at the start of global placement
   and its trial slack are those of 1.6. The review of its plan did not measure port skew or IR, which
@@ -454,12 +453,12 @@ Every stage writes its database under `build/flow` (1.0), `build/eco` (1.1), `bu
 (1.2), `build/lp` (1.3), `build/spare` (1.4), `build/fix` (1.5), `build/compact` (1.6) or
 `build/compact_lp` (1.7) and reruns
 only when the content of its inputs changes. `build/` may be a link to a cache folder. A whole
-`make signoff` takes about 135 minutes with its defaults, 4 layout threads and four sign-off runs of
-3 cores at a time, most of it in the DRC deck's extra rules, which run once for each release (8,064 s
-for eight releases in record Sign-off 13, 11fc05d; 7,527 s for seven in Sign-off 12). A run peaks at
-8.5 to 10.1 GiB, in the DRC decks, and the machine's memory in use peaked at 35.5 GiB of 48 GiB with
-no swap (8.2 to 9.9 and 34.3 GiB in Sign-off 12); `SIGNOFF_JOBS` and `SIGNOFF_THREADS` change the
-pool, and `build/memory` holds the peak of each run.
+`make signoff` takes 125 to 135 minutes with its defaults, 4 layout threads and four sign-off runs of
+3 cores at a time, most of it in the DRC deck's extra rules, which run once for each release (7,515 s
+for eight releases in record Sign-off 14, bb963ba, and 8,064 s in Sign-off 13; 7,527 s for seven in
+Sign-off 12). A run peaks at 8.2 to 10.8 GiB, in the DRC decks, and the machine's memory in use peaked
+at 35.5 GiB of 48 GiB with no swap in Sign-off 13 and 14 (8.2 to 9.9 and 34.3 GiB in Sign-off 12);
+`SIGNOFF_JOBS` and `SIGNOFF_THREADS` change the pool, and `build/memory` holds the peak of each run.
 
 ## Tools
 
