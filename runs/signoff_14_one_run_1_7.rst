@@ -85,19 +85,21 @@ cell area 630,650 um2 (printed as 6.3065e+05), wire length 1.7003e+06 um, setup 
 After the run
 -------------
 
-In the same clone, one after another, each with 8 threads:
+In the same clone, one after another, the views, negatives and traces with 8 threads and the two
+analysis scripts with 4:
 
 - ``make views-compact-lp`` built and read back every view of 1.7: the timing models within 2, 1 and 1
-  ps of flat timing at slow, typical and fast (2 ps with the corners together), and a spare map equal
-  to that of Sign-off 13 (156 of 165 groups with a clock leaf with room in reach). ``make
-  views-compact`` did the same for 1.6, within 2, 3 and 2 ps.
+  ps of flat timing at slow, typical and fast (and the slow model within 2 ps in its first
+  comparison), and a spare map equal to that of Sign-off 13 (156 of 165 groups with a clock leaf
+  with room in reach). ``make views-compact`` did the same for 1.6, within 2, 3 and 2 ps.
 - ``make views-lef-compare-compact-lp`` found the outline, pins and obstructions of the abstracts of 1.6
   and 1.7 equal; the antenna figures of some pins differ with the routes.
 - ``make compact-lp-negatives`` passed: the floorplan check with a moved macro, the scan shift check
   of a netlist with a chain cut and of one with two flip-flops moved between chains, the four-state check
   of an RTL copy without a reset on ``status_error``, the spare check of four broken copies and the hold
-  trace of a copy with one buffer dropped each failed as they must. ``make compact-lp-hold-trace`` traced the ECO as in Sign-off 13: 70
-  endpoints below 0.11 ns before it, 66 buffers on 64 pins, 61 of them below the target.
+  trace of a copy with one buffer dropped each failed as they must. ``make compact-lp-hold-trace``
+  traced the ECO as in Sign-off 13: 70 endpoints below 0.11 ns before it, 66 buffers on 64 pins, 61 of
+  them below the target.
 - ``make endpoint-slacks`` gave the slacks of Sign-off 13 at every endpoint; the only change in its
   tables is the order of two scan inputs with equal setup slack in shift mode at fast.
 - ``make power-causes`` against 1.6 gave the totals of Sign-off 13 by cause (clock -0.292 mW, hold
