@@ -101,8 +101,9 @@ Which checks of 1.7 run where:
 
 - CI (`make ci`) runs sign-off's lock and design checks on `signoff/tabby_pwu_compact_lp.toml`. The
   flow of 1.7 through global placement and its early checks are those of 1.6, which CI runs, since
-  1.7 starts from the detailed placement of 1.6. A clean clone of 82b54e0 with an empty HOME ran the
-  26 steps of CI in 833 s (13.9 minutes), within the 20-minute aim, with nothing else on the machine.
+  1.7 starts from the detailed placement of 1.6. A clean clone of 8f5f8a9 with an empty HOME ran the
+  26 steps of CI in 661 s (11.0 minutes), within the 20-minute aim, with nothing else on the machine
+  (833 s at 82b54e0).
 - Only `make signoff` builds 1.7 to GDS and runs its whole sign-off and its own checks (`make
   compact-lp-checks`): the floorplan check, the scan shift through the eight chains, the four-state
   check of the final netlist, the spare check, and the proofs of the synthesized and placed netlists,
