@@ -25,9 +25,9 @@ picture draws the spare groups of release 1.4 in red over the placed cells.
 ## Status
 
 **Signed off: release 1.7 at commit 1b1811c (the power recovery of the compact derivative, for the
-second chip; records Sign-off 13 and Sign-off 14), release 1.6 at commit 9d3b7ff (the compact derivative; record
-Sign-off 12), release 1.5 at commit 654d658 (the first chip, 120 MHz, extra rows flagged by a
-metal-only fix), release 1.4 at commit 6f82ca9, release 1.3 at commit 09a2a0e, release 1.2, the 140
+second chip; records Sign-off 13 and Sign-off 14), release 1.6 at commit 9d3b7ff (the compact
+derivative; record Sign-off 12), release 1.5 at commit 654d658 (the first chip, 120 MHz, extra rows
+flagged by a metal-only fix), release 1.4 at commit 6f82ca9, release 1.3 at commit 09a2a0e, release 1.2, the 140
 MHz grade, at commit 08c75e1, release 1.1 at commit 2799424 and release 1.0 at commit ebd4472.** The
 clean `make signoff` of record Sign-off 14 (commit bb963ba), with no swap and four sign-off runs at a
 time, rebuilt all eight releases to GDS in 7,515 s and gave SIGNOFF PASS on all eight configurations:
@@ -93,7 +93,7 @@ its views, hold trace and endpoint slacks of 1.7 gave the same figures too.
 | static IR drop per rail | at most 3% | 0.092% (1.105 mV; 1.119) | Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
 | wire length, vias | none | 1,700,250 um, 273,190 (1,746,033, 279,241) | Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
 | DRC, router and antenna | none after routing | 0, 0, 0 | Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
-| throughput, slowest view | at least 3.9 samples a cycle, at most 16,800 cycles | 3.9677, 16,784 | Sign-off 13 bench, 11fc05d |
+| throughput, slowest view | at least 3.9 samples a cycle, at most 16,800 cycles | 3.9677, 16,784 | Sign-off 13 bench, 11fc05d; Sign-off 14 bench, bb963ba |
 | timing models | within 10 ps of flat timing | 2, 1 and 1 ps at slow, typical and fast; abstract equal to that of 1.6 | `make views-compact-lp` in Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
 | spares | every function cell within 120 um of a complete group | 165 of 165 groups complete, farthest function cell 112.9 um; 156 groups with a clock leaf with room in reach (157) | `make compact-lp-checks` and `make views-compact-lp` in Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
 
