@@ -365,3 +365,45 @@ With ``m_axis_tready`` held high and a beat offered every cycle:
   its last output beat,
 - the arming packet is followed by about 530 cycles with ``s_axis_tready`` low
   while the Parker unit writes the weights of view 0.
+
+Wide derivative, release 1.8
+----------------------------
+
+Release 1.8 takes views of up to 1,024 columns. Its ports and every rule
+above stay; only these packet fields change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - field
+     - format and meaning
+   * - 0
+     - 15:8
+     - ``groups_m1``
+     - beats per row minus one (``groups`` 1 to 256, columns ``4 * groups``
+       up to 1,024)
+   * - 5 + c
+     - 15:0
+     - ``ra`` of column ``c``
+     - unsigned Q4.12, for ``c`` up to 1,023
+   * - 5 + c
+     - 31:16
+     - ``rb`` of column ``c``
+     - unsigned Q4.12, for ``c`` up to 1,023
+   * - 5 + c
+     - 63:32
+     - reserved
+     - ignored and not stored
+
+A packet with the table flag has ``5 + 4 * groups`` beats, up to 1,029. The
+tilt check keeps its rule with ``groups`` up to 256. A packet that sends bit
+15 of beat 0 as zero, as a release 1.5 packet must, configures release 1.8
+exactly as release 1.5, and the block then behaves as release 1.5 cycle for
+cycle.
+
+With ``m_axis_tready`` held high and a beat offered every cycle, a 1,024 x
+128 view takes at most 33,568 cycles from its first accepted beat to its
+last output beat, and the arming packet of a 1,024-column scan is followed
+by about 1,050 cycles with ``s_axis_tready`` low.

@@ -2179,3 +2179,117 @@ there failed only on its record rows, which came from the second run; with
 the rows written again from the third, ``--release`` passed. Record Sign-off
 14 (bb963ba) then passed all eight releases in one ``make signoff``, with
 the same layout and figures.
+
+Release 1.8, wide derivative
+----------------------------
+
+Release 1.8 is release 1.5 for a third reconstruction chip, whose flat panel
+has up to 1,024 columns by 128 rows. It keeps the function of 1.5 (extra rows
+flagged) with the clock gating of 1.3, the ports, the sample format, the pin
+edges and the pin order, the four lanes, the 120 MHz clock, the modes, the
+port budgets, the stall rule, the latency limit of 9 cycles, the eight scan
+chains and the IR limit. Its seven macros are the kit's larger ones, and its
+outline is a new 4:1 strip sized for 52% starting utilization. Releases 1.0
+to 1.7 stay as they are: the first chip keeps 1.5 and the compact chip 1.7.
+
+The RTL of 1.8 is a patch (``eco/wide.patch``) that ``make wide-rtl``
+applies to a copy of the 1.5 RTL in ``build/wide``, after the patches of
+1.1, 1.3 and 1.5, so that ``rtl/`` and the earlier patches stay as
+released. The reference model and the vector generator take the column
+count as a parameter (``eco/wide_model.patch`` on the copy of the 1.5
+model).
+
+Interface changes
+~~~~~~~~~~~~~~~~~
+
+Only the configuration packet changes. Every other port, field, format and
+rule is that of release 1.5 (Tabby-PWU interface).
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - release 1.5
+     - release 1.8
+   * - 0
+     - 15:8
+     - bits 14:8 ``groups_m1`` (``groups`` 1 to 128), bit 15 reserved
+     - ``groups_m1``, ``groups`` 1 to 256, columns ``4 * groups`` up to 1,024
+   * - 5 + c
+     - 31:0
+     - ``ra`` and ``rb`` of column ``c``, for ``c`` up to 511
+     - ``ra`` and ``rb`` of column ``c``, for ``c`` up to 1,023
+   * - 5 + c
+     - 63:32
+     - reserved, stored in the table, not read
+     - reserved, ignored and not stored
+
+A packet with the table flag has ``5 + 4 * groups`` beats, up to 1,029, and
+ends on beat ``4 + 4 * groups``. A packet whose beat 0 clears bit 15
+configures release 1.8 exactly as it configures release 1.5. For every
+input stream whose packets clear bit 15, the outputs and the status of 1.8
+equal those of 1.5 cycle for cycle, including ``s_axis_tready``; no output
+moves.
+
+The tilt check keeps its rule, ``e = tilt_offset + (groups - 1) *
+tilt_slope``, now with ``groups - 1`` up to 255. The product of the 8-bit
+count and the 20-bit slope takes 28 bits and the sum 29, so ``e`` is
+computed in 30 signed bits without overflow. Along a row the row position
+lies between ``tilt_offset`` and ``e``, both within 2.0 rows, so the 20-bit
+row-position accumulator of the resampler keeps its width and still adds one
+slope a cycle.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - address
+     - use
+   * - ``u_ring_even_lo``, ``u_ring_even_hi``, ``u_ring_odd_lo``,
+       ``u_ring_odd_hi``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - ``{G[2:1], g[7:0]}``
+     - row ring, four rows of 256 groups a bank, split by column pair as in
+       1.5; port A reads, port B writes
+   * - ``u_weight_lo``, ``u_weight_hi``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - ``{p, g[7:0]}``
+     - weight buffer, both view halves of 256 groups; port A reads, port B
+       writes under a 16-bit mask
+   * - ``u_geometry``
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - ``c[9:0]``
+     - geometry table, ``ra`` (bits 15:0) and ``rb`` (bits 31:16) of each
+       column
+
+Each macro stays behind its wrapper: ``pwu_sram_2p1024x32``,
+``pwu_sram_2p512x32`` and ``pwu_sram_1p1024x32``, with ``A_DLY`` and
+``B_DLY`` tied high and the BIST ports tied off, as in 1.5. The geometry
+table is written only while the Parker unit is idle and the ring and the
+weight buffer keep the rules of 1.5 (Row ring, Weight buffer), so no read
+and write of one address meet.
+
+The wider counters follow from the memories: the group counts of the packet
+unit, the resampler and the Parker unit take 8 bits, the column counts 10
+bits, and the geometry and Parker column addresses 10 bits. The Parker unit
+writes one column a cycle, so a pass of 1,024 columns takes about 1,040
+cycles. After an arming packet of 1,024 columns ``s_axis_tready`` stays low
+for about 1,050 cycles while the weights of view 0 are written, and a view
+shorter than one pass is paced by the Parker unit, as in 1.5.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline of 1.5 stays register for register, so the latency from the
+ring read address to the output register stays 7 cycles and the stall rule
+holds unchanged. With ``m_axis_tready`` held high and a beat offered every
+cycle, a 1,024 x 128 view takes at most 33,568 cycles from its first accepted
+beat to its last output beat: 32,768 input beats, three trailing rows of 256
+beats and 32 cycles for the pipeline, by the rule of the 16,800 cycles of a
+512 x 128 view. The sustained rate is 4 x 32,768 / 33,568 = 3.905 samples
+a cycle or more, against a goal of 3.9.
