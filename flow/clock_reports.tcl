@@ -141,7 +141,7 @@ puts $summary $text
 close $summary
 
 # Ring read paths into their capture registers
-set ring_outputs [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist"] -filter "direction == output"]
+set ring_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_* && full_name =~ *ring_*"] -filter "direction == output"]
 report_checks -path_delay max -scenes slow -through $ring_outputs -group_path_count 1 -format full_clock_expanded -digits 3 > $reports/${stage}_ring_read.rpt
 
 # Enable reach of advance at the slow corner, with OCV

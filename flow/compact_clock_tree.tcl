@@ -20,11 +20,13 @@ set halo 10.0
 
 # Find the band between the ring rows and the strip east of the west column
 # The trunk runs halfway between the ring rows. The weight buffers and the geometry table stand in the west
-# column, so they neither set the band nor take a tap of the band's.
+# column, so they neither set the band nor take a tap of the band's. Where they stand in the macro rows, as
+# in the wide derivative, there is no west column, and the band and its taps span the core.
+set west_column [grade_setting clock_tree west_column]
 set south_top 0.0
 set north_bottom 1e9
-set column_east 0.0
-set weight_east 0.0
+set column_east [expr {$west_column ? 0.0 : $core_x0 - $halo}]
+set weight_east $column_east
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -36,7 +38,7 @@ foreach inst [$block getInsts] {
     } else {
       set north_bottom [expr {min($north_bottom, double([$box yMin]) / $dbu)}]
     }
-  } else {
+  } elseif {$west_column} {
     set column_east [expr {max($column_east, double([$box xMax]) / $dbu)}]
     if {[string match *weight* [$inst getName]]} {
       set weight_east [expr {max($weight_east, double([$box xMax]) / $dbu)}]
@@ -153,6 +155,9 @@ foreach inst [$block getInsts] {
 set core_y1 [expr {double([$core yMax]) / $dbu}]
 set west_x [expr {($core_x0 + $column_east) / 2}]
 set west_taps [list [expr {($parker_south + $parker_north) / 2}] [expr {($zone_south + $core_y1) / 2}]]
+if {!$west_column} {
+  set west_taps {}
+}
 foreach west_y $west_taps name {parker zone} {
   set turn_net [add_run clock_west_${name} $trunk_cell $strip_x $trunk_y $strip_x $west_y $strip_net]
   set run_net [add_run clock_west_${name}_run $trunk_cell $strip_x $west_y $west_x $west_y $turn_net $tap_on_run]

@@ -12,6 +12,20 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_route -allow_congestion -guide_file $build/trial.guide -congestion_report_file $reports/trial_congestion.rpt -verbose
 
+# Give each SRAM its lead
+# Before the tree, TRIAL_LEADS=1 times each SRAM with the grade's lead as a negative ideal latency on its
+# clock pins, so that its reads are judged as they will be clocked.
+if {[info exists ::env(TRIAL_LEADS)] && $::env(TRIAL_LEADS)} {
+  set leads [grade_setting clock_tree sram_leads]
+  foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+    set name [get_full_name $macro]
+    set lead [expr {[dict exists $leads $name] ? [dict get $leads $name] : [grade_setting clock_tree sram_lead]}]
+    set pins [get_pins -of_objects $macro -filter "lib_pin_name =~ *_CLK && lib_pin_name !~ *BIST*"]
+    set_clock_latency [expr {-$lead}] $pins
+    puts [format "trial: %-32s lead %.2f ns on %d clock pins" $name $lead [llength $pins]]
+  }
+}
+
 # Time the placement on the routed wires
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

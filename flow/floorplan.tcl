@@ -8,27 +8,27 @@ set dbu [$block getDbUnitsPerMicron]
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 
-# Find macros by master and name
-proc find_macro {master pattern} {
+# Find macros by name
+# The masters differ between releases, so each macro is found by its instance name alone.
+proc find_macro {pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
       lappend found $inst
     }
   }
   if {[llength $found] != 1} {
-    error "floorplan: [llength $found] instances of $master match $pattern, expected one"
+    error "floorplan: [llength $found] macros match $pattern, expected one"
   }
   return [lindex $found 0]
 }
-set ring RM_IHPSG13_2P_512x32_c2_bm_bist
-set ring_even_lo [find_macro $ring *ring_even_lo*]
-set ring_even_hi [find_macro $ring *ring_even_hi*]
-set ring_odd_lo [find_macro $ring *ring_odd_lo*]
-set ring_odd_hi [find_macro $ring *ring_odd_hi*]
-set weight_lo [find_macro RM_IHPSG13_2P_256x32_c2_bm_bist *weight_lo*]
-set weight_hi [find_macro RM_IHPSG13_2P_256x32_c2_bm_bist *weight_hi*]
-set geometry [find_macro RM_IHPSG13_1P_512x64_c2_bm_bist *geometry*]
+set ring_even_lo [find_macro *ring_even_lo*]
+set ring_even_hi [find_macro *ring_even_hi*]
+set ring_odd_lo [find_macro *ring_odd_lo*]
+set ring_odd_hi [find_macro *ring_odd_hi*]
+set weight_lo [find_macro *weight_lo*]
+set weight_hi [find_macro *weight_hi*]
+set geometry [find_macro *geometry*]
 
 # Sum cell and macro area
 set cell_area 0.0
@@ -47,7 +47,6 @@ puts [format "floorplan: standard cells %.0f um2, macros %.0f um2" $cell_area $m
 # Outline parameters
 # The core is sized once for the starting utilization and never grows. The margins are a whole row and
 # whole sites, so that rows and cell pins stay on the routing grid.
-set utilization 0.52
 set aspect 4.0
 set row_height 3.78
 set site_width 0.48
@@ -56,16 +55,20 @@ set margin_y $row_height
 set halo 10.0
 
 # Frozen outline
-# The outline was sized for 52% at RTL freeze and never grows: 225 rows of 7,132 sites, a die of
-# 3,432.24 x 858.06 um. A netlist that no longer fits stops the flow instead of moving the outline.
-set rows 225
-set sites 7132
+# The outline of each release was sized once for 52% and never grows: 225 rows of 7,132 sites, a die of
+# 3,432.24 x 858.06 um, for releases 1.0 to 1.5, and 263 rows of 8,329 sites, a die of 4,006.80 x
+# 1,001.70 um, for the wide derivative. A netlist that no longer fits stops the flow instead of moving the
+# outline.
+set rows [grade_setting floorplan rows]
+set sites [grade_setting floorplan sites]
+lassign [grade_setting floorplan utilization_band] least_utilization most_utilization
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set die_width [expr {$aspect * $die_height}]
 set ratio [expr {($cell_area + $macro_area) / ($sites * $site_width * $core_height)}]
-if {$ratio > $utilization + 0.01} {
-  error [format "floorplan: utilization %.2f%% exceeds the frozen outline's 52%% by more than one point" [expr {100 * $ratio}]]
+if {$ratio > $most_utilization || $ratio < $least_utilization} {
+  error [format "floorplan: utilization %.2f%% lies outside the frozen outline's %.1f%% to %.1f%%" \
+    [expr {100 * $ratio}] [expr {100 * $least_utilization}] [expr {100 * $most_utilization}]]
 }
 set core_x0 $margin_x
 set core_y0 $margin_y
@@ -97,16 +100,21 @@ lassign [size_of $weight_lo] weight_width weight_height
 lassign [size_of $geometry] geometry_width geometry_height
 
 # Column positions
-# The west zone holds the geometry table and two halos before the ring stack, and the east zone mirrors it.
-# The lo and hi ring stacks frame the centre channel, which takes what is left of the width.
+# The west zone holds the wider of the geometry table and the low weight buffer and two halos before the
+# ring stack, and the east zone mirrors it. The lo and hi ring stacks frame the centre channel, which takes
+# what is left of the width.
 proc snap {value} {
   expr {round($value / 0.48) * 0.48}
 }
-set lo_x [snap [expr {$core_x0 + $geometry_width + 2 * $halo}]]
+set lo_x [snap [expr {$core_x0 + max($geometry_width, $weight_width) + 2 * $halo}]]
 set channel [expr {($core_x1 - $core_x0) - 2 * ($lo_x - $core_x0) - 2 * $ring_width}]
 set hi_x [snap [expr {$lo_x + $ring_width + $channel}]]
 set weight_lo_x [snap [expr {$lo_x - 2 * $halo - $weight_width}]]
 set weight_hi_x [snap [expr {$hi_x + $ring_width + 2 * $halo}]]
+
+# Keep the high weight buffer inside the core
+# Where it is the widest macro of the west zone, rounding can push it past the core's east edge.
+set weight_hi_x [expr {min($weight_hi_x, floor(($core_x1 - $weight_width) / 0.48 + 1e-6) * 0.48)}]
 puts [format "floorplan: centre channel %.1f um wide" [expr {$hi_x - $lo_x - $ring_width}]]
 if {$channel < 100} {
   error "floorplan: centre channel of $channel um is too narrow"

@@ -5,6 +5,9 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set build $::env(FLOW_BUILD)
 set sdc_file $::env(FLOW_SDC)
 set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+if {[info exists ::env(FLOW_MACROS)] && $::env(FLOW_MACROS) ne ""} {
+  set macro_masters $::env(FLOW_MACROS)
+}
 set_thread_count $::env(THREADS)
 source [file dirname [info script]]/grades.tcl
 

@@ -20,7 +20,7 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_co
 report_checks -path_delay max -scenes slow -group_path_count 40 -endpoint_path_count 1 -format end -digits 3 > $reports/place_endpoints.rpt
 
 # Ring read paths from A_DOUT to the first register
-set ring_outputs [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist"] -filter "direction == output"]
+set ring_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_* && full_name =~ *ring_*"] -filter "direction == output"]
 report_checks -path_delay max -scenes slow -through $ring_outputs -group_path_count 1 -fields {slew capacitance fanout} -digits 3 > $reports/place_ring_read.rpt
 report_checks -path_delay max -scenes slow -through $ring_outputs -group_path_count 16 -endpoint_path_count 1 -format end -digits 3 >> $reports/place_ring_read.rpt
 
