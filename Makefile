@@ -31,6 +31,15 @@ export FUNC_PERIOD
 endif
 GRADE_STAMP = $(if $(FLOW_GRADE)$(FUNC_PERIOD), grade $(FLOW_GRADE) period $(FUNC_PERIOD))
 
+# Macro masters
+# Unset, the flow reads the macros of releases 1.0 to 1.7. A derivative with other macros names them in
+# FLOW_MACROS, which enters every stage's stamp.
+FLOW_MACROS ?=
+ifneq ($(FLOW_MACROS),)
+export FLOW_MACROS
+GRADE_STAMP += macros $(FLOW_MACROS)
+endif
+
 # Slow corner views, the platform's copy first
 kit_view = $(firstword $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(1) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(1)))
 CELL_LIB = $(call kit_view,sg13g2_stdcell_slow_1p08V_125C.lib)
@@ -1922,3 +1931,109 @@ endpoint-slacks-broken:
 	! python3 scripts/slack_offsets.py --flow $(SLACKS_DIR)/flow_broken_hold.tsv \
 	  --signoff $(SLACKS_DIR)/signoff_func_fast_1p32V_m40C/hold.tsv
 	@echo "make: the copy with one line that does not parse failed as it must"
+
+# Release 1.8, wide derivative
+# The RTL of release 1.5 widened to 1,024 columns with the kit's larger macros, built afresh from synthesis
+# to GDS in a new 4:1 strip for a third chip. The wide patch is applied to a copy of the 1.5 RTL and model,
+# after the patches of 1.1, 1.3 and 1.5. The stage scripts of releases 1.0 to 1.4 build it with the wide
+# grade's outline and leads, the spare groups of 1.6 are placed with the logic, and the clock tree of 1.7
+# joins the SRAM branches at their taps' chains.
+WIDE_BUILD = build/wide
+WIDE_FINAL = $(WIDE_BUILD)/final
+WIDE_DESIGN = eco/design_wide.json
+WIDE_PATCH = eco/wide.patch
+WIDE_MODEL_PATCH = eco/wide_model.patch
+WIDE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design_wide.json"))["files"]))')
+WIDE_NETLIST = $(WIDE_BUILD)/synth/tabby_pwu.v
+WIDE_CONFIG = signoff/tabby_pwu_wide.toml
+WIDE_DFT_BUILD = build/dft_wide
+WIDE_MACROS = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
+WIDE_DFT_MODELS = $(DFT_SRAM_MODELS)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $(DFT_SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(DFT_SRAM_MODELS)/RM_IHPSG13_1P_1024x32_c2_bm_bist.v $(DFT_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(DFT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(DFT_CELL_MODELS)/sg13g2_stdcell.v $(DFT_CELL_MODELS)/sg13g2_udp.v
+WIDE_VARS = BUILD=$(WIDE_BUILD) RTL_FILES="$(WIDE_RTL_FILES)" FLOW_GRADE=wide FLOW_MACROS="$(WIDE_MACROS)" \
+  MACROS="$(WIDE_MACROS)" DFT_MODELS="$(WIDE_DFT_MODELS)" SIGNOFF_CONFIG=$(WIDE_CONFIG) DFT_BUILD=$(WIDE_DFT_BUILD) \
+  RING_LIB=$(call kit_view,RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib) \
+  WEIGHT_LIB=$(call kit_view,RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib) \
+  GEOMETRY_LIB=$(call kit_view,RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib) \
+  DETAIL_STAGE=compact_detail_place DETAIL_INPUTS="scripts/compact_spare_plan.py scripts/spare_plan.py" \
+  CLOCK_STAGE=compact_clock_tree
+
+.PHONY: wide-rtl wide-vectors wide-synth wide-floorplan wide-place wide-clock wide-global-route wide-route wide-gds \
+  wide-ci-flow wide-early image-wide
+
+wide-rtl: $(WIDE_RTL_FILES)
+
+# Patch a copy of the 1.5 RTL and model
+$(WIDE_BUILD)/rtl.sha: $(FIX_RTL_FILES) $(WIDE_PATCH) $(WIDE_MODEL_PATCH) FORCE
+	$(call spare_stamp)
+
+$(WIDE_RTL_FILES) &: $(WIDE_BUILD)/rtl.sha
+	rm -rf $(WIDE_BUILD)/rtl $(WIDE_BUILD)/model $(WIDE_BUILD)/tests
+	mkdir -p $(WIDE_BUILD)/rtl $(WIDE_BUILD)/model
+	cp $(FIX_BUILD)/rtl/*.sv $(WIDE_BUILD)/rtl/
+	cp $(FIX_BUILD)/model/*.py $(WIDE_BUILD)/model/
+	patch -p1 --no-backup-if-mismatch -d $(WIDE_BUILD) < $(WIDE_PATCH)
+	patch -p1 --no-backup-if-mismatch -d $(WIDE_BUILD) < $(WIDE_MODEL_PATCH)
+
+# Synthesize the patched copy
+ifneq ($(BUILD),$(WIDE_BUILD))
+$(WIDE_BUILD)/synth/tabby_pwu.sha: $(WIDE_RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC) FORCE
+	$(call spare_stamp,$(WIDE_RTL_FILES))
+
+$(WIDE_NETLIST): $(WIDE_BUILD)/synth/tabby_pwu.sha
+	@echo "make: synthesis of the RTL of release 1.8"
+	$(SYNTH_CMD) $(WIDE_NETLIST) $(SDC) $(WIDE_RTL_FILES) > $(WIDE_BUILD)/synth/synth.log 2>&1 || { tail -20 $(WIDE_BUILD)/synth/synth.log; exit 1; }
+	@grep -h $(SYNTH_SUMMARY) $(WIDE_BUILD)/synth/synth.log || true
+	@if grep -E $(SYNTH_SDC_FAILED) $(WIDE_BUILD)/synth/synth.log; then echo "make: synthesis could not apply a constraint"; exit 1; fi
+endif
+
+wide-synth: $(WIDE_RTL_FILES)
+	$(MAKE) synth $(WIDE_VARS)
+wide-floorplan: $(WIDE_RTL_FILES)
+	$(MAKE) floorplan $(WIDE_VARS)
+wide-place: $(WIDE_RTL_FILES)
+	$(MAKE) place $(WIDE_VARS)
+wide-clock: $(WIDE_RTL_FILES)
+	$(MAKE) clock $(WIDE_VARS)
+wide-global-route: $(WIDE_RTL_FILES)
+	$(MAKE) global-route $(WIDE_VARS)
+wide-route: $(WIDE_RTL_FILES)
+	$(MAKE) route $(WIDE_VARS)
+wide-gds: $(WIDE_RTL_FILES) wide-vectors
+	$(MAKE) gds clock $(WIDE_VARS)
+
+# The flow through global placement with its equivalence proof, and sign-off's early checks, as in CI
+wide-ci-flow: $(WIDE_RTL_FILES)
+	$(MAKE) ci-flow $(WIDE_VARS)
+wide-early: $(WIDE_RTL_FILES)
+	$(MAKE) early $(WIDE_VARS)
+
+# Picture of the routed layout of release 1.8
+image-wide: doc/images/tabby_pwu_routed_1_8.png
+
+doc/images/tabby_pwu_routed_1_8.png: $(WIDE_FINAL)/tabby_pwu.def scripts/layout_image.tcl scripts/layout_views.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(WIDE_FINAL)/tabby_pwu.def LAYOUT_IMAGE=$(abspath $@) openroad -exit scripts/layout_image.tcl
+
+# Trial at global placement
+# The placed layout with spares, scan flip-flops and clock gates in, timed at the slow corner with derates,
+# uncertainty and the grade's SRAM leads as ideal latencies: the worst paths, the path classes, a global
+# route of the placed cells with its overflow, the congestion map and the picture, in build/wide/reports.
+WIDE_ENV = FLOW_BUILD=$(WIDE_BUILD) FLOW_SDC=$(SDC) FLOW_NETLIST=$(WIDE_NETLIST) FLOW_GRADE=wide FLOW_MACROS="$(WIDE_MACROS)"
+WIDE_LEFS = $(STDCELL_LEF) $(foreach macro,$(WIDE_MACROS),$(call macro_lef,$(macro)))
+.PHONY: wide-trial wide-trial-only
+wide-trial: $(WIDE_RTL_FILES)
+	$(MAKE) place $(WIDE_VARS)
+	$(MAKE) wide-trial-only
+
+wide-trial-only:
+	$(MAKE) $(WIDE_BUILD)/reports/place_summary.rpt $(WIDE_VARS)
+	@echo "make: trial route and reports of the placed wide derivative"
+	$(WIDE_ENV) TRIAL_LEADS=1 $(PNR_CMD) flow/compact_trial.tcl > $(WIDE_BUILD)/trial.log 2>&1 || { tail -20 $(WIDE_BUILD)/trial.log; exit 1; }
+	@grep "^trial:\|^worst slack\|^tns" $(WIDE_BUILD)/trial.log
+	python3 scripts/congestion_map.py --guide $(WIDE_BUILD)/trial.guide --def $(WIDE_BUILD)/8_detail.def \
+	  --lef $(WIDE_LEFS) --out $(WIDE_BUILD)/reports/trial_congestion.txt --image $(WIDE_BUILD)/reports/trial_congestion.png
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(WIDE_BUILD)/8_detail.def LAYOUT_IMAGE=$(abspath $(WIDE_BUILD)/reports/trial_placed.png) \
+	  openroad -exit scripts/layout_image.tcl > $(WIDE_BUILD)/trial_image.log 2>&1 || { tail -5 $(WIDE_BUILD)/trial_image.log; exit 1; }
+	@cat $(WIDE_BUILD)/reports/place_summary.rpt

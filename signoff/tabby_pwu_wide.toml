@@ -1,0 +1,59 @@
+include = "signoff/tabby_pwu_wide.limits.toml"
+name = "tabby_pwu_wide"
+design = "eco/design_wide.json"
+
+# Release 1.8 builds the function of release 1.5, widened to 1,024 columns, afresh with the larger macros
+[files]
+synth = "build/wide/synth/tabby_pwu.v"
+def = "build/wide/final/tabby_pwu.def"
+gds = "build/wide/final/tabby_pwu.gds"
+
+# The pins move with the outline, but keep their order and the ports stay
+[frozen]
+start = "build/fix/final/tabby_pwu.def"
+keep = ["pin_order", "ports"]
+reason = "release 1.8 takes a new, larger outline in the channel of a third chip, so its pins move with the outline, but the neighbours there take the port list and the pin order of release 1.5 on every edge"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tabby_pwu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tabby_pwu.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the plain ones and the chains are stitched after global placement"
+
+# The sustained workload of 1,024 x 128 views, in the mode, corner and window of releases 1.3 to 1.7
+[power]
+workload = "test=wide_workload"
+
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "status_*"
+modes = ["func"]
+output_ns = [0.0, 4.1]
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
