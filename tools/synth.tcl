@@ -24,8 +24,13 @@ proc kit_view {kind name} {
 }
 
 # Slow corner libraries, macros last
+# A derivative with other macros names them in FLOW_MACROS.
+set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+if {[info exists ::env(FLOW_MACROS)] && $::env(FLOW_MACROS) ne ""} {
+  set macros $::env(FLOW_MACROS)
+}
 read_liberty [kit_view lib sg13g2_stdcell_slow_1p08V_125C.lib]
-foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+foreach macro $macros {
   read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 
