@@ -309,6 +309,138 @@ fix-bench-broken`` must fail on the 1.4 RTL. Where an extra row directly
 follows the last row, which may wait for ring room, ``stalls`` checks only
 that the flag rises after the beat is accepted, not the edge.
 
+Testbench of release 1.8
+------------------------
+
+The wide derivative has its own testbench, ``tabby_pwu_wide_tb``
+(``tb/tabby_pwu_wide_tb.sv``). It drives the same ports from the same vector
+format, makes every check in the Checks table above, and holds 262,144 beats
+for each stream, enough for three 1,024 x 128 views. You build it as above,
+with ``--top-module tabby_pwu_wide_tb``, the RTL files of release 1.8 and the
+models of ``RM_IHPSG13_2P_1024x32_c2_bm_bist``,
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` and ``RM_IHPSG13_1P_1024x32_c2_bm_bist``.
+
+The vectors come from the patched generator, which with ``--columns 1024``
+writes the cases of release 1.5, byte for byte as in ``build/fix/tests/cases``,
+and the wide cases into one folder:
+
+.. code-block:: sh
+
+   python3 build/wide/model/gen_vectors.py --directory build/wide/tests/cases --columns 1024
+
+``+cases`` defaults to that folder. The plusargs are those of the release 1.5
+bench, except that ``+test`` takes any list of the items below joined by
+``+``, and ``+max_cycles`` defaults to 4,000,000. Each item after the first
+starts with a reset of 4 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - what it plays
+   * - ``wide_workload``
+     - ``wide_geometry`` at full rate, which leaves weights of another
+       1,024-column scan in both halves of the weight buffer, a reset, then
+       ``wide_workload`` (an arming packet and three 1,024 x 128 views) at
+       full rate. Prints ``FIGURE samples_per_cycle``, ``FIGURE view_cycles``,
+       ``FIGURE workload_start_ns`` and ``FIGURE workload_end_ns``, and fails
+       below 3.9 samples per cycle or above 33,568 cycles.
+   * - ``workload``
+     - The ``workload`` run of release 1.5. Its two figures are printed as
+       plain lines, held to 3.9 and 16,800, so that the bench figures come
+       from the wide workload alone.
+   * - ``tilt``, ``wide_tilt``
+     - The case under light stalls, a reset, and a 128-row view with unity
+       weights whose expected output the bench computes. The wide view has
+       256 groups, its line runs from -262,136 to exactly +262,144 (Q3.17,
+       slope 2,056), and its geometry words carry nonzero reserved halves.
+       The view must take at most 16,800 or 33,568 cycles.
+   * - ``reset``, ``wide_reset``
+     - The reset trials of release 1.5 on ``reset_pre`` and ``reset_post``,
+       or on ``wide_reset_pre`` and ``wide_reset_post``. The 1,029-beat
+       packet of ``wide_reset_pre`` is cut at beats 0 to 9, at six random
+       geometry words, at the middle word, at its last two beats and after
+       it: 33 resets, every one with a beat offered in its first cycle.
+   * - ``packets``
+     - ``packets``, then ``preload``.
+   * - a case name
+     - The case, at full rate (``small``, ``wide_geometry``,
+       ``wide_groups_128``, ``wide_groups_129``, ``wide_groups_256``), under
+       light stalls (``unity``, ``wide_extra_rows``), or under heavy stalls
+       and gaps (all others).
+
+The bench adds these checks to those of release 1.5. The first three apply to
+the workload and tilt-limit views, which are one packet and whole views of its
+size with both sides at full rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - failure message contains
+   * - a sample beat accepted in every cycle of an input view, and an output
+       beat in every cycle of an output view
+     - ``gap of``
+   * - output row ``i``, group ``g``, leaves after input row
+       ``min(i + 3, rows - 1)``, group ``g``, was accepted
+     - ``left before``, ``left at the edge``
+   * - the first sample beat after the packet comes at least ``4 * groups``
+       cycles after its last beat, one Parker column a cycle
+     - ``less than a pass``
+   * - at most one input beat accepted while the pipeline holds, that is at
+       edges after one with ``m_axis_tready`` low
+     - ``taken while the pipeline holds``
+   * - no output changes between the falling edge, where the bench drives
+       its inputs, and the next rising edge
+     - ``outputs changed between edges``
+
+After the 600 quiet cycles the bench waits up to 1,200 cycles in all for
+``status_busy`` to fall, since a view shorter than a Parker pass of 1,024
+columns (about 1,040 cycles) ends while the next view's pass still runs.
+``scan_out`` is not checked, because it is low in functional use only before
+scan insertion.
+
+Every case of release 1.5 runs here. Its packets clear bit 15 of beat 0, so
+they configure release 1.8 exactly as release 1.5. The bench takes these
+twelve runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+   * - ``+test=wide_workload +cases=build/wide/tests/cases``
+   * - ``+test=workload +cases=build/wide/tests/cases``
+   * - ``+test=stalls+wide_stalls +seed=1 +cases=build/wide/tests/cases``
+   * - ``+test=stalls+wide_stalls +seed=2 +cases=build/wide/tests/cases``
+   * - ``+test=tilt+wide_tilt +cases=build/wide/tests/cases``
+   * - ``+test=short+wide_short +seed=1 +cases=build/wide/tests/cases``
+   * - ``+test=short+wide_short +seed=2 +cases=build/wide/tests/cases``
+   * - ``+test=small+extra_rows+extra_rows_cleared+unity+wide_extra_rows
+       +cases=build/wide/tests/cases``
+   * - ``+test=packets+wide_geometry+wide_groups_128+wide_groups_129+wide_groups_256
+       +seed=1 +cases=build/wide/tests/cases``
+   * - ``+test=reset+wide_reset +seed=1 +cases=build/wide/tests/cases``
+   * - ``+test=reset+wide_reset +seed=2 +cases=build/wide/tests/cases``
+   * - ``+test=random_1+random_2+discard_clear+discard_quiet+wide_random_1
+       +seed=1 +cases=build/wide/tests/cases``
+
+On the RTL and vectors of ``eco/wide.patch`` and ``eco/wide_model.patch``
+applied to copies of the 1.5 RTL and model, all twelve runs pass in the
+simulator in 9.5 s together. The ``wide_workload`` run gives
+``samples_per_cycle`` 3.9684 and ``view_cycles`` 33,552 (each of the three
+views), with 1,036 cycles from the arming packet to view 0. The 1,024 x 128
+tilt-limit view also takes 33,552 cycles. The bench fails on copies of that
+RTL with the tilt limit one step wider (``tilt`` and ``wide_tilt``), with
+``groups_m1`` read from bits 14:8 (10 of the 12 runs), with a 7-bit group
+count in the tilt product (``wide_tilt``) and with ``s_axis_tready`` high in
+reset (``wide_reset``).
+
+The limits of the release 1.5 bench hold here too. The bench does not see the
+7-cycle latency from the ring read address to the output register, or the
+stall enable inside the block, only their effects at the ports. It does not
+compare release 1.8 with release 1.5 cycle for cycle.
+
 Known survivors
 ---------------
 

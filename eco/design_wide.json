@@ -42,7 +42,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=wide_workload +cases=build/wide/tests/cases"
+      "+test=wide_workload +cases=build/wide/tests/cases",
+      "+test=workload +cases=build/wide/tests/cases",
+      "+test=stalls+wide_stalls +seed=1 +cases=build/wide/tests/cases",
+      "+test=stalls+wide_stalls +seed=2 +cases=build/wide/tests/cases",
+      "+test=tilt+wide_tilt +cases=build/wide/tests/cases",
+      "+test=short+wide_short +seed=1 +cases=build/wide/tests/cases",
+      "+test=short+wide_short +seed=2 +cases=build/wide/tests/cases",
+      "+test=small+extra_rows+extra_rows_cleared+unity+wide_extra_rows +cases=build/wide/tests/cases",
+      "+test=packets+wide_geometry+wide_groups_128+wide_groups_129+wide_groups_256 +seed=1 +cases=build/wide/tests/cases",
+      "+test=reset+wide_reset +seed=1 +cases=build/wide/tests/cases",
+      "+test=reset+wide_reset +seed=2 +cases=build/wide/tests/cases",
+      "+test=random_1+random_2+discard_clear+discard_quiet+wide_random_1 +seed=1 +cases=build/wide/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",
