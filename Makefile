@@ -1983,10 +1983,23 @@ $(WIDE_BUILD)/synth/tabby_pwu.sha: $(WIDE_RTL_FILES) tools/synth.tcl tools/tools
 
 $(WIDE_NETLIST): $(WIDE_BUILD)/synth/tabby_pwu.sha
 	@echo "make: synthesis of the RTL of release 1.8"
-	$(SYNTH_CMD) $(WIDE_NETLIST) $(SDC) $(WIDE_RTL_FILES) > $(WIDE_BUILD)/synth/synth.log 2>&1 || { tail -20 $(WIDE_BUILD)/synth/synth.log; exit 1; }
+	FLOW_MACROS="$(WIDE_MACROS)" $(SYNTH_CMD) $(WIDE_NETLIST) $(SDC) $(WIDE_RTL_FILES) > $(WIDE_BUILD)/synth/synth.log 2>&1 || { tail -20 $(WIDE_BUILD)/synth/synth.log; exit 1; }
 	@grep -h $(SYNTH_SUMMARY) $(WIDE_BUILD)/synth/synth.log || true
 	@if grep -E $(SYNTH_SDC_FAILED) $(WIDE_BUILD)/synth/synth.log; then echo "make: synthesis could not apply a constraint"; exit 1; fi
 endif
+
+# Cases of the derivative's testbench from the patched model
+# The model's own tests run first. At 1,024 columns the generator writes the cases of release 1.5, which
+# must equal those of the 1.5 model byte for byte, and the wide cases.
+wide-vectors: $(WIDE_BUILD)/tests/cases/wide_workload.out.hex
+
+$(WIDE_BUILD)/tests/cases/wide_workload.out.hex: $(WIDE_RTL_FILES) $(FIX_BUILD)/tests/cases/workload.out.hex
+	@echo "make: model tests and vectors of release 1.8"
+	python3 $(WIDE_BUILD)/model/test_model.py > $(WIDE_BUILD)/model_test.log 2>&1 || { tail -5 $(WIDE_BUILD)/model_test.log; exit 1; }
+	python3 $(WIDE_BUILD)/model/gen_vectors.py --columns 1024 --directory $(WIDE_BUILD)/tests/cases > $(WIDE_BUILD)/vectors.log 2>&1 \
+	  || { tail -5 $(WIDE_BUILD)/vectors.log; exit 1; }
+	@for file in $(FIX_BUILD)/tests/cases/*.hex; do cmp $$file $(WIDE_BUILD)/tests/cases/$$(basename $$file) || exit 1; done
+	@echo "make: the 1.5 cases of the wide model equal those of release 1.5"
 
 wide-synth: $(WIDE_RTL_FILES)
 	$(MAKE) synth $(WIDE_VARS)
@@ -2037,3 +2050,48 @@ wide-trial-only:
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(WIDE_BUILD)/8_detail.def LAYOUT_IMAGE=$(abspath $(WIDE_BUILD)/reports/trial_placed.png) \
 	  openroad -exit scripts/layout_image.tcl > $(WIDE_BUILD)/trial_image.log 2>&1 || { tail -5 $(WIDE_BUILD)/trial_image.log; exit 1; }
 	@cat $(WIDE_BUILD)/reports/place_summary.rpt
+
+# Compare releases 1.5 and 1.8 cycle by cycle
+# Every stream of the 1.5 bench list, and the 1.5 directed bench, runs on both RTL copies in separate simulator
+# builds with a port monitor as a second top. The cycle-stamped traces of every port must be equal and both runs
+# must pass. WIDE_RTL_FILES and WIDE_DFT_MODELS are those of the derivative's build.
+WIDE_COMPAT = build/wide_compat
+WIDE_COMPAT_JOBS ?= 4
+
+# Compare the 1.5 RTL with the copy in $(1), with its models in $(2) and its name in $(3), into $(4)
+# A fifth argument keeps only that test, with @ for a space.
+wide_compat = WIDE_SIMULATION_COMMAND="$(DFT_SIM_RTL_CMD) --threads 1 --build-threads 1" \
+  python3 scripts/wide_compat.py --config eco/design_fix.json \
+  --directed extra_rows_tb:$(FIX_BUILD)/tests/fix/extra_rows_tb.sv \
+  --side 1.5 --files "$(FIX_RTL_FILES)" --models "$(DFT_MODELS)" --side $(3) --files "$(1)" --models "$(2)" \
+  --jobs $(WIDE_COMPAT_JOBS) --out $(4) $(if $(5),--only "$(subst @, ,$(5))")
+
+.PHONY: wide-compat wide-compat-self wide-compat-broken
+
+wide-compat: $(FIX_RTL_FILES) $(WIDE_RTL_FILES)
+	$(call wide_compat,$(WIDE_RTL_FILES),$(WIDE_DFT_MODELS),1.8,$(WIDE_COMPAT))
+
+# Run the 1.5 RTL on both sides, which must be equal
+wide-compat-self: $(FIX_RTL_FILES)
+	$(call wide_compat,$(FIX_RTL_FILES),$(DFT_MODELS),1.5-copy,$(WIDE_COMPAT)_self)
+
+# Keep s_axis_tready low one cycle longer after each configuration packet, in a copy of the 1.8 RTL
+# The locked testbench still passes on it, since a source must wait for ready anyway, so only the trace
+# compare sees the change.
+WIDE_BROKEN = $(WIDE_COMPAT)_broken
+WIDE_BROKEN_TEST = +test=tilt@+cases=$(FIX_BUILD)/tests/cases
+wide-compat-broken: $(FIX_RTL_FILES) $(WIDE_RTL_FILES)
+	rm -rf $(WIDE_BROKEN)
+	mkdir -p $(WIDE_BROKEN)/rtl
+	cp $(WIDE_RTL_FILES) $(WIDE_BROKEN)/rtl/
+	sed -i 's/^      s_axis_tready <= ~reset_early & ~skid_next & ~hold_next;$$/      s_axis_tready <= ~reset_early \& ~skid_next \& ~hold_next \& ~input_hold;/' \
+	  $(WIDE_BROKEN)/rtl/pwu_packet.sv
+	! cmp -s $(filter %/pwu_packet.sv,$(WIDE_RTL_FILES)) $(WIDE_BROKEN)/rtl/pwu_packet.sv
+	! $(call wide_compat,$(addprefix $(WIDE_BROKEN)/rtl/,$(notdir $(WIDE_RTL_FILES))),$(WIDE_DFT_MODELS),1.8,$(WIDE_BROKEN)/run,$(WIDE_BROKEN_TEST)) \
+	  > $(WIDE_BROKEN)/run.log 2>&1
+	@cat $(WIDE_BROKEN)/run.log
+	@grep -q 'wide_compat: +test=tilt +cases=.* DIFFERS at cycle [0-9]*: s_axis_tready' $(WIDE_BROKEN)/run.log \
+	  || { echo "make: the compare did not report s_axis_tready"; exit 1; }
+	@grep -q 'tilt .* on 1.8: exit 0, BENCH PASS' $(WIDE_BROKEN)/run.log \
+	  || { echo "make: the broken copy failed the bench, so the compare was not the only check that saw it"; exit 1; }
+	@echo "make: the broken copy differed from release 1.5 as it must"
