@@ -18,10 +18,10 @@ foreach inst [$block getInsts] {
 }
 set plan $spares/groups.tsv
 file delete $plan
-# SPARE_PLAN_OPTIONS passes extra options to the plan, such as --density-limit
-set options {}
+# The grade's options come first, and SPARE_PLAN_OPTIONS passes extra ones, such as --density-limit
+set options [grade_setting detail spare_options]
 if {[info exists ::env(SPARE_PLAN_OPTIONS)]} {
-  set options $::env(SPARE_PLAN_OPTIONS)
+  lappend options {*}$::env(SPARE_PLAN_OPTIONS)
 }
 if {[catch {exec python3 $scripts/compact_spare_plan.py --def $spares/7_stitch.def --lef {*}[lsort -unique $lefs] \
                --out $plan {*}$options >@ stdout 2>@ stderr}]} {

@@ -14,7 +14,7 @@ if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
 # An empty tree_cells or tree_slew leaves the choice of clock cells or the slew aim to the tree builder.
 set grade_settings {
   clock_tree sram_lead {120 0.30 140 0.90 lp 0.30 lp2 0.30 wide 0.80}
-  clock_tree sram_leads {120 {} 140 {} lp {} lp2 {u_geometry.u_macro 0.80 u_weight_lo.u_macro 0.80 u_weight_hi.u_macro 0.80} wide {u_geometry.u_macro 1.05 u_weight_lo.u_macro 0.80 u_weight_hi.u_macro 0.80}}
+  clock_tree sram_leads {120 {} 140 {} lp {} lp2 {u_geometry.u_macro 0.80 u_weight_lo.u_macro 0.80 u_weight_hi.u_macro 0.80} wide {}}
   clock_tree macro_feed {120 tap 140 branch lp branch lp2 chain wide chain}
   clock_tree balanced_gates {120 {} 140 {u_lane0.u_weight_gate.u_cell} lp {} lp2 {} wide {}}
   clock_tree operand_registers {120 {} 140 {
@@ -36,6 +36,7 @@ set grade_settings {
   clock_tree join_cell {120 sg13g2_buf_8 140 sg13g2_buf_8 lp sg13g2_buf_8 lp2 sg13g2_buf_8 wide sg13g2_buf_8}
   clock_tree root_feed_cell {120 sg13g2_buf_4 140 sg13g2_buf_4 lp sg13g2_buf_4 lp2 sg13g2_buf_4 wide sg13g2_buf_4}
   clock_tree west_column {120 1 140 1 lp 1 lp2 1 wide 0}
+  detail spare_options {120 {} 140 {} lp {} lp2 {} wide {--max-groups 320}}
   floorplan rows {120 225 140 225 lp 225 lp2 225 wide 263}
   floorplan sites {120 7132 140 7132 lp 7132 lp2 7132 wide 8329}
   floorplan utilization_band {120 {0.0 0.53} 140 {0.0 0.53} lp {0.0 0.53} lp2 {0.0 0.53} wide {0.515 0.525}}
