@@ -2274,9 +2274,13 @@ table is written only while the Parker unit is idle and the ring and the
 weight buffer keep the rules of 1.5 (Row ring, Weight buffer), so no read
 and write of one address meet.
 
-The wider counters follow from the memories: the group counts of the packet
-unit, the resampler and the Parker unit take 8 bits, the column counts 10
-bits, and the geometry and Parker column addresses 10 bits. The Parker unit
+The wider counters follow from the memories. Group addresses take 8 bits
+and column and geometry addresses 10 bits, while the counts that reach 256
+groups or 1,024 columns take 9 and 11 bits. The packet unit, the resampler
+and the Parker unit gain 20 registers in all, and no register, clock gate
+or SRAM enable is added to the pipeline. The weight buffer's wrapper
+``pwu_sram_2p512x32`` takes the 16-bit write mask of the 256x32 wrapper of
+1.5. The Parker unit
 writes one column a cycle, so a pass of 1,024 columns takes about 1,040
 cycles. After an arming packet of 1,024 columns ``s_axis_tready`` stays low
 for about 1,050 cycles while the weights of view 0 are written, and a view
@@ -2293,3 +2297,329 @@ beat to its last output beat: 32,768 input beats, three trailing rows of 256
 beats and 32 cycles for the pipeline, by the rule of the 16,800 cycles of a
 512 x 128 view. The sustained rate is 4 x 32,768 / 33,568 = 3.905 samples
 a cycle or more, against a goal of 3.9.
+
+Outline and core
+~~~~~~~~~~~~~~~~
+
+The outline follows from the derivative's first synthesis at the start of
+global placement, by the measure of the releases:
+standard-cell and macro area over core area, on the scan-replaced netlist,
+before spares. The floorplan stage counts 563,518 um2 of standard cells
+(the 1.5 RTL in release 1.6: 562,684 um2, so +834 um2 for the 20 wider
+registers and their adders)
+and 1,498,152 um2 of macros, 2,061,670 um2 in all. At 52% that needs a core
+of 3,964,700 um2. A 4:1 die of whole 3.78 um rows, with the margins of the
+releases (one row and nine sites), gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.8
+   * - rows, sites a row
+     - 225, 7,132
+     - 263, 8,329
+   * - core (um)
+     - 3,423.36 x 850.50
+     - 3,997.92 x 994.14
+   * - die (um)
+     - 3,432.24 x 858.06
+     - 4,006.80 x 1,001.70
+   * - die area (um2), aspect
+     - 2,945,068, 4.000
+     - 4,013,612, 4.000
+   * - utilization at the start of global placement
+     - 51.82%
+     - 51.87%
+
+262 rows would give 52.27% and 264 rows 51.48%, so 263 rows are nearest to
+52%. The die keeps 31,388 um2 under the goal of 4,045,000 um2. The rows
+and sites are settings of the wide grade in ``flow/grades.tcl``, and the
+floorplan stage stops when the utilization leaves 51.5% to 52.5%.
+
+Macro places
+~~~~~~~~~~~~
+
+The derivative keeps the arrangement of releases 1.0 to 1.5 and its data
+flow: the ring stacks frame the centre channel, the geometry table and
+``u_weight_lo`` stand in the west zone, ``u_weight_hi`` in the east zone,
+and each even ring macro stands exactly above its odd partner. The
+floorplan script of 1.0 places them by query. The one change is the width
+of the west zone, which now follows the wider of the geometry table and
+the low weight buffer (685.49 um, against the geometry table's 784.48 um
+in 1.5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - lower left (um)
+     - size (um)
+     - pins face
+   * - ``u_weight_lo``
+     - R0
+     - 4.32, 778.15
+     - 685.49 x 219.77
+     - south, into the west zone
+   * - ``u_geometry``
+     - MX
+     - 4.32, 3.78
+     - 416.64 x 336.46
+     - north, into the west zone
+   * - ``u_ring_even_lo``
+     - R0
+     - 709.92, 612.55
+     - 685.49 x 385.37
+     - south, into the lo band
+   * - ``u_ring_odd_lo``
+     - MX
+     - 709.92, 3.78
+     - 685.49 x 385.37
+     - north, into the lo band
+   * - ``u_ring_even_hi``
+     - R0
+     - 2,611.20, 612.55
+     - 685.49 x 385.37
+     - south, into the hi band
+   * - ``u_ring_odd_hi``
+     - MX
+     - 2,611.20, 3.78
+     - 685.49 x 385.37
+     - north, into the hi band
+   * - ``u_weight_hi``
+     - R0
+     - 3,316.32, 778.15
+     - 685.49 x 219.77
+     - south, into the east zone
+
+The ring macros are 385.37 um high, so the band between the ring rows is
+223.40 um high (203.40 um between the keep-outs), against 411 um in 1.5.
+The centre channel is 1,215.8 um wide (443.4 um in 1.5). ``u_weight_hi``
+ends 0.43 um inside the core's east edge, so its keep-out towards the hi
+stack is 19.63 um instead of 20 um. Every macro keeps a 10 um keep-out on
+every side, and the rows are cut around it.
+
+Turning the ring macros (R90) would widen the band but spread each macro's
+pins over 685 um of a vertical edge, and a single row of four ring macros
+would part each even macro from its odd partner by 685 um. Both lengthen
+the ring reads, the block's tightest paths, so neither is planned.
+
+Zones and channels
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - zone
+     - bounds (um)
+     - free area (um2)
+     - planned logic
+   * - west zone
+     - x 4 to 700, y 350 to 768, and x 431 to 700 below it
+     - 380,000
+     - packet unit, Parker unit, weight paths of lanes 0 and 1, west pins
+   * - lo band
+     - x 700 to 1,405, y 389 to 613
+     - 157,500
+     - ring output registers, sample paths of lanes 0 and 1
+   * - centre channel
+     - x 1,405 to 2,601
+     - 1,189,000
+     - input and output registers, resampler, output stage, what placement
+       spreads from the bands
+   * - hi band
+     - x 2,601 to 3,307, y 389 to 613
+     - 157,500
+     - ring output registers, sample paths of lanes 2 and 3
+   * - east zone
+     - x 3,307 to 4,002, y 4 to 768
+     - 531,000
+     - weight paths of lanes 2 and 3
+
+The two bands are the tight zones. The lanes' sample paths and the ring
+output registers take about 70,000 um2 a band in the placed 1.5 netlist, a
+density of about 0.45 in 157,500 um2, under the placer's target of 0.60,
+and placement may spread them into the centre channel, which has room to
+spare. Each band holds about 480 horizontal tracks a layer on Metal3 and
+Metal5 for the 250 signal pins of its two macros. The east zone takes only
+the weight paths of lanes 2 and 3, as in 1.5, and the rest of it is left to
+the spare groups. Signals cross the macro rows on Metal5 only.
+
+SRAM reads and leads
+~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM read is registered beside its macro with no logic between, as
+in 1.5. Its slack at the slow corner follows from release 1.5 (record
+Sign-off 09, commit 654d658, lead 0.30 ns), less the larger macro's longer
+access with the 5% late derate, plus the lead beyond 0.30 ns. The access
+times are the kit's slow-corner figures at the smallest load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - read
+     - access 1.5, 1.8 (ns)
+     - slack in 1.5 (ns)
+     - 1.8 at a lead of 0.30 ns
+     - 1.8 at a lead of 0.80 ns
+   * - ring, into the lanes' sample registers
+     - 6.56, 7.41
+     - +0.828
+     - -0.06
+     - +0.44
+   * - geometry table, into the Parker unit
+     - 6.42, 7.25
+     - +1.175
+     - +0.30
+     - +0.80
+   * - weight buffer, into ``weight_1``
+     - 5.25, 6.56
+     - +1.968 to +2.214
+     - +0.59 to +0.83
+     - +1.09 to +1.33
+
+A lead of 0.67 ns would leave the ring reads +0.30 ns. Every SRAM takes a
+lead of 0.80 ns (the wide grade's ``sram_lead``), the lead that the west
+column of release 1.7 reached with its branches joined at the tap chains
+(0.77 to 0.82 ns, record Compact 04), so each read closes by its lead and
+no register follows a macro. The latency and the outputs stay those of
+1.5. The lead costs the SRAM inputs 0.50 ns of setup, which had at least
++3.78 ns in 1.5 (``advance`` to the enables), and adds 0.50 ns of hold
+margin at their inputs. At the fast corner the read data leave the macro
+2.39 to 2.72 ns after its clock, far beyond the lead, so the registers
+behind the macros keep their hold margin.
+
+Paths across the strip
+~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the worst setup slack at the slow corner of each class in
+release 1.5 (record Sign-off 09) and the slack expected in the derivative.
+A buffered wire costs about 0.6 ns a millimetre at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - release 1.5 (ns)
+     - change
+     - expected (ns)
+   * - lane logic, register to register
+     - +0.942
+     - none; synthesis estimates 0.05 ns to spare on a lane path, as in
+       1.5 before layout
+     - about +0.9
+   * - Parker unit to ``u_weight_hi`` (data, mask, address)
+     - +3.686
+     - from about 2,900 um to 3,300 um, and 0.50 ns more lead
+     - about +2.9
+   * - ``advance`` to the SRAM enables and clock gates
+     - +3.784
+     - the farthest enable from 1,841 um to about 2,100 um, and 0.50 ns
+       more lead
+     - about +3.1
+   * - weight read address, resampler to the weight buffers
+     - +5.605
+     - from about 1,400 um to about 1,700 um, and 0.50 ns more lead
+     - about +4.9
+   * - packet unit to the ring writes and the geometry table
+     - +5.173 or more
+     - the hi stack is about 400 um further, and 0.50 ns more lead
+     - about +4.4
+   * - operands, resampler to the lanes
+     - +5.861
+     - about 300 um longer
+     - about +5.6
+   * - tilt check, packet unit
+     - within the packet unit's paths
+     - the product gains one bit; synthesis reports its carry chain as the
+       packet unit's longest path before repair
+     - judged in the trial
+   * - input and output ports
+     - +1.554, +3.445
+     - none, the registers stay at the pins
+     - about +1.5, +3.4
+
+The block's worst path therefore stays a ring read, near +0.44 ns, and the
+trial judges the arrangement at global placement with the leads applied as
+ideal latencies.
+
+Supply grid
+~~~~~~~~~~~
+
+The supply grid keeps the script and pitches of releases 1.0 to 1.7:
+Metal1 rails on every row, TopMetal1 straps 2.2 um wide at a pitch of 75.6
+um, which are the block's supply pins, Metal5 straps 2.0 um wide at 30 um
+over every macro, down to its Metal4 supply pins, and TopMetal2 left empty
+for the top. The strip holds 53 straps on TopMetal1. The block should draw
+about 70 to 76 mW at the typical corner on the sustained workload, 58 to 63
+mA, against 55.5 mA in 1.5. The larger macros draw more on each access,
+and the sustained rate stays one beat a cycle. A rail between two straps of
+its net is fed from both ends as in 1.5, so the drop scales with the
+current and stays near 0.10% to 0.15%, against a limit of 3%. Sign-off's ir
+check on the routed layout decides it.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is that of release 1.7 without its west column (the wide grade's
+``west_column`` of 0): the trunk runs from the ``clk`` pin on the west edge
+along the middle of the band between the ring rows (y = 500.85 um), and a
+balanced binary tree spreads eight taps over the whole core, about 500 um
+apart. Each SRAM's branch joins its tap's chain at the net that brings it
+0.80 ns ahead of the registers, as in 1.7, with ``sg13g2_buf_8`` join
+drivers and a root feed of at least ``sg13g2_buf_4``. The leaf trees take
+the inverters of 1.3 with a slew aim of 0.15 ns at slow. The farthest sink
+lies about 4,500 um from the pin, against 3,850 um in 1.5, so the insertion
+delay at slow should be about 2.9 to 3.2 ns (1.7: 2.655 ns).
+
+Hold is repaired without padding, as in 1.7: the repair after the tree and
+at global route adds cells only at endpoints below 0.11 ns, and the ECO
+after routing only below 0.09 ns.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains keep the stitching of 1.3, eight stripes by height, balanced to
+within one flip-flop, with the 16 scan pins on the west edge in the band.
+The shift runs at 40 ns, so the chains' length across the strip costs no
+margin that binds.
+
+Spare groups
+~~~~~~~~~~~~
+
+The spare groups are placed with the logic as in 1.6: after global
+placement and scan stitching, ``scripts/compact_spare_plan.py`` covers the
+placed function cells and every bin of free rows with groups of the
+contents of release 1.4 at a reach of 120 um, and the function cells are
+then legalized around them. The free rows of the derivative cover about
+2,480,000 um2, 1.8 times those of 1.6, which took 165 groups, so the cover
+needs about 300 groups, about 6,900 cells and 78,000 um2 (14% of the
+standard-cell area). The wide grade lets the plan take up to 320 groups
+(1.6: 180). The spares are tied off and draw only leakage, and the
+starting utilization is measured before them.
+
+Sign-off run
+~~~~~~~~~~~~
+
+``make signoff`` rebuilds the nine releases and then runs nine sign-off
+configurations, four at a time with three cores each. Record Sign-off 14
+took 7,515 s for eight, with 8.21 to 10.77 GiB a run and 35.54 GiB for the
+machine. The derivative's die is 1.36 times that of 1.5, so its run is
+expected to take about 1.4 times as long in the decks and to peak near 13
+to 15 GiB. Four runs side by side with it should stay within about 42 GiB
+of the 47 GiB machine, and the whole target should take about 2.6 to 2.9
+hours.
+
+Checks and trials
+~~~~~~~~~~~~~~~~~
+
+The arrangement is judged at global placement, before the clock tree
+(``make wide-trial``): the placed database with the spares, the scan
+flip-flops, the clock gates, the derates, the uncertainty and the SRAM
+leads as ideal latencies, the worst paths at the slow corner, a global
+route of the placed cells with its overflow and congestion map, and the
+picture. The layout goes on when setup at slow lies within 5% of the period
+(-0.42 ns) with no overflow, and routing starts only with timing nearly
+met after the tree.
