@@ -2095,3 +2095,114 @@ wide-compat-broken: $(FIX_RTL_FILES) $(WIDE_RTL_FILES)
 	@grep -q 'tilt .* on 1.8: exit 0, BENCH PASS' $(WIDE_BROKEN)/run.log \
 	  || { echo "make: the broken copy failed the bench, so the compare was not the only check that saw it"; exit 1; }
 	@echo "make: the broken copy differed from release 1.5 as it must"
+
+# Project checks of release 1.8
+# The floorplan check with the wide outline and macros, the shift through every chain of the final and the
+# placed database, the four-state check of the wide RTL and the final netlist, the proofs of the synthesized
+# and placed netlists against the wide RTL, the spare check of the groups placed with the logic, and the
+# comparison with release 1.5. Each check has a negative target that must fail.
+WIDE_PLAN = $(WIDE_BUILD)/spares/groups.tsv
+WIDE_SCAN = DFT_CHAINS=$(WIDE_BUILD)/7_stitch.chains DFT_BUILD=$(WIDE_DFT_BUILD) RTL_FILES="$(WIDE_RTL_FILES)" \
+  DFT_MODELS="$(WIDE_DFT_MODELS)" FLOW_MACROS="$(WIDE_MACROS)" NETLIST=$(WIDE_FINAL)/tabby_pwu.v \
+  SCAN_DATABASE="$(WIDE_FINAL)/tabby_pwu.odb $(WIDE_BUILD)/8_detail.odb"
+WIDE_FLOORPLAN = CHECK_LAYOUT=wide CHECK_START_DEF=$(WIDE_BUILD)/5_grid.def CHECK_SPARE_PREFIX=spare_ \
+  FLOW_MACROS="$(WIDE_MACROS)"
+WIDE_CHECKS = wide-check-floorplan wide-scan-check wide-xcheck wide-equiv wide-equiv-placed wide-spare-check wide-compat
+WIDE_NEGATIVES = wide-check-floorplan-broken wide-scan-check-broken wide-xcheck-broken wide-equiv-broken \
+  wide-spare-check-broken wide-compat-broken
+wide_spare_check = python3 scripts/spare_check.py check --lef $(STDCELL_LEF) --plan $(WIDE_PLAN)
+.PHONY: wide-checks wide-negatives $(WIDE_CHECKS) $(WIDE_NEGATIVES)
+wide-checks: $(WIDE_CHECKS)
+wide-negatives: $(WIDE_NEGATIVES)
+
+wide-check-floorplan:
+	$(WIDE_FLOORPLAN) CHECK_PLACED_DEF=$(WIDE_FINAL)/tabby_pwu.def openroad -exit scripts/check_floorplan.tcl
+
+# Move the odd hi ring macro 10 um east, then turn the high weight buffer to MX; each copy must fail
+wide-check-floorplan-broken:
+	@mkdir -p $(WIDE_DFT_BUILD)/floorplan_broken
+	python3 scripts/move_macro.py $(WIDE_FINAL)/tabby_pwu.def u_ring.u_ring_odd_hi.u_macro 10 $(WIDE_DFT_BUILD)/floorplan_broken/moved.def
+	! $(WIDE_FLOORPLAN) CHECK_PLACED_DEF=$(WIDE_DFT_BUILD)/floorplan_broken/moved.def \
+	  openroad -exit scripts/check_floorplan.tcl > $(WIDE_DFT_BUILD)/floorplan_broken/moved.log 2>&1
+	@grep 'check_floorplan: FAIL stacks' $(WIDE_DFT_BUILD)/floorplan_broken/moved.log
+	sed -E 's/^(\s*- u_weight_hi\.u_macro \S+ \+ (FIXED|PLACED|FIRM) \( -?[0-9]+ -?[0-9]+ \)) N/\1 FS/' \
+	  $(WIDE_FINAL)/tabby_pwu.def > $(WIDE_DFT_BUILD)/floorplan_broken/turned.def
+	! cmp -s $(WIDE_FINAL)/tabby_pwu.def $(WIDE_DFT_BUILD)/floorplan_broken/turned.def
+	! $(WIDE_FLOORPLAN) CHECK_PLACED_DEF=$(WIDE_DFT_BUILD)/floorplan_broken/turned.def \
+	  openroad -exit scripts/check_floorplan.tcl > $(WIDE_DFT_BUILD)/floorplan_broken/turned.log 2>&1
+	@grep 'check_floorplan: FAIL orientation: weight_hi' $(WIDE_DFT_BUILD)/floorplan_broken/turned.log
+	@echo "make: the moved and the turned macro failed the check as they must"
+
+wide-scan-check: $(WIDE_RTL_FILES)
+	$(MAKE) scan-check $(WIDE_SCAN) SCAN_OPTIONS=--spare-prefix=spare_
+
+wide-scan-check-broken: $(WIDE_RTL_FILES)
+	$(MAKE) scan-check-broken $(WIDE_SCAN) SCAN_OPTIONS=--spare-prefix=spare_
+
+wide-xcheck: $(WIDE_RTL_FILES)
+	$(MAKE) xcheck $(WIDE_SCAN)
+
+wide-xcheck-broken: $(WIDE_RTL_FILES)
+	$(MAKE) xcheck-broken $(WIDE_SCAN)
+
+wide-equiv: $(WIDE_RTL_FILES)
+	$(MAKE) equiv-netlist EQUIV_NETLIST=$(WIDE_NETLIST) EQUIV_DIR=$(WIDE_BUILD)/equiv_synth $(WIDE_VARS)
+
+wide-equiv-placed: $(WIDE_RTL_FILES)
+	$(MAKE) equiv $(WIDE_VARS)
+
+wide-equiv-broken: $(WIDE_RTL_FILES)
+	@echo "make: equivalence of a copy of the 1.8 netlist with one NAND made a NOR"
+	@mkdir -p $(WIDE_DFT_BUILD)
+	sed -E '0,/^( *)sg13g2_nand2_1 /s//\1sg13g2_nor2_1 /' $(WIDE_NETLIST) > $(WIDE_DFT_BUILD)/equiv_broken.v
+	! cmp -s $(WIDE_NETLIST) $(WIDE_DFT_BUILD)/equiv_broken.v
+	! $(MAKE) equiv-netlist EQUIV_NETLIST=$(WIDE_DFT_BUILD)/equiv_broken.v EQUIV_DIR=$(WIDE_DFT_BUILD)/equiv_broken $(WIDE_VARS)
+	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(WIDE_DFT_BUILD)/equiv_broken/run.log \
+	  || { echo "make: the proof did not end as not equivalent"; exit 1; }
+	@echo "make: the broken netlist was found not equivalent as it must"
+
+wide-spare-check:
+	@echo "make: spare check of $(WIDE_FINAL)/tabby_pwu.def"
+	$(wide_spare_check) --def $(WIDE_FINAL)/tabby_pwu.def > $(WIDE_BUILD)/spare_check.log 2>&1 \
+	  || { grep '^spare_check:' $(WIDE_BUILD)/spare_check.log; exit 1; }
+	@grep '^spare_check:' $(WIDE_BUILD)/spare_check.log
+
+wide-spare-check-broken:
+	@mkdir -p $(WIDE_DFT_BUILD)/spare_broken
+	@for fault in missing connected driving far; do \
+	  echo "make: spare check of a 1.8 copy with the fault '$$fault'"; \
+	  python3 scripts/spare_check.py mutate --def $(WIDE_FINAL)/tabby_pwu.def --plan $(WIDE_PLAN) --fault $$fault \
+	    --out $(WIDE_DFT_BUILD)/spare_broken/$$fault.def || exit 1; \
+	  if $(wide_spare_check) --def $(WIDE_DFT_BUILD)/spare_broken/$$fault.def > $(WIDE_DFT_BUILD)/spare_broken/$$fault.log 2>&1; then \
+	    echo "make: the copy with the fault '$$fault' passed"; exit 1; fi; \
+	  grep -m1 '^spare_check: FAIL ' $(WIDE_DFT_BUILD)/spare_broken/$$fault.log; \
+	done
+	@echo "make: the four broken copies failed the spare check as they must"
+
+# Views of release 1.8
+# Every view of the releases, the timing model compared with flat timing at each corner, the pin order files of
+# the wide outline and its spare map. make wide-pin-orders refreshes the committed order files.
+WIDE_VIEWS = build/views_wide
+WIDE_VIEW_VARS = VIEW_BUILD=$(WIDE_BUILD) VIEWS=$(WIDE_VIEWS) VIEW_CHAINS=$(WIDE_BUILD)/7_stitch.chains \
+  VIEW_CHAIN_OPTIONS=--spare-prefix=spare_ PIN_ORDERS=views/wide $(WIDE_VARS)
+.PHONY: views-wide views-wide-map views-chains-broken-wide wide-pin-orders
+views-wide: $(WIDE_RTL_FILES)
+	$(MAKE) views $(WIDE_VIEW_VARS)
+	$(MAKE) views-compare-corners $(WIDE_VIEW_VARS)
+	$(MAKE) views-wide-map
+
+views-chains-broken-wide: $(WIDE_RTL_FILES)
+	$(MAKE) views-chains-broken $(WIDE_VIEW_VARS)
+
+views-wide-map:
+	@mkdir -p $(WIDE_VIEWS)
+	python3 scripts/spare_check.py map --def $(WIDE_FINAL)/tabby_pwu.def --plan $(WIDE_PLAN) --lef $(STDCELL_LEF) --out $(WIDE_VIEWS)/tabby_pwu.spares
+	@echo "make: reading back the spare map"
+	python3 scripts/spare_check.py check --def $(WIDE_FINAL)/tabby_pwu.def --plan $(WIDE_VIEWS)/tabby_pwu.spares --lef $(STDCELL_LEF) \
+	  > $(WIDE_VIEWS)/check_spares.log 2>&1 || { grep '^spare_check:' $(WIDE_VIEWS)/check_spares.log; exit 1; }
+	@grep '^spare_check:' $(WIDE_VIEWS)/check_spares.log
+
+wide-pin-orders: $(WIDE_RTL_FILES)
+	$(MAKE) $(WIDE_BUILD)/4_pins.odb $(WIDE_VARS)
+	@mkdir -p views/wide
+	cp $(WIDE_BUILD)/pins/north.order $(WIDE_BUILD)/pins/south.order views/wide/

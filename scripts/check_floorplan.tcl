@@ -29,10 +29,13 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set utilization [expr {100.0 * $area / ([microns [$core dx]] * [microns [$core dy]])}]
-# The compact derivative (CHECK_LAYOUT=compact) has its own outline, utilization and macro places
+# The compact derivative (CHECK_LAYOUT=compact) has its own outline, utilization and macro places, and the
+# wide derivative (CHECK_LAYOUT=wide) its own outline and macros, sized to within half a point of 52%
 set layout [expr {[info exists ::env(CHECK_LAYOUT)] ? $::env(CHECK_LAYOUT) : "strip"}]
 set planned [expr {$layout eq "compact" ? 64.8 : 52.0}]
-verdict [expr {abs($utilization - $planned) <= 1.0}] utilization [format "%.2f%% at the start of global placement (%.1f +- 1)" $utilization $planned]
+set tolerance [expr {$layout eq "wide" ? 0.5 : 1.0}]
+verdict [expr {abs($utilization - $planned) <= $tolerance}] utilization \
+  [format "%.2f%% at the start of global placement (%.1f +- %.1f)" $utilization $planned $tolerance]
 
 # Placed layout
 puts "check_floorplan: reading $::env(CHECK_PLACED_DEF)"
@@ -44,6 +47,10 @@ set die_height [microns [$die dy]]
 if {$layout eq "compact"} {
   verdict [expr {$die_width * $die_height <= 2356054.0 && $die_height <= 858.06}] outline \
     [format "die %.2f x %.2f um, %.0f um2 (at most 2,356,054 um2 and 858.06 um high)" $die_width $die_height [expr {$die_width * $die_height}]]
+} elseif {$layout eq "wide"} {
+  verdict [expr {$die_width * $die_height <= 4045000.0 && abs($die_width / $die_height - 4.0) <= 0.04}] outline \
+    [format "die %.2f x %.2f um, %.0f um2, %.3f to 1 (at most 4,045,000 um2, 3.96 to 4.04)" $die_width $die_height \
+      [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
 } else {
   verdict [expr {abs($die_width / $die_height - 4.0) < 0.02}] outline [format "die %.2f x %.2f um, %.3f to 1" $die_width $die_height [expr {$die_width / $die_height}]]
 }
@@ -67,6 +74,17 @@ if {$layout eq "compact"} {
     geometry     RM_IHPSG13_1P_512x64_c2_bm_bist MX south north
     ring_odd_lo  RM_IHPSG13_2P_512x32_c2_bm_bist MX south north
     ring_odd_hi  RM_IHPSG13_2P_512x32_c2_bm_bist MX south north
+  }
+}
+if {$layout eq "wide"} {
+  set expected {
+    weight_lo    RM_IHPSG13_2P_512x32_c2_bm_bist  R0 north south
+    ring_even_lo RM_IHPSG13_2P_1024x32_c2_bm_bist R0 north south
+    ring_even_hi RM_IHPSG13_2P_1024x32_c2_bm_bist R0 north south
+    weight_hi    RM_IHPSG13_2P_512x32_c2_bm_bist  R0 north south
+    geometry     RM_IHPSG13_1P_1024x32_c2_bm_bist MX south north
+    ring_odd_lo  RM_IHPSG13_2P_1024x32_c2_bm_bist MX south north
+    ring_odd_hi  RM_IHPSG13_2P_1024x32_c2_bm_bist MX south north
   }
 }
 set macro_count 0

@@ -103,6 +103,18 @@ step early-compact make THREADS="$threads" compact-early
 step signoff-function-compact-lp signoff run signoff/tabby_pwu_compact_lp.toml -j "$threads" \
   --only lock,design --out build/signoff_ci_compact_lp
 
+# Check the RTL, model and vectors of release 1.8 under its own bench, with its mutants and coverage, and
+# compare it with release 1.5 cycle by cycle on every 1.5 stream
+step wide-rtl make wide-rtl wide-vectors
+step signoff-function-wide signoff run signoff/tabby_pwu_wide.toml -j "$threads" \
+  --only lock,design,bench,mutants,coverage --out build/signoff_ci_wide
+step wide-compat make wide-compat
+
+# Run release 1.8 through global placement with its spares, prove its netlist equal to its RTL, and run
+# sign-off's early checks on its placed layout
+step flow-wide make THREADS="$threads" wide-ci-flow
+step early-wide make THREADS="$threads" wide-early
+
 [ "$failed" -eq 0 ] || echo "ci: failed steps: ${failures[*]}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
