@@ -293,21 +293,22 @@ clean-flow:
 
 # Sign-off from a clean build
 # Every stage of release 1.0, the ECO of release 1.1, the 140 MHz grade, the low-power release 1.3, the
-# spare ECO of release 1.4, the metal fix of release 1.5, the compact derivative 1.6 and its power recovery
-# 1.7 are rebuilt from the RTL to the GDS. The sign-off command then runs every check of the eight
-# configurations, SIGNOFF_JOBS of them side by side with SIGNOFF_THREADS cores each, in both modes at every
-# corner, and then the project's own checks of each release run, whatever the verdicts. The target fails
-# when any fails. The verdicts are in build/signoff/NAME/report.json and the last lines of
+# spare ECO of release 1.4, the metal fix of release 1.5, the compact derivative 1.6, its power recovery 1.7
+# and the wide derivative 1.8 are rebuilt from the RTL to the GDS. The sign-off command then runs every
+# check of the nine configurations, SIGNOFF_JOBS of them side by side with SIGNOFF_THREADS cores each, in
+# both modes at every corner, and then the project's own checks of each release run, whatever the verdicts.
+# The target fails when any fails. The verdicts are in build/signoff/NAME/report.json and the last lines of
 # build/signoff_NAME.log, and the peak memory of each run and of the machine in build/memory.
-# A run peaks at about 9.5 GiB, during the kit's DRC decks (8.55 GiB for tabby_pwu and 9.49 GiB for
-# tabby_pwu_fix, record Sign-off 10), so four side by side keep within about 40 GiB of the 48 GiB machine
-# with no swap.
+# A run of the strips of 1.0 to 1.7 peaks at 8.2 to 10.8 GiB, during the kit's DRC decks (record Sign-off
+# 14), so four side by side keep within about 40 GiB of the 48 GiB machine with no swap. The wide
+# derivative's run, the longest, starts first.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_THREADS ?= 3
-SIGNOFF_NAMES = tabby_pwu tabby_pwu_eco tabby_pwu_140 tabby_pwu_lp tabby_pwu_spare tabby_pwu_fix tabby_pwu_compact \
-  tabby_pwu_compact_lp
+SIGNOFF_NAMES = tabby_pwu_wide tabby_pwu tabby_pwu_eco tabby_pwu_140 tabby_pwu_lp tabby_pwu_spare tabby_pwu_fix \
+  tabby_pwu_compact tabby_pwu_compact_lp
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(SPARE_BUILD) $(FIX_BUILD) $(COMPACT_BUILD) $(COMPACT_LP_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(SPARE_BUILD) $(FIX_BUILD) $(COMPACT_BUILD) $(COMPACT_LP_BUILD) \
+	  $(WIDE_BUILD)
 	$(MAKE) gds image-routed clock eco-gds image-eco
 	$(MAKE) grade-gds image-grade
 	$(MAKE) lp-gds image-lp
@@ -315,10 +316,11 @@ signoff:
 	$(MAKE) fix-gds image-fix
 	$(MAKE) compact-gds image-compact
 	$(MAKE) compact-lp-gds image-compact-lp
+	$(MAKE) wide-gds image-wide
 	@status=0; bash scripts/signoff_pool.sh $(SIGNOFF_JOBS) $(SIGNOFF_THREADS) build $(SIGNOFF_NAMES) || status=1; \
 	for name in $(SIGNOFF_NAMES); do echo "make: $$name: $$(tail -1 build/signoff_$$name.log)"; done; \
 	$(MAKE) signoff-checks eco-checks grade-checks lp-checks spare-checks fix-checks compact-checks compact-lp-checks \
-	  && exit $$status
+	  wide-checks && exit $$status
 
 # Project checks that sign-off does not make
 # The floorplan and scan targets on the placed layout, the shift through every chain of the final and the
