@@ -1066,3 +1066,280 @@ build with the changed scripts gave the DEF of record Sign-off 12 byte for
 byte. The review did not measure port skew or IR. Sign-off's clocks and ir
 checks of 1.7 cover them (record Sign-off 13): port skew 0.132 ns at slow
 against 0.5 ns (1.6: 0.125 ns), and a static drop of 0.092% against 3%.
+
+Review of the wide derivative
+-----------------------------
+
+The plan of release 1.8 (specification, section Release 1.8, wide
+derivative) was reviewed on 2026-12-27, before the first layout of the
+derivative. The review read the requirements, the locked limits of
+``tabby_pwu_wide``, the plan with the sections on the floorplan and on
+releases 1.6 and 1.7, the floorplan, pin, grid, placement, spare, trial and
+clock tree scripts with the wide grade's settings, record Sign-off 14 with
+its memory figures, and the slow and fast Liberty views of the kit's
+1024x32 and 512x32 two-port and 1024x32 single-port macros beside those of
+the 1.5 macros. It worked on copies of the wide build's grid database in a
+folder of its own and wrote nothing back. On those copies it ran global
+placement (4 threads, 4.5 s, 0.36 GB), scan stitching, detailed placement
+with the spare plan, the placement trial with the SRAM leads as ideal
+latencies and its global route, and the clock tree stage. The clock tree
+stage stopped as released (row D1), so it was run from a copy of the
+script with that one loop changed (19 s, 0.41 GB). Path classes were timed
+on the trial's global route with a lead of 0.80 ns and of 0.35 ns, and on
+the clock tree stage with propagated clocks and placement wires. The review
+ran no global or detailed routing, no extraction, no ECO, no sign-off and
+no IR, power, DRC or antenna analysis. It did not look at the spare map's
+clock leaves, the scan shift or the proofs. Figures from placement wires
+and every figure marked as an estimate are estimates for the routed layout.
+
+Several parts of the plan hold. The floorplan stage counts 563,518 um2 of
+standard cells and 1,498,152 um2 of macros, 51.87% of the core of 3,974,492
+um2. The die of 4,006.80 x 1,001.70 um (4,013,612 um2, aspect 4.000) lies
+31,388 um2 under the goal, and 262 and 264 rows would give 52.27% and
+51.48%. The seven macros stand where the plan puts them. The 69 north and
+68 south pins lie in the centre channel at a pitch of 4.0 um from x =
+1,867.3 and 1,869.3 um, in the order of release 1.5, and the 21 west pins
+lie between the ring rows at 9.69 um from y = 404.0 um. The access times of
+the plan's SRAM table match the kit's views at the smallest load (7.408,
+7.249 and 6.555 ns at slow, against 6.555, 6.417 and 5.255 ns). The global
+route of the placed trial has no overflow, and its tightest tile is at 88%.
+With ideal leads the trial's worst path is the tilt check,
+``u_packet.tilt_ok_q``, at +0.620 ns. The spare plan covers the core with
+293 groups, within the cap of 320: 6,739 cells and 76,553 um2 (13.9% of the
+standard cells), with the farthest function cell 113.7 um from its group.
+The clock tree joins every SRAM at its tap's own output or one delay buffer
+later, and each comes within 0.06 ns of its target with at most two delay
+buffers. So a lead of 0.80 ns is within reach of the chain joins of 1.7,
+with the leads at 0.75 to 0.84 ns against the mean register at slow. That
+mean is 3.209 ns on placement wires. Less the 0.12 ns by which the stage of
+1.7 exceeded its sign-off (a target of 2.775 ns against 2.655 ns), it gives
+about 3.09 ns in sign-off (estimate), inside the plan's 2.9 to 3.2 ns. The
+grid has 53 VDD and 53 VSS straps on TopMetal1 and the script of 1.7, so
+the plan's basis for IR holds, although the review did not measure the
+drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The clock tree stage stops on the wide grade. With ``west_column``
+       at 0 the list of west taps is empty, but the loop over it also runs
+       over the two names ``parker`` and ``zone``. It therefore runs twice
+       with an empty height, and ``add_run`` fails ("can't use empty string
+       as operand of -") after the eight band taps are placed. ``make
+       wide-clock`` and every later stage of 1.8 cannot run.
+     - high
+     - Loop only over the west taps that exist, for example with the names
+       cut to the length of the list. The review's copy with that change
+       built the tree. The same script builds 1.6 and 1.7, so both are
+       rebuilt and compared with their DEFs.
+     - ``make wide-clock``; ``make compact-gds`` and ``make
+       compact-lp-gds`` with DEFs equal byte for byte to those of record
+       Sign-off 14
+   * - D2
+     - The reads of the hi ring stack keep less than planned, and the trial
+       cannot see it. At the clock tree stage, after repair, the read from
+       ``u_ring_even_hi`` A_DOUT[30] into ``even_hi_q[30]`` has +0.351 ns
+       and ``u_ring_odd_hi`` +0.376 ns, where the lo stack keeps +0.634 ns
+       and the plan expects +0.44 ns. The lead is aimed at the mean of all
+       4,079 registers, a target of 3.225 ns, and the SRAM clock pins
+       arrive at 2.427 to 2.439 ns. The hi stack's capture registers hang
+       on tap 5, whose mean is 3.181 ns (tap 2: 3.281 ns), and lie early in
+       its leaf tree. ``even_hi_q[30]`` is clocked at 2.742 ns with the
+       early derate, about 2.89 ns without it, so after OCV and 0.150 ns of
+       CRPR the read sees a lead of about 0.45 ns, not 0.80 ns. With the
+       same leads as ideal latencies, the trial gives this read +0.754 ns,
+       0.40 ns more. In 1.7 the ring read at this stage (+0.945 ns) came
+       within 0.01 ns of the final layout (+0.936 ns), so about +0.35 ns is
+       the likely figure in sign-off, and it is the block's worst path.
+     - medium
+     - Aim each SRAM at the mean clock arrival of the registers that take
+       its read data (ring output registers, Parker reciprocals,
+       ``weight_1``), less its lead, and not at the mean of all registers.
+       Failing that, give the hi ring macros their own ``sram_leads`` of
+       about 1.0 ns. The tap's output leaves room for that, since the
+       rings join there at 2.179 to 2.202 ns against the target of 3.225
+       ns. Judge the reads on the clock tree stage, not on the trial.
+       Each ring read must keep at least the plan's +0.44 ns there.
+     - ring read report of the wide clock tree stage, with each SRAM's lead
+       against its capture registers; sign-off of 1.8, setup at slow
+   * - D3
+     - The sign-off run is longer than planned, and its memory figure is
+       not measured. The pool starts the wide run first and keeps four
+       runs going, so the wide run holds one slot from start to end and the
+       other eight share three. With the run times of record Sign-off 14
+       (2,364 to 3,340 s) the pool ends near 8,700 s (estimate) instead
+       of 6,333 s,
+       even if the wide run takes 1.4 times as long (about 4,300 to 4,700
+       s). With the builds and checks that gives about 2.9 hours, while
+       the plan's lower figure of 2.6 hours needs a pool of about 7,900 s.
+       The peak of 13 to 15 GiB is scaled by die area (1.36 times), but
+       the macros hold 192 Kbit against 112 Kbit (1.71 times) and 1.58
+       times the area. At 1.4 to 1.7 times the 8.2 to 10.8 GiB of the
+       earlier runs, the wide run could peak at 13 to 18 GiB (estimate).
+       With the three runs beside it at their peaks (8.98, 9.56 and 9.63
+       GiB in the second half of the pool), the machine reaches 41 to 46
+       GiB of its 47 GiB, with no swap. A run killed for memory fails the
+       whole ``make signoff``.
+     - medium
+     - Before the first run of all nine, run the wide configuration's
+       sign-off alone with its own ``--out`` and watch its peak. Then let
+       the pool start a run only while the machine has more memory
+       available than the largest measured peak. Give the time as about
+       2.9 hours.
+     - peak memory and time of that run; the machine's peak in
+       ``build/memory`` of the first ``make signoff`` of nine releases
+   * - D4
+     - The path table expects 0.4 to 1.2 ns more than the placed layout
+       gives, and it leaves out the scan enable. At the clock tree stage,
+       after repair, the measured slacks are these. ``advance`` to a clock
+       gate enable has +2.315 ns (``u_ring.u_odd_hi_gate.u_cell_tap6``)
+       and to ``u_weight_hi`` B_MEN +2.637 ns, where the plan expects
+       about +3.1 ns. The Parker unit to ``u_weight_hi`` has +2.530 ns
+       (plan +2.9), the resampler to ``u_weight_hi``'s address +3.725 ns
+       (+4.9), and the operands to lanes 0 and 3 +4.399 and +4.748 ns
+       (+5.6). The packet unit has +3.597 ns to the geometry table and
+       +4.330 ns to the ring writes (+4.4). The plan misses two effects: a
+       gate's enable is checked at the gate's clock pin, ahead of its
+       registers, and the SRAM pins lead the mean register by 0.77 to 0.84
+       ns, not by 0.50 ns more than in 1.5. In the flow's own mode
+       ``scan_en`` is timed at 8.333 ns, and from the west pin it reached
+       the clock gates at -1.681 ns before the repair
+       (``u_lane0.u_weight_gate.u_cell_tap0``, all of the worst 40 of 76
+       failing endpoints at SCE pins). After the repair it has +1.198 ns.
+       The status outputs have +1.639 ns and ``rst_n`` +2.259 ns. Nothing
+       fails, but the repair spends cells on a ``scan_en`` path that
+       sign-off never times at 8.333 ns.
+     - low
+     - Restate the table from these figures and add the scan enable, the
+       status outputs and ``rst_n``. Give ``scan_en`` a planned buffer tree
+       along the trunk so that the repair does not chase it.
+     - advance and advance reach reports of the wide clock tree stage; the
+       trial's path classes; sign-off of 1.8, setup at slow
+   * - D5
+     - Hold at fast has no planned figure, and two statements are off. The
+       unpadded repair of the clock tree stage added 171 hold buffers (1.7:
+       181). It left the scan inputs at +0.110 ns
+       (``u_lane1.token_u_q[12]``) and an input port at +0.098 ns
+       (``s_axis_tdata[13]`` into ``u_packet.skid_data[13]``), below its
+       target of 0.11 ns. At fast the mean register clock is 1.424 ns and
+       the SRAMs' 1.050 to 1.082 ns, a lead of only 0.34 to 0.37 ns. So
+       the SRAM inputs gain about 0.2 ns over a ring lead of 0.30 ns (0.13
+       to 0.18 ns at fast in 1.6), not the plan's 0.50 ns, which holds at
+       slow only.
+       The ECO repairs to 0.09 + 0.02 = 0.11 ns, not "below 0.09 ns". In
+       1.7 sign-off saw up to 0.072 ns less than the flow on data inputs
+       and held +0.072 ns at fast. Scaled by the longer tree (3.209
+       against 2.775 ns at slow), the least hold at fast in sign-off comes
+       to about +0.02 to +0.07 ns (estimate).
+     - low
+     - Correct both statements and state the expected range. Before sign-off,
+       run the comparison of flow and sign-off hold at every endpoint on
+       the wide layout, input ports included, and raise the target of any
+       class that comes within 0.02 ns.
+     - ``make endpoint-slacks`` on the wide layout; sign-off of 1.8, hold
+       at fast in func and shift
+   * - D6
+     - The tree without a west column keeps parts that only the column
+       needed. The strip lies at x = 4.32 um, so ``clock_lead_1`` and
+       ``clock_strip_1`` are two ``sg13g2_buf_8`` within 22 um of the
+       root, about 17 uW of internal power (8.7 uW each, record Power 02)
+       for nothing. Tap 2's chain shows loads 2, 3 and 4, so one chain net
+       carries four loads, where 1.7 allows three (design review P1). Both
+       lo ring SRAMs join ``clock_tap_2_out``.
+     - low
+     - Skip a run shorter than a hop. Let the second SRAM of a tap join the
+       next net of its chain, as 1.7 does.
+     - wide clock tree stage log (chain loads, trunk cells)
+   * - D7
+     - Some of the plan's numbers are wrong. Each band has 53 rows between
+       the keep-outs, 137,331 um2 for x = 709.9 to 1,395.4 um, not 157,500
+       um2, which counts the keep-outs. The placed copy puts 64,478 and
+       64,489 um2 of function cells there (0.47), plus 4,531 and 4,306
+       um2 of spares (0.50), against the plan's 70,000 um2 at 0.45. That
+       is still under the placer's 0.60. The grid has 53 straps of each
+       net, 106 in all, not "53 straps". The fast read data leave the macros
+       from 2.353 ns (the 512x32 macro's falling output), not 2.39 ns.
+     - low
+     - Correct the figures.
+     - floorplan check of the wide derivative (``CHECK_LAYOUT=wide``);
+       the trial's zone densities
+
+The derivative's requirements and locked limits were reviewed before they
+were locked. The fixes of that review stand in the limits and in the
+specification, and the rows below restate its findings with the test or
+run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - Two of the rules conflict: the outputs must equal those of 1.5, but
+       a slow read would need a register after the macro. With the lead of
+       0.30 ns the 1,024-word ring read misses by about 0.07 ns at slow. A
+       register after the macro delays every output beat of a 1.5 stream
+       by a cycle, and one on the Parker or packet path moves
+       ``s_axis_tready``.
+     - medium
+     - The derivative keeps the pipeline of 1.5 and closes each read by its
+       SRAM's clock lead. A register is allowed only where the plan shows
+       that no lead closes the read, and the specification then names the
+       outputs that move.
+     - ``make wide-compat`` (1.5 streams on both RTLs, traces compared
+       cycle by cycle); sign-off of 1.8, setup at slow; row D2
+   * - W2
+     - The locked outline did not hold the strip's shape. A die of 3,600 x
+       1,180 um meets the area goal but does not fit the channel.
+     - medium
+     - The goal ``die_aspect``, width over height, from 3.96 to 4.04.
+     - sign-off goals of 1.8
+   * - W3
+     - A parameter in the released RTL would break the rebuild of 1.3 to
+       1.7, since the patches of 1.3 and 1.5 carry the 7-bit group lines as
+       context and their hunks would fail on a widened ``rtl/``.
+     - medium
+     - The derivative is ``eco/wide.patch``, applied after the earlier
+       patches to a copy of the RTL.
+     - ``make signoff``, with the DEFs of 1.0 to 1.7 equal to those of
+       record Sign-off 14
+   * - W4
+     - The bench's figure names and the comparison of two RTLs did not fit
+       the bench rules. Sign-off prefixes ``bench_`` to a figure, so a
+       line ``FIGURE bench_view_cycles`` would be recorded under a doubled
+       prefix and no goal would find it. One bench build cannot hold both
+       RTLs, whose modules share names.
+     - medium
+     - The bench prints ``samples_per_cycle`` and ``view_cycles``. The
+       comparison is a check of the project's own over two separate builds.
+     - sign-off goals of 1.8; ``make wide-compat``, seen to fail on a
+       broken input
+   * - W5
+     - The view bound was 32 cycles too kind, because doubling 16,800 also
+       doubles the 32 cycles of the pipeline. By the specification's rule
+       a 1,024 x 128 view takes 32,768 + 768 + 32 = 33,568 cycles.
+     - low
+     - ``bench_view_cycles`` at most 33,568.
+     - sign-off goals of 1.8 on the sustained workload
+   * - W6
+     - The 64-bit geometry macro stores 32 bits that nothing reads, since
+       the Parker unit reads bits 31:0 only. The 1024x32 single-port macro
+       (416.64 x 336.46 um, about 7.25 ns) holds them. It saves 123,763 um2
+       of macro and about 5.6% of the die.
+     - low
+     - The geometry table is the 32-bit macro, bits 63:32 of a geometry word
+       are ignored, and the die goal is 4,045,000 um2, 263 rows at 4:1 with
+       one row to spare.
+     - the wide bench's full geometry load with nonzero upper words;
+       sign-off goals of 1.8
