@@ -93,8 +93,13 @@ puts "clock_tree: [llength $sinks] sinks taken off the clock port"
 set pin_box [[[$block findBTerm clk] getBPins] getBBox]
 set pin_y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
 set root_net [add_buffer clock_root $trunk_cell [expr {$core_x0 + 2.0}] $pin_y $clock_net]
-set lead_net [add_run clock_lead $trunk_cell [expr {$core_x0 + 2.0}] $pin_y $strip_x $pin_y $root_net]
-set strip_net [add_run clock_strip $trunk_cell $strip_x $pin_y $strip_x $trunk_y $lead_net]
+if {$west_column} {
+  set lead_net [add_run clock_lead $trunk_cell [expr {$core_x0 + 2.0}] $pin_y $strip_x $pin_y $root_net]
+  set strip_net [add_run clock_strip $trunk_cell $strip_x $pin_y $strip_x $trunk_y $lead_net]
+} else {
+  # Start the spine at the root, which stands beside the pin in the band
+  set strip_net $root_net
+}
 set middle [expr {($band_x0 + $core_x1) / 2}]
 set spine_net [add_run clock_spine $trunk_cell $strip_x $trunk_y $middle $trunk_y $strip_net]
 
@@ -154,11 +159,11 @@ foreach inst [$block getInsts] {
 }
 set core_y1 [expr {double([$core yMax]) / $dbu}]
 set west_x [expr {($core_x0 + $column_east) / 2}]
-set west_taps [list [expr {($parker_south + $parker_north) / 2}] [expr {($zone_south + $core_y1) / 2}]]
+set west_taps [list parker [expr {($parker_south + $parker_north) / 2}] zone [expr {($zone_south + $core_y1) / 2}]]
 if {!$west_column} {
   set west_taps {}
 }
-foreach west_y $west_taps name {parker zone} {
+foreach {name west_y} $west_taps {
   set turn_net [add_run clock_west_${name} $trunk_cell $strip_x $trunk_y $strip_x $west_y $strip_net]
   set run_net [add_run clock_west_${name}_run $trunk_cell $strip_x $west_y $west_x $west_y $turn_net $tap_on_run]
   set tap_net [add_buffer clock_tap_$index $tap_cell $west_x $west_y $run_net]
@@ -512,10 +517,42 @@ proc macro_mean {pins} {
   }
   expr {$sum / [llength $pins]}
 }
+# The lead counts from the latest tap, or with the grade's lead_reference of capture from the earliest
+# register that captures the macro's read data. The hi ring's capture registers of the wide derivative sit
+# on a tap up to 0.34 ns earlier than the latest, which left its reads 0.35 ns of lead instead of 0.80
+# (design review D2).
+set lead_reference [grade_setting clock_tree lead_reference]
+proc capture_arrival {macro} {
+  set name [$macro getName]
+  set ends [all_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -flat]
+  set earliest {}
+  foreach end $ends {
+    set pin_name [get_full_name $end]
+    set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+        set arrival [clock_arrival $iterm]
+        if {$earliest eq "" || $arrival < $earliest} {
+          set earliest $arrival
+        }
+      }
+    }
+  }
+  if {$earliest eq ""} {
+    error "clock_tree: no register captures the read data of $name"
+  }
+  return $earliest
+}
 proc macro_target {macro} {
   set lead $::sram_lead
   if {[dict exists $::sram_leads [$macro getName]]} {
     set lead [dict get $::sram_leads [$macro getName]]
+  }
+  if {$::lead_reference eq "capture"} {
+    return [expr {[capture_arrival $macro] - $lead}]
   }
   expr {$::latest - $lead}
 }

@@ -36,6 +36,7 @@ set grade_settings {
   clock_tree join_cell {120 sg13g2_buf_8 140 sg13g2_buf_8 lp sg13g2_buf_8 lp2 sg13g2_buf_8 wide sg13g2_buf_8}
   clock_tree root_feed_cell {120 sg13g2_buf_4 140 sg13g2_buf_4 lp sg13g2_buf_4 lp2 sg13g2_buf_4 wide sg13g2_buf_4}
   clock_tree west_column {120 1 140 1 lp 1 lp2 1 wide 0}
+  clock_tree lead_reference {120 latest 140 latest lp latest lp2 latest wide capture}
   detail spare_options {120 {} 140 {} lp {} lp2 {} wide {--max-groups 320}}
   floorplan rows {120 225 140 225 lp 225 lp2 225 wide 263}
   floorplan sites {120 7132 140 7132 lp 7132 lp2 7132 wide 8329}
