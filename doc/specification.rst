@@ -2422,7 +2422,7 @@ Zones and channels
      - packet unit, Parker unit, weight paths of lanes 0 and 1, west pins
    * - lo band
      - x 700 to 1,405, y 389 to 613
-     - 157,500
+     - 137,300
      - ring output registers, sample paths of lanes 0 and 1
    * - centre channel
      - x 1,405 to 2,601
@@ -2431,7 +2431,7 @@ Zones and channels
        spreads from the bands
    * - hi band
      - x 2,601 to 3,307, y 389 to 613
-     - 157,500
+     - 137,300
      - ring output registers, sample paths of lanes 2 and 3
    * - east zone
      - x 3,307 to 4,002, y 4 to 768
@@ -2439,8 +2439,9 @@ Zones and channels
      - weight paths of lanes 2 and 3
 
 The two bands are the tight zones. The lanes' sample paths and the ring
-output registers take about 70,000 um2 a band in the placed 1.5 netlist, a
-density of about 0.45 in 157,500 um2, under the placer's target of 0.60,
+output registers take about 65,000 um2 a band in the placed 1.5 netlist, a
+density of about 0.47 in the 137,300 um2 of free rows (0.50 with the
+spares), under the placer's target of 0.60,
 and placement may spread them into the centre channel, which has room to
 spare. Each band holds about 480 horizontal tracks a layer on Metal3 and
 Metal5 for the 250 signal pins of its two macros. The east zone takes only
@@ -2485,11 +2486,17 @@ lead of 0.80 ns (the wide grade's ``sram_lead``), the lead that the west
 column of release 1.7 reached with its branches joined at the tap chains
 (0.77 to 0.82 ns, record Compact 04), so each read closes by its lead and
 no register follows a macro. The latency and the outputs stay those of
-1.5. The lead costs the SRAM inputs 0.50 ns of setup, which had at least
-+3.78 ns in 1.5 (``advance`` to the enables), and adds 0.50 ns of hold
-margin at their inputs. At the fast corner the read data leave the macro
-2.39 to 2.72 ns after its clock, far beyond the lead, so the registers
-behind the macros keep their hold margin.
+1.5. In 1.7 the lead counts from the latest tap. The wide strip's taps
+spread further, and the hi ring's capture registers sit on a tap about
+0.34 ns earlier than the latest, which left those reads about 0.45 ns of
+lead and +0.35 ns of slack at the clock tree stage (design review D2). So
+the wide grade counts each SRAM's lead from the earliest register that
+captures its read data (``lead_reference`` of ``capture``). The lead costs
+the SRAM inputs 0.50 ns of setup at slow, which had at least +3.78 ns in
+1.5 (``advance`` to the enables). At the fast corner the lead is only
+about 0.35 ns, so the SRAM inputs gain about 0.2 ns of hold margin. The
+read data leave the macro from 2.35 ns after its clock at fast, far beyond
+the lead, so the registers behind the macros keep their hold margin.
 
 Paths across the strip
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -2541,9 +2548,20 @@ A buffered wire costs about 0.6 ns a millimetre at the slow corner.
      - none, the registers stay at the pins
      - about +1.5, +3.4
 
-The block's worst path therefore stays a ring read, near +0.44 ns, and the
-trial judges the arrangement at global placement with the leads applied as
-ideal latencies.
+The design review measured these classes on its clock tree stage with
+propagated clocks and placement wires (design review D4): ``advance`` to a
+clock gate enable +2.315 ns and to the ``u_weight_hi`` enable +2.637 ns,
+the Parker unit to ``u_weight_hi`` +2.530 ns and the operands to the lanes
++4.399 ns. These lie 0.4 to 1.2 ns under the figures above, and none binds.
+``scan_en`` is free in the flow's constraints, so that shift paths get
+hold repair, and the flow times its paths at 8.333 ns too (-1.681 ns before
+repair, +1.198 ns after). Sign-off holds it low in the functional mode and
+times it at 40 ns in the shift mode, so those repairs cost cells but no
+margin that binds, as in every release. The block's worst path stays a ring
+read, near +0.44 ns. The trial at global placement applies the leads as
+ideal latencies and so overstates the ring reads (+0.754 ns against +0.35
+ns at the clock tree stage in the review), so the ring reads are judged on
+the clock tree stage's ring read report, at +0.44 ns or more.
 
 Supply grid
 ~~~~~~~~~~~
@@ -2552,7 +2570,7 @@ The supply grid keeps the script and pitches of releases 1.0 to 1.7:
 Metal1 rails on every row, TopMetal1 straps 2.2 um wide at a pitch of 75.6
 um, which are the block's supply pins, Metal5 straps 2.0 um wide at 30 um
 over every macro, down to its Metal4 supply pins, and TopMetal2 left empty
-for the top. The strip holds 53 straps on TopMetal1. The block should draw
+for the top. The strip holds 53 VDD and 53 VSS straps on TopMetal1. The block should draw
 about 70 to 76 mW at the typical corner on the sustained workload, 58 to 63
 mA, against 55.5 mA in 1.5. The larger macros draw more on each access,
 and the sustained rate stays one beat a cycle. A rail between two straps of
@@ -2574,9 +2592,17 @@ the inverters of 1.3 with a slew aim of 0.15 ns at slow. The farthest sink
 lies about 4,500 um from the pin, against 3,850 um in 1.5, so the insertion
 delay at slow should be about 2.9 to 3.2 ns (1.7: 2.655 ns).
 
+Without a west column the trunk starts at the root buffer beside the pin,
+which stands in the band, and the spine runs from there.
+
 Hold is repaired without padding, as in 1.7: the repair after the tree and
 at global route adds cells only at endpoints below 0.11 ns, and the ECO
-after routing only below 0.09 ns.
+after routing repairs to the same target. In 1.7 sign-off kept +0.072 ns
+at fast against that target, and the review's tree stage added 171 hold
+buffers and left an input port at +0.098 ns in the flow's view, so hold at
+fast should come to about +0.02 to +0.07 ns in sign-off (estimate, design
+review D5). ``make endpoint-slacks`` on the wide layout compares the flow's
+hold with sign-off's by endpoint class before the release run.
 
 Scan chains
 ~~~~~~~~~~~
@@ -2606,11 +2632,14 @@ Sign-off run
 ``make signoff`` rebuilds the nine releases and then runs nine sign-off
 configurations, four at a time with three cores each. Record Sign-off 14
 took 7,515 s for eight, with 8.21 to 10.77 GiB a run and 35.54 GiB for the
-machine. The derivative's die is 1.36 times that of 1.5, so its run is
-expected to take about 1.4 times as long in the decks and to peak near 13
-to 15 GiB. Four runs side by side with it should stay within about 42 GiB
-of the 47 GiB machine, and the whole target should take about 2.6 to 2.9
-hours.
+machine. The derivative's die is 1.36 times that of 1.5 and its macros hold
+1.71 times the bits, so its run may take about 1.4 times as long in the
+decks and peak at 13 to 18 GiB (estimate). It holds one of the four slots
+throughout and starts first, so the pool should take about 8,700 s and the
+whole target about 2.9 hours (design review D3). Beside three other runs
+the machine could reach 41 to 46 GiB of 47 GiB. So the wide derivative's
+sign-off runs alone once first, and its measured peak decides whether the
+pool keeps four runs at a time.
 
 Checks and trials
 ~~~~~~~~~~~~~~~~~
