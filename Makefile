@@ -2029,7 +2029,7 @@ image-wide: doc/images/tabby_pwu_routed_1_8.png
 
 doc/images/tabby_pwu_routed_1_8.png: $(WIDE_FINAL)/tabby_pwu.def scripts/layout_image.tcl scripts/layout_views.tcl
 	@mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(WIDE_FINAL)/tabby_pwu.def LAYOUT_IMAGE=$(abspath $@) openroad -exit scripts/layout_image.tcl
+	FLOW_MACROS="$(WIDE_MACROS)" QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(WIDE_FINAL)/tabby_pwu.def LAYOUT_IMAGE=$(abspath $@) openroad -exit scripts/layout_image.tcl
 
 # Trial at global placement
 # The placed layout with spares, scan flip-flops and clock gates in, timed at the slow corner with derates,
@@ -2049,7 +2049,7 @@ wide-trial-only:
 	@grep "^trial:\|^worst slack\|^tns" $(WIDE_BUILD)/trial.log
 	python3 scripts/congestion_map.py --guide $(WIDE_BUILD)/trial.guide --def $(WIDE_BUILD)/8_detail.def \
 	  --lef $(WIDE_LEFS) --out $(WIDE_BUILD)/reports/trial_congestion.txt --image $(WIDE_BUILD)/reports/trial_congestion.png
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(WIDE_BUILD)/8_detail.def LAYOUT_IMAGE=$(abspath $(WIDE_BUILD)/reports/trial_placed.png) \
+	FLOW_MACROS="$(WIDE_MACROS)" QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(WIDE_BUILD)/8_detail.def LAYOUT_IMAGE=$(abspath $(WIDE_BUILD)/reports/trial_placed.png) \
 	  openroad -exit scripts/layout_image.tcl > $(WIDE_BUILD)/trial_image.log 2>&1 || { tail -5 $(WIDE_BUILD)/trial_image.log; exit 1; }
 	@cat $(WIDE_BUILD)/reports/place_summary.rpt
 

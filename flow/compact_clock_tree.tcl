@@ -522,27 +522,54 @@ proc macro_mean {pins} {
 # on a tap up to 0.34 ns earlier than the latest, which left its reads 0.35 ns of lead instead of 0.80
 # (design review D2).
 set lead_reference [grade_setting clock_tree lead_reference]
+proc clock_pin_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+      return $iterm
+    }
+  }
+  return ""
+}
 proc capture_arrival {macro} {
-  set name [$macro getName]
-  set ends [all_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -flat]
+  set nets {}
+  foreach iterm [$macro getITerms] {
+    if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+
+  # Follow the read data through buffers and inverters to the registers
   set earliest {}
-  foreach end $ends {
-    set pin_name [get_full_name $end]
-    set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
-        set arrival [clock_arrival $iterm]
+    dict set seen [$net getName] 1
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$load isOutputSignal] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set clock [clock_pin_of $inst]
+      if {$clock ne ""} {
+        set arrival [clock_arrival $clock]
         if {$earliest eq "" || $arrival < $earliest} {
           set earliest $arrival
+        }
+      } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
         }
       }
     }
   }
   if {$earliest eq ""} {
-    error "clock_tree: no register captures the read data of $name"
+    error "clock_tree: no register captures the read data of [$macro getName]"
   }
   return $earliest
 }
