@@ -2017,6 +2017,22 @@ wide-route: $(WIDE_RTL_FILES)
 	$(MAKE) route $(WIDE_VARS)
 wide-gds: $(WIDE_RTL_FILES) wide-vectors
 	$(MAKE) gds clock $(WIDE_VARS)
+	$(MAKE) $(FIX_FINAL)/tabby_pwu_ports.def
+
+# Die and pins of the routed 1.5 layout, the start of the frozen pin order and ports
+# Sign-off reads a start DEF with the configuration's macros, and the 1.5 DEF names other masters, so its
+# frozen check reads this view of the 1.5 DEF without cells and nets.
+$(FIX_FINAL)/tabby_pwu_ports.def: $(FIX_FINAL)/tabby_pwu.def scripts/def_ports.py
+	python3 scripts/def_ports.py $< $@
+
+# The ports view must fail on a DEF without pins
+.PHONY: wide-ports-broken
+wide-ports-broken:
+	@mkdir -p $(WIDE_DFT_BUILD)
+	sed '/^PINS /,/^END PINS/d' $(FIX_FINAL)/tabby_pwu.def > $(WIDE_DFT_BUILD)/no_pins.def
+	! python3 scripts/def_ports.py $(WIDE_DFT_BUILD)/no_pins.def $(WIDE_DFT_BUILD)/no_pins_ports.def > $(WIDE_DFT_BUILD)/no_pins.log 2>&1
+	@grep 'def_ports: FAIL' $(WIDE_DFT_BUILD)/no_pins.log
+	@echo "make: the DEF without pins failed as it must"
 
 # The flow through global placement with its equivalence proof, and sign-off's early checks, as in CI
 wide-ci-flow: $(WIDE_RTL_FILES)
@@ -2111,7 +2127,7 @@ WIDE_FLOORPLAN = CHECK_LAYOUT=wide CHECK_START_DEF=$(WIDE_BUILD)/5_grid.def CHEC
   FLOW_MACROS="$(WIDE_MACROS)"
 WIDE_CHECKS = wide-check-floorplan wide-scan-check wide-xcheck wide-equiv wide-equiv-placed wide-spare-check wide-compat
 WIDE_NEGATIVES = wide-check-floorplan-broken wide-scan-check-broken wide-xcheck-broken wide-equiv-broken \
-  wide-spare-check-broken wide-compat-broken
+  wide-spare-check-broken wide-compat-broken wide-ports-broken
 wide_spare_check = python3 scripts/spare_check.py check --lef $(STDCELL_LEF) --plan $(WIDE_PLAN)
 .PHONY: wide-checks wide-negatives $(WIDE_CHECKS) $(WIDE_NEGATIVES)
 wide-checks: $(WIDE_CHECKS)

@@ -10,9 +10,9 @@ gds = "build/wide/final/tabby_pwu.gds"
 
 # The pins move with the outline, but keep their order and the ports stay
 [frozen]
-start = "build/fix/final/tabby_pwu.def"
+start = "build/fix/final/tabby_pwu_ports.def"
 keep = ["pin_order", "ports"]
-reason = "release 1.8 takes a new, larger outline in the channel of a third chip, so its pins move with the outline, but the neighbours there take the port list and the pin order of release 1.5 on every edge"
+reason = "release 1.8 takes a new, larger outline in the channel of a third chip, so its pins move with the outline, but the neighbours there take the port list and the pin order of release 1.5 on every edge; the start is the die and pins of the routed 1.5 DEF, which make writes with scripts/def_ports.py, since the whole 1.5 DEF names macros that this configuration does not read"
 
 [[mode]]
 name = "func"
