@@ -2019,18 +2019,18 @@ wide-gds: $(WIDE_RTL_FILES) wide-vectors
 	$(MAKE) gds clock $(WIDE_VARS)
 	$(MAKE) $(FIX_FINAL)/tabby_pwu_ports.def
 
-# Die and pins of the routed 1.5 layout, the start of the frozen pin order and ports
+# Die, pins and cells of the routed 1.5 layout, the start of the frozen pin order and ports
 # Sign-off reads a start DEF with the configuration's macros, and the 1.5 DEF names other masters, so its
-# frozen check reads this view of the 1.5 DEF without cells and nets.
+# frozen check reads this view of the 1.5 DEF without its macros and nets.
 $(FIX_FINAL)/tabby_pwu_ports.def: $(FIX_FINAL)/tabby_pwu.def scripts/def_ports.py
-	python3 scripts/def_ports.py $< $@
+	python3 scripts/def_ports.py $< $@ --drop 'RM_IHPSG13_*'
 
 # The ports view must fail on a DEF without pins
 .PHONY: wide-ports-broken
 wide-ports-broken:
 	@mkdir -p $(WIDE_DFT_BUILD)
 	sed '/^PINS /,/^END PINS/d' $(FIX_FINAL)/tabby_pwu.def > $(WIDE_DFT_BUILD)/no_pins.def
-	! python3 scripts/def_ports.py $(WIDE_DFT_BUILD)/no_pins.def $(WIDE_DFT_BUILD)/no_pins_ports.def > $(WIDE_DFT_BUILD)/no_pins.log 2>&1
+	! python3 scripts/def_ports.py $(WIDE_DFT_BUILD)/no_pins.def $(WIDE_DFT_BUILD)/no_pins_ports.def --drop 'RM_IHPSG13_*' > $(WIDE_DFT_BUILD)/no_pins.log 2>&1
 	@grep 'def_ports: FAIL' $(WIDE_DFT_BUILD)/no_pins.log
 	@echo "make: the DEF without pins failed as it must"
 

@@ -12,7 +12,7 @@ gds = "build/wide/final/tabby_pwu.gds"
 [frozen]
 start = "build/fix/final/tabby_pwu_ports.def"
 keep = ["pin_order", "ports"]
-reason = "release 1.8 takes a new, larger outline in the channel of a third chip, so its pins move with the outline, but the neighbours there take the port list and the pin order of release 1.5 on every edge; the start is the die and pins of the routed 1.5 DEF, which make writes with scripts/def_ports.py, since the whole 1.5 DEF names macros that this configuration does not read"
+reason = "release 1.8 takes a new, larger outline in the channel of a third chip, so its pins move with the outline, but the neighbours there take the port list and the pin order of release 1.5 on every edge; the start is the routed 1.5 DEF without its seven macros and its nets, so its die, pins and cells, which make writes with scripts/def_ports.py, since the whole 1.5 DEF names macros that this configuration does not read"
 
 [[mode]]
 name = "func"
@@ -30,7 +30,7 @@ reason = "scan flip-flops replace the plain ones and the chains are stitched aft
 
 # The sustained workload of 1,024 x 128 views, in the mode, corner and window of releases 1.3 to 1.7
 [power]
-workload = "test=wide_workload"
+workload = "test=wide_workload,cases=cases"
 
 [[timing.port]]
 name = "clk"
