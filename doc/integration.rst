@@ -877,6 +877,102 @@ pads paths that already meet its target, so its internal hold at fast is
 ``build/views_compact_lp``, with the timing models compared with flat
 timing at the slow, typical and fast corners.
 
+Release 1.8, wide derivative
+----------------------------
+
+Release 1.8 is the block for a third reconstruction chip, whose flat panel
+has up to 1,024 columns. Its ports, pin edges, pin order, timing budgets,
+scan interface (eight balanced chains) and supply pins by layer are those
+of release 1.5. Its macros are the kit's larger ones, and its outline is a
+new 4:1 strip. The figures of 1.8 below come from its first layout
+(records Wide 01 and Wide 02), and those of 1.5 from record Sign-off 09.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.8
+   * - outline (um)
+     - 3,432.24 x 858.06
+     - 4,006.80 x 1,001.70
+   * - area (um2)
+     - 2,945,068
+     - 4,013,612
+   * - north pins, Metal4, x of the first and last centre (um)
+     - 1,580.16 to 1,851.84
+     - 1,867.20 to 2,139.36
+   * - south pins, Metal4, x of the first and last centre (um)
+     - 1,582.08 to 1,849.92
+     - 1,869.12 to 2,137.44
+   * - west pins, Metal3, y of the first and last centre (um)
+     - 242.76 to 615.30
+     - 404.04 to 597.66
+   * - TopMetal1 supply straps, 2.2 um wide at 75.6 um
+     - 45 VDD and 46 VSS
+     - 53 VDD (x 55.72 to 3,986.92 um) and 53 VSS (x 17.92 to 3,949.12
+       um)
+
+The pins keep their edges and their order, about 4 um apart in the centre
+channel, so the correction block and the ramp filter of the third chip
+place their pins from the order files of 1.8 (``views/wide/north.order``
+and ``south.order``). The west pins stand in the band between the ring
+rows. The east edge has no pins. The layers are used as before: TopMetal2
+is left to the top, and the abstract blocks Metal1 to Metal5 and TopMetal1
+over the whole outline.
+
+The block draws 74.44 mW on the sustained workload of 1,024 x 128 views at
+the typical corner, about 62 mA from the supply pins. Its static drop with
+ideal supplies at the TopMetal1 straps is 1.058 mV, 0.088% of 1.20 V
+(1.5: 1.115 mV), so nearly the whole drop budget of the supply stays with
+the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - power at typical (mW)
+     - release 1.5
+     - release 1.8
+     - cause of the difference
+   * - macros
+     - 25.38
+     - 33.38
+     - the larger macros draw more on each access, at the same rate of
+       accesses
+   * - clock
+     - 11.93
+     - 12.43
+     - the trunk and its eight taps span 4 mm instead of 3.4 mm
+   * - registers
+     - 20.64
+     - 20.55
+     - the same registers and rate, 20 more of them in the counts
+   * - combinational logic
+     - 8.61
+     - 8.09
+     - 238 hold buffers, repaired without padding as in 1.7, against 1,597
+       in 1.5, less the longer wires of the strip
+   * - total
+     - 66.56
+     - 74.44
+     -
+
+Sign-off's mean clock arrival at the registers is 3.023 ns at slow, 1.892
+ns at typical and 1.263 ns at fast (1.5: 2.526, 1.589 and 1.062 ns), with
+a skew of 0.358 ns at slow and a port skew of 0.139 ns, so balance the
+top's clock to these figures or to the timing models. The hold at fast is
++0.062 ns in both modes.
+
+For software, only the configuration packet changes. ``groups_m1`` takes
+bits 15:8 of beat 0, for 1 to 256 groups of four columns, a packet with the
+table flag carries up to 1,029 beats, and bits 63:32 of a geometry word are
+ignored. A packet that sends bit 15 as zero configures 1.8 exactly as 1.5,
+and the block then behaves as 1.5 cycle for cycle (Tabby-PWU interface,
+section Wide derivative, release 1.8). ``make wide-gds`` builds the layout
+in ``build/wide`` and ``make views-wide`` writes its views into
+``build/views_wide``, with the timing models compared with flat timing at
+the slow, typical and fast corners (within 2 ps).
+
 What rests on estimates
 -----------------------
 

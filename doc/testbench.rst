@@ -451,7 +451,10 @@ same mutant 12 and catches 29 of 30 and 20 of 20 (record LP 06). The check of re
 mutants 12 and 18. Mutant 18 struck bit 19 of ``vsq_plus_one``, which the
 patch of release 1.1 removes, so its draw now falls elsewhere. Neither
 survivor changes anything that you can see at the ports, so no test can catch
-them, and the locked bench needs no test of its own beside it.
+them, and the locked bench needs no test of its own beside it. The check of
+release 1.8, on its own RTL under its own bench, draws the same change in
+the wrapper of its geometry table as mutant 13 and leaves only that one,
+catching 29 of 30 and 20 of 20 (record Wide 02).
 
 .. list-table::
    :header-rows: 1
@@ -471,6 +474,12 @@ them, and the locked bench needs no test of its own beside it.
        back after a write is therefore never marked valid. The assertion
        settles the first part. The second part is a reading of the RTL, not a
        proof.
+   * - 13 (1.8)
+     - ``A_REN`` of the 1,024-word geometry table macro stuck at 1, the same
+       change as mutant 12 in the wrapper ``pwu_sram_1p1024x32``
+     - As for mutant 12: the wide RTL keeps the Parker unit's ``stage_valid``
+       and the top's assertion that a table write and a Parker read never
+       share a cycle.
    * - 18 (1.0 only)
      - bit 19 of ``vsq_plus_one`` in lane 2 stuck at 0
      - ``token_vsq`` is at most 262,144, so the sum with 65,536 is at most

@@ -135,3 +135,21 @@ tabby_pwu_spare,setup_slack_ns,0.83935
 tabby_pwu_spare,synth_cells,31328
 tabby_pwu_spare,timed_endpoints,17394
 tabby_pwu_spare,wire_length_um,1.67203e+06
+tabby_pwu_wide,bench_cycles,111649
+tabby_pwu_wide,bench_samples_per_cycle,3.9684
+tabby_pwu_wide,bench_view_cycles,33552
+tabby_pwu_wide,bench_workload_end_ns,925371
+tabby_pwu_wide,bench_workload_start_ns,99679.3
+tabby_pwu_wide,cell_area_um2,666132
+tabby_pwu_wide,core_area_um2,3.97449e+06
+tabby_pwu_wide,die_area_um2,4.01361e+06
+tabby_pwu_wide,die_aspect,4
+tabby_pwu_wide,excepted_endpoints,0
+tabby_pwu_wide,exceptions,2
+tabby_pwu_wide,hold_slack_ns,0.061821
+tabby_pwu_wide,period_ns,8.333
+tabby_pwu_wide,power_mw,74.4446
+tabby_pwu_wide,setup_slack_ns,0.583354
+tabby_pwu_wide,synth_cells,31747
+tabby_pwu_wide,timed_endpoints,17442
+tabby_pwu_wide,wire_length_um,1.81976e+06
