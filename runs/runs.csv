@@ -84,3 +84,5 @@ power_02,power of 1.6 against 1.5 by cause and hold slack by endpoint class on t
 compact_04,clock tree and routing of release 1.7 from the placement of 1.6 (two runs; register skew 0.231 ns at the clock tree stage; 299 hold buffers; sign-off 66.807 mW and 631466 um2; --record gave SIGNOFF PASS with 30 checks),0.950,0.000,0.064,2 tracks on 2 edges at global route,0,631466,n/a,compact_04_power_recovery.rst,7b00488
 signoff_13,sign-off of releases 1.0 to 1.7 in one clean make signoff (no swap; 7 of 8 SIGNOFF PASS with 1.0 to 1.6 DEFs unchanged; 1.7 failed only its record check on rows from an earlier layout; 8064 s; machine peak 35.53 GiB; 1.7: 66.828 mW and 630651 um2; --record then --release at 1b1811c),0.934,0.000,0.072,0,0,630651,n/a,signoff_13_release_1_7.rst,11fc05d
 signoff_14,sign-off of releases 1.0 to 1.7 in one clean make signoff (no swap; 8 of 8 SIGNOFF PASS with the DEFs of 1.0 to 1.6 equal to Sign-off 12 and of 1.7 equal to Sign-off 13; 7515 s; machine peak 35.54 GiB; 1.7: 66.828 mW and 630651 um2; --release passed 31 checks at bb963ba),0.934,0.000,0.072,0,0,630651,n/a,signoff_14_one_run_1_7.rst,bb963ba
+wide_01,trial of release 1.8 at global placement (leads of 0.80 ns as ideal latencies; 293 spare groups; no overflow; ring reads judged at the clock tree stage +0.589),0.620,0.000,n/a,0 (trial global route),n/a,563518,51.87,wide_01_trial.rst,e3677ac
+wide_02,first layout of release 1.8 to GDS and its sign-off (first run 27 passed with frozen power ir record failed; --record at 8caa431 gave SIGNOFF PASS with 30 checks; 74.445 mW; 238 hold buffers),0.583,0.000,0.062,0,0,666132,51.87,wide_02_layout.rst,2ed1295
