@@ -9,10 +9,112 @@ at 120 MHz. The first chip takes release 1.5, the compact chip takes release
 Release 1.8, wide derivative
 ----------------------------
 
-Release 1.8 is the wide derivative for a third chip, with views of up to 1,024
-columns and the kit's larger macros in a 4,006.80 x 1,001.70 um strip. It is
-not yet signed off; the specification, section Release 1.8, wide derivative,
-gives its function and plan.
+Release 1.8 is release 1.5 for a third chip, whose flat panel has up to
+1,024 columns by 128 rows. It keeps the function of 1.5 with the clock
+gating of 1.3, the ports, the sample format, the pin edges and order, the
+four lanes, the 120 MHz clock, the modes, the port budgets, the stall rule,
+the eight scan chains and the IR limit, widened to 1,024 columns. A packet
+whose beat 0 clears bit 15 configures it exactly as 1.5, and on every 1.5
+stream its outputs and status equal those of 1.5 cycle for cycle (``make
+wide-compat``, 13 streams). Its seven macros are the kit's larger ones:
+four ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` in the row ring, two
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` in the weight buffer and one
+``RM_IHPSG13_1P_1024x32_c2_bm_bist`` for the geometry table, which keeps
+only the 32 bits that the Parker unit reads. The limits are
+``signoff/tabby_pwu_wide.limits.toml``.
+
+The RTL is a patch (``eco/wide.patch``) applied after those of 1.1, 1.3 and
+1.5 to a copy in ``build/wide``, and the model and vector generator take the
+column count from ``eco/wide_model.patch``. The pipeline of 1.5 stays
+register for register, so the latency from the ring read address to the
+output register stays 7 cycles, and every SRAM read closes by a clock lead
+of 0.80 ns, counted from the earliest register that captures it. The
+derivative has its own testbench (``tb/tabby_pwu_wide_tb.sv``), which runs
+every case of the locked bench and the cases at 1,024 columns (testbench
+guide, Testbench of release 1.8).
+
+The outline is a new 4:1 strip of 263 rows, 4,006.80 x 1,001.70 um, at
+51.87% at the start of global placement. The macros keep the arrangement
+of 1.0 to 1.5, with a west zone as wide as a weight buffer. The plan in the
+specification (section Release 1.8, wide derivative) was reviewed before
+the first layout (design review, findings D1 to D7 and W1 to W6). ``make
+wide-gds`` builds it from the stage scripts of 1.0 to 1.5 and the detailed
+placement and clock tree scripts of 1.6 and 1.7, with the wide grade's
+settings in ``flow/grades.tcl``; records Wide 01 and Wide 02 follow the
+trial and the first layout.
+
+.. image:: images/tabby_pwu_routed_1_8.png
+   :alt: Routed layout of release 1.8
+
+The picture is the routed layout of release 1.8 (record Wide 02, 2ed1295):
+the ring macros above and below the band, ``u_weight_lo`` and the geometry
+table in the west zone, ``u_weight_hi`` at the north-east corner, the sample
+input and output in the centre channel, and the empty south-east zone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - 1.8 measured
+     - run, commit
+   * - die area, aspect
+     - at most 4,045,000 um2; 3.96 to 4.04
+     - 4,013,612 um2, 4.000
+     - Wide 02, 8caa431
+   * - utilization at the start of global placement
+     - 52% within half a point
+     - 51.87%
+     - Wide 01, e3677ac; ``make wide-check-floorplan``
+   * - pin order and ports
+     - those of 1.5
+     - kept (frozen check 2 of 2)
+     - Wide 02, 8caa431
+   * - outputs on 1.5 streams
+     - equal to 1.5, cycle for cycle
+     - 13 of 13 streams equal
+     - ``make wide-compat``, Wide 02
+   * - setup at slow / typical / fast
+     - no negative slack
+     - +0.583 / +2.570 / +3.176 ns
+     - Wide 02, 8caa431
+   * - hold at slow / typical / fast
+     - no negative slack
+     - +0.237 / +0.170 / +0.062 ns
+     - Wide 02, 8caa431
+   * - shift mode, 40 ns
+     - no negative slack
+     - setup +17.93 ns, hold +0.062 ns
+     - Wide 02, 8caa431
+   * - throughput, 1,024 x 128 views
+     - at least 3.9 samples a cycle, at most 33,568 cycles
+     - 3.9684, 33,552
+     - Wide 02 bench ``test=wide_workload``, 8caa431
+   * - power, sustained workload, typical
+     - none set
+     - 74.445 mW: clock 12.43, sequential 20.55, combinational 8.09,
+       macros 33.38
+     - Wide 02, 8caa431
+   * - static IR drop per rail
+     - at most 3%
+     - 0.088% (1.058 mV)
+     - Wide 02, 8caa431
+   * - cells
+     - at most 62,000
+     - 31,747 synthesized, 44,457 placed with 6,739 spares
+     - Wide 02, 8caa431
+   * - DRC, router and antenna
+     - none
+     - 0, 0, 0
+     - Wide 02, 8caa431
+   * - coverage, mutants
+     - 90%; 85% of 30, 70% of 20
+     - 99.77% lines, 99.76% branches; 29 of 30, 20 of 20
+     - Wide 02, 8caa431
+
+Its own checks (``make wide-checks``) and their negatives pass, and ``make
+views-wide`` writes the views with timing models within 2, 1 and 1 ps of
+flat timing at slow, typical and fast.
 
 Release 1.7, power and area recovery of the compact derivative
 --------------------------------------------------------------
@@ -626,6 +728,12 @@ verdict stays SIGNOFF PASS.
   shape of those of 1.3 and 1.5. They were kept apart so that the stage scripts
   and stamps of releases 1.0 to 1.5 stay as released; merging them would need a
   whole ``make signoff`` to show that every release still builds the same DEF.
+- Release 1.8: its hold at fast is +0.062 ns, since its repairs do not pad
+  (record Wide 02). Its spare map names a clock leaf with room within reach
+  for 181 of its 293 groups; the others stand in the free rows of the east
+  zone and the bands, where no leaf runs. The equivalence tool was not tried
+  on its routed netlist; sign-off's equiv and rtl checks passed on it. It
+  ran no density rules, as every release.
 - Every run record in ``runs/`` names its commit, and ``runs/runs.csv`` lists
   the commit of each run.
 
@@ -687,6 +795,19 @@ the README describes, the targets below build and check the releases.
 
    * - command
      - what it does
+   * - ``make wide-gds``, ``make wide-checks``, ``make wide-negatives``
+     - release 1.8 from the wide RTL to the merged GDS in ``build/wide``; its
+       own checks: floorplan with the wide outline and macros, scan shift,
+       four-state check, the proofs of the synthesized and placed netlists,
+       spare check and the comparison with 1.5; and their negative targets
+   * - ``make wide-rtl``, ``make wide-vectors``, ``make wide-compat``,
+       ``make wide-trial``
+     - the patched copy of 1.8 with its model tests and vectors; every 1.5
+       stream on the 1.5 and the 1.8 RTL with the port traces compared; the
+       trial of 1.8 at global placement
+   * - ``make views-wide``, ``make wide-pin-orders``
+     - the hand-off views of 1.8 with the models compared at every corner and
+       the spare map; the pin order files of its outline
    * - ``make eco-gds``
      - the patched RTL, its synthesis, the ECO stage on the 1.0 database and
        the merged GDS of release 1.1
