@@ -161,6 +161,17 @@ chains of the final 1.5 database, and ``make fix-scan-check-broken`` must
 fail on the usual broken netlists and on the 1.5 layout read against the
 1.4 chain lengths, where chain 4 comes out one flip-flop long.
 
+Release 1.8
+~~~~~~~~~~~
+
+Release 1.8, the wide derivative, is stitched by location in its own
+placement. Its wider counts add 20 flip-flops, so it has 4,079 scan
+flip-flops in seven chains of 510 and one of 509. Its 293 spare flip-flops
+stay out of the chains as in 1.4. ``scan_en`` reaches the ``SCE`` pins of
+the 4,079 flip-flops and of 61 clock gates and their copies (``make
+wide-scan-check`` and ``make wide-check-floorplan``, record Wide 02), and
+``make wide-scan-check-broken`` must fail on the usual broken netlists.
+
 Chain views
 ~~~~~~~~~~~
 

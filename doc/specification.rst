@@ -2652,3 +2652,22 @@ route of the placed cells with its overflow and congestion map, and the
 picture. The layout goes on when setup at slow lies within 5% of the period
 (-0.42 ns) with no overflow, and routing starts only with timing nearly
 met after the tree.
+
+Outcome
+~~~~~~~
+
+The plan held for the outline, the macro places, the zones and the paths.
+The trial at global placement found no overflow and, with the leads as
+ideal latencies, a worst path of +0.620 ns on the tilt check (record Wide
+01). The clock tree stage, with each lead counted from the earliest capture
+register, clocked the lo ring, the weight buffers and the geometry table
+0.81 to 0.85 ns and the hi ring 1.065 ns ahead of the register mean, and
+kept +0.589 ns on the ring reads against the plan's +0.44 ns. The first
+layout routed with no router or antenna violation, 238 hold buffers and
++0.575 ns of setup in the flow. Its first sign-off run failed only the
+frozen check, whose start DEF names the 1.5 macros, the power and ir
+checks, whose workload named no run, and the record check (record Wide 02).
+With a ports view of the 1.5 DEF as the frozen start and the workload's run
+named, ``--record`` gave SIGNOFF PASS with +0.583 ns of setup at slow,
++0.062 ns of hold at fast, 74.445 mW, a static drop of 0.088%, 3.9684
+samples a cycle and 33,552 cycles for a 1,024 x 128 view.
