@@ -1343,3 +1343,15 @@ run that covers each.
        one row to spare.
      - the wide bench's full geometry load with nonzero upper words;
        sign-off goals of 1.8
+
+The plan took every fix before routing. D1 and the west column's two runs
+of D6 were fixed in the clock tree stage (7618522), which then rebuilt the
+trees of 1.6 and 1.7 byte for byte. D2 counts each SRAM's lead from its
+earliest capture register (7618522, 2ed1295): the hi ring then stood 1.065
+ns ahead of the register mean and the ring reads kept +0.589 ns at the
+clock tree stage (record Wide 01). D4, D5 and D7 corrected the plan's
+figures (e3677ac). For D3, the wide derivative's first sign-off run took
+1,641 s with a peak of 11.01 GiB (record Wide 02), below the estimate of 13
+to 18 GiB, so the pool keeps four runs at a time. The chain net of tap 2
+that carries four loads (D6) was left as it stands, since sign-off's clock
+check found a clock pin slew of 75 ps on the routed layout.
