@@ -2333,8 +2333,11 @@ releases (one row and nine sites), gives:
      - 51.82%
      - 51.87%
 
-262 rows would give 52.27% and 264 rows 51.48%, so 263 rows are nearest to
-52%. The die keeps 31,388 um2 under the goal of 4,045,000 um2. The rows
+Synthesis gives 31,747 cells against 31,688 for the 1.5 RTL (sign-off's
+size check, records Wide 02 and Sign-off 09): 20 registers of the wider
+counts (packet unit 9, resampler 9, Parker unit 2) and 39 cells of the
+wider adders and comparators. 262 rows would give 52.27% and 264 rows
+51.48%, so 263 rows are nearest to 52%. The die keeps 31,388 um2 under the goal of 4,045,000 um2. The rows
 and sites are settings of the wide grade in ``flow/grades.tcl``, and the
 floorplan stage stops when the utilization leaves 51.5% to 52.5%.
 

@@ -39,7 +39,10 @@ clock tree scripts of 1.6 and 1.7, with the wide grade's settings.
      - 0 router and 0 antenna violations
 
 The final layout holds 238 hold buffers (1.5: 1,597), since every repair
-runs without padding as in 1.7.
+runs without padding as in 1.7. The flow's clock report of the final layout
+gives a worst clock pin slew of 0.146 ns over the corners, at
+``u_parker.u_parker_gate.u_cell_tap0`` (0.210 ns at the clock tree stage,
+before routing).
 
 First sign-off run
 ------------------
