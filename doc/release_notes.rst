@@ -731,9 +731,10 @@ verdict stays SIGNOFF PASS.
 - Release 1.8: its hold at fast is +0.062 ns, since its repairs do not pad
   (record Wide 02). Its spare map names a clock leaf with room within reach
   for 181 of its 293 groups; the others stand in the free rows of the east
-  zone and the bands, where no leaf runs. The equivalence tool was not tried
-  on its routed netlist; sign-off's equiv and rtl checks passed on it. It
-  ran no density rules, as every release.
+  zone and the bands, where no leaf runs. The equivalence tool ends
+  undecided on its routed netlist in the five forms tried on 1.6 and 1.7
+  (tool notes); sign-off's equiv and rtl checks passed on it. It ran no
+  density rules, as every release.
 - Every run record in ``runs/`` names its commit, and ``runs/runs.csv`` lists
   the commit of each run.
 
