@@ -884,8 +884,10 @@ Release 1.8 is the block for a third reconstruction chip, whose flat panel
 has up to 1,024 columns. Its ports, pin edges, pin order, timing budgets,
 scan interface (eight balanced chains) and supply pins by layer are those
 of release 1.5. Its macros are the kit's larger ones, and its outline is a
-new 4:1 strip. The figures of 1.8 below come from its first layout
-(records Wide 01 and Wide 02), and those of 1.5 from record Sign-off 09.
+new 4:1 strip. Take release 1.8 (commit 282092e, record Sign-off 15) for
+the third chip. The figures of 1.8 below come from that record, whose
+layout is that of records Wide 01 and Wide 02, and those of 1.5 from
+record Sign-off 09.
 
 .. list-table::
    :header-rows: 1

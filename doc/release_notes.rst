@@ -9,7 +9,8 @@ at 120 MHz. The first chip takes release 1.5, the compact chip takes release
 Release 1.8, wide derivative
 ----------------------------
 
-Release 1.8 is release 1.5 for a third chip, whose flat panel has up to
+Release 1.8 is commit 282092e, signed off in record Sign-off 15. It is
+release 1.5 for a third chip, whose flat panel has up to
 1,024 columns by 128 rows. It keeps the function of 1.5 with the clock
 gating of 1.3, the ports, the sample format, the pin edges and order, the
 four lanes, the 120 MHz clock, the modes, the port budgets, the stall rule,
@@ -61,60 +62,65 @@ input and output in the centre channel, and the empty south-east zone.
    * - die area, aspect
      - at most 4,045,000 um2; 3.96 to 4.04
      - 4,013,612 um2, 4.000
-     - Wide 02, 8caa431
+     - Sign-off 15, 282092e
    * - utilization at the start of global placement
      - 52% within half a point
      - 51.87%
-     - Wide 01, e3677ac; ``make wide-check-floorplan``
+     - Wide 01, e3677ac; ``make wide-check-floorplan``, Sign-off 15
    * - pin order and ports
      - those of 1.5
      - kept (frozen check 2 of 2)
-     - Wide 02, 8caa431
+     - Sign-off 15, 282092e
    * - outputs on 1.5 streams
      - equal to 1.5, cycle for cycle
      - 13 of 13 streams equal
-     - ``make wide-compat``, Wide 02
+     - ``make wide-compat``, Sign-off 15, 282092e
    * - setup at slow / typical / fast
      - no negative slack
      - +0.583 / +2.570 / +3.176 ns
-     - Wide 02, 8caa431
+     - Sign-off 15, 282092e
    * - hold at slow / typical / fast
      - no negative slack
      - +0.237 / +0.170 / +0.062 ns
-     - Wide 02, 8caa431
+     - Sign-off 15, 282092e
    * - shift mode, 40 ns
      - no negative slack
      - setup +17.93 ns, hold +0.062 ns
-     - Wide 02, 8caa431
+     - Sign-off 15, 282092e
    * - throughput, 1,024 x 128 views
      - at least 3.9 samples a cycle, at most 33,568 cycles
      - 3.9684, 33,552
-     - Wide 02 bench ``test=wide_workload``, 8caa431
+     - Sign-off 15 bench ``test=wide_workload``, 282092e
    * - power, sustained workload, typical
      - none set
      - 74.445 mW: clock 12.43, sequential 20.55, combinational 8.09,
        macros 33.38
-     - Wide 02, 8caa431
+     - Sign-off 15, 282092e
    * - static IR drop per rail
      - at most 3%
      - 0.088% (1.058 mV)
-     - Wide 02, 8caa431
+     - Sign-off 15, 282092e
    * - cells
      - at most 62,000
      - 31,747 synthesized, 44,457 placed with 6,739 spares
-     - Wide 02, 8caa431
+     - Sign-off 15, 282092e
    * - DRC, router and antenna
      - none
      - 0, 0, 0
-     - Wide 02, 8caa431
+     - Sign-off 15, 282092e
    * - coverage, mutants
      - 90%; 85% of 30, 70% of 20
      - 99.77% lines, 99.76% branches; 29 of 30, 20 of 20
-     - Wide 02, 8caa431
+     - Sign-off 15, 282092e
 
-Its own checks (``make wide-checks``) and their negatives pass, and ``make
-views-wide`` writes the views with timing models within 2, 1 and 1 ps of
-flat timing at slow, typical and fast.
+The figures come from record Sign-off 15, the clean ``make signoff`` of all
+nine releases at commit 282092e, which gave SIGNOFF PASS on all nine with
+the DEFs of 1.0 to 1.7 unchanged and the DEF of 1.8 equal to that of record
+Wide 02, whose ``--record`` run gave the same figures. ``--release`` passed
+on ``tabby_pwu_wide`` on that build. Its own checks (``make wide-checks``)
+and their negatives pass, and ``make views-wide`` writes the views with
+timing models within 2, 1 and 1 ps of flat timing at slow, typical and
+fast.
 
 Release 1.7, power and area recovery of the compact derivative
 --------------------------------------------------------------

@@ -2673,4 +2673,7 @@ checks, whose workload named no run, and the record check (record Wide 02).
 With a ports view of the 1.5 DEF as the frozen start and the workload's run
 named, ``--record`` gave SIGNOFF PASS with +0.583 ns of setup at slow,
 +0.062 ns of hold at fast, 74.445 mW, a static drop of 0.088%, 3.9684
-samples a cycle and 33,552 cycles for a 1,024 x 128 view.
+samples a cycle and 33,552 cycles for a 1,024 x 128 view. Record Sign-off
+15 (commit 282092e) then passed all nine releases in one clean ``make
+signoff``, with the DEFs of 1.0 to 1.7 unchanged and the same layout and
+figures for 1.8, and ``--release`` passed on it.

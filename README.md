@@ -9,8 +9,9 @@ takes release 1.5 in a fixed 4:1 strip of 3,432.24 x 858.06 um: release 1.4, the
 with spare cells, with one metal-only fix, so that a view that carries more rows than its packet
 configured now sets `status_error`. The second, compact chip takes release 1.7: release 1.6, the
 same function built afresh in a strip of the same height and 80% of the area, 2,745.60 x 858.06 um,
-with its power and cell area brought down in a new clock tree and routing. A third, wide chip will
-take release 1.8 once it is signed off.
+with its power and cell area brought down in a new clock tree and routing. The third, wide chip
+takes release 1.8: the function of 1.5 widened to views of 1,024 columns, with the kit's larger
+macros, in a new 4:1 strip of 4,006.80 x 1,001.70 um.
 
 ![Routed layout of release 1.5](doc/images/tabby_pwu_routed_1_5.png)
 
@@ -54,47 +55,62 @@ their wires lie in group g72 beside the packet unit, too small to show at this s
 | DRC, router and antenna | none after routing | 0, 0, 0 | Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
 | throughput, slowest view | at least 3.9 samples a cycle, at most 16,800 cycles | 3.9677, 16,784 | Sign-off 13 bench, 11fc05d; Sign-off 14 bench, bb963ba |
 
+### Release 1.8, wide chip
+
+| target | limit | 1.8 measured | run, commit |
+|---|---|---|---|
+| die area, aspect | at most 4,045,000 um2; 3.96 to 4.04 | 4,013,612 um2, 4.000 | Sign-off 15, 282092e |
+| utilization at the start of global placement | 52% within half a point | 51.87% | `make wide-check-floorplan`, Sign-off 15, 282092e |
+| pin order and ports | those of 1.5 | kept (frozen check 2 of 2) | Sign-off 15, 282092e |
+| outputs and status on 1.5 streams | equal to 1.5, cycle for cycle | 13 of 13 streams equal | `make wide-compat`, Sign-off 15, 282092e |
+| setup at slow / typical / fast | no negative slack | +0.583 / +2.570 / +3.176 ns | Sign-off 15, 282092e |
+| hold at slow / typical / fast | no negative slack | +0.237 / +0.170 / +0.062 ns | Sign-off 15, 282092e |
+| shift mode, 40 ns | no negative slack | setup +17.93 ns, hold +0.062 ns | Sign-off 15, 282092e |
+| throughput, 1,024 x 128 views | at least 3.9 samples a cycle, at most 33,568 cycles | 3.9684, 33,552 | Sign-off 15 bench `test=wide_workload`, 282092e |
+| power, sustained workload, typical | none set | 74.445 mW: clock 12.43, sequential 20.55, combinational 8.09, macros 33.38 | Sign-off 15, 282092e |
+| static IR drop per rail | at most 3% | 0.088% (1.058 mV) | Sign-off 15, 282092e |
+| cells | at most 62,000 | 31,747 synthesized, 44,457 placed with 6,739 spares | Sign-off 15, 282092e |
+| DRC, router and antenna | none | 0, 0, 0 | Sign-off 15, 282092e |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.77% lines, 99.76% branches; 29 of 30, 20 of 20 | Sign-off 15, 282092e |
+
 ## Status
 
-**Signed off: release 1.7 at commit 1b1811c (the power recovery of the compact derivative, for the
-second chip; records Sign-off 13 and Sign-off 14), release 1.6 at commit 9d3b7ff (the compact
-derivative; record Sign-off 12), release 1.5 at commit 654d658 (the first chip, 120 MHz, extra rows
-flagged by a metal-only fix), release 1.4 at commit 6f82ca9, release 1.3 at commit 09a2a0e, release
-1.2, the 140 MHz grade, at commit 08c75e1, release 1.1 at commit 2799424 and release 1.0 at commit
-ebd4472.** The clean `make signoff` of record Sign-off 14 (commit bb963ba), with no swap and four
-sign-off runs at a time, rebuilt all eight releases to GDS in 7,515 s and gave SIGNOFF PASS on all
-eight configurations: `tabby_pwu`, `tabby_pwu_eco`, `tabby_pwu_140`, `tabby_pwu_lp`,
-`tabby_pwu_spare`, `tabby_pwu_fix`, `tabby_pwu_compact` and `tabby_pwu_compact_lp`. The DEFs of
-releases 1.0 to 1.6 equal byte for byte those of Sign-off 12, and the DEF of 1.7 that of Sign-off
-13; the own checks of all eight releases passed, and `--release` passed again on
-`tabby_pwu_compact_lp` on that build. The commits from 1b1811c to bb963ba change records, documents
-and check targets, not the layout. Record Sign-off 13 (11fc05d) had built the same eight layouts,
-with 1.7 failing only its record check on rows from an earlier layout run; 1.7 was first signed off
-there by `--record` and then `--release` at 1b1811c. Release 1.8, the wide derivative for the third
-chip, is in progress and is not signed off. The
-[Tabby-PWU release notes](doc/release_notes.rst) give every release and the open items.
+**Signed off: release 1.8 at commit 282092e (the wide derivative, for the third chip; record Sign-off
+15), release 1.7 at commit 1b1811c (the power recovery of the compact derivative, for the second chip;
+records Sign-off 13 and Sign-off 14), release 1.6 at commit 9d3b7ff (the compact derivative; record
+Sign-off 12), release 1.5 at commit 654d658 (the first chip, 120 MHz, extra rows flagged by a
+metal-only fix), release 1.4 at commit 6f82ca9, release 1.3 at commit 09a2a0e, release 1.2, the 140
+MHz grade, at commit 08c75e1, release 1.1 at commit 2799424 and release 1.0 at commit ebd4472.** The
+clean `make signoff` of record Sign-off 15 (commit 282092e), with no swap and four sign-off runs at a
+time, rebuilt all nine releases to GDS in 5,623 s and gave SIGNOFF PASS on all nine configurations:
+`tabby_pwu_wide`, `tabby_pwu`, `tabby_pwu_eco`, `tabby_pwu_140`, `tabby_pwu_lp`, `tabby_pwu_spare`,
+`tabby_pwu_fix`, `tabby_pwu_compact` and `tabby_pwu_compact_lp`. The DEFs of releases 1.0 to 1.7 equal
+byte for byte those of Sign-off 14 (bb963ba), and the DEF of 1.8 that of its first layout (record Wide
+02); the own checks of all nine releases passed, and `--release` passed on `tabby_pwu_wide` on that
+build. Release 1.8 equals release 1.5 at the ports, cycle for cycle, on every 1.5 stream (`make
+wide-compat`). What stays open is listed in `signoff/pending` and in the
+[Tabby-PWU release notes](doc/release_notes.rst), which give every release.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, sign-off's lock, design and bench checks on the RTL, on the patched RTL and on the 1.3 RTL, its lock, design, bench, mutant and coverage checks on the 1.5 RTL with its directed bench, the 1.5 model test, the lock and design checks of the 140 MHz grade and of releases 1.4, 1.6 and 1.7, the range proof, the flow through global placement with its equivalence proof, the floorplan, scan shift and four-state checks, the early sign-off checks, and the flows of the grade, of 1.3 and of 1.6 through global placement with their proofs and early checks |
+| `make ci` | the test command: model self-test, sign-off's lock, design and bench checks on the RTL, on the patched RTL and on the 1.3 RTL, its lock, design, bench, mutant and coverage checks on the 1.5 RTL with its directed bench, the 1.5 model test, the lock and design checks of the 140 MHz grade and of releases 1.4, 1.6 and 1.7, the range proof, the flow through global placement with its equivalence proof, the floorplan, scan shift and four-state checks, the early sign-off checks, and the flows of the grade, of 1.3 and of 1.6 through global placement with their proofs and early checks, and for 1.8 the lock, design, bench, mutant and coverage checks, the comparison with 1.5 and the flow through global placement with its proof and early checks |
 | `make place` | synthesis, scan replacement, floorplan, pins, power grid, placement and chain stitching |
 | `make gds` | clock tree, routing, ECO, final database and the merged GDS of release 1.0 |
-| `make signoff` | all eight releases from a clean build to GDS, `signoff run` on the eight configurations, four at a time with 3 cores each and the peak memory of each run measured, and the project's own checks of each |
+| `make signoff` | all nine releases from a clean build to GDS, `signoff run` on the nine configurations, four at a time with 3 cores each and the peak memory of each run measured, and the project's own checks of each |
 
 The release notes and the Makefile list the targets of every release.
 
 Every stage writes its database under `build/flow` (1.0), `build/eco` (1.1), `build/grade140` (1.2),
-`build/lp` (1.3), `build/spare` (1.4), `build/fix` (1.5), `build/compact` (1.6) or
-`build/compact_lp` (1.7) and reruns only when the content of its inputs changes. `build/` may be a
-link to a cache folder. A whole `make signoff` takes 125 to 135 minutes with its defaults, 4 layout
-threads and four sign-off runs of 3 cores at a time, most of it in the DRC deck's extra rules, which
-run once for each release (7,515 s for eight releases in record Sign-off 14, bb963ba, and 8,064 s in
-Sign-off 13; 7,527 s for seven in Sign-off 12). A run peaks at 8.2 to 10.8 GiB, in the DRC decks,
-and the machine's memory in use peaked at 35.5 GiB of 48 GiB with no swap in Sign-off 13 and 14 (8.2
-to 9.9 and 34.3 GiB in Sign-off 12); `SIGNOFF_JOBS` and `SIGNOFF_THREADS` change the pool, and
-`build/memory` holds the peak of each run.
+`build/lp` (1.3), `build/spare` (1.4), `build/fix` (1.5), `build/compact` (1.6), `build/compact_lp`
+(1.7) or `build/wide` (1.8) and reruns only when the content of its inputs changes. `build/` may be a
+link to a cache folder. A whole `make signoff` took 5,623 s for nine releases in record Sign-off 15
+(282092e), with its defaults, 4 layout threads and four sign-off runs of 3 cores at a time, most of it
+in the sign-off pool (4,807 s); record Sign-off 14 took 7,515 s for eight. A run peaked at 8.3 to 9.7
+GiB, and the machine's memory in use at 38.7 GiB of 48 GiB with no swap, with an equivalence run of up
+to 4.2 GB beside it; `SIGNOFF_JOBS` and `SIGNOFF_THREADS` change the pool, and `build/memory` holds the
+peak of each run. `make ci` took 789 s (31 steps) on a clean clone of 8caa431 with an empty HOME.
 
 ## Tools
 
