@@ -2676,4 +2676,7 @@ named, ``--record`` gave SIGNOFF PASS with +0.583 ns of setup at slow,
 samples a cycle and 33,552 cycles for a 1,024 x 128 view. Record Sign-off
 15 (commit 282092e) then passed all nine releases in one clean ``make
 signoff``, with the DEFs of 1.0 to 1.7 unchanged and the same layout and
-figures for 1.8, and ``--release`` passed on it.
+figures for 1.8, and ``--release`` passed on it. The whole target took
+5,623 s, and the wide derivative's sign-off run 2,001 s with a peak of 9.65
+GiB, below the plan's estimate of 13 to 18 GiB; the machine peaked at
+38.69 GiB.
