@@ -4,14 +4,14 @@ Tabby-PWU release notes
 Tabby-PWU is the short-scan (Parker) and cosine preweighting unit of a
 cone-beam CT reconstruction ASIC, hardened flat as ``tabby_pwu`` in IHP SG13G2
 at 120 MHz. The first chip takes release 1.5, the compact chip takes release
-1.7, and a third, wide chip will take release 1.8 once it is signed off.
+1.7, and the third, wide chip takes release 1.8.
 
 Release 1.8, wide derivative
 ----------------------------
 
 Release 1.8 is commit 282092e, signed off in record Sign-off 15. It is
-release 1.5 for a third chip, whose flat panel has up to
-1,024 columns by 128 rows. It keeps the function of 1.5 with the clock
+release 1.5 for a third chip, whose flat panel has up to 1,024 columns by
+128 rows. It keeps the function of 1.5 with the clock
 gating of 1.3, the ports, the sample format, the pin edges and order, the
 four lanes, the 120 MHz clock, the modes, the port budgets, the stall rule,
 the eight scan chains and the IR limit, widened to 1,024 columns. A packet
