@@ -238,6 +238,19 @@ netlist_equiv = rm -rf $(1) && mkdir -p $(1)/in && cp $(2) $(1)/in/net.v && \
     --findings $(1)/in/ref.found $(3) > $(1)/ref.log 2>&1 && \
   cd $$(realpath $(1)) && $(EQUIV_CMD) > run.log 2>&1
 
+# Prove a copy of the netlist $(1) with its first sg13g2_nand2_1 made a sg13g2_nor2_1, in the folder $(2), with
+# the label $(3) and the make settings $(4); the proof must end as not equivalent
+define equiv_broken_netlist
+@echo "make: equivalence of a copy of the $(3) netlist with one NAND made a NOR"
+@mkdir -p $(2)
+sed -E '0,/^( *)sg13g2_nand2_1 /s//\1sg13g2_nor2_1 /' $(1) > $(2)/equiv_broken.v
+! cmp -s $(1) $(2)/equiv_broken.v
+! $(MAKE) equiv-netlist EQUIV_NETLIST=$(2)/equiv_broken.v EQUIV_DIR=$(2)/equiv_broken $(4)
+@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(2)/equiv_broken/run.log \
+  || { echo "make: the proof did not end as not equivalent"; exit 1; }
+@echo "make: the broken netlist was found not equivalent as it must"
+endef
+
 .PHONY: equiv-synth equiv-netlist
 equiv-synth: $(NETLIST)
 	@echo "make: equivalence of the synthesized netlist with the RTL"
@@ -778,14 +791,7 @@ grade-xcheck-broken: $(ECO_RTL_FILES)
 	$(MAKE) xcheck-broken $(GRADE_VARS)
 
 grade-equiv-broken: $(ECO_RTL_FILES)
-	@echo "make: equivalence of a copy of the grade's netlist with one NAND made a NOR"
-	@mkdir -p $(GRADE_DFT_BUILD)
-	sed -E '0,/^( *)sg13g2_nand2_1 /s//\1sg13g2_nor2_1 /' $(GRADE_BUILD)/synth/tabby_pwu.v > $(GRADE_DFT_BUILD)/equiv_broken.v
-	! cmp -s $(GRADE_BUILD)/synth/tabby_pwu.v $(GRADE_DFT_BUILD)/equiv_broken.v
-	! $(MAKE) equiv-netlist EQUIV_NETLIST=$(GRADE_DFT_BUILD)/equiv_broken.v EQUIV_DIR=$(GRADE_DFT_BUILD)/equiv_broken RTL_FILES="$(ECO_RTL_FILES)"
-	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(GRADE_DFT_BUILD)/equiv_broken/run.log \
-	  || { echo "make: the proof did not end as not equivalent"; exit 1; }
-	@echo "make: the broken netlist was found not equivalent as it must"
+	$(call equiv_broken_netlist,$(GRADE_BUILD)/synth/tabby_pwu.v,$(GRADE_DFT_BUILD),grade's,RTL_FILES="$(ECO_RTL_FILES)")
 
 # Margins of the grade, and those of the release 1.1 layout at 8.333 ns and at the grade's period, from which
 # the grade's plan starts; each in its build's reports folder
@@ -900,14 +906,7 @@ lp-xcheck-broken: $(LP_RTL_FILES)
 	$(MAKE) xcheck-broken $(LP_VARS)
 
 lp-equiv-broken: $(LP_RTL_FILES)
-	@echo "make: equivalence of a copy of the 1.3 netlist with one NAND made a NOR"
-	@mkdir -p $(LP_DFT_BUILD)
-	sed -E '0,/^( *)sg13g2_nand2_1 /s//\1sg13g2_nor2_1 /' $(LP_BUILD)/synth/tabby_pwu.v > $(LP_DFT_BUILD)/equiv_broken.v
-	! cmp -s $(LP_BUILD)/synth/tabby_pwu.v $(LP_DFT_BUILD)/equiv_broken.v
-	! $(MAKE) equiv-netlist EQUIV_NETLIST=$(LP_DFT_BUILD)/equiv_broken.v EQUIV_DIR=$(LP_DFT_BUILD)/equiv_broken RTL_FILES="$(LP_RTL_FILES)"
-	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(LP_DFT_BUILD)/equiv_broken/run.log \
-	  || { echo "make: the proof did not end as not equivalent"; exit 1; }
-	@echo "make: the broken netlist was found not equivalent as it must"
+	$(call equiv_broken_netlist,$(LP_BUILD)/synth/tabby_pwu.v,$(LP_DFT_BUILD),1.3,RTL_FILES="$(LP_RTL_FILES)")
 
 # Run the testbench on the synthesized netlist in four states, from an unknown start, with the kit's cell
 # models. A clock gate whose enable compares a register that no reset sets can keep it unknown for good
@@ -1445,14 +1444,7 @@ fix-equiv: $(FIX_NETLIST)
 	$(MAKE) equiv-netlist EQUIV_NETLIST=$(FIX_NETLIST) EQUIV_DIR=$(FIX_BUILD)/equiv_synth RTL_FILES="$(FIX_RTL_FILES)"
 
 fix-equiv-broken: $(FIX_RTL_FILES)
-	@echo "make: equivalence of a copy of the 1.5 netlist with one NAND made a NOR"
-	@mkdir -p $(FIX_DFT_BUILD)
-	sed -E '0,/^( *)sg13g2_nand2_1 /s//\1sg13g2_nor2_1 /' $(FIX_NETLIST) > $(FIX_DFT_BUILD)/equiv_broken.v
-	! cmp -s $(FIX_NETLIST) $(FIX_DFT_BUILD)/equiv_broken.v
-	! $(MAKE) equiv-netlist EQUIV_NETLIST=$(FIX_DFT_BUILD)/equiv_broken.v EQUIV_DIR=$(FIX_DFT_BUILD)/equiv_broken RTL_FILES="$(FIX_RTL_FILES)"
-	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(FIX_DFT_BUILD)/equiv_broken/run.log \
-	  || { echo "make: the proof did not end as not equivalent"; exit 1; }
-	@echo "make: the broken netlist was found not equivalent as it must"
+	$(call equiv_broken_netlist,$(FIX_NETLIST),$(FIX_DFT_BUILD),1.5,RTL_FILES="$(FIX_RTL_FILES)")
 
 # Directed bench and the new cases of the locked testbench on an RTL or a netlist
 FIX_BENCH_FILES ?= $(FIX_RTL_FILES)
@@ -1630,10 +1622,11 @@ COMPACT_FLOORPLAN = CHECK_LAYOUT=compact CHECK_START_DEF=$(COMPACT_BUILD)/5_grid
 COMPACT_CHECKS = compact-check-floorplan compact-scan-check compact-xcheck compact-equiv compact-equiv-placed compact-spare-check
 COMPACT_NEGATIVES = compact-check-floorplan-broken compact-scan-check-broken compact-xcheck-broken compact-equiv-broken \
   compact-spare-check-broken
-compact_spare_check = python3 scripts/spare_check.py check --lef $(STDCELL_LEF) --plan $(COMPACT_PLAN)
+spare_check_with = python3 scripts/spare_check.py check --lef $(STDCELL_LEF) --plan $(1)
 
-# Checks of the compact layouts, shared by releases 1.6 and 1.7
-# $(1) is the final DEF, $(2) a folder for the broken copies or the views, $(3) the release.
+# Checks of the layouts with spares placed with the logic, shared by releases 1.6 to 1.8
+# $(1) is the final DEF, $(2) a folder for the broken copies or the views, and $(3) the release or the
+# spare plan, as each names.
 define compact_moved_macro
 @mkdir -p $(2)
 python3 scripts/move_macro.py $(1) u_weight_hi.u_macro 10 $(2)/moved.def
@@ -1641,31 +1634,42 @@ python3 scripts/move_macro.py $(1) u_weight_hi.u_macro 10 $(2)/moved.def
 @grep 'check_floorplan: FAIL west_column' $(2)/moved.log
 endef
 
-define compact_spare_run
+# Spare check of $(1) against the plan $(3)
+define spare_run
 @echo "make: spare check of $(1)"
-$(compact_spare_check) --def $(1) > $(2)/spare_check.log 2>&1 || { grep '^spare_check:' $(2)/spare_check.log; exit 1; }
+$(call spare_check_with,$(3)) --def $(1) > $(2)/spare_check.log 2>&1 || { grep '^spare_check:' $(2)/spare_check.log; exit 1; }
 @grep '^spare_check:' $(2)/spare_check.log
 endef
 
-define compact_spare_broken
+# Spare check of four broken copies of $(1), of release $(3), against the plan $(4); each must fail
+define spare_broken
 @mkdir -p $(2)
 @for fault in missing connected driving far; do \
   echo "make: spare check of a $(3) copy with the fault '$$fault'"; \
-  python3 scripts/spare_check.py mutate --def $(1) --plan $(COMPACT_PLAN) --fault $$fault --out $(2)/$$fault.def || exit 1; \
-  if $(compact_spare_check) --def $(2)/$$fault.def > $(2)/$$fault.log 2>&1; then \
+  python3 scripts/spare_check.py mutate --def $(1) --plan $(4) --fault $$fault --out $(2)/$$fault.def || exit 1; \
+  if $(call spare_check_with,$(4)) --def $(2)/$$fault.def > $(2)/$$fault.log 2>&1; then \
     echo "make: the copy with the fault '$$fault' passed"; exit 1; fi; \
   grep -m1 '^spare_check: FAIL ' $(2)/$$fault.log; \
 done
 @echo "make: the four broken copies failed the spare check as they must"
 endef
 
-define compact_spare_map
+# Spare map of $(1) from the plan $(3), written into $(2) and read back
+define spare_map_of
 @mkdir -p $(2)
-python3 scripts/spare_check.py map --def $(1) --plan $(COMPACT_PLAN) --lef $(STDCELL_LEF) --out $(2)/tabby_pwu.spares
+python3 scripts/spare_check.py map --def $(1) --plan $(3) --lef $(STDCELL_LEF) --out $(2)/tabby_pwu.spares
 @echo "make: reading back the spare map"
 python3 scripts/spare_check.py check --def $(1) --plan $(2)/tabby_pwu.spares --lef $(STDCELL_LEF) > $(2)/check_spares.log 2>&1 \
   || { grep '^spare_check:' $(2)/check_spares.log; exit 1; }
 @grep '^spare_check:' $(2)/check_spares.log
+endef
+# Turn the high weight buffer of $(1) from $(4) to $(5) in a copy in $(2), checked with the settings $(3)
+define turned_weight_hi
+sed -E 's/^(\s*- u_weight_hi\.u_macro \S+ \+ (FIXED|PLACED|FIRM) \( -?[0-9]+ -?[0-9]+ \)) $(4)/\1 $(5)/' \
+  $(1) > $(2)/turned.def
+! cmp -s $(1) $(2)/turned.def
+! $(3) CHECK_PLACED_DEF=$(2)/turned.def openroad -exit scripts/check_floorplan.tcl > $(2)/turned.log 2>&1
+@grep 'check_floorplan: FAIL orientation: weight_hi' $(2)/turned.log
 endef
 .PHONY: compact-checks compact-negatives $(COMPACT_CHECKS) $(COMPACT_NEGATIVES)
 compact-checks: $(COMPACT_CHECKS)
@@ -1677,12 +1681,7 @@ compact-check-floorplan:
 # Move the high weight buffer 10 um east, then turn it to R0; each copy must fail
 compact-check-floorplan-broken:
 	$(call compact_moved_macro,$(COMPACT_FINAL)/tabby_pwu.def,$(COMPACT_DFT_BUILD)/floorplan_broken)
-	sed -E 's/^(\s*- u_weight_hi\.u_macro \S+ \+ (FIXED|PLACED|FIRM) \( -?[0-9]+ -?[0-9]+ \)) FS/\1 N/' \
-	  $(COMPACT_FINAL)/tabby_pwu.def > $(COMPACT_DFT_BUILD)/floorplan_broken/turned.def
-	! cmp -s $(COMPACT_FINAL)/tabby_pwu.def $(COMPACT_DFT_BUILD)/floorplan_broken/turned.def
-	! $(COMPACT_FLOORPLAN) CHECK_PLACED_DEF=$(COMPACT_DFT_BUILD)/floorplan_broken/turned.def \
-	  openroad -exit scripts/check_floorplan.tcl > $(COMPACT_DFT_BUILD)/floorplan_broken/turned.log 2>&1
-	@grep 'check_floorplan: FAIL orientation: weight_hi' $(COMPACT_DFT_BUILD)/floorplan_broken/turned.log
+	$(call turned_weight_hi,$(COMPACT_FINAL)/tabby_pwu.def,$(COMPACT_DFT_BUILD)/floorplan_broken,$(COMPACT_FLOORPLAN),FS,N)
 	@echo "make: the moved and the turned macro failed the check as they must"
 
 compact-scan-check: $(FIX_RTL_FILES)
@@ -1705,21 +1704,13 @@ compact-equiv-placed: $(FIX_RTL_FILES)
 	$(MAKE) equiv $(COMPACT_VARS)
 
 compact-equiv-broken: $(FIX_RTL_FILES)
-	@echo "make: equivalence of a copy of the 1.6 netlist with one NAND made a NOR"
-	@mkdir -p $(COMPACT_DFT_BUILD)
-	sed -E '0,/^( *)sg13g2_nand2_1 /s//\1sg13g2_nor2_1 /' $(COMPACT_BUILD)/synth/tabby_pwu.v > $(COMPACT_DFT_BUILD)/equiv_broken.v
-	! cmp -s $(COMPACT_BUILD)/synth/tabby_pwu.v $(COMPACT_DFT_BUILD)/equiv_broken.v
-	! $(MAKE) equiv-netlist EQUIV_NETLIST=$(COMPACT_DFT_BUILD)/equiv_broken.v EQUIV_DIR=$(COMPACT_DFT_BUILD)/equiv_broken \
-	  RTL_FILES="$(FIX_RTL_FILES)"
-	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(COMPACT_DFT_BUILD)/equiv_broken/run.log \
-	  || { echo "make: the proof did not end as not equivalent"; exit 1; }
-	@echo "make: the broken netlist was found not equivalent as it must"
+	$(call equiv_broken_netlist,$(COMPACT_BUILD)/synth/tabby_pwu.v,$(COMPACT_DFT_BUILD),1.6,RTL_FILES="$(FIX_RTL_FILES)")
 
 compact-spare-check:
-	$(call compact_spare_run,$(COMPACT_FINAL)/tabby_pwu.def,$(COMPACT_BUILD))
+	$(call spare_run,$(COMPACT_FINAL)/tabby_pwu.def,$(COMPACT_BUILD),$(COMPACT_PLAN))
 
 compact-spare-check-broken:
-	$(call compact_spare_broken,$(COMPACT_FINAL)/tabby_pwu.def,$(COMPACT_DFT_BUILD)/spare_broken,1.6)
+	$(call spare_broken,$(COMPACT_FINAL)/tabby_pwu.def,$(COMPACT_DFT_BUILD)/spare_broken,1.6,$(COMPACT_PLAN))
 
 # Views of release 1.6
 # Every view of the releases, the timing model compared with flat timing at each corner, the pin order files of
@@ -1737,7 +1728,7 @@ views-chains-broken-compact: $(FIX_RTL_FILES)
 	$(MAKE) views-chains-broken $(COMPACT_VIEW_VARS)
 
 views-compact-map:
-	$(call compact_spare_map,$(COMPACT_FINAL)/tabby_pwu.def,$(COMPACT_VIEWS))
+	$(call spare_map_of,$(COMPACT_FINAL)/tabby_pwu.def,$(COMPACT_VIEWS),$(COMPACT_PLAN))
 
 compact-pin-orders: $(FIX_RTL_FILES)
 	$(MAKE) $(COMPACT_BUILD)/4_pins.odb $(COMPACT_VARS)
@@ -1880,10 +1871,10 @@ compact-lp-xcheck-broken: $(FIX_RTL_FILES)
 	$(MAKE) xcheck-broken $(COMPACT_LP_SCAN)
 
 compact-lp-spare-check:
-	$(call compact_spare_run,$(COMPACT_LP_FINAL)/tabby_pwu.def,$(COMPACT_LP_BUILD))
+	$(call spare_run,$(COMPACT_LP_FINAL)/tabby_pwu.def,$(COMPACT_LP_BUILD),$(COMPACT_PLAN))
 
 compact-lp-spare-check-broken:
-	$(call compact_spare_broken,$(COMPACT_LP_FINAL)/tabby_pwu.def,$(COMPACT_LP_DFT_BUILD)/spare_broken,1.7)
+	$(call spare_broken,$(COMPACT_LP_FINAL)/tabby_pwu.def,$(COMPACT_LP_DFT_BUILD)/spare_broken,1.7,$(COMPACT_PLAN))
 
 # Trace of the hold buffers of the 1.7 ECO, as in record Compact 03
 compact-lp-hold-trace:
@@ -1905,7 +1896,7 @@ views-compact-lp: $(FIX_RTL_FILES)
 	$(MAKE) views-compact-lp-map
 
 views-compact-lp-map:
-	$(call compact_spare_map,$(COMPACT_LP_FINAL)/tabby_pwu.def,$(COMPACT_LP_VIEWS))
+	$(call spare_map_of,$(COMPACT_LP_FINAL)/tabby_pwu.def,$(COMPACT_LP_VIEWS),$(COMPACT_PLAN))
 
 views-lef-compare-compact-lp:
 	@test -f $(COMPACT_VIEWS)/tabby_pwu.lef || { echo "make: no $(COMPACT_VIEWS)/tabby_pwu.lef, run make views-compact"; exit 1; }
@@ -2128,7 +2119,6 @@ WIDE_FLOORPLAN = CHECK_LAYOUT=wide CHECK_START_DEF=$(WIDE_BUILD)/5_grid.def CHEC
 WIDE_CHECKS = wide-check-floorplan wide-scan-check wide-xcheck wide-equiv wide-equiv-placed wide-spare-check wide-compat
 WIDE_NEGATIVES = wide-check-floorplan-broken wide-scan-check-broken wide-xcheck-broken wide-equiv-broken \
   wide-spare-check-broken wide-compat-broken wide-ports-broken
-wide_spare_check = python3 scripts/spare_check.py check --lef $(STDCELL_LEF) --plan $(WIDE_PLAN)
 .PHONY: wide-checks wide-negatives $(WIDE_CHECKS) $(WIDE_NEGATIVES)
 wide-checks: $(WIDE_CHECKS)
 wide-negatives: $(WIDE_NEGATIVES)
@@ -2143,12 +2133,7 @@ wide-check-floorplan-broken:
 	! $(WIDE_FLOORPLAN) CHECK_PLACED_DEF=$(WIDE_DFT_BUILD)/floorplan_broken/moved.def \
 	  openroad -exit scripts/check_floorplan.tcl > $(WIDE_DFT_BUILD)/floorplan_broken/moved.log 2>&1
 	@grep 'check_floorplan: FAIL stacks' $(WIDE_DFT_BUILD)/floorplan_broken/moved.log
-	sed -E 's/^(\s*- u_weight_hi\.u_macro \S+ \+ (FIXED|PLACED|FIRM) \( -?[0-9]+ -?[0-9]+ \)) N/\1 FS/' \
-	  $(WIDE_FINAL)/tabby_pwu.def > $(WIDE_DFT_BUILD)/floorplan_broken/turned.def
-	! cmp -s $(WIDE_FINAL)/tabby_pwu.def $(WIDE_DFT_BUILD)/floorplan_broken/turned.def
-	! $(WIDE_FLOORPLAN) CHECK_PLACED_DEF=$(WIDE_DFT_BUILD)/floorplan_broken/turned.def \
-	  openroad -exit scripts/check_floorplan.tcl > $(WIDE_DFT_BUILD)/floorplan_broken/turned.log 2>&1
-	@grep 'check_floorplan: FAIL orientation: weight_hi' $(WIDE_DFT_BUILD)/floorplan_broken/turned.log
+	$(call turned_weight_hi,$(WIDE_FINAL)/tabby_pwu.def,$(WIDE_DFT_BUILD)/floorplan_broken,$(WIDE_FLOORPLAN),N,FS)
 	@echo "make: the moved and the turned macro failed the check as they must"
 
 wide-scan-check: $(WIDE_RTL_FILES)
@@ -2170,32 +2155,13 @@ wide-equiv-placed: $(WIDE_RTL_FILES)
 	$(MAKE) equiv $(WIDE_VARS)
 
 wide-equiv-broken: $(WIDE_RTL_FILES)
-	@echo "make: equivalence of a copy of the 1.8 netlist with one NAND made a NOR"
-	@mkdir -p $(WIDE_DFT_BUILD)
-	sed -E '0,/^( *)sg13g2_nand2_1 /s//\1sg13g2_nor2_1 /' $(WIDE_NETLIST) > $(WIDE_DFT_BUILD)/equiv_broken.v
-	! cmp -s $(WIDE_NETLIST) $(WIDE_DFT_BUILD)/equiv_broken.v
-	! $(MAKE) equiv-netlist EQUIV_NETLIST=$(WIDE_DFT_BUILD)/equiv_broken.v EQUIV_DIR=$(WIDE_DFT_BUILD)/equiv_broken $(WIDE_VARS)
-	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(WIDE_DFT_BUILD)/equiv_broken/run.log \
-	  || { echo "make: the proof did not end as not equivalent"; exit 1; }
-	@echo "make: the broken netlist was found not equivalent as it must"
+	$(call equiv_broken_netlist,$(WIDE_NETLIST),$(WIDE_DFT_BUILD),1.8,$(WIDE_VARS))
 
 wide-spare-check:
-	@echo "make: spare check of $(WIDE_FINAL)/tabby_pwu.def"
-	$(wide_spare_check) --def $(WIDE_FINAL)/tabby_pwu.def > $(WIDE_BUILD)/spare_check.log 2>&1 \
-	  || { grep '^spare_check:' $(WIDE_BUILD)/spare_check.log; exit 1; }
-	@grep '^spare_check:' $(WIDE_BUILD)/spare_check.log
+	$(call spare_run,$(WIDE_FINAL)/tabby_pwu.def,$(WIDE_BUILD),$(WIDE_PLAN))
 
 wide-spare-check-broken:
-	@mkdir -p $(WIDE_DFT_BUILD)/spare_broken
-	@for fault in missing connected driving far; do \
-	  echo "make: spare check of a 1.8 copy with the fault '$$fault'"; \
-	  python3 scripts/spare_check.py mutate --def $(WIDE_FINAL)/tabby_pwu.def --plan $(WIDE_PLAN) --fault $$fault \
-	    --out $(WIDE_DFT_BUILD)/spare_broken/$$fault.def || exit 1; \
-	  if $(wide_spare_check) --def $(WIDE_DFT_BUILD)/spare_broken/$$fault.def > $(WIDE_DFT_BUILD)/spare_broken/$$fault.log 2>&1; then \
-	    echo "make: the copy with the fault '$$fault' passed"; exit 1; fi; \
-	  grep -m1 '^spare_check: FAIL ' $(WIDE_DFT_BUILD)/spare_broken/$$fault.log; \
-	done
-	@echo "make: the four broken copies failed the spare check as they must"
+	$(call spare_broken,$(WIDE_FINAL)/tabby_pwu.def,$(WIDE_DFT_BUILD)/spare_broken,1.8,$(WIDE_PLAN))
 
 # Views of release 1.8
 # Every view of the releases, the timing model compared with flat timing at each corner, the pin order files of
@@ -2213,12 +2179,7 @@ views-chains-broken-wide: $(WIDE_RTL_FILES)
 	$(MAKE) views-chains-broken $(WIDE_VIEW_VARS)
 
 views-wide-map:
-	@mkdir -p $(WIDE_VIEWS)
-	python3 scripts/spare_check.py map --def $(WIDE_FINAL)/tabby_pwu.def --plan $(WIDE_PLAN) --lef $(STDCELL_LEF) --out $(WIDE_VIEWS)/tabby_pwu.spares
-	@echo "make: reading back the spare map"
-	python3 scripts/spare_check.py check --def $(WIDE_FINAL)/tabby_pwu.def --plan $(WIDE_VIEWS)/tabby_pwu.spares --lef $(STDCELL_LEF) \
-	  > $(WIDE_VIEWS)/check_spares.log 2>&1 || { grep '^spare_check:' $(WIDE_VIEWS)/check_spares.log; exit 1; }
-	@grep '^spare_check:' $(WIDE_VIEWS)/check_spares.log
+	$(call spare_map_of,$(WIDE_FINAL)/tabby_pwu.def,$(WIDE_VIEWS),$(WIDE_PLAN))
 
 wide-pin-orders: $(WIDE_RTL_FILES)
 	$(MAKE) $(WIDE_BUILD)/4_pins.odb $(WIDE_VARS)
