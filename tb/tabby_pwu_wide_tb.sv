@@ -924,6 +924,22 @@ module tabby_pwu_wide_tb;
     ready_profile = saved_profile;
   endtask
 
+  // Play a leading case, a reset and a workload case at full rate, and measure the workload
+  task automatic play_workload(string leading, string workload, output real samples_per_cycle,
+                               output longint largest);
+    load_case(FIRST, leading);
+    load_case(SECOND, workload);
+    ready_profile = STEADY;
+    gap_profile = STEADY;
+    start_item(FIRST);
+    play(FIRST);
+    apply_reset(4, 1'b0, SECOND);
+    play_full_rate(SECOND);
+    if (last_output_edge < 0 || first_sample_edge < 0) finish_fail({workload, " produced no output"});
+    samples_per_cycle = real'(4 * measured_beats) / real'(last_output_edge - first_sample_edge + 1);
+    view_cycles(largest);
+  endtask
+
   // Release 1.5 workload
   // Same as the release 1.5 bench, but its figures are printed as plain lines, since the bench figures of
   // release 1.8 come from the wide workload.
@@ -931,16 +947,7 @@ module tabby_pwu_wide_tb;
     longint largest;
     real samples_per_cycle;
 
-    load_case(FIRST, "small");
-    load_case(SECOND, "workload");
-    ready_profile = STEADY;
-    gap_profile = STEADY;
-    start_item(FIRST);
-    play(FIRST);
-    apply_reset(4, 1'b0, SECOND);
-    play_full_rate(SECOND);
-    samples_per_cycle = real'(4 * measured_beats) / real'(last_output_edge - first_sample_edge + 1);
-    view_cycles(largest);
+    play_workload("small", "workload", samples_per_cycle, largest);
     $display("[%0d] workload 512 x 128: samples_per_cycle %0.4f, view_cycles %0d", cycle, samples_per_cycle,
              largest);
     if (samples_per_cycle < SAMPLES_PER_CYCLE_MIN) begin
@@ -959,17 +966,7 @@ module tabby_pwu_wide_tb;
     longint largest;
     real samples_per_cycle;
 
-    load_case(FIRST, "wide_geometry");
-    load_case(SECOND, "wide_workload");
-    ready_profile = STEADY;
-    gap_profile = STEADY;
-    start_item(FIRST);
-    play(FIRST);
-    apply_reset(4, 1'b0, SECOND);
-    play_full_rate(SECOND);
-    if (last_output_edge < 0 || first_sample_edge < 0) finish_fail("wide_workload produced no output");
-    samples_per_cycle = real'(4 * measured_beats) / real'(last_output_edge - first_sample_edge + 1);
-    view_cycles(largest);
+    play_workload("wide_geometry", "wide_workload", samples_per_cycle, largest);
     $display("FIGURE workload_start_ns %0.1f", real'(first_sample_edge) * period_ns);
     $display("FIGURE workload_end_ns %0.1f", real'(last_output_edge) * period_ns);
     $display("FIGURE samples_per_cycle %0.4f", samples_per_cycle);
