@@ -425,9 +425,10 @@ twelve runs:
    * - ``+test=random_1+random_2+discard_clear+discard_quiet+wide_random_1
        +seed=1 +cases=build/wide/tests/cases``
 
-On the RTL and vectors of ``eco/wide.patch`` and ``eco/wide_model.patch``
-applied to copies of the 1.5 RTL and model, all twelve runs pass in the
-simulator in 9.5 s together. The ``wide_workload`` run gives
+On the RTL and vectors of ``eco/wide.patch`` and ``eco/wide_model.patch``,
+all twelve runs pass in sign-off's bench check (record Sign-off 15, commit
+282092e, and again at commit 0bcca50 after the two workload runs were
+folded into one task, with the same figures). The ``wide_workload`` run gives
 ``samples_per_cycle`` 3.9684 and ``view_cycles`` 33,552 (each of the three
 views), with 1,036 cycles from the arming packet to view 0. The 1,024 x 128
 tilt-limit view also takes 33,552 cycles. The bench fails on copies of that
@@ -438,8 +439,14 @@ reset (``wide_reset``).
 
 The limits of the release 1.5 bench hold here too. The bench does not see the
 7-cycle latency from the ring read address to the output register, or the
-stall enable inside the block, only their effects at the ports. It does not
-compare release 1.8 with release 1.5 cycle for cycle.
+stall enable inside the block, only their effects at the ports. It compares
+``status_error`` with the model only at the end of each case, and it cuts
+the 1,029-beat packet of a reset case at 20 of its beats (beats 0 to 9, six
+random words, the middle, the last two and after it), not at every beat. It
+does not compare release 1.8 with release 1.5 cycle for cycle; ``make
+wide-compat`` does that on the 1.5 streams. Its driver, scoreboard and
+checks repeat those of the locked bench, which cannot change, since the
+derivative's bench is a file of its own.
 
 Known survivors
 ---------------
