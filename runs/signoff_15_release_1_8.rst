@@ -143,3 +143,14 @@ registers on tap 5 need (design review D2); the lo ring keeps +0.658 to +0.701 n
 The SRAM inputs keep at least +2.496 ns of setup at slow, at the hi ring, whose lead is the largest, and
 the least input hold at slow, +0.237 ns, is that of the lo ring. The macros draw 8.00 mW more, the larger macros' access energy at the same
 rate of accesses; the logic draws 0.52 mW less, with 238 hold buffers against 1,597.
+
+Not run
+-------
+
+``make signoff`` does not run the negative targets. After it, ``make
+wide-negatives`` ran in the clone at 282092e, and at commit d30af3b, where
+the negatives became shared make procedures, the equivalence negatives of
+the grade, 1.3, 1.5, 1.6 and 1.8, the floorplan and spare negatives of 1.6
+and 1.7 and ``make wide-negatives`` ran again on this build and failed as
+they must. The ``--release`` runs and views of releases 1.0 to 1.7 were not
+run again, nor the density rules.

@@ -87,3 +87,11 @@ The hi ring stands 1.065 ns ahead of the register mean because its capture
 registers clock 0.24 to 0.33 ns early on tap 5, so its reads keep the same
 lead from their own registers as the others (design review D2). Record Wide
 02 takes the layout on through routing.
+
+Not run
+-------
+
+The trial and the clock tree stage time the layout on placement wires with
+the flow's corners, so their slacks are estimates for the routed layout.
+The zone densities of the plan's table were not measured, and no
+placement region or trial of another arrangement was tried.

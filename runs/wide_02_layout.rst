@@ -147,3 +147,11 @@ the timing models within 2, 1 and 1 ps of flat timing at slow, typical and
 fast. The spare map names a clock leaf with room within reach for 181 of
 the 293 groups; the rest stand in the free rows of the east zone and the
 bands, where no leaf runs.
+
+Not run
+-------
+
+The density rules, as in every release. ``make endpoint-slacks`` on this
+layout and the side-by-side table of 1.5 and 1.8 come from record Sign-off
+15, whose build gave the same DEF. The equivalence tool's retry on the
+routed netlist is in the tool notes and ended undecided.
