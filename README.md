@@ -110,8 +110,8 @@ link to a cache folder. A whole `make signoff` took 5,623 s for nine releases in
 in the sign-off pool (4,807 s); record Sign-off 14 took 7,515 s for eight. A run peaked at 8.3 to 9.7
 GiB, and the machine's memory in use at 38.7 GiB of 48 GiB with no swap, with an equivalence run of up
 to 4.2 GB beside it; `SIGNOFF_JOBS` and `SIGNOFF_THREADS` change the pool, and `build/memory` holds the
-peak of each run. `make ci` took 699 s (31 steps) on a clean clone of 7249f90 with an empty HOME
-(789 s at 8caa431).
+peak of each run. `make ci` took 815 s (31 steps) on a clean clone of 2b7c03d with an empty HOME
+(699 s at 7249f90, 789 s at 8caa431).
 
 ## Tools
 
