@@ -371,7 +371,7 @@
                  for name in os.listdir(directory) if name.endswith(".hex"))
 --- a/tests/fix/extra_rows_tb.sv
 +++ b/tests/fix/extra_rows_tb.sv
-@@ -0,0 +1,678 @@
+@@ -0,0 +1,681 @@
 +// Extra-row error flag testbench
 +`timescale 1ns / 1ps
 +
@@ -462,7 +462,8 @@
 +  bit ready_force_low = 1'b0;
 +  longint output_beats = 0;
 +
-+  // Advance history: advance at an edge is m_axis_tready sampled at the edge before
++  // Advance history: the block holds at an edge when m_axis_tvalid is high before it and m_axis_tready was low
++  // at the edge before; it advances at every other edge
 +  bit ready_sampled_previous = 1'b0;
 +  bit ready_sampled_current = 1'b0;
 +
@@ -539,15 +540,17 @@
 +    bit input_transfer;
 +    bit output_transfer;
 +    bit advance_now;
++    bit output_waits;
 +    logic [66:0] next_beat;
 +
 +    input_transfer = s_axis_tvalid && (s_axis_tready === 1'b1);
 +    output_transfer = m_axis_tready && (m_axis_tvalid === 1'b1);
++    output_waits = (m_axis_tvalid === 1'b1);
 +    @(posedge clk);
 +    edge_count++;
 +    ready_sampled_previous = ready_sampled_current;
 +    ready_sampled_current = m_axis_tready;
-+    advance_now = ready_sampled_previous;
++    advance_now = ready_sampled_previous || !output_waits;
 +    @(negedge clk);
 +
 +    // Record the transfers of this edge

@@ -85,8 +85,8 @@ Release 1.3: clock the registers that load rarely behind gates of their own
      weight_4 <= weight_3;
 --- a/rtl/pwu_outbuf.sv
 +++ b/rtl/pwu_outbuf.sv
-@@ -29,6 +29,8 @@
-   logic             ready_q;
+@@ -30,6 +30,8 @@
+   logic             output_idle_next;
    logic             gate_enable;
    logic             delay_clk;
 +  logic             views_gate_enable;

@@ -145,8 +145,8 @@ set ring_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG1
 report_checks -path_delay max -scenes slow -through $ring_outputs -group_path_count 1 -format full_clock_expanded -digits 3 > $reports/${stage}_ring_read.rpt
 
 # Enable reach of advance at the slow corner, with OCV
-# The output stage registers m_axis_tready as ready_q, which is the block's advance enable.
-set advance [get_cells -filter "is_sequential" *outbuf*ready_q*]
+# The output stage registers the advance enable as advance_q at the south port.
+set advance [get_cells -filter "is_sequential" *outbuf*advance_q*]
 set gate_enables [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1"] -filter "lib_pin_name == GATE"]
 set macro_enables [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "lib_pin_name == A_MEN || lib_pin_name == B_MEN"]
 proc pin_place {pin} {

@@ -25,8 +25,8 @@ report_checks -path_delay max -scenes slow -through $ring_outputs -group_path_co
 report_checks -path_delay max -scenes slow -through $ring_outputs -group_path_count 16 -endpoint_path_count 1 -format end -digits 3 >> $reports/place_ring_read.rpt
 
 # Enable paths from the advance register
-# The output stage registers m_axis_tready as ready_q, which is the block's advance enable.
-set advance [get_cells -filter "is_sequential" *outbuf*ready_q*]
+# The output stage registers the advance enable as advance_q at the south port.
+set advance [get_cells -filter "is_sequential" *outbuf*advance_q*]
 set gate_enables [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1"] -filter "lib_pin_name == GATE"]
 set macro_enables [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "lib_pin_name == A_MEN || lib_pin_name == B_MEN"]
 report_checks -path_delay max -scenes slow -from $advance -to $gate_enables -group_path_count 1 -fields {slew capacitance fanout} -digits 3 > $reports/place_advance.rpt

@@ -26,7 +26,8 @@ module pwu_outbuf (
 
   localparam int DEPTH = 7;
 
-  logic             ready_q;
+  logic             advance_q;
+  logic             output_idle_next;
   logic             gate_enable;
   logic             delay_clk;
 
@@ -41,13 +42,18 @@ module pwu_outbuf (
   logic             skid_first;
   logic             skid_last;
 
-  // Register the downstream ready
-  // This register is the global enable. It holds low in reset so that no SRAM is enabled then.
+  // Register the global enable
+  // The block advances in the cycle after one in which the downstream ready was high or in which the output
+  // register and the skid entry are empty after the edge, so no beat waits for the ready to reach the output
+  // register. After a cycle in which a beat waits at the output with the ready low, the block holds. The
+  // register sits at the south port and holds low in reset, so that no SRAM is enabled then.
+  assign output_idle_next = ~m_axis_tvalid & ~skid_valid & ~deliver;
+
   always_ff @(posedge clk) begin
-    ready_q <= m_axis_tready & ~rst;
+    advance_q <= ~rst & (m_axis_tready | output_idle_next);
   end
 
-  assign advance = ready_q;
+  assign advance = advance_q;
 
   // Gate the control delay line
   assign gate_enable = advance | rst;
@@ -89,7 +95,7 @@ module pwu_outbuf (
 
   // Load the output register or the skid entry
   // A beat delivered while the port holds its beat goes into the skid entry. The skid entry is full only after a
-  // cycle with the downstream ready low, so no beat is delivered while it is full.
+  // cycle in which a beat waited with the downstream ready low, so no beat is delivered while it is full.
   assign load_output = ~m_axis_tvalid | m_axis_tready;
 
   always_ff @(posedge clk) begin

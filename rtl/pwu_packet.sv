@@ -134,6 +134,11 @@ module pwu_packet (
   logic               row_ends_view;
   logic               last_word;
   logic               output_busy;
+  logic               in_valid_after;
+  logic               in_first_after;
+  logic               in_config_after;
+  logic [1:0]         skid_user_after;
+  logic               first_waits;
   logic               busy_next;
 
   // Packet fields
@@ -553,8 +558,17 @@ module pwu_packet (
 
   // Keep the status flags
   // The block is busy from a packet's or view's first beat until its output has left and the Parker unit is idle.
+  // A first beat that the input register or the skid entry holds after the edge counts too, if the block will
+  // process it: a packet's, or a view's while a scan is armed. So the flag stays high when a packet or a pass
+  // ends with the next packet's or view's first beat still waiting inside.
   assign output_busy = (views_ended_next != views_delivered) | ~output_empty;
-  assign busy_next = (state_next != WAIT_FIRST) | fill_active_next | output_busy | parker_busy;
+  assign in_valid_after = take ? (skid_valid | port_fire) : in_valid;
+  assign in_first_after = take ? (skid_valid ? skid_user[1] : s_axis_tuser[1]) : in_first;
+  assign in_config_after = take ? (skid_valid ? skid_user[0] : s_axis_tuser[0]) : in_config;
+  assign skid_user_after = skid_valid ? skid_user : s_axis_tuser;
+  assign first_waits = (in_valid_after & in_first_after & (in_config_after | armed_next)) |
+                       (skid_next & skid_user_after[1] & (skid_user_after[0] | armed_next));
+  assign busy_next = (state_next != WAIT_FIRST) | fill_active_next | output_busy | parker_busy | first_waits;
 
   always_ff @(posedge control_clk) begin
     if (rst) begin

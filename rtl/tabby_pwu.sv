@@ -467,6 +467,9 @@ module tabby_pwu (
   assert property (@(posedge clk) (~checks_off & ~advance) |->
     ~(weight_read_enable | weight_write_enable_lo | weight_write_enable_hi | geometry_enable));
 
+  // Check that the block holds after a cycle in which a beat waited at the output with m_axis_tready low
+  assert property (@(posedge clk) (~checks_off & m_axis_tvalid & ~m_axis_tready) |=> ~advance);
+
   // Check the ring-read-to-output latency
   // This history register exists for the check alone. It shifts on advance cycles only, so a beat must reach
   // the output register exactly LATENCY advance cycles after the ring read that fed it.

@@ -147,6 +147,7 @@ module tabby_pwu_wide_tb;
 
   // Stall rule state
   bit ready_before = 1'b0;
+  bit holds_next = 1'b0;
   int stall_accepts = 0;
   int stall_accepts_most = 0;
 
@@ -682,6 +683,7 @@ module tabby_pwu_wide_tb;
 
     // Output port
     ready_before = m_axis_tready;
+    holds_next = !ready_before && m_axis_tvalid === 1'b1;
     m_axis_tready = judging ? choose_ready() : 1'b0;
     out_waiting = 1'b0;
     if (judging && m_axis_tvalid === 1'b1) begin
@@ -737,9 +739,9 @@ module tabby_pwu_wide_tb;
       if (drive_position >= drive_end) drive_active = 1'b0;
 
       // Count beats taken while the pipeline holds
-      // The pipeline holds at an edge when m_axis_tready was low at the edge before. Then only the one
-      // input skid entry can take a beat, so a stall takes at most one.
-      if (!ready_before && rst_n && judging && release_edges > 8) begin
+      // The pipeline holds at an edge when m_axis_tvalid is high before it and m_axis_tready was low at the
+      // edge before. Then only the one input skid entry can take a beat, so a stall takes at most one.
+      if (holds_next && rst_n && judging && release_edges > 8) begin
         stall_accepts++;
         if (stall_accepts > stall_accepts_most) stall_accepts_most = stall_accepts;
         if (stall_accepts > 1) begin
@@ -748,7 +750,7 @@ module tabby_pwu_wide_tb;
         end
       end
     end
-    if (ready_before) stall_accepts = 0;
+    if (!holds_next) stall_accepts = 0;
 
     // Watchdog on progress
     if (cycle - last_progress > IDLE_LIMIT && (!driver_idle() || (expect_active && !expect_done()))) begin
