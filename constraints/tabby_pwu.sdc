@@ -49,14 +49,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test mode
-# Hold scan_en low so that functional paths alone are timed at the functional clock.
+# Hold scan_en low so that functional paths alone are timed at the functional clock, as the top holds it in
+# functional operation.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
-# Hold scan_en high so that only the chains are timed at the shift clock.
-if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
-}
+# The shift mode leaves scan_en free, so that its paths to every scan enable and clock gate test input are timed
+# at the shift clock against its budget below, for setup and hold, with the chains and the capture paths.
 
 # Design rules
 set_max_fanout 8 [current_design]

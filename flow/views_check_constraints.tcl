@@ -7,7 +7,8 @@ if {[info exists ::env(FUNC_PERIOD)]} {
   set func_period $::env(FUNC_PERIOD)
 }
 set periods [list func $func_period shift 40.0]
-set scan_enable {func 0 shift 1}
+# The functional mode holds scan_en at 0 and the shift mode leaves it free
+set scan_enable {func 0 shift {}}
 set failures {}
 
 # Record a fault and go on, so that one run lists them all
