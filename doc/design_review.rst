@@ -31,9 +31,10 @@ named by their plusargs (see the Tabby-PWU testbench guide).
      - A reset during a stall leaves gated registers uncleared, and up to
        nine old beats leave the output after reset.
      - high
-     - The reset pipeline, ``ready_q``, ``advance`` and both skid entries run
-       on the ungated clock. Every clock gate opens while its region is in
-       reset. The minimum reset length counts the gate's opening cycle.
+     - The reset pipeline, the ``advance`` register ``advance_q`` and both
+       skid entries run on the ungated clock. Every clock gate opens while
+       its region is in reset. The minimum reset length counts the gate's
+       opening cycle.
      - ``test=reset`` runs (ready held low until the output skid is full,
        then a reset of minimum length)
    * - R3
@@ -254,8 +255,9 @@ the flow's nominal extraction unless a row says otherwise.
        (+0.460 on the trial, +0.157 on 1.1 at 7.142 ns).
      - low
      - Both rows are in the table. ``scan_en`` stays free in the flow so
-       that the shift paths get hold repair. Sign-off times it only in the
-       shift mode, where it has 40 ns.
+       that the shift paths get hold repair. Sign-off times it in the shift
+       mode, where it is free, against 16 ns outside the 40 ns cycle, for
+       setup and hold at every corner. The functional mode holds it at 0.
      - ``make grade-margins``
    * - G8
      - The grade stitches its chains by location, so their order differs
@@ -642,8 +644,8 @@ from y = 588.17 um, and the 69 north and 68 south pins at 4.0 um in the centre
 channel, in the order of release 1.5. ``weight_1`` takes the read data beside
 the macro and four register hops follow to ``weight_5``. The farthest enable
 of ``advance`` stays ``u_weight_hi``, about 1,780 to 1,980 um from
-``ready_q`` against 1,841 um. The ``rst_n`` input kept +2.4 ns in 1.5 with its
-port register 416 um from the pin, so the pin's move leaves ample margin. The
+``advance_q`` against 1,841 um. The ``rst_n`` input kept +2.4 ns in 1.5 with
+its port register 416 um from the pin, so the pin's move leaves ample margin. The
 core holds 36 VDD and 37 VSS straps on TopMetal1, and the north-west zone
 reaches the band over more than 600 tracks for about 150 nets.
 

@@ -75,8 +75,15 @@ The clock gate ORs ``SCE`` with its enable ahead of its latch, so with
 ``RESET_B`` of every scan flip-flop is tied high, since the design's reset
 is synchronous.
 
-Shift runs at 25 MHz (40 ns) in the ``shift`` mode of the constraints, with
-``scan_en`` held high.
+Shift runs at 25 MHz (40 ns) with ``scan_en`` high, and sign-off times the
+shift in the ``shift`` mode of the constraints. That mode leaves ``scan_en``
+free, so the paths from ``scan_en`` to every ``SCE`` pin and clock gate test
+input are timed for setup and hold at every corner against 16 ns outside the
+block (40% of the shift cycle), and the functional paths are timed at 40 ns
+as the capture cycle. The ``func`` mode holds ``scan_en`` at 0, as the top must in
+functional operation, so it has no ``scan_en`` path and does not read
+``scan_in``. The layout flow's own constraints leave ``scan_en`` free at the
+functional period, so that the shift paths get hold repair.
 
 Release 1.1
 ~~~~~~~~~~~

@@ -48,8 +48,8 @@ spare cells).
    * - constraints
      - ``tabby_pwu_func.sdc``, ``tabby_pwu_shift.sdc``
      - the functional mode (8.333 ns, ``scan_en`` held at 0) and the scan
-       shift mode (40 ns, ``scan_en`` held at 1), each as the top reads it,
-       with the clock on the ``clk`` pin
+       shift mode (40 ns, ``scan_en`` free), each as the top reads it, with
+       the clock on the ``clk`` pin
    * - pin orders
      - ``north.order``, ``south.order``
      - the sample pins of each long edge from west to east with their centres
@@ -62,10 +62,12 @@ Each timing model is written in a session that has only its own corner loaded.
 The models are written from the block's constraints without their
 ``set_driving_cell`` lines, so no driver of the block's choosing is counted in
 their arcs. Your own drivers and loads set the slews. ``scan_en`` is left free,
-so each model holds the functional and the shift arcs, and you select the mode
-with your own case analysis on ``scan_en``. The models' clock-to-output arcs
-carry no derate, and their setup and hold arcs carry no clock uncertainty, so
-the derates and uncertainty that you set at the top apply once.
+so each model holds the arcs of both modes. Select the mode as the constraint
+views do, with ``scan_en`` held at 0 by case analysis in your functional mode
+and left free in your shift mode, so that its arcs are timed at the shift
+clock. The models' clock-to-output arcs carry no derate, and their setup and
+hold arcs carry no clock uncertainty, so the derates and uncertainty that you
+set at the top apply once.
 
 The parasitics are extracted with the routing flow's nominal rules. The slow
 file scales every capacitance by 1.12 and the fast file by 0.88 through its
@@ -314,13 +316,17 @@ register's setup.
      - in
      - 4.2 ns
      - 4.2 ns
-   * - ``scan_en``, ``scan_in``
+   * - ``scan_en``
      - in
-     - 3.33 ns (40% of the period)
-     - 16 ns (40%)
+     - none, held low
+     - 16 ns (40% of the period)
+   * - ``scan_in``
+     - in
+     - none, not read
+     - 16 ns
    * - ``scan_out``
      - out
-     - 3.33 ns
+     - 3.33 ns (40% of the period)
      - 16 ns
    * - ``status_busy``, ``status_error``
      - out
@@ -351,8 +357,13 @@ release 1.0, and 507 or 508 in release 1.3). Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``, and both pins of a chain sit next to each
 other on the west edge, chains 0 to 3 south of ``clk`` and 4 to 7 north of it.
 ``scan_en`` high selects every chain and opens every clock gate. Shift at
-25 MHz with ``scan_en`` held high, and hold ``scan_en`` low in the functional
-mode. Each chain input and output passes through one buffer at the pin. The
+25 MHz with ``scan_en`` high. The shift mode of the constraints leaves
+``scan_en`` free, so sign-off times it to every scan enable and clock gate
+test input at 40 ns against 16 ns outside the block (section Port timing
+budgets), for setup and hold at every corner, and times the capture cycle at
+40 ns too. The functional mode has no ``scan_en`` path, so you must hold
+``scan_en`` low in functional operation. Each chain input and output passes
+through one buffer at the pin. The
 chain structure is described in the Tabby-PWU design for test document,
 section Scan architecture.
 
@@ -434,10 +445,9 @@ Status outputs
 --------------
 
 ``status_busy`` and ``status_error`` are driven straight from registers. Read
-each with a register of your own. ``status_busy`` is high while a view, a
-packet or a Parker pass is in progress. ``status_error`` is sticky and is
-cleared by reset and by an arming packet whose tilt check passes. Their meaning is in the Tabby-PWU
-interface document.
+each with a register of your own. ``status_busy`` is given in the table of
+the Tabby-PWU interface document, section Ports, and ``status_error`` in its
+sections Packet outcomes and Views ending early.
 
 Changes from release 1.0 to 1.1
 -------------------------------
@@ -736,14 +746,13 @@ differ). Release 1.4 stays valid for a top that does not want the change.
 
 For software, ``status_error`` now also means that a sample beat without
 ``tuser[1]`` arrived after the last configured row of a view and before the
-next beat with ``tuser[1]``. The beat is still dropped. The flag rises at the
-edge after the beat is accepted when ``m_axis_tready`` is high, later by one
-edge for each edge at which the output holds, and it clears as before, by
-reset or by an arming packet that passes its tilt check. Configuration beats
-without ``tuser[1]`` after a view still set nothing. If your correction
-block can send more rows than the packet's row count, either send the
-matching count or expect the flag. The specification's section Release
-1.5, extra rows, gives the rule in full.
+next beat with ``tuser[1]``. The beat is still dropped. The edge at which
+the flag rises is given in the Tabby-PWU specification, section Release 1.5,
+extra rows. The flag is cleared by reset or by an arming packet that passes
+its tilt check, as in release 1.4. Configuration beats without ``tuser[1]``
+after a view still set nothing. If your correction block can send more rows
+than the packet's row count, either send the matching count or expect the
+flag.
 
 For the top and the neighbours nothing else changes: the outline, the 160
 pins, their order, layers and shapes, the supply pins and the timing

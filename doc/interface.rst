@@ -79,7 +79,14 @@ Ports
    * - ``status_busy``
      - out
      - 1
-     - a view, a packet or a Parker pass is in progress (a register)
+     - a register. It rises at the edge at which the block takes the first
+       beat of a packet, or of a view while a scan is armed, and stays high
+       until the packet is processed, the Parker unit is idle and the last
+       beat of every view has been taken at the output. It falls at the edge
+       after the one that takes the last output beat, or when a Parker pass
+       still running then ends. Beats that the block discards leave it low,
+       and a beat offered while ``s_axis_tready`` is low counts only once it
+       is taken (``make handshake-bench``)
    * - ``status_error``
      - out
      - 1
@@ -340,8 +347,15 @@ Where requests meet
      - the views in flight are lost, no old beat leaves after the reset, and
        sample beats are discarded until a packet arms a scan
    * - ``m_axis_tready`` low
-     - every pipeline register, clock gate and SRAM enable holds one cycle
-       later. The beat already on its way goes into the output skid entry.
+     - the block holds in exactly the cycles in which ``m_axis_tvalid`` is
+       high and ``m_axis_tready`` was low in the cycle before, and advances
+       in every other cycle out of reset. While it holds, every pipeline
+       register, clock gate and SRAM enable, the input register and write
+       path of the packet unit and the Parker unit keep their state. The
+       block advances while the output is empty, so ``m_axis_tvalid`` never
+       waits for ``m_axis_tready``, and the first beat of a view reaches the
+       output register while ``m_axis_tready`` is low. The beat already on
+       its way when the block holds goes into the output skid entry.
 
 Reset
 -----

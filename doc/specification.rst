@@ -251,20 +251,32 @@ Flow control
 ------------
 
 ``m_axis_tready`` enters only registers at the south port: the output
-register's load enable, the skid entry, and ``ready_q``. The global enable
-``advance`` is ``ready_q``, the downstream ready registered once. When
-``advance`` is low, every pipeline register, clock gate and SRAM enable of the
-block holds at the next edge. This includes the resampler accumulator, the
-lanes, the weight and ring reads, the Parker unit and the packet unit's write
-path. The output register and its skid entry, ``ready_q``, the reset pipeline,
-the input skid entry and the Parker unit's pending-request flag run on the
-ungated clock. The request flag holds a pass request that arrives during a
-stall, so that it is not lost.
+register's load enable, the skid entry, and ``advance_q``. The global enable
+``advance`` is the register ``advance_q``. Out of reset it is high in a cycle
+in which ``m_axis_tready`` was high in the cycle before, or in which the
+output register and its skid entry were empty after the edge that began the
+cycle. When ``advance`` is low, every pipeline register, clock gate and SRAM
+enable of the block holds at the next edge. This includes the resampler
+accumulator, the lanes, the weight and ring reads, the Parker unit and the
+packet unit's input register and write path. The output register and its
+skid entry, ``advance_q``, the reset pipeline, the input skid entry and the
+Parker unit's pending-request flag run on the ungated clock. The request
+flag holds a pass request that arrives during a stall, so that it is not
+lost.
 
-A beat that the pipeline delivers while the port does not take the output
-register's beat goes into the output skid entry. Because ``advance`` follows
-``m_axis_tready`` one cycle late, at most one such beat arrives, and the skid
-entry never overflows. ``m_axis_tvalid`` never waits for ``m_axis_tready``.
+Seen at the ports, the block holds exactly in the cycles in which
+``m_axis_tvalid`` is high and ``m_axis_tready`` was low in the cycle before,
+and advances in every other cycle out of reset. A beat that waits at the
+output with ``m_axis_tready`` low therefore stops the block in the following
+cycle. ``m_axis_tvalid`` never waits for ``m_axis_tready``. An empty output
+register is filled whatever ``m_axis_tready`` does, so the first beat of a
+view reaches it while ``m_axis_tready`` is low, and a receiver that raises
+``m_axis_tready`` only when ``m_axis_tvalid`` is high, as AXI4-Stream
+allows, is served. A beat that the pipeline delivers while the port does
+not take the output register's beat goes into the output skid entry. At
+most one such beat arrives before the block holds, so the skid entry never
+overflows. An assertion in the RTL checks that ``advance`` is low after every
+cycle in which ``m_axis_tvalid`` is high and ``m_axis_tready`` is low.
 
 ``s_axis_tready`` is a register. It is low when the input skid entry is full,
 while the packet unit is in reset, and from the cycle after the last beat of a
@@ -364,7 +376,8 @@ Units
        output multiply, rounding and saturation
    * - output stage
      - ``pwu_outbuf``
-     - output register, skid entry, ``ready_q`` and ``advance``
+     - output register, skid entry and ``advance_q``, which drives
+       ``advance``
    * - wrappers
      - ``pwu_sram_2p512x32``, ``pwu_sram_2p256x32``, ``pwu_sram_1p512x64``,
        ``pwu_clock_gate``, ``pwu_reset_pipe``
@@ -599,7 +612,13 @@ by ``advance`` or by the region's reset, with ``scan_en`` on the test input.
      - 0 by case analysis
    * - ``shift``
      - 40 ns
-     - 1 by case analysis
+     - free, 16 ns outside
+
+The top must hold ``scan_en`` low in functional operation, so ``func`` has
+no ``scan_en`` path and does not read ``scan_in``. In ``shift``, sign-off
+times ``scan_en`` to every scan enable and clock gate test input for setup
+and hold at every corner, and the functional paths at 40 ns as the capture
+cycle.
 
 Scan uses eight chains balanced to within one flip-flop and stitched by
 location after global placement. ``scan_in`` and ``scan_out`` are declared in
@@ -948,10 +967,10 @@ The gates and comparators add about 300 cells, and about 470 multiplexers
 go, so the release fits the outline of 1.1.
 
 Stall rule and latency. Every new gate enable holds ``advance``, or the
-region's reset, so the registered downstream ready stops it in the following
-cycle; an assertion beside the present ones checks each. No pipeline stage
-is added or removed, so the latency from the ring read address to the
-output register stays 7 cycles, within the limit of 9.
+region's reset, so the gate closes in every cycle in which the block holds
+(section Flow control). An assertion beside the present ones checks each.
+No pipeline stage is added or removed, so the latency from the ring read
+address to the output register stays 7 cycles, within the limit of 9.
 
 Equivalence. The equivalence tool proves the 1.3 synthesized netlist equal
 to the 1.3 RTL, and the 1.3 netlist equal to the 1.1 RTL, register by
@@ -1251,11 +1270,14 @@ too. For these, the proof of the routed netlist against the patched RTL
 stands in for a test.
 
 The flag rises at the edge that discards the beat from the packet unit's
-input register. With ``m_axis_tready`` held high and the input register
-free, that is the first rising edge after the edge that accepts the beat at
-``s_axis``. The pipeline advances at an edge only when ``m_axis_tready`` was
-high at the edge before, so each edge that holds delays the beat's move
-into the input register, and its discard, by one. A beat that arrives while
+input register. Counting the edges at which the block advances from the
+edge that accepts the beat at ``s_axis``, that edge included, the beat moves
+into a free input register at the first and is discarded at the second. The
+block holds at an edge when ``m_axis_tvalid`` is high before it and
+``m_axis_tready`` was low at the edge before (section Flow control), and
+advances at every other edge. So the flag rises at the first edge after the
+accepting edge, later by one for each edge from the accepting edge on at
+which the block holds. A beat that arrives while
 the last row's last beat still waits in the input register for room in the
 ring waits in the input skid entry, and moves on when that beat is
 written.

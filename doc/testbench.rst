@@ -389,7 +389,8 @@ size with both sides at full rate.
        cycles after its last beat, one Parker column a cycle
      - ``less than a pass``
    * - at most one input beat accepted while the pipeline holds, that is at
-       edges after one with ``m_axis_tready`` low
+       edges with ``m_axis_tvalid`` high before them and ``m_axis_tready``
+       low at the edge before
      - ``taken while the pipeline holds``
    * - no output changes between the falling edge, where the bench drives
        its inputs, and the next rising edge
