@@ -320,8 +320,8 @@ SIGNOFF_THREADS ?= 3
 SIGNOFF_NAMES = tabby_pwu_wide tabby_pwu tabby_pwu_eco tabby_pwu_140 tabby_pwu_lp tabby_pwu_spare tabby_pwu_fix \
   tabby_pwu_compact tabby_pwu_compact_lp
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(SPARE_BUILD) $(FIX_BUILD) $(COMPACT_BUILD) $(COMPACT_LP_BUILD) \
-	  $(WIDE_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(SPARE_BUILD) $(FIX_BUILD) $(FIX_SPARE_BUILD) $(COMPACT_BUILD) \
+	  $(COMPACT_LP_BUILD) $(WIDE_BUILD)
 	$(MAKE) gds image-routed clock eco-gds image-eco
 	$(MAKE) grade-gds image-grade
 	$(MAKE) lp-gds image-lp
@@ -1052,8 +1052,6 @@ SPARE_REACH = 120
 SPARE_CONFIG = signoff/tabby_pwu_spare.toml
 SPARE_DFT_BUILD = build/dft_spare
 STDCELL_LEF = $(PLATFORM)/lef/sg13g2_stdcell.lef
-SPARE_ENV = FLOW_BUILD=$(SPARE_BUILD) FLOW_SDC=$(SDC) FLOW_NETLIST=$(LP_BUILD)/synth/tabby_pwu.v FLOW_GRADE=lp \
-  ECO_START=$(LP_BUILD)/final/tabby_pwu.odb SPARE_PLAN=$(SPARE_PLAN)
 
 .PHONY: spare-plan spare spare-final spare-gds spare-gds-only image-spare image-spare-map
 
@@ -1083,41 +1081,52 @@ define spare_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-# Plan the groups on the routed 1.3 layout
-$(SPARE_BUILD)/plan/plan.sha: scripts/spare_plan.py $(LP_BUILD)/final/tabby_pwu.def FORCE
-	$(call spare_stamp,reach $(SPARE_REACH))
+# Spare stages of a release
+# Plans the groups on a routed layout, inserts them into its database and writes the final views. $(1) is the
+# spare folder, $(2) the folder of the routed layout, $(3) its netlist and $(4) the release.
+define spare_stages
+$(1)/plan/plan.sha: scripts/spare_plan.py $(2)/final/tabby_pwu.def FORCE
+	$$(call spare_stamp,reach $$(SPARE_REACH))
 
-$(SPARE_PLAN): $(SPARE_BUILD)/plan/plan.sha
-	@echo "make: spare plan on $(LP_BUILD)/final/tabby_pwu.def"
-	python3 scripts/spare_plan.py --def $(LP_BUILD)/final/tabby_pwu.def --lef $(STDCELL_LEF) --reach $(SPARE_REACH) \
-	  --out $@ --map $(SPARE_BUILD)/plan/routing_map.tsv > $(SPARE_BUILD)/plan/plan.log 2>&1 \
-	  || { tail -5 $(SPARE_BUILD)/plan/plan.log; exit 1; }
-	@grep '^spare_plan: [0-9]* groups' $(SPARE_BUILD)/plan/plan.log
+$(1)/plan/groups.tsv: $(1)/plan/plan.sha
+	@echo "make: spare plan on $(2)/final/tabby_pwu.def"
+	python3 scripts/spare_plan.py --def $(2)/final/tabby_pwu.def --lef $$(STDCELL_LEF) --reach $$(SPARE_REACH) \
+	  --out $$@ --map $(1)/plan/routing_map.tsv > $(1)/plan/plan.log 2>&1 \
+	  || { tail -5 $(1)/plan/plan.log; exit 1; }
+	@grep '^spare_plan: [0-9]* groups' $(1)/plan/plan.log
 
-# Insert the spares into the routed 1.3 database
-$(SPARE_BUILD)/16_spare.sha: flow/spare_eco.tcl $(FLOW_COMMON) $(LP_BUILD)/final/tabby_pwu.odb $(SPARE_PLAN) FORCE
-	$(call spare_stamp)
+$(1)/16_spare.sha: flow/spare_eco.tcl $$(FLOW_COMMON) $(2)/final/tabby_pwu.odb $(1)/plan/groups.tsv FORCE
+	$$(call spare_stamp)
 
-$(SPARE_BUILD)/16_spare.odb: $(SPARE_BUILD)/16_spare.sha
-	@echo "make: stage 16_spare"
-	$(SPARE_ENV) $(PNR_CMD) flow/spare_eco.tcl > $(SPARE_BUILD)/16_spare.log 2>&1 || { tail -20 $(SPARE_BUILD)/16_spare.log; exit 1; }
-	@grep '^spare: .*cells placed\|^spare: setup\|^spare: .*nets to route' $(SPARE_BUILD)/16_spare.log
+$(1)/16_spare.odb: $(1)/16_spare.sha
+	@echo "make: stage 16_spare of release $(4)"
+	FLOW_BUILD=$(1) FLOW_SDC=$$(SDC) FLOW_NETLIST=$(3) FLOW_GRADE=lp ECO_START=$(2)/final/tabby_pwu.odb \
+	  SPARE_PLAN=$(1)/plan/groups.tsv $$(PNR_CMD) flow/spare_eco.tcl > $(1)/16_spare.log 2>&1 \
+	  || { tail -20 $(1)/16_spare.log; exit 1; }
+	@grep '^spare: .*cells placed\|^spare: setup\|^spare: .*nets to route' $(1)/16_spare.log
 
-# Final views of release 1.4
-$(SPARE_BUILD)/17_final.sha: flow/spare_final.tcl flow/clock_reports.tcl $(FLOW_COMMON) $(SPARE_BUILD)/16_spare.odb FORCE
-	$(call spare_stamp)
+$(1)/17_final.sha: flow/spare_final.tcl flow/clock_reports.tcl $$(FLOW_COMMON) $(1)/16_spare.odb FORCE
+	$$(call spare_stamp)
 
-$(SPARE_FINAL)/tabby_pwu.def: $(SPARE_BUILD)/17_final.sha
-	@echo "make: stage 17_final of release 1.4"
-	$(SPARE_ENV) $(PNR_CMD) flow/spare_final.tcl > $(SPARE_BUILD)/17_final.log 2>&1 || { tail -20 $(SPARE_BUILD)/17_final.log; exit 1; }
-	$(SPARE_ENV) FLOW_REPORT_STAGE=17_final FLOW_PARASITICS=extracted $(PNR_CMD) flow/clock_reports.tcl > $(SPARE_BUILD)/17_clock_reports.log 2>&1 || { tail -20 $(SPARE_BUILD)/17_clock_reports.log; exit 1; }
+$(1)/final/tabby_pwu.def: $(1)/17_final.sha
+	@echo "make: stage 17_final of release $(4)"
+	FLOW_BUILD=$(1) FLOW_SDC=$$(SDC) FLOW_NETLIST=$(3) FLOW_GRADE=lp ECO_START=$(2)/final/tabby_pwu.odb \
+	  SPARE_PLAN=$(1)/plan/groups.tsv $$(PNR_CMD) flow/spare_final.tcl > $(1)/17_final.log 2>&1 \
+	  || { tail -20 $(1)/17_final.log; exit 1; }
+	FLOW_BUILD=$(1) FLOW_SDC=$$(SDC) FLOW_NETLIST=$(3) FLOW_GRADE=lp ECO_START=$(2)/final/tabby_pwu.odb \
+	  SPARE_PLAN=$(1)/plan/groups.tsv FLOW_REPORT_STAGE=17_final FLOW_PARASITICS=extracted \
+	  $$(PNR_CMD) flow/clock_reports.tcl > $(1)/17_clock_reports.log 2>&1 || { tail -20 $(1)/17_clock_reports.log; exit 1; }
 
-$(SPARE_FINAL)/tabby_pwu.gds: $(SPARE_FINAL)/tabby_pwu.def scripts/merge_gds.py
-	@echo "make: GDS merge of release 1.4"
-	klayout -zz -r scripts/merge_gds.py -rd def=$(SPARE_FINAL)/tabby_pwu.def -rd out=$@ -rd top=tabby_pwu \
-	  -rd map=$(PLATFORM)/sg13g2.map -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" > $(SPARE_BUILD)/gds.log 2>&1 \
-	  || { tail -20 $(SPARE_BUILD)/gds.log; exit 1; }
-	@grep '^merge_gds: wrote' $(SPARE_BUILD)/gds.log
+$(1)/final/tabby_pwu.gds: $(1)/final/tabby_pwu.def scripts/merge_gds.py
+	@echo "make: GDS merge of release $(4)"
+	klayout -zz -r scripts/merge_gds.py -rd def=$(1)/final/tabby_pwu.def -rd out=$$@ -rd top=tabby_pwu \
+	  -rd map=$$(PLATFORM)/sg13g2.map -rd lefs="$$(GDS_LEFS)" -rd gds="$$(GDS_CELLS)" > $(1)/gds.log 2>&1 \
+	  || { tail -20 $(1)/gds.log; exit 1; }
+	@grep '^merge_gds: wrote' $(1)/gds.log
+endef
+
+# Spares of release 1.4 in the routed 1.3 layout
+$(eval $(call spare_stages,$(SPARE_BUILD),$(LP_BUILD),$(LP_BUILD)/synth/tabby_pwu.v,1.4))
 
 # Picture of the routed layout of release 1.4
 image-spare: doc/images/tabby_pwu_routed_1_4.png
@@ -1231,29 +1240,26 @@ views-lef-compare-spare:
 	@test -f $(SPARE_VIEWS)/tabby_pwu.lef || { echo "make: no $(SPARE_VIEWS)/tabby_pwu.lef, run make views-spare"; exit 1; }
 	python3 scripts/lef_compare.py build/views_lp/tabby_pwu.lef $(SPARE_VIEWS)/tabby_pwu.lef
 
-# Release 1.5, extra rows flagged by a metal-only fix
-# The fix patch is applied to a copy of the 1.3 RTL, model and tests, on top of the 1.3 patch, and the copy is
-# synthesized for the equivalence checks. The ECO stage claims spares of release 1.4 in its routed database,
-# connects them by the claims in eco/ and routes only the changed nets. No cell is added, removed or moved.
+# Release 1.5, extra rows flagged
+# The fix patch is applied to a copy of the 1.3 RTL, model and tests, on top of the 1.3 patch. The copy is built
+# afresh from synthesis to GDS in build/fix with the stage scripts and settings of release 1.3, and spare groups
+# are then planned on its routed layout and inserted as in release 1.4, in build/fix_spare.
 FIX_BUILD = build/fix
-FIX_FINAL = $(FIX_BUILD)/final
+FIX_SPARE_BUILD = build/fix_spare
+FIX_FINAL = $(FIX_SPARE_BUILD)/final
 FIX_PATCH = eco/extra_rows.patch
-FIX_CLAIMS = eco/extra_rows.claims
 FIX_BASE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FIX_RTL_FILES = $(addprefix $(FIX_BUILD)/,$(FIX_BASE_RTL))
 FIX_NETLIST = $(FIX_BUILD)/synth/tabby_pwu.v
 FIX_CONFIG = signoff/tabby_pwu_fix.toml
 FIX_DFT_BUILD = build/dft_fix
-FIX_SPARE_MAP = $(FIX_BUILD)/start/tabby_pwu.spares
+FIX_SPARE_PLAN = $(FIX_SPARE_BUILD)/plan/groups.tsv
 FIX_MODEL_FILES = model/pwu_model.py model/test_model.py model/gen_vectors.py
-FIX_ENV = FLOW_BUILD=$(FIX_BUILD) FLOW_SDC=$(SDC) FLOW_NETLIST=$(FIX_NETLIST) FLOW_GRADE=lp \
-  ECO_START=$(SPARE_FINAL)/tabby_pwu.odb SPARE_MAP=$(FIX_SPARE_MAP) SPARE_REACH=$(SPARE_REACH) \
-  FIX_CLAIMS=$(FIX_CLAIMS) FIX_START_CHAINS=$(LP_BUILD)/7_stitch.chains
+FIX_VARS = BUILD=$(FIX_BUILD) RTL_FILES="$(FIX_RTL_FILES)" FLOW_GRADE=lp SIGNOFF_CONFIG=$(FIX_CONFIG) DFT_BUILD=$(FIX_DFT_BUILD)
 
-.PHONY: fix-rtl fix-synth fix fix-gds fix-gds-only image-fix
+.PHONY: fix-rtl fix-synth fix-place fix-clock fix-global-route fix-route fix-gds fix-gds-only image-fix
 
 fix-rtl: $(FIX_RTL_FILES) $(FIX_BUILD)/tests/cases/workload.out.hex
-fix-synth: $(FIX_NETLIST)
 
 # Patch a copy of the RTL, model and tests three times
 $(FIX_BUILD)/rtl.sha: $(FIX_BASE_RTL) $(FIX_MODEL_FILES) $(ECO_PATCH) $(LP_PATCH) $(FIX_PATCH) FORCE
@@ -1277,59 +1283,26 @@ $(FIX_BUILD)/tests/cases/workload.out.hex: $(FIX_RTL_FILES)
 	cmp tests/cases/workload.in.hex $(FIX_BUILD)/tests/cases/workload.in.hex
 	cmp tests/cases/workload.out.hex $(FIX_BUILD)/tests/cases/workload.out.hex
 
-# Synthesize the patched copy
-# A sub-make whose BUILD is the fix's folder has the flow's own rule for this netlist, so this one stands only
-# outside it.
-ifneq ($(BUILD),$(FIX_BUILD))
-$(FIX_BUILD)/synth/tabby_pwu.sha: $(FIX_RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC) FORCE
-	$(call spare_stamp,$(FIX_RTL_FILES))
+# Stages of release 1.5 up to its routed layout
+fix-synth: $(FIX_RTL_FILES)
+	$(MAKE) synth $(FIX_VARS)
+fix-place: $(FIX_RTL_FILES)
+	$(MAKE) place $(FIX_VARS)
+fix-clock: $(FIX_RTL_FILES)
+	$(MAKE) clock $(FIX_VARS)
+fix-global-route: $(FIX_RTL_FILES)
+	$(MAKE) global-route $(FIX_VARS)
+fix-route: $(FIX_RTL_FILES)
+	$(MAKE) route $(FIX_VARS)
 
-$(FIX_NETLIST): $(FIX_BUILD)/synth/tabby_pwu.sha
-	@echo "make: synthesis of the RTL of release 1.5"
-	$(SYNTH_CMD) $(FIX_NETLIST) $(SDC) $(FIX_RTL_FILES) > $(FIX_BUILD)/synth/synth.log 2>&1 || { tail -20 $(FIX_BUILD)/synth/synth.log; exit 1; }
-	@grep -h $(SYNTH_SUMMARY) $(FIX_BUILD)/synth/synth.log || true
-	@if grep -E $(SYNTH_SDC_FAILED) $(FIX_BUILD)/synth/synth.log; then echo "make: synthesis could not apply a constraint"; exit 1; fi
-endif
-
-# Build release 1.4 first, then the fix
-fix: $(LP_RTL_FILES)
-	$(MAKE) spare-gds
-	$(MAKE) $(FIX_BUILD)/16_fix.odb
-fix-gds: $(LP_RTL_FILES)
-	$(MAKE) spare-gds
+# Build the routed layout first, then the spares
+fix-gds: $(FIX_RTL_FILES) $(FIX_BUILD)/tests/cases/workload.out.hex
+	$(MAKE) gds clock $(FIX_VARS)
 	$(MAKE) fix-gds-only
-fix-gds-only: $(FIX_FINAL)/tabby_pwu.gds $(FIX_NETLIST) $(FIX_BUILD)/tests/cases/workload.out.hex
+fix-gds-only: $(FIX_FINAL)/tabby_pwu.gds
 
-# Spare map of the start layout
-$(FIX_SPARE_MAP): $(SPARE_FINAL)/tabby_pwu.def $(SPARE_PLAN) scripts/spare_check.py
-	@mkdir -p $(dir $@)
-	python3 scripts/spare_check.py map --def $(SPARE_FINAL)/tabby_pwu.def --plan $(SPARE_PLAN) --lef $(STDCELL_LEF) --out $@
-
-# Claim the spares in the routed 1.4 database
-$(FIX_BUILD)/16_fix.sha: flow/fix_eco.tcl $(FLOW_COMMON) $(SPARE_FINAL)/tabby_pwu.odb $(FIX_SPARE_MAP) $(FIX_CLAIMS) \
-  $(LP_BUILD)/7_stitch.chains FORCE
-	$(call spare_stamp)
-
-$(FIX_BUILD)/16_fix.odb: $(FIX_BUILD)/16_fix.sha
-	@echo "make: stage 16_fix"
-	$(FIX_ENV) $(PNR_CMD) flow/fix_eco.tcl > $(FIX_BUILD)/16_fix.log 2>&1 || { tail -20 $(FIX_BUILD)/16_fix.log; exit 1; }
-	@grep '^fix: .*spares\|^fix: setup\|^fix: slow setup\|^fix: fast hold' $(FIX_BUILD)/16_fix.log
-
-# Final views of release 1.5
-$(FIX_BUILD)/17_final.sha: flow/fix_final.tcl flow/clock_reports.tcl $(FLOW_COMMON) $(FIX_BUILD)/16_fix.odb FORCE
-	$(call spare_stamp)
-
-$(FIX_FINAL)/tabby_pwu.def: $(FIX_BUILD)/17_final.sha
-	@echo "make: stage 17_final of release 1.5"
-	$(FIX_ENV) $(PNR_CMD) flow/fix_final.tcl > $(FIX_BUILD)/17_final.log 2>&1 || { tail -20 $(FIX_BUILD)/17_final.log; exit 1; }
-	$(FIX_ENV) FLOW_REPORT_STAGE=17_final FLOW_PARASITICS=extracted $(PNR_CMD) flow/clock_reports.tcl > $(FIX_BUILD)/17_clock_reports.log 2>&1 || { tail -20 $(FIX_BUILD)/17_clock_reports.log; exit 1; }
-
-$(FIX_FINAL)/tabby_pwu.gds: $(FIX_FINAL)/tabby_pwu.def scripts/merge_gds.py
-	@echo "make: GDS merge of release 1.5"
-	klayout -zz -r scripts/merge_gds.py -rd def=$(FIX_FINAL)/tabby_pwu.def -rd out=$@ -rd top=tabby_pwu \
-	  -rd map=$(PLATFORM)/sg13g2.map -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" > $(FIX_BUILD)/gds.log 2>&1 \
-	  || { tail -20 $(FIX_BUILD)/gds.log; exit 1; }
-	@grep '^merge_gds: wrote' $(FIX_BUILD)/gds.log
+# Spares of release 1.5 in its routed layout
+$(eval $(call spare_stages,$(FIX_SPARE_BUILD),$(FIX_BUILD),$(FIX_NETLIST),1.5))
 
 # Picture of the routed layout of release 1.5
 image-fix: doc/images/tabby_pwu_routed_1_5.png
@@ -1338,84 +1311,55 @@ doc/images/tabby_pwu_routed_1_5.png: $(FIX_FINAL)/tabby_pwu.def scripts/layout_i
 	@mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FIX_FINAL)/tabby_pwu.def LAYOUT_IMAGE=$(abspath $@) openroad -exit scripts/layout_image.tcl
 
-# Timing of the claimed connections from placement, before any routing, for the plan
-.PHONY: fix-estimate
-fix-estimate: $(FIX_SPARE_MAP)
-	@mkdir -p build/fix_estimate
-	FLOW_BUILD=build/fix_estimate FLOW_SDC=$(SDC) FLOW_NETLIST=$(FIX_NETLIST) FLOW_GRADE=lp ECO_START=$(SPARE_FINAL)/tabby_pwu.odb \
-	  SPARE_MAP=$(FIX_SPARE_MAP) SPARE_REACH=$(SPARE_REACH) FIX_CLAIMS=$(FIX_CLAIMS) FIX_START_CHAINS=$(LP_BUILD)/7_stitch.chains \
-	  FIX_ESTIMATE=1 $(PNR_CMD) flow/fix_eco.tcl > build/fix_estimate/estimate.log 2>&1 || { tail -20 build/fix_estimate/estimate.log; exit 1; }
-	@grep '^fix: ' build/fix_estimate/estimate.log
-
 # Project checks of release 1.5
-# The spare check with the claims, the floorplan check and the shift through every chain of the final
-# database, where the claimed flip-flop is in chain 4, the four-state check of the 1.5 RTL and of the final
-# netlist, the proof of the synthesized patched netlist against the patched RTL, and the directed bench and
-# the new cases of the locked testbench on the RTL and on the final netlist. Each check has a negative target
-# that must fail; fix-bench-broken runs the new cases on the RTL of release 1.4.
-FIX_CHECKS = fix-spare-check fix-check-floorplan fix-scan-check fix-xcheck fix-equiv fix-bench fix-netlist-bench
-FIX_NEGATIVES = fix-eco-broken fix-spare-check-broken fix-check-floorplan-broken fix-scan-check-broken fix-xcheck-broken \
+# The spare check, the floorplan check and the shift through every chain of the final database, the four-state
+# check of the 1.5 RTL and of the final netlist, the proofs of the synthesized and placed netlists against the
+# 1.5 RTL, and the directed bench and the new cases of the locked testbench on the RTL and on the final
+# netlist. Each check has a negative target that must fail; fix-bench-broken runs the new cases on the RTL of
+# release 1.4.
+FIX_CHECKS = fix-spare-check fix-check-floorplan fix-scan-check fix-xcheck fix-equiv fix-equiv-placed fix-bench \
+  fix-netlist-bench
+FIX_NEGATIVES = fix-spare-check-broken fix-check-floorplan-broken fix-scan-check-broken fix-xcheck-broken \
   fix-equiv-broken fix-bench-broken
 FIX_CASES = extra_rows extra_rows_cleared discard_clear discard_quiet
-FIX_SCAN = DFT_CHAINS=$(FIX_BUILD)/16_fix.chains SCAN_DATABASE=$(FIX_FINAL)/tabby_pwu.odb DFT_BUILD=$(FIX_DFT_BUILD) \
+FIX_SCAN = DFT_CHAINS=$(FIX_BUILD)/7_stitch.chains SCAN_DATABASE=$(FIX_FINAL)/tabby_pwu.odb DFT_BUILD=$(FIX_DFT_BUILD) \
   RTL_FILES="$(FIX_RTL_FILES)" NETLIST=$(FIX_FINAL)/tabby_pwu.v
-fix_spare_check = python3 scripts/spare_check.py check --lef $(STDCELL_LEF) --plan $(SPARE_PLAN) --claims $(FIX_CLAIMS)
+fix_spare_check = python3 scripts/spare_check.py check --lef $(STDCELL_LEF) --plan $(FIX_SPARE_PLAN)
 .PHONY: fix-checks $(FIX_CHECKS) $(FIX_NEGATIVES)
 fix-checks: $(FIX_CHECKS)
 
 fix-spare-check:
-	@echo "make: spare check of $(FIX_FINAL)/tabby_pwu.def with the claims of $(FIX_CLAIMS)"
-	$(fix_spare_check) --def $(FIX_FINAL)/tabby_pwu.def > $(FIX_BUILD)/spare_check.log 2>&1 \
-	  || { grep '^spare_check:' $(FIX_BUILD)/spare_check.log; exit 1; }
-	@grep '^spare_check:' $(FIX_BUILD)/spare_check.log
+	@echo "make: spare check of $(FIX_FINAL)/tabby_pwu.def"
+	$(fix_spare_check) --def $(FIX_FINAL)/tabby_pwu.def > $(FIX_SPARE_BUILD)/spare_check.log 2>&1 \
+	  || { grep '^spare_check:' $(FIX_SPARE_BUILD)/spare_check.log; exit 1; }
+	@grep '^spare_check:' $(FIX_SPARE_BUILD)/spare_check.log
 
-# A claimed input moved to another net and an unclaimed spare input on a function net; each copy must fail
+# A spare missing, a spare input on a function net, a spare output on a function net, and a function cell
+# moved out of reach; each copy must fail
 fix-spare-check-broken:
 	@mkdir -p $(FIX_DFT_BUILD)/spare_broken
-	@for fault in misclaimed connected; do \
+	@for fault in missing connected driving far; do \
 	  echo "make: spare check of a 1.5 copy with the fault '$$fault'"; \
-	  python3 scripts/spare_check.py mutate --def $(FIX_FINAL)/tabby_pwu.def --plan $(SPARE_PLAN) --claims $(FIX_CLAIMS) \
-	    --fault $$fault --out $(FIX_DFT_BUILD)/spare_broken/$$fault.def || exit 1; \
+	  python3 scripts/spare_check.py mutate --def $(FIX_FINAL)/tabby_pwu.def --plan $(FIX_SPARE_PLAN) --fault $$fault \
+	    --out $(FIX_DFT_BUILD)/spare_broken/$$fault.def || exit 1; \
 	  if $(fix_spare_check) --def $(FIX_DFT_BUILD)/spare_broken/$$fault.def > $(FIX_DFT_BUILD)/spare_broken/$$fault.log 2>&1; then \
 	    echo "make: the copy with the fault '$$fault' passed"; exit 1; fi; \
 	  grep -m1 '^spare_check: FAIL ' $(FIX_DFT_BUILD)/spare_broken/$$fault.log; \
 	done
-	@grep -q 'claimed .* is on .*, claimed' $(FIX_DFT_BUILD)/spare_broken/misclaimed.log
+	@grep -q 'is missing' $(FIX_DFT_BUILD)/spare_broken/missing.log
 	@grep -q 'is on .*, driven by' $(FIX_DFT_BUILD)/spare_broken/connected.log
-	@echo "make: both broken copies failed the spare check as they must"
-
-# The stage on a claims file with a spare that the map has but the database lacks, on the routed 1.5
-# database whose spares are claimed already, and with a claim moved to a group far away; each must stop
-FIX_BROKEN = build/fix_broken
-fix-eco-broken: $(FIX_SPARE_MAP)
-	@test -f $(FIX_BUILD)/16_fix.odb || { echo "make: no $(FIX_BUILD)/16_fix.odb, run make fix-gds"; exit 1; }
-	@mkdir -p $(FIX_BROKEN)
-	cp $(FIX_SPARE_MAP) $(FIX_BROKEN)/missing.spares
-	printf 'cell\tg72\tspare_g72_nor2_9\tsg13g2_nor2_1\t1419840\t491400\tFS\tA=spare_g72_tie_1,B=spare_g72_tie_1\n' >> $(FIX_BROKEN)/missing.spares
-	sed 's/spare_g72_nor2_0/spare_g72_nor2_9/' $(FIX_CLAIMS) > $(FIX_BROKEN)/missing.claims
-	sed 's/spare_g72_nor2_0/spare_g00_nor2_0/' $(FIX_CLAIMS) > $(FIX_BROKEN)/far.claims
-	@for fault in missing claimed far; do \
-	  start=$(SPARE_FINAL)/tabby_pwu.odb; map=$(FIX_SPARE_MAP); claims=$(FIX_BROKEN)/$$fault.claims; \
-	  case $$fault in missing) map=$(FIX_BROKEN)/missing.spares;; claimed) start=$(FIX_BUILD)/16_fix.odb; claims=$(FIX_CLAIMS);; esac; \
-	  echo "make: ECO stage with the fault '$$fault'"; \
-	  if FLOW_BUILD=$(FIX_BROKEN)/$$fault FLOW_SDC=$(SDC) FLOW_NETLIST=$(FIX_NETLIST) FLOW_GRADE=lp ECO_START=$$start \
-	    SPARE_MAP=$$map SPARE_REACH=$(SPARE_REACH) FIX_CLAIMS=$$claims FIX_START_CHAINS=$(LP_BUILD)/7_stitch.chains \
-	    $(PNR_CMD) flow/fix_eco.tcl > $(FIX_BROKEN)/$$fault.log 2>&1; then echo "make: the stage ran through"; exit 1; fi; \
-	  grep -m1 '^Error: .*fix: ' $(FIX_BROKEN)/$$fault.log; \
-	done
-	@grep -q 'is missing from the database' $(FIX_BROKEN)/missing.log
-	@grep -q 'is already claimed' $(FIX_BROKEN)/claimed.log
-	@grep -q 'is out of reach' $(FIX_BROKEN)/far.log
-	@echo "make: the stage stopped on each broken input as it must"
+	@grep -q 'which reaches' $(FIX_DFT_BUILD)/spare_broken/driving.log
+	@grep -q 'function cells lie beyond' $(FIX_DFT_BUILD)/spare_broken/far.log
+	@echo "make: the four broken copies failed the spare check as they must"
 
 fix-check-floorplan:
-	CHECK_START_DEF=$(LP_BUILD)/5_grid.def CHECK_PLACED_DEF=$(FIX_FINAL)/tabby_pwu.def CHECK_SPARE_PREFIX=spare_ \
+	CHECK_START_DEF=$(FIX_BUILD)/5_grid.def CHECK_PLACED_DEF=$(FIX_FINAL)/tabby_pwu.def CHECK_SPARE_PREFIX=spare_ \
 	  openroad -exit scripts/check_floorplan.tcl
 
 fix-check-floorplan-broken:
 	@mkdir -p $(FIX_DFT_BUILD)/floorplan_broken
 	python3 scripts/move_macro.py $(FIX_FINAL)/tabby_pwu.def u_ring.u_ring_even_lo.u_macro 10 $(FIX_DFT_BUILD)/floorplan_broken/tabby_pwu.def
-	! CHECK_START_DEF=$(LP_BUILD)/5_grid.def CHECK_PLACED_DEF=$(FIX_DFT_BUILD)/floorplan_broken/tabby_pwu.def CHECK_SPARE_PREFIX=spare_ \
+	! CHECK_START_DEF=$(FIX_BUILD)/5_grid.def CHECK_PLACED_DEF=$(FIX_DFT_BUILD)/floorplan_broken/tabby_pwu.def CHECK_SPARE_PREFIX=spare_ \
 	  openroad -exit scripts/check_floorplan.tcl > $(FIX_DFT_BUILD)/floorplan_broken/run.log 2>&1
 	@grep 'check_floorplan: FAIL' $(FIX_DFT_BUILD)/floorplan_broken/run.log
 	@echo "make: the moved macro failed the check as it must"
@@ -1423,15 +1367,8 @@ fix-check-floorplan-broken:
 fix-scan-check:
 	$(MAKE) scan-check $(FIX_SCAN) SCAN_OPTIONS=--spare-prefix=spare_
 
-# The usual broken netlists, and the 1.5 layout against the chain lengths of 1.4, where chain 4 has one
-# flip-flop less than the claimed spare gives it
 fix-scan-check-broken:
 	$(MAKE) scan-check-broken $(FIX_SCAN) SCAN_OPTIONS=--spare-prefix=spare_
-	@echo "make: scan shift check of the 1.5 layout against the chains of release 1.4"
-	! $(MAKE) scan-check $(FIX_SCAN) DFT_CHAINS=$(LP_BUILD)/7_stitch.chains DFT_BUILD=$(FIX_DFT_BUILD)/old_chains \
-	  SCAN_OPTIONS=--spare-prefix=spare_ > $(FIX_DFT_BUILD)/old_chains.log 2>&1
-	@grep 'chain 4 length 507 FAILED' $(FIX_DFT_BUILD)/old_chains.log
-	@echo "make: the old chain lengths failed as they must"
 
 # The four-state check of the 1.5 RTL and of the final netlist
 fix-xcheck: $(FIX_RTL_FILES)
@@ -1440,10 +1377,14 @@ fix-xcheck: $(FIX_RTL_FILES)
 fix-xcheck-broken: $(FIX_RTL_FILES)
 	$(MAKE) xcheck-broken $(FIX_SCAN)
 
-fix-equiv: $(FIX_NETLIST)
-	$(MAKE) equiv-netlist EQUIV_NETLIST=$(FIX_NETLIST) EQUIV_DIR=$(FIX_BUILD)/equiv_synth RTL_FILES="$(FIX_RTL_FILES)"
+fix-equiv: $(FIX_RTL_FILES)
+	$(MAKE) equiv-synth $(FIX_VARS)
+
+fix-equiv-placed: $(FIX_RTL_FILES)
+	$(MAKE) equiv $(FIX_VARS)
 
 fix-equiv-broken: $(FIX_RTL_FILES)
+	$(MAKE) fix-synth
 	$(call equiv_broken_netlist,$(FIX_NETLIST),$(FIX_DFT_BUILD),1.5,RTL_FILES="$(FIX_RTL_FILES)")
 
 # Directed bench and the new cases of the locked testbench on an RTL or a netlist
@@ -1487,23 +1428,22 @@ fix-bench-broken: $(FIX_RTL_FILES) $(LP_RTL_FILES)
 	done
 	@echo "make: the new cases failed on release 1.4 as they must"
 
-# Views of release 1.5, with the spare map that marks the claimed spares
+# Views of release 1.5, with the spare map
 FIX_VIEWS = build/views_fix
-# The views read the final layout of 1.5 and the pin placement of the 1.3 build it stands on.
-FIX_VIEW_VARS = VIEW_BUILD=$(FIX_BUILD) VIEWS=$(FIX_VIEWS) VIEW_CHAINS=$(FIX_BUILD)/16_fix.chains \
-  VIEW_CHAIN_OPTIONS=--spare-prefix=spare_ $(LP_VARS)
-.PHONY: views-fix views-fix-map views-lef-compare-fix views-chains-broken-fix fix-gds-layers
+FIX_VIEW_VARS = VIEW_BUILD=$(FIX_SPARE_BUILD) VIEWS=$(FIX_VIEWS) VIEW_CHAINS=$(FIX_BUILD)/7_stitch.chains \
+  VIEW_CHAIN_OPTIONS=--spare-prefix=spare_ $(FIX_VARS)
+.PHONY: views-fix views-fix-map views-lef-compare-fix views-chains-broken-fix
 views-fix: $(FIX_RTL_FILES)
 	$(MAKE) views $(FIX_VIEW_VARS)
-	$(MAKE) views-fix-map fix-gds-layers
+	$(MAKE) views-fix-map
 
 views-chains-broken-fix: $(FIX_RTL_FILES)
 	$(MAKE) views-chains-broken $(FIX_VIEW_VARS)
 
 views-fix-map:
 	@mkdir -p $(FIX_VIEWS)
-	python3 scripts/spare_check.py map --def $(FIX_FINAL)/tabby_pwu.def --plan $(SPARE_PLAN) --claims $(FIX_CLAIMS) \
-	  --lef $(STDCELL_LEF) --out $(FIX_VIEWS)/tabby_pwu.spares
+	python3 scripts/spare_check.py map --def $(FIX_FINAL)/tabby_pwu.def --plan $(FIX_SPARE_PLAN) --lef $(STDCELL_LEF) \
+	  --out $(FIX_VIEWS)/tabby_pwu.spares
 	@echo "make: reading back the spare map"
 	python3 scripts/spare_check.py check --def $(FIX_FINAL)/tabby_pwu.def --plan $(FIX_VIEWS)/tabby_pwu.spares \
 	  --lef $(STDCELL_LEF) > $(FIX_VIEWS)/check_spares.log 2>&1 || { grep '^spare_check:' $(FIX_VIEWS)/check_spares.log; exit 1; }
@@ -1514,26 +1454,6 @@ views-lef-compare-fix:
 	@test -f $(SPARE_VIEWS)/tabby_pwu.lef || { echo "make: no $(SPARE_VIEWS)/tabby_pwu.lef, run make views-spare"; exit 1; }
 	@test -f $(FIX_VIEWS)/tabby_pwu.lef || { echo "make: no $(FIX_VIEWS)/tabby_pwu.lef, run make views-fix"; exit 1; }
 	python3 scripts/lef_compare.py $(SPARE_VIEWS)/tabby_pwu.lef $(FIX_VIEWS)/tabby_pwu.lef
-
-# The layers of the 1.5 GDS that differ from the 1.4 GDS, so the masks that a 1.5 tape-out reissues
-fix-gds-layers:
-	@mkdir -p $(FIX_VIEWS)
-	python3 scripts/gds_layers.py --old $(SPARE_FINAL)/tabby_pwu.gds --new $(FIX_FINAL)/tabby_pwu.gds --top tabby_pwu \
-	  --map $(PLATFORM)/sg13g2.map --out $(FIX_VIEWS)/gds_layers.txt > $(FIX_VIEWS)/gds_layers.log 2>&1 \
-	  || { tail -5 $(FIX_VIEWS)/gds_layers.log; exit 1; }
-	@grep '^gds_layers:' $(FIX_VIEWS)/gds_layers.log
-
-# The claims tried: the routed legs and slow delay of each claimed spare against the reach calculation
-FIX_TRIAL = build/fix_trial
-.PHONY: fix-spare-trial
-fix-spare-trial:
-	@mkdir -p $(FIX_TRIAL)
-	FLOW_BUILD=$(SPARE_BUILD) FLOW_SDC=$(SDC) FIX_CLAIMS=$(FIX_CLAIMS) TRIAL_OUT=$(FIX_TRIAL)/start TRIAL_NETS_ONLY=1 \
-	  $(PNR_CMD) flow/fix_trial.tcl > $(FIX_TRIAL)/start.log 2>&1 || { tail -5 $(FIX_TRIAL)/start.log; exit 1; }
-	FLOW_BUILD=$(FIX_BUILD) FLOW_SDC=$(SDC) FIX_CLAIMS=$(FIX_CLAIMS) TRIAL_OUT=$(FIX_TRIAL)/trial \
-	  $(PNR_CMD) flow/fix_trial.tcl > $(FIX_TRIAL)/trial.log 2>&1 || { tail -5 $(FIX_TRIAL)/trial.log; exit 1; }
-	python3 scripts/spare_trial.py --pins $(FIX_TRIAL)/trial.pins --paths $(FIX_TRIAL)/trial.paths --start $(FIX_TRIAL)/start.nets \
-	  --lib $(CELL_LIB) --out $(FIX_TRIAL)/trial.txt
 
 # Release 1.6, compact derivative
 # The RTL of release 1.5 built afresh from synthesis to GDS in a strip of the same height and at most 80% of
@@ -2185,3 +2105,4 @@ wide-pin-orders: $(WIDE_RTL_FILES)
 	$(MAKE) $(WIDE_BUILD)/4_pins.odb $(WIDE_VARS)
 	@mkdir -p views/wide
 	cp $(WIDE_BUILD)/pins/north.order $(WIDE_BUILD)/pins/south.order views/wide/
+

@@ -1221,11 +1221,10 @@ Release 1.5, extra rows
 A view that carries more rows than its packet configured tells the system
 that the correction block and this block disagree on the row count.
 Releases 1.0 to 1.4 discard such rows without a trace. Release 1.5 still
-discards them and also sets ``status_error``. The change is made in metal
-alone on the routed release 1.4, with its spares: every cell, fill
-included, keeps its master and its place, and only Metal1 to Metal5 and
-their vias change. Release 1.4 stays valid for a top that does not take the
-change.
+discards them and also sets ``status_error``. It is the RTL of release 1.3
+with one patch, built afresh in the outline, pins and floorplan of releases
+1.3 and 1.4 and given spare groups as release 1.4 is. Release 1.4 stays
+valid for a top that does not take the change.
 
 Extra rows
 ~~~~~~~~~~
@@ -1303,168 +1302,20 @@ discarded. Reset clears it.
 counts. The patch (``eco/extra_rows.patch``) changes the RTL, the model,
 its unit tests and the vector generator, and adds a bench. Make applies it
 to a copy in ``build/fix`` after the 1.1 and 1.3 patches, so ``rtl/`` and
-the earlier patches stay as released.
+the earlier patches stay as they are.
 
-Nets and spares
-~~~~~~~~~~~~~~~
+Layout
+~~~~~~
 
-The fix takes its inputs from nets of the routed 1.4 netlist that already
-carry the terms it needs. Their functions were found by simulating the
-netlist's cones from random register states (16,384 patterns, half with the
-row and group counters equal to their limits), and are proved with the whole
-change by sign-off's equiv check against the resynthesized patch.
-
-.. list-table::
-   :header-rows: 1
-
-   * - net
-     - function
-     - driver, place (um)
-   * - ``_01161_``
-     - not (``~fill_active & in_valid``, state not 4 or 5)
-     - ``sg13g2_nand2_1``, 1453, 533
-   * - ``_00845_``
-     - ``state`` not ``WAIT_FIRST``
-     - ``sg13g2_nand2_1``, 1442, 529
-   * - ``u_packet.in_first``
-     - ``in_first``
-     - its register, 1522, 696 (a load at 1456, 522)
-   * - ``net6516``
-     - ``in_config``, buffered
-     - ``sg13g2_buf_1``
-   * - ``_19510_``
-     - ``in_valid``, buffered
-     - ``sg13g2_inv_1``, 1456, 533
-   * - ``_00840_``
-     - ``~in_first``
-     - ``sg13g2_inv_1``, 1456, 522
-   * - ``_27092_``
-     - not ``view_done``
-     - ``sg13g2_nor2_1``, 1449, 484
-   * - ``_01512_``, ``net7440``
-     - ``~rst`` and ``rst`` of the packet unit
-     - 1434, 533 and 1451, 529
-   * - ``_27604_``
-     - the 1.4 next state of ``status_error``
-     - ``sg13g2_nor2_1``, 1325, 480
-
-All spares come from group g72 (centre 1412, 486 um), the only group within
-50 um of these drivers. Its nearest clock leaf with room,
-``clknet_leaf_2__00464_`` (6 sinks, 9 um), belongs to the packet unit's
-control clock gate, the gate that the new register needs.
-
-.. list-table::
-   :header-rows: 1
-
-   * - spare
-     - inputs
-     - output
-   * - ``spare_g72_nor2_0``
-     - ``_01161_``, ``_00845_``
-     - idle with a beat: ``WAIT_FIRST & ~fill_active & in_valid``
-   * - ``spare_g72_nor2_1``
-     - ``in_first``, ``net6516``
-     - a plain sample beat: ``~in_first & ~in_config``
-   * - ``spare_g72_nand2_0``
-     - the two above
-     - not a discarded sample beat
-   * - ``spare_g72_nand2_1``
-     - ``after_view``, ``_01512_``
-     - not (``after_view`` out of reset)
-   * - ``spare_g72_inv1_0``
-     - ``_27604_``
-     - inverted 1.4 next state
-   * - ``spare_g72_o21ai``
-     - the three above
-     - the 1.5 next state of ``status_error``, to its ``D`` instead of
-       ``_27604_``
-   * - ``spare_g72_inv1_1``
-     - ``_19510_``
-     - ``~in_valid``
-   * - ``spare_g72_a22oi``
-     - ``after_view`` with ``~in_valid``, ``after_view`` with ``_00840_``
-     - not (``after_view`` kept)
-   * - ``spare_g72_a21oi``
-     - ``_27092_`` with the one above, ``net7440``
-     - next state of ``after_view``, reset included
-   * - ``spare_g72_sdfrbpq``
-     - ``D`` above, ``CLK`` on ``clknet_leaf_2__00464_``, ``SCE`` on
-       ``net8421``, ``SCD`` from ``u_packet.fill_ends_view``
-     - ``after_view``, also to the ``SCD`` of ``u_packet.state[0]``
-
-Ten spares of one group are claimed. The o21ai's output leg to
-``status_error`` is the longest connection, 111 um, within the 120 um
-reach. No net exceeds eight loads: the scan enable net ``net8421`` goes
-from 5 to 6 and the clock leaf from 6 to 7.
-
-The register keeps ``RESET_B`` on its tie high and resets through ``D``.
-It enters chain 4 between ``u_packet.fill_ends_view`` and
-``u_packet.state[0]``, both on the same clock leaf, so the hop needs no
-hold buffer. Chain 4 grows from 507 to 508 flip-flops, and the chains
-become three of 508 and five of 507, still within one of each other.
-Shift through every chain is checked on the final layout.
-
-Timing of the new paths, from placement before any routing (``make
-fix-estimate``, the stage's estimate mode with the platform's wire
-values, run before the first layout on the stage as it stood before its
-load report was added; that form of the stage was not committed):
-
-.. list-table::
-   :header-rows: 1
-
-   * - endpoint
-     - setup, slow
-     - hold, fast
-   * - ``status_error`` ``D``
-     - +3.375 ns
-     - +0.326 ns
-   * - ``after_view`` ``D``
-     - +4.096 ns
-     - +0.290 ns
-   * - ``after_view`` ``SCD``
-     - +7.338 ns
-     - +0.194 ns
-   * - ``state[0]`` ``SCD``
-     - +7.333 ns
-     - +0.197 ns
-
-These figures were taken before the stage extracted the start layout for
-its load report. Since then ``make fix-estimate`` keeps the extracted wires
-of the unchanged nets and estimates only the new ones, and reads +3.595,
-+4.222, +7.343 and +7.333 ns of setup and +0.305, +0.285, +0.193 and
-+0.197 ns of hold for the same four endpoints (record Sign-off 09). The
-routed layout gives +3.338 ns and +0.312 ns at ``status_error`` (record
-Fix 01). The worst path runs from ``u_packet.state[1]`` through the unit's
-state decoder to ``status_error``. The block's worst setup slack, +0.839 ns on
-an SRAM read, is not on these paths. A setup miss would be fixed by a
-claimed ``sg13g2_buf_2`` or ``sg13g2_inv_4`` on the long leg, or by
-moving a claim to a spare that stands nearer its load. A hold miss would
-be fixed by a longer route of the short leg or by a claimed inverter pair
-in the path. A leg that breaks an antenna rule, since no diode can be
-added, would get a jumper to a higher layer near the gate or a claim that
-moves the driving spare nearer its load. None of these adds or moves a
-cell.
-
-Building the fix
-~~~~~~~~~~~~~~~~
-
-The ECO stage (``flow/fix_eco.tcl``, ``make fix-gds``) reads the routed
-1.4 database, the spare map written from it, and the claims
-(``eco/extra_rows.claims``). It stops with an error when a claimed spare is
-missing, is not where the map puts it, is already claimed (an input off
-its group's ties or an output in use), or is out of reach, and when a net
-would exceed eight loads. It then releases the claimed inputs from their
-ties, connects the pins, destroys the whole wire of each changed net and
-routes it again on Metal2 to Metal5 with pin access on Metal1, and saves
-``16_fix.odb``. The detailed router may also move wires of neighbouring
-nets to make room; sign-off's frozen check counts every rerouted net, and a
-goal caps it. The stage reports the slack at every load of the changed
-nets, and the clock arrival at every sink of the claimed clock leaf, before
-and after the change. The reach is measured between cell centres, and the
-stage also reports each tapped net's distance to its driver. No
-legalization, buffering, repair or fill step runs. The tie cells stay in
-place, each with the loads it keeps. The final stage writes the DEF,
-netlist and GDS as for 1.4.
+``make fix-gds`` builds the patched copy from synthesis to GDS in
+``build/fix`` with the stage scripts and settings of release 1.3. It then
+plans spare groups on that routed layout, each function cell within 120 um
+of a group, and inserts them into the routed database as release 1.4 does,
+in ``build/fix_spare``. The outline, the pin shapes and places, the pin
+order and the ports are those of release 1.4, and sign-off's frozen check
+holds them against the routed 1.4 DEF. ``after_view`` is a scan flip-flop
+like the others, and the chains are stitched by location after global
+placement.
 
 Release 1.6, compact derivative
 -------------------------------

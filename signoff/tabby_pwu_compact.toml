@@ -10,7 +10,7 @@ gds = "build/compact/final/tabby_pwu.gds"
 
 # The pins move with the outline, but keep their order and the ports stay
 [frozen]
-start = "build/fix/final/tabby_pwu.def"
+start = "build/fix_spare/final/tabby_pwu.def"
 keep = ["pin_order", "ports"]
 reason = "release 1.6 takes a shorter outline in the same channel of another chip, so its pins move with the outline, but both neighbours keep the port list and the pin order of release 1.5 on every edge"
 
@@ -63,3 +63,4 @@ load_ff = 10
 top = "extra_rows_tb"
 files = ["build/fix/tests/fix/extra_rows_tb.sv"]
 plusargs = ["+case=ready_high", "+case=stalls", "+case=first_cycle", "+case=clear", "+case=discards", "+case=reset"]
+

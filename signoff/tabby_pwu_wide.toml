@@ -10,7 +10,7 @@ gds = "build/wide/final/tabby_pwu.gds"
 
 # The pins move with the outline, but keep their order and the ports stay
 [frozen]
-start = "build/fix/final/tabby_pwu_ports.def"
+start = "build/fix_spare/final/tabby_pwu_ports.def"
 keep = ["pin_order", "ports"]
 reason = "release 1.8 takes a new, larger outline in the channel of a third chip, so its pins move with the outline, but the neighbours there take the port list and the pin order of release 1.5 on every edge; the start is the routed 1.5 DEF without its seven macros and its nets, so its die, pins and cells, which make writes with scripts/def_ports.py, since the whole 1.5 DEF names macros that this configuration does not read"
 
@@ -57,3 +57,4 @@ input_ns = [0.0, 3.3]
 output_ns = [0.0, 3.3]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
