@@ -2106,3 +2106,57 @@ wide-pin-orders: $(WIDE_RTL_FILES)
 	@mkdir -p views/wide
 	cp $(WIDE_BUILD)/pins/north.order $(WIDE_BUILD)/pins/south.order views/wide/
 
+# Directed bench of the output handshake and the busy flag
+# The directed bench plays a receiver that raises m_axis_tready only once m_axis_tvalid is high, compares every
+# output beat with a run at ready held high, and checks status_busy through the hand-overs in which the first
+# beat of the next packet or view waits inside the block. handshake-bench runs it on the RTL of releases 1.0,
+# 1.3, 1.5 and 1.8. handshake-bench-broken restores the old global enable and the old busy flag, each in its own
+# copy of the 1.5 RTL, and passes only if that fault's cases fail there. With the old global enable the busy
+# cases must pass; the old busy flag rises one edge late after every first beat, so it fails every case.
+HANDSHAKE_BUILD = build/dft_handshake
+HANDSHAKE_BENCH = tests/handshake/handshake_tb.sv
+HANDSHAKE_ADVANCE_CASES = wait_valid_reset wait_valid_views wait_valid_packet
+HANDSHAKE_BUSY_CASES = busy_pass_end busy_no_tlast busy_view_cut busy_sample_cut busy_ready_low
+HANDSHAKE_SIM = $(DFT_SIM_RTL_CMD) --threads 1 --build-threads 1 --top handshake_tb $(HANDSHAKE_BENCH)
+
+# Run the bench in the folder $(1) on the RTL files $(2) with the memory models $(3)
+define handshake_run
+@mkdir -p $(HANDSHAKE_BUILD)/$(1)
+@echo "make: handshake bench on $(firstword $(2))"
+$(HANDSHAKE_SIM) $(2) $(3) > $(HANDSHAKE_BUILD)/$(1)/run.log 2>&1 || { tail -12 $(HANDSHAKE_BUILD)/$(1)/run.log; exit 1; }
+@grep 'case [a-z_]*: ' $(HANDSHAKE_BUILD)/$(1)/run.log
+@! grep -q '^BENCH FAIL' $(HANDSHAKE_BUILD)/$(1)/run.log
+@grep -q '^BENCH PASS' $(HANDSHAKE_BUILD)/$(1)/run.log || { tail -12 $(HANDSHAKE_BUILD)/$(1)/run.log; exit 1; }
+endef
+
+# Run the bench on a 1.5 copy with tests/handshake/before_$(1).patch; the cases $(2) must fail, the cases $(3) pass
+define handshake_broken
+@echo "make: handshake bench on a 1.5 copy with tests/handshake/before_$(1).patch"
+rm -rf $(HANDSHAKE_BUILD)/before_$(1)
+mkdir -p $(HANDSHAKE_BUILD)/before_$(1)/rtl
+cp $(FIX_RTL_FILES) $(HANDSHAKE_BUILD)/before_$(1)/rtl/
+patch -p1 --no-backup-if-mismatch -d $(HANDSHAKE_BUILD)/before_$(1) < tests/handshake/before_$(1).patch
+! $(HANDSHAKE_SIM) $(addprefix $(HANDSHAKE_BUILD)/before_$(1)/,$(FIX_BASE_RTL)) $(DFT_MODELS) \
+  > $(HANDSHAKE_BUILD)/before_$(1)/run.log 2>&1
+@grep 'cases,' $(HANDSHAKE_BUILD)/before_$(1)/run.log
+@grep -q '^BENCH FAIL' $(HANDSHAKE_BUILD)/before_$(1)/run.log
+@for case in $(2); do \
+  grep "case $$case: FAIL" $(HANDSHAKE_BUILD)/before_$(1)/run.log || { echo "make: $$case did not fail"; exit 1; }; \
+done
+@for case in $(3); do \
+  grep -q "case $$case: PASS" $(HANDSHAKE_BUILD)/before_$(1)/run.log || { echo "make: $$case failed too"; exit 1; }; \
+done
+endef
+
+.PHONY: handshake-bench handshake-bench-broken
+handshake-bench: $(RTL_FILES) $(LP_RTL_FILES) $(FIX_RTL_FILES) $(WIDE_RTL_FILES)
+	$(call handshake_run,release_1_0,$(RTL_FILES),$(DFT_MODELS))
+	$(call handshake_run,release_1_3,$(LP_RTL_FILES),$(DFT_MODELS))
+	$(call handshake_run,release_1_5,$(FIX_RTL_FILES),$(DFT_MODELS))
+	$(call handshake_run,release_1_8,$(WIDE_RTL_FILES),$(WIDE_DFT_MODELS))
+	@echo "make: the handshake bench passed on releases 1.0, 1.3, 1.5 and 1.8"
+
+handshake-bench-broken: $(FIX_RTL_FILES)
+	$(call handshake_broken,advance,$(HANDSHAKE_ADVANCE_CASES),$(HANDSHAKE_BUSY_CASES))
+	$(call handshake_broken,busy,$(HANDSHAKE_BUSY_CASES),)
+	@echo "make: each restored fault failed its own cases as it must"

@@ -272,7 +272,9 @@ cycle. ``m_axis_tvalid`` never waits for ``m_axis_tready``. An empty output
 register is filled whatever ``m_axis_tready`` does, so the first beat of a
 view reaches it while ``m_axis_tready`` is low, and a receiver that raises
 ``m_axis_tready`` only when ``m_axis_tvalid`` is high, as AXI4-Stream
-allows, is served. A beat that the pipeline delivers while the port does
+allows, is served. Such a receiver takes at most one beat every two cycles,
+since the block holds in each cycle in which a beat waits after a cycle with
+``m_axis_tready`` low. A beat that the pipeline delivers while the port does
 not take the output register's beat goes into the output skid entry. At
 most one such beat arrives before the block holds, so the skid entry never
 overflows. An assertion in the RTL checks that ``advance`` is low after every

@@ -87,6 +87,11 @@ step signoff-function-fix signoff run signoff/tabby_pwu_fix.toml -j "$threads" \
   --only lock,design,bench,mutants,coverage --out build/signoff_ci_fix
 step fix-bench make fix-bench
 
+# Play a receiver that waits for m_axis_tvalid and the status_busy hand-overs on the RTL of releases 1.0, 1.3,
+# 1.5 and 1.8, and on 1.5 copies with the old global enable and the old busy flag, which must fail
+step handshake make handshake-bench
+step handshake-broken make handshake-bench-broken
+
 # Check the locked limits and the design description of release 1.6
 # Its RTL is that of release 1.5, whose bench, mutants and coverage run above.
 step signoff-function-compact signoff run signoff/tabby_pwu_compact.toml -j "$threads" \

@@ -73,3 +73,9 @@ top = "extra_rows_tb"
 files = ["build/fix/tests/fix/extra_rows_tb.sv"]
 plusargs = ["+case=ready_high", "+case=stalls", "+case=first_cycle", "+case=clear", "+case=discards", "+case=reset"]
 
+# Directed bench of the output handshake and the busy flag, cycle by cycle at the ports
+[[extra_bench]]
+top = "handshake_tb"
+files = ["tests/handshake/handshake_tb.sv"]
+plusargs = ["+case=wait_valid_reset", "+case=wait_valid_views", "+case=wait_valid_packet", "+case=busy_pass_end",
+  "+case=busy_no_tlast", "+case=busy_view_cut", "+case=busy_sample_cut", "+case=busy_ready_low"]

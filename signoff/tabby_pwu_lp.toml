@@ -66,3 +66,10 @@ max = 3432.24
 [[goal]]
 figure = "die_height_um"
 max = 858.06
+
+# Directed bench of the output handshake and the busy flag, cycle by cycle at the ports
+[[extra_bench]]
+top = "handshake_tb"
+files = ["tests/handshake/handshake_tb.sv"]
+plusargs = ["+case=wait_valid_reset", "+case=wait_valid_views", "+case=wait_valid_packet", "+case=busy_pass_end",
+  "+case=busy_no_tlast", "+case=busy_view_cut", "+case=busy_sample_cut", "+case=busy_ready_low"]

@@ -58,3 +58,9 @@ output_ns = [0.0, 3.3]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Directed bench of the output handshake and the busy flag, cycle by cycle at the ports
+[[extra_bench]]
+top = "handshake_tb"
+files = ["tests/handshake/handshake_tb.sv"]
+plusargs = ["+case=wait_valid_reset", "+case=wait_valid_views", "+case=wait_valid_packet", "+case=busy_pass_end",
+  "+case=busy_no_tlast", "+case=busy_view_cut", "+case=busy_sample_cut", "+case=busy_ready_low"]
