@@ -265,8 +265,8 @@ Packet outcomes
    * - case
      - outcome
    * - normal packet
-     - registers and table loaded, next view's weights written, then samples
-       accepted from the next beat with ``tuser[1]``
+     - registers and table loaded, next view's weights written while a scan
+       is armed, then samples accepted from the next beat with ``tuser[1]``
    * - tilt beyond 2.0 rows
      - rejected: later beats of the packet discarded, registers and table
        unchanged, ``status_error`` set, no hang
@@ -341,8 +341,9 @@ Where requests meet
      - the view ends early as above, then the packet waits for the output to
        drain and the Parker unit to finish
    * - reset in the middle of a packet
-     - the packet is lost. Beats are discarded up to the next beat with
-       ``tuser[1]``, and the next whole packet takes effect
+     - the packet is lost, though geometry words that it sent before the
+       reset may already be written. Beats are discarded up to the next beat
+       with ``tuser[1]``, and the next whole packet takes effect
    * - reset in the middle of a view
      - the views in flight are lost, no old beat leaves after the reset, and
        sample beats are discarded until a packet arms a scan
@@ -372,7 +373,8 @@ Performance
 
 With ``m_axis_tready`` held high and a beat offered every cycle:
 
-- one beat leaves every cycle once a view is under way,
+- one beat leaves every cycle once a view is under way, for rows of 4 groups
+  or more,
 - output row ``i`` starts once input row ``min(i + 3, rows - 1)`` has reached
   the same group,
 - a 512 x 128 view takes at most 16,800 cycles from its first accepted beat to

@@ -189,11 +189,12 @@ row at group 0 or at the last configured group is rejected. Its remaining beats
 are discarded, the previous configuration and geometry table are kept, and
 ``status_error`` is set.
 
-After every accepted packet the Parker unit writes the weights of the next
-view from the new registers and table before any sample beat is accepted. A
-packet with the arm flag restarts the scan at view 0 with ``beta = beta0``. A
-packet without it keeps the angle of the next view, so its ``beta0`` is
-ignored, and its ``beta_step`` applies from the view after. View ``n`` of a
+After every accepted packet that leaves a scan armed, the Parker unit writes
+the weights of the next view from the new registers and table before any
+sample beat is accepted. A packet with the arm flag restarts the scan at view
+0 with ``beta = beta0``. A packet without it keeps the angle of the next view,
+so its ``beta0`` is ignored, and its ``beta_step`` applies from the view
+after. View ``n`` of a
 scan therefore has ``beta_n = beta_(n-1) + beta_step`` modulo 2^24, with the
 ``beta_step`` in force when view ``n-1`` was weighted.
 
@@ -281,13 +282,17 @@ overflows. An assertion in the RTL checks that ``advance`` is low after every
 cycle in which ``m_axis_tvalid`` is high and ``m_axis_tready`` is low.
 
 ``s_axis_tready`` is a register. It is low when the input skid entry is full,
-while the packet unit is in reset, and from the cycle after the last beat of a
-configuration packet until that packet is processed and the Parker unit has
-written the weights of the next view. Without the last rule, the first beat of
-view 0 would be accepted about 530 cycles before the pipeline can use it. The input register behind it advances
+while the packet unit is in reset, and from the cycle after a configuration
+beat with ``tlast`` until that packet is processed and, while a scan is armed,
+the Parker unit has written the weights of the next view. Without the last
+rule, the first beat of view 0 would be accepted about 530 cycles before the
+pipeline can use it. The input register behind it advances
 only when ``advance`` is high and the write path can take its beat. A sample
 beat's row can be written when the ring holds no row that an output row still
-needs in its slot (see Row ring).
+needs in its slot (see Row ring). After a packet that ends without ``tlast``,
+``s_axis_tready`` stays high, and the beats that follow wait in the input
+register and the input skid entry until the packet is processed and, while
+a scan is armed, its Parker pass has ended.
 
 Reset
 -----
@@ -317,7 +322,8 @@ Throughput and latency
 ----------------------
 
 With ``m_axis_tready`` held high and a beat offered every cycle, one beat
-enters and one beat leaves every cycle once a view is under way. The output of
+enters and one beat leaves every cycle once a view is under way, for rows of 4
+groups or more. The output of
 row ``i`` starts when input row ``min(i + 3, rows - 1)`` has been written up to
 the same group, so the output trails the input by three rows. A 512 x 128
 view, from its first accepted input beat to its last output beat, takes at most
