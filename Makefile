@@ -40,6 +40,14 @@ export FLOW_MACROS
 GRADE_STAMP += macros $(FLOW_MACROS)
 endif
 
+# Logic kept by the repairs
+# Set to 1, the repairs rebuild no cone of logic, and the setting enters every stage's stamp.
+FLOW_KEEP_LOGIC ?=
+ifneq ($(FLOW_KEEP_LOGIC),)
+export FLOW_KEEP_LOGIC
+GRADE_STAMP += keep_logic $(FLOW_KEEP_LOGIC)
+endif
+
 # Slow corner views, the platform's copy first
 kit_view = $(firstword $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(1) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(1)))
 CELL_LIB = $(call kit_view,sg13g2_stdcell_slow_1p08V_125C.lib)
@@ -1464,7 +1472,7 @@ COMPACT_BUILD = build/compact
 COMPACT_FINAL = $(COMPACT_BUILD)/final
 COMPACT_CONFIG = signoff/tabby_pwu_compact.toml
 COMPACT_DFT_BUILD = build/dft_compact
-COMPACT_VARS = BUILD=$(COMPACT_BUILD) RTL_FILES="$(FIX_RTL_FILES)" FLOW_GRADE=lp SIGNOFF_CONFIG=$(COMPACT_CONFIG) \
+COMPACT_VARS = BUILD=$(COMPACT_BUILD) RTL_FILES="$(FIX_RTL_FILES)" FLOW_GRADE=lp FLOW_KEEP_LOGIC=1 SIGNOFF_CONFIG=$(COMPACT_CONFIG) \
   DFT_BUILD=$(COMPACT_DFT_BUILD) FLOORPLAN_STAGE=compact_floorplan PINS_STAGE=compact_pins \
   DETAIL_STAGE=compact_detail_place DETAIL_INPUTS="scripts/compact_spare_plan.py scripts/spare_plan.py" \
   CLOCK_STAGE=compact_clock_tree
@@ -1729,7 +1737,7 @@ COMPACT_LP_BUILD = build/compact_lp
 COMPACT_LP_FINAL = $(COMPACT_LP_BUILD)/final
 COMPACT_LP_CONFIG = signoff/tabby_pwu_compact_lp.toml
 COMPACT_LP_DFT_BUILD = build/dft_compact_lp
-COMPACT_LP_VARS = BUILD=$(COMPACT_LP_BUILD) RTL_FILES="$(FIX_RTL_FILES)" FLOW_GRADE=lp2 SIGNOFF_CONFIG=$(COMPACT_LP_CONFIG) \
+COMPACT_LP_VARS = BUILD=$(COMPACT_LP_BUILD) RTL_FILES="$(FIX_RTL_FILES)" FLOW_GRADE=lp2 FLOW_KEEP_LOGIC=1 SIGNOFF_CONFIG=$(COMPACT_LP_CONFIG) \
   DFT_BUILD=$(COMPACT_LP_DFT_BUILD) FLOORPLAN_STAGE=compact_floorplan PINS_STAGE=compact_pins \
   DETAIL_STAGE=compact_detail_place DETAIL_INPUTS="scripts/compact_spare_plan.py scripts/spare_plan.py" \
   CLOCK_STAGE=compact_clock_tree FLOW_START=$(COMPACT_BUILD)

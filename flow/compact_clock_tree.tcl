@@ -834,7 +834,7 @@ estimate_parasitics -placement
 
 # Repair setup and hold at both corners
 # The SRAM data inputs have the tightest hold at the fast corner, so hold is repaired with a margin.
-repair_timing -setup_margin 0.0 -hold_margin [grade_setting repair hold_margin] {*}[hold_options]
+repair_timing -setup_margin 0.0 -hold_margin [grade_setting repair hold_margin] {*}[hold_options] {*}[logic_options]
 detailed_placement
 check_placement
 global_connect

@@ -53,7 +53,7 @@ set before [net_pins]
 # Repair on the extracted parasitics
 remove_fillers
 global_route -start_incremental
-repair_timing -setup_margin $setup_margin -hold_margin [expr {$hold_margin + 0.02}] {*}[hold_options]
+repair_timing -setup_margin $setup_margin -hold_margin [expr {$hold_margin + 0.02}] {*}[hold_options] {*}[logic_options]
 detailed_placement
 check_placement
 

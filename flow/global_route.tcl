@@ -28,7 +28,7 @@ report_tns -digits 3
 # margin as after the clock tree.
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin 0.0 -hold_margin [grade_setting repair hold_margin] {*}[hold_options]
+repair_timing -setup_margin 0.0 -hold_margin [grade_setting repair hold_margin] {*}[hold_options] {*}[logic_options]
 detailed_placement
 global_route -end_incremental
 

@@ -72,6 +72,17 @@ proc hold_options {} {
   return $::env(FLOW_HOLD_UNPADDED)
 }
 
+# Options of a repair that must keep the logic
+# A release whose logic is frozen against another built from the same placement rebuilds no cone of logic in
+# its repairs, since the two repairs see different trees and would rebuild different cones. Skipping pin swaps
+# keeps the cones as placed; sizes and buffers still change.
+proc logic_options {} {
+  if {[info exists ::env(FLOW_KEEP_LOGIC)] && $::env(FLOW_KEEP_LOGIC) eq "1"} {
+    return {-skip_pin_swap}
+  }
+  return {}
+}
+
 if {![dict exists {120 1 140 1 lp 1 lp2 1 wide 1} $grade]} {
   error "grades: unknown grade $grade"
 }

@@ -18,8 +18,8 @@ except = [
   "u_lane1.vsq_plus_one[19]$_DFF_P_", "u_lane1.vsq_plus_one_q[19]$_DFF_P_",
   "u_lane2.vsq_plus_one[19]$_DFF_P_", "u_lane2.vsq_plus_one_q[19]$_DFF_P_",
   "u_lane3.vsq_plus_one[19]$_DFF_P_", "u_lane3.vsq_plus_one_q[19]$_DFF_P_",
-  "_48529_", "_48816_", "_48947_", "_49067_",
-  "_45570_", "_45934_", "_46113_", "_46302_",
+  "_49087_", "_49374_", "_49501_", "_49621_",
+  "_46190_", "_46492_", "_46666_", "_46840_",
 ]
 reason = "the release 1.1 patch narrows the lane row term to 19 bits, so bit 19 of vsq_plus_one and vsq_plus_one_q goes in every lane, with the logic that only computed or read it"
 
