@@ -142,9 +142,9 @@ chain length (``make lp-scan-check``, ``make lp-check-floorplan``).
 Release 1.4
 ~~~~~~~~~~~
 
-Release 1.4 keeps the chains of release 1.3 as they are and adds 174 spare
-``sg13g2_sdfrbpq_1`` flip-flops, one in each spare group (specification,
-section Spare cells). Their ``SCE``, ``SCD``, ``D`` and ``CLK`` pins are tied
+Release 1.4 keeps the chains of release 1.3 as they are and adds one spare
+``sg13g2_sdfrbpq_1`` flip-flop in each spare group (specification, section
+Spare cells), 162 in the layout of record Sign-off 16. Their ``SCE``, ``SCD``, ``D`` and ``CLK`` pins are tied
 low and ``RESET_B`` high, so they join no chain and never clock. The scan
 check, the floorplan check and the chain view leave out exactly the spare
 flip-flops whose ``SCE`` is still driven by a ``sg13g2_tielo``; a claimed
@@ -158,15 +158,12 @@ nothing.
 Release 1.5
 ~~~~~~~~~~~
 
-Release 1.5 claims the spare flip-flop of group g72 as the packet unit's
-``after_view`` register. Its ``SCE`` goes to a ``scan_en`` net with room
-and it enters chain 4 between ``u_packet.fill_ends_view`` and
-``u_packet.state[0]``, on the same clock leaf, so the chains are three of
-508 and five of 507 flip-flops. The other 173 spare flip-flops stay out of
-the chains as in 1.4. ``make fix-scan-check`` shifts through all eight
-chains of the final 1.5 database, and ``make fix-scan-check-broken`` must
-fail on the usual broken netlists and on the 1.5 layout read against the
-1.4 chain lengths, where chain 4 comes out one flip-flop long.
+Release 1.5 is stitched by location in its own placement. Its
+``after_view`` register is a scan flip-flop like the others, so the chains
+are three of 508 and five of 507 flip-flops. Its 167 spare flip-flops, one
+in each spare group, stay out of the chains as in 1.4. ``make
+fix-scan-check`` shifts through all eight chains of the final 1.5 database,
+and ``make fix-scan-check-broken`` must fail on the usual broken netlists.
 
 Release 1.8
 ~~~~~~~~~~~

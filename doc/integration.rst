@@ -736,13 +736,10 @@ and the abstract, from record views_05.
 Release 1.5, extra rows
 -----------------------
 
-Release 1.5 is release 1.4 with one change of function, made in metal
-alone. A view that carries more rows than its packet configured still loses
-the extra rows, and ``status_error`` now rises for them. Every cell of 1.4,
-fill included, keeps its master and its place; only Metal1 to Metal5 and
-Via1 to Via4 change. A tape-out of 1.5 over 1.4 therefore reissues those
-nine masks and no other (``make fix-gds-layers`` lists the GDS layers that
-differ). Release 1.4 stays valid for a top that does not want the change.
+Release 1.5 is the RTL of release 1.4 with one change of function, built
+afresh with its own spare groups. A view that carries more rows than its
+packet configured still loses the extra rows, and ``status_error`` now rises
+for them. Release 1.4 stays valid for a top that does not want the change.
 
 For software, ``status_error`` now also means that a sample beat without
 ``tuser[1]`` arrived after the last configured row of a view and before the
@@ -756,21 +753,12 @@ flag.
 
 For the top and the neighbours nothing else changes: the outline, the 160
 pins, their order, layers and shapes, the supply pins and the timing
-budgets are those of 1.4. The new register joins chain 4, which grows from
-507 to 508 flip-flops, so make your test patterns from the 1.5 chain view.
-The chains are now three of 508 and five of 507.
-
-The spare map of 1.5 marks the ten spares of group g72 that the fix
-claimed, with a ``claimed`` line after each one that lists the net on each
-claimed pin. Group g72 is no longer complete, so the next fix near it takes
-a spare from the rest of g72, with its own ties, or from a group farther
-away (``make fix-spare-check`` lists the cells that no complete group
-reaches within 120 um any more).
-
-The abstract of 1.5 equals that of 1.4, antenna figures included, and the
-slow model stays within 1 ps of the 1.4 model. The figures of release 1.5
-come from record Sign-off 09 and, for the models, the abstract and the GDS
-layers, from record views_06.
+budgets are those of 1.4, and sign-off's frozen check holds the outline,
+pins, pin order and ports against the routed 1.4 DEF. The chains are three
+of 508 and five of 507, stitched in the layout of 1.5, so make your test
+patterns from the 1.5 chain view. The spare map of 1.5 lists its own 167
+groups, none claimed; 141 of them have a clock leaf with room within reach
+(``make views-fix-map`` on the layout of record Sign-off 16).
 
 Release 1.6, compact derivative
 -------------------------------

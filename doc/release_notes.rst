@@ -6,6 +6,40 @@ cone-beam CT reconstruction ASIC, hardened flat as ``tabby_pwu`` in IHP SG13G2
 at 120 MHz. The first chip takes release 1.5, the compact chip takes release
 1.7, and the third, wide chip takes release 1.8.
 
+Handshake repair of every release
+---------------------------------
+
+Every release now carries three mends, made in the RTL that all of them build
+from and in the constraints, and is laid out again once:
+
+- The block holds only in a cycle in which ``m_axis_tvalid`` is high and
+  ``m_axis_tready`` was low in the cycle before, so a receiver that waits for
+  ``m_axis_tvalid`` before it raises ``m_axis_tready`` is served (commit
+  250a338; specification, Flow control).
+- ``status_busy`` stays high while the first beat of a packet, or of a view
+  while a scan is armed, waits in the input register or the input skid entry
+  (commit 250a338; interface, Ports).
+- The shift mode of the constraints leaves ``scan_en`` free, so sign-off times
+  its paths to every scan enable and clock gate test input for setup and hold
+  at every corner (commit b4b6ca9).
+
+The directed bench ``tests/handshake/handshake_tb.sv`` fails on the old RTL
+and passes on the RTL of 1.0, 1.3, 1.5 and 1.8 (``make handshake-bench``,
+``make handshake-bench-broken``), and every sign-off configuration runs it.
+Release 1.5 was a metal-only fix of the routed 1.4 whose claims name nets of
+the old 1.4 netlist, so it is now built afresh from synthesis with the
+settings of 1.3 and given its own spare groups (commit ebde967). The
+metal-only form, ``flow/fix_eco.tcl``, ``flow/fix_final.tcl``,
+``flow/fix_trial.tcl``, ``eco/extra_rows.claims`` and
+``scripts/spare_trial.py``, stays in the tree outside the build and CI, and
+runs at commit d9368b5 (``make fix-gds``). Releases 1.6 and 1.7 repair
+without rebuilding logic, so that 1.7 keeps the logic of 1.6 (commit
+8d04c35). Record Repair 01 follows the repair, and record Sign-off 16 signs
+off all nine releases in one clean ``make signoff``. Releases 1.3 and 1.4 miss
+their power goal of 67.5 mW and release 1.7 its goal of 67.0 mW, each listed
+in ``signoff/pending`` with its cause. The sections below give each release as
+first signed off, with the figures of its own records.
+
 Release 1.8, wide derivative
 ----------------------------
 
@@ -615,18 +649,23 @@ Release 1.0 is commit ebd4472 (record Sign-off 04). Its RTL, flow and
 configuration are still the first half of every build: ``make gds`` rebuilds
 its layout under ``build/flow``, ``signoff run signoff/tabby_pwu.toml`` signs
 it off, and ``make views-1.0`` writes its views into ``build/views_1_0``. Every
-later clean ``make signoff`` signed it off again, with a DEF equal byte for
-byte to that of Sign-off 04. To rebuild release 1.0 exactly as released, with
-its own scripts and records, check out ebd4472 and run ``make signoff``.
+later clean ``make signoff`` up to record Sign-off 15 signed it off again, with
+a DEF equal byte for byte to that of Sign-off 04; the handshake repair then
+changed its RTL (section Handshake repair of every release). To rebuild
+release 1.0 exactly as released, with its own scripts and records, check out
+ebd4472 and run ``make signoff``.
 
 Open items
 ----------
 
-No sign-off check fails or is waived. The items below are checks that were not
-run, or reasons that rest partly on reading or on a tool's limit. Each also
-stands in ``signoff/pending`` as a row of the project's own, with a key
-``open_NAME`` that has no colon, so that file lists every open item while every
-verdict stays SIGNOFF PASS.
+Three goals are not met, each a row of ``signoff/pending`` under its sign-off
+key, so those three verdicts are SIGNOFF OPEN: the power of release 1.3
+(67.98 mW) and of release 1.4 (67.99 mW) against 67.5 mW, and the power of
+release 1.7 (67.05 mW) against 67.0 mW (record Repair 01). No other check
+fails or is waived. The items below are checks that were not run, or reasons
+that rest partly on reading or on a tool's limit. Each also stands in
+``signoff/pending`` as a row of the project's own, with a key ``open_NAME``
+that has no colon.
 
 - Sign-off's ``rtl`` check leaves the multiplier product registers to 64 random
   runs of 20,000 cycles rather than a proof: 647 of 14,386 compare points in
@@ -648,14 +687,12 @@ verdict stays SIGNOFF PASS.
   ``make formal-lp-equiv`` proves the RTL of each changed module equal to its
   1.1 form (record LP 08, b7ae1c8). Scan shift and start states that differ
   between the releases are not compared.
-- Release 1.5 is the first fix on the spares. Its ten claimed spares, with legs
-  up to 110.7 um, took 0.125 to 0.385 ns at slow against 0.117 to 0.412 ns from
-  the reach calculation (``make fix-spare-trial``, record Fix 01, e759502,
-  equal in Sign-off 09). A fix driven by one of the 520 weakest cells was not
-  tried. After the claims, 335 function cells lie beyond 120 um of every
-  complete group, and 33 of the 174 groups have no clock leaf with room within
-  reach; the spare map of 1.5 marks both (design review SP3; Sign-off 09 and
-  views_06, 654d658).
+- No fix has claimed a spare in a released layout since release 1.5 is built
+  afresh. The metal-only form of its fix (commit d9368b5, record Fix 01) is the
+  only claim tried: ten spares with legs up to 110.7 um took 0.125 to 0.385 ns
+  at slow against 0.117 to 0.412 ns from the reach calculation. In the rebuilt
+  1.5, 141 of its 167 groups have a clock leaf with room within reach (``make
+  views-fix-map``, record Repair 01 build).
 - Two outcomes of 1.5 cannot be told from 1.4 at the ports (a rejected packet
   and a zero fill set the flag themselves); sign-off's ``equiv`` and ``rtl``
   checks stand in there (design review X4). The locked bench sees only the
@@ -753,11 +790,9 @@ each corner with flat timing at that corner (within 10 ps; 2, 3 and 2 ps at
 slow, typical and fast, record views_07) and writes the spare map; its pin
 order files are committed in ``views/compact``. ``make views-fix`` writes the
 views of the release 1.5 layout into ``build/views_fix``, reads every view back
-in a fresh session, compares the slow timing model with flat timing, writes and
-reads back the spare map with the claimed spares marked, and lists the GDS
-layers that differ from 1.4 (``make fix-gds-layers``).
-``make views-lef-compare-fix`` finds its abstract equal to 1.4's (record
-views_06). ``make views-spare`` (1.4), ``make views-lp`` (1.3),
+in a fresh session, compares the slow timing model with flat timing, and writes
+and reads back the spare map. ``make views-lef-compare-fix`` compares its
+abstract with 1.4's. ``make views-spare`` (1.4), ``make views-lp`` (1.3),
 ``make views-140`` (1.2), ``make views`` (1.1) and ``make views-1.0`` do the
 same for the earlier releases, each into a folder of its own. None of the built
 files is committed. The integration notes describe each view, what the top must
@@ -858,17 +893,20 @@ the README describes, the targets below build and check the releases.
        ``FLOW_GRADE``); ``-broken`` sees the summary fail on a copy with one
        buffer dropped
    * - ``make fix-gds``, ``make fix-checks``
-     - release 1.5 from the 1.4 layout to the merged GDS in ``build/fix``; its
-       own checks: spare check with the claims, floorplan, scan shift,
-       four-state check, the proof of the patch and the new bench cases on the
-       RTL and the final netlist
-   * - ``make fix-rtl``, ``make fix-bench``, ``make fix-estimate``,
-       ``make fix-spare-trial``
+     - release 1.5 from the patched RTL to the merged GDS in ``build/fix``,
+       and its spares in ``build/fix_spare``; its own checks: spare check,
+       floorplan, scan shift, four-state check, the proofs of the synthesized
+       and placed netlists and the new bench cases on the RTL and the final
+       netlist
+   * - ``make fix-rtl``, ``make fix-bench``
      - the patched copy of 1.5 with its vectors; the directed bench and the new
-       cases; the placement estimate of the claims; the claims' routed legs and
-       delays against the reach calculation
+       cases
+   * - ``make handshake-bench``, ``make handshake-bench-broken``
+     - the handshake and busy bench on the RTL of 1.0, 1.3, 1.5 and 1.8; the
+       same bench on 1.5 copies with the old enable and the old busy term,
+       which must fail
    * - ``make views-fix``
-     - the hand-off views of 1.5 with the spare map and the GDS layer list;
+     - the hand-off views of 1.5 with the spare map;
        ``make views-lef-compare-fix`` compares its abstract with 1.4's
    * - ``make spare-gds``, ``make spare-checks``
      - release 1.4 from the 1.3 layout to the merged GDS in ``build/spare``;

@@ -635,8 +635,10 @@ the RTL, with the outputs tied low there.
 RTL freeze
 ----------
 
-The RTL is frozen at commit bf62d56, the last commit that changed ``rtl/``.
-Its outline, sized for 52% starting utilisation (51.82% in run place_02), is
+The RTL was frozen at commit bf62d56. The one later change of ``rtl/`` is
+the repair of the global enable and of ``status_busy`` (commit 250a338,
+sections Flow control and, in the interface, Ports), which every release
+takes. Its outline, sized for 52% starting utilisation (51.82% in run place_02), is
 now fixed in the floorplan script and held by the sign-off configuration's
 goals.
 
@@ -660,8 +662,8 @@ failing test, and a netlist that no longer fits the outline stops the flow.
 Changes after the freeze
 ------------------------
 
-A change after the freeze leaves ``rtl/`` and the 1.0 flow as they are, so
-that ``make`` still rebuilds release 1.0. The change is a patch in ``eco/``
+Every other change after the freeze leaves ``rtl/`` and the 1.0 flow as
+they are. The change is a patch in ``eco/``
 that ``make`` applies to a copy of the RTL in ``build/eco/rtl``. The patched
 copy is synthesized again, and a scripted ECO stage edits the routed 1.0
 database into the new release. A sign-off configuration of its own signs off
@@ -686,9 +688,14 @@ ports, placement and clock tree to the 1.0 layout.
        4,058 flip-flops in chains of 507 and 508
      - ``eco/low_power.patch``
    * - 1.4
-     - no RTL change: 174 groups of spare cells added to the routed 1.3
-       layout by an ECO (section Spare cells)
+     - no RTL change: groups of spare cells added to the routed 1.3 layout by
+       an ECO (section Spare cells)
      - none
+   * - 1.5
+     - after the 1.3 patch, the ``after_view`` register that flags extra rows
+       (section Release 1.5, extra rows); built afresh with its own spare
+       groups
+     - ``eco/extra_rows.patch``
 
 
 Speed grade of 140 MHz
@@ -1157,8 +1164,10 @@ and Metal3 carry the short connections of a fix. Their mean use in 1.3 is
 0.14 over the tiles that carry wires and 0.48 in the tightest tile, so a
 group's pins can be reached from every side.
 
-On the 1.3 layout the plan needs 174 groups, none of them above the use
-limit. The groups follow the logic, since the cover is weighted by the
+On the 1.3 layout of record Sign-off 07 the plan needed 174 groups, none of
+them above the use limit, and the table below gives that plan. On the layout
+rebuilt with the repaired RTL it needs 162 groups (3,726 spares and ties),
+and 167 on release 1.5 (record Repair 01). The groups follow the logic, since the cover is weighted by the
 function cells: the lanes take 74, the packet unit 21, the Parker unit 13,
 the output buffer 8 and the resampler 6, and the registers beside the ring,
 weight and geometry SRAMs 52. A reach of 150 um would need 100 groups and
@@ -1171,7 +1180,7 @@ margin.
    * - figure
      - value
    * - groups
-     - at most 180 (174 on the 1.3 layout)
+     - at most 180 (174 on the 1.3 layout of record Sign-off 07)
    * - spares
      - 17 a group, 2,958 in all
    * - tie cells

@@ -449,6 +449,64 @@ wide-compat`` does that on the 1.5 streams. Its driver, scoreboard and
 checks repeat those of the locked bench, which cannot change, since the
 derivative's bench is a file of its own.
 
+Handshake bench
+---------------
+
+The directed bench ``handshake_tb`` (``tests/handshake/handshake_tb.sv``)
+checks the output handshake and ``status_busy`` after every edge, at the
+ports alone. Each case is chosen by ``+case=NAME``, and all run without one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - content
+   * - ``wait_valid_reset``
+     - from power-up a receiver that raises ``m_axis_tready`` only in a
+       cycle with ``m_axis_tvalid`` high, an arming packet of 2 groups and 2
+       rows with the table, then a 2 x 2 view
+   * - ``wait_valid_views``
+     - the same receiver over views back to back and with gaps
+   * - ``wait_valid_packet``
+     - the same receiver while a packet and its Parker pass run, then a view
+   * - ``busy_pass_end``
+     - packet B (arm, table, 15 groups, 4 rows) cut at its first geometry
+       word by the first beat of packet C, so that B's pass ends with C's
+       first two beats in the input register and the input skid entry
+   * - ``busy_no_tlast``
+     - B's last geometry beat without ``tlast``, then C
+   * - ``busy_view_cut``
+     - a view's first beat cuts B before its tilt beat, with a scan armed
+   * - ``busy_sample_cut``
+     - a sample beat cuts B's table, with the next view's first beat behind
+       it in the input skid entry
+   * - ``busy_ready_low``
+     - ``busy_pass_end`` with ``m_axis_tready`` low at the hand-over
+
+Every output beat must equal that of a run of the same stream with
+``m_axis_tready`` held high in the same simulation, and a case with no
+output beat within 20,000 edges fails. A waiting output beat must keep its
+value, and ``m_axis_tvalid`` is never high while ``status_busy`` is low.
+``status_busy`` must rise at the edge that takes a first beat and stay high
+until the case has drained. The only low edges allowed inside a case follow
+a packet that ended with ``tlast`` and its pass, before the next first beat
+is taken, and at most one of them with ``s_axis_tready`` low.
+
+``make handshake-bench`` runs the bench on the RTL of releases 1.0, 1.3, 1.5
+and 1.8, and sign-off runs it as an extra bench of every configuration, in
+its coverage and mutant checks. ``make handshake-bench-broken`` restores the
+old global enable or the old busy term in copies of the 1.5 RTL
+(``tests/handshake/before_advance.patch``, ``before_busy.patch``). The
+``wait_valid`` cases must fail on the first (no output beat), and the busy
+cases on the second, which also rises one edge late after every first beat.
+
+The bench compares with its own run at ``m_axis_tready`` high, not with the
+model. A receiver that waits for ``m_axis_tvalid`` never fills the output
+skid entry, so each receiver case adds a run with random ``m_axis_tready``.
+The end of a Parker pass is seen only as the input port opening again, and
+``busy_ready_low`` finds the moment to drop ``m_axis_tready`` by a first run
+of the same stream. The bench does not measure throughput.
+
 Known survivors
 ---------------
 
@@ -462,7 +520,12 @@ survivor changes anything that you can see at the ports, so no test can catch
 them, and the locked bench needs no test of its own beside it. The check of
 release 1.8, on its own RTL under its own bench, draws the same change in
 the wrapper of its geometry table as mutant 13 and leaves only that one,
-catching 29 of 30 and 20 of 20 (record Wide 02).
+catching 29 of 30 and 20 of 20 (record Wide 02). Without the handshake bench,
+the locked bench leaves two control mutants of the busy term alive in every
+release (``s_axis_tuser[0]`` stuck at 0 in ``in_config_after``, and
+``in_valid_after`` inverted), since it never checks the edge at which
+``status_busy`` rises; with the handshake bench as an extra bench both are
+caught (record Repair 01).
 
 .. list-table::
    :header-rows: 1
