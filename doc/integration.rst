@@ -972,6 +972,47 @@ in ``build/wide`` and ``make views-wide`` writes its views into
 ``build/views_wide``, with the timing models compared with flat timing at
 the slow, typical and fast corners (within 2 ps).
 
+Releases with the handshake repair
+----------------------------------
+
+Every release now holds the block only in a cycle in which ``m_axis_tvalid``
+is high and ``m_axis_tready`` was low in the cycle before, so a receiver that
+waits for ``m_axis_tvalid`` before it raises ``m_axis_tready`` is served,
+although it then takes at most one beat every two cycles. ``status_busy`` is
+high as the interface's Ports table gives it. Hold ``scan_en`` low in
+functional operation, and time it at the shift clock against 16 ns (section
+Port timing budgets). Outlines, pins, pin orders, ports and the other budgets
+are unchanged. Each release is laid out again, so the figures of the three
+chips' releases change as below (record Sign-off 16). The figures in the
+release sections above, and the model comparisons, belong to the layouts as
+first released; the hand-off views of the new layouts were not rebuilt in
+that run (``make views-fix``, ``make views-compact-lp`` and ``make views-wide``
+rebuild them).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.5, first chip
+     - 1.7, compact chip
+     - 1.8, wide chip
+   * - power on the workload, typical (mW)
+     - 66.60
+     - 67.05 (goal 67.0, open)
+     - 73.73
+   * - static drop
+     - 1.061 mV, 0.088%
+     - 1.680 mV, 0.140%
+     - 0.994 mV, 0.083%
+   * - clock insertion, slow / typical / fast (ns)
+     - 2.592 / 1.626 / 1.083
+     - 2.732 / 1.716 / 1.149
+     - 2.891 / 1.814 / 1.216
+   * - least hold at fast (ns)
+     - +0.119
+     - +0.049
+     - +0.070
+
 What rests on estimates
 -----------------------
 

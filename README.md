@@ -5,97 +5,102 @@ ASIC. It takes detector rows of up to 512 columns from the correction block, res
 row along a tilted filter line, weights every sample by its cosine and Parker weights, and streams
 the result to the ramp filter, four 16-bit samples a cycle. It is hardened flat as `tabby_pwu` in
 IHP SG13G2 at 120 MHz, with about 31,000 cells and seven SRAM macros. Three chips take it. The first
-takes release 1.5 in a fixed 4:1 strip of 3,432.24 x 858.06 um: release 1.4, the low-power build
-with spare cells, with one metal-only fix, so that a view that carries more rows than its packet
-configured now sets `status_error`. The second, compact chip takes release 1.7: release 1.6, the
-same function built afresh in a strip of the same height and 80% of the area, 2,745.60 x 858.06 um,
-with its power and cell area brought down in a new clock tree and routing. The third, wide chip
-takes release 1.8: the function of 1.5 widened to views of 1,024 columns, with the kit's larger
-macros, in a new 4:1 strip of 4,006.80 x 1,001.70 um.
+takes release 1.5 in a fixed 4:1 strip of 3,432.24 x 858.06 um: the low-power build of release 1.3 with
+spare cells and a fix that sets `status_error` when a view carries more rows than its packet configured.
+The second, compact chip takes release 1.7: release 1.6, the same function built afresh in a strip of
+the same height and 80% of the area, 2,745.60 x 858.06 um, with its power and cell area brought down in a
+new clock tree and routing. The third, wide chip takes release 1.8: the function of 1.5 widened to views
+of 1,024 columns, with the kit's larger macros, in a new 4:1 strip of 4,006.80 x 1,001.70 um. Every
+release holds the block only while an output beat waits for `m_axis_tready`, keeps `status_busy` high
+while the first beat of a packet or view waits inside, and is signed off with `scan_en` timed in the
+shift mode.
 
 ![Routed layout of release 1.5](doc/images/tabby_pwu_routed_1_5.png)
 
-The picture is the routed layout of release 1.5 (record Sign-off 09, commit 654d658): ring
-macros above and below the centre band, the weight buffers at the north-west and north-east
-corners, the geometry table at the south-west corner, the sample input in the north channel and the
-output in the south channel. The south-east corner holds filler cells. The fix's ten spares and
-their wires lie in group g72 beside the packet unit, too small to show at this scale.
+The picture is the routed layout of release 1.5 (record Sign-off 16, commit 3032df9): ring macros above
+and below the centre band, the weight buffers at the north-west and north-east corners, the geometry
+table at the south-west corner, the sample input in the north channel and the output in the south
+channel. The south-east corner holds filler cells, and the 167 spare groups lie among the logic, too
+small to show at this scale.
 
 ## Targets
 
+Every figure below comes from record Sign-off 16 (commit 3032df9), the clean `make signoff` of all nine
+releases with the repair of the output handshake, of `status_busy` and of the timing of `scan_en`.
+
 ### Release 1.5, first chip
 
-| target | limit | 1.5 measured | run, commit |
+| target | limit | 1.5 measured | run |
 |---|---|---|---|
-| changed outcome | extra rows set `status_error`, every other discard as before | the directed bench (6 cases) and 3 new cases fail on 1.4 and pass on 1.5; `discard_quiet` passes on both | Sign-off 09 bench, `make fix-bench`, `make fix-bench-broken`, 654d658 |
-| metal-only change of 1.4, frozen check | base layers, outline, pins, pin order, ports and the layers above Metal5 kept | kept: 0 cells added, removed, moved or resized; 30 nets rerouted (28 changed, 2 neighbours) | Sign-off 09, 654d658 |
-| power, sustained workload, typical | at most 67.5 mW | 66.56 mW (1.4: 66.55) | Sign-off 09, 654d658 |
-| setup at slow, OCV, extracted | no negative slack | +0.839 ns (func), TNS 0 | Sign-off 09, 654d658 |
-| hold at fast and slow | no negative slack | +0.120 ns fast, +0.387 ns slow | Sign-off 09, 654d658 |
-| shift mode, 40 ns | no negative slack | setup +18.14 ns, hold +0.120 ns | Sign-off 09, 654d658 |
-| throughput, slowest 512 x 128 view | at least 3.9 samples a cycle, at most 16,800 cycles | 3.9677, 16,784 | Sign-off 09 bench `test=workload`, 654d658 |
-| static IR drop per rail | at most 3% | 0.093% (1.115 mV, as 1.4) | Sign-off 09, 654d658 |
-| scan chains | eight, balanced | 3 x 508 and 5 x 507, each shifted through; the claimed flip-flop in chain 4 | `make fix-scan-check`, Sign-off 09, 654d658 |
-| cells | at most 62,000 | 31,688 synthesized, 42,424 placed with the spares | Sign-off 09, 654d658 |
-| DRC, router and antenna | none | 0, 0, 0 | Sign-off 09, 654d658 |
-| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.77% lines, 99.76% branches; 29 of 30 and 20 of 20 | Sign-off 09, 654d658 |
+| changed outcome | extra rows set `status_error`, every other discard as before | the directed bench (6 cases) and 3 new cases fail on 1.4 and pass on 1.5; `discard_quiet` passes on both | Sign-off 16 bench, `make fix-bench`, `make fix-bench-broken` |
+| output handshake and `status_busy` | a receiver that waits for `m_axis_tvalid` is served; `status_busy` high while a first beat waits inside | the handshake bench's 8 cases pass on 1.0, 1.3, 1.5 and 1.8 and fail on the old enable and busy term | `make handshake-bench`, `make handshake-bench-broken`, Sign-off 16 |
+| `scan_en` timed | setup and hold at every corner | the worst shift setup path starts at `scan_en` at every corner (+20.06 ns at slow); hold met over all paths | Sign-off 16 |
+| outline, pins, pin order, ports | those of 1.4 | kept (frozen check 4 of 4) | Sign-off 16 |
+| power, sustained workload, typical | at most 67.5 mW | 66.60 mW: clock 12.01, registers 20.67, logic 8.54, macros 25.38 | Sign-off 16 |
+| setup at slow, OCV, extracted | no negative slack | +0.940 ns (func), TNS 0 | Sign-off 16 |
+| hold at fast and slow | no negative slack | +0.119 ns fast, +0.352 ns slow | Sign-off 16 |
+| shift mode, 40 ns | no negative slack | setup +17.92 ns, hold +0.119 ns | Sign-off 16 |
+| throughput, slowest 512 x 128 view | at least 3.9 samples a cycle, at most 16,800 cycles | 3.9677, 16,784 | Sign-off 16 bench `test=workload` |
+| static IR drop per rail | at most 3% | 0.088% (1.061 mV) | Sign-off 16 |
+| scan chains | eight, balanced | 3 x 508 and 5 x 507, each shifted through | `make fix-scan-check`, Sign-off 16 |
+| cells | at most 62,000 | 31,307 synthesized, 42,149 placed with 167 spare groups (3,841 cells) | Sign-off 16 |
+| DRC, router and antenna | none | 0, 0, 0 | Sign-off 16 |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.42% lines, 99.53% branches; 29 of 30 and 20 of 20 | Sign-off 16 |
 
 ### Release 1.7, compact chip
 
-| target | limit | 1.7 measured | run, commit |
+| target | limit | 1.7 measured | run |
 |---|---|---|---|
-| outline, pins, pin order, ports, logic | those of 1.6 | kept (frozen check 5 of 5) | Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
-| power, sustained workload, typical | at most 67.0 mW | 66.828 mW: clock 12.106, sequential 20.607, combinational 8.730, macros 25.385 | Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
-| cell area | at most 636,000 um2 | 630,651 um2, 41,289 cells placed with the spares | Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
-| setup at slow / typical / fast | no negative slack | +0.934 / +2.689 / +3.253 ns | Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
-| hold at slow / typical / fast | no negative slack | +0.241 / +0.164 / +0.072 ns | Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
-| shift mode, 40 ns | no negative slack | setup +18.03 ns, hold +0.072 ns | Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
-| clock at slow | skew and slew within sign-off's limits | latency 2.655 ns, skew 0.290 ns, pin slew 79 ps, port skew 0.132 ns; worst clock pin slew in the flow 0.146 ns | Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
-| static IR drop per rail | at most 3% | 0.092% (1.105 mV) | Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
-| DRC, router and antenna | none after routing | 0, 0, 0 | Sign-off 13, 11fc05d; Sign-off 14, bb963ba |
-| throughput, slowest view | at least 3.9 samples a cycle, at most 16,800 cycles | 3.9677, 16,784 | Sign-off 13 bench, 11fc05d; Sign-off 14 bench, bb963ba |
+| outline, pins, pin order, ports, logic | those of 1.6 | kept (frozen check 5 of 5) | Sign-off 16 |
+| power, sustained workload, typical | at most 67.0 mW | **67.048 mW, 0.048 mW over (open)**: clock 12.57, sequential 20.58, combinational 8.50, macros 25.40 | Sign-off 16 |
+| cell area | at most 636,000 um2 | 629,575 um2, 41,178 cells placed with the spares | Sign-off 16 |
+| setup at slow / typical / fast | no negative slack | +0.778 / +2.648 / +3.218 ns | Sign-off 16 |
+| hold at slow / typical / fast | no negative slack | +0.238 / +0.162 / +0.049 ns | Sign-off 16 |
+| shift mode, 40 ns | no negative slack | setup +18.01 ns, hold +0.049 ns | Sign-off 16 |
+| clock at slow | skew and slew within sign-off's limits | latency 2.732 ns, skew 0.206 ns, pin slew 78 ps, port skew 0.108 ns | Sign-off 16 |
+| static IR drop per rail | at most 3% | 0.140% (1.680 mV) | Sign-off 16 |
+| DRC, router and antenna | none after routing | 0, 0, 0 | Sign-off 16 |
+| throughput, slowest view | at least 3.9 samples a cycle, at most 16,800 cycles | 3.9677, 16,784 | Sign-off 16 bench |
 
 ### Release 1.8, wide chip
 
-| target | limit | 1.8 measured | run, commit |
+| target | limit | 1.8 measured | run |
 |---|---|---|---|
-| die area, aspect | at most 4,045,000 um2; 3.96 to 4.04 | 4,013,612 um2, 4.000 | Sign-off 15, 282092e |
-| utilization at the start of global placement | 52% within half a point | 51.87% | `make wide-check-floorplan`, Sign-off 15, 282092e |
-| pin order and ports | those of 1.5 | kept (frozen check 2 of 2) | Sign-off 15, 282092e |
-| outputs and status on 1.5 streams | equal to 1.5, cycle for cycle | 13 of 13 streams equal | `make wide-compat`, Sign-off 15, 282092e |
-| setup at slow / typical / fast | no negative slack | +0.583 / +2.570 / +3.176 ns | Sign-off 15, 282092e |
-| hold at slow / typical / fast | no negative slack | +0.237 / +0.170 / +0.062 ns | Sign-off 15, 282092e |
-| shift mode, 40 ns | no negative slack | setup +17.93 ns, hold +0.062 ns | Sign-off 15, 282092e |
-| throughput, 1,024 x 128 views | at least 3.9 samples a cycle, at most 33,568 cycles | 3.9684, 33,552 | Sign-off 15 bench `test=wide_workload`, 282092e |
-| power, sustained workload, typical | none set | 74.445 mW: clock 12.43, sequential 20.55, combinational 8.09, macros 33.38 | Sign-off 15, 282092e |
-| static IR drop per rail | at most 3% | 0.088% (1.058 mV) | Sign-off 15, 282092e |
-| cells | at most 62,000 | 31,747 synthesized, 44,457 placed with 6,739 spares | Sign-off 15, 282092e |
-| DRC, router and antenna | none | 0, 0, 0 | Sign-off 15, 282092e |
-| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.77% lines, 99.76% branches; 29 of 30, 20 of 20 | Sign-off 15, 282092e |
+| die area, aspect | at most 4,045,000 um2; 3.96 to 4.04 | 4,013,612 um2, 4.000 | Sign-off 16 |
+| utilization at the start of global placement | 52% within half a point | 51.88% | `make wide-check-floorplan`, Sign-off 16 |
+| pin order and ports | those of 1.5 | kept (frozen check 2 of 2) | Sign-off 16 |
+| outputs and status on 1.5 streams | equal to 1.5, cycle for cycle | 13 of 13 streams equal | `make wide-compat`, Sign-off 16 |
+| setup at slow / typical / fast | no negative slack | +0.564 / +2.546 / +3.147 ns | Sign-off 16 |
+| hold at slow / typical / fast | no negative slack | +0.303 / +0.179 / +0.070 ns | Sign-off 16 |
+| shift mode, 40 ns | no negative slack | setup +18.04 ns, hold +0.070 ns | Sign-off 16 |
+| throughput, 1,024 x 128 views | at least 3.9 samples a cycle, at most 33,568 cycles | 3.9684, 33,552 | Sign-off 16 bench `test=wide_workload` |
+| power, sustained workload, typical | none set | 73.73 mW: clock 11.87, sequential 20.49, combinational 7.98, macros 33.38 | Sign-off 16 |
+| static IR drop per rail | at most 3% | 0.083% (0.994 mV) | Sign-off 16 |
+| cells | at most 62,000 | 31,626 synthesized, 43,865 placed with the spares | Sign-off 16 |
+| DRC, router and antenna | none | 0, 0, 0 | Sign-off 16 |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.42% lines, 99.53% branches; 29 of 30, 20 of 20 | Sign-off 16 |
 
 ## Status
 
-**Signed off: release 1.8 at commit 282092e (the wide derivative, for the third chip; record Sign-off
-15), release 1.7 at commit 1b1811c (the power recovery of the compact derivative, for the second chip;
-records Sign-off 13 and Sign-off 14), release 1.6 at commit 9d3b7ff (the compact derivative; record
-Sign-off 12), release 1.5 at commit 654d658 (the first chip, 120 MHz, extra rows flagged by a
-metal-only fix), release 1.4 at commit 6f82ca9, release 1.3 at commit 09a2a0e, release 1.2, the 140
-MHz grade, at commit 08c75e1, release 1.1 at commit 2799424 and release 1.0 at commit ebd4472.** The
-clean `make signoff` of record Sign-off 15 (commit 282092e), with no swap and four sign-off runs at a
-time, rebuilt all nine releases to GDS in 5,623 s and gave SIGNOFF PASS on all nine configurations:
-`tabby_pwu_wide`, `tabby_pwu`, `tabby_pwu_eco`, `tabby_pwu_140`, `tabby_pwu_lp`, `tabby_pwu_spare`,
-`tabby_pwu_fix`, `tabby_pwu_compact` and `tabby_pwu_compact_lp`. The DEFs of releases 1.0 to 1.7 equal
-byte for byte those of Sign-off 14 (bb963ba), and the DEF of 1.8 that of its first layout (record Wide
-02); the own checks of all nine releases passed, and `--release` passed on `tabby_pwu_wide` on that
-build. Release 1.8 equals release 1.5 at the ports, cycle for cycle, on every 1.5 stream (`make
-wide-compat`). What stays open is listed in `signoff/pending` and in the
-[Tabby-PWU release notes](doc/release_notes.rst), which give every release.
+**Releases 1.0 to 1.8 with the repair, at commit 3032df9 (record Sign-off 16): SIGNOFF PASS on
+`tabby_pwu_wide` (1.8, the wide chip), `tabby_pwu_fix` (1.5, the first chip), `tabby_pwu`, `tabby_pwu_eco`,
+`tabby_pwu_140` and `tabby_pwu_compact`; SIGNOFF OPEN on `tabby_pwu_compact_lp` (1.7, the compact chip),
+`tabby_pwu_lp` and `tabby_pwu_spare`, whose power misses its goal.** Release 1.7 draws 67.048 mW against
+67.0, and releases 1.3 and 1.4 67.98 and 67.99 mW against 67.5; `signoff/pending` gives each cause as
+far as it was traced (record Repair 01). Every release now holds the block only in a cycle in which
+`m_axis_tvalid` is high and `m_axis_tready` was low in the cycle before, keeps `status_busy` high while
+a first beat waits inside, and is timed with `scan_en` free in the shift mode. Release 1.5 is built
+afresh from synthesis with its own spares; its earlier metal-only form on the routed 1.4
+(`flow/fix_eco.tcl`, `flow/fix_final.tcl`, `flow/fix_trial.tcl`, `eco/extra_rows.claims`,
+`scripts/spare_trial.py`) stays in the tree outside the build and CI and runs at commit d9368b5. The
+releases as first signed off, from 1.0 at ebd4472 to 1.8 at 282092e, and every other open item are in
+the [Tabby-PWU release notes](doc/release_notes.rst) and in `signoff/pending`.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, sign-off's lock, design and bench checks on the RTL, on the patched RTL and on the 1.3 RTL, its lock, design, bench, mutant and coverage checks on the 1.5 RTL with its directed bench, the 1.5 model test, the lock and design checks of the 140 MHz grade and of releases 1.4, 1.6 and 1.7, the range proof, the flow through global placement with its equivalence proof, the floorplan, scan shift and four-state checks, the early sign-off checks, and the flows of the grade, of 1.3 and of 1.6 through global placement with their proofs and early checks, and for 1.8 the lock, design, bench, mutant and coverage checks, the comparison with 1.5 and the flow through global placement with its proof and early checks |
+| `make ci` | the test command: model self-test, sign-off's lock, design and bench checks on the RTL, on the patched RTL and on the 1.3 RTL, its lock, design, bench, mutant and coverage checks on the 1.5 RTL with its directed bench, the 1.5 model test, the handshake bench on the RTL of 1.0, 1.3, 1.5 and 1.8 and on the old enable and busy term, the lock and design checks of the 140 MHz grade and of releases 1.4, 1.6 and 1.7, the range proof, the flow through global placement with its equivalence proof, the floorplan, scan shift and four-state checks, the early sign-off checks, and the flows of the grade, of 1.3 and of 1.6 through global placement with their proofs and early checks, and for 1.8 the lock, design, bench, mutant and coverage checks, the comparison with 1.5 and the flow through global placement with its proof and early checks |
 | `make place` | synthesis, scan replacement, floorplan, pins, power grid, placement and chain stitching |
 | `make gds` | clock tree, routing, ECO, final database and the merged GDS of release 1.0 |
 | `make signoff` | all nine releases from a clean build to GDS, `signoff run` on the nine configurations, four at a time with 3 cores each and the peak memory of each run measured, and the project's own checks of each |
@@ -105,13 +110,12 @@ The release notes and the Makefile list the targets of every release.
 Every stage writes its database under `build/flow` (1.0), `build/eco` (1.1), `build/grade140` (1.2),
 `build/lp` (1.3), `build/spare` (1.4), `build/fix` (1.5), `build/compact` (1.6), `build/compact_lp`
 (1.7) or `build/wide` (1.8) and reruns only when the content of its inputs changes. `build/` may be a
-link to a cache folder. A whole `make signoff` took 5,623 s for nine releases in record Sign-off 15
-(282092e), with its defaults, 4 layout threads and four sign-off runs of 3 cores at a time, most of it
-in the sign-off pool (4,807 s); record Sign-off 14 took 7,515 s for eight. A run peaked at 8.3 to 9.7
-GiB, and the machine's memory in use at 38.7 GiB of 48 GiB with no swap, with an equivalence run of up
-to 4.2 GB beside it; `SIGNOFF_JOBS` and `SIGNOFF_THREADS` change the pool, and `build/memory` holds the
-peak of each run. `make ci` took 815 s (31 steps) on a clean clone of 2b7c03d with an empty HOME
-(699 s at 7249f90, 789 s at 8caa431).
+link to a cache folder; release 1.5 puts its spares in `build/fix_spare`. A whole `make signoff` took
+13,202 s for nine releases in record Sign-off 16 (3032df9), with its defaults, 4 layout threads and
+four sign-off runs of 3 cores at a time, most of it in the sign-off pool (11,165 s). A run peaked at 8.2
+to 10.3 GiB, and the machine's memory in use at 35.2 GiB of 48 GiB with no swap; `SIGNOFF_JOBS` and
+`SIGNOFF_THREADS` change the pool, and `build/memory` holds the peak of each run. `make ci` passed 33
+steps in 1,436 s on a clean clone of ee8a109 with an empty HOME, beside that sign-off pool.
 
 ## Tools
 
