@@ -48,6 +48,22 @@ export FLOW_KEEP_LOGIC
 GRADE_STAMP += keep_logic $(FLOW_KEEP_LOGIC)
 endif
 
+# Free registers behind buffers of their own
+# Set to 1, the clock tree hangs each large group of a tap's free registers behind a buffer of its own, and
+# the setting enters the clock tree stage's stamp.
+FLOW_FREE_TREES ?=
+ifneq ($(FLOW_FREE_TREES),)
+export FLOW_FREE_TREES
+endif
+
+# Clock trees in the grade's cells
+# Set to 1, the compact clock tree gives every tree cell that the grade's tree_cells do not name the largest
+# that they name, and the setting enters the clock tree stage's stamp.
+FLOW_TREE_CELLS ?=
+ifneq ($(FLOW_TREE_CELLS),)
+export FLOW_TREE_CELLS
+endif
+
 # Slow corner views, the platform's copy first
 kit_view = $(firstword $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(1) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(1)))
 CELL_LIB = $(call kit_view,sg13g2_stdcell_slow_1p08V_125C.lib)
@@ -115,7 +131,7 @@ endif
 $(BUILD)/9_reports.sha: flow/place_reports.tcl $(FLOW_COMMON) $(BUILD)/8_detail.odb FORCE
 	$(call stamp)
 $(BUILD)/10_clock_tree.sha: flow/$(CLOCK_STAGE).tcl $(FLOW_COMMON) $(BUILD)/8_detail.odb FORCE
-	$(call stamp)
+	$(call stamp,$(if $(FLOW_FREE_TREES),free_trees $(FLOW_FREE_TREES))$(if $(FLOW_TREE_CELLS), tree_cells $(FLOW_TREE_CELLS)))
 $(BUILD)/11_clock_reports.sha: flow/clock_reports.tcl $(FLOW_COMMON) $(BUILD)/10_clock_tree.odb FORCE
 	$(call stamp)
 $(BUILD)/12_global_route.sha: flow/global_route.tcl $(FLOW_COMMON) $(BUILD)/10_clock_tree.odb FORCE
@@ -824,7 +840,8 @@ LP_PATCH = eco/low_power.patch
 LP_RTL_FILES = $(addprefix $(LP_BUILD)/,$(RTL_FILES))
 LP_CONFIG = signoff/tabby_pwu_lp.toml
 LP_DFT_BUILD = build/dft_lp
-LP_VARS = BUILD=$(LP_BUILD) RTL_FILES="$(LP_RTL_FILES)" FLOW_GRADE=lp SIGNOFF_CONFIG=$(LP_CONFIG) DFT_BUILD=$(LP_DFT_BUILD)
+LP_VARS = BUILD=$(LP_BUILD) RTL_FILES="$(LP_RTL_FILES)" FLOW_GRADE=lp SIGNOFF_CONFIG=$(LP_CONFIG) DFT_BUILD=$(LP_DFT_BUILD) \
+  FLOW_FREE_TREES=1
 
 .PHONY: lp-rtl lp-synth lp-place lp-clock lp-global-route lp-route lp-gds lp-ci-flow lp-early image-lp
 
@@ -1737,7 +1754,8 @@ COMPACT_LP_BUILD = build/compact_lp
 COMPACT_LP_FINAL = $(COMPACT_LP_BUILD)/final
 COMPACT_LP_CONFIG = signoff/tabby_pwu_compact_lp.toml
 COMPACT_LP_DFT_BUILD = build/dft_compact_lp
-COMPACT_LP_VARS = BUILD=$(COMPACT_LP_BUILD) RTL_FILES="$(FIX_RTL_FILES)" FLOW_GRADE=lp2 FLOW_KEEP_LOGIC=1 SIGNOFF_CONFIG=$(COMPACT_LP_CONFIG) \
+COMPACT_LP_VARS = BUILD=$(COMPACT_LP_BUILD) RTL_FILES="$(FIX_RTL_FILES)" FLOW_GRADE=lp2 FLOW_KEEP_LOGIC=1 FLOW_TREE_CELLS=1 \
+  SIGNOFF_CONFIG=$(COMPACT_LP_CONFIG) \
   DFT_BUILD=$(COMPACT_LP_DFT_BUILD) FLOORPLAN_STAGE=compact_floorplan PINS_STAGE=compact_pins \
   DETAIL_STAGE=compact_detail_place DETAIL_INPUTS="scripts/compact_spare_plan.py scripts/spare_plan.py" \
   CLOCK_STAGE=compact_clock_tree FLOW_START=$(COMPACT_BUILD)

@@ -165,6 +165,37 @@ foreach iterm $sinks {
 }
 puts "clock_tree: $free_count free registers on the taps"
 
+# Hang large groups of free registers behind their own buffer
+# With FLOW_FREE_TREES set to 1, each group of at least least_group free registers on one tap and one side
+# of the trunk moves behind a buffer at the centre of its span, whose net the builder clusters with the
+# gated nets, so that the tap's tree sees one sink in its place. Left on the tap net, such a group can take
+# one leaf cell per register where the tree is balanced against deep gated branches: in release 1.3 the
+# builder gave 130 free registers of tap 3, the input skid and the output register and skid entry among
+# them, a leaf each.
+set free_nets {}
+if {[info exists ::env(FLOW_FREE_TREES)] && $::env(FLOW_FREE_TREES) eq "1"} {
+  set free_groups {}
+  dict for {iterm tap} $register_tap {
+    set side [expr {[pin_y $iterm] < $trunk_y ? "south" : "north"}]
+    dict lappend free_groups [list $tap $side] $iterm
+  }
+  dict for {key loads} $free_groups {
+    lassign $key tap side
+    if {[llength $loads] < $least_group} {
+      continue
+    }
+    set x [expr {[tcl::mathfunc::min {*}[lmap load $loads {pin_x $load}]] / 2 + [tcl::mathfunc::max {*}[lmap load $loads {pin_x $load}]] / 2}]
+    set y [expr {[tcl::mathfunc::min {*}[lmap load $loads {pin_y $load}]] / 2 + [tcl::mathfunc::max {*}[lmap load $loads {pin_y $load}]] / 2}]
+    set free_net [add_buffer clock_free_${tap}_$side [$db findMaster sg13g2_buf_4] $x $y [lindex $tap_nets $tap]]
+    foreach load $loads {
+      $load disconnect
+      $load connect $free_net
+    }
+    lappend free_nets $free_net
+    puts [format "clock_tree: %-45s tap %d, %3d registers" clock_free_${tap}_$side $tap [llength $loads]]
+  }
+}
+
 # Copy each clock gate for the taps that hold its registers
 # The gates stand near the middle of the strip while their registers spread over up to half of it, so a
 # gate is copied for every eighth that holds at least least_group of its registers, and no gated tree is
@@ -262,7 +293,7 @@ set tree_slew [grade_setting clock_tree tree_slew]
 if {$tree_slew ne ""} {
   lappend tree_options -max_slew $tree_slew
 }
-clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] -sink_clustering_size 8 -no_timing {*}$tree_options
+clock_tree_synthesis -clk_nets [lmap net [concat $gated_nets $free_nets] {$net getName}] -sink_clustering_size 8 -no_timing {*}$tree_options
 clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -sink_clustering_size 8 -no_timing {*}$tree_options
 
 # Join the SRAM buffers to their taps

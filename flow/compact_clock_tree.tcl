@@ -334,6 +334,22 @@ if {$tree_slew ne ""} {
 clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] -sink_clustering_size 8 -no_timing {*}$tree_options
 clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -sink_clustering_size 8 -no_timing {*}$tree_options
 
+# Keep the tree in the grade's cells
+# With FLOW_TREE_CELLS set to 1, every cell of the built trees that the grade's tree_cells do not name takes
+# the largest that they name. The builder sizes cluster drivers beyond the list it is given: in release 1.7
+# it drove 818 clusters of one to eight registers with sg13g2_inv_16.
+if {[info exists ::env(FLOW_TREE_CELLS)] && $::env(FLOW_TREE_CELLS) eq "1" && [llength $tree_cells]} {
+  set largest [$db findMaster [lindex $tree_cells end]]
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]] && [lsearch -exact $tree_cells [[$inst getMaster] getName]] < 0} {
+      $inst swapMaster $largest
+      incr resized
+    }
+  }
+  puts "clock_tree: $resized tree cells take [lindex $tree_cells end]"
+}
+
 # Join the SRAM buffers to their taps
 # At 140 MHz they join ahead of the tap buffer, one buffer earlier, so that every SRAM can reach its lead.
 # The low-power grade joins them there too, since its smaller tree can leave eight loads on a tap net.
