@@ -55,18 +55,18 @@ tabby_pwu_compact_lp,bench_samples_per_cycle,3.9677
 tabby_pwu_compact_lp,bench_view_cycles,16784
 tabby_pwu_compact_lp,bench_workload_end_ns,460732
 tabby_pwu_compact_lp,bench_workload_start_ns,47823.1
-tabby_pwu_compact_lp,cell_area_um2,629575
+tabby_pwu_compact_lp,cell_area_um2,616207
 tabby_pwu_compact_lp,core_area_um2,2.32778e+06
 tabby_pwu_compact_lp,die_area_um2,2.35589e+06
 tabby_pwu_compact_lp,excepted_endpoints,0
 tabby_pwu_compact_lp,exceptions,1
-tabby_pwu_compact_lp,hold_slack_ns,0.048559
+tabby_pwu_compact_lp,hold_slack_ns,0.054243
 tabby_pwu_compact_lp,period_ns,8.333
-tabby_pwu_compact_lp,power_mw,67.0484
-tabby_pwu_compact_lp,setup_slack_ns,0.778094
+tabby_pwu_compact_lp,power_mw,63.2722
+tabby_pwu_compact_lp,setup_slack_ns,0.822977
 tabby_pwu_compact_lp,synth_cells,31307
 tabby_pwu_compact_lp,timed_endpoints,21549
-tabby_pwu_compact_lp,wire_length_um,1.70472e+06
+tabby_pwu_compact_lp,wire_length_um,1.70321e+06
 tabby_pwu_eco,bench_cycles,55890
 tabby_pwu_eco,bench_samples_per_cycle,3.9677
 tabby_pwu_eco,bench_view_cycles,16784
@@ -106,35 +106,35 @@ tabby_pwu_lp,bench_samples_per_cycle,3.9677
 tabby_pwu_lp,bench_view_cycles,16784
 tabby_pwu_lp,bench_workload_end_ns,460732
 tabby_pwu_lp,bench_workload_start_ns,47823.1
-tabby_pwu_lp,cell_area_um2,602751
+tabby_pwu_lp,cell_area_um2,600594
 tabby_pwu_lp,core_area_um2,2.91157e+06
 tabby_pwu_lp,die_area_um2,2.94507e+06
 tabby_pwu_lp,excepted_endpoints,0
 tabby_pwu_lp,exceptions,1
-tabby_pwu_lp,hold_slack_ns,0.116344
+tabby_pwu_lp,hold_slack_ns,0.107273
 tabby_pwu_lp,period_ns,8.333
-tabby_pwu_lp,power_mw,67.9766
-tabby_pwu_lp,setup_slack_ns,0.998285
+tabby_pwu_lp,power_mw,67.1467
+tabby_pwu_lp,setup_slack_ns,0.810406
 tabby_pwu_lp,synth_cells,31619
 tabby_pwu_lp,timed_endpoints,21505
-tabby_pwu_lp,wire_length_um,1.6703e+06
+tabby_pwu_lp,wire_length_um,1.67141e+06
 tabby_pwu_spare,bench_cycles,55890
 tabby_pwu_spare,bench_samples_per_cycle,3.9677
 tabby_pwu_spare,bench_view_cycles,16784
 tabby_pwu_spare,bench_workload_end_ns,460732
 tabby_pwu_spare,bench_workload_start_ns,47823.1
-tabby_pwu_spare,cell_area_um2,645077
+tabby_pwu_spare,cell_area_um2,641875
 tabby_pwu_spare,core_area_um2,2.91157e+06
 tabby_pwu_spare,die_area_um2,2.94507e+06
 tabby_pwu_spare,excepted_endpoints,0
 tabby_pwu_spare,exceptions,1
-tabby_pwu_spare,hold_slack_ns,0.116342
+tabby_pwu_spare,hold_slack_ns,0.107247
 tabby_pwu_spare,period_ns,8.333
-tabby_pwu_spare,power_mw,67.991
-tabby_pwu_spare,setup_slack_ns,0.998323
+tabby_pwu_spare,power_mw,67.1619
+tabby_pwu_spare,setup_slack_ns,0.810432
 tabby_pwu_spare,synth_cells,31619
 tabby_pwu_spare,timed_endpoints,21505
-tabby_pwu_spare,wire_length_um,1.69793e+06
+tabby_pwu_spare,wire_length_um,1.69803e+06
 tabby_pwu_wide,bench_cycles,111649
 tabby_pwu_wide,bench_samples_per_cycle,3.9684
 tabby_pwu_wide,bench_view_cycles,33552
