@@ -337,7 +337,7 @@ clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -sink_cluster
 # Keep the tree in the grade's cells
 # With FLOW_TREE_CELLS set to 1, every cell of the built trees that the grade's tree_cells do not name takes
 # the largest that they name. The builder sizes cluster drivers beyond the list it is given: in release 1.7
-# it drove 818 clusters of one to eight registers with sg13g2_inv_16.
+# it made 818 of its 1,025 cells sg13g2_inv_16, 603 of them drivers of one to eight registers.
 if {[info exists ::env(FLOW_TREE_CELLS)] && $::env(FLOW_TREE_CELLS) eq "1" && [llength $tree_cells]} {
   set largest [$db findMaster [lindex $tree_cells end]]
   set resized 0
