@@ -983,7 +983,8 @@ high as the interface's Ports table gives it. Hold ``scan_en`` low in
 functional operation, and time it at the shift clock against 16 ns (section
 Port timing budgets). Outlines, pins, pin orders, ports and the other budgets
 are unchanged. Each release is laid out again, so the figures of the three
-chips' releases change as below (record Sign-off 16). The figures in the
+chips' releases change as below (record Sign-off 16; release 1.7 from record
+Sign-off 17, whose clock tree keeps to the grade's inverters). The figures in the
 release sections above, and the model comparisons, belong to the layouts as
 first released; the hand-off views of the new layouts were not rebuilt in
 that run (``make views-fix``, ``make views-compact-lp`` and ``make views-wide``
@@ -998,19 +999,19 @@ rebuild them).
      - 1.8, wide chip
    * - power on the workload, typical (mW)
      - 66.60
-     - 67.05 (goal 67.0, open)
+     - 63.27 (goal 67.0)
      - 73.73
    * - static drop
      - 1.061 mV, 0.088%
-     - 1.680 mV, 0.140%
+     - 1.205 mV, 0.100%
      - 0.994 mV, 0.083%
    * - clock insertion, slow / typical / fast (ns)
      - 2.592 / 1.626 / 1.083
-     - 2.732 / 1.716 / 1.149
+     - 2.662 at slow (typical and fast not read)
      - 2.891 / 1.814 / 1.216
    * - least hold at fast (ns)
      - +0.119
-     - +0.049
+     - +0.054
      - +0.070
 
 What rests on estimates

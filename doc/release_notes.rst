@@ -34,11 +34,15 @@ metal-only form, ``flow/fix_eco.tcl``, ``flow/fix_final.tcl``,
 ``scripts/spare_trial.py``, stays in the tree outside the build and CI, and
 runs at commit d9368b5 (``make fix-gds``). Releases 1.6 and 1.7 repair
 without rebuilding logic, so that 1.7 keeps the logic of 1.6 (commit
-8d04c35). Record Repair 01 follows the repair, and record Sign-off 16 signs
-off all nine releases in one clean ``make signoff``. Releases 1.3 and 1.4 miss
-their power goal of 67.5 mW and release 1.7 its goal of 67.0 mW, each listed
-in ``signoff/pending`` with its cause. The sections below give each release as
-first signed off, with the figures of its own records.
+8d04c35). Record Repair 01 follows the repair. With it releases 1.3 and 1.4
+missed their power goal of 67.5 mW and release 1.7 its goal of 67.0 mW, so
+their clock trees changed at the causes (commit e65ab5c; specification,
+Release 1.3, Outcome, and Release 1.7, Outcome): 1.3 and 1.4 hang large groups
+of free registers behind buffers of their own (67.147 and 67.162 mW), and 1.7
+keeps its tree in the grade's inverters (63.272 mW). Record Repair 02 follows
+that change, and record Sign-off 17 signs off all nine releases in one clean
+``make signoff``. The sections below give each release as first signed off,
+with the figures of its own records.
 
 Release 1.8, wide derivative
 ----------------------------
@@ -658,11 +662,7 @@ ebd4472 and run ``make signoff``.
 Open items
 ----------
 
-Three goals are not met, each a row of ``signoff/pending`` under its sign-off
-key, so those three verdicts are SIGNOFF OPEN: the power of release 1.3
-(67.98 mW) and of release 1.4 (67.99 mW) against 67.5 mW, and the power of
-release 1.7 (67.05 mW) against 67.0 mW (record Repair 01). No other check
-fails or is waived. The items below are checks that were not run, or reasons
+Every goal is met and no check fails or is waived (record Sign-off 17). The items below are checks that were not run, or reasons
 that rest partly on reading or on a tool's limit. Each also stands in
 ``signoff/pending`` as a row of the project's own, with a key ``open_NAME``
 that has no colon.

@@ -1015,6 +1015,17 @@ registers unknown. Each row-term gate therefore also opens in the first
 three ``advance`` cycles after reset, counted by a two-bit register, which
 keeps each register's next state that of release 1.1.
 
+Clock tree of the layouts with the repaired RTL. Each group of at least 16
+free registers on one tap and one side of the trunk (the input skid, the
+output register and its skid entry among them) hangs behind an
+``sg13g2_buf_4`` of its own, whose net the tree builder clusters with the
+gated nets (``FLOW_FREE_TREES=1`` in the 1.3 build; three groups, on taps 3
+and 4). Left on the tap net, those registers each took a leaf cell of their
+own. Release 1.4 builds on this layout; releases 1.0 to 1.2 and 1.5 build
+their trees without it. In record Sign-off 17, 1.3 draws 67.147 mW (clock
+network 12.37) against the goal of 67.5 mW, with +0.810 ns of setup at slow
+and +0.107 ns of hold at fast.
+
 
 Spare cells
 -----------
@@ -2069,6 +2080,16 @@ there failed only on its record rows, which came from the second run; with
 the rows written again from the third, ``--release`` passed. Record Sign-off
 14 (bb963ba) then passed all eight releases in one ``make signoff``, with
 the same layout and figures.
+
+Tree cells of the layout with the repaired RTL. The builder drives most
+cluster drivers with ``sg13g2_inv_16`` although the grade names
+``sg13g2_inv_2`` to ``_8``: 818 of its 1,025 cells. In 1.7 every tree cell
+outside the grade's list takes ``sg13g2_inv_8`` once the trees are built
+(``FLOW_TREE_CELLS=1`` in the compact_lp build), before the taps and SRAMs are
+balanced. In record Sign-off 17, 1.7 draws 63.272 mW (clock network 8.75)
+against the goal of 67.0 mW and places 616,207 um2 of cells, with +0.823 ns
+of setup at slow and +0.054 ns of hold at fast, a register skew of 0.315 ns
+and a clock pin slew of 78 ps at slow.
 
 Release 1.8, wide derivative
 ----------------------------
