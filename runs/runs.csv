@@ -89,3 +89,5 @@ wide_02,first layout of release 1.8 to GDS and its sign-off (first run 27 passed
 signoff_15,sign-off of releases 1.0 to 1.8 in one clean make signoff (no swap; 9 of 9 SIGNOFF PASS with the DEFs of 1.0 to 1.7 equal to Sign-off 14 and of 1.8 equal to Wide 02; 5623 s; machine peak 38.69 GiB; 1.8: 74.445 mW and 666132 um2; --release passed 31 checks at 282092e),0.583,0.000,0.062,0,0,666132,51.87,signoff_15_release_1_8.rst,282092e
 repair_01,repair of the output handshake and status_busy and scan_en timed in the shift mode; every release laid out again and signed off with --record on the development build (figures of 1.5; 1.3 and 1.4 at 67.98 and 67.99 mW over 67.5; 1.7 at 67.048 mW over 67.0; 1.1 frozen names and 1.7 frozen logic mended),0.940,0.000,0.119,0,n/a,637125,54.35,repair_01_handshake.rst,8d04c35
 signoff_16,sign-off of releases 1.0 to 1.8 with the handshake repair in one clean make signoff (no swap; SIGNOFF PASS on 6 and OPEN on lp spare and compact_lp for power; DEFs equal to Repair 01; 13202 s; machine peak 35.20 GiB; figures of 1.5),0.940,0.000,0.119,0,0,637125,54.35,signoff_16_repair.rst,3032df9
+repair_02,clock trees of 1.3/1.4 (free registers behind buffers) and 1.7 (tree cells in the grade list) to meet the power goals; --record on the development build (figures of 1.7; 1.3 67.147 mW and 1.4 67.162 mW against 67.5; 1.7 63.272 mW against 67.0),0.823,0.000,0.054,0,n/a,616207,67.08,repair_02_power.rst,354c91e
+signoff_17,sign-off of releases 1.0 to 1.8 with the new clock trees of 1.3 1.4 and 1.7 in one clean make signoff (no swap; 9 of 9 SIGNOFF PASS; DEFs equal to Repair 02; 15216 s; machine peak 35.62 GiB; figures of 1.7),0.823,0.000,0.054,0,0,616207,67.08,signoff_17_power.rst,354c91e

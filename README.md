@@ -25,8 +25,11 @@ small to show at this scale.
 
 ## Targets
 
-Every figure below comes from record Sign-off 16 (commit 3032df9), the clean `make signoff` of all nine
-releases with the repair of the output handshake, of `status_busy` and of the timing of `scan_en`.
+Every figure below comes from record Sign-off 17 (commit 354c91e), the clean `make signoff` of all nine
+releases with the repair of the output handshake, of `status_busy` and of the timing of `scan_en`, and
+with the clock trees of releases 1.3, 1.4 and 1.7 that meet their power goals. Releases 1.5, 1.6 and 1.8
+rebuilt DEFs equal byte for byte to those of record Sign-off 16 (commit 3032df9), so their figures are
+those of that run, which the rows below name.
 
 ### Release 1.5, first chip
 
@@ -51,16 +54,16 @@ releases with the repair of the output handshake, of `status_busy` and of the ti
 
 | target | limit | 1.7 measured | run |
 |---|---|---|---|
-| outline, pins, pin order, ports, logic | those of 1.6 | kept (frozen check 5 of 5) | Sign-off 16 |
-| power, sustained workload, typical | at most 67.0 mW | **67.048 mW, 0.048 mW over (open)**: clock 12.57, sequential 20.58, combinational 8.50, macros 25.40 | Sign-off 16 |
-| cell area | at most 636,000 um2 | 629,575 um2, 41,178 cells placed with the spares | Sign-off 16 |
-| setup at slow / typical / fast | no negative slack | +0.778 / +2.648 / +3.218 ns | Sign-off 16 |
-| hold at slow / typical / fast | no negative slack | +0.238 / +0.162 / +0.049 ns | Sign-off 16 |
-| shift mode, 40 ns | no negative slack | setup +18.01 ns, hold +0.049 ns | Sign-off 16 |
-| clock at slow | skew and slew within sign-off's limits | latency 2.732 ns, skew 0.206 ns, pin slew 78 ps, port skew 0.108 ns | Sign-off 16 |
-| static IR drop per rail | at most 3% | 0.140% (1.680 mV) | Sign-off 16 |
-| DRC, router and antenna | none after routing | 0, 0, 0 | Sign-off 16 |
-| throughput, slowest view | at least 3.9 samples a cycle, at most 16,800 cycles | 3.9677, 16,784 | Sign-off 16 bench |
+| outline, pins, pin order, ports, logic | those of 1.6 | kept (frozen check 5 of 5) | Sign-off 17 |
+| power, sustained workload, typical | at most 67.0 mW | 63.272 mW: clock 8.75, sequential 20.56, combinational 8.56, macros 25.40 | Sign-off 17 |
+| cell area | at most 636,000 um2 | 616,207 um2, 41,056 cells placed with the spares | Sign-off 17 |
+| setup at slow / typical / fast | no negative slack | +0.823 / +2.433 / +3.107 ns | Sign-off 17 |
+| hold at slow / typical / fast | no negative slack | +0.261 / +0.153 / +0.054 ns | Sign-off 17 |
+| shift mode, 40 ns | no negative slack | setup +18.06 ns, hold +0.054 ns | Sign-off 17 |
+| clock at slow | skew and slew within sign-off's limits | latency 2.662 ns, skew 0.315 ns, pin slew 78 ps, port skew 0.202 ns | Sign-off 17 |
+| static IR drop per rail | at most 3% | 0.100% (1.205 mV) | Sign-off 17 |
+| DRC, router and antenna | none after routing | 0, 0, 0 | Sign-off 17 |
+| throughput, slowest view | at least 3.9 samples a cycle, at most 16,800 cycles | 3.9677, 16,784 | Sign-off 17 bench |
 
 ### Release 1.8, wide chip
 
@@ -82,19 +85,21 @@ releases with the repair of the output handshake, of `status_busy` and of the ti
 
 ## Status
 
-**Releases 1.0 to 1.8 with the repair, at commit 3032df9 (record Sign-off 16): SIGNOFF PASS on
-`tabby_pwu_wide` (1.8, the wide chip), `tabby_pwu_fix` (1.5, the first chip), `tabby_pwu`, `tabby_pwu_eco`,
-`tabby_pwu_140` and `tabby_pwu_compact`; SIGNOFF OPEN on `tabby_pwu_compact_lp` (1.7, the compact chip),
-`tabby_pwu_lp` and `tabby_pwu_spare`, whose power misses its goal.** Release 1.7 draws 67.048 mW against
-67.0, and releases 1.3 and 1.4 67.98 and 67.99 mW against 67.5; `signoff/pending` gives each cause as
-far as it was traced (record Repair 01). Every release now holds the block only in a cycle in which
-`m_axis_tvalid` is high and `m_axis_tready` was low in the cycle before, keeps `status_busy` high while
-a first beat waits inside, and is timed with `scan_en` free in the shift mode. Release 1.5 is built
-afresh from synthesis with its own spares; its earlier metal-only form on the routed 1.4
-(`flow/fix_eco.tcl`, `flow/fix_final.tcl`, `flow/fix_trial.tcl`, `eco/extra_rows.claims`,
-`scripts/spare_trial.py`) stays in the tree outside the build and CI and runs at commit d9368b5. The
-releases as first signed off, from 1.0 at ebd4472 to 1.8 at 282092e, and every other open item are in
-the [Tabby-PWU release notes](doc/release_notes.rst) and in `signoff/pending`.
+**Releases 1.0 to 1.8 with the repair, at commit 354c91e (record Sign-off 17): SIGNOFF PASS on all nine
+configurations**, `tabby_pwu_fix` (1.5, the first chip), `tabby_pwu_compact_lp` (1.7, the compact chip),
+`tabby_pwu_wide` (1.8, the wide chip), `tabby_pwu`, `tabby_pwu_eco`, `tabby_pwu_140`, `tabby_pwu_lp`,
+`tabby_pwu_spare` and `tabby_pwu_compact`, and the project's own checks of each passed. Every release
+holds the block only in a cycle in which `m_axis_tvalid` is high and `m_axis_tready` was low in the cycle
+before, keeps `status_busy` high while a first beat waits inside, and is timed with `scan_en` free in the
+shift mode. Releases 1.3 and 1.4 hang large groups of free registers behind clock buffers of their own
+(67.147 and 67.162 mW against 67.5), and release 1.7 keeps its clock tree in the grade's inverters
+(63.272 mW against 67.0); record Repair 02 traces both causes. Release 1.5 is built afresh from synthesis
+with its own spares; its earlier metal-only form on the routed 1.4 (`flow/fix_eco.tcl`,
+`flow/fix_final.tcl`, `flow/fix_trial.tcl`, `eco/extra_rows.claims`, `scripts/spare_trial.py`) stays in
+the tree outside the build and CI and runs at commit d9368b5. Not run: `--release`, the hand-off views of
+the new layouts and the kit's density rules. The releases as first signed off, from 1.0 at ebd4472 to 1.8
+at 282092e, and every open item are in the [Tabby-PWU release notes](doc/release_notes.rst) and in
+`signoff/pending`.
 
 ## Using the repository
 
@@ -111,11 +116,12 @@ Every stage writes its database under `build/flow` (1.0), `build/eco` (1.1), `bu
 `build/lp` (1.3), `build/spare` (1.4), `build/fix` (1.5), `build/compact` (1.6), `build/compact_lp`
 (1.7) or `build/wide` (1.8) and reruns only when the content of its inputs changes. `build/` may be a
 link to a cache folder; release 1.5 puts its spares in `build/fix_spare`. A whole `make signoff` took
-13,202 s for nine releases in record Sign-off 16 (3032df9), with its defaults, 4 layout threads and
-four sign-off runs of 3 cores at a time, most of it in the sign-off pool (11,165 s). A run peaked at 8.2
-to 10.3 GiB, and the machine's memory in use at 35.2 GiB of 48 GiB with no swap; `SIGNOFF_JOBS` and
-`SIGNOFF_THREADS` change the pool, and `build/memory` holds the peak of each run. `make ci` passed 33
-steps in 1,436 s on a clean clone of ee8a109 with an empty HOME, beside that sign-off pool.
+15,216 s for nine releases in record Sign-off 17 (354c91e), with its defaults, 4 layout threads and
+four sign-off runs of 3 cores at a time, most of it in the sign-off pool (13,252 s). A run peaked at 8.2
+to 10.2 GiB, and the machine's memory in use at 35.6 GiB of 48 GiB with no swap; `SIGNOFF_JOBS` and
+`SIGNOFF_THREADS` change the pool, and `build/memory` holds the peak of each run. `make ci`
+passed 33 steps in 1,529 s on a clean clone of d90a507 with an empty HOME, beside the last run of that
+sign-off pool.
 
 ## Tools
 
