@@ -5,7 +5,8 @@ Record Repair 01 left three power goals missed: release 1.3 at 67.977 mW and rel
 against 67.5 mW, and release 1.7 at 67.048 mW against 67.0 mW. This record traces each miss to its cause
 in the clock tree, mends it in the clock tree stage (commit e65ab5c), and signs the three releases off
 again with ``--record`` on the development build (commit 354c91e). Record Sign-off 17 is the clean
-``make signoff`` that followed. All runs used 4 threads a layout stage and 3 a sign-off run.
+``make signoff`` that followed. Layout stages ran with 4 threads; the ``--record`` runs used 3 cores
+each, and the power-only runs (``signoff run --only power``) 3 or 4.
 
 Releases 1.3 and 1.4
 --------------------
@@ -23,11 +24,13 @@ one tap and one side of the trunk hangs behind a ``sg13g2_buf_4`` at the centre 
 is built with the gated nets. Three groups formed (tap 4 south, 75; tap 3 south, 62; tap 3 north, 68),
 each built in 2 to 4 levels with fanouts of 3 to 8. The register mean at the clock tree stage fell to
 2.923 ns (target of the tap balancing), and the tap 3 tree to 0.81 to 1.19 ns. The SRAM branches still
-stop at eight delay buffers each, 0.04 to 0.09 ns short of the lead (row ``open_lp_sram_lead``).
+stop at eight delay buffers each: six SRAMs end 0.03 to 0.09 ns short of their target, the geometry table
+0.04 ns beyond it (row ``open_lp_sram_lead``).
 
 A trial of the clock tree stage alone, on the 1.3 placement, estimated the clock network at the slow
-corner at 10.6 mW against 11.2 mW without the change (9.4 mW in the layout before the repair). The
-layout was then built through routing with ``make lp-gds`` and ``make spare-gds``.
+corner, with placement parasitics and the tool's default activities (``report_power``), at 10.6 mW against 11.2 mW without the change (9.4 mW in the layout before the repair). The
+layout was then built through routing with ``make lp-gds`` and ``make spare-gds``; ``signoff run --only
+power`` gave 67.147 mW on 1.3 and 67.162 mW on 1.4 before the ``--record`` runs below.
 
 Release 1.7
 -----------
@@ -42,8 +45,8 @@ slightly (11.0 against 10.8 mW), so 1.7 does not take it.
 
 Mend: with ``FLOW_TREE_CELLS=1``, set in the 1.7 build only, every tree cell outside the grade's list
 takes ``sg13g2_inv_8`` once both tree calls have run, before the taps and SRAMs are balanced. At the clock
-tree stage the register mean fell from 2.859 to 2.776 ns, the estimate of the clock network at slow from
-10.8 to 7.8 mW, and the stage's repair ended at +0.767 ns of setup and +0.110 ns of hold (+0.858 and
+tree stage the register mean fell from 2.859 to 2.776 ns, the estimate of the clock network at slow (as
+above) from 10.8 to 7.8 mW, ``signoff run --only power`` on the routed layout gave 63.272 mW, and the stage's repair ended at +0.767 ns of setup and +0.110 ns of hold (+0.858 and
 +0.110 without the change).
 
 Other releases

@@ -13,9 +13,9 @@ locked folder to compare; it passed in every run), with ``build/`` a link to an 
   ``tabby_pwu_compact_lp`` and ``tabby_pwu_wide`` (31 each). ``runs/signoff_report_power.txt`` holds the
   verdict lines and the power, goals and record lines of 1.3, 1.4 and 1.7.
 - Runs took 3,795 to 5,641 s and peaked at 8.22 to 10.24 GiB each; the machine's memory in use peaked at
-  35.62 GiB of 48 GiB, with at least 11.52 GiB available and no swap. The pool ran beside nothing else
-  until its last run; a CI run on a clean clone of d90a507 and the rebuild of three clock tree stages
-  ran beside that last run.
+  35.62 GiB of 48 GiB, with at least 11.52 GiB available and no swap. Beside the pool ran the drawing of four
+  layout pictures in its first minutes, a CI run on a clean clone of d90a507 during its last run and the
+  own checks, and the rebuild of the clock tree stages of 1.6, 1.7 and 1.8 during the own checks.
 - The routed DEFs of all ten builds (the nine releases and the 1.5 base without spares) equal those of
   the development build of record Repair 02 byte for byte, and those of 1.0, 1.1, 1.2, 1.5, 1.6 and
   1.8 equal those of record Sign-off 16. Every figure equals the ``--record`` rows in

@@ -28,8 +28,9 @@ small to show at this scale.
 Every figure below comes from record Sign-off 17 (commit 354c91e), the clean `make signoff` of all nine
 releases with the repair of the output handshake, of `status_busy` and of the timing of `scan_en`, and
 with the clock trees of releases 1.3, 1.4 and 1.7 that meet their power goals. Releases 1.5, 1.6 and 1.8
-rebuilt DEFs equal byte for byte to those of record Sign-off 16 (commit 3032df9), so their figures are
-those of that run, which the rows below name.
+rebuilt DEFs equal byte for byte to those of record Sign-off 16 (commit 3032df9); their rows below name
+that run, and Sign-off 17 gave the same figures (its record check, which compares every figure with
+`runs/signoff.csv`, passed).
 
 ### Release 1.5, first chip
 
